@@ -1,0 +1,363 @@
+Ruhr-IME interface specification
+================================
+
+Ruhr-IME encrypts every 64-byte line that a host writes to media and decrypts every line that it reads back, with XTS-AES-128 as IEEE 1619 defines it. The slice sits between the controller's line switch (host side) and one DDR5 channel's media scheduler (media side), and software programs its keys and address ranges over an AXI4-Lite port. This page states what you see at the ports and registers, in enough detail to verify the slice as a black box. The plan (doc/plan.rst) explains how the slice is built.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 900 MHz (1111 ps). Every port except ``axil_*`` is sampled and driven on its rising edge.
+   * - ``cfg_clk``
+     - in
+     - Configuration clock, 450 MHz (2222 ps), divided from the same source as ``clk``. Its rising edges coincide with every second rising edge of ``clk``. The ``axil_*`` ports use it.
+   * - ``rst_n``
+     - in
+     - Reset of the ``clk`` domain, asynchronous, active low.
+   * - ``cfg_rst_n``
+     - in
+     - Reset of the ``cfg_clk`` domain, asynchronous, active low.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Hold it low in functional operation.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - Sixteen scan chains. ``scan_out`` is undefined while ``scan_en`` is low.
+
+Each reset is synchronized inside its own domain. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``cfg_rst_n`` low for at least 8 ``cfg_clk`` cycles. Either reset may be applied alone or both together, at any time.
+
+Every port is registered inside the slice. No combinational path runs from an input to an output, and every ready is driven from a flip-flop, so you may connect the slice to any valid/ready master or slave.
+
+Data format
+-----------
+
+A line is one XTS data unit of 64 bytes, four AES blocks of 16 bytes. The 256-bit data buses carry a line in two beats. Beat 0 holds line bytes 0 to 31 and beat 1 holds bytes 32 to 63. Byte *b* of a beat is ``data[8b+7:8b]``, and ``strb[b]`` enables it. Block *j* is line bytes 16j to 16j+15, and line byte 16j is the first byte of the AES input block in the byte order of FIPS-197. The same rule places a 128-bit key: key byte 0 is bits ``[7:0]``.
+
+``addr[33:0]`` on the host and media request buses is the line index, which is bits 39 to 6 of the device physical address. The tweak of a line is its line index as a 128-bit little-endian number, so tweak byte 0 is ``addr[7:0]`` and tweak bytes 5 to 15 are zero. With the slot's keys K1 and K2:
+
+* T0 = AES-128-Encrypt(K2, tweak)
+* Tj = T0 multiplied by alpha to the power j in GF(2^128), as IEEE 1619 defines the multiplication
+* Cj = AES-128-Encrypt(K1, Pj xor Tj) xor Tj, and Pj = AES-128-Decrypt(K1, Cj xor Tj) xor Tj
+
+Media always holds ciphertext. The reference model (``model/``) computes every value on this page bit for bit.
+
+Host request
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Description
+   * - ``host_req_valid``, ``host_req_ready``
+     - 1, 1
+     - Handshake. A request is accepted on a rising edge with both high.
+   * - ``host_req_write``
+     - 1
+     - 1 for a write, 0 for a read.
+   * - ``host_req_host``
+     - 4
+     - Requesting host, 0 to 15. It selects the host's four address ranges.
+   * - ``host_req_tag``
+     - 8
+     - Host tag, returned with the read data. The slice does not check it.
+   * - ``host_req_addr``
+     - 34
+     - Line index.
+
+The slice accepts requests in order. A request is mapped to a key slot through its host's four ranges, tried in order 0 to 3, and the first range that is valid and holds ``addr[33:22]`` between its base and limit, both inclusive, gives the slot. A host whose ranges have not been loaded since the last ``rst_n`` matches no range, whatever the key table holds.
+
+A request that matches no range is *unmapped*. A request whose range gives a slot that is not valid is an *invalid-slot* request. Both are rejected. A rejected read is answered with two beats of zero data with ``host_rdata_error`` set. A rejected write is dropped, and its two data beats are taken and discarded. Rejected requests never reach media, and each one adds one to ``UNMAPPED_COUNT`` or ``INVALID_SLOT_COUNT``.
+
+Host write data
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Description
+   * - ``host_wdata_valid``, ``host_wdata_ready``
+     - 1, 1
+     - Handshake.
+   * - ``host_wdata_data``
+     - 256
+     - Beat data.
+   * - ``host_wdata_strb``
+     - 32
+     - Byte enables of the beat.
+   * - ``host_wdata_last``
+     - 1
+     - Set on beat 1 of a line.
+
+Every write request has exactly two data beats, beat 0 with ``last`` low and beat 1 with ``last`` high, and the beats follow the order of the write requests. Beats may be presented before or after their request, and any number of cycles apart. The slice takes a beat only once its write request has been accepted, so ``host_wdata_ready`` stays low while no accepted write is waiting for data.
+
+A write whose 64 enables are all set is a *full* write. Any other write is *partial*. The slice reads the line from media, decrypts it, replaces the enabled bytes and writes the whole line back encrypted. A partial write with no enable set writes the line back unchanged. Full or partial is decided only after beat 1.
+
+Host read data
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Description
+   * - ``host_rdata_valid``, ``host_rdata_ready``
+     - 1, 1
+     - Handshake.
+   * - ``host_rdata_data``
+     - 256
+     - Plaintext beat, or zero on an error.
+   * - ``host_rdata_host``, ``host_rdata_tag``
+     - 4, 8
+     - Host and tag of the read request.
+   * - ``host_rdata_error``
+     - 1
+     - Set on both beats of a rejected read.
+   * - ``host_rdata_last``
+     - 1
+     - Set on beat 1.
+
+Every read request gets exactly two beats, beat 0 and then beat 1, with no other line's beat between them. Lines return in any order. Writes get no response.
+
+Media request
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Description
+   * - ``media_req_valid``, ``media_req_ready``
+     - 1, 1
+     - Handshake.
+   * - ``media_req_write``
+     - 1
+     - 1 for a write of a whole line, 0 for a read.
+   * - ``media_req_addr``
+     - 34
+     - Line index, as on the host request.
+   * - ``media_req_tag``
+     - 6
+     - Read tag, returned with the media read data. Zero on writes.
+
+The slice issues a media read for every accepted host read that is not rejected, and for every partial write. It issues a media write for every full write and every partial write that is not rejected. A read tag is never reused before both beats of its return have been accepted. The media scheduler must complete requests to one line in the order in which they appear on this bus.
+
+Media write data
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Description
+   * - ``media_wdata_valid``, ``media_wdata_ready``
+     - 1, 1
+     - Handshake.
+   * - ``media_wdata_data``
+     - 256
+     - Ciphertext beat.
+   * - ``media_wdata_last``
+     - 1
+     - Set on beat 1.
+
+Each media write request has two data beats, in the order of the media write requests. A line's beats may appear before, with or after its request is accepted.
+
+Media read data
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Description
+   * - ``media_rdata_valid``, ``media_rdata_ready``
+     - 1, 1
+     - Handshake.
+   * - ``media_rdata_data``
+     - 256
+     - Ciphertext beat.
+   * - ``media_rdata_tag``
+     - 6
+     - Tag of the media read.
+   * - ``media_rdata_last``
+     - 1
+     - Set on beat 1.
+
+The media scheduler returns lines in any order, each as beat 0 and then beat 1 with no other line's beat between them. A return whose tag has no media read outstanding is taken and discarded, and adds one to ``UNKNOWN_TAG_COUNT``.
+
+Read latency
+------------
+
+The read-return latency of a line counts from the rising edge that accepts its last media read beat to the edge at which its last decrypted beat is first presented on host read data (``host_rdata_valid`` and ``host_rdata_last`` high). An uncontended read has a latency of at most 25 cycles.
+
+A read is *uncontended* when, from 24 cycles before its first media beat is accepted until its last decrypted beat is presented, no other media read data beat is accepted, no other host read beat is presented, ``host_rdata_ready`` is high, and no AXI4-Lite command is in progress. The testbench reports the largest latency over the uncontended reads of a run as ``read_latency_cycles``.
+
+Throughput
+----------
+
+With a steady mix of two reads to one full write, spread over hosts, lines and slots, and media and host buses that are always ready, the slice accepts one line every 16 cycles or better. The testbench reports the measured figure as ``cycles_per_line``.
+
+Ordering
+--------
+
+Requests to one line take effect in the order in which the slice accepted them, whatever host sent them. Requests to different lines have no order between them. The table gives the outcome wherever requests can meet on one line or one resource.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Read after a write to the same line
+     - The read returns the data of the write, merged with every earlier write, and decrypted under the read's own slot.
+   * - Write after a read to the same line
+     - The read returns the data from before the write. The write's media request never appears before the read's media request.
+   * - Write after a write to the same line, full or partial
+     - The media writes appear in acceptance order, and a partial write merges into the line as the earlier writes left it.
+   * - Read after a read to the same line
+     - Both return the same data. Their return order is free.
+   * - Requests to one line held in the write buffer or waiting behind one
+     - They wait in a four-entry queue while requests to other lines go on. When the queue is full, ``host_req_ready`` stays low until an entry leaves.
+   * - Two hosts whose ranges map one line to different slots
+     - Each line is encrypted and decrypted under the slot of the request that carries it. A read under another slot returns the decryption of the stored ciphertext under its own keys.
+   * - Read tag reuse
+     - A tag is reused only after both beats of its return have been accepted, and for a partial write only after its merged line has been encrypted.
+   * - Media return with an unknown tag
+     - Taken, discarded and counted. It never reaches host read data.
+   * - Unmapped request, invalid slot, host without loaded ranges
+     - Read: two zero beats with ``host_rdata_error``. Write: data taken and discarded. Counted in every case.
+   * - Key or range command while lines of that slot or host are in flight
+     - Every line runs under the keys and ranges in force when it was accepted. See Commands.
+
+Registers
+---------
+
+The AXI4-Lite port runs on ``cfg_clk``, with 12-bit byte addresses and 32-bit data. It takes one write and one read at a time, and a write's address and data may arrive in either order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000
+     - VERSION
+     - read
+     - 0x0001_0000
+   * - 0x004
+     - STATUS
+     - read
+     - Bit 0 CORE_READY: the ``clk`` domain is out of reset and its key table wipe is done. Bit 1 CMD_BUSY: a command is in progress.
+   * - 0x008
+     - COMMAND
+     - write
+     - Bits 9:8 operation, bits 5:0 index (slot 0 to 63, or host 0 to 15). Reads return 0.
+   * - 0x010 to 0x01C
+     - K1_0 to K1_3
+     - write
+     - K1 staging. Word *i* holds key bytes 4i to 4i+3, byte 4i in bits 7:0. Reads return 0.
+   * - 0x020 to 0x02C
+     - K2_0 to K2_3
+     - write
+     - K2 staging, laid out as K1. Reads return 0.
+   * - 0x030 to 0x03C
+     - RANGE_0 to RANGE_3
+     - read, write
+     - Range staging. Bit 31 valid, bits 29:24 slot, bits 23:12 base, bits 11:0 limit. Bit 30 is zero.
+   * - 0x040
+     - SLOT_VALID_LO
+     - read
+     - Valid bits of slots 31 to 0.
+   * - 0x044
+     - SLOT_VALID_HI
+     - read
+     - Valid bits of slots 63 to 32.
+   * - 0x048
+     - RANGE_LOADED
+     - read
+     - Bit *h*: host *h* has had its ranges loaded since the last ``rst_n``.
+   * - 0x050
+     - UNKNOWN_TAG_COUNT
+     - read
+     - Bits 15:0, media returns with an unknown tag.
+   * - 0x054
+     - UNMAPPED_COUNT
+     - read
+     - Bits 15:0, requests that matched no range.
+   * - 0x058
+     - INVALID_SLOT_COUNT
+     - read
+     - Bits 15:0, requests whose slot was not valid.
+
+The counters saturate at 0xFFFF, and ``rst_n`` clears them. Registers hold their values through ``cfg_rst_n`` alone, except the staging registers, which it clears.
+
+A write must enable all four bytes. A write with any other ``wstrb`` is ignored and answered SLVERR. An access to an address outside the table is answered SLVERR, and a read then returns 0. While the ``clk`` domain is in reset or wiping its key table (CORE_READY low), a COMMAND write and a read of any register from 0x040 onwards are answered SLVERR at once. VERSION, STATUS, the staging registers and their writes work throughout. OKAY is 2'b00 and SLVERR is 2'b10.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Name
+     - Effect
+   * - 0
+     - LOAD_KEYS
+     - Loads slot *index* with K1 and K2 from staging.
+   * - 1
+     - LOAD_RANGES
+     - Loads the four ranges of host *index* from RANGE_0 to RANGE_3. An index above 15 is answered SLVERR and does nothing.
+   * - 2
+     - SET_VALID
+     - Sets the valid bit of slot *index*.
+   * - 3
+     - CLEAR_VALID
+     - Clears the valid bit of slot *index*.
+
+A command's write response comes when the command has finished, so software must not write COMMAND again before then. LOAD_KEYS and LOAD_RANGES run in four steps:
+
+1. The slot's valid bit (LOAD_KEYS) or the host's RANGE_LOADED bit (LOAD_RANGES) is cleared. From that cycle on, new requests of that slot or host are rejected.
+2. The command waits until every line accepted before step 1 has left the slice. A write leaves when its last media write beat is accepted, or, if it was rejected, when its last data beat is taken. A read leaves when its last host read beat is accepted.
+3. The new words are written. LOAD_KEYS also derives K1's last round key. LOAD_RANGES then sets the host's RANGE_LOADED bit.
+4. All staging registers are cleared, and only then is the write response OKAY given.
+
+After LOAD_KEYS, software sets the slot valid with SET_VALID. The wait in step 2 has no time-out: a write whose data never arrives holds the command until it does. SET_VALID and CLEAR_VALID take effect at once and wait for nothing. A line therefore always runs under the keys that were in force when it was accepted.
+
+Reset behaviour
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Every line in flight is lost. All slot valid bits and RANGE_LOADED bits and the counters are cleared. After ``rst_n`` rises, the slice writes zero to every key table word, which takes 256 cycles, and only then raises any host or media ready. Keys must be loaded again. A command in progress ends with SLVERR.
+   * - ``cfg_rst_n`` alone
+     - The AXI4-Lite port and the staging registers are cleared. A command in progress is abandoned: its slot stays invalid, or its host stays without loaded ranges, and no write response is given for it. Line traffic goes on. After ``cfg_rst_n`` rises, the port takes no command until the abandoned one has stopped, and the first new command runs normally.
+   * - Both
+     - As both rows above.
+
+No port accepts a transfer while the logic behind it is in reset: the host and media readys are low from the first edge at which the synchronized ``rst_n`` is seen until the wipe is done, and the AXI4-Lite readys are low while ``cfg_rst_n`` is synchronized low. Valid outputs are low for the same time.
+
+``rst_n`` must also reset the line switch's and the media scheduler's ports that face the slice. Media tags and half-sent lines cannot be recovered from one side alone, so a return that was in flight when ``rst_n`` fell must not arrive afterwards.
+
+Scan
+----
+
+With ``scan_en`` high, the slice shifts its flip-flops through 16 chains and writes no memory. Apply both resets before entering scan and after leaving it. The ``rst_n`` that follows scan wipes the key table, so no key survives a scan session. While ``scan_en`` is low it has no effect on function.

@@ -305,7 +305,7 @@ The AXI4-Lite port runs on ``cfg_clk``, with 12-bit byte addresses and 32-bit da
 
 The counters saturate at 0xFFFF, and ``rst_n`` clears them. Registers hold their values through ``cfg_rst_n`` alone, except the staging registers, which it clears.
 
-A write must enable all four bytes. A write with any other ``wstrb`` is ignored and answered SLVERR. An access to an address outside the table is answered SLVERR, and a read then returns 0. While the ``clk`` domain is in reset or wiping its key table (CORE_READY low), a COMMAND write and a read of any register from 0x040 onwards are answered SLVERR at once. VERSION, STATUS, the staging registers and their writes work throughout. OKAY is 2'b00 and SLVERR is 2'b10.
+Address bits 1:0 are ignored. A write must enable all four bytes. A write with any other ``wstrb`` is ignored and answered SLVERR. A write to a read-only register is ignored and answered OKAY. An access to an address outside the table is answered SLVERR, and a read then returns 0. While the ``clk`` domain is in reset or wiping its key table (CORE_READY low), a COMMAND write and a read of any register from 0x040 onwards are answered SLVERR at once. VERSION, STATUS, the staging registers and their writes work throughout. OKAY is 2'b00 and SLVERR is 2'b10.
 
 Commands
 --------
@@ -329,7 +329,7 @@ Commands
      - CLEAR_VALID
      - Clears the valid bit of slot *index*.
 
-A command's write response comes when the command has finished, so software must not write COMMAND again before then. LOAD_KEYS and LOAD_RANGES run in four steps:
+A command's write response comes when the command has finished, so software must not write COMMAND again before then. LOAD_KEYS and LOAD_RANGES first wait until the lines of any earlier, abandoned command have left, and then run in four steps:
 
 1. The slot's valid bit (LOAD_KEYS) or the host's RANGE_LOADED bit (LOAD_RANGES) is cleared. From that cycle on, new requests of that slot or host are rejected.
 2. The command waits until every line accepted before step 1 has left the slice. A write leaves when its last media write beat is accepted, or, if it was rejected, when its last data beat is taken. A read leaves when its last host read beat is accepted.
@@ -349,7 +349,7 @@ Reset behaviour
    * - ``rst_n`` alone
      - Every line in flight is lost. All slot valid bits and RANGE_LOADED bits and the counters are cleared. After ``rst_n`` rises, the slice writes zero to every key table word, which takes 256 cycles, and only then raises any host or media ready. Keys must be loaded again. A command in progress ends with SLVERR.
    * - ``cfg_rst_n`` alone
-     - The AXI4-Lite port and the staging registers are cleared. A command in progress is abandoned: its slot stays invalid, or its host stays without loaded ranges, and no write response is given for it. Line traffic goes on. After ``cfg_rst_n`` rises, the port takes no command until the abandoned one has stopped, and the first new command runs normally.
+     - The AXI4-Lite port and the staging registers are cleared. A command in progress is abandoned, and no write response is given for it. If it had already cleared its slot's valid bit or its host's RANGE_LOADED bit (step 1), that bit stays clear; if it was still waiting for an earlier command's lines to leave, nothing has changed. Line traffic goes on. After ``cfg_rst_n`` rises, the port takes no command until the abandoned one has stopped, and the first new command runs normally.
    * - Both
      - As both rows above.
 

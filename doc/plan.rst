@@ -181,6 +181,37 @@ Requests are accepted in order. The front end looks up the range and slot, alloc
 
 The media scheduler completes requests to one line in the order in which they appear on media request, so a read sees every earlier write. Media write data follows the order of media write requests.
 
+The hazard rules are settled as follows.
+
+* A hazard queue entry records, at acceptance, exactly what it waits for, and only older requests count: buffer lines of its line whose media write has not been accepted, and, for a write, reads of its line whose media read has not been accepted. A request never waits for a younger one, because a read that waited for a later write of its line would deadlock against that write.
+* A wait whose media request is accepted in the same cycle in which it is recorded is not recorded, since nothing would ever clear it.
+* Entries leave as soon as their own waits clear, not in queue order.
+* A read takes its media tag at acceptance, even when it is queued. There are 64 tags and four queue entries, so queued reads can never hold every tag. A partial write's tag request wins over the front end's, so that reads arriving at full rate cannot keep a partial write from its tag.
+* A queued write has its buffer line from acceptance and takes its data in order, but the write buffer starts no tweak, partial read or media write for it while it is queued.
+* Two reads of one line may reach media in either order.
+* A partial write keeps its tag until its re-encryption has started. Its line stops being a hazard when its media write request is accepted.
+* A rejected request takes no tag or buffer line and blocks nothing.
+
+Model checking
+--------------
+
+The ordering rules were model-checked in Murphi before the write buffer and tracker RTL was written. ``make model`` runs both models, each with a limit of five minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Covers
+     - Size
+   * - ``model/murphi/messages.m``
+     - Host requests, media requests and returns, tag and buffer-line ownership. A message that a state does not expect is an error.
+     - two lines, three tags, two buffer lines, two queue entries, up to four requests
+   * - ``model/murphi/pipeline.m``
+     - The front end, hazard queue and write buffer cycle by cycle, with their tables and only the stalls and bypasses stated above.
+     - the same sizes
+
+Both check that every read returns the data of the last write accepted before it (data), that no tag or buffer line has two owners (ownership), that requests to one line reach media in acceptance order where a write is involved (order), and that the system never deadlocks. They found four faults in earlier drafts of the rules, each now a rule above and a testbench case: a write that overtook an older read whose tweak was slow, a read that waited for a younger write and deadlocked, queued reads that held every tag while a partial write starved, and a wait recorded in the cycle its media request was accepted, which never cleared. The models leave out key commands and the epoch counters, resets, rejected requests, round-unit timing beyond "one cycle or more", key table port stalls, host read back-pressure and ROUND_UNITS. The pipeline model allows one outside event per cycle, and models hash collisions only in the message model.
+
 Key and range loading
 ---------------------
 

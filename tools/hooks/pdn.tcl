@@ -1,0 +1,2 @@
+# laypnr: end the grid stage on the supply check
+check_run power_grid

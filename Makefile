@@ -1,0 +1,132 @@
+# Ruhr-IME build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+ROUND_UNITS ?= 2
+BUILD := build/flow
+RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+TIME := /usr/bin/time -f "%e s wall, %M kB peak"
+
+include tools/flow.mk
+
+.PHONY: help flow synth floorplan scan pins pdn place image pin-order check-floorplan clean-flow FORCE
+
+help:
+	@echo "Flow targets:"
+	@echo "  make synth            synthesis at the slow corner ($(BUILD)/synth)"
+	@echo "  make floorplan        outline, rows, macros and taps"
+	@echo "  make scan             scan flop swap"
+	@echo "  make pins             pins from pins/*_pin_order.txt"
+	@echo "  make pdn              power grid and bump feed points"
+	@echo "  make place            placement and its timing report"
+	@echo "  make image            picture of the placed design"
+	@echo "  make check-floorplan  floorplan and scan targets on the placed design"
+	@echo "  make pin-order        regenerate pins/*_pin_order.txt"
+	@echo "  make flow             all of the above through placement"
+
+flow: place image check-floorplan
+
+# Content stamps
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so a stage reruns on new content and not on new dates.
+define stamp
+	@mkdir -p $(@D) $(BUILD)/logs
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Run one layout stage with its log
+define layout_stage
+	@echo "Running $(1), log in $(BUILD)/logs/$(1).log"
+	@$(TIME) -o $(BUILD)/logs/$(1).time $(call run_layout,$(1)) > $(BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/$(1).log; echo "$(1) failed"; exit 1; }
+	@cat $(BUILD)/logs/$(1).time
+endef
+
+STAGE_COMMON := flow/settings.tcl flow/stage.tcl tools/flow.mk
+
+# Synthesis
+$(BUILD)/stamps/synth.sha: $(RTL_SOURCES) FORCE
+	$(call stamp,$(RTL_SOURCES) tools/synth.tcl tools/flow.mk flow/settings.tcl constraints/func.sdc,ROUND_UNITS=$(ROUND_UNITS) $(tool_versions))
+
+$(BUILD)/synth/ruhr_ime.v: $(BUILD)/stamps/synth.sha
+	@echo "Running synthesis, log in $(BUILD)/logs/synth.log"
+	@rm -rf $(BUILD)/synth/stages
+	@$(TIME) -o $(BUILD)/logs/synth.time $(run_synth) > $(BUILD)/logs/synth.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/synth.log; echo "synthesis failed"; exit 1; }
+	@cat $(BUILD)/logs/synth.time
+	@grep -h "FLOW-040" $(BUILD)/logs/synth.log || true
+
+synth: $(BUILD)/synth/ruhr_ime.v
+
+# Floorplan
+$(BUILD)/stamps/floorplan.sha: $(BUILD)/synth/ruhr_ime.v FORCE
+	$(call stamp,$(BUILD)/synth/ruhr_ime.v flow/floorplan.tcl constraints/func.sdc $(STAGE_COMMON),$(tool_versions))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan.sha
+	$(call layout_stage,floorplan)
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# Scan flop swap
+$(BUILD)/stamps/scan_swap.sha: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD)/2_floorplan.odb flow/scan_swap.tcl $(STAGE_COMMON),$(tool_versions))
+
+$(BUILD)/3_scan.odb: $(BUILD)/stamps/scan_swap.sha
+	$(call layout_stage,scan_swap)
+
+scan: $(BUILD)/3_scan.odb
+
+# Pins
+# The committed pin orders must match their generator.
+pin-order:
+	tclsh flow/pin_order.tcl
+
+$(BUILD)/stamps/pins.sha: $(BUILD)/3_scan.odb FORCE
+	@tclsh flow/pin_order.tcl $(BUILD)/pin_order > /dev/null
+	@for edge in south north; do \
+	  cmp -s $(BUILD)/pin_order/$${edge}_pin_order.txt pins/$${edge}_pin_order.txt \
+	    || { echo "pins/$${edge}_pin_order.txt differs from its generator: run make pin-order"; exit 1; }; \
+	done
+	$(call stamp,$(BUILD)/3_scan.odb flow/pins.tcl pins/south_pin_order.txt pins/north_pin_order.txt $(STAGE_COMMON),$(tool_versions))
+
+$(BUILD)/4_pins.odb: $(BUILD)/stamps/pins.sha
+	$(call layout_stage,pins)
+
+pins: $(BUILD)/4_pins.odb
+
+# Power grid
+$(BUILD)/stamps/pdn.sha: $(BUILD)/4_pins.odb FORCE
+	$(call stamp,$(BUILD)/4_pins.odb flow/pdn.tcl tools/hooks/pdn.tcl $(STAGE_COMMON),$(tool_versions))
+
+$(BUILD)/5_pdn.odb: $(BUILD)/stamps/pdn.sha
+	$(call layout_stage,pdn)
+
+pdn: $(BUILD)/5_pdn.odb
+
+# Placement
+$(BUILD)/stamps/place.sha: $(BUILD)/5_pdn.odb FORCE
+	$(call stamp,$(BUILD)/5_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/report_cells.tcl tools/hooks/place.tcl constraints/func.sdc $(STAGE_COMMON),$(tool_versions))
+
+$(BUILD)/6_place.odb: $(BUILD)/stamps/place.sha
+	$(call layout_stage,place)
+
+place: $(BUILD)/6_place.odb
+
+# Picture of the placed design
+$(BUILD)/6_place.png: $(BUILD)/6_place.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_place.def IMAGE_FILE=$@ \
+	  openroad -no_init -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/logs/image.log; exit 1; }
+
+image: $(BUILD)/6_place.png
+
+# Floorplan and scan targets
+check-floorplan: $(BUILD)/6_place.odb
+	openroad -no_init -exit scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.png $(BUILD)/power_sources.toml $(BUILD)/STATUS.txt

@@ -33,7 +33,7 @@ Clocks and resets
 
 Each reset is synchronized inside its own domain. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``cfg_rst_n`` low for at least 8 ``cfg_clk`` cycles. Either reset may be applied alone or both together, at any time.
 
-Every port is registered inside the slice. No combinational path runs from an input to an output, and every ready is driven from a flip-flop, so you may connect the slice to any valid/ready master or slave.
+Every port is registered inside the slice. No combinational path runs from an input to an output, and every ready is driven from a flip-flop, so you may connect the slice to any valid/ready master or slave. All six buses and the AXI4-Lite channels follow the usual valid/ready rules: once valid is high, it and the payload stay unchanged until the transfer is accepted, and a sender never waits for ready before raising valid. The slice keeps these rules on its outputs and relies on them at its inputs.
 
 Data format
 -----------
@@ -230,7 +230,7 @@ Requests to one line take effect in the order in which the slice accepted them, 
    * - Read after a read to the same line
      - Both return the same data. Their return order is free.
    * - Requests to one line held in the write buffer or waiting behind one
-     - They wait in a four-entry queue while requests to other lines go on. When the queue is full, ``host_req_ready`` stays low until an entry leaves.
+     - They wait in a four-entry queue while requests to other lines go on. While the queue is full, requests to other lines are still taken. The first request that must wait while the queue is full stops the front end, and from then ``host_req_ready`` stays low until an entry leaves.
    * - Two hosts whose ranges map one line to different slots
      - Each line is encrypted and decrypted under the slot of the request that carries it. A read under another slot returns the decryption of the stored ciphertext under its own keys.
    * - Read tag reuse
@@ -331,7 +331,7 @@ Commands
 
 A command's write response comes when the command has finished, so software must not write COMMAND again before then. LOAD_KEYS and LOAD_RANGES first wait until the lines of any earlier, abandoned command have left, and then run in four steps:
 
-1. The slot's valid bit (LOAD_KEYS) or the host's RANGE_LOADED bit (LOAD_RANGES) is cleared. From that cycle on, new requests of that slot or host are rejected.
+1. The slot's valid bit (LOAD_KEYS) or the host's RANGE_LOADED bit (LOAD_RANGES) is cleared. Requests accepted on the host request port from that cycle on are rejected if they map to that slot or host. Requests accepted earlier are judged by the valid and RANGE_LOADED bits as they stood before this step, however long they wait inside the slice.
 2. The command waits until every line accepted before step 1 has left the slice. A write leaves when its last media write beat is accepted, or, if it was rejected, when its last data beat is taken. A read leaves when its last host read beat is accepted.
 3. The new words are written. LOAD_KEYS also derives K1's last round key. LOAD_RANGES then sets the host's RANGE_LOADED bit.
 4. All staging registers are cleared, and only then is the write response OKAY given.
@@ -353,7 +353,7 @@ Reset behaviour
    * - Both
      - As both rows above.
 
-No port accepts a transfer while the logic behind it is in reset: the host and media readys are low from the first edge at which the synchronized ``rst_n`` is seen until the wipe is done, and the AXI4-Lite readys are low while ``cfg_rst_n`` is synchronized low. Valid outputs are low for the same time.
+No port accepts a transfer while the logic behind it is in reset. The host and media readys and valids fall within five rising edges of ``clk`` after ``rst_n`` falls, and stay low until the wipe is done. The AXI4-Lite readys and valids fall within five rising edges of ``cfg_clk`` after ``cfg_rst_n`` falls, and stay low until the synchronized reset is released.
 
 ``rst_n`` must also reset the line switch's and the media scheduler's ports that face the slice. Media tags and half-sent lines cannot be recovered from one side alone, so a return that was in flight when ``rst_n`` fell must not arrive afterwards.
 

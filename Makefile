@@ -9,8 +9,13 @@ ROUND_UNITS ?= 2
 BUILD := build/flow
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
 TIME := /usr/bin/time -f "%e s wall, %M kB peak"
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 include tools/flow.mk
+include tools/eqcheck.mk
+include tools/bench.mk
+-include tests/dft.mk
 
 .PHONY: help flow synth floorplan scan pins pdn place image pin-order check-floorplan clean-flow FORCE
 
@@ -26,6 +31,18 @@ help:
 	@echo "  make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "  make pin-order        regenerate pins/*_pin_order.txt"
 	@echo "  make flow             all of the above through placement"
+	@echo ""
+	@echo "Checks:"
+	@echo "  make ci               every check of continuous integration, with a summary"
+	@echo "  make model-test       reference model tests"
+	@echo "  make vector-check     known-answer vectors against the model"
+	@echo "  make function         sign-off checks $(CI_CHECKS)"
+	@echo "  make eqcheck          placed netlist proved equal to the RTL"
+	@echo "  make early            early sign-off of the placed design"
+	@echo "  make unit-tests       unit testbenches"
+	@echo "  make power-sources    copy the bump feed points of the grid to signoff/"
+	@echo "  make bench-sim        one testbench run in the simulator (TEST=, SEED=)"
+	@echo "  make bench-verilator  one testbench run in Verilator (TEST=, SEED=)"
 
 flow: place image check-floorplan
 
@@ -128,5 +145,52 @@ image: $(BUILD)/6_place.png
 check-floorplan: $(BUILD)/6_place.odb
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Clock tree, routing and hand-off views
+-include flow/backend.mk
+
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.png $(BUILD)/power_sources.toml $(BUILD)/STATUS.txt
+
+# Checks
+# The sign-off checks that CI runs; mutants join once the bench passes and
+# coverage at RTL freeze.
+CI_CHECKS ?= lock,design,bench
+SIGNOFF_CONFIG := signoff/ruhr_ime.toml
+SIGNOFF_THREADS ?= 4
+
+.PHONY: ci model-test vector-check function early unit-tests power-sources power-sources-check
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+vector-check:
+	python3 model/gen_vectors.py --check
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_function -j $(SIGNOFF_THREADS)
+
+early: $(BUILD)/6_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_place.def --out build/signoff/ci_early -j $(SIGNOFF_THREADS)
+
+unit-tests:
+	@status=0; \
+	for script in tests/unit/run_*.sh; do \
+	  echo "Running $$script"; \
+	  bash $$script || status=1; \
+	done; \
+	exit $$status
+
+# Bump feed points
+# The committed copy in signoff/ must match the grid just built.
+power-sources: $(BUILD)/5_pdn.odb
+	python3 scripts/power_sources.py $(BUILD)/5_pdn.def signoff/power_sources.toml
+
+power-sources-check: $(BUILD)/5_pdn.odb
+	@mkdir -p build/ci
+	python3 scripts/power_sources.py $(BUILD)/5_pdn.def build/ci/power_sources.toml
+	@cmp -s build/ci/power_sources.toml signoff/power_sources.toml \
+	  || { echo "signoff/power_sources.toml differs from the grid's feed points: run make power-sources"; exit 1; }
+	@echo "signoff/power_sources.toml matches the grid"
+
+ci:
+	@bash scripts/ci.sh

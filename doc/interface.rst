@@ -230,7 +230,7 @@ Requests to one line take effect in the order in which the slice accepted them, 
    * - Read after a read to the same line
      - Both return the same data. Their return order is free.
    * - Requests to one line held in the write buffer or waiting behind one
-     - They wait in a four-entry queue while requests to other lines go on. While the queue is full, requests to other lines are still taken. The first request that must wait while the queue is full stops the front end, and from then ``host_req_ready`` stays low until an entry leaves.
+     - They wait in a four-entry queue while requests to other lines go on. While the queue is full, requests to other lines are still taken. The first request that must wait while the queue is full stops the front end. The slice then takes at most two more requests into its input buffer, and ``host_req_ready`` stays low until an entry leaves.
    * - Two hosts whose ranges map one line to different slots
      - Each line is encrypted and decrypted under the slot of the request that carries it. A read under another slot returns the decryption of the stored ciphertext under its own keys.
    * - Read tag reuse

@@ -9,6 +9,6 @@ run_synth = gatesyn --no-guess --allow OUT-012 --run-record $(BUILD)/logs/synth.
 # Layout: laypnr runs each stage script and stops at a dropped or guessed
 # constraint or setting; the hooks add laypnr's own end-of-stage checks
 layout_version := $(shell laypnr -version 2>&1 | head -1)
-run_layout = env FLOW_HOOKS=tools/hooks laypnr -exit -no_splash --no-guess --run-record $(BUILD)/logs/$(1).record.json flow/$(1).tcl
+run_layout = env FLOW_HOOKS=tools/hooks BUILD_DIR=$(BUILD) laypnr -exit -no_splash --no-guess --run-record $(BUILD)/logs/$(1).record.json flow/$(1).tcl
 
 tool_versions := $(synth_version) $(layout_version)

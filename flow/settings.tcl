@@ -3,6 +3,9 @@
 # Design and folders
 set design ruhr_ime
 set build_dir build/flow
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
 # Threads

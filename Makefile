@@ -13,7 +13,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/flow.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/bench.mk
 -include tests/dft.mk
 
@@ -37,10 +37,10 @@ help:
 	@echo "  make model-test       reference model tests"
 	@echo "  make vector-check     known-answer vectors against the model"
 	@echo "  make function         sign-off checks $(CI_CHECKS)"
-	@echo "  make eqcheck          placed netlist proved equal to the RTL"
+	@echo "  make equivalence      placed netlist proved equal to the RTL"
 	@echo "  make early            early sign-off of the placed design"
 	@echo "  make unit-tests       unit testbenches"
-	@echo "  make power-sources    copy the bump feed points of the grid to signoff/"
+	@echo "  make power-sources    write the bump feed points of the grid to signoff/"
 	@echo "  make bench-sim        one testbench run in the simulator (TEST=, SEED=)"
 	@echo "  make bench-verilator  one testbench run in Verilator (TEST=, SEED=)"
 
@@ -152,8 +152,8 @@ clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.png $(BUILD)/power_sources.toml $(BUILD)/STATUS.txt
 
 # Checks
-# The sign-off checks that CI runs; mutants join once the bench passes and
-# coverage at RTL freeze.
+# CI runs the sign-off checks in CI_CHECKS. Add mutants once the bench
+# passes, and coverage at RTL freeze.
 CI_CHECKS ?= lock,design,bench
 SIGNOFF_CONFIG := signoff/ruhr_ime.toml
 SIGNOFF_THREADS ?= 4

@@ -1,0 +1,30 @@
+# Placed netlist for equivalence
+
+source flow/settings.tcl
+set netlist_dir $::env(NETLIST_DIR)
+file mkdir $netlist_dir
+
+# Read the placed design
+read_db $build_dir/6_place.odb
+
+# Write the netlist as placed
+# Tap cells have no logic view, so they are left out.
+write_verilog -remove_cells $tap_cell $netlist_dir/$design.placed.v
+puts "Wrote $netlist_dir/$design.placed.v"
+
+# Write a copy without scan outputs
+# The RTL ties scan_out low and the chains exist only in the layout, so the
+# proof compares the design with these ports removed on both sides.
+set block [ord::get_db_block]
+set removed 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_out*} [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+    incr removed
+  }
+}
+if {$removed != $scan_chains} {
+  error "expected $scan_chains scan outputs, found $removed"
+}
+write_verilog -remove_cells $tap_cell $netlist_dir/$design.v
+puts "Wrote $netlist_dir/$design.v without its $removed scan outputs"

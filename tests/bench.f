@@ -1,7 +1,5 @@
 rtl/macros/fakeram7_128x64.sv
 rtl/macros/fakeram7_64x256.sv
-$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v
-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 rtl/ime_aes_dec_unit.sv
 rtl/ime_aes_enc_unit.sv
 rtl/ime_aes_inv_mix_columns.sv

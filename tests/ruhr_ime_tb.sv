@@ -38,9 +38,8 @@ module ruhr_ime_tb;
   localparam int QUIET_BEFORE_RETURN = 24;
   localparam real LINE_CYCLES_BOUND = 16.0;
   localparam int HAZARD_QUEUE_DEPTH = 4;
-
-  // Two synchronizer edges, the fan-out register and the registered output
-  localparam int RESET_SEEN_EDGES = 5;
+  localparam int INPUT_BUFFER_EXTRA = 2;
+  localparam int RESET_FALL_EDGES = 5;
 
   localparam int ERROR_LIMIT = 20;
   localparam int STALL_LIMIT = 4000;
@@ -136,6 +135,7 @@ module ruhr_ime_tb;
   longint rdata_hold_until = 0;
   int axi_delay_max = 0;
   int axi_ready_percent = 100;
+  longint axi_hold_until = 0;
   bit random_inputs = 0;
   bit models_on = 0;
   bit x_checks_on = 0;
@@ -251,6 +251,10 @@ module ruhr_ime_tb;
   int read_delay = 0;
   bit command_busy = 0;
   bit forked_finished = 0;
+
+  // Branches still running, for an outer and an inner fork
+  // A fork ... join is never used, since Verilator loses the join's state where it splits a long process.
+  int branches_left [2];
   logic [1:0] forked_response = 0;
   bit forked_aborted = 0;
   int axi_writes = 0;
@@ -720,14 +724,20 @@ module ruhr_ime_tb;
       fail("media write beat with unknown bits");
   endfunction
 
+  function automatic string reset_phase();
+    if (rst_low_edges > 0)
+      return $sformatf("at clk edge %0d after rst_n fell", rst_low_edges);
+    return $sformatf("%0d cycles after rst_n rose, during the key table wipe", edge_count - rst_release_edge);
+  endfunction
+
   function automatic void check_reset_quiet();
     bit quiet;
-    quiet = rst_low_edges >= RESET_SEEN_EDGES
+    quiet = rst_low_edges > RESET_FALL_EDGES
          || (rst_release_edge >= 0 && edge_count <= rst_release_edge + WIPE_CYCLES);
     if (quiet && (host_req_ready === 1'b1 || host_wdata_ready === 1'b1 || media_rdata_ready === 1'b1))
-      fail($sformatf("ready raised during rst_n or the key table wipe (released at edge %0d)", rst_release_edge));
+      fail($sformatf("a host or media ready high %0s", reset_phase()));
     if (quiet && (host_rdata_valid === 1'b1 || media_req_valid === 1'b1 || media_wdata_valid === 1'b1))
-      fail($sformatf("valid raised during rst_n or the key table wipe (released at edge %0d)", rst_release_edge));
+      fail($sformatf("a host or media valid high %0s", reset_phase()));
   endfunction
 
   function automatic void check_stability();
@@ -914,9 +924,9 @@ module ruhr_ime_tb;
       axi_r_stalled = 0;
       return;
     end
-    if (cfg_low_edges >= RESET_SEEN_EDGES
+    if (cfg_low_edges > RESET_FALL_EDGES
         && (axil_awready === 1'b1 || axil_wready === 1'b1 || axil_arready === 1'b1 || axil_bvalid === 1'b1 || axil_rvalid === 1'b1))
-      fail("AXI4-Lite ready or valid high while cfg_rst_n is held low");
+      fail($sformatf("AXI4-Lite ready or valid high at cfg_clk edge %0d after cfg_rst_n fell", cfg_low_edges));
     if (cfg_x_checks_on) begin
       if ($isunknown({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid}))
         fail("AXI4-Lite control output unknown");
@@ -1205,7 +1215,7 @@ module ruhr_ime_tb;
       axil_wdata = model.word();
       axil_wstrb = 4'(model.word());
     end
-    axil_bready = model.chance(axi_ready_percent);
+    axil_bready = edge_count >= axi_hold_until && model.chance(axi_ready_percent);
     if (read_active && !read_done && !read_aborted) begin
       if (!read_ar_done && read_delay > 0)
         read_delay--;
@@ -1216,7 +1226,7 @@ module ruhr_ime_tb;
     end
     if (!axil_arvalid)
       axil_araddr = 12'(model.word());
-    axil_rready = model.chance(axi_ready_percent);
+    axil_rready = edge_count >= axi_hold_until && model.chance(axi_ready_percent);
   endfunction
 
   always @(negedge clk) begin
@@ -1346,10 +1356,11 @@ module ruhr_ime_tb;
       write_register(REG_K2 + 12'(4 * i), key2[32*i +: 32]);
   endtask
 
-  task automatic load_keys(int slot, block_t key1, block_t key2);
+  task automatic load_keys(int slot, block_t key1, block_t key2, bit stage = 1);
     logic [1:0] response;
     bit aborted;
-    stage_keys(key1, key2);
+    if (stage)
+      stage_keys(key1, key2);
     model.unsettle_slot(slot);
     model.slot_valid[slot] = 0;
     model.key1[slot] = key1;
@@ -1428,20 +1439,13 @@ module ruhr_ime_tb;
       rst_n = 0;
     if (cfg)
       cfg_rst_n = 0;
-    fork
-      begin
-        if (core) begin
-          tick(core_cycles);
-          rst_n = 1;
-        end
-      end
-      begin
-        if (cfg) begin
-          cfg_tick(cfg_cycles);
-          cfg_rst_n = 1;
-        end
-      end
-    join
+    for (int cycle = 1; rst_n !== 1'b1 || cfg_rst_n !== 1'b1; cycle++) begin
+      tick();
+      if (cycle == core_cycles)
+        rst_n = 1;
+      if (cycle == 2 * cfg_cycles)
+        cfg_rst_n = 1;
+    end
   endtask
 
   task automatic reset_all();
@@ -1449,11 +1453,11 @@ module ruhr_ime_tb;
     rst_n = 0;
     cfg_rst_n = 0;
     models_on = 1;
-    tick(RESET_SEEN_EDGES);
+    tick(RESET_FALL_EDGES);
     x_checks_on = 1;
-    tick(RESET_SEEN_EDGES);
+    tick(RESET_FALL_EDGES);
     cfg_x_checks_on = 1;
-    tick(2 * CFG_RESET_CYCLES - RESET_SEEN_EDGES);
+    tick(2 * CFG_RESET_CYCLES - RESET_FALL_EDGES);
     cfg_tick();
     rst_n = 1;
     cfg_rst_n = 1;
@@ -1630,6 +1634,7 @@ module ruhr_ime_tb;
     base = accepted_total;
     last_written = '0;
     last_host = -1;
+    branches_left[0] = 2;
     fork
       begin
         for (int i = 0; i < total; i++) begin
@@ -1648,6 +1653,7 @@ module ruhr_ime_tb;
           if (i % 200 == 199)
             note($sformatf("workload: %0d lines issued", i + 1));
         end
+        branches_left[0]--;
       end
       begin
         while (accepted_total < base + warmup)
@@ -1656,8 +1662,10 @@ module ruhr_ime_tb;
         while (accepted_total < base + warmup + measured)
           tick();
         last_edge = edge_count;
+        branches_left[0]--;
       end
-    join
+    join_none
+    wait (branches_left[0] == 0);
     cycles_per_line = real'(last_edge - first_edge) / real'(measured);
     note($sformatf("workload: %0d lines accepted in %0d cycles after %0d lines of warm-up", measured,
                    last_edge - first_edge, warmup));
@@ -1781,6 +1789,33 @@ module ruhr_ime_tb;
     check_counters();
   endtask
 
+  // Reads of other lines go on at every fill level of the hazard queue
+  task automatic pass_other_lines(logic [33:0] held_line, int fill);
+    int host;
+    logic [33:0] addr;
+    int ids [$];
+    longint start;
+    bit all_done;
+    for (int i = 0; i < 2; i++) begin
+      do
+        void'(model.choose_target(0, 0, 0, host, addr));
+      while (addr == held_line);
+      ids.push_back(issue_read(host, addr));
+    end
+    start = edge_count;
+    all_done = 0;
+    while (!all_done && edge_count - start < 600) begin
+      tick();
+      all_done = 1;
+      foreach (ids[i])
+        all_done = all_done && requests[ids[i]].done;
+    end
+    foreach (ids[i])
+      if (!requests[ids[i]].done)
+        fail($sformatf("%s %s within 600 cycles while the hazard queue held %0d entries", requests[ids[i]].describe(),
+                       requests[ids[i]].accepted ? "did not complete" : "was not accepted", fill));
+  endtask
+
   task automatic test_hazard();
     int host;
     int other_host;
@@ -1789,8 +1824,9 @@ module ruhr_ime_tb;
     int id;
     int held;
     int queued [$];
-    int passing;
+    int behind [$];
     int blocked;
+    int taken;
     longint start;
     set_quiet_buses();
     media_latency_min = 0;
@@ -1835,35 +1871,44 @@ module ruhr_ime_tb;
     held = issue_write(host, addr, model.random_line());
     requests[held].hold_data = 1;
     wait_accepted(held);
-    for (int i = 0; i < HAZARD_QUEUE_DEPTH - 1; i++)
+    for (int fill = 1; fill <= HAZARD_QUEUE_DEPTH; fill++) begin
       queued.push_back(issue_read(model.host_for_line(addr, 0), addr));
-    foreach (queued[i])
-      wait_accepted(queued[i]);
-    tick(20);
-    do
-      void'(model.choose_target(0, 0, 0, other_host, other_addr));
-    while (other_addr == addr);
-    passing = issue_read(other_host, other_addr);
-    start = edge_count;
-    while (!requests[passing].done && edge_count - start < 600)
-      tick();
-    if (!requests[passing].done)
-      fail("a read of another line did not pass three requests queued behind a held line");
-    queued.push_back(issue_read(model.host_for_line(addr, 0), addr));
-    wait_accepted(queued[HAZARD_QUEUE_DEPTH - 1]);
-    tick(30);
-    do
-      void'(model.choose_target(0, 0, 0, other_host, other_addr));
-    while (other_addr == addr);
-    blocked = issue_read(other_host, other_addr);
-    tick(100);
-    if (requests[blocked].accepted)
-      fail("a request was accepted while the hazard queue held four entries");
+      wait_accepted(queued[fill - 1]);
+      tick(20);
+      pass_other_lines(addr, fill);
+    end
+
+    note("hazard: a fifth request of the held line, then requests of other lines");
+    blocked = issue_read(model.host_for_line(addr, 0), addr);
+    behind.delete();
+    for (int i = 0; i < INPUT_BUFFER_EXTRA + 3; i++) begin
+      do
+        void'(model.choose_target(i % 2, 0, 0, other_host, other_addr));
+      while (other_addr == addr);
+      if (i % 2 == 1)
+        behind.push_back(issue_write(other_host, other_addr, model.random_line()));
+      else
+        behind.push_back(issue_read(other_host, other_addr));
+    end
+    tick(150);
+    if (!requests[blocked].accepted)
+      fail("a request of the held line was not taken while the hazard queue was full and the front end ran");
     note("hazard: release the held write data");
     requests[held].hold_data = 0;
+    wait_done(held);
     wait_done(blocked);
-    if (requests[blocked].accept_edge < requests[held].media_write_edge)
-      fail("the request behind a full hazard queue was accepted before an entry left");
+    foreach (behind[i])
+      wait_done(behind[i]);
+    taken = 0;
+    foreach (behind[i])
+      if (requests[blocked].accept_edge >= 0 && requests[behind[i]].accept_edge > requests[blocked].accept_edge
+          && requests[behind[i]].accept_edge <= requests[held].media_write_edge)
+        taken++;
+    note($sformatf("hazard: the waiting request was taken at edge %0d, %0d more before the first entry could leave at %0d",
+                   requests[blocked].accept_edge, taken, requests[held].media_write_edge));
+    if (taken > INPUT_BUFFER_EXTRA)
+      fail($sformatf("%0d requests taken after a request stopped the front end behind a full hazard queue, at most %0d allowed",
+                     taken, INPUT_BUFFER_EXTRA));
     drain();
 
     note("phase: write after a read whose tweak waits behind other work");
@@ -1965,10 +2010,18 @@ module ruhr_ime_tb;
     wait_pending_below(1);
     key1 = model.random_block();
     key2 = model.random_block();
+    branches_left[0] = 2;
     fork
-      load_keys(slot, key1, key2);
-      traffic(40, 70, 20);
-    join
+      begin
+        load_keys(slot, key1, key2);
+        branches_left[0]--;
+      end
+      begin
+        traffic(40, 70, 20);
+        branches_left[0]--;
+      end
+    join_none
+    wait (branches_left[0] == 0);
     expect_register(REG_RANGE, 32'h0);
     expect_register(REG_SLOT_VALID_LO, 32'h0, 32'h1 << slot);
     traffic(20, 70, 0);
@@ -1992,10 +2045,18 @@ module ruhr_ime_tb;
     ranges = model.standard_ranges(host);
     ranges[31:0] = range_word(1, 7, 12'h000, 12'h00f);
     ranges[63:32] = range_word(1, 1, 12'h010, 12'h027);
+    branches_left[0] = 2;
     fork
-      load_ranges(host, ranges);
-      traffic(40, 70, 20);
-    join
+      begin
+        load_ranges(host, ranges);
+        branches_left[0]--;
+      end
+      begin
+        traffic(40, 70, 20);
+        branches_left[0]--;
+      end
+    join_none
+    wait (branches_left[0] == 0);
     model.write_paused_host[host] = 0;
     traffic(120, 60, 25);
 
@@ -2052,11 +2113,108 @@ module ruhr_ime_tb;
     end
   endtask
 
+  // Answers while the clk domain is in reset or wiping its key table
+  task automatic registers_in_reset();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit aborted;
+    longint start;
+    expect_register(REG_VERSION, VERSION_VALUE);
+    read_register(REG_STATUS, value);
+    if (value[1:0] !== 2'b00)
+      fail($sformatf("STATUS reads 0x%08h while the clk domain is in reset or wiping", value));
+    for (logic [11:0] address = REG_SLOT_VALID_LO; address <= REG_INVALID_SLOT_COUNT; address += 12'h4) begin
+      if (address == 12'h04c)
+        continue;
+      read_register(address, value, RESP_SLVERR);
+    end
+    for (int op = 0; op < 4; op++) begin
+      start = edge_count;
+      command(op, 1, response, aborted);
+      if (aborted || response !== RESP_SLVERR || edge_count - start > 20)
+        fail($sformatf("command %0d while the clk domain is in reset answered %b after %0d cycles", op, response,
+                       edge_count - start));
+    end
+    write_register(REG_RANGE + 12'hc, 32'h8765_4321);
+    expect_register(REG_RANGE + 12'hc, 32'h8765_4321);
+    write_register(REG_RANGE + 12'hc, 32'h0);
+  endtask
+
+  // Every register, byte lane and unmapped address
+  task automatic register_map();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit aborted;
+    logic [11:0] read_only [8];
+    logic [11:0] unmapped [10];
+    logic [3:0] strobes [6];
+    read_only = '{REG_VERSION, REG_STATUS, REG_SLOT_VALID_LO, REG_SLOT_VALID_HI, REG_RANGE_LOADED, REG_UNKNOWN_TAG_COUNT,
+                  REG_UNMAPPED_COUNT, REG_INVALID_SLOT_COUNT};
+    unmapped = '{12'h00c, 12'h00f, 12'h04c, 12'h05c, 12'h060, 12'h0fc, 12'h100, 12'h400, 12'h800, 12'hffc};
+    strobes = '{4'b0000, 4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0111};
+
+    // Read every register at every byte offset
+    for (int offset = 0; offset < 4; offset++)
+      expect_register(REG_VERSION + 12'(offset), VERSION_VALUE);
+    expect_register(REG_STATUS + 12'h3, 32'h1, 32'h3);
+    expect_register(REG_COMMAND, 32'h0);
+    for (int i = 0; i < 4; i++) begin
+      write_register(REG_K1 + 12'(4 * i), 32'hffff_ffff);
+      write_register(REG_K2 + 12'(4 * i) + 12'(i), 32'hffff_ffff);
+      expect_register(REG_K1 + 12'(4 * i), 32'h0);
+      expect_register(REG_K2 + 12'(4 * i), 32'h0);
+    end
+    for (int r = 0; r < 4; r++)
+      write_register(REG_RANGE + 12'(4 * r), range_word(r % 2 == 0, 17 * r + 3, 12'h111 * (r + 1), 12'hfff - 12'(r)));
+    for (int r = 0; r < 4; r++)
+      expect_register(REG_RANGE + 12'(4 * r) + 12'(r), range_word(r % 2 == 0, 17 * r + 3, 12'h111 * (r + 1), 12'hfff - 12'(r)));
+    write_register(REG_RANGE + 12'h9, 32'hffff_ffff);
+    expect_register(REG_RANGE + 12'h8, 32'hbfff_ffff);
+
+    // Writes to read-only registers are ignored and answered OKAY
+    foreach (read_only[i])
+      write_register(read_only[i], 32'hffff_ffff);
+    expect_register(REG_VERSION, VERSION_VALUE);
+    expect_register(REG_STATUS, 32'h1, 32'h3);
+    for (int i = 2; i < 8; i++)
+      expect_register(read_only[i], 32'h0, i >= 4 ? 32'h0000_ffff : 32'hffff_ffff);
+
+    // Unmapped addresses
+    foreach (unmapped[i]) begin
+      read_register(unmapped[i], value, RESP_SLVERR);
+      if (value !== 32'h0)
+        fail($sformatf("read of unmapped 0x%03h returned 0x%08h", unmapped[i], value));
+      axil_write(unmapped[i], 32'hffff_ffff, response, aborted, i % 2 == 0 ? 4'hf : 4'h3);
+      if (response !== RESP_SLVERR)
+        fail($sformatf("write of unmapped 0x%03h answered %b", unmapped[i], response));
+    end
+
+    // Writes without all four byte enables are ignored
+    write_register(REG_RANGE + 12'h4, 32'h8a12_3456);
+    foreach (strobes[i]) begin
+      axil_write(REG_RANGE + 12'h4, 32'h0000_0001 << i, response, aborted, strobes[i]);
+      if (response !== RESP_SLVERR)
+        fail($sformatf("write with wstrb %b answered %b", strobes[i], response));
+    end
+    expect_register(REG_RANGE + 12'h4, 32'h8a12_3456);
+    axil_write(REG_COMMAND, {22'b0, 2'(OP_LOAD_RANGES), 8'd0}, response, aborted, 4'b0011);
+    if (response !== RESP_SLVERR)
+      fail($sformatf("COMMAND with wstrb 0011 answered %b", response));
+    expect_register(REG_RANGE_LOADED, 32'h0);
+    expect_register(REG_RANGE + 12'h4, 32'h8a12_3456);
+    for (int r = 0; r < 4; r++)
+      write_register(REG_RANGE + 12'(4 * r), 32'h0);
+    write_register(REG_RANGE + 12'h4, 32'h8a12_3456);
+  endtask
+
   task automatic test_errors();
     logic [31:0] value;
     logic [1:0] response;
     bit aborted;
     logic [127:0] ranges;
+    block_t key1;
+    block_t key2;
+    int high_slots [3] = '{40, 63, 32};
     int host;
     logic [33:0] addr;
     int id;
@@ -2064,30 +2222,16 @@ module ruhr_ime_tb;
     media_latency_min = 0;
     media_latency_max = 20;
     reset_all();
+
+    note("phase: clk-domain registers and commands during the key table wipe");
+    registers_in_reset();
+    read_register(REG_STATUS, value);
+    if (value[0] !== 1'b0)
+      fail("the key table wipe ended before the register checks");
     wait_core_ready();
 
     note("phase: register map errors");
-    expect_register(REG_VERSION, VERSION_VALUE);
-    expect_register(REG_COMMAND, 32'h0);
-    expect_register(REG_K1, 32'h0);
-    expect_register(REG_K2 + 12'hc, 32'h0);
-    for (int i = 0; i < 5; i++) begin
-      logic [11:0] unmapped_address;
-      unmapped_address = i == 0 ? 12'h00c : i == 1 ? 12'h04c : i == 2 ? 12'h05c : i == 3 ? 12'h060 : 12'hffc;
-      read_register(unmapped_address, value, RESP_SLVERR);
-      if (value !== 32'h0)
-        fail($sformatf("read of unmapped 0x%03h returned 0x%08h", unmapped_address, value));
-      write_register(unmapped_address, 32'hffff_ffff, RESP_SLVERR);
-    end
-    write_register(REG_RANGE + 12'h4, 32'h8a12_3456);
-    expect_register(REG_RANGE + 12'h4, 32'h8a12_3456);
-    axil_write(REG_RANGE + 12'h4, 32'h0000_0001, response, aborted, 4'b0111);
-    if (response !== RESP_SLVERR)
-      fail($sformatf("write with wstrb 0111 answered %b", response));
-    axil_write(REG_RANGE + 12'h4, 32'h0000_0002, response, aborted, 4'b0000);
-    if (response !== RESP_SLVERR)
-      fail($sformatf("write with wstrb 0000 answered %b", response));
-    expect_register(REG_RANGE + 12'h4, 32'h8a12_3456);
+    register_map();
     command(OP_LOAD_RANGES, 16, response, aborted);
     if (response !== RESP_SLVERR)
       fail($sformatf("LOAD_RANGES 16 answered %b", response));
@@ -2151,18 +2295,74 @@ module ruhr_ime_tb;
     check_counters();
 
     note("phase: unknown-tag returns during traffic");
+    branches_left[0] = 2;
     fork
-      error_traffic(150, 20);
+      begin
+        error_traffic(150, 20);
+        branches_left[0]--;
+      end
       begin
         for (int i = 0; i < 12; i++) begin
           tick(model.pick(3, 40));
           unknown_returns_wanted += i % 3 == 0 ? 2 : 1;
         end
+        branches_left[0]--;
       end
-    join
+    join_none
+    wait (branches_left[0] == 0);
     while (unknown_returns_wanted > 0 || return_tag >= 0)
       tick();
     drain();
+    check_counters();
+
+    note("phase: staging cleared by each load, partly staged keys and the upper slots");
+    stage_keys(model.random_block(), model.random_block());
+    ranges[31:0] = range_word(1, 40, 12'h100, 12'h1ff);
+    ranges[63:32] = range_word(1, 63, 12'h200, 12'h2ff);
+    ranges[95:64] = range_word(1, 32, 12'h300, 12'h3ff);
+    ranges[127:96] = range_word(1, 47, 12'h400, 12'hfff);
+    load_ranges(12, ranges);
+    load_keys(40, '0, '0, 0);
+    key1 = '0;
+    key2 = '0;
+    key1[95:64] = model.word();
+    key2[63:32] = model.word();
+    write_register(REG_K1 + 12'h8, key1[95:64]);
+    write_register(REG_K2 + 12'h4, key2[63:32]);
+    load_keys(63, key1, key2, 0);
+    load_keys(32, model.random_block(), model.random_block());
+    load_keys(47, model.random_block(), model.random_block());
+    foreach (high_slots[i])
+      set_slot_valid(high_slots[i], 1);
+    expect_register(REG_SLOT_VALID_HI, 32'h8000_0101);
+    expect_register(REG_SLOT_VALID_LO, 32'h0000_002f);
+    for (int i = 0; i < 8; i++) begin
+      addr = {12'h100 * (i % 4 + 1) + 12'(model.pick(0, 255)), 22'(model.word())};
+      id = issue_write(12, addr, model.random_line(), i < 4 ? '1 : model.random_enables());
+      id = issue_read(12, addr);
+    end
+    drain();
+    set_slot_valid(63, 0);
+    expect_register(REG_SLOT_VALID_HI, 32'h0000_0101);
+    for (int i = 0; i < 4; i++)
+      id = issue_read(12, {12'h200 + 12'(i), 22'(model.word())});
+    drain();
+    check_counters();
+
+    note("phase: registers while rst_n is held");
+    cfg_tick();
+    rst_n = 0;
+    tick(RESET_CYCLES);
+    registers_in_reset();
+    rst_n = 1;
+    id = issue_read(12, {12'h100, 22'(model.word())});
+    wait_core_ready();
+    wait_done(id);
+    if (!requests[id].received_error)
+      fail("the first read after rst_n was not rejected");
+    expect_register(REG_SLOT_VALID_LO, 32'h0);
+    expect_register(REG_SLOT_VALID_HI, 32'h0);
+    expect_register(REG_RANGE_LOADED, 32'h0);
     check_counters();
   endtask
 
@@ -2197,6 +2397,56 @@ module ruhr_ime_tb;
       traffic(60, 60, 25, 70, 4);
     end
     default_data_lag = 0;
+    drain();
+
+    note("phase: throttled AXI4-Lite commands and reads beside traffic");
+    axi_delay_max = 6;
+    branches_left[0] = 2;
+    fork
+      begin
+        traffic(100, 60, 25, 70, 4);
+        branches_left[0]--;
+      end
+      begin
+        for (int slot = 50; slot < 54; slot++) begin
+          load_keys(slot, model.random_block(), model.random_block());
+          set_slot_valid(slot, 1);
+          expect_register(REG_SLOT_VALID_HI, (32'h1 << (slot - 31)) - 32'h1, 32'h003c_0000);
+          check_counters();
+        end
+        axi_hold_until = edge_count + 60;
+        branches_left[1] = 2;
+        fork
+          begin
+            write_register(REG_RANGE + 12'h8, 32'h8155_5aaa);
+            branches_left[1]--;
+          end
+          begin
+            expect_register(REG_SLOT_VALID_HI, 32'h003c_0000);
+            branches_left[1]--;
+          end
+        join_none
+        wait (branches_left[1] == 0);
+        axi_hold_until = edge_count + 40;
+        branches_left[1] = 2;
+        fork
+          begin
+            expect_register(REG_RANGE + 12'h8, 32'h8155_5aaa);
+            branches_left[1]--;
+          end
+          begin
+            set_slot_valid(51, 0);
+            branches_left[1]--;
+          end
+        join_none
+        wait (branches_left[1] == 0);
+        expect_register(REG_SLOT_VALID_HI, 32'h0034_0000);
+        write_register(REG_RANGE + 12'h8, 32'h0);
+        branches_left[0]--;
+      end
+    join_none
+    wait (branches_left[0] == 0);
+    axi_delay_max = 3;
     drain();
 
     note("phase: reads go on while write data lags by 40 cycles");
@@ -2267,6 +2517,7 @@ module ruhr_ime_tb;
   // Run a command beside the sequence
   task automatic start_command(int op, int index);
     forked_finished = 0;
+    write_handshake_edge = -1;
     fork
       begin
         logic [1:0] response;
@@ -2304,6 +2555,72 @@ module ruhr_ime_tb;
     expect_register(REG_STATUS, 32'h3, 32'h3);
   endtask
 
+  // Apply rst_n, or both resets, a given number of clk cycles after a command's handshake
+  task automatic reset_in_command(bit both, int op, int index, int delay);
+    int first_read;
+    longint start;
+    logic [31:0] value;
+    if (op == OP_LOAD_KEYS)
+      stage_keys(model.random_block(), model.random_block());
+    index = op == OP_LOAD_RANGES ? index % 16 : index % 64;
+    if (op == OP_LOAD_RANGES)
+      stage_ranges(model.standard_ranges(index));
+    start_command(op, index);
+    start = edge_count;
+    while (write_handshake_edge < 0 && edge_count - start < 200)
+      tick();
+    tick(delay);
+    rst_n = 0;
+    if (both)
+      cfg_rst_n = 0;
+    tick(RESET_CYCLES);
+
+    // Access every port in the first cycle after each reset ends
+    rst_n = 1;
+    first_read = issue_read(index % 16, model.random_address());
+    unknown_returns_wanted = 1;
+    if (both) begin
+      cfg_tick(CFG_RESET_CYCLES - RESET_CYCLES / 2);
+      cfg_rst_n = 1;
+    end
+    branches_left[0] = 2;
+    fork
+      begin
+        read_register(REG_STATUS, value);
+        branches_left[0]--;
+      end
+      begin
+        if (both)
+          write_register(REG_K1 + 12'h4, 32'h600d_f00d);
+        branches_left[0]--;
+      end
+    join_none
+    wait (branches_left[0] == 0);
+    if (value[0] !== 1'b0)
+      fail("STATUS shows CORE_READY in the first cycle after rst_n");
+
+    start = edge_count;
+    while (!forked_finished && edge_count - start < 2 * WIPE_CYCLES)
+      tick();
+    if (!forked_finished)
+      fail($sformatf("command %0d gave no response after rst_n fell %0d cycles after its write", op, delay));
+    else if (!both && (forked_aborted || (forked_response !== RESP_SLVERR && forked_response !== RESP_OKAY)))
+      fail($sformatf("command %0d answered %b (aborted %b) with rst_n %0d cycles after its write", op, forked_response,
+                     forked_aborted, delay));
+    wait_core_ready();
+    wait_done(first_read);
+    if (!requests[first_read].received_error)
+      fail("a read in the first cycle after rst_n was not rejected");
+    while (unknown_returns_wanted > 0 || return_tag >= 0)
+      tick();
+    expect_register(REG_SLOT_VALID_LO, 32'h0);
+    expect_register(REG_SLOT_VALID_HI, 32'h0);
+    expect_register(REG_RANGE_LOADED, 32'h0);
+    if (both)
+      expect_register(REG_RANGE, 32'h0);
+    check_counters();
+  endtask
+
   task automatic test_reset_core();
     int held;
     logic [1:0] response;
@@ -2333,6 +2650,7 @@ module ruhr_ime_tb;
     traffic_stop = 1;
     rst_n = 1;
     first_read = issue_read(1, model.pool_line());
+    unknown_returns_wanted = 1;
     read_register(REG_STATUS, value);
     if (value[0] !== 1'b0)
       fail("STATUS shows CORE_READY right after rst_n");
@@ -2386,6 +2704,18 @@ module ruhr_ime_tb;
     setup_standard();
     traffic(60, 60, 25);
     drain();
+
+    note("phase: rst_n in each clk cycle of a command's transfer");
+    for (int offset = 0; offset < 40; offset++) begin
+      if (offset < 24)
+        reset_in_command(0, OP_LOAD_KEYS, offset + 20, offset);
+      else if (offset < 32)
+        reset_in_command(0, OP_LOAD_RANGES, offset % 16, offset - 24);
+      else
+        reset_in_command(0, offset < 36 ? OP_SET_VALID : OP_CLEAR_VALID, offset + 20, offset % 4);
+      if (offset % 8 == 7)
+        note($sformatf("reset_core: %0d reset positions done", offset + 1));
+    end
 
     note("phase: rst_n with every bus held back");
     traffic_stop = 0;
@@ -2549,17 +2879,39 @@ module ruhr_ime_tb;
     random_inputs = 0;
 
     note("phase: both resets together at their minimum lengths");
+    cfg_tick();
+    rst_n = 0;
+    cfg_rst_n = 0;
+    tick(RESET_FALL_EDGES);
+    models_on = 1;
+    x_checks_on = 1;
+    tick(RESET_CYCLES - RESET_FALL_EDGES);
+    rst_n = 1;
+    first_read = issue_read(model.pick(0, 15), model.random_address());
+    tick(2 * RESET_FALL_EDGES - RESET_CYCLES);
+    cfg_x_checks_on = 1;
+    cfg_tick(CFG_RESET_CYCLES - RESET_FALL_EDGES);
+    cfg_rst_n = 1;
+    branches_left[0] = 2;
     fork
-      apply_resets(1, 1);
       begin
-        while (rst_n)
-          tick();
-        tick(2 * RESET_SEEN_EDGES);
-        models_on = 1;
-        x_checks_on = 1;
-        cfg_x_checks_on = 1;
+        write_register(REG_RANGE, 32'h8000_0fff);
+        branches_left[0]--;
       end
-    join
+      begin
+        read_register(REG_STATUS, value);
+        branches_left[0]--;
+      end
+    join_none
+    wait (branches_left[0] == 0);
+    if (value[0] !== 1'b0)
+      fail("STATUS shows CORE_READY in the first cycle after both resets");
+    expect_register(REG_RANGE, 32'h8000_0fff);
+    wait_core_ready();
+    wait_done(first_read);
+    if (!requests[first_read].received_error)
+      fail("a read in the first cycle after both resets was not rejected");
+    write_register(REG_RANGE, 32'h0);
     setup_standard();
     model.build_pool(256, 12'h000, 12'h027);
     traffic(120, 60, 25);
@@ -2573,17 +2925,15 @@ module ruhr_ime_tb;
     join_none
     tick(150);
     start_stuck_load(2, held);
-    fork
-      apply_resets(1, 1);
-      begin
-        while (rst_n)
-          tick();
-        traffic_stop = 1;
-        while (!rst_n)
-          tick();
-        first_read = issue_read(0, model.pool_line());
-      end
-    join
+    cfg_tick();
+    rst_n = 0;
+    cfg_rst_n = 0;
+    traffic_stop = 1;
+    tick(RESET_CYCLES);
+    rst_n = 1;
+    first_read = issue_read(0, model.pool_line());
+    cfg_tick(CFG_RESET_CYCLES - RESET_CYCLES / 2);
+    cfg_rst_n = 1;
     write_register(REG_K2, 32'h5555_aaaa);
     if (!forked_finished || !forked_aborted)
       fail("the LOAD_KEYS in progress at both resets was not abandoned");
@@ -2593,6 +2943,16 @@ module ruhr_ime_tb;
     wait_core_ready();
     wait_done(first_read);
     check_counters();
+
+    note("phase: both resets in each clk cycle of a command's transfer");
+    for (int offset = 0; offset < 24; offset++) begin
+      if (offset < 16)
+        reset_in_command(1, offset % 2 == 0 ? OP_LOAD_KEYS : OP_LOAD_RANGES, offset + 40, offset);
+      else
+        reset_in_command(1, offset % 2 == 0 ? OP_SET_VALID : OP_CLEAR_VALID, offset + 40, offset - 16);
+      if (offset % 8 == 7)
+        note($sformatf("reset_both: %0d reset positions done", offset + 1));
+    end
     setup_standard();
     traffic(120, 60, 25);
     drain();

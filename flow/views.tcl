@@ -1,0 +1,57 @@
+# Hand-off views of one corner
+
+source flow/stage.tcl
+source flow/backend.tcl
+set_thread_count $stage_threads
+set corner $::env(VIEW_CORNER)
+if {$corner ni $view_corners} {
+  error "VIEW_CORNER is '$corner', not one of $view_corners"
+}
+write_status "views $corner: start"
+run_hook views
+
+# Load one corner alone
+# With several corners loaded, a view can take another corner's clock-to-output
+# times, which hides hold misses at the top level.
+read_corner_libraries [list $corner]
+read_db $final_dir/$design.odb
+file mkdir $views_dir
+
+# Constrain without port drivers
+# The driving cell on the inputs would count into every arc of the model,
+# the clock port's too, so the model is made from a copy of the SDC without it.
+set channel [open $func_sdc r]
+set text [read $channel]
+close $channel
+set kept {}
+set dropped 0
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*set_driving_cell\M} $line]} {
+    incr dropped
+    continue
+  }
+  lappend kept $line
+}
+if {!$dropped} {
+  error "$func_sdc has no set_driving_cell line to leave out"
+}
+set view_sdc $views_dir/${design}_views.sdc
+set channel [open $view_sdc w]
+puts $channel "# $func_sdc without its port drivers, written by flow/views.tcl"
+puts -nonewline $channel [join $kept "\n"]
+close $channel
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
+read_spef $final_dir/$design.spef
+
+# Write the timing model
+write_timing_model -corner $corner -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+puts "Timing model of $corner written to $views_dir/${design}_$corner.lib"
+
+# Write the abstract once, from the slow corner's session
+if {$corner eq [lindex $view_corners 0]} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  puts "Abstract written to $views_dir/$design.lef"
+}
+write_status "views $corner: done"

@@ -51,7 +51,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # Align macro pins with the routing tracks
 # fakeram pins sit on M4 at a 0.048 um pitch. Column macros keep them on the
-# M4 tracks, and the turned key table puts them under the M5 tracks that
+# M4 tracks; a turned key table would put them under the M5 tracks that
 # leave it southwards.
 proc snap_to_track {value offset pitch} {
   expr {$offset + round(($value - $offset) / $pitch) * $pitch}

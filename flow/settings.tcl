@@ -60,10 +60,10 @@ set row_height 0.270
 set site_width 0.054
 
 # Macro placement
-# The key table stands turned with its pins facing south. Its M4 supply
-# stripes then run north-south, where the M5 straps cannot cross them, so
-# its macro grid joins them to the M6 straps through stacked vias; the grid
-# stage's connectivity check passes with every stripe reached.
+# The key table stands unturned on the north edge, pins facing west. Turned
+# with its pins south, its M4 supply stripes ran beside the signal pins and
+# the router found no legal access to 267 of them (DRT-0073, and 604 shorts
+# once the pins were put on the track grid).
 set macro_halo 3.0
 set macro_gap 3.0
 set macro_west {*u_wbuf_even_ram*u_macro *u_tracker_ram*u_macro}
@@ -71,7 +71,7 @@ set macro_east {*u_wbuf_odd_ram*u_macro *u_wbuf_enable_ram*u_macro}
 set macro_north {*u_key_ram*u_macro}
 set macro_west_orient MY
 set macro_east_orient R0
-set macro_north_orient R90
+set macro_north_orient R0
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_R

@@ -145,7 +145,7 @@ set tolerance 0.05
 foreach {patterns orient face edge} [list \
   $macro_west $macro_west_orient east west \
   $macro_east $macro_east_orient west east \
-  $macro_north $macro_north_orient south north] {
+  $macro_north $macro_north_orient west north] {
   set previous_bottom [microns [$core yMax]]
   foreach pattern $patterns {
     set inst [find_macro $pattern]

@@ -141,6 +141,11 @@ foreach pattern $macro_north {
   } else {
     set y [snap_to_track [expr {$y + [pin_offset $inst y]}] 0.012 0.048]
     set y [expr {$y - [pin_offset $inst y]}]
+
+    # Step down a track where the snap lifted it past the core
+    while {$y + $height > $core_top} {
+      set y [expr {$y - 0.048}]
+    }
   }
   place_at $inst $x $y $macro_north_orient
 }

@@ -12,9 +12,9 @@ Modules
    * - Module
      - Job
    * - ``ime_host_port``
-     - Two-entry request buffer, a two-beat write data buffer, two read line entries with their blocks and T0, the read data register and the error reply queue.
+     - Two-entry request buffer that keeps each request's epoch and key table state from its acceptance, the accepted-line count, a two-beat write data buffer, two read line entries with their blocks and T0, the read data register and the error reply queue.
    * - ``ime_front_end``
-     - Range lookup on key table port 3, slot check, epoch sample, write-buffer line allocation, and release of reads and writes. It holds ``ime_hazard_queue``.
+     - Range lookup on key table port 3, slot check, write-buffer line allocation, and release of reads and writes. It holds ``ime_hazard_queue``.
    * - ``ime_hazard_queue``
      - A 12-bit hash and a valid bit for each of the 64 buffer lines, and the four-entry hazard queue.
    * - ``ime_tweak_path``
@@ -26,33 +26,37 @@ Modules
    * - ``ime_write_buffer``
      - ``u_wbuf_even_ram``, ``u_wbuf_odd_ram`` and ``u_wbuf_enable_ram`` with their arbiters, the line free list, the write data queue and the start queue. It holds ``ime_write_merge`` and ``ime_write_encrypt``.
    * - ``ime_write_merge``
-     - The merge buffer of one partial line.
+     - The merge buffer of one partial line, reserved from the line's media read until its write back.
    * - ``ime_write_encrypt``
      - Two media write staging entries. One line is loaded into the encrypt units while the other finishes and is sent as a media write request and two beats.
    * - ``ime_media_port``
-     - Two-beat read data buffer, the media read queue, the request register with its arbiter and the write data register.
+     - Two-beat read data buffer, the media read queue, the partial read queue, the request register with its arbiter and the write data register.
    * - ``ime_unit_scheduler``
      - Placement of blocks on the round units of one direction, with the lane muxes that one or three units need.
    * - ``ime_skid_buffer``, ``ime_beat_pair_buffer``, ``ime_fifo``, ``ime_free_list``, ``ime_alpha_step``
-     - Shared building blocks.
+     - Common building blocks. The entries of the buffers and queues are held on gated clocks.
 
 The SRAM macros sit at ``u_write_buffer/u_wbuf_even_ram/u_macro``, ``u_write_buffer/u_wbuf_odd_ram/u_macro``, ``u_write_buffer/u_wbuf_enable_ram/u_macro`` and ``u_read_tracker/u_tracker_ram/u_macro``. The round units are ``g_round[u].u_enc_unit`` and ``g_round[u].u_dec_unit``.
 
 Front end
 ---------
 
-The front end takes one request at a time through four steps. In the first it reads the host's range word on port 3, in the second it compares the address with the four ranges and forms the 12-bit hash of the line index (bits 11 to 0, 23 to 12 and 33 to 24 folded by xor), and in the third it picks the first hit and compares the hash with every held buffer line. In the fourth cycle it reads the slot valid bit and the epoch and accepts the request, so a key command that clears the slot and flips the epoch either counts the line in the old epoch or rejects it. A request therefore takes four cycles, and a new one can start in the cycle after acceptance.
+A request is accepted at its handshake on the host request port. The request buffer stores with it the epoch, the 64 slot valid bits and its host's range-loaded bit of that cycle, and the host port counts the line in that epoch one edge later.
 
-If the host's range-loaded bit fell at any time between the range read and acceptance, the range word may be stale, so the request is looked up again. A request whose range-loaded bit is clear at acceptance is unmapped.
+The front end takes one request at a time from the request buffer through four steps. In the first it reads the host's range word on port 3, in the second it compares the address with the four ranges and forms the 12-bit hash of the line index (bits 11 to 0, 23 to 12 and 33 to 24 folded by xor), and in the third it picks the first hit and compares the hash with every held buffer line. In the fourth it checks the slot valid bit and the range-loaded bit that the request brought along and places the request. A request therefore takes four cycles, and a new one can start in the cycle after it is placed.
 
-At acceptance a read goes to the tweak path, a write takes a buffer line and a place in the write data queue and goes to the start queue, and a request behind a held line goes to the hazard queue. Rejected reads go to the error reply queue, and rejected writes take a place in the write data queue marked as dropped. The front end stalls when the queue that the request needs is full, when no buffer line is free for a write, or when a released hazard entry uses the same exit in that cycle.
+Because a request is judged by the state of its acceptance cycle, a key command that lands while it waits in the request buffer or the front end leaves its outcome unchanged. SET_VALID and CLEAR_VALID apply to requests accepted after them. LOAD_KEYS and LOAD_RANGES count the request in the old epoch, so they write their words only after it has left, and its range lookup and key reads still see the old words. The key loader skips the counters in the cycle after the flip, since a line accepted at the flip edge is counted one edge later.
+
+Once placed, a read goes to the tweak path, a write takes a buffer line and a place in the write data queue and goes to the start queue, and a request behind a held line goes to the hazard queue. Rejected reads go to the error reply queue, and rejected writes take a place in the write data queue marked as dropped. The front end stalls when the queue that the request needs is full, when no buffer line is free for a write, or when a released hazard entry uses the same exit in that cycle. The start queue is as deep as the write data queue, so writes that wait for their data stop the front end only when the write data queue is full.
+
+While the hazard queue is full, requests to other lines still pass. The first request that must wait stops the front end with that request held. The request buffer then takes two more, and ``host_req_ready`` stays low until an entry leaves and the held request moves into the queue.
 
 Hazard queue
 ------------
 
-Each buffer line has a hash that is valid from the write's acceptance until its media write request is accepted. A new request matches when its hash equals a valid line hash or the hash of a queued entry. A matching request enters the queue with a 64-bit mask of the lines that it matched, and a line's bit is cleared in every mask when its media write request is accepted. In each cycle the oldest entry whose mask is empty leaves, ahead of any new request. Masks only ever shrink, and a younger entry of the same hash matched every line that an older one still waits for, so the rule keeps one line's requests in order without comparing entries with each other.
+Each buffer line has a hash that is valid from the write's placement until its media write request is accepted. A new request matches when its hash equals a valid line hash or the hash of a queued entry. A matching request enters the queue with a 64-bit mask of the lines that it matched, and a line's bit is cleared in every mask when its media write request is accepted. In each cycle the oldest entry whose mask is empty leaves, ahead of any new request. Masks only ever shrink, and a younger entry of the same hash matched every line that an older one still waits for, so the rule keeps one line's requests in order without comparing entries with each other.
 
-A write never overtakes an older read of its line on media request. A read leaves the front end before any later write of its line can start, tweaks complete in the order of their requests, and T0 results reach the tracker in that order, so the read is in the media read queue before the write's T0 is stored. The media request arbiter serves that queue ahead of writes.
+A write never overtakes an older read of its line on media request. A read leaves the front end before any later write of its line can start, tweaks complete in the order of their requests, and T0 results reach the tracker in that order, so the read is in the media read queue before the write's T0 is stored. The media request arbiter serves that queue ahead of partial reads and writes.
 
 Reads
 -----
@@ -92,7 +96,7 @@ Beat 0 of a write waits in the write data buffer while its byte enables are writ
 
 A full write's T0 goes into the tracker word of its tag, and the tag enters the encrypt-ready queue. The write encryption takes a free staging entry, reads the tracker word, then K1 at 3s on port 2 and both data halves, and loads the four blocks xored with their tweaks. The ciphertext is collected in the same registers that held the plaintext, the tag is freed, and the line is sent as one media write request and two beats. The next line is loaded into the other entry meanwhile, so a write's 20 cycles in the units do not hold up the next one. Entries are sent in the order in which they were loaded. The buffer line and its hash are freed when the media write request is accepted.
 
-A partial write's T0 also goes into the tracker, and its media read is queued like a read's. Its return reserves the merge buffer instead of a line entry. The merge buffer reads both data halves and both enable words of the line while the old blocks are in the decrypt units, merges each old block as it arrives, and writes the merged line back. The tag then goes to write encryption, which runs as for a full write, so a partial line keeps its tag and T0 until it has been encrypted.
+A partial write's T0 also goes into the tracker, and its media read waits in the partial read queue. The arbiter issues it only when the merge buffer is free, and issuing it reserves the buffer until the merged line is written back, so one partial line at a time has its media read out. Its return therefore starts as soon as beat 0 is in, as a read's does, and a partial line never holds up the return of a later read. The merge buffer reads both data halves and both enable words of the line while the old blocks are in the decrypt units, merges each old block as it arrives, and writes the merged line back. The tag then goes to write encryption, which runs as for a full write, so a partial line keeps its tag and T0 until it has been encrypted.
 
 Round unit scheduling
 ---------------------
@@ -151,13 +155,15 @@ Enable word {line, beat} holds that beat's 32 byte enables in bits 31 to 0. Bits
    * - Hazard queue
      - 4
    * - Start queue (released writes)
-     - 4
+     - 16
    * - Tweak request queue
      - 4
    * - T0 result entries
      - 2
    * - Media read queue
      - 4
+   * - Partial read queue
+     - 2
    * - Encrypt-ready queue
      - 4
    * - Error reply queue
@@ -231,7 +237,7 @@ In the mix of two reads to one full write, 48 cycles carry 9 key table reads, 6 
 Lines in flight
 ---------------
 
-Every accepted request, rejected ones included, pulses ``line_accept`` with the epoch sampled in its acceptance cycle, and carries that epoch to the point where it leaves.
+The host port pulses ``line_accept`` one edge after each handshake, with the epoch of the handshake cycle. Every request, rejected ones included, carries that epoch to the point where it leaves.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +254,7 @@ Every accepted request, rejected ones included, pulses ``line_accept`` with the 
 Special cases
 -------------
 
-A return whose tag is not outstanding is taken, both beats are discarded and ``unknown_tag_event`` pulses once. While a partial write's return waits for the merge buffer, or a read's return for a line entry, the read data buffer stays full and ``media_rdata_ready`` stays low.
+A return whose tag is not outstanding is taken, both beats are discarded and ``unknown_tag_event`` pulses once. While a read's return waits for a line entry, the read data buffer stays full and ``media_rdata_ready`` stays low. A partial line's return never waits, because its merge buffer was reserved when its media read was issued.
 
 Tweaks never take a unit whose own write block is waiting, so a tweak cannot hold a write block back by a whole turn. Key registers in the core are cleared after their last load. They are the K2 in the tweak load register, round key 10 in the read return path and K1 in write encryption.
 
@@ -265,13 +271,13 @@ The unit testbench ``tests/unit/ime_core_tb.sv`` drives ``ruhr_ime`` through all
      - Uncontended read latency
      - Cycles per line, 2:1 mix
    * - ROUND_UNITS = 2, simulator
-     - 1 to 6
+     - 1 to 3
      - 24
-     - 13.4 to 13.5
+     - 13.5 to 13.6
    * - ROUND_UNITS = 2, Verilator
      - 1, 2
      - 24
-     - 13.5
+     - 13.4 to 13.5
    * - ROUND_UNITS = 1, simulator
      - 1, 2
      - 44
@@ -279,10 +285,10 @@ The unit testbench ``tests/unit/ime_core_tb.sv`` drives ``ruhr_ime`` through all
    * - ROUND_UNITS = 3, simulator
      - 1, 2
      - 24
-     - 11.5
+     - 11.5 to 11.6
 
-Each run has a directed sequence on one line (full and partial writes and reads of three slots, an invalid slot and two unmapped hosts), 600 random requests over 12 lines with back-pressure on every bus and injected unknown-tag returns, eight uncontended reads, 300 lines of the 2:1 mix on distinct lines, a key reload, and an ``rst_n`` pulse of 8 cycles in the middle of 200 random requests followed by 200 more. It also checks that no control output is unknown once the wipe is done, which the simulator can see because it runs in four states.
+Each run has a directed sequence on one line (full and partial writes and reads of three slots, an invalid slot and two unmapped hosts), 600 random requests over 12 lines with back-pressure on every bus and injected unknown-tag returns, eight uncontended reads, 300 lines of the 2:1 mix on distinct lines, and a key reload. It then holds media requests so that a write keeps its buffer line, fills the hazard queue with four reads of that line, and checks that five reads of other lines are still taken, that a sixth read of the line stops the front end with at most two more requests taken, and that ``host_req_ready`` stays low. With the front end stopped it issues CLEAR_VALID and, in a second round, LOAD_KEYS on the slot of the waiting requests, and checks that these requests are served under the slot's state and keys from their acceptance and that LOAD_KEYS answers only after they have left. The run ends with an ``rst_n`` pulse of 8 cycles in the middle of 200 random requests followed by 200 more. It also checks that no control output is unknown once the wipe is done, which the simulator can see because it runs in four states. These checks fail on a front end that judges requests by the valid bits of the cycle in which it checks them, and on one that stops whenever the hazard queue is full.
 
-At ROUND_UNITS = 2 the 2:1 mix is limited by the encrypt units, which carry 7 blocks for every 3 lines and are busy in about 84% of their slot-cycles at 13.4 cycles per line. A burstier mix of two writes and four reads, on random hosts with media latencies from 20 to 200 cycles, gave 14.2 cycles per line in one further run.
+At ROUND_UNITS = 2 the 2:1 mix is limited by the encrypt units, which carry 7 blocks for every 3 lines and are busy in about 84% of their slot-cycles at 13.4 cycles per line. The top-level testbench's sustained mix, spread over hosts, lines and slots, measured 14.1 to 14.2 cycles per line at seeds 1 to 3.
 
-Trial synthesis of the whole slice at ROUND_UNITS = 2 gave 55,828 cells with 12,627 registers, 9,049 of the registers in the core, and met 1111 ps with 4 ps to spare by the synthesis estimate of the layout. The latest paths of that estimate are in the round units and the key loader, not in the core. No layout has been run on this RTL yet, and the testbench does not cover ``cfg_rst_n`` alone, scan, or a reset in each cycle of a transfer between the clocks.
+Trial synthesis of the whole slice at ROUND_UNITS = 2 gave 56,036 cells with 13,480 registers, 9,903 of the registers in the core, and met 1111 ps with no time to spare by the synthesis estimate of the layout. The latest path of that estimate lies in the key loader's key expansion, not in the core. The request state kept from acceptance, the partial read queue and the 16-entry start queue take 853 registers and 2,755 cells, and holding the entries of every queue on gated clocks saves 2,547 cells. No layout has been run on this RTL yet, and the testbench does not cover ``cfg_rst_n`` alone, scan, or a reset in each cycle of a transfer between the clocks.

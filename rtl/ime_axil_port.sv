@@ -220,7 +220,7 @@ module ime_axil_port (
       end else if (write_word[3:2] == 2'd2) begin
         staged_k2[32 * write_word[1:0] +: 32] <= write_value;
       end else begin
-        staged_ranges[32 * write_word[1:0] +: 32] <= write_value;
+        staged_ranges[32 * write_word[1:0] +: 32] <= {write_value[31], 1'b0, write_value[29:0]};
       end
     end
   end

@@ -6,6 +6,7 @@ module ime_fifo #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
   input  logic                     push,
   input  logic [WIDTH-1:0]         push_data,
   input  logic                     pop,
@@ -18,6 +19,7 @@ module ime_fifo #(
   localparam int POINTER_WIDTH = $clog2(DEPTH);
 
   logic [WIDTH-1:0]         storage [DEPTH];
+  logic [DEPTH-1:0]         entry_clk;
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
 
@@ -38,11 +40,23 @@ module ime_fifo #(
     end
   end
 
-  // Store the entries
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_pointer] <= push_data;
+  // Hold the entries on gated clocks
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    ime_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (push & (write_pointer == POINTER_WIDTH'(entry))),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[entry])
+    );
+
+    logic [WIDTH-1:0] held_data;
+
+    always_ff @(posedge entry_clk[entry]) begin
+      held_data <= push_data;
     end
+
+    assign storage[entry] = held_data;
   end
 
   assign head_data = storage[read_pointer];

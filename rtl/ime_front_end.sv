@@ -11,6 +11,9 @@ module ime_front_end (
   input  logic [3:0]    request_host,
   input  logic [7:0]    request_tag,
   input  logic [33:0]   request_addr,
+  input  logic          request_epoch,
+  input  logic          request_loaded,
+  input  logic [63:0]   request_slot_valid,
   output logic          request_pop,
 
   // range lookup on key table port 3
@@ -19,14 +22,7 @@ module ime_front_end (
   input  logic          range_grant,
   input  logic [127:0]  key_read_data,
 
-  // key table and epoch state
-  input  logic [63:0]   slot_valid,
-  input  logic [15:0]   range_loaded,
-  input  logic          epoch,
-
-  // accounting and events
-  output logic          line_accept,
-  output logic          line_accept_epoch,
+  // events
   output logic          unmapped_event,
   output logic          invalid_slot_event,
 
@@ -76,18 +72,21 @@ module ime_front_end (
     LOOKUP,
     RANGE,
     MATCH,
-    ACCEPT
+    CHECK
   } state_t;
 
   state_t          state;
 
   // request under lookup
+  logic            held_clk;
   logic            held_write;
   logic [3:0]      held_host;
   logic [7:0]      held_tag;
   logic [33:0]     held_addr;
+  logic            held_epoch;
+  logic            held_loaded;
+  logic [63:0]     held_slot_valid;
   logic [11:0]     held_hash;
-  logic            range_dropped;
 
   // lookup results
   logic [3:0]      range_hit;
@@ -96,23 +95,20 @@ module ime_front_end (
   logic [5:0]      held_slot;
   logic [63:0]     held_mask;
 
-  // acceptance
+  // check and placement
   logic [63:0]     free_onehot;
   logic [63:0]     probe_mask;
   logic            probe_queued;
   logic            queue_full;
-  logic            loaded;
-  logic            stale;
   logic            mapped;
   logic            slot_ok;
   logic            hazard;
   logic            fire;
-  logic            redo;
   logic            take_next;
-  logic            accept_queue;
-  logic            accept_start;
+  logic            place_queue;
+  logic            place_start;
   logic            want_dispatch;
-  logic            accept_write;
+  logic            write_room;
 
   // hazard queue release
   logic                     release_valid;
@@ -130,7 +126,7 @@ module ime_front_end (
 
   assign free_onehot = line_free_valid ? (64'd1 << line_free_line) : 64'd0;
 
-  // Step through lookup, match and acceptance
+  // Step through lookup, match and check
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
@@ -150,12 +146,10 @@ module ime_front_end (
           state <= MATCH;
         end
         MATCH: begin
-          state <= ACCEPT;
+          state <= CHECK;
         end
-        ACCEPT: begin
-          if (redo) begin
-            state <= LOOKUP;
-          end else if (fire) begin
+        CHECK: begin
+          if (fire) begin
             state <= request_valid ? LOOKUP : IDLE;
           end
         end
@@ -167,32 +161,32 @@ module ime_front_end (
   end
 
   // Take the next request from the host port
-  assign take_next = request_valid & ((state == IDLE) | ((state == ACCEPT) & fire));
+  assign take_next = request_valid & ((state == IDLE) | ((state == CHECK) & fire));
   assign request_pop = take_next;
 
-  always_ff @(posedge clk) begin
-    if (take_next) begin
-      held_write <= request_write;
-      held_host <= request_host;
-      held_tag <= request_tag;
-      held_addr <= request_addr;
-    end
+  ime_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (take_next),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_write <= request_write;
+    held_host <= request_host;
+    held_tag <= request_tag;
+    held_addr <= request_addr;
+    held_epoch <= request_epoch;
+    held_loaded <= request_loaded;
+    held_slot_valid <= request_slot_valid;
   end
 
   // Read the host's range word
+  // A reload of these ranges writes the word only after every line
+  // accepted before it has left, this one included.
   assign range_read = (state == LOOKUP);
   assign range_address = {4'hc, held_host};
-
-  // Note when the host's ranges were reloaded during the lookup
-  // A range word read before a reload finished may be stale, so such a
-  // request is looked up again.
-  always_ff @(posedge clk) begin
-    if (state == LOOKUP) begin
-      range_dropped <= ~range_loaded[held_host];
-    end else begin
-      range_dropped <= range_dropped | ~range_loaded[held_host];
-    end
-  end
 
   // Compare the address with the four ranges
   always_ff @(posedge clk) begin
@@ -226,31 +220,26 @@ module ime_front_end (
     end
   end
 
-  // Check slot and hazards and accept
-  // The slot-valid check, the epoch sample and acceptance fall in one cycle,
-  // so a key command that clears the slot and flips the epoch either counts
-  // this line in the old epoch or rejects it.
-  assign loaded = range_loaded[held_host];
-  assign stale = range_dropped & loaded;
-  assign mapped = loaded & mapped_hit;
-  assign slot_ok = slot_valid[held_slot];
+  // Check slot and hazards and pass the request on
+  assign mapped = held_loaded & mapped_hit;
+  assign slot_ok = held_slot_valid[held_slot];
   assign hazard = (held_mask != 64'd0) | probe_queued;
-  assign accept_write = ~held_write | (line_available & ~data_full);
+  assign write_room = ~held_write | (line_available & ~data_full);
 
   always_comb begin
     fire = 1'b0;
-    accept_queue = 1'b0;
-    accept_start = 1'b0;
+    place_queue = 1'b0;
+    place_start = 1'b0;
     want_dispatch = 1'b0;
-    if (state == ACCEPT && !stale) begin
+    if (state == CHECK) begin
       if (!mapped || !slot_ok) begin
         fire = held_write ? ~data_full : ~error_full;
       end else if (hazard) begin
-        accept_queue = ~queue_full & accept_write;
-        fire = accept_queue;
+        place_queue = ~queue_full & write_room;
+        fire = place_queue;
       end else if (held_write) begin
-        accept_start = ~release_start & ~start_full & accept_write;
-        fire = accept_start;
+        place_start = ~release_start & ~start_full & write_room;
+        fire = place_start;
       end else begin
         want_dispatch = ~release_read;
         fire = want_dispatch & dispatch_ready;
@@ -258,24 +247,20 @@ module ime_front_end (
     end
   end
 
-  assign redo = (state == ACCEPT) & stale;
-
-  assign line_accept = fire;
-  assign line_accept_epoch = epoch;
   assign unmapped_event = fire & ~mapped;
   assign invalid_slot_event = fire & mapped & ~slot_ok;
 
   assign error_push = fire & ~held_write & ~(mapped & slot_ok);
   assign error_host = held_host;
   assign error_tag = held_tag;
-  assign error_epoch = epoch;
+  assign error_epoch = held_epoch;
 
   // Give every accepted write its buffer line and data slot
   assign line_take = fire & held_write & mapped & slot_ok;
   assign data_push = fire & held_write;
   assign data_push_drop = ~(mapped & slot_ok);
   assign data_push_line = line_offer;
-  assign data_push_epoch = epoch;
+  assign data_push_epoch = held_epoch;
 
   // Queue requests behind held lines
   ime_hazard_queue #(
@@ -293,10 +278,10 @@ module ime_front_end (
     .probe_mask      (probe_mask),
     .probe_queued    (probe_queued),
     .full            (queue_full),
-    .insert_valid    (fire & accept_queue),
+    .insert_valid    (fire & place_queue),
     .insert_hash     (held_hash),
     .insert_mask     (held_mask),
-    .insert_payload  ({held_write, held_host, held_tag, held_addr, held_slot, epoch, line_offer}),
+    .insert_payload  ({held_write, held_host, held_tag, held_addr, held_slot, held_epoch, line_offer}),
     .release_valid   (release_valid),
     .release_payload (release_payload),
     .release_take    (release_take)
@@ -309,17 +294,17 @@ module ime_front_end (
   assign release_start = release_valid & release_write;
   assign release_take = release_start ? ~start_full : (release_read & dispatch_ready);
 
-  assign start_push = (release_start & ~start_full) | accept_start;
+  assign start_push = (release_start & ~start_full) | place_start;
   assign start_line = release_start ? release_line : line_offer;
   assign start_addr = release_start ? release_addr : held_addr;
   assign start_slot = release_start ? release_slot : held_slot;
-  assign start_epoch = release_start ? release_epoch : epoch;
+  assign start_epoch = release_start ? release_epoch : held_epoch;
 
   assign dispatch_valid = release_read | want_dispatch;
   assign dispatch_addr = release_read ? release_addr : held_addr;
   assign dispatch_slot = release_read ? release_slot : held_slot;
   assign dispatch_host = release_read ? release_host : held_host;
   assign dispatch_tag = release_read ? release_tag : held_tag;
-  assign dispatch_epoch = release_read ? release_epoch : epoch;
+  assign dispatch_epoch = release_read ? release_epoch : held_epoch;
 
 endmodule

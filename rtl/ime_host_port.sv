@@ -9,6 +9,11 @@ module ime_host_port #(
   input  logic                                  scan_en,
   input  logic                                  core_ready,
 
+  // key table state and epoch at acceptance
+  input  logic                                  epoch,
+  input  logic [63:0]                           slot_valid,
+  input  logic [15:0]                           range_loaded,
+
   // host request
   input  logic                                  host_req_valid,
   output logic                                  host_req_ready,
@@ -38,7 +43,14 @@ module ime_host_port #(
   output logic [3:0]                            request_host,
   output logic [7:0]                            request_tag,
   output logic [33:0]                           request_addr,
+  output logic                                  request_epoch,
+  output logic                                  request_loaded,
+  output logic [63:0]                           request_slot_valid,
   input  logic                                  request_pop,
+
+  // lines accepted on the host request port
+  output logic                                  line_accept,
+  output logic                                  line_accept_epoch,
 
   // write data to the write buffer
   input  logic                                  wdata_expected_next,
@@ -76,6 +88,7 @@ module ime_host_port #(
 );
 
   // request and write data buffers
+  logic              request_push;
   logic              wdata_accept_next;
 
   // read data entries
@@ -114,9 +127,13 @@ module ime_host_port #(
   logic [12:0]       error_head;
   logic              error_empty;
 
-  // Buffer the requests
+  // Buffer the requests with the state that judges them
+  // A request is accepted at its handshake, so it carries the epoch, the
+  // slot valid bits and its host's range-loaded bit of that cycle. Key
+  // commands that land while it waits in the front end leave its outcome
+  // as it was.
   ime_skid_buffer #(
-    .WIDTH (47)
+    .WIDTH (113)
   ) u_request_buffer (
     .clk           (clk),
     .rst           (rst),
@@ -124,11 +141,30 @@ module ime_host_port #(
     .accept_enable (core_ready),
     .in_valid      (host_req_valid),
     .in_ready      (host_req_ready),
-    .in_data       ({host_req_write, host_req_host, host_req_tag, host_req_addr}),
+    .in_data       ({epoch, range_loaded[host_req_host], slot_valid,
+                     host_req_write, host_req_host, host_req_tag, host_req_addr}),
     .out_valid     (request_valid),
-    .out_data      ({request_write, request_host, request_tag, request_addr}),
+    .out_data      ({request_epoch, request_loaded, request_slot_valid,
+                     request_write, request_host, request_tag, request_addr}),
     .out_pop       (request_pop)
   );
+
+  // Count each accepted line in its epoch
+  // The count lands one edge after the handshake, which the key loader
+  // allows for before it trusts the old epoch's counter.
+  assign request_push = host_req_valid & host_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_accept <= 1'b0;
+    end else begin
+      line_accept <= request_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_accept_epoch <= epoch;
+  end
 
   // Buffer the write beats of the oldest write still waiting for data
   assign wdata_accept_next = core_ready & wdata_expected_next;
@@ -304,6 +340,7 @@ module ime_host_port #(
   ) u_error_queue (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push      (error_push),
     .push_data ({error_host, error_tag, error_epoch}),
     .pop       (load_error_beat1),

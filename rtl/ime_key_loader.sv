@@ -28,10 +28,6 @@ module ime_key_loader (
   localparam logic [1:0] OP_SET_VALID = 2'd2;
   localparam logic [1:0] OP_CLEAR_VALID = 2'd3;
 
-  // The core may count a line up to three cycles after its slot-valid check,
-  // so the drain ignores the counters for three cycles after the flip.
-  localparam logic [1:0] SETTLE_CYCLES = 2'd3;
-
   typedef enum logic [3:0] {
     WIPE,
     IDLE,
@@ -47,7 +43,7 @@ module ime_key_loader (
 
   state_t       state;
   logic [7:0]   wipe_address;
-  logic [1:0]   settle;
+  logic         settle;
   logic [7:0]   slot_base;
   logic         write_state;
   logic         expand_start;
@@ -88,7 +84,7 @@ module ime_key_loader (
           end
         end
         DRAIN: begin
-          if (settle == 2'd0 && old_epoch_empty) begin
+          if (!settle && old_epoch_empty) begin
             state <= (command_op == OP_LOAD_KEYS) ? WRITE_K1 : WRITE_RANGE;
           end
         end
@@ -143,13 +139,14 @@ module ime_key_loader (
   // Flip the epoch when the command leaves FLIP
   assign epoch_flip = (state == FLIP) && old_epoch_empty && !cfg_rst;
 
+  // Skip the counters in the cycle after the flip
+  // A line accepted at the flip edge is counted in the old epoch one edge
+  // later, so the old epoch's counter is not yet complete in that cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      settle <= 2'd0;
-    end else if (epoch_flip) begin
-      settle <= SETTLE_CYCLES;
-    end else if (settle != 2'd0) begin
-      settle <= settle - 2'd1;
+      settle <= 1'b0;
+    end else begin
+      settle <= epoch_flip;
     end
   end
 
@@ -178,7 +175,7 @@ module ime_key_loader (
   end
 
   // Derive round key 10 of K1
-  assign expand_start = (state == DRAIN) && (settle == 2'd0) && old_epoch_empty && (command_op == OP_LOAD_KEYS) && !cfg_rst;
+  assign expand_start = (state == DRAIN) && !settle && old_epoch_empty && (command_op == OP_LOAD_KEYS) && !cfg_rst;
   assign expand_clear = cfg_rst || (state == ACKNOWLEDGE);
 
   ime_key_expand u_expand (

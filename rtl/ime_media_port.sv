@@ -35,9 +35,15 @@ module ime_media_port (
 
   // media reads from the tweak path
   input  logic           read_push,
+  input  logic           read_partial,
   input  logic [5:0]     read_tag,
   input  logic [33:0]    read_addr,
   output logic           read_full,
+  output logic           partial_full,
+
+  // merge buffer reservation for a partial line
+  input  logic           merge_free,
+  output logic           merge_reserve,
 
   // media write of an encrypted line
   input  logic           write_valid,
@@ -67,8 +73,11 @@ module ime_media_port (
 
   logic         read_empty;
   logic [39:0]  read_head;
+  logic         partial_empty;
+  logic [39:0]  partial_head;
   logic         request_load;
   logic         request_read;
+  logic         request_partial;
   logic [5:0]   request_line;
   logic         wdata_load;
   logic         wdata_clk;
@@ -92,14 +101,15 @@ module ime_media_port (
     .release_line       (release_line)
   );
 
-  // Queue the media reads
+  // Queue the media reads, partial lines apart
   ime_fifo #(
     .WIDTH (40),
     .DEPTH (4)
   ) u_read_queue (
     .clk       (clk),
     .rst       (rst),
-    .push      (read_push),
+    .scan_en   (scan_en),
+    .push      (read_push & ~read_partial),
     .push_data ({read_tag, read_addr}),
     .pop       (request_load & request_read),
     .head_data (read_head),
@@ -108,13 +118,33 @@ module ime_media_port (
     .count     ()
   );
 
-  // Issue reads ahead of writes
+  ime_fifo #(
+    .WIDTH (40),
+    .DEPTH (2)
+  ) u_partial_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .push      (read_push & read_partial),
+    .push_data ({read_tag, read_addr}),
+    .pop       (request_load & request_partial),
+    .head_data (partial_head),
+    .empty     (partial_empty),
+    .full      (partial_full),
+    .count     ()
+  );
+
+  // Issue reads, then partial reads, then writes
   // A write's T0 is stored only after the T0 of every earlier read, and
   // those reads are queued here by then, so giving reads priority keeps a
-  // write from overtaking an older read of its line.
+  // write from overtaking an older read of its line. A partial line's read
+  // goes out only once it has reserved the merge buffer, so its return
+  // never waits for an earlier merge and never holds up a read's return.
   assign request_load = ~media_req_valid | media_req_ready;
   assign request_read = ~read_empty;
-  assign write_taken = request_load & read_empty & write_valid;
+  assign request_partial = read_empty & ~partial_empty & merge_free;
+  assign write_taken = request_load & read_empty & ~request_partial & write_valid;
+  assign merge_reserve = request_load & request_partial;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -124,11 +154,14 @@ module ime_media_port (
       media_req_tag <= 6'd0;
       request_line <= 6'd0;
     end else if (request_load) begin
-      media_req_valid <= request_read | write_valid;
-      media_req_write <= ~request_read;
+      media_req_valid <= request_read | request_partial | write_valid;
+      media_req_write <= ~request_read & ~request_partial;
       if (request_read) begin
         media_req_addr <= read_head[33:0];
         media_req_tag <= read_head[39:34];
+      end else if (request_partial) begin
+        media_req_addr <= partial_head[33:0];
+        media_req_tag <= partial_head[39:34];
       end else begin
         media_req_addr <= write_addr;
         media_req_tag <= 6'd0;

@@ -32,7 +32,6 @@ module ime_read_return #(
   input  logic                 read_entry_index,
   output logic                 read_entry_alloc,
   output logic                 read_entry_fill,
-  input  logic                 merge_free,
   output logic                 merge_alloc,
   output logic                 merge_fill,
   output logic                 fill_entry,
@@ -78,8 +77,9 @@ module ime_read_return #(
 
   // Start a line once its tag is known and its destination has room
   // The tracker is read as soon as beat 0 is in, so with back-to-back beats
-  // the read falls on the edge that accepts beat 1.
-  assign start = (state == IDLE) & beat0_valid & tag_outstanding & (tag_partial ? merge_free : read_entry_free);
+  // the read falls on the edge that accepts beat 1. A partial line's merge
+  // buffer was reserved when its media read was issued.
+  assign start = (state == IDLE) & beat0_valid & tag_outstanding & (tag_partial | read_entry_free);
 
   assign tracker_read = start;
   assign retire = start;

@@ -57,9 +57,11 @@ module ime_tweak_path #(
 
   // media read issue
   output logic                                  media_read_push,
+  output logic                                  media_read_partial,
   output logic [5:0]                            media_read_tag,
   output logic [33:0]                           media_read_addr,
   input  logic                                  media_read_full,
+  input  logic                                  media_partial_full,
 
   // full writes ready for encryption
   output logic                                  encrypt_push,
@@ -155,6 +157,7 @@ module ime_tweak_path #(
   ) u_request_queue (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push      (queue_push),
     .push_data (queue_in),
     .pop       (queue_pop),
@@ -280,7 +283,19 @@ module ime_tweak_path #(
   // Write T0 into the tracker and pass the line on
   assign drain_request = entry_request[drain_pointer];
   assign drain_ready = entry_valid[drain_pointer] & entry_done[drain_pointer];
-  assign drain_room = (drain_request.kind == KIND_FULL) ? ~encrypt_full : ~media_read_full;
+  always_comb begin
+    case (drain_request.kind)
+      KIND_FULL: begin
+        drain_room = ~encrypt_full;
+      end
+      KIND_PARTIAL: begin
+        drain_room = ~media_partial_full;
+      end
+      default: begin
+        drain_room = ~media_read_full;
+      end
+    endcase
+  end
   assign tracker_write = drain_ready & drain_room;
   assign drain = tracker_write & tracker_grant;
 
@@ -289,6 +304,7 @@ module ime_tweak_path #(
                          drain_request.host, drain_request.slot, drain_request.addr, entry_tweak[drain_pointer]};
 
   assign media_read_push = drain & (drain_request.kind != KIND_FULL);
+  assign media_read_partial = (drain_request.kind == KIND_PARTIAL);
   assign media_read_tag = drain_request.tag;
   assign media_read_addr = drain_request.addr;
 

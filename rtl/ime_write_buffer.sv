@@ -57,6 +57,7 @@ module ime_write_buffer #(
 
   // partial-write merge
   output logic                                          merge_free,
+  input  logic                                          merge_reserve,
   input  logic                                          merge_alloc,
   input  logic                                          merge_fill,
   input  logic [255:0]                                  merge_fill_word,
@@ -183,6 +184,7 @@ module ime_write_buffer #(
   ) u_data_queue (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push      (data_push),
     .push_data ({data_push_drop, data_push_epoch, data_push_line}),
     .pop       (data_pop),
@@ -234,12 +236,15 @@ module ime_write_buffer #(
   end
 
   // Start complete lines in release order
+  // The queue is as deep as the write data queue, so writes that wait for
+  // their data stop the front end only once that queue is full.
   ime_fifo #(
     .WIDTH (47),
-    .DEPTH (4)
+    .DEPTH (16)
   ) u_start_queue (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push      (start_push),
     .push_data ({start_line, start_addr, start_slot, start_epoch}),
     .pop       (start_pop),
@@ -262,6 +267,7 @@ module ime_write_buffer #(
   ) u_ready_queue (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push      (encrypt_push),
     .push_data (encrypt_push_tag),
     .pop       (ready_pop),
@@ -280,6 +286,7 @@ module ime_write_buffer #(
     .rst              (rst),
     .scan_en          (scan_en),
     .merge_free       (merge_free),
+    .merge_reserve    (merge_reserve),
     .merge_alloc      (merge_alloc),
     .merge_fill       (merge_fill),
     .fill_word        (merge_fill_word),

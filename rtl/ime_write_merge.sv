@@ -8,8 +8,9 @@ module ime_write_merge #(
   input  logic                                  rst,
   input  logic                                  scan_en,
 
-  // reservation and fill by the return path
+  // reservation by the media port, fill by the return path
   output logic                                  merge_free,
+  input  logic                                  merge_reserve,
   input  logic                                  merge_alloc,
   input  logic                                  merge_fill,
   input  logic [255:0]                          fill_word,
@@ -43,6 +44,7 @@ module ime_write_merge #(
   input  logic                                  handoff_take
 );
 
+  logic              reserved;
   logic              busy;
   logic              data_done;
   logic              data_wait;
@@ -62,7 +64,20 @@ module ime_write_merge #(
   logic [127:0]      old_block [4];
   logic [127:0]      new_block [4];
 
-  assign merge_free = ~busy;
+  // Reserve the buffer from the media read until the write back
+  // Only one partial line's media read is out at a time, so the return
+  // path always finds the buffer reserved for the partial return it sees.
+  assign merge_free = ~reserved;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserved <= 1'b0;
+    end else if (merge_reserve) begin
+      reserved <= 1'b1;
+    end else if (write_back && write_grant) begin
+      reserved <= 1'b0;
+    end
+  end
 
   // Hold the line, its tag and T0 while the merge runs
   always_ff @(posedge clk) begin

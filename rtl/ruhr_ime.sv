@@ -119,6 +119,9 @@ module ruhr_ime #(
   logic [3:0]        request_host;
   logic [7:0]        request_tag;
   logic [33:0]       request_addr;
+  logic              request_epoch;
+  logic              request_loaded;
+  logic [63:0]       request_slot_valid;
   logic              request_pop;
   logic              wdata_expected_next;
   logic              write_beat0_valid;
@@ -147,9 +150,11 @@ module ruhr_ime #(
   logic [255:0]      return_beat1_data;
   logic              return_release;
   logic              media_read_push;
+  logic              media_read_partial;
   logic [5:0]        media_read_tag;
   logic [33:0]       media_read_addr;
   logic              media_read_full;
+  logic              media_partial_full;
   logic              write_valid;
   logic [33:0]       write_addr;
   logic [5:0]        write_line;
@@ -234,6 +239,7 @@ module ruhr_ime #(
   logic              return_key_read;
   logic [7:0]        return_key_address;
   logic              merge_free;
+  logic              merge_reserve;
   logic              merge_alloc;
   logic              merge_fill;
 
@@ -396,6 +402,9 @@ module ruhr_ime #(
     .rst                 (rst),
     .scan_en             (scan_en),
     .core_ready          (core_ready),
+    .epoch               (epoch),
+    .slot_valid          (slot_valid),
+    .range_loaded        (range_loaded),
     .host_req_valid      (host_req_valid),
     .host_req_ready      (host_req_ready),
     .host_req_write      (host_req_write),
@@ -418,7 +427,12 @@ module ruhr_ime #(
     .request_host        (request_host),
     .request_tag         (request_tag),
     .request_addr        (request_addr),
+    .request_epoch       (request_epoch),
+    .request_loaded      (request_loaded),
+    .request_slot_valid  (request_slot_valid),
     .request_pop         (request_pop),
+    .line_accept         (line_accept),
+    .line_accept_epoch   (line_accept_epoch),
     .wdata_expected_next (wdata_expected_next),
     .beat0_valid         (write_beat0_valid),
     .beat0_data          (write_beat0_data),
@@ -471,9 +485,13 @@ module ruhr_ime #(
     .beat1_data        (return_beat1_data),
     .release_line      (return_release),
     .read_push         (media_read_push),
+    .read_partial      (media_read_partial),
     .read_tag          (media_read_tag),
     .read_addr         (media_read_addr),
     .read_full         (media_read_full),
+    .partial_full      (media_partial_full),
+    .merge_free        (merge_free),
+    .merge_reserve     (merge_reserve),
     .write_valid       (write_valid),
     .write_addr        (write_addr),
     .write_line        (write_line),
@@ -501,16 +519,14 @@ module ruhr_ime #(
     .request_host       (request_host),
     .request_tag        (request_tag),
     .request_addr       (request_addr),
+    .request_epoch      (request_epoch),
+    .request_loaded     (request_loaded),
+    .request_slot_valid (request_slot_valid),
     .request_pop        (request_pop),
     .range_read         (range_read),
     .range_address      (range_address),
     .range_grant        (key_read_grant[3]),
     .key_read_data      (key_read_data),
-    .slot_valid         (slot_valid),
-    .range_loaded       (range_loaded),
-    .epoch              (epoch),
-    .line_accept        (line_accept),
-    .line_accept_epoch  (line_accept_epoch),
     .unmapped_event     (unmapped_event),
     .invalid_slot_event (invalid_slot_event),
     .error_push         (error_push),
@@ -548,49 +564,51 @@ module ruhr_ime #(
     .ROUND_UNITS (ROUND_UNITS),
     .TAG_WIDTH   (ENCRYPT_TAG_WIDTH)
   ) u_tweak_path (
-    .clk             (clk),
-    .rst             (rst),
-    .scan_en         (scan_en),
-    .dispatch_valid  (dispatch_valid),
-    .dispatch_ready  (dispatch_ready),
-    .dispatch_addr   (dispatch_addr),
-    .dispatch_slot   (dispatch_slot),
-    .dispatch_host   (dispatch_host),
-    .dispatch_tag    (dispatch_tag),
-    .dispatch_epoch  (dispatch_epoch),
-    .start_valid     (tweak_start_valid),
-    .start_ready     (tweak_start_ready),
-    .start_partial   (tweak_start_partial),
-    .start_addr      (tweak_start_addr),
-    .start_slot      (tweak_start_slot),
-    .start_line      (tweak_start_line),
-    .start_epoch     (tweak_start_epoch),
-    .tag_available   (tag_available),
-    .tag_offer       (tag_offer),
-    .tag_take        (tag_take),
-    .key_read        (tweak_key_read),
-    .key_address     (tweak_key_address),
-    .key_grant       (key_read_grant[2] & ~encrypt_key_read),
-    .key_read_data   (key_read_data),
-    .tweak_valid     (tweak_valid),
-    .tweak_block     (tweak_block),
-    .tweak_key       (tweak_key),
-    .tweak_tag       (tweak_tag),
-    .tweak_taken     (tweak_taken),
-    .done_valid      (encrypt_done_valid),
-    .done_block      (encrypt_done_block),
-    .done_tag        (encrypt_done_tag),
-    .tracker_write   (tracker_write),
-    .tracker_grant   (tracker_write_grant),
-    .tracker_tag     (tracker_write_tag),
-    .tracker_word    (tracker_write_word),
-    .media_read_push (media_read_push),
-    .media_read_tag  (media_read_tag),
-    .media_read_addr (media_read_addr),
-    .media_read_full (media_read_full),
-    .encrypt_push    (encrypt_push),
-    .encrypt_tag     (encrypt_push_tag),
-    .encrypt_full    (encrypt_full)
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .dispatch_valid     (dispatch_valid),
+    .dispatch_ready     (dispatch_ready),
+    .dispatch_addr      (dispatch_addr),
+    .dispatch_slot      (dispatch_slot),
+    .dispatch_host      (dispatch_host),
+    .dispatch_tag       (dispatch_tag),
+    .dispatch_epoch     (dispatch_epoch),
+    .start_valid        (tweak_start_valid),
+    .start_ready        (tweak_start_ready),
+    .start_partial      (tweak_start_partial),
+    .start_addr         (tweak_start_addr),
+    .start_slot         (tweak_start_slot),
+    .start_line         (tweak_start_line),
+    .start_epoch        (tweak_start_epoch),
+    .tag_available      (tag_available),
+    .tag_offer          (tag_offer),
+    .tag_take           (tag_take),
+    .key_read           (tweak_key_read),
+    .key_address        (tweak_key_address),
+    .key_grant          (key_read_grant[2] & ~encrypt_key_read),
+    .key_read_data      (key_read_data),
+    .tweak_valid        (tweak_valid),
+    .tweak_block        (tweak_block),
+    .tweak_key          (tweak_key),
+    .tweak_tag          (tweak_tag),
+    .tweak_taken        (tweak_taken),
+    .done_valid         (encrypt_done_valid),
+    .done_block         (encrypt_done_block),
+    .done_tag           (encrypt_done_tag),
+    .tracker_write      (tracker_write),
+    .tracker_grant      (tracker_write_grant),
+    .tracker_tag        (tracker_write_tag),
+    .tracker_word       (tracker_write_word),
+    .media_read_push    (media_read_push),
+    .media_read_partial (media_read_partial),
+    .media_read_tag     (media_read_tag),
+    .media_read_addr    (media_read_addr),
+    .media_read_full    (media_read_full),
+    .media_partial_full (media_partial_full),
+    .encrypt_push       (encrypt_push),
+    .encrypt_tag        (encrypt_push_tag),
+    .encrypt_full       (encrypt_full)
   );
 
   // Read tracker
@@ -649,7 +667,6 @@ module ruhr_ime #(
     .read_entry_index  (read_entry_index),
     .read_entry_alloc  (read_entry_alloc),
     .read_entry_fill   (read_entry_fill),
-    .merge_free        (merge_free),
     .merge_alloc       (merge_alloc),
     .merge_fill        (merge_fill),
     .fill_entry        (fill_entry),
@@ -712,6 +729,7 @@ module ruhr_ime #(
     .line_free_valid     (line_free_valid),
     .line_free_line      (line_free_line),
     .merge_free          (merge_free),
+    .merge_reserve       (merge_reserve),
     .merge_alloc         (merge_alloc),
     .merge_fill          (merge_fill),
     .merge_fill_word     (tracker_word),

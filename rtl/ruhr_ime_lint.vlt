@@ -7,6 +7,10 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/ruhr_ime.sv" -match "*'scan_in'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ruhr_ime.sv" -match "*'host_wdata_last'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ruhr_ime.sv" -match "*'media_rdata_last'*"
 
+// Byte addresses are word aligned, so address bits 1:0 are ignored
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ime_axil_port.sv" -match "*'axil_awaddr'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ime_axil_port.sv" -match "*'axil_araddr'*"
+
 // Port 0 is never refused after the wipe and port 1 has no user
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ruhr_ime.sv" -match "*'key_read_grant'*"
 

@@ -972,6 +972,57 @@ module ime_core_tb;
 
   endtask
 
+  // Wait until the host request port has taken a number of requests
+  task automatic wait_accepted(int count, int limit);
+    int waited;
+    waited = 0;
+    while (lines_accepted < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // Stop the front end behind a full hazard queue
+  // Media requests are held, so a write of the line keeps its buffer line.
+  // Four reads of that line fill the hazard queue, five reads of other
+  // lines must still be taken, and a sixth read of the line stops the
+  // front end, after which at most two more requests may be taken.
+  task automatic stop_behind_full_queue(logic [33:0] held_addr, logic [33:0] other_base, output int accepted_base);
+    int ready_cycles;
+    media_req_stall = 100;
+    repeat (20) @(posedge clk);
+    accepted_base = lines_accepted;
+    queue_request(make_request(1, 0, held_addr, 0));
+    wait_accepted(accepted_base + 1, 200);
+    repeat (40) @(posedge clk);
+    for (int index = 0; index < 4; index++) begin
+      queue_request(make_request(0, 0, held_addr, 0));
+    end
+    wait_accepted(accepted_base + 5, 200);
+    repeat (20) @(posedge clk);
+    check(lines_accepted == accepted_base + 5, $sformatf("four reads behind a held line took %0d requests", lines_accepted - accepted_base - 1));
+    for (int index = 0; index < 5; index++) begin
+      queue_request(make_request(0, 0, other_base + 34'(index), 0));
+    end
+    wait_accepted(accepted_base + 10, 300);
+    check(lines_accepted == accepted_base + 10,
+          $sformatf("only %0d of five reads of other lines taken while the hazard queue is full", lines_accepted - accepted_base - 5));
+    queue_request(make_request(0, 0, held_addr, 0));
+    for (int index = 0; index < 4; index++) begin
+      queue_request(make_request(0, 0, other_base + 34'(8 + index), 0));
+    end
+    repeat (100) @(posedge clk);
+    ready_cycles = 0;
+    repeat (100) begin
+      @(posedge clk);
+      ready_cycles += int'(host_req_ready);
+    end
+    check(lines_accepted >= accepted_base + 11, "the read that must wait was not taken into the input buffer");
+    check(lines_accepted <= accepted_base + 13,
+          $sformatf("%0d requests taken after the read that stopped the front end", lines_accepted - accepted_base - 11));
+    check(ready_cycles == 0, $sformatf("host_req_ready high for %0d cycles while the front end is stopped", ready_cycles));
+  endtask
+
   longint latency_worst = 0;
 
   initial begin
@@ -1139,6 +1190,50 @@ module ime_core_tb;
     queue_request(make_request(0, 1, 34'd1, 0));
     wait_idle(5000);
     $display("phase reload: %0d checks, %0d errors", checks, errors);
+
+    // Full hazard queue, and key commands while requests wait in the input buffer
+    // The requests stopped in the front end and its input buffer were
+    // accepted while slot 2 was valid, so they must be served under its
+    // old state and keys whatever the commands do while they wait.
+    host_wdata_gap = 0;
+    host_rdata_stall = 0;
+    media_wdata_stall = 0;
+    media_latency_min = 0;
+    media_latency_max = 20;
+    begin
+      int  accepted_base;
+      bit  load_done;
+      stop_behind_full_queue(34'h100, 34'h200, accepted_base);
+      axil_command(2'd3, 6'd2);
+      slot_enabled[2] = 0;
+      media_req_stall = 0;
+      wait_idle(5000);
+      axil_command(2'd2, 6'd2);
+      slot_enabled[2] = 1;
+      stop_behind_full_queue(34'h180, 34'h280, accepted_base);
+      key1[2] = {$urandom(), $urandom(), $urandom(), $urandom()};
+      key2[2] = {$urandom(), $urandom(), $urandom(), $urandom()};
+      slot_enabled[2] = 0;
+      load_done = 0;
+      fork
+        begin
+          load_slot(2);
+          load_done = 1;
+        end
+      join_none
+      repeat (300) @(posedge clk);
+      check(!load_done, "LOAD_KEYS finished while requests accepted before it were in flight");
+      media_req_stall = 0;
+      wait (load_done);
+      wait_idle(5000);
+      axil_command(2'd2, 6'd2);
+      slot_enabled[2] = 1;
+      queue_request(make_request(0, 0, 34'h180, 0));
+      queue_request(make_request(1, 0, 34'h180, 1));
+      queue_request(make_request(0, 0, 34'h180, 0));
+      wait_idle(5000);
+    end
+    $display("phase full queue: %0d checks, %0d errors", checks, errors);
 
     // Reset the core domain in mid-traffic, then run again on the same keys
     host_wdata_gap = 30;

@@ -662,7 +662,7 @@ module ime_key_table_tb;
     axil_send(12'h03c, 32'h4000_0fff, 4'hf, 2);
     axil_response(TIMEOUT_CYCLES, seen, response);
     axil_read(12'h03c, value, response);
-    check(seen && value === 32'h4000_0fff, "write with data before address");
+    check(seen && value === 32'h0000_0fff, "write with data before address, bit 30 reads zero");
     axil_send(12'h038, 32'h0000_0000, 4'h3, 0);
     axil_response(TIMEOUT_CYCLES, seen, response);
     check(seen && response === SLVERR, "partial wstrb gets SLVERR");
@@ -749,13 +749,14 @@ module ime_key_table_tb;
     table_read(0, 8'd16, word);
     check(word === reference_expand(key_1), "new round key 10 in word 16");
 
-    $display("ime_key_table_tb: line counted three cycles after the flip");
+    // A line accepted at the flip edge is counted one edge later
+    $display("ime_key_table_tb: line counted one cycle after the flip");
     flip_epoch = epoch;
     stage_keys(key_1, key_2);
     writes_before = ram_writes;
     axil_send(12'h008, command_word(OP_LOAD_KEYS, 6'd6), 4'hf, 0);
     wait_epoch_flip();
-    repeat (3) clk_tick();
+    clk_tick();
     line_accept = 1'b1;
     line_accept_epoch = flip_epoch;
     clk_tick();

@@ -177,7 +177,7 @@ Range valid bits live in SRAM, which powers up with arbitrary contents, so each 
 Ordering
 --------
 
-Requests are accepted in order. The front end looks up the range and slot, allocates a write-buffer line for every write at acceptance, and for a read requests its tweak and issues the media read once T0 is stored. A read or write whose line matches a line held in the write buffer, or a request already in the hazard queue, moves into the four-entry hazard queue and waits there until that line's media write request has been accepted. A write whose line matches an older read that has not yet been issued on media request waits in the same queue until that read has been accepted by the media scheduler, so a write can never overtake a read of its line. The front end goes on with other lines, so requests to one line keep their order and other lines pass them, and it stalls only when the hazard queue is full. The match uses a 12-bit hash of the line index, so a false match only delays a request.
+Requests are accepted in order. The front end looks up the range and slot, allocates a write-buffer line for every write at acceptance, and for a read requests its tweak and issues the media read once T0 is stored. A read or write whose line matches a line held in the write buffer, or a request already in the hazard queue, moves into the four-entry hazard queue and waits there until that line's media write request has been accepted. A write whose line matches an older read that has not yet been issued on media request waits in the same queue until that read has been accepted by the media scheduler, so a write can never overtake a read of its line. The front end goes on with other lines, so requests to one line keep their order and other lines pass them. It stops when a request must wait while the hazard queue is full, and when a write finds no free buffer line or its data queue full. The match uses a 12-bit hash of the line index, so a false match only delays a request.
 
 The media scheduler completes requests to one line in the order in which they appear on media request, so a read sees every earlier write. Media write data follows the order of media write requests.
 

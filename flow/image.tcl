@@ -9,7 +9,15 @@ read_def $::env(IMAGE_DEF)
 
 # Show cells and macros without the supply straps
 set options {}
-foreach layer {M5 M6 M8 M9} {
+set hidden {M5 M6 M8 M9}
+if {[info exists ::env(IMAGE_HIDE)]} {
+  set hidden $::env(IMAGE_HIDE)
+}
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.15 {*}$options $::env(IMAGE_FILE)
+set resolution 0.15
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(IMAGE_FILE)

@@ -6,10 +6,14 @@ patience = 3
 # cfg_clk is clk divided by two outside the slice, with rising edges aligned
 related_clocks = [["clk", "cfg_clk"]]
 
+# The build folder of the layout under judgement (make's BUILD)
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/ruhr_ime.v"
-def = "build/flow/final/ruhr_ime.def"
-gds = "build/flow/final/ruhr_ime.gds"
+synth = "$build/synth/ruhr_ime.v"
+def = "$build/final/ruhr_ime.def"
+gds = "$build/final/ruhr_ime.gds"
 
 [[mode]]
 name = "func"
@@ -38,11 +42,18 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets from outside the slice, synchronized in their own domains"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "resets are held inactive during scan shift; the tester applies them only between shift sessions"
+
+# The port answers only OKAY (00) and SLVERR (10)
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the AXI4-Lite port gives only OKAY and SLVERR, so bit 0 of each response is always 0"
+
+# Inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "host_wdata_last", "media_rdata_last"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored; every line has exactly two beats, counted by position, so the last flags carry nothing new"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -194,3 +194,44 @@ power-sources-check: $(BUILD)/5_pdn.odb
 
 ci:
 	@bash scripts/ci.sh
+
+# Threshold share and utilization of the final layout
+cells-report: $(FINAL)/ruhr_ime.def
+	BUILD_DIR=$(BUILD) CELLS_DEF=$(FINAL)/ruhr_ime.def CELLS_REPORT=final_cells.rpt \
+	  openroad -no_init -exit flow/report_cells.tcl > $(BUILD)/logs/final_cells.log 2>&1 \
+	  || { tail -n 5 $(BUILD)/logs/final_cells.log; echo "cells-report failed"; exit 1; }
+	@cat $(BUILD)/reports/final_cells.rpt
+
+# Small picture of the final layout for the README
+picture: $(FINAL)/ruhr_ime.def flow/image.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL)/ruhr_ime.def IMAGE_FILE=doc/images/layout.png \
+	  IMAGE_RESOLUTION=0.3 IMAGE_HIDE="M4 M5 M6 M7 M8 M9" \
+	  openroad -no_init -exit flow/image.tcl > $(BUILD)/logs/picture.log 2>&1 \
+	  || { tail -n 5 $(BUILD)/logs/picture.log; exit 1; }
+
+# Hand-off views for chip integration
+HANDOFF := build/handoff
+handoff: layout
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(FINAL)/ruhr_ime.gds $(FINAL)/ruhr_ime.v $(FINAL)/ruhr_ime.spef $(FINAL)/ruhr_ime.sdc $(HANDOFF)/
+	cp $(VIEWS)/* $(HANDOFF)/
+	cp pins/south_pin_order.txt pins/north_pin_order.txt $(HANDOFF)/
+	@ls -l $(HANDOFF)
+
+# Full sign-off: the layout from a clean checkout, the sign-off command and
+# the project's own checks of what it does not measure
+SIGNOFF_OUT := build/signoff/ruhr_ime
+.PHONY: signoff own-checks cells-report picture handoff
+own-checks: layout cells-report
+	@status=0; \
+	$(MAKE) --no-print-directory scan-sim DFT_LAYOUT=$(FINAL)/ruhr_ime.odb || status=1; \
+	$(MAKE) --no-print-directory xprop DFT_LAYOUT=$(FINAL)/ruhr_ime.odb || status=1; \
+	exit $$status
+
+signoff: layout
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+

@@ -3,6 +3,9 @@
 if {![info exists slvt_share_limit]} {
   source flow/settings.tcl
 }
+if {[info exists ::env(SLVT_SHARE_LIMIT)]} {
+  set slvt_share_limit $::env(SLVT_SHARE_LIMIT)
+}
 
 # Read the DEF named by CELLS_DEF when no design is loaded
 if {[ord::get_db_block] eq "NULL"} {
@@ -26,7 +29,11 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
+  # Count no filler, so the figure stays the placement's utilization
+  if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} {
+    continue
+  }
+  if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
     set physical_area [expr {$physical_area + $area}]
     continue
   }
@@ -44,8 +51,12 @@ set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
 set slvt_share [expr {double([dict get $counts SLVT]) / $total}]
 set utilization [expr {($cell_area + $physical_area + $macro_area) / $core_area}]
 
+set report_name cells.rpt
+if {[info exists ::env(CELLS_REPORT)]} {
+  set report_name $::env(CELLS_REPORT)
+}
 file mkdir $build_dir/reports
-set channel [open $build_dir/reports/cells.rpt w]
+set channel [open $build_dir/reports/$report_name w]
 foreach line [list \
   "cells $total" \
   "lvt_cells [dict get $counts LVT]" \

@@ -17,24 +17,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Rails on M1 and M2 follow the rows. M5 and M6 straps carry the current
-# across the core, and M8 and M9 straps spread it from the bumps. The M9
-# pitch of 8 um and its offset from the core edge put two straps of each net
-# under every 16 um bump pad of the 40 um lattice.
+# across the core, M7 straps take it up to the M8 and M9 straps, which
+# spread it from the bumps. Each layer joins the next, so every crossing of
+# two straps of one net carries a via. The M9 pitch of 8 um and its offset
+# from the core edge put two straps of each net under every 16 um bump pad
+# of the 40 um lattice.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 8.0 -offset 1.6 -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 8.0 -offset 3.84 -snap_to_grid
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 8.0 -offset 3.84 -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M7 M8}
 
 # Cut pitch between the upper metals
-# pdngen packs V6 to V8 cuts closer than the layout rules allow, so these
-# connections get a wider cut pitch.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+# pdngen packs V6 and V8 cuts closer than the layout rules allow (V6 spacing
+# 45 nm), so these connections get a wider cut pitch. A direct M6 to M9
+# stack is avoided: the M8 straps of the other net block most of its sites,
+# and its M7 landing pads break the M7 width rule.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids

@@ -235,3 +235,8 @@ signoff: layout
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+
+# Murphi models of the ordering rules, outside CI
+.PHONY: model
+model:
+	bash model/murphi/run.sh

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Ruhr-IME is delivered as a hard macro, ``ruhr_ime``, for the ASAP7 kit. This page lists what you need to place it in the memory controller, connect it and close timing around it. The behaviour at the ports is in the interface specification (doc/interface.rst).
+Ruhr-IME is delivered as a hard macro, ``ruhr_ime``, for the ASAP7 kit. This page lists what you need to place it in the memory controller, connect it and close timing around it. The behaviour at the ports is in the Ruhr-IME interface specification.
 
 Views
 -----

@@ -1,7 +1,7 @@
 Ruhr-IME interface specification
 ================================
 
-Ruhr-IME encrypts every 64-byte line that a host writes to media and decrypts every line that it reads back, with XTS-AES-128 as IEEE 1619 defines it. The slice sits between the controller's line switch (host side) and one DDR5 channel's media scheduler (media side), and software programs its keys and address ranges over an AXI4-Lite port. This page states what you see at the ports and registers, in enough detail to verify the slice as a black box. The plan (doc/plan.rst) explains how the slice is built.
+Ruhr-IME encrypts every 64-byte line that a host writes to media and decrypts every line that it reads back, with XTS-AES-128 as IEEE 1619 defines it. The slice sits between the controller's line switch (host side) and one DDR5 channel's media scheduler (media side), and software programs its keys and address ranges over an AXI4-Lite port. This page states what you see at the ports and registers, in enough detail to verify the slice as a black box. The Ruhr-IME implementation plan explains how the slice is built.
 
 Clocks and resets
 -----------------

@@ -1,7 +1,7 @@
 Ruhr-IME implementation plan
 ============================
 
-Ruhr-IME is one of the sixteen inline encryption slices of the CXL memory controller. Eight slices serve each DDR5 channel, interleaved by line address. The slice encrypts every 64-byte line with XTS-AES-128 on its way to media and decrypts it on its way back, and it is hardened as one flat ASAP7 macro, ``ruhr_ime``, closed at 900 MHz at the slow corner. This plan is the specification of the slice. The behaviour at the ports and registers is given in the interface specification (doc/interface.rst), and this page explains how the slice produces it, how it is floorplanned and clocked, and where its sizes and margins come from.
+Ruhr-IME is one of the sixteen inline encryption slices of the CXL memory controller. Eight slices serve each DDR5 channel, interleaved by line address. The slice encrypts every 64-byte line with XTS-AES-128 on its way to media and decrypts it on its way back, and it is hardened as one flat ASAP7 macro, ``ruhr_ime``, closed at 900 MHz at the slow corner. This plan is the specification of the slice. The behaviour at the ports and registers is given in the Ruhr-IME interface specification, and this page explains how the slice produces it, how it is floorplanned and clocked, and where its sizes and margins come from.
 
 Targets
 -------

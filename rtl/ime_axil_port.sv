@@ -215,12 +215,19 @@ module ime_axil_port (
       staged_k2 <= 128'd0;
       staged_ranges <= 128'd0;
     end else if (write_ready && write_full && write_staging) begin
-      if (write_word[3:2] == 2'd1) begin
-        staged_k1[32 * write_word[1:0] +: 32] <= write_value;
-      end else if (write_word[3:2] == 2'd2) begin
-        staged_k2[32 * write_word[1:0] +: 32] <= write_value;
-      end else begin
-        staged_ranges[32 * write_word[1:0] +: 32] <= {write_value[31], 1'b0, write_value[29:0]};
+      // Decode the word into constant selects. Synthesis turns a variable
+      // part-select on the left into a shift by a negative amount, and a
+      // two-state simulator of the emitted netlist writes zero to words 1 to 3.
+      for (int word = 0; word < 4; word++) begin
+        if (write_word[1:0] == 2'(word)) begin
+          if (write_word[3:2] == 2'd1) begin
+            staged_k1[32*word +: 32] <= write_value;
+          end else if (write_word[3:2] == 2'd2) begin
+            staged_k2[32*word +: 32] <= write_value;
+          end else begin
+            staged_ranges[32*word +: 32] <= {write_value[31], 1'b0, write_value[29:0]};
+          end
+        end
       end
     end
   end

@@ -152,9 +152,9 @@ clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.png $(BUILD)/power_sources.toml $(BUILD)/STATUS.txt
 
 # Checks
-# CI runs the sign-off checks in CI_CHECKS. Add mutants once the bench
-# passes, and coverage at RTL freeze.
-CI_CHECKS ?= lock,design,bench
+# CI runs the sign-off checks in CI_CHECKS: the testbench, its coverage and
+# the mutants, from RTL freeze on.
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CONFIG := signoff/ruhr_ime.toml
 SIGNOFF_THREADS ?= 4
 

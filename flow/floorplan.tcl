@@ -35,6 +35,11 @@ set c [expr {4.0 * $core_margin * $core_margin - $core_needed}]
 set k [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set core_width [expr {round(($aspect_width * $k - 2.0 * $core_margin) / $site_width) * $site_width}]
 set core_height [expr {round(($aspect_height * $k - 2.0 * $core_margin) / $row_height) * $row_height}]
+puts [format "Outline the netlist would give: core %.2f x %.2f um" $core_width $core_height]
+if {[info exists frozen_core_width]} {
+  set core_width $frozen_core_width
+  set core_height $frozen_core_height
+}
 set die_width [expr {$core_width + 2.0 * $core_margin}]
 set die_height [expr {$core_height + 2.0 * $core_margin}]
 set core_left $core_margin

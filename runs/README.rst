@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at SS for setup and at FF for hold, in the func mode. Figures from the flow's own reports are marked (flow); the others are sign-off's. Overflow is the global router's after its own repair passes, and DRC counts sign-off's judged markers (router markers for routed runs without a sign-off run). Cell area excludes macros, taps and fillers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - trial ROUND_UNITS 1, 2, 3
+     - 9ab917d
+     - placement
+     - +39.7, +43.6, +35.6 (flow)
+     - 0
+     - ideal clocks
+     - not run
+     - not run
+     - 8,314, 9,944, 11,952
+     - Trial size
+   * - r1
+     - 7665465, RTL in progress
+     - global route; detailed route stopped (DRT-0073)
+     - +16.6 (flow)
+     - 0
+     - +15.0 (flow)
+     - 0
+     - not reached
+     - not measured
+     - Key table orientation
+   * - r2
+     - 0dca5f0
+     - GDS, whole sign-off
+     - +46.7
+     - 0
+     - +14.7
+     - 0
+     - 333 (M7.W.2, V6.S.1-2-3)
+     - 11,194
+     - First sign-off
+   * - r3
+     - 7663a98
+     - GDS, sign-off drc and routing
+     - +27.3 (flow)
+     - 0
+     - +16.2 (flow)
+     - 0
+     - 0
+     - not measured
+     - First sign-off (grid fix)

@@ -40,6 +40,7 @@ module ruhr_ime_tb;
   localparam int HAZARD_QUEUE_DEPTH = 4;
   localparam int INPUT_BUFFER_EXTRA = 2;
   localparam int RESET_FALL_EDGES = 5;
+  localparam int COMMAND_RESPONSE_BOUND = 200;
 
   localparam int ERROR_LIMIT = 20;
   localparam int STALL_LIMIT = 4000;
@@ -241,6 +242,7 @@ module ruhr_ime_tb;
   int write_aw_delay = 0;
   int write_w_delay = 0;
   longint write_handshake_edge = 0;
+  bit write_response_seen = 0;
   bit read_active = 0;
   bit read_ar_done = 0;
   bit read_done = 0;
@@ -250,6 +252,9 @@ module ruhr_ime_tb;
   logic [1:0] read_response = 0;
   int read_delay = 0;
   bit command_busy = 0;
+  int command_op = 0;
+  int command_index = 0;
+  longint slice_empty_since = -1;
   bit forked_finished = 0;
 
   // Branches still running, for an outer and an inner fork
@@ -950,6 +955,8 @@ module ruhr_ime_tb;
 
     if (!cfg_rst_n)
       return;
+    if (axil_bvalid === 1'b1)
+      write_response_seen = 1;
     if (axil_awvalid && axil_awready === 1'b1)
       write_aw_done = 1;
     if (axil_wvalid && axil_wready === 1'b1)
@@ -981,6 +988,27 @@ module ruhr_ime_tb;
         read_done = 1;
         axi_reads++;
       end
+    end
+  endfunction
+
+  // Bound a command's response once no line is left in flight
+  // The bound starts again whenever a line is taken, since a line taken
+  // before the command's first step may still hold it.
+  function automatic void watch_command_response();
+    bit judged;
+    judged = command_busy && write_active && write_handshake_edge > rst_release_edge && !write_response_seen
+          && !write_aborted && rst_n && cfg_rst_n && open_count == 0;
+    if (!judged) begin
+      slice_empty_since = -1;
+      return;
+    end
+    if (slice_empty_since < 0)
+      slice_empty_since = edge_count;
+    if (edge_count - slice_empty_since > COMMAND_RESPONSE_BOUND) begin
+      fail($sformatf("command %0d index %0d gave no response %0d cycles after the last line in flight left",
+                     command_op, command_index, COMMAND_RESPONSE_BOUND));
+      slice_empty_since = -1;
+      abort_run("command response lost");
     end
   endfunction
 
@@ -1017,6 +1045,7 @@ module ruhr_ime_tb;
       command_log[edge_count % LOG_SIZE] = command_busy;
       if (cfg_clk)
         monitor_axi();
+      watch_command_response();
 
       if (open_count > 0 && edge_count - last_progress_edge > STALL_LIMIT) begin
         fail($sformatf("no transfer on any bus for %0d cycles with lines in flight", STALL_LIMIT));
@@ -1274,6 +1303,7 @@ module ruhr_ime_tb;
     write_done = 0;
     write_aborted = 0;
     write_handshake_edge = -1;
+    write_response_seen = 0;
     write_active = 1;
     while (!write_done && !write_aborted)
       tick();
@@ -1328,6 +1358,8 @@ module ruhr_ime_tb;
 
   // Issue a command and wait for its response
   task automatic command(int op, int index, output logic [1:0] response, output bit aborted);
+    command_op = op;
+    command_index = index;
     command_busy = 1;
     axil_write(REG_COMMAND, {22'b0, 2'(op), 2'b0, 6'(index)}, response, aborted);
     command_busy = 0;
@@ -1388,10 +1420,11 @@ module ruhr_ime_tb;
       write_register(REG_RANGE + 12'(4 * r), ranges[32*r +: 32]);
   endtask
 
-  task automatic load_ranges(int host, logic [127:0] ranges);
+  task automatic load_ranges(int host, logic [127:0] ranges, bit stage = 1);
     logic [1:0] response;
     bit aborted;
-    stage_ranges(ranges);
+    if (stage)
+      stage_ranges(ranges);
     model.unsettle_host(host);
     model.host_loaded[host] = 1;
     model.ranges[host] = ranges;
@@ -2207,6 +2240,168 @@ module ruhr_ime_tb;
     write_register(REG_RANGE + 12'h4, 32'h8a12_3456);
   endtask
 
+  // Range staging keeps its words through key staging, and LOAD_RANGES uses them
+  task automatic staging_order(int host);
+    logic [127:0] ranges;
+    block_t key1;
+    block_t key2;
+    logic [33:0] addr;
+    int id;
+    ranges[31:0] = range_word(1, 1, 12'h030, 12'h033);
+    ranges[63:32] = range_word(1, 6, 12'h034, 12'h035);
+    ranges[95:64] = range_word(0, 2, 12'h036, 12'h037);
+    ranges[127:96] = range_word(1, 3, 12'h030, 12'h03f);
+    key1 = model.random_block();
+    key2 = model.random_block();
+    stage_ranges(ranges);
+    for (int i = 0; i < 4; i++)
+      write_register(REG_K2 + 12'(4 * i), key2[32*i +: 32]);
+    for (int i = 0; i < 4; i++)
+      write_register(REG_K1 + 12'(4 * i), key1[32*i +: 32]);
+    for (int r = 0; r < 4; r++)
+      expect_register(REG_RANGE + 12'(4 * r), ranges[32*r +: 32]);
+
+    // Load the staged words without writing them again
+    load_ranges(host, ranges, 0);
+    expect_register(REG_RANGE_LOADED, 32'h1 << host, 32'h1 << host);
+    for (int r = 0; r < 4; r++)
+      expect_register(REG_RANGE + 12'(4 * r), 32'h0);
+
+    // Look up every region of the ranges and one on each side
+    for (int region = 12'h02f; region <= 12'h040; region++) begin
+      addr = {12'(region), 22'(model.word())};
+      id = issue_read(host, addr);
+      id = issue_write(host, addr, model.random_line(), region % 2 == 0 ? '1 : model.random_enables());
+      id = issue_read(host, addr);
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // Lines of one way of leaving are in flight as a key or range command starts
+  task automatic leave_then_command(int kind, bit range_command);
+    string kind_names [5] = '{"mapped read", "rejected read", "full write", "partial write", "rejected write"};
+    int ids [$];
+    int host;
+    logic [33:0] addr;
+    block_t key1;
+    block_t key2;
+    logic [127:0] ranges;
+    longint last_leave;
+    string command_name;
+    int id;
+
+    // Stage first, so that the lines are still in flight at the command's first step
+    key1 = model.random_block();
+    key2 = model.random_block();
+    ranges = {range_word(0, 1, 12'h000, 12'hfff), range_word(0, 2, 12'h000, 12'hfff), range_word(0, 3, 12'h000, 12'hfff),
+              range_word(0, 0, 12'h000, 12'hfff)};
+    if (range_command)
+      stage_ranges(ranges);
+    else
+      stage_keys(key1, key2);
+
+    // Hold the replies and the write data so that the lines leave after the command's write
+    rdata_hold_until = edge_count + 60;
+    for (int i = 0; i < 3; i++) begin
+      if (!model.choose_target(kind >= 2, kind == 1 || kind == 4, 0, host, addr)) begin
+        fail($sformatf("bench: no target for a %s", kind_names[kind]));
+        continue;
+      end
+      if (kind < 2) begin
+        id = issue_read(host, addr);
+      end else begin
+        id = issue_write(host, addr, model.random_line(), kind == 3 ? model.random_enables() : '1);
+        requests[id].data_lag = 60;
+      end
+      ids.push_back(id);
+    end
+    foreach (ids[i])
+      wait_accepted(ids[i]);
+    if (range_command) begin
+      command_name = "LOAD_RANGES";
+      load_ranges(15, ranges, 0);
+    end else begin
+      command_name = "LOAD_KEYS";
+      load_keys(30, key1, key2, 0);
+    end
+    last_leave = -1;
+    foreach (ids[i]) begin
+      if ((kind == 1 || kind == 4) != requests[ids[i]].may_be_rejected())
+        fail($sformatf("bench: %s is not a %s", requests[ids[i]].describe(), kind_names[kind]));
+      wait_done(ids[i]);
+      if (requests[ids[i]].done_edge > last_leave)
+        last_leave = requests[ids[i]].done_edge;
+    end
+    note($sformatf("leave: %s lines left by edge %0d, %s written at %0d and answered at %0d", kind_names[kind], last_leave,
+                   command_name, write_handshake_edge, edge_count));
+  endtask
+
+  // Rejected reads while host read data is held: the slice pushes back and loses no reply
+  task automatic rejected_reads_held(int count);
+    int ids [$];
+    int host;
+    logic [33:0] addr;
+    int taken;
+    longint last_accept;
+    int id;
+    rdata_hold_until = edge_count + 100000;
+
+    // Mix a rejected write, a mapped write and a mapped read into every eight requests
+    for (int i = 0; i < count; i++) begin
+      if (i % 8 == 5 && model.choose_target(1, 1, 0, host, addr))
+        id = issue_write(host, addr, model.random_line(), '1);
+      else if (i % 8 == 7 && model.choose_target(1, 0, 0, host, addr))
+        id = issue_write(host, addr, model.random_line(), '1);
+      else if (i % 8 == 3 && model.choose_target(0, 0, 0, host, addr))
+        id = issue_read(host, addr);
+      else if (model.choose_target(0, 1, 0, host, addr))
+        id = issue_read(host, addr);
+      else
+        continue;
+      ids.push_back(id);
+    end
+
+    // Wait until the front end stops taking requests
+    taken = accepted_total;
+    last_accept = edge_count;
+    while (pending_requests.size() > 0 && edge_count - last_accept < 150) begin
+      tick();
+      if (accepted_total != taken) begin
+        taken = accepted_total;
+        last_accept = edge_count;
+      end
+    end
+    note($sformatf("held replies: %0d of %0d requests taken while host read data was held", ids.size() -
+                   pending_requests.size(), ids.size()));
+    if (pending_requests.size() == 0)
+      fail($sformatf("all %0d requests were taken while host read data was held, so host_req_ready never dropped",
+                     ids.size()));
+
+    // Release the host read data and wait for every reply
+    rdata_hold_until = 0;
+    foreach (ids[i])
+      wait_done(ids[i], 2000);
+  endtask
+
+  // Many lines at once, so that tweaks and write pairs of different lines meet in the encrypt units
+  task automatic encrypt_burst(int count, int write_percent, int partial_percent);
+    int host;
+    logic [33:0] addr;
+    bit write;
+    int id;
+    for (int i = 0; i < count; i++) begin
+      write = model.chance(write_percent);
+      if (!model.choose_target(write, 0, 0, host, addr))
+        continue;
+      if (write)
+        id = issue_write(host, addr, model.random_line(), model.chance(partial_percent) ? model.random_enables() : '1);
+      else
+        id = issue_read(host, addr);
+    end
+    drain();
+  endtask
+
   task automatic test_errors();
     logic [31:0] value;
     logic [1:0] response;
@@ -2312,6 +2507,22 @@ module ruhr_ime_tb;
     wait (branches_left[0] == 0);
     while (unknown_returns_wanted > 0 || return_tag >= 0)
       tick();
+    drain();
+    check_counters();
+
+    note("phase: range staging written before the keys, then loaded");
+    staging_order(13);
+
+    note("phase: each way of leaving, then a key or range command in each epoch");
+    for (int kind = 0; kind < 5; kind++) begin
+      leave_then_command(kind, 0);
+      leave_then_command(kind, 1);
+    end
+    drain();
+    check_counters();
+
+    note("phase: rejected reads while host read data is held");
+    rejected_reads_held(40);
     drain();
     check_counters();
 
@@ -2487,6 +2698,19 @@ module ruhr_ime_tb;
       fail("reads of other lines did not complete while a write waited for its data");
     requests[held].hold_data = 0;
     drain();
+
+    note("phase: bursts of lines, so that tweaks and write pairs of different lines share the encrypt units");
+    set_quiet_buses();
+    encrypt_burst(120, 50, 30);
+    note("backpressure: a burst with media write data throttled");
+    media_wdata_ready_percent = 20;
+    encrypt_burst(80, 70, 20);
+    note("backpressure: a burst with write data ahead of its requests and gaps between beats");
+    media_wdata_ready_percent = 100;
+    default_data_lag = -1;
+    wdata_gap_percent = 60;
+    encrypt_burst(80, 60, 20);
+    default_data_lag = 0;
     check_counters();
   endtask
 

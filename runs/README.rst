@@ -56,3 +56,13 @@ Each row is one run of the flow that decided something. Timing is at SS for setu
      - 0
      - not measured
      - First sign-off (grid fix)
+   * - r4
+     - 47aae37
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +21.7
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - 11,171
+     - Sign-off of the frozen RTL

@@ -294,4 +294,31 @@ Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps,
 Sizes
 -----
 
-The architecture estimated about 46,000 synthesized cells with about 11,000 flip-flops at ROUND_UNITS = 2, and about 10,000 more cells from layout (hold buffers on the SRAM inputs and scan paths, port buffers and the clock tree). The measured counts and the outline that they give are in the run records (``runs/``) and in the README's table.
+The plan estimated about 46,000 synthesized cells with about 11,000 flip-flops at ROUND_UNITS = 2, and about 10,000 more cells from layout (hold buffers on the SRAM inputs and scan paths, port buffers and the clock tree). The frozen RTL synthesizes to 55,918 cells with 13,480 flip-flops, and the routed layout holds 71,245 cells. The excess comes mostly from the write buffer's 64 line hashes and their compare, the per-request copy of the slot valid bits, the deeper write start queue and the registers kept apart for the equivalence checks.
+
+The outline follows from the synthesized cell area A_c (8,814.5 um2 at freeze) and the macro area A_m (6,433.9 um2) at the starting utilization u = 0.53. With a core margin m of 2.16 um, a die of 4k by 3k um gives a core of (4k - 2m) by (3k - 2m), and k solves (4k - 2m)(3k - 2m) = (A_c + A_m) / u. The core sides then snap to whole sites (0.054 um) and rows (0.27 um), which gives a core of 196.56 x 146.34 um and a die of 200.88 x 150.66 um. These sizes were frozen with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Derivation
+     - Figure
+   * - South pins
+     - 32 byte lanes of 33 pins, plus 123 request, tag and handshake pins
+     - 1,179 on M5 and M7, one every 0.17 um of the 200.88 um edge
+   * - North pins
+     - 106 AXI4-Lite, 5 clock, reset and scan-enable, 32 scan data
+     - 143
+   * - Encrypt slot-cycles in 48 cycles at the 2:1 mix
+     - (3 tweaks + 4 data blocks) x 20 cycles, of 2 units x 2 slots x 48
+     - 140 of 192
+   * - Decrypt slot-cycles in 48 cycles at the 2:1 mix
+     - 8 blocks x 20 cycles, of 192
+     - 160 of 192
+   * - Read latency
+     - the budget above
+     - 24 of 25 cycles
+   * - Loop stage
+     - 1111 ps less clock-to-output, setup, 35 ps uncertainty and 5% derate
+     - about 900 ps for S-box, ShiftRows wiring and the load mux

@@ -1,0 +1,81 @@
+Verification
+============
+
+The slice is verified against the interface specification by a self-checking top-level testbench, written from the specification alone, and against the Python reference model, which computes every line bit for bit. Unit testbenches check the round units, the key table and the core on their own, and the project's own scripts check scan, reset and the layout figures that the sign-off command does not measure.
+
+Reference model
+---------------
+
+``model/ruhr_ime_model.py`` holds AES-128 and XTS-AES-128 in plain Python and a line-level model of the slice's key table, ranges, media and registers. ``model/test_model.py`` checks it against the FIPS-197 and IEEE 1619 vectors and against an installed AES library on 40 random lines. ``model/gen_vectors.py`` writes the known-answer lines in ``tests/cases/xts_vectors.hex``, which the testbench's ``vectors`` run replays through the slice.
+
+Top-level testbench
+-------------------
+
+The testbench (``tests/ruhr_ime_tb.sv``) carries its own AES and XTS model, bus models for the six buses with random back-pressure and out-of-order media returns, and an AXI4-Lite master. It checks every host read beat and every media write beat bit for bit, the port rules, the ordering rules and the register map, and stops on a watchdog.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - workload
+     - The sustained 2:1 mix over 640 lines, with ``cycles_per_line`` and ``read_latency_cycles``, and the activity for power
+   * - latency
+     - Isolated reads with a zero-latency media model
+   * - partial
+     - Partial writes of varied strobes, back to back on one line
+   * - hazard
+     - Same-line read after write, write after read with media requests held off, partial after partial, a full hazard queue, and the four cases that the Murphi models found
+   * - reload
+     - Key and range reloads in mid-traffic, each line checked under the keys of its acceptance
+   * - errors
+     - Unknown-tag returns, unmapped addresses, invalid slots, hosts never loaded, every register and response rule, each way a line leaves ahead of a command, rejected reads with read data held
+   * - backpressure
+     - Random throttling on all buses and AXI4-Lite, write data 40 cycles late, bursts with many tweaks and write pairs in flight
+   * - reset_core, reset_cfg, reset_both
+     - Each reset alone and both together at minimum length, in mid-traffic and in each cycle of a command's transfer, from a random start, with an access in the first cycle after each reset
+   * - vectors
+     - The known-answer lines of the reference model
+
+The runs take about 3 s of simulation together in Verilator. They cover 99.3% of the RTL's lines and 99.0% of its branches. In run r4, sign-off's mutant check caught 28 of 30 mutants and 18 of 20 in control logic.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Fails on
+   * - Scan shift through all 16 chains, SRAM chip enables held low, no key word in any chain after traffic
+     - ``make scan-sim``
+     - a netlist with one flop bypassed in a chain
+   * - No control output unknown after both resets, from an all-unknown start, on the RTL and both netlists
+     - ``make xprop``
+     - RTL with the reset of ``host_rdata_last`` removed
+   * - Clock insertion, skew between the trees at the crossing registers, port-register skew, clock-pin slew, each mode and corner
+     - ``make clock-report``
+     - any figure over its limit
+   * - SLVT share and utilization
+     - ``make cells-report``
+     - an SLVT limit below the share
+   * - Floorplan and scan targets of the placed design
+     - ``make check-floorplan``
+     - a layout with the key table turned
+   * - Murphi models of the ordering rules
+     - ``make model``
+     - the models with a rule switched off
+
+Known gaps
+----------
+
+* Mutant 13 of the sign-off draw, an inverted bit of encrypt unit 0's round tag register, survives. The tag passes that register ten times, once per round, so the inversion cancels and no output changes, but sign-off's prover does not decide it in time.
+* The event counters' saturation at 0xFFFF is not simulated, because it needs 65,535 events.
+* Only ROUND_UNITS = 2 runs in the top-level testbench. The core's unit testbench also runs 1 and 3.
+* The loader writes the key table only in cycles in which no other reader asks for it. Traffic that never leaves the port idle would delay a command without a bound. The testbench's traffic has never done so.
+* After traffic, T0 values (K2 applied to line indices) remain in the tweak path's registers, where scan can read them. They are not keys, and the architecture asks only that keys leave the flip-flops.
+* A key that is staged but never loaded stays in the staging registers until ``cfg_rst_n``. The rule to apply both resets before scan covers it.
+* The equivalence proof of the placed netlist takes 15 to 20 s. A planted fault deep in the logic took 579 s to end without an answer, which counts as a failure, so the time budget of 900 s leaves little margin for such a case.
+* Sign-off's DRC judges a sample of the die's windows (68 of 336 in run r4), and no LVS deck exists for the kit: LVS traces metal and vias to the cells' pins.
+* Timing through the SRAMs rests on typical-only models with a 10% derate, so those figures are estimates.

@@ -56,7 +56,7 @@ Own checks
      - RTL with the reset of ``host_rdata_last`` removed
    * - Clock insertion, skew between the trees at the crossing registers, port-register skew, clock-pin slew, each mode and corner
      - ``make clock-report``
-     - any figure over its limit
+     - a copy with a 5 ps limit between the trees (12.8 ps measured at SS)
    * - SLVT share and utilization
      - ``make cells-report``
      - an SLVT limit below the share

@@ -37,7 +37,7 @@ The testbench (``tests/ruhr_ime_tb.sv``) carries its own AES and XTS model, bus 
    * - vectors
      - The known-answer lines of the reference model
 
-The runs take about 3 s of simulation together in Verilator. They cover 99.3% of the RTL's lines and 99.0% of its branches. In run r4, sign-off's mutant check caught 28 of 30 mutants and 18 of 20 in control logic.
+The runs take about 3 s of simulation together in Verilator. They cover 99.3% of the RTL's lines and 99.0% of its branches. In run r5, sign-off's mutant check caught 29 of 30 mutants and 20 of 20 in control logic.
 
 Own checks
 ----------

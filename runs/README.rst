@@ -66,3 +66,13 @@ Each row is one run of the flow that decided something. Timing is at SS for setu
      - 0
      - 11,171
      - Sign-off of the frozen RTL
+   * - r5
+     - c9b0a79
+     - clean-checkout ``make signoff``: SIGNOFF PASS and own checks passed
+     - +21.7
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - 11,171
+     - Sign-off from a clean checkout

@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-ROUND_UNITS ?= 2
+ROUND_UNITS ?= 1
 BUILD := build/flow
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
 TIME := /usr/bin/time -f "%e s wall, %M kB peak"

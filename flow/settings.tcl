@@ -56,12 +56,6 @@ set aspect_width 4
 set aspect_height 3
 set core_margin 2.16
 
-# Frozen outline
-# Fixed at RTL freeze from 8,814.5 um2 of synthesized cells and 6,433.9 um2
-# of macros at 53%. The floorplan still prints the size that the current
-# netlist would give, but builds this one.
-set frozen_core_width 196.56
-set frozen_core_height 146.34
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054

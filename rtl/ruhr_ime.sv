@@ -1,7 +1,7 @@
 // Ruhr-IME slice top
 
 module ruhr_ime #(
-  parameter int ROUND_UNITS = 2
+  parameter int ROUND_UNITS = 1
 ) (
   // clocks, resets, scan
   input  logic         clk,

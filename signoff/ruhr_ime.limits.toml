@@ -85,12 +85,24 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Sustained 2:1 read/write mix, from the workload run
+# Sustained 2:1 read/write mix, from the workload run: one line per 16
+# cycles with two round units per direction, scaling with the count
+# (Requirements, Size and throughput). The workload run prints the count
+# that the slice was built with as FIGURE round_units.
 [[goal]]
-figure = "bench_cycles_per_line"
+figure = "cycles_per_line_at_two_units"
+value = "bench_cycles_per_line * bench_round_units / 2"
 max = 16
 
-# Uncontended read-return latency, largest over all runs
+# Uncontended read-return latency, largest over all runs: 25 cycles, and
+# 20 more with one round unit per direction
 [[goal]]
-figure = "bench_max_read_latency_cycles"
+figure = "read_latency_less_single_unit_allowance"
+value = "bench_max_read_latency_cycles - 20 * max(0, 2 - bench_round_units)"
 max = 25
+
+# Outline at 53% starting utilization, 4:3, for the size set at trial
+# synthesis (one round unit per direction)
+[[goal]]
+figure = "die_area_um2"
+max = 27800

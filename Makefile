@@ -211,18 +211,12 @@ picture: $(FINAL)/ruhr_ime.def flow/image.tcl
 	  || { tail -n 5 $(BUILD)/logs/picture.log; exit 1; }
 
 # Hand-off views for chip integration
-HANDOFF := build/handoff
-handoff: layout
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(FINAL)/ruhr_ime.gds $(FINAL)/ruhr_ime.v $(FINAL)/ruhr_ime.spef $(FINAL)/ruhr_ime.sdc $(HANDOFF)/
-	cp $(VIEWS)/* $(HANDOFF)/
-	cp pins/south_pin_order.txt pins/north_pin_order.txt $(HANDOFF)/
-	@ls -l $(HANDOFF)
+-include flow/handoff.mk
 
 # Full sign-off: the layout from a clean checkout, the sign-off command and
 # the project's own checks of what it does not measure
 SIGNOFF_OUT := build/signoff/ruhr_ime
-.PHONY: signoff own-checks cells-report picture handoff
+.PHONY: signoff own-checks cells-report picture
 own-checks: layout cells-report
 	@status=0; \
 	$(MAKE) --no-print-directory scan-sim DFT_LAYOUT=$(FINAL)/ruhr_ime.odb || status=1; \

@@ -48,6 +48,8 @@ A line is one XTS data unit of 64 bytes, four AES blocks of 16 bytes. The 256-bi
 
 Media always holds ciphertext. The reference model (``model/``) computes every value on this page bit for bit.
 
+The slice counts the beats that it takes on host write data, and separately on media read data, by position. After ``rst_n`` the first beat taken is beat 0, the next beat 1, and so on alternately. A line is *misframed* when its beat 0 has ``last`` set or its beat 1 has ``last`` clear. A misframed line is still taken as the two beats that the count gives, so the slice stays in step with its own count. A line is counted once as misframed even when both of its beats are wrong.
+
 Host request
 ------------
 
@@ -97,9 +99,11 @@ Host write data
      - Byte enables of the beat.
    * - ``host_wdata_last``
      - 1
-     - Set on beat 1 of a line.
+     - Set on beat 1 of a line, and checked.
 
 Every write request has exactly two data beats, beat 0 with ``last`` low and beat 1 with ``last`` high, and the beats follow the order of the write requests. Beats may be presented before or after their request, and any number of cycles apart. The slice takes a beat only once its write request has been accepted, so ``host_wdata_ready`` stays low while no accepted write is waiting for data.
+
+A misframed write (see Data format) goes on with its data as received. It is written to media like any other write, or discarded if the write was rejected, and it adds one to ``HOST_FRAMING_COUNT``.
 
 A write whose 64 enables are all set is a *full* write. Any other write is *partial*. The slice reads the line from media, decrypts it, replaces the enabled bytes and writes the whole line back encrypted. A partial write with no enable set writes the line back unchanged. Full or partial is decided only after beat 1.
 
@@ -123,7 +127,7 @@ Host read data
      - Host and tag of the read request.
    * - ``host_rdata_error``
      - 1
-     - Set on both beats of a rejected read.
+     - Set on both beats of a rejected read, and for a misframed media return as Media read data states.
    * - ``host_rdata_last``
      - 1
      - Set on beat 1.
@@ -195,21 +199,23 @@ Media read data
      - Tag of the media read.
    * - ``media_rdata_last``
      - 1
-     - Set on beat 1.
+     - Set on beat 1, and checked.
 
 The media scheduler returns lines in any order, each as beat 0 and then beat 1 with no other line's beat between them. A return whose tag has no media read outstanding is taken and discarded, and adds one to ``UNKNOWN_TAG_COUNT``.
+
+A misframed return (see Data format) is decrypted as received and returned. ``host_rdata_error`` is set on its host read beat 1, and also on its beat 0 when media beat 0 was the misframed one. The data beats are the decryption of what was received. A misframed return for a partial write is merged as received, and one with an unknown tag is discarded as above. Every misframed return adds one to ``MEDIA_FRAMING_COUNT``, whatever its tag.
 
 Read latency
 ------------
 
-The read-return latency of a line counts from the rising edge that accepts its last media read beat to the edge at which its last decrypted beat is first presented on host read data (``host_rdata_valid`` and ``host_rdata_last`` high). An uncontended read has a latency of at most 25 cycles.
+The read-return latency of a line counts from the rising edge that accepts its last media read beat to the edge at which its last decrypted beat is first presented on host read data (``host_rdata_valid`` and ``host_rdata_last`` high). An uncontended read has a latency of at most 25 + 20 x max(0, 2 - ROUND_UNITS) cycles, where ROUND_UNITS is the number of round units per direction that ``FEATURES`` reports. The slice is built with one unit, which gives 45 cycles.
 
 A read is *uncontended* when, from 24 cycles before its first media beat is accepted until its last decrypted beat is presented, no other media read data beat is accepted, no other host read beat is presented, ``host_rdata_ready`` is high, and no AXI4-Lite command is in progress. The testbench reports the largest latency over the uncontended reads of a run as ``read_latency_cycles``.
 
 Throughput
 ----------
 
-With a steady mix of two reads to one full write, spread over hosts, lines and slots, and media and host buses that are always ready, the slice accepts one line every 16 cycles or better. The testbench reports the measured figure as ``cycles_per_line``.
+With a steady mix of two reads to one full write, spread over hosts, lines and slots, and media and host buses that are always ready, the slice accepts one line every 16 x 2 / ROUND_UNITS cycles or better, so every 32 cycles with one round unit. The testbench reports the measured figure as ``cycles_per_line``.
 
 Ordering
 --------
@@ -261,11 +267,15 @@ The AXI4-Lite port runs on ``cfg_clk``, with 12-bit byte addresses and 32-bit da
    * - 0x004
      - STATUS
      - read
-     - Bit 0 CORE_READY: the ``clk`` domain is out of reset and its key table wipe is done. Bit 1 CMD_BUSY: a command is in progress.
+     - Bit 0 CORE_READY: the ``clk`` domain is out of reset and its key table wipe is done. Bit 1 CMD_BUSY: a command is in progress. Bit 2 HOST_FRAMING_ERROR: ``HOST_FRAMING_COUNT`` is not zero. Bit 3 MEDIA_FRAMING_ERROR: ``MEDIA_FRAMING_COUNT`` is not zero.
    * - 0x008
      - COMMAND
      - write
      - Bits 9:8 operation, bits 5:0 index (slot 0 to 63, or host 0 to 15). Reads return 0.
+   * - 0x00C
+     - FEATURES
+     - read
+     - Bits 1:0 ROUND_UNITS, the number of round units per direction that the slice was built with (1 to 3).
    * - 0x010 to 0x01C
      - K1_0 to K1_3
      - write
@@ -302,10 +312,18 @@ The AXI4-Lite port runs on ``cfg_clk``, with 12-bit byte addresses and 32-bit da
      - INVALID_SLOT_COUNT
      - read
      - Bits 15:0, requests whose slot was not valid.
+   * - 0x05C
+     - HOST_FRAMING_COUNT
+     - read
+     - Bits 15:0, misframed host write lines.
+   * - 0x060
+     - MEDIA_FRAMING_COUNT
+     - read
+     - Bits 15:0, misframed media read lines.
 
-The counters saturate at 0xFFFF, and ``rst_n`` clears them. Registers hold their values through ``cfg_rst_n`` alone, except the staging registers, which it clears.
+Bits that the table does not name read 0. The counters saturate at 0xFFFF, and ``rst_n`` clears them, so STATUS bits 2 and 3 stay set from the first misframed line until the next ``rst_n``. Registers hold their values through ``cfg_rst_n`` alone, except the staging registers, which it clears.
 
-Address bits 1:0 are ignored. A write must enable all four bytes. A write with any other ``wstrb`` is ignored and answered SLVERR. A write to a read-only register is ignored and answered OKAY. An access to an address outside the table is answered SLVERR, and a read then returns 0. While the ``clk`` domain is in reset or wiping its key table (CORE_READY low), a COMMAND write and a read of any register from 0x040 onwards are answered SLVERR at once. VERSION, STATUS, the staging registers and their writes work throughout. OKAY is 2'b00 and SLVERR is 2'b10.
+Address bits 1:0 are ignored. A write must enable all four bytes. A write with any other ``wstrb`` is ignored and answered SLVERR. A write to a read-only register is ignored and answered OKAY. An access to an address outside the table is answered SLVERR, and a read then returns 0. While the ``clk`` domain is in reset or wiping its key table (CORE_READY low), a COMMAND write and a read of any register from 0x040 onwards are answered SLVERR at once. VERSION, FEATURES, STATUS, the staging registers and their writes work throughout. OKAY is 2'b00 and SLVERR is 2'b10.
 
 Commands
 --------
@@ -338,6 +356,8 @@ A command's write response comes when the command has finished, so software must
 
 After LOAD_KEYS, software sets the slot valid with SET_VALID. The wait in step 2 has no time-out: a write whose data never arrives holds the command until it does. SET_VALID and CLEAR_VALID take effect at once and wait for nothing. A line therefore always runs under the keys that were in force when it was accepted.
 
+In step 3 the key table's single port is shared with line traffic. A word that is ready waits at most 4 ``clk`` cycles for the port. In the next cycle the command takes the port, and every line that asked for it waits. The write response of LOAD_KEYS or LOAD_RANGES is therefore given at most 13 ``cfg_clk`` cycles after the last line accepted before its step 1 has left the slice, or after step 1 if no such line exists, whatever other line traffic does. The bound is 25 ``clk`` cycles: 1 for a rejected write to be counted out, 1 to end step 2, 11 to derive K1's last round key (which covers the wait for K1), 5 for each of the last round key and K2, and 2 to reach the ``cfg_clk`` edge that raises ``axil_bvalid``.
+
 Reset behaviour
 ---------------
 
@@ -347,7 +367,7 @@ Reset behaviour
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Every line in flight is lost. All slot valid bits and RANGE_LOADED bits and the counters are cleared. After ``rst_n`` rises, the slice writes zero to every key table word, which takes 256 cycles, and only then raises any host or media ready. Keys must be loaded again. A command in progress ends with SLVERR.
+     - Every line in flight is lost. All slot valid bits and RANGE_LOADED bits and the counters are cleared, and both beat counts start again at beat 0. After ``rst_n`` rises, the slice writes zero to every key table word, which takes 256 cycles, and only then raises any host or media ready. Keys must be loaded again. A command in progress ends with SLVERR.
    * - ``cfg_rst_n`` alone
      - The AXI4-Lite port and the staging registers are cleared. A command in progress is abandoned, and no write response is given for it. If it had already cleared its slot's valid bit or its host's RANGE_LOADED bit (step 1), that bit stays clear; if it was still waiting for an earlier command's lines to leave, nothing has changed. Line traffic goes on. After ``cfg_rst_n`` rises, the port takes no command until the abandoned one has stopped, and the first new command runs normally.
    * - Both

@@ -1,6 +1,8 @@
 // AXI4-Lite configuration port
 
-module ime_axil_port (
+module ime_axil_port #(
+  parameter int ROUND_UNITS = 1
+) (
   input  logic         cfg_clk,
   input  logic         cfg_rst,
   input  logic         scan_en,
@@ -43,11 +45,13 @@ module ime_axil_port (
   localparam logic [1:0] OP_LOAD_KEYS = 2'd0;
   localparam logic [1:0] OP_LOAD_RANGES = 2'd1;
   localparam logic [31:0] VERSION = 32'h0001_0000;
+  localparam logic [31:0] FEATURES = {30'd0, 2'(ROUND_UNITS)};
 
   // Word addresses of the register map
   localparam logic [9:0] WORD_VERSION = 10'h000;
   localparam logic [9:0] WORD_STATUS = 10'h001;
   localparam logic [9:0] WORD_COMMAND = 10'h002;
+  localparam logic [9:0] WORD_FEATURES = 10'h003;
   localparam logic [9:0] WORD_K1_0 = 10'h004;
   localparam logic [9:0] WORD_RANGE_3 = 10'h00f;
   localparam logic [9:0] WORD_SLOT_VALID_LO = 10'h010;
@@ -133,7 +137,7 @@ module ime_axil_port (
       write_error = !command_valid;
     end else if (!write_staging) begin
       case (write_word)
-        WORD_VERSION, WORD_STATUS, WORD_SLOT_VALID_LO, WORD_SLOT_VALID_HI, WORD_RANGE_LOADED, WORD_UNKNOWN_TAG, WORD_UNMAPPED, WORD_INVALID_SLOT: begin
+        WORD_VERSION, WORD_STATUS, WORD_FEATURES, WORD_SLOT_VALID_LO, WORD_SLOT_VALID_HI, WORD_RANGE_LOADED, WORD_UNKNOWN_TAG, WORD_UNMAPPED, WORD_INVALID_SLOT: begin
           write_error = 1'b0;
         end
         default: begin
@@ -242,6 +246,7 @@ module ime_axil_port (
     case (read_word)
       WORD_VERSION: read_value = VERSION;
       WORD_STATUS: read_value = {30'd0, command_req || loader_busy, core_ready};
+      WORD_FEATURES: read_value = FEATURES;
       WORD_COMMAND, 10'h004, 10'h005, 10'h006, 10'h007, 10'h008, 10'h009, 10'h00a, 10'h00b: read_value = 32'd0;
       10'h00c, 10'h00d, 10'h00e, 10'h00f: read_value = staged_ranges[32 * read_word[1:0] +: 32];
       WORD_SLOT_VALID_LO: begin

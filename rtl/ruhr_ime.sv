@@ -302,7 +302,9 @@ module ruhr_ime #(
   );
 
   // Configuration port
-  ime_axil_port u_axil_port (
+  ime_axil_port #(
+    .ROUND_UNITS (ROUND_UNITS)
+  ) u_axil_port (
     .cfg_clk            (cfg_clk),
     .cfg_rst            (cfg_rst),
     .scan_en            (scan_en),

@@ -1,0 +1,521 @@
+#!/usr/bin/env python3
+"""Floorplan picture of the layout."""
+
+import argparse
+import collections
+import os
+import re
+import subprocess
+import sys
+import time
+
+import klayout.db as db
+import klayout.lay as lay
+
+# Units by instance name, in legend order
+UNITS = [
+    ("Round encrypt", "#d62728", r"g_round\[\d+\]\.u_enc_unit\."),
+    ("Round decrypt", "#1f77b4", r"g_round\[\d+\]\.u_dec_unit\."),
+    ("Write buffer", "#1b7837", r"u_write_buffer\.(?!u_encrypt\.|u_merge\.)"),
+    ("Write encrypt, merge", "#b2df8a", r"u_write_buffer\.u_(encrypt|merge)\."),
+    ("Read tracker, return", "#8c6bb1", r"u_read_(tracker|return)\."),
+    ("Host port", "#ff7f00", r"u_host_port\."),
+    ("Media port", "#8c510a", r"u_media_port\."),
+    ("Front end, hazards", "#f781bf", r"u_front_end\."),
+    ("Tweak path", "#c7b400", r"u_tweak_path\."),
+    ("Key table logic", "#00a6b4", r"u_key_table\."),
+    ("AXI4-Lite, status", "#fdd835", r"u_(axil_port|status)\."),
+]
+NEUTRALS = {
+    "clock": ("Clock tree", "#3c3c3c"),
+    "other": ("Other", "#9e9e9e"),
+    "tap": ("Tap cells", "#c4c4c4"),
+    "decap": ("Decap cells", "#d8cfb8"),
+    "fill": ("Fill", "#f0f0eb"),
+}
+
+# SRAM roles by instance name
+MACRO_ROLES = [
+    (r"wbuf_even", "write buffer|data even"),
+    (r"wbuf_odd", "write buffer|data odd"),
+    (r"wbuf_enable", "byte|enables"),
+    (r"tracker", "read|tracker"),
+    (r"key", "key table"),
+]
+
+# Picture text
+FONT_SIZE = 3
+CHARACTER_WIDTH = 13
+LABEL_HEIGHT = 16
+LEGEND_COLUMNS = 3
+ROW_PITCH = 22
+
+# Nets wider than this carry no votes
+FANOUT_LIMIT = 64
+
+PLACEMENT = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+RECTANGLE = re.compile(r"LAYER\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+ORIENTATIONS = {"N": db.Trans.R0, "W": db.Trans.R90, "S": db.Trans.R180, "E": db.Trans.R270,
+                "FN": db.Trans.M90, "FW": db.Trans.M135, "FS": db.Trans.M0, "FE": db.Trans.M45}
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description="Draw the floorplan of a finished layout with its cells coloured by unit.")
+    parser.add_argument("def_file", help="DEF of the final stage")
+    parser.add_argument("output", help="PNG to write")
+    parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
+    parser.add_argument("--report", help="text file for the unit assignment table")
+    return parser.parse_args()
+
+
+def lef_files():
+    # Take the views from the flow settings, as the layout stages do
+    script = "source flow/settings.tcl; puts [join [concat $cell_lefs $macro_lefs] \\n]"
+    environment = dict(os.environ)
+    environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    repository = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=environment, cwd=repository)
+    if result.returncode != 0:
+        sys.exit(f"flow/settings.tcl could not be read: {result.stderr.strip()}")
+    return result.stdout.split()
+
+
+def read_masters(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        with open(path) as channel:
+            for line in channel:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"class": "", "size": (0.0, 0.0)}
+                elif name is None:
+                    continue
+                elif words[0] == "CLASS" and not masters[name]["class"]:
+                    masters[name]["class"] = " ".join(word for word in words[1:] if word != ";")
+                elif words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "END" and words[1:2] == [name]:
+                    name = None
+    return masters
+
+
+def read_def(path):
+    layout = {"design": "", "units": None, "die": None, "components": [], "pins": [], "nets": []}
+    section = None
+    statement = []
+    header = None
+    with open(path) as channel:
+        for line in channel:
+            stripped = line.strip()
+            if section is None:
+                words = stripped.split()
+                if not words:
+                    continue
+                if words[0] == "DESIGN":
+                    layout["design"] = words[1]
+                elif words[0] == "UNITS":
+                    layout["units"] = int(words[-2])
+                elif words[0] == "DIEAREA":
+                    numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                    layout["die"] = numbers[:4]
+                elif words[0] in ("COMPONENTS", "PINS", "NETS"):
+                    section = words[0]
+                continue
+            if stripped.startswith("END " + section):
+                section = None
+                continue
+
+            # Read components, one statement each
+            if section == "COMPONENTS":
+                statement.append(stripped)
+                if stripped.endswith(";"):
+                    text = " ".join(statement)
+                    statement = []
+                    words = text.split()
+                    placed = PLACEMENT.search(text)
+                    if placed:
+                        layout["components"].append((words[1], words[2], int(placed.group(1)),
+                                                     int(placed.group(2)), placed.group(3)))
+
+            # Keep signal pins with their first shape
+            elif section == "PINS":
+                statement.append(stripped)
+                if stripped.endswith(";"):
+                    text = " ".join(statement)
+                    statement = []
+                    if "USE POWER" in text or "USE GROUND" in text:
+                        continue
+                    placed = PLACEMENT.search(text)
+                    shape = RECTANGLE.search(text)
+                    if placed and shape:
+                        layout["pins"].append((text.split()[1], int(placed.group(1)), int(placed.group(2)),
+                                               placed.group(3), [int(value) for value in shape.groups()]))
+
+            # Collect net connections up to the wiring
+            elif section == "NETS":
+                if stripped.startswith("- "):
+                    header = [stripped]
+                elif header is not None and not stripped.startswith(("+ ROUTED", "+ FIXED", "+ COVER", "NEW")):
+                    header.append(stripped)
+                elif header is not None:
+                    add_net(layout, header)
+                    header = None
+                if header is not None and stripped.endswith(";"):
+                    add_net(layout, header)
+                    header = None
+    if layout["units"] is None or layout["die"] is None:
+        sys.exit(f"{path} has no units or die area")
+    return layout
+
+
+def add_net(layout, header):
+    name, rest = re.match(r"-\s+(\S+)(.*)", " ".join(header)).groups()
+    connections, _, options = rest.partition("+")
+    members = [instance for instance, pin in CONNECTION.findall(connections) if instance != "PIN"]
+    layout["nets"].append((name, members, "USE CLOCK" in options))
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def classify(layout, masters):
+    patterns = [re.compile(pattern) for _, _, pattern in UNITS]
+    kinds = []
+    units = []
+    for component in layout["components"]:
+        name = plain(component[0])
+        master = component[1]
+        kind = masters.get(master, {}).get("class", "")
+        if kind.startswith("BLOCK"):
+            kinds.append("macro")
+        elif "WELLTAP" in kind:
+            kinds.append("tap")
+        elif "DECAP" in master.upper():
+            kinds.append("decap")
+        elif "SPACER" in kind or master.upper().startswith("FILL"):
+            kinds.append("fill")
+        else:
+            kinds.append("cell")
+        unit = -1
+        for index, pattern in enumerate(patterns):
+            if pattern.match(name):
+                unit = index
+                break
+        units.append(unit)
+    return kinds, units
+
+
+def assign_by_connectivity(layout, kinds, units):
+    index_of = {component[0]: index for index, component in enumerate(layout["components"])}
+
+    # Mark the clock tree
+    # A cell whose nets are all clock nets is a tree buffer or inverter. Clock
+    # gates also drive a clock net but keep their enable, so they stay in
+    # their unit.
+    clock_nets = collections.Counter()
+    signal_nets = collections.Counter()
+    cell_nets = collections.defaultdict(list)
+    for name, members, is_clock in layout["nets"]:
+        cells = [index_of[member] for member in members if member in index_of]
+        for cell in cells:
+            (clock_nets if is_clock else signal_nets)[cell] += 1
+        if is_clock or not 2 <= len(cells) <= FANOUT_LIMIT:
+            continue
+        for cell in cells:
+            cell_nets[cell].append(cells)
+    for cell in clock_nets:
+        if kinds[cell] == "cell" and units[cell] < 0 and signal_nets[cell] == 0:
+            kinds[cell] = "clock"
+
+    # Spread the units out from the named cells
+    # Each round gives every unassigned neighbour of the last round's cells the
+    # unit with the most votes among its assigned neighbours, so the nearest
+    # named cells decide. A net shares one vote among its other cells, so that
+    # wide nets weigh less. Clock nets and nets of more than FANOUT_LIMIT cells
+    # do not vote, because they reach every unit.
+    hops = [0 if unit >= 0 else -1 for unit in units]
+    frontier = [cell for cell, unit in enumerate(units) if unit >= 0]
+    hop = 0
+    while frontier:
+        hop += 1
+        candidates = set()
+        for cell in frontier:
+            for cells in cell_nets[cell]:
+                for other in cells:
+                    if units[other] < 0 and kinds[other] == "cell":
+                        candidates.add(other)
+        decided = []
+        for cell in sorted(candidates):
+            votes = collections.defaultdict(float)
+            for cells in cell_nets[cell]:
+                share = 1.0 / (len(cells) - 1)
+                for other in cells:
+                    if other != cell and units[other] >= 0:
+                        votes[units[other]] += share
+            unit = max(sorted(votes), key=lambda key: votes[key])
+            decided.append((cell, unit))
+        for cell, unit in decided:
+            units[cell] = unit
+            hops[cell] = hop
+        frontier = [cell for cell, _ in decided]
+    return hops
+
+
+def summarize(layout, masters, kinds, units, hops):
+    def area(index):
+        width, height = masters.get(layout["components"][index][1], {}).get("size", (0.0, 0.0))
+        return width * height
+
+    logic = [index for index, kind in enumerate(kinds) if kind == "cell"]
+    total_area = sum(area(index) for index in logic)
+    named = [index for index in logic if hops[index] == 0]
+    assigned = [index for index in logic if units[index] >= 0]
+    other = [index for index in logic if units[index] < 0]
+    lines = []
+    lines.append(f"Logic cells (without tap, fill, decap and clock tree): {len(logic)}, {total_area:.1f} um2")
+    lines.append(f"Named after their unit: {len(named)} cells ({100 * len(named) / len(logic):.2f}%), "
+                 f"{100 * sum(area(index) for index in named) / total_area:.1f}% of the area")
+    assigned_area = sum(area(index) for index in assigned)
+    lines.append(f"Assigned in all: {len(assigned)} cells ({100 * len(assigned) / len(logic):.2f}%), "
+                 f"{100 * assigned_area / total_area:.2f}% of the area")
+    by_hop = collections.Counter(hops[index] for index in assigned if hops[index] > 0)
+    lines.append("Assigned by connectivity, by hop: " + ", ".join(f"{hop}: {count}" for hop, count in sorted(by_hop.items())))
+    lines.append(f"Other (no unit reached): {len(other)} cells, {sum(area(index) for index in other):.1f} um2")
+    for kind in ("clock", "tap", "decap", "fill"):
+        members = [index for index, value in enumerate(kinds) if value == kind]
+        lines.append(f"{NEUTRALS[kind][0]}: {len(members)} cells, {sum(area(index) for index in members):.1f} um2")
+    lines.append("")
+    lines.append(f"{'Unit':<24} {'cells':>7} {'named':>7} {'area um2':>9}")
+    for unit, (label, _, _) in enumerate(UNITS):
+        members = [index for index in logic if units[index] == unit]
+        count_named = sum(1 for index in members if hops[index] == 0)
+        lines.append(f"{label:<24} {len(members):>7} {count_named:>7} {sum(area(index) for index in members):>9.1f}")
+    return lines
+
+
+def pin_edges(layout):
+    left, bottom, right, top = layout["die"]
+    edges = collections.defaultdict(list)
+    for name, x, y, orientation, shape in layout["pins"]:
+        box = db.Box(*shape).transformed(db.Trans(ORIENTATIONS.get(orientation, db.Trans.R0), x, y))
+        centre = box.center()
+        distances = {"west": centre.x - left, "south": centre.y - bottom,
+                     "east": right - centre.x, "north": top - centre.y}
+        edge = min(sorted(distances), key=lambda key: distances[key])
+        edges[edge].append((centre.x if edge in ("south", "north") else centre.y, plain(name), box))
+    for pins in edges.values():
+        pins.sort()
+    return edges
+
+
+def edge_caption(edge, pins):
+    # List the pin groups by their first word, in the order met along the edge
+    groups = collections.OrderedDict()
+    for _, name, _ in pins:
+        groups.setdefault(re.sub(r"\[\d+\]$", "", name).split("_")[0], []).append(name)
+    words = []
+    for group, names in groups.items():
+        words.append(re.sub(r"\[\d+\]$", "", names[0]) if len(set(names)) == 1 else f"{group}_*")
+    return f"{edge.capitalize()}: {len(pins)} pins ({', '.join(words)})"
+
+
+def macro_role(name):
+    for pattern, role in MACRO_ROLES:
+        if re.search(pattern, name):
+            return role.split("|")
+    parts = name.split(".")
+    return [parts[-2] if len(parts) > 1 else parts[0]]
+
+
+def macro_label(lines, box, dbu, pixel):
+    # Fit upper-case text into the macro, turned when that makes it larger
+    generator = db.TextGenerator.default_generator()
+    shapes = [generator.text(line.upper(), dbu, 1.0) for line in lines]
+    line_width = max(shape.bbox().width() for shape in shapes)
+    glyph = max(shape.bbox().height() for shape in shapes)
+    pitch = round(1.6 * glyph)
+    block = pitch * (len(lines) - 1) + glyph
+    cap = LABEL_HEIGHT * pixel / glyph
+    upright = min(0.8 * box.width() / line_width, 0.7 * box.height() / block, cap)
+    turned = min(0.8 * box.height() / line_width, 0.7 * box.width() / block, cap)
+    region = db.Region()
+    for index, shape in enumerate(shapes):
+        region += shape.moved(-shape.bbox().width() // 2, -index * pitch)
+    region.move(0, -region.bbox().center().y)
+    rotation = 90 if turned > upright else 0
+    centre = box.center()
+    return region.transformed(db.ICplxTrans(max(upright, turned), rotation, False, centre.x, centre.y))
+
+
+def draw(layout, masters, kinds, units, output, width):
+    units_per_micron = layout["units"]
+    left, bottom, right, top = layout["die"]
+
+    # List the legend entries that the layout has
+    present = set(kinds)
+    if any(kind == "cell" and unit < 0 for kind, unit in zip(kinds, units)):
+        present.add("other")
+    entries = [(unit, label) for unit, (label, _, _) in enumerate(UNITS)]
+    entries += [(kind, label) for kind, (label, _) in NEUTRALS.items() if kind in present]
+    entries += [("macro", "SRAM macro"), ("pins", "Pins")]
+    legend_rows = -(-len(entries) // LEGEND_COLUMNS)
+
+    # Size the picture around the die
+    # Text keeps its pixel size, so the bands around the die are given in
+    # pixels and the die takes the rest of the width.
+    margin = 14
+    top_band = 44
+    bottom_band = 40 + legend_rows * ROW_PITCH + 10
+    pixel = (right - left) / (width - 2 * margin)
+    frame = db.Box(round(left - margin * pixel), round(bottom - bottom_band * pixel),
+                   round(right + margin * pixel), round(top + top_band * pixel))
+    height = round(frame.height() / pixel)
+
+    def point(x, y):
+        return db.Point(round(frame.left + x * pixel), round(frame.top - y * pixel))
+
+    picture = db.Layout()
+    picture.dbu = 1.0 / units_per_micron
+    cell = picture.create_cell("picture")
+    layers = {}
+
+    def shapes(key):
+        if key not in layers:
+            layers[key] = picture.layer(len(layers) + 1, 0)
+        return cell.shapes(layers[key])
+
+    # Draw the cells by unit and kind
+    fill = db.Region()
+    for index, (name, master, x, y, orientation) in enumerate(layout["components"]):
+        size_x, size_y = masters[master]["size"]
+        if orientation in ("E", "W", "FE", "FW"):
+            size_x, size_y = size_y, size_x
+        box = db.Box(x, y, x + round(size_x * units_per_micron), y + round(size_y * units_per_micron))
+        kind = kinds[index]
+        if kind == "fill":
+            fill.insert(box)
+        elif kind == "macro":
+            shapes("macro").insert(box)
+            shapes("macro label").insert(macro_label(macro_role(plain(name)), box, picture.dbu, pixel))
+        elif kind == "cell":
+            shapes(units[index] if units[index] >= 0 else "other").insert(box)
+        else:
+            shapes(kind).insert(box)
+    shapes("fill").insert(fill.merged())
+    shapes("die").insert(db.Box(left, bottom, right, top))
+
+    # Draw the pins as ticks outside the die
+    tick = round(8 * pixel)
+    edges = pin_edges(layout)
+    for edge, pins in edges.items():
+        for _, _, box in pins:
+            half = max(box.width(), box.height(), round(pixel)) // 2
+            x, y = box.center().x, box.center().y
+            ticks = {"south": db.Box(x - half, bottom - tick, x + half, bottom),
+                     "north": db.Box(x - half, top, x + half, top + tick),
+                     "west": db.Box(left - tick, y - half, left, y + half),
+                     "east": db.Box(right, y - half, right + tick, y + half)}
+            shapes("pins").insert(ticks[edge])
+
+    def write(string, x, y, align=db.Text.HAlignLeft):
+        text = db.Text(string, db.Trans(point(x, y)))
+        text.halign = align
+        text.valign = db.Text.VAlignCenter
+        shapes("text").insert(text)
+
+    # Write the edge captions and the outline
+    north_row = 20
+    south_row = top_band + round((top - bottom) / pixel) + 24
+    for edge, row in (("north", north_row), ("south", south_row)):
+        if edge in edges:
+            write(edge_caption(edge, edges[edge]), margin, row)
+    outline = f"{(right - left) / units_per_micron:.2f} x {(top - bottom) / units_per_micron:.2f} um"
+    write(f"{layout['design']}, {outline}", width - margin, south_row, db.Text.HAlignRight)
+
+    # Draw the legend in columns
+    x = margin
+    legend_top = height - legend_rows * ROW_PITCH - 6
+    for column in range(LEGEND_COLUMNS):
+        members = entries[column * legend_rows:(column + 1) * legend_rows]
+        for row, (key, label) in enumerate(members):
+            y = legend_top + row * ROW_PITCH + ROW_PITCH // 2
+            shapes(key).insert(db.Box(point(x, y + 8), point(x + 24, y - 8)))
+            write(label, x + 32, y)
+        if members:
+            x += 32 + CHARACTER_WIDTH * max(len(label) for _, label in members) + 24
+
+    # Set the colours and the drawing order
+    # Layers listed later are drawn on top. A style is a fill colour, or None
+    # for a hollow shape, a frame colour and a frame width in pixels.
+    styles = [(kind, colour, colour, 0) for kind, (_, colour) in reversed(NEUTRALS.items())]
+    styles += [(unit, colour, colour, 0) for unit, (_, colour, _) in enumerate(UNITS)]
+    styles += [("die", None, "#000000", 1), ("pins", "#202020", "#202020", 0),
+               ("macro", "#ffffff", "#000000", 2), ("macro label", "#000000", "#000000", 0),
+               ("text", "#000000", "#000000", 0)]
+    view = lay.LayoutView()
+    view.set_config("drawing-workers", "1")
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("grid-show-ruler", "false")
+    view.set_config("default-font-size", str(FONT_SIZE))
+    view.show_layout(picture, False)
+    view.max_hier()
+    view.clear_layers()
+    for key, fill_colour, frame_colour, line in styles:
+        if key not in layers:
+            continue
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{picture.get_info(layers[key]).layer}/0@1"
+        properties.fill_color = int((fill_colour or "#ffffff")[1:], 16)
+        properties.frame_color = int(frame_colour[1:], 16)
+        properties.dither_pattern = 1 if fill_colour is None else 0
+        properties.width = line
+        view.insert_layer(view.end_layers(), properties)
+
+    # Save one pass without oversampling
+    # Oversampling smooths the cells but more than doubles the file.
+    view.save_image_with_options(output, width, height, 0, 1, 0, frame.to_dtype(picture.dbu), False)
+    return width, height
+
+
+def main():
+    arguments = parse_arguments()
+    started = time.time()
+
+    # Read the views and the layout
+    print(f"Reading {arguments.def_file}")
+    masters = read_masters(lef_files())
+    layout = read_def(arguments.def_file)
+    print(f"Read {len(layout['components'])} components, {len(layout['pins'])} signal pins and "
+          f"{len(layout['nets'])} nets in {time.time() - started:.1f} s")
+    missing = sorted({component[1] for component in layout["components"] if component[1] not in masters})
+    if missing:
+        sys.exit(f"no LEF view for {', '.join(missing[:5])}")
+
+    # Assign every cell to a unit
+    kinds, units = classify(layout, masters)
+    if "cell" not in kinds:
+        sys.exit(f"{arguments.def_file} has no placed standard cells")
+    hops = assign_by_connectivity(layout, kinds, units)
+    summary = summarize(layout, masters, kinds, units, hops)
+    for line in summary:
+        print(line)
+    if arguments.report:
+        with open(arguments.report, "w") as channel:
+            channel.write("\n".join(summary) + "\n")
+
+    # Draw the picture
+    print(f"Drawing {arguments.output}")
+    width, height = draw(layout, masters, kinds, units, arguments.output, arguments.width)
+    print(f"Wrote {arguments.output}, {width} x {height} pixels, {os.path.getsize(arguments.output) // 1024} kB, "
+          f"in {time.time() - started:.1f} s")
+
+
+if __name__ == "__main__":
+    main()

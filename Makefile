@@ -203,12 +203,12 @@ cells-report: $(FINAL)/ruhr_ime.def
 	@cat $(BUILD)/reports/final_cells.rpt
 
 # Small picture of the final layout for the README
-picture: $(FINAL)/ruhr_ime.def flow/image.tcl
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL)/ruhr_ime.def IMAGE_FILE=doc/images/layout.png \
-	  IMAGE_RESOLUTION=0.3 IMAGE_HIDE="M4 M5 M6 M7 M8 M9" \
-	  openroad -no_init -exit flow/image.tcl > $(BUILD)/logs/picture.log 2>&1 \
+picture: $(FINAL)/ruhr_ime.def scripts/layout_picture.py
+	@mkdir -p doc/images $(BUILD)/logs $(BUILD)/reports
+	python3 scripts/layout_picture.py $(FINAL)/ruhr_ime.def doc/images/layout.png \
+	  --report $(BUILD)/reports/picture_units.rpt > $(BUILD)/logs/picture.log 2>&1 \
 	  || { tail -n 5 $(BUILD)/logs/picture.log; exit 1; }
+	@grep -E "^(Assigned|Other|Wrote)" $(BUILD)/logs/picture.log
 
 # Hand-off views for chip integration
 -include flow/handoff.mk

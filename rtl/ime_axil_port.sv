@@ -39,7 +39,9 @@ module ime_axil_port #(
   input  logic [15:0]  range_loaded,
   input  logic [15:0]  unknown_tag_count,
   input  logic [15:0]  unmapped_count,
-  input  logic [15:0]  invalid_slot_count
+  input  logic [15:0]  invalid_slot_count,
+  input  logic [15:0]  host_framing_count,
+  input  logic [15:0]  media_framing_count
 );
 
   localparam logic [1:0] OP_LOAD_KEYS = 2'd0;
@@ -60,6 +62,8 @@ module ime_axil_port #(
   localparam logic [9:0] WORD_UNKNOWN_TAG = 10'h014;
   localparam logic [9:0] WORD_UNMAPPED = 10'h015;
   localparam logic [9:0] WORD_INVALID_SLOT = 10'h016;
+  localparam logic [9:0] WORD_HOST_FRAMING = 10'h017;
+  localparam logic [9:0] WORD_MEDIA_FRAMING = 10'h018;
 
   typedef enum logic [1:0] {
     COLLECT,
@@ -137,7 +141,7 @@ module ime_axil_port #(
       write_error = !command_valid;
     end else if (!write_staging) begin
       case (write_word)
-        WORD_VERSION, WORD_STATUS, WORD_FEATURES, WORD_SLOT_VALID_LO, WORD_SLOT_VALID_HI, WORD_RANGE_LOADED, WORD_UNKNOWN_TAG, WORD_UNMAPPED, WORD_INVALID_SLOT: begin
+        WORD_VERSION, WORD_STATUS, WORD_FEATURES, WORD_SLOT_VALID_LO, WORD_SLOT_VALID_HI, WORD_RANGE_LOADED, WORD_UNKNOWN_TAG, WORD_UNMAPPED, WORD_INVALID_SLOT, WORD_HOST_FRAMING, WORD_MEDIA_FRAMING: begin
           write_error = 1'b0;
         end
         default: begin
@@ -245,7 +249,7 @@ module ime_axil_port #(
     read_core_domain = 1'b0;
     case (read_word)
       WORD_VERSION: read_value = VERSION;
-      WORD_STATUS: read_value = {30'd0, command_req || loader_busy, core_ready};
+      WORD_STATUS: read_value = {28'd0, media_framing_count != 16'd0, host_framing_count != 16'd0, command_req || loader_busy, core_ready};
       WORD_FEATURES: read_value = FEATURES;
       WORD_COMMAND, 10'h004, 10'h005, 10'h006, 10'h007, 10'h008, 10'h009, 10'h00a, 10'h00b: read_value = 32'd0;
       10'h00c, 10'h00d, 10'h00e, 10'h00f: read_value = staged_ranges[32 * read_word[1:0] +: 32];
@@ -271,6 +275,14 @@ module ime_axil_port #(
       end
       WORD_INVALID_SLOT: begin
         read_value = {16'd0, invalid_slot_count};
+        read_core_domain = 1'b1;
+      end
+      WORD_HOST_FRAMING: begin
+        read_value = {16'd0, host_framing_count};
+        read_core_domain = 1'b1;
+      end
+      WORD_MEDIA_FRAMING: begin
+        read_value = {16'd0, media_framing_count};
         read_core_domain = 1'b1;
       end
       default: read_mapped = 1'b0;

@@ -27,6 +27,7 @@ module ime_host_port #(
   output logic                                  host_wdata_ready,
   input  logic [255:0]                          host_wdata_data,
   input  logic [31:0]                           host_wdata_strb,
+  input  logic                                  host_wdata_last,
 
   // host read data
   output logic                                  host_rdata_valid,
@@ -61,6 +62,7 @@ module ime_host_port #(
   output logic [255:0]                          beat1_data,
   output logic [31:0]                           beat1_strb,
   input  logic                                  wdata_release,
+  output logic                                  framing_event,
 
   // read data entries, filled by the return path
   output logic                                  entry_free,
@@ -69,6 +71,9 @@ module ime_host_port #(
   input  logic                                  entry_fill,
   input  logic                                  fill_entry,
   input  logic [255:0]                          fill_word,
+  input  logic                                  fill_beat0_error,
+  input  logic                                  entry_close,
+  input  logic                                  close_beat1_error,
 
   // decrypt unit results
   input  logic [ROUND_UNITS-1:0]                done_valid,
@@ -90,6 +95,8 @@ module ime_host_port #(
   // request and write data buffers
   logic              request_push;
   logic              wdata_accept_next;
+  logic              beat0_last;
+  logic              beat1_last;
 
   // read data entries
   logic              alloc_pointer;
@@ -99,6 +106,8 @@ module ime_host_port #(
   logic [3:0]        entry_host [2];
   logic [7:0]        entry_tag [2];
   logic [127:0]      entry_first_tweak [2];
+  logic [1:0]        entry_beat0_error;
+  logic [1:0]        entry_beat1_error;
   logic [1:0][3:0][127:0] entry_tweak;
   logic [1:0]        fill_clk;
   logic [127:0]      block_data [2][4];
@@ -170,7 +179,7 @@ module ime_host_port #(
   assign wdata_accept_next = core_ready & wdata_expected_next;
 
   ime_beat_pair_buffer #(
-    .WIDTH (288)
+    .WIDTH (289)
   ) u_wdata_buffer (
     .clk                (clk),
     .rst                (rst),
@@ -178,13 +187,16 @@ module ime_host_port #(
     .accept_enable_next (wdata_accept_next),
     .in_valid           (host_wdata_valid),
     .in_ready           (host_wdata_ready),
-    .in_data            ({host_wdata_strb, host_wdata_data}),
+    .in_data            ({host_wdata_last, host_wdata_strb, host_wdata_data}),
     .beat0_valid        (beat0_valid),
-    .beat0_data         ({beat0_strb, beat0_data}),
+    .beat0_data         ({beat0_last, beat0_strb, beat0_data}),
     .beat1_valid        (beat1_valid),
-    .beat1_data         ({beat1_strb, beat1_data}),
+    .beat1_data         ({beat1_last, beat1_strb, beat1_data}),
     .release_line       (wdata_release)
   );
+
+  // Count a misframed write once, as it is released
+  assign framing_event = wdata_release & (beat0_last | ~beat1_last);
 
   // Allocate read entries in return order
   assign entry_free = ~entry_allocated[alloc_pointer];
@@ -222,18 +234,32 @@ module ime_host_port #(
     logic [3:0]   held_host;
     logic [7:0]   held_tag;
     logic         held_epoch;
+    logic         held_beat0_error;
+    logic         held_beat1_error;
 
     always_ff @(posedge fill_clk[entry]) begin
       held_tweak <= fill_word[127:0];
       held_host <= fill_word[171:168];
       held_tag <= fill_word[179:172];
       held_epoch <= fill_word[186];
+      held_beat0_error <= fill_beat0_error;
+    end
+
+    // Take media beat 1's flag once the line is loaded
+    // Beat 1 may arrive after host beat 0 has gone out, but always more than
+    // 20 cycles before host beat 1 is ready.
+    always_ff @(posedge clk) begin
+      if (entry_close && fill_entry == entry[0]) begin
+        held_beat1_error <= close_beat1_error;
+      end
     end
 
     assign entry_first_tweak[entry] = held_tweak;
     assign entry_host[entry] = held_host;
     assign entry_tag[entry] = held_tag;
     assign entry_epoch[entry] = held_epoch;
+    assign entry_beat0_error[entry] = held_beat0_error;
+    assign entry_beat1_error[entry] = held_beat1_error;
 
     assign entry_tweak[entry][0] = entry_first_tweak[entry];
 
@@ -373,7 +399,9 @@ module ime_host_port #(
       if (load_beat) begin
         host_rdata_valid <= 1'b1;
         host_rdata_last <= load_entry_beat1 | load_error_beat1;
-        host_rdata_error <= load_error_beat0 | load_error_beat1;
+        host_rdata_error <= load_error_beat0 | load_error_beat1
+                            | (load_entry_beat0 & entry_beat0_error[head_pointer])
+                            | (load_entry_beat1 & (entry_beat0_error[head_pointer] | entry_beat1_error[head_pointer]));
         out_mid <= load_entry_beat0 | load_error_beat0;
         if (load_error_beat0 || load_error_beat1) begin
           {host_rdata_host, host_rdata_tag, out_epoch} <= error_head;

@@ -24,6 +24,7 @@ module ime_media_port (
   output logic           media_rdata_ready,
   input  logic [255:0]   media_rdata_data,
   input  logic [5:0]     media_rdata_tag,
+  input  logic           media_rdata_last,
 
   // returned line to the read return path
   output logic           beat0_valid,
@@ -32,6 +33,11 @@ module ime_media_port (
   output logic           beat1_valid,
   output logic [255:0]   beat1_data,
   input  logic           release_line,
+
+  // last flags that disagree with the beat position
+  output logic           beat0_misframed,
+  output logic           beat1_misframed,
+  output logic           framing_event,
 
   // media reads from the tweak path
   input  logic           read_push,
@@ -81,11 +87,15 @@ module ime_media_port (
   logic [5:0]   request_line;
   logic         wdata_load;
   logic         wdata_clk;
+  logic         beat0_last;
+  logic         beat1_last;
 
   // Buffer the returned beats of one line
+  // The buffer fills beat 0 and then beat 1 whatever last says, so each
+  // beat keeps its last flag for the framing check.
   ime_beat_pair_buffer #(
-    .WIDTH       (262),
-    .BEAT1_WIDTH (256)
+    .WIDTH       (263),
+    .BEAT1_WIDTH (257)
   ) u_rdata_buffer (
     .clk                (clk),
     .rst                (rst),
@@ -93,13 +103,18 @@ module ime_media_port (
     .accept_enable_next (core_ready),
     .in_valid           (media_rdata_valid),
     .in_ready           (media_rdata_ready),
-    .in_data            ({media_rdata_tag, media_rdata_data}),
+    .in_data            ({media_rdata_tag, media_rdata_last, media_rdata_data}),
     .beat0_valid        (beat0_valid),
-    .beat0_data         ({beat0_tag, beat0_data}),
+    .beat0_data         ({beat0_tag, beat0_last, beat0_data}),
     .beat1_valid        (beat1_valid),
-    .beat1_data         (beat1_data),
+    .beat1_data         ({beat1_last, beat1_data}),
     .release_line       (release_line)
   );
+
+  // Count a misframed line once, as it is released
+  assign beat0_misframed = beat0_last;
+  assign beat1_misframed = ~beat1_last;
+  assign framing_event = release_line & (beat0_misframed | beat1_misframed);
 
   // Queue the media reads, partial lines apart
   ime_fifo #(

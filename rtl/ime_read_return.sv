@@ -35,6 +35,7 @@ module ime_read_return #(
   output logic                 merge_alloc,
   output logic                 merge_fill,
   output logic                 fill_entry,
+  output logic                 read_entry_close,
 
   // blocks to the decrypt scheduler
   output logic                 even_valid,
@@ -222,5 +223,6 @@ module ime_read_return #(
   // while its return is still arriving.
   assign release_line = last_load | unknown_tag_event;
   assign tag_free = last_load & ~to_merge;
+  assign read_entry_close = last_load & ~to_merge;
 
 endmodule

@@ -11,11 +11,15 @@ module ime_status (
   input  logic        unknown_tag_event,
   input  logic        unmapped_event,
   input  logic        invalid_slot_event,
+  input  logic        host_framing_event,
+  input  logic        media_framing_event,
   output logic        epoch,
   output logic        old_epoch_empty,
   output logic [15:0] unknown_tag_count,
   output logic [15:0] unmapped_count,
-  output logic [15:0] invalid_slot_count
+  output logic [15:0] invalid_slot_count,
+  output logic [15:0] host_framing_count,
+  output logic [15:0] media_framing_count
 );
 
   logic [1:0][8:0] in_flight;
@@ -61,6 +65,8 @@ module ime_status (
       unknown_tag_count <= 16'd0;
       unmapped_count <= 16'd0;
       invalid_slot_count <= 16'd0;
+      host_framing_count <= 16'd0;
+      media_framing_count <= 16'd0;
     end else begin
       if (unknown_tag_event && unknown_tag_count != 16'hffff) begin
         unknown_tag_count <= unknown_tag_count + 16'd1;
@@ -70,6 +76,12 @@ module ime_status (
       end
       if (invalid_slot_event && invalid_slot_count != 16'hffff) begin
         invalid_slot_count <= invalid_slot_count + 16'd1;
+      end
+      if (host_framing_event && host_framing_count != 16'hffff) begin
+        host_framing_count <= host_framing_count + 16'd1;
+      end
+      if (media_framing_event && media_framing_count != 16'hffff) begin
+        media_framing_count <= media_framing_count + 16'd1;
       end
     end
   end

@@ -109,9 +109,13 @@ module ruhr_ime #(
   logic              unknown_tag_event;
   logic              unmapped_event;
   logic              invalid_slot_event;
+  logic              host_framing_event;
+  logic              media_framing_event;
   logic [15:0]       unknown_tag_count;
   logic [15:0]       unmapped_count;
   logic [15:0]       invalid_slot_count;
+  logic [15:0]       host_framing_count;
+  logic [15:0]       media_framing_count;
 
   // host port
   logic              request_valid;
@@ -135,6 +139,7 @@ module ruhr_ime #(
   logic              read_entry_index;
   logic              read_entry_alloc;
   logic              read_entry_fill;
+  logic              read_entry_close;
   logic              fill_entry;
   logic              error_push;
   logic [3:0]        error_host;
@@ -149,6 +154,8 @@ module ruhr_ime #(
   logic              return_beat1_valid;
   logic [255:0]      return_beat1_data;
   logic              return_release;
+  logic              return_beat0_misframed;
+  logic              return_beat1_misframed;
   logic              media_read_push;
   logic              media_read_partial;
   logic [5:0]        media_read_tag;
@@ -305,40 +312,42 @@ module ruhr_ime #(
   ime_axil_port #(
     .ROUND_UNITS (ROUND_UNITS)
   ) u_axil_port (
-    .cfg_clk            (cfg_clk),
-    .cfg_rst            (cfg_rst),
-    .scan_en            (scan_en),
-    .axil_awvalid       (axil_awvalid),
-    .axil_awready       (axil_awready),
-    .axil_awaddr        (axil_awaddr),
-    .axil_wvalid        (axil_wvalid),
-    .axil_wready        (axil_wready),
-    .axil_wdata         (axil_wdata),
-    .axil_wstrb         (axil_wstrb),
-    .axil_bvalid        (axil_bvalid),
-    .axil_bready        (axil_bready),
-    .axil_bresp         (axil_bresp),
-    .axil_arvalid       (axil_arvalid),
-    .axil_arready       (axil_arready),
-    .axil_araddr        (axil_araddr),
-    .axil_rvalid        (axil_rvalid),
-    .axil_rready        (axil_rready),
-    .axil_rdata         (axil_rdata),
-    .axil_rresp         (axil_rresp),
-    .command_req        (command_req),
-    .command_op         (command_op),
-    .command_index      (command_index),
-    .command_ack        (command_ack),
-    .loader_busy        (loader_busy),
-    .staged_k1          (staged_k1),
-    .staged_k2          (staged_k2),
-    .staged_ranges      (staged_ranges),
-    .core_ready         (core_ready),
-    .slot_valid         (slot_valid),
-    .range_loaded       (range_loaded),
-    .unknown_tag_count  (unknown_tag_count),
-    .unmapped_count     (unmapped_count),
-    .invalid_slot_count (invalid_slot_count)
+    .cfg_clk             (cfg_clk),
+    .cfg_rst             (cfg_rst),
+    .scan_en             (scan_en),
+    .axil_awvalid        (axil_awvalid),
+    .axil_awready        (axil_awready),
+    .axil_awaddr         (axil_awaddr),
+    .axil_wvalid         (axil_wvalid),
+    .axil_wready         (axil_wready),
+    .axil_wdata          (axil_wdata),
+    .axil_wstrb          (axil_wstrb),
+    .axil_bvalid         (axil_bvalid),
+    .axil_bready         (axil_bready),
+    .axil_bresp          (axil_bresp),
+    .axil_arvalid        (axil_arvalid),
+    .axil_arready        (axil_arready),
+    .axil_araddr         (axil_araddr),
+    .axil_rvalid         (axil_rvalid),
+    .axil_rready         (axil_rready),
+    .axil_rdata          (axil_rdata),
+    .axil_rresp          (axil_rresp),
+    .command_req         (command_req),
+    .command_op          (command_op),
+    .command_index       (command_index),
+    .command_ack         (command_ack),
+    .loader_busy         (loader_busy),
+    .staged_k1           (staged_k1),
+    .staged_k2           (staged_k2),
+    .staged_ranges       (staged_ranges),
+    .core_ready          (core_ready),
+    .slot_valid          (slot_valid),
+    .range_loaded        (range_loaded),
+    .unknown_tag_count   (unknown_tag_count),
+    .unmapped_count      (unmapped_count),
+    .invalid_slot_count  (invalid_slot_count),
+    .host_framing_count  (host_framing_count),
+    .media_framing_count (media_framing_count)
   );
 
   // Key table
@@ -378,21 +387,25 @@ module ruhr_ime #(
 
   // Epoch and event counters
   ime_status u_status (
-    .clk                (clk),
-    .rst                (rst),
-    .epoch_flip         (epoch_flip),
-    .line_accept        (line_accept),
-    .line_accept_epoch  (line_accept_epoch),
-    .line_leave         (line_leave),
-    .line_leave_epoch   (line_leave_epoch),
-    .unknown_tag_event  (unknown_tag_event),
-    .unmapped_event     (unmapped_event),
-    .invalid_slot_event (invalid_slot_event),
-    .epoch              (epoch),
-    .old_epoch_empty    (old_epoch_empty),
-    .unknown_tag_count  (unknown_tag_count),
-    .unmapped_count     (unmapped_count),
-    .invalid_slot_count (invalid_slot_count)
+    .clk                 (clk),
+    .rst                 (rst),
+    .epoch_flip          (epoch_flip),
+    .line_accept         (line_accept),
+    .line_accept_epoch   (line_accept_epoch),
+    .line_leave          (line_leave),
+    .line_leave_epoch    (line_leave_epoch),
+    .unknown_tag_event   (unknown_tag_event),
+    .unmapped_event      (unmapped_event),
+    .invalid_slot_event  (invalid_slot_event),
+    .host_framing_event  (host_framing_event),
+    .media_framing_event (media_framing_event),
+    .epoch               (epoch),
+    .old_epoch_empty     (old_epoch_empty),
+    .unknown_tag_count   (unknown_tag_count),
+    .unmapped_count      (unmapped_count),
+    .invalid_slot_count  (invalid_slot_count),
+    .host_framing_count  (host_framing_count),
+    .media_framing_count (media_framing_count)
   );
 
   // Host port
@@ -417,6 +430,7 @@ module ruhr_ime #(
     .host_wdata_ready    (host_wdata_ready),
     .host_wdata_data     (host_wdata_data),
     .host_wdata_strb     (host_wdata_strb),
+    .host_wdata_last     (host_wdata_last),
     .host_rdata_valid    (host_rdata_valid),
     .host_rdata_ready    (host_rdata_ready),
     .host_rdata_data     (host_rdata_data),
@@ -443,12 +457,16 @@ module ruhr_ime #(
     .beat1_data          (write_beat1_data),
     .beat1_strb          (write_beat1_strb),
     .wdata_release       (wdata_release),
+    .framing_event       (host_framing_event),
     .entry_free          (read_entry_free),
     .entry_index         (read_entry_index),
     .entry_alloc         (read_entry_alloc),
     .entry_fill          (read_entry_fill),
     .fill_entry          (fill_entry),
     .fill_word           (tracker_word),
+    .fill_beat0_error    (return_beat0_misframed),
+    .entry_close         (read_entry_close),
+    .close_beat1_error   (return_beat1_misframed),
     .done_valid          (decrypt_done_valid),
     .done_block          (decrypt_done_block),
     .done_tag            (decrypt_done_tag),
@@ -480,12 +498,16 @@ module ruhr_ime #(
     .media_rdata_ready (media_rdata_ready),
     .media_rdata_data  (media_rdata_data),
     .media_rdata_tag   (media_rdata_tag),
+    .media_rdata_last  (media_rdata_last),
     .beat0_valid       (return_beat0_valid),
     .beat0_data        (return_beat0_data),
     .beat0_tag         (return_beat0_tag),
     .beat1_valid       (return_beat1_valid),
     .beat1_data        (return_beat1_data),
     .release_line      (return_release),
+    .beat0_misframed   (return_beat0_misframed),
+    .beat1_misframed   (return_beat1_misframed),
+    .framing_event     (media_framing_event),
     .read_push         (media_read_push),
     .read_partial      (media_read_partial),
     .read_tag          (media_read_tag),
@@ -669,6 +691,7 @@ module ruhr_ime #(
     .read_entry_index  (read_entry_index),
     .read_entry_alloc  (read_entry_alloc),
     .read_entry_fill   (read_entry_fill),
+    .read_entry_close  (read_entry_close),
     .merge_alloc       (merge_alloc),
     .merge_fill        (merge_fill),
     .fill_entry        (fill_entry),

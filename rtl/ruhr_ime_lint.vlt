@@ -3,10 +3,6 @@
 // Scan chains are stitched in layout, so scan_in has no RTL load
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ruhr_ime.sv" -match "*'scan_in'*"
 
-// Every line has exactly two beats, so the beat position stands for last
-lint_off -rule UNUSEDSIGNAL -file "*rtl/ruhr_ime.sv" -match "*'host_wdata_last'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/ruhr_ime.sv" -match "*'media_rdata_last'*"
-
 // Byte addresses are word aligned, so address bits 1:0 are ignored
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ime_axil_port.sv" -match "*'axil_awaddr'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ime_axil_port.sv" -match "*'axil_araddr'*"

@@ -52,8 +52,8 @@ reason = "the AXI4-Lite port gives only OKAY and SLVERR, so bit 0 of each respon
 # Inputs that the specification leaves unused
 [[allow]]
 what = "unread_input"
-names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "host_wdata_last", "media_rdata_last"]
-reason = "registers are 32-bit words, so address bits 1:0 are ignored; every line has exactly two beats, counted by position, so the last flags carry nothing new"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored"
 
 [[inserted]]
 hold = { scan_en = 0 }

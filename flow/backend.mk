@@ -15,7 +15,7 @@ BACKEND_COMMON := $(STAGE_COMMON) flow/backend.tcl constraints/func.sdc
 
 # Clock tree
 $(BUILD)/stamps/cts.sha: $(BUILD)/6_place.odb FORCE
-	$(call stamp,$(BUILD)/6_place.odb flow/cts.tcl tools/hooks/cts.tcl $(BACKEND_COMMON),$(tool_versions))
+	$(call stamp,$(BUILD)/6_place.odb flow/cts.tcl flow/scan_reorder.tcl tools/hooks/cts.tcl $(BACKEND_COMMON),$(tool_versions))
 
 $(BUILD)/7_cts.odb: $(BUILD)/stamps/cts.sha
 	$(call layout_stage,cts)

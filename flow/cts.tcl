@@ -196,6 +196,9 @@ foreach entry $sram_clocks {
   puts [format "SRAM %s clock arrives %.1f ps ahead of the registers' mean" [$inst getName] $lead]
 }
 
+# Link the scan chains along the tree's leaves
+source flow/scan_reorder.tcl
+
 # Time the built tree
 set ::clock_tree_built 1
 source $func_sdc

@@ -78,19 +78,6 @@ proc pin_offset {inst axis} {
   error "[$inst getName] has no signal pin"
 }
 
-proc find_macro {pattern} {
-  set found {}
-  foreach inst [find_instances $pattern] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    error "macro pattern $pattern matches [llength $found] macros"
-  }
-  return [lindex $found 0]
-}
-
 proc place_at {inst x y orient} {
   $inst setPlacementStatus PLACED
   $inst setOrient $orient

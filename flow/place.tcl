@@ -37,6 +37,9 @@ set scan_enable_box [[lindex [$scan_enable_pin getBoxes] 0] getBox]
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net scan_en -buffer_name scan_en_input -net_name scan_en_buffered \
   -location [list [microns [$scan_enable_box xCenter]] [microns [expr {[$scan_enable_box yMin] - [dbu 3.0]}]]]
 
+# Fence the round units
+source flow/unit_regions.tcl
+
 # Place
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 write_status "placement: global placement done"

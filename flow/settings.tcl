@@ -74,6 +74,17 @@ set macro_west_orient MY
 set macro_east_orient R0
 set macro_north_orient R0
 
+# Round unit regions
+# One encrypt and one decrypt unit serve both byte-lane halves, so they sit
+# on the centre line between the macro columns, encrypt under the key table
+# and decrypt below it. Each region holds the unit's registers and the logic
+# that serves them alone.
+set unit_regions {
+  encrypt *u_enc_unit.*
+  decrypt *u_dec_unit.*
+}
+set region_width 80.0
+
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25

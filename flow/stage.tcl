@@ -53,6 +53,19 @@ proc find_macros {} {
   return $found
 }
 
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [find_instances $pattern] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro pattern $pattern matches [llength $found] macros"
+  }
+  return [lindex $found 0]
+}
+
 # Check the macros
 # Every macro must be placed and fixed inside the core, apart from the
 # others, in the orientation of its group.

@@ -1,0 +1,13 @@
+# Tool command lines of the hand-off
+# Included by flow/handoff.mk, which holds the targets and their inputs.
+
+# Constraints of mode $(1), written by laypnr from the finished layout to $(2)
+run_handoff_sdc = env BUILD_DIR=$(BUILD) HANDOFF_MODE=$(1) HANDOFF_SDC=$(2) laypnr -exit -no_splash --no-guess flow/handoff_sdc.tcl
+
+# Read-back $(1) of the views in folder $(2), in a fresh laypnr session that
+# stops at any name or value that it would drop or guess.
+# The timing models have two outputs without arcs, the constant response bits
+# axil_bresp[0] and axil_rresp[0]. STA-9716 names the first and counts the
+# rest, so only a count of exactly one more passes.
+readback_liberty_allow := --allow "STA-9716:The same holds in 1 more place(s)."
+run_readback = env BUILD_DIR=$(BUILD) READBACK=$(1) HANDOFF_DIR=$(2) laypnr -exit -no_splash --no-guess $(if $(filter liberty_%,$(1)),$(readback_liberty_allow)) flow/readback.tcl

@@ -126,7 +126,7 @@ pdn: $(BUILD)/5_pdn.odb
 
 # Placement
 $(BUILD)/stamps/place.sha: $(BUILD)/5_pdn.odb FORCE
-	$(call stamp,$(BUILD)/5_pdn.odb flow/place.tcl flow/unit_regions.tcl flow/scan_stitch.tcl flow/report_cells.tcl tools/hooks/place.tcl constraints/func.sdc $(STAGE_COMMON),$(tool_versions))
+	$(call stamp,$(BUILD)/5_pdn.odb flow/place.tcl flow/unit_regions.tcl flow/lane_paths.tcl flow/scan_stitch.tcl flow/report_cells.tcl tools/hooks/place.tcl constraints/func.sdc $(STAGE_COMMON),$(tool_versions))
 
 $(BUILD)/6_place.odb: $(BUILD)/stamps/place.sha
 	$(call layout_stage,place)

@@ -82,6 +82,10 @@ puts $channel "hold_slack_ps [format %.1f $hold]"
 close $channel
 puts [format "Placement timing: WNS %.1f ps, TNS %.1f ps, round loop %.1f ps, hold %.1f ps" $wns $tns $loop_slack $hold]
 
+# Report the lane paths into the units
+source flow/lane_paths.tcl
+lane_path_report $reports/place_lane_paths.rpt
+
 # Report cells and area
 report_design_area
 source flow/report_cells.tcl

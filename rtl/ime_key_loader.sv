@@ -5,6 +5,7 @@ module ime_key_loader (
   input  logic         rst,
   input  logic         cfg_rst,
   input  logic         port_free,
+  output logic         port_claim,
   input  logic         command_req,
   input  logic [1:0]   command_op,
   input  logic [5:0]   command_index,
@@ -46,6 +47,9 @@ module ime_key_loader (
   logic         settle;
   logic [7:0]   slot_base;
   logic         write_state;
+  logic [2:0]   wait_count;
+  logic         wait_over;
+  logic         port_taken;
   logic         expand_start;
   logic         expand_clear;
   logic         expand_busy;
@@ -89,7 +93,7 @@ module ime_key_loader (
           end
         end
         WRITE_K1: begin
-          if (port_free) begin
+          if (port_taken) begin
             state <= EXPAND;
           end
         end
@@ -99,17 +103,17 @@ module ime_key_loader (
           end
         end
         WRITE_K10: begin
-          if (port_free) begin
+          if (port_taken) begin
             state <= WRITE_K2;
           end
         end
         WRITE_K2: begin
-          if (port_free) begin
+          if (port_taken) begin
             state <= ACKNOWLEDGE;
           end
         end
         WRITE_RANGE: begin
-          if (port_free) begin
+          if (port_taken) begin
             state <= ACKNOWLEDGE;
           end
         end
@@ -168,7 +172,7 @@ module ime_key_loader (
       if (epoch_flip && command_op == OP_LOAD_RANGES) begin
         range_loaded[command_index[3:0]] <= 1'b0;
       end
-      if (state == WRITE_RANGE && port_free) begin
+      if (state == WRITE_RANGE && port_taken) begin
         range_loaded[command_index[3:0]] <= 1'b1;
       end
     end
@@ -193,7 +197,26 @@ module ime_key_loader (
   // fakeram_256x128 ORs new data into the old word, so simulations of the
   // key table need a model corrected to replace it.
   assign write_state = (state == WRITE_K1) || (state == WRITE_K10) || (state == WRITE_K2) || (state == WRITE_RANGE);
-  assign write_enable = !rst && ((state == WIPE) || (write_state && port_free && !cfg_rst));
+  assign write_enable = !rst && ((state == WIPE) || (write_state && port_taken && !cfg_rst));
+
+  // Count the cycles that a word waits for the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_count <= 3'd0;
+    end else if (write_state && !port_taken) begin
+      wait_count <= wait_count + 3'd1;
+    end else begin
+      wait_count <= 3'd0;
+    end
+  end
+
+  // Take the port after four cycles of waiting
+  // Readers ask in most cycles under steady line traffic, so a word that
+  // only took free cycles could wait without bound. The readers refused in
+  // the claimed cycle ask again in the next.
+  assign wait_over = (wait_count == 3'd4);
+  assign port_taken = port_free || wait_over;
+  assign port_claim = write_state && wait_over && !cfg_rst;
 
   always_comb begin
     case (state)

@@ -25,6 +25,7 @@ module ime_key_table (
 );
 
   logic         port_free;
+  logic         port_claim;
   logic         loader_write;
   logic [7:0]   loader_address;
   logic [127:0] loader_data;
@@ -33,9 +34,10 @@ module ime_key_table (
   logic [7:0]   ram_address;
 
   // Grant the lowest requesting port once the wipe is done
+  // No port is granted in a cycle that the loader claims for a write.
   always_comb begin
     read_grant = 4'd0;
-    if (core_ready) begin
+    if (core_ready && !port_claim) begin
       if (read_req[0]) begin
         read_grant[0] = 1'b1;
       end else if (read_req[1]) begin
@@ -55,7 +57,7 @@ module ime_key_table (
     end
   end
 
-  // Leave the memory to the loader only when no port asks
+  // Note the cycles in which no port asks
   assign port_free = (read_req == 4'd0);
 
   ime_key_loader u_loader (
@@ -63,6 +65,7 @@ module ime_key_table (
     .rst             (rst),
     .cfg_rst         (cfg_rst),
     .port_free       (port_free),
+    .port_claim      (port_claim),
     .command_req     (command_req),
     .command_op      (command_op),
     .command_index   (command_index),

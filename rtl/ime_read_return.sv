@@ -25,6 +25,7 @@ module ime_read_return #(
   // round key 10 on key table port 0
   output logic                 key_read,
   output logic [7:0]           key_address,
+  input  logic                 key_grant,
   input  logic [127:0]         key_read_data,
 
   // destinations
@@ -82,7 +83,11 @@ module ime_read_return #(
   // buffer was reserved when its media read was issued.
   assign start = (state == IDLE) & beat0_valid & tag_outstanding & (tag_partial | read_entry_free);
 
-  assign tracker_read = start;
+  // Read the tracker word again while the key read is refused
+  // The key loader can claim the key table port, and a write encryption
+  // read of the tracker in that cycle would replace the word that the key
+  // address and the fills use.
+  assign tracker_read = start | (key_read & ~key_grant);
   assign retire = start;
   assign read_entry_alloc = start & ~tag_partial;
   assign merge_alloc = start & tag_partial;
@@ -105,7 +110,9 @@ module ime_read_return #(
           end
         end
         KEY: begin
-          state <= LOAD;
+          if (key_grant) begin
+            state <= LOAD;
+          end
         end
         LOAD: begin
           if (last_load) begin
@@ -166,7 +173,7 @@ module ime_read_return #(
     if (rst) begin
       first_load <= 1'b0;
     end else begin
-      first_load <= (state == KEY);
+      first_load <= key_read & key_grant;
     end
   end
 

@@ -354,7 +354,8 @@ module ruhr_ime #(
   // Port 0 returns round key 10 to the read return path, port 2 serves
   // encryption (K1 for write data ahead of K2 for tweaks) and port 3 the
   // range lookup. Partial lines decrypt through the read return path, so
-  // port 1 has no user.
+  // port 1 has no user. Every port can be refused in a cycle that the key
+  // loader claims.
   assign key_read_request = {range_read, encrypt_key_read | tweak_key_read, 1'b0, return_key_read};
   assign key_read_address[0] = return_key_address;
   assign key_read_address[1] = 8'd0;
@@ -686,6 +687,7 @@ module ruhr_ime #(
     .tag_free          (return_tag_free),
     .key_read          (return_key_read),
     .key_address       (return_key_address),
+    .key_grant         (key_read_grant[0]),
     .key_read_data     (key_read_data),
     .read_entry_free   (read_entry_free),
     .read_entry_index  (read_entry_index),

@@ -7,7 +7,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/ruhr_ime.sv" -match "*'scan_in'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ime_axil_port.sv" -match "*'axil_awaddr'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ime_axil_port.sv" -match "*'axil_araddr'*"
 
-// Port 0 is never refused after the wipe and port 1 has no user
+// Port 1 of the key table has no user
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ruhr_ime.sv" -match "*'key_read_grant'*"
 
 // Each reader of the tracker word takes only its own fields

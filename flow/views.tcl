@@ -46,7 +46,23 @@ set_propagated_clock [all_clocks]
 read_spef $final_dir/$design.spef
 
 # Write the timing model
-write_timing_model -corner $corner -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+set model $views_dir/${design}_$corner.lib
+write_timing_model -corner $corner -library_name ${design}_$corner $model
+
+# Give the model the die's area
+# The model's area counts only the cells and macros, while the macro takes
+# the whole die at the top level, fill and channels included.
+set die [[ord::get_db_block] getDieArea]
+set die_area [format %.3f [expr {[microns [$die dx]] * [microns [$die dy]]}]]
+set channel [open $model r]
+set text [read $channel]
+close $channel
+if {![regsub {(cell \("?ruhr_ime"?\) \{\s*area : )[0-9.]+;} $text "\\1$die_area;" text]} {
+  error "$model has no area line for the ruhr_ime cell"
+}
+set channel [open $model w]
+puts -nonewline $channel $text
+close $channel
 puts "Timing model of $corner written to $views_dir/${design}_$corner.lib"
 
 # Write the abstract once, from the slow corner's session

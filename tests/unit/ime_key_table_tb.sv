@@ -13,6 +13,12 @@ module ime_key_table_tb;
   localparam logic [1:0] OP_SET_VALID = 2'd2;
   localparam logic [1:0] OP_CLEAR_VALID = 2'd3;
 
+  // Longest response of a load while every port asks, in clk cycles from the
+  // last old line's leave edge: 1 to end the drain, 11 for the expansion,
+  // 5 for each of round key 10 and K2, 2 to the next cfg_clk edge.
+  localparam int LOAD_KEYS_CYCLES = 24;
+  localparam int LOAD_RANGES_CYCLES = 8;
+
   // FIPS-197 appendix A.1 key and its round key 10
   localparam logic [127:0] FIPS_KEY = 128'h3c4fcf098815f7aba6d2ae2816157e2b;
   localparam logic [127:0] FIPS_ROUND_10 = 128'ha60c63b6c80c3fe18925eec9a8f914d0;
@@ -70,9 +76,13 @@ module ime_key_table_tb;
   logic        unknown_tag_event;
   logic        unmapped_event;
   logic        invalid_slot_event;
+  logic        host_framing_event;
+  logic        media_framing_event;
   logic [15:0] unknown_tag_count;
   logic [15:0] unmapped_count;
   logic [15:0] invalid_slot_count;
+  logic [15:0] host_framing_count;
+  logic [15:0] media_framing_count;
 
   int passed;
   int failed;
@@ -106,40 +116,42 @@ module ime_key_table_tb;
   );
 
   ime_axil_port u_axil (
-    .cfg_clk            (cfg_clk),
-    .cfg_rst            (cfg_rst),
-    .scan_en            (scan_en),
-    .axil_awvalid       (axil_awvalid),
-    .axil_awready       (axil_awready),
-    .axil_awaddr        (axil_awaddr),
-    .axil_wvalid        (axil_wvalid),
-    .axil_wready        (axil_wready),
-    .axil_wdata         (axil_wdata),
-    .axil_wstrb         (axil_wstrb),
-    .axil_bvalid        (axil_bvalid),
-    .axil_bready        (axil_bready),
-    .axil_bresp         (axil_bresp),
-    .axil_arvalid       (axil_arvalid),
-    .axil_arready       (axil_arready),
-    .axil_araddr        (axil_araddr),
-    .axil_rvalid        (axil_rvalid),
-    .axil_rready        (axil_rready),
-    .axil_rdata         (axil_rdata),
-    .axil_rresp         (axil_rresp),
-    .command_req        (command_req),
-    .command_op         (command_op),
-    .command_index      (command_index),
-    .command_ack        (command_ack),
-    .loader_busy        (loader_busy),
-    .staged_k1          (staged_k1),
-    .staged_k2          (staged_k2),
-    .staged_ranges      (staged_ranges),
-    .core_ready         (core_ready),
-    .slot_valid         (slot_valid),
-    .range_loaded       (range_loaded),
-    .unknown_tag_count  (unknown_tag_count),
-    .unmapped_count     (unmapped_count),
-    .invalid_slot_count (invalid_slot_count)
+    .cfg_clk             (cfg_clk),
+    .cfg_rst             (cfg_rst),
+    .scan_en             (scan_en),
+    .axil_awvalid        (axil_awvalid),
+    .axil_awready        (axil_awready),
+    .axil_awaddr         (axil_awaddr),
+    .axil_wvalid         (axil_wvalid),
+    .axil_wready         (axil_wready),
+    .axil_wdata          (axil_wdata),
+    .axil_wstrb          (axil_wstrb),
+    .axil_bvalid         (axil_bvalid),
+    .axil_bready         (axil_bready),
+    .axil_bresp          (axil_bresp),
+    .axil_arvalid        (axil_arvalid),
+    .axil_arready        (axil_arready),
+    .axil_araddr         (axil_araddr),
+    .axil_rvalid         (axil_rvalid),
+    .axil_rready         (axil_rready),
+    .axil_rdata          (axil_rdata),
+    .axil_rresp          (axil_rresp),
+    .command_req         (command_req),
+    .command_op          (command_op),
+    .command_index       (command_index),
+    .command_ack         (command_ack),
+    .loader_busy         (loader_busy),
+    .staged_k1           (staged_k1),
+    .staged_k2           (staged_k2),
+    .staged_ranges       (staged_ranges),
+    .core_ready          (core_ready),
+    .slot_valid          (slot_valid),
+    .range_loaded        (range_loaded),
+    .unknown_tag_count   (unknown_tag_count),
+    .unmapped_count      (unmapped_count),
+    .invalid_slot_count  (invalid_slot_count),
+    .host_framing_count  (host_framing_count),
+    .media_framing_count (media_framing_count)
   );
 
   ime_key_table u_key_table (
@@ -167,21 +179,25 @@ module ime_key_table_tb;
   );
 
   ime_status u_status (
-    .clk                (clk),
-    .rst                (rst),
-    .epoch_flip         (epoch_flip),
-    .line_accept        (line_accept),
-    .line_accept_epoch  (line_accept_epoch),
-    .line_leave         (line_leave),
-    .line_leave_epoch   (line_leave_epoch),
-    .unknown_tag_event  (unknown_tag_event),
-    .unmapped_event     (unmapped_event),
-    .invalid_slot_event (invalid_slot_event),
-    .epoch              (epoch),
-    .old_epoch_empty    (old_epoch_empty),
-    .unknown_tag_count  (unknown_tag_count),
-    .unmapped_count     (unmapped_count),
-    .invalid_slot_count (invalid_slot_count)
+    .clk                 (clk),
+    .rst                 (rst),
+    .epoch_flip          (epoch_flip),
+    .line_accept         (line_accept),
+    .line_accept_epoch   (line_accept_epoch),
+    .line_leave          (line_leave),
+    .line_leave_epoch    (line_leave_epoch),
+    .unknown_tag_event   (unknown_tag_event),
+    .unmapped_event      (unmapped_event),
+    .invalid_slot_event  (invalid_slot_event),
+    .host_framing_event  (host_framing_event),
+    .media_framing_event (media_framing_event),
+    .epoch               (epoch),
+    .old_epoch_empty     (old_epoch_empty),
+    .unknown_tag_count   (unknown_tag_count),
+    .unmapped_count      (unmapped_count),
+    .invalid_slot_count  (invalid_slot_count),
+    .host_framing_count  (host_framing_count),
+    .media_framing_count (media_framing_count)
   );
 
   // Other memory wrappers with their macro models
@@ -266,6 +282,51 @@ module ime_key_table_tb;
       wipe_cycles <= 0;
     end else if (core_ready === 1'b0) begin
       wipe_cycles <= wipe_cycles + 1;
+    end
+  end
+
+  // Time the key loader against the readers
+  // Each write notes how many cycles its word waited for the port, and
+  // every refused request is counted. The leave, flip and bvalid edges
+  // time a command from its last old line to its response.
+  int   word_wait;
+  int   word_waits [$];
+  int   refused_cycles;
+  int   shared_writes;
+  int   leave_edge;
+  int   flip_edge;
+  int   response_edge;
+  logic bvalid_last;
+  logic key_write;
+
+  assign key_write = u_key_table.u_key_ram.u_macro.ce_in === 1'b1 && u_key_table.u_key_ram.u_macro.we_in === 1'b1;
+
+  always @(posedge clk) begin
+    bvalid_last <= axil_bvalid;
+    if (u_key_table.u_loader.write_state === 1'b1) begin
+      if (key_write) begin
+        word_waits.push_back(word_wait);
+        word_wait <= 0;
+      end else begin
+        word_wait <= word_wait + 1;
+      end
+    end else begin
+      word_wait <= 0;
+    end
+    if (core_ready === 1'b1 && read_req != 4'd0 && read_grant == 4'd0) begin
+      refused_cycles <= refused_cycles + 1;
+    end
+    if (key_write && read_grant != 4'd0) begin
+      shared_writes <= shared_writes + 1;
+    end
+    if (line_leave != 3'd0) begin
+      leave_edge <= edge_count;
+    end
+    if (epoch_flip === 1'b1) begin
+      flip_edge <= edge_count;
+    end
+    if (axil_bvalid === 1'b1 && bvalid_last !== 1'b1) begin
+      response_edge <= edge_count - 1;
     end
   end
 
@@ -520,6 +581,32 @@ module ime_key_table_tb;
     check(word === key_2, {name, ": K2 word"});
   endtask
 
+  // Run a load while every read port asks in every cycle
+  // With an old line in flight the command is timed from the edge at which
+  // that line leaves, otherwise from the flip. The response must come within
+  // the clk cycles that the loader's steps allow.
+  task automatic load_under_reads(input logic [1:0] op, input int index, input bit old_line, input int skew, input int limit, output int elapsed, output bit seen);
+    logic [1:0] response;
+    logic       line_epoch;
+    line_epoch = epoch;
+    if (old_line) begin
+      accept_line(line_epoch);
+    end
+    clk_tick();
+    read_req = 4'b1111;
+    read_addr = {8'd200, 8'd201, 8'd202, 8'd203};
+    axil_send(12'h008, command_word(op, 6'(index)), 4'hf, 0);
+    if (old_line) begin
+      wait_clk(30 + skew);
+      check(loader_busy && u_key_table.u_loader.state == u_key_table.u_loader.DRAIN, "command waits for its old line while the ports ask");
+      leave_line(1, line_epoch);
+    end
+    axil_response(limit, seen, response);
+    read_req = 4'b0000;
+    elapsed = response_edge - (old_line ? leave_edge : flip_edge);
+    seen = seen && response === OKAY;
+  endtask
+
   // Expand a key in the testbench for the loads that FIPS-197 does not list
   function automatic logic [7:0] reference_sbox(input logic [7:0] value);
     logic [7:0] inverse;
@@ -575,11 +662,20 @@ module ime_key_table_tb;
     int           cycles;
     int           writes_before;
     int           wipe_writes;
+    int           refused_before;
+    int           shared_before;
+    int           elapsed;
     logic         flip_epoch;
 
     passed = 0;
     failed = 0;
     edge_count = 0;
+    word_wait = 0;
+    refused_cycles = 0;
+    shared_writes = 0;
+    leave_edge = 0;
+    flip_edge = 0;
+    response_edge = 0;
     scan_en = 1'b0;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
@@ -605,6 +701,8 @@ module ime_key_table_tb;
     unknown_tag_event = 1'b0;
     unmapped_event = 1'b0;
     invalid_slot_event = 1'b0;
+    host_framing_event = 1'b0;
+    media_framing_event = 1'b0;
 
     $display("ime_key_table_tb: reset and wipe");
     wait_clk(8);
@@ -618,6 +716,8 @@ module ime_key_table_tb;
     check(core_ready === 1'b0, "core_ready low while rst is asserted");
     axil_read(12'h004, value, response);
     check(response === OKAY && value === 32'd0, "STATUS answers OKAY while the clk domain is in reset");
+    axil_read(12'h00c, value, response);
+    check(response === OKAY && value === 32'd1, "FEATURES answers OKAY while the clk domain is in reset");
     axil_write(12'h008, command_word(OP_SET_VALID, 6'd1), response);
     check(response === SLVERR, "COMMAND during rst gets SLVERR");
     axil_read(12'h040, value, response);
@@ -631,6 +731,8 @@ module ime_key_table_tb;
     check(response === SLVERR, "COMMAND during wipe gets SLVERR");
     axil_read(12'h054, value, response);
     check(response === SLVERR && value === 32'd0, "counter read during wipe gets SLVERR and 0");
+    axil_read(12'h060, value, response);
+    check(response === SLVERR && value === 32'd0, "MEDIA_FRAMING_COUNT read during wipe gets SLVERR and 0");
     wait_core_ready(cycles);
     check(core_ready === 1'b1 && release_edges == 3, "rst falls on the third clk edge after rst_n rises");
     check(wipe_cycles == 256, "core_ready rises 256 cycles after rst falls");
@@ -673,7 +775,12 @@ module ime_key_table_tb;
     axil_read(12'h100, value, response);
     check(response === SLVERR && value === 32'd0, "read of an unmapped address gets SLVERR and 0");
     axil_read(12'h00c, value, response);
-    check(response === SLVERR && value === 32'd0, "read of the gap at 0x00C gets SLVERR");
+    check(response === OKAY && value === 32'd1, "FEATURES reads one round unit");
+    axil_write(12'h00c, 32'h0000_0003, response);
+    axil_read(12'h00c, value, response);
+    check(response === OKAY && value === 32'd1, "FEATURES ignores a write");
+    axil_read(12'h064, value, response);
+    check(response === SLVERR && value === 32'd0, "read of the gap at 0x064 gets SLVERR");
     axil_read(12'h04c, value, response);
     check(response === SLVERR && value === 32'd0, "read of the gap at 0x04C gets SLVERR");
     axil_read(12'h008, value, response);
@@ -785,34 +892,61 @@ module ime_key_table_tb;
     key_1 = 128'h0123456789abcdef0123456789abcdef;
     stage_keys(key_1, key_2);
     writes_before = ram_writes;
+    refused_before = refused_cycles;
+    shared_before = shared_writes;
+    word_waits.delete();
     clk_tick();
     read_req = 4'b1000;
     axil_send(12'h008, command_word(OP_LOAD_KEYS, 6'd12), 4'hf, 0);
-    cycles = 0;
-    seen = 1'b0;
-    repeat (100) begin
-      clk_tick();
-      if (read_grant !== 4'b1000) begin
-        seen = 1'b1;
-      end
-    end
-    check(!seen && ram_writes == writes_before && u_key_table.u_loader.state == u_key_table.u_loader.WRITE_K1, "loader waits in WRITE_K1 while a port asks");
-    read_req = 4'b0001;
-    repeat (20) begin
-      clk_tick();
-      if (read_grant !== 4'b0001) begin
-        seen = 1'b1;
-      end
-    end
-    check(!seen && ram_writes == writes_before, "port 0 is granted at once during a pending load");
+    axil_response(200, seen, response);
     read_req = 4'b0000;
-    axil_response(TIMEOUT_CYCLES, seen, response);
-    check(seen && response === OKAY && ram_writes == writes_before + 3, "load completes when the ports go quiet");
+    check(seen && response === OKAY && ram_writes == writes_before + 3, "load completes while port 3 asks in every cycle");
+    check(word_waits.size() == 3 && word_waits[0] == 4 && word_waits[1] == 4 && word_waits[2] == 4, "each word waits four cycles for the port");
+    check(refused_cycles - refused_before == 3 && shared_writes == shared_before, "port 3 is refused in the three write cycles only");
+    table_read(2, 8'd36, word);
+    check(word === key_1, "K1 of slot 12");
     table_read(1, 8'd37, word);
     check(word === reference_expand(key_1), "round key 10 of slot 12");
+    table_read(2, 8'd38, word);
+    check(word === key_2, "K2 of slot 12");
     check(u_key_table.u_loader.state == u_key_table.u_loader.IDLE, "loader back in idle");
 
+    // Four commands, in both phases of cfg_clk against the leave edge
+    $display("ime_key_table_tb: bounded wait while every port asks");
+    for (int trial = 0; trial < 4; trial++) begin
+      key_1 = {4{32'(trial) ^ 32'h5a5a_0f0f}};
+      stage_keys(key_1, key_2);
+      writes_before = ram_writes;
+      refused_before = refused_cycles;
+      shared_before = shared_writes;
+      word_waits.delete();
+      load_under_reads(OP_LOAD_KEYS, 20 + trial, 1'b1, trial, 40, elapsed, seen);
+      $display("ime_key_table_tb: LOAD_KEYS response %0d clk cycles after the old line left", elapsed);
+      check(seen && elapsed <= LOAD_KEYS_CYCLES && ram_writes == writes_before + 3, "LOAD_KEYS answered within 24 clk cycles of the last old line");
+      check(word_waits.size() == 3 && word_waits[0] == 4 && word_waits[1] == 4 && word_waits[2] == 4, "each LOAD_KEYS word waits four cycles");
+      check(refused_cycles - refused_before == 3 && shared_writes == shared_before, "every port is refused in the write cycles only");
+      table_read(2, 8'(3 * (20 + trial)), word);
+      check(word === key_1, "K1 written under steady reads");
+      table_read(0, 8'(3 * (20 + trial) + 1), word);
+      check(word === reference_expand(key_1), "round key 10 written under steady reads");
+    end
+    key_1 = 128'h0011_2233_4455_6677_8899_aabb_ccdd_eeff;
+    stage_keys(key_1, key_2);
+    load_under_reads(OP_LOAD_KEYS, 30, 1'b0, 0, 40, elapsed, seen);
+    $display("ime_key_table_tb: LOAD_KEYS response %0d clk cycles after the flip", elapsed);
+    check(seen && elapsed <= LOAD_KEYS_CYCLES + 1, "LOAD_KEYS with no old line answered within 25 clk cycles of the flip");
+    ranges = {32'h8204_0fff, 32'h0, 32'h0, 32'h8701_2013};
+    stage_ranges(ranges);
+    word_waits.delete();
+    load_under_reads(OP_LOAD_RANGES, 9, 1'b1, 1, 40, elapsed, seen);
+    $display("ime_key_table_tb: LOAD_RANGES response %0d clk cycles after the old line left", elapsed);
+    check(seen && elapsed <= LOAD_RANGES_CYCLES && word_waits.size() == 1 && word_waits[0] == 4, "LOAD_RANGES answered within 8 clk cycles of the last old line");
+    table_read(3, 8'd201, word);
+    check(word === ranges && range_loaded[9] === 1'b1, "range word of host 9 written under steady reads");
+
     $display("ime_key_table_tb: event counters");
+    axil_read(12'h004, value, response);
+    check(value === 32'h0000_0001, "STATUS shows no framing error before the first");
     for (int pulse = 0; pulse < 5; pulse++) begin
       clk_tick();
       unknown_tag_event = 1'b1;
@@ -823,10 +957,29 @@ module ime_key_table_tb;
     unmapped_event = 1'b1;
     repeat (3) clk_tick();
     unmapped_event = 1'b0;
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      clk_tick();
+      host_framing_event = 1'b1;
+      clk_tick();
+      host_framing_event = 1'b0;
+    end
+    axil_read(12'h004, value, response);
+    check(value === 32'h0000_0005, "STATUS shows HOST_FRAMING_ERROR alone");
     clk_tick();
     invalid_slot_event = 1'b1;
+    media_framing_event = 1'b1;
     repeat (65540) clk_tick();
     invalid_slot_event = 1'b0;
+    media_framing_event = 1'b0;
+    axil_read(12'h004, value, response);
+    check(value === 32'h0000_000d, "STATUS shows both framing errors");
+    axil_read(12'h05c, value, response);
+    check(response === OKAY && value === 32'd2, "HOST_FRAMING_COUNT counts single pulses");
+    axil_read(12'h060, value, response);
+    check(response === OKAY && value === 32'h0000_ffff, "MEDIA_FRAMING_COUNT saturates");
+    axil_write(12'h05c, 32'd0, response);
+    axil_read(12'h05c, value, response);
+    check(response === OKAY && value === 32'd2, "HOST_FRAMING_COUNT ignores a write");
     axil_read(12'h050, value, response);
     check(response === OKAY && value === 32'd5, "UNKNOWN_TAG_COUNT counts single pulses");
     axil_read(12'h054, value, response);
@@ -846,7 +999,9 @@ module ime_key_table_tb;
     pulse_cfg_reset();
     check(abort_state == u_key_table.u_loader.DRAIN, "cfg_rst reaches the loader during the drain");
     axil_read(12'h004, value, response);
-    check(response === OKAY && value === 32'h0000_0001, "STATUS read in the first cycle after cfg_rst shows the loader idle");
+    check(response === OKAY && value === 32'h0000_000d, "STATUS read in the first cycle after cfg_rst shows the loader idle and both framing errors");
+    axil_read(12'h05c, value, response);
+    check(response === OKAY && value === 32'd2, "HOST_FRAMING_COUNT holds through cfg_rst");
     axil_response(100, seen, response);
     check(!seen, "aborted command gets no response");
     check(slot_valid[7] === 1'b0 && ram_writes == writes_before, "slot 7 left invalid and unwritten");
@@ -905,6 +1060,8 @@ module ime_key_table_tb;
     check(all_zero, "every word reads zero after rst alone");
     check(slot_valid === 64'd0 && range_loaded === 16'd0, "valid and range-loaded bits cleared by rst");
     check(unknown_tag_count === 16'd0 && invalid_slot_count === 16'd0 && old_epoch_empty, "counters cleared by rst");
+    axil_read(12'h004, value, response);
+    check(host_framing_count === 16'd0 && media_framing_count === 16'd0 && value === 32'h0000_0001, "framing counts and their STATUS bits cleared by rst");
     load_slot(10, key_1, key_2, reference_expand(key_1), "slot 10 after rst");
 
     $display("ime_key_table_tb: scan shift blocks the memory");

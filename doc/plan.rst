@@ -84,6 +84,8 @@ A read is accepted, looked up in its host's ranges, and given a media tag. Its t
 
 A write is accepted and given a write-buffer line at once, since full or partial is known only after its second data beat. Beat 0 waits in a staging register until beat 1 arrives, and then both halves are written whole, because the SRAMs have no write mask. The line's tweak is encrypted, and once T0 is stored the line's two block pairs are encrypted under K1 and the line is issued as a media write. A partial line first takes a media tag, reads its line from media, decrypts it, merges its enabled bytes and is then encrypted as a full line. It keeps its tag and T0 until its re-encryption has started.
 
+Both two-beat input buffers, on host write data and media read data, fill beat 0 and then beat 1 by position, and keep each beat's last flag beside its data. A line whose flags disagree with their positions is counted when the buffer releases it, in its own 16-bit saturating counter in ``ime_status``. A misframed media line runs through the return path unchanged. Its two flags reach the host read entry, the flag of beat 0 when the entry is filled from the tracker word and that of beat 1 when the line's last block is loaded, which is at least 20 cycles before host beat 1 can be formed. The output register ORs them into ``host_rdata_error``, so the check costs no cycle on the return path.
+
 Byte lanes 0 to 15 of each beat always carry the even blocks (0 and 2) and lanes 16 to 31 the odd blocks (1 and 3). Round unit 0 of each direction serves the even pair and unit 1 the odd pair, so each unit's datapath stays within its own half of the byte lanes.
 
 Round units
@@ -143,7 +145,7 @@ The budget below is for an uncontended read at ROUND_UNITS = 2. L is the edge th
    * - L+24
      - Beat 1 presented.
 
-That is 24 cycles against the bound of 25. With one unit per direction the odd pair waits for the even pair, which adds 20 cycles, and the bound grows by the same 20 cycles. The return path has the first claim on the tracker and key table ports.
+That is 24 cycles against the bound of 25. With one unit per direction the odd pair waits for the even pair, which adds 20 cycles, and the bound grows by the same 20 cycles. The return path has the first claim on the tracker and key table ports. Only the key loader can refuse it the key table, in the write cycles of a command (see Key and range loading), and it then reads the tracker word again and asks for the key in the next cycle.
 
 Memories
 --------
@@ -216,6 +218,8 @@ Key and range loading
 ---------------------
 
 Key and range words are written through staging registers by AXI4-Lite commands. A command clears the slot's valid bit, or the host's range-loaded bit, and flips an epoch bit in the same cycle. Every line carries the epoch in which it was accepted, and two counters, one per epoch value, count the lines in flight. The loader waits until the old epoch's counter is zero, then writes the words, derives K1's last round key by running the key expansion over ten cycles with its own four S-boxes, clears the staging registers, and only then lets the AXI4-Lite port give the write response. A line therefore always runs under the keys that were in force when it was accepted.
+
+The key table has a single port, which the readers share by fixed priority. A loader word takes the port in any cycle in which no reader asks. A 3-bit counter counts the cycles in which a ready word finds the port busy, and after four of them the loader claims the port for the next cycle, in which every reader is refused and asks again. Each word therefore waits at most four cycles, and the expansion hides the wait of K1, which bounds a command's write response at 25 ``clk`` cycles after its last old line leaves (see Commands in the Ruhr-IME interface specification).
 
 Clocks
 ------

@@ -11,6 +11,7 @@ module ruhr_ime_tb;
   localparam logic [11:0] REG_VERSION = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;
   localparam logic [11:0] REG_COMMAND = 12'h008;
+  localparam logic [11:0] REG_FEATURES = 12'h00c;
   localparam logic [11:0] REG_K1 = 12'h010;
   localparam logic [11:0] REG_K2 = 12'h020;
   localparam logic [11:0] REG_RANGE = 12'h030;
@@ -20,6 +21,8 @@ module ruhr_ime_tb;
   localparam logic [11:0] REG_UNKNOWN_TAG_COUNT = 12'h050;
   localparam logic [11:0] REG_UNMAPPED_COUNT = 12'h054;
   localparam logic [11:0] REG_INVALID_SLOT_COUNT = 12'h058;
+  localparam logic [11:0] REG_HOST_FRAMING_COUNT = 12'h05c;
+  localparam logic [11:0] REG_MEDIA_FRAMING_COUNT = 12'h060;
 
   localparam int OP_LOAD_KEYS = 0;
   localparam int OP_LOAD_RANGES = 1;
@@ -34,9 +37,11 @@ module ruhr_ime_tb;
   localparam int RESET_CYCLES = 8;
   localparam int CFG_RESET_CYCLES = 8;
   localparam int WIPE_CYCLES = 256;
-  localparam int LATENCY_BOUND = 25;
+  localparam int LATENCY_BOUND_TWO_UNITS = 25;
+  localparam int LATENCY_PER_MISSING_UNIT = 20;
   localparam int QUIET_BEFORE_RETURN = 24;
-  localparam real LINE_CYCLES_BOUND = 16.0;
+  localparam real LINE_CYCLES_TWO_UNITS = 16.0;
+  localparam int MAX_ROUND_UNITS = 3;
   localparam int HAZARD_QUEUE_DEPTH = 4;
   localparam int INPUT_BUFFER_EXTRA = 2;
   localparam int RESET_FALL_EDGES = 5;
@@ -143,6 +148,9 @@ module ruhr_ime_tb;
   bit trace_on = 0;
   bit cfg_x_checks_on = 0;
 
+  // Round units per direction, from FEATURES
+  int round_units = 0;
+
   // Reporting
   string stop_reason;
 
@@ -170,6 +178,21 @@ module ruhr_ime_tb;
       $display("[%0d] ERROR: %s", edge_count, text);
   endfunction
 
+  // Scale the specification's bounds by the built unit count
+  // A FEATURES value out of range has already failed the run, and is taken
+  // as one unit here only to keep the arithmetic defined.
+  function automatic int built_units();
+    return round_units >= 1 && round_units <= MAX_ROUND_UNITS ? round_units : 1;
+  endfunction
+
+  function automatic int latency_bound();
+    return LATENCY_BOUND_TWO_UNITS + LATENCY_PER_MISSING_UNIT * (built_units() < 2 ? 2 - built_units() : 0);
+  endfunction
+
+  function automatic real line_cycles_bound();
+    return LINE_CYCLES_TWO_UNITS * 2.0 / real'(built_units());
+  endfunction
+
   // Request records
   tb_request requests [$];
   int pending_requests [$];
@@ -188,6 +211,7 @@ module ruhr_ime_tb;
   int beats_taken_total = 0;
   int reads_checked = 0;
   int error_reads_checked = 0;
+  int misframed_reads_checked = 0;
   int media_writes_checked = 0;
   int rejected_writes_dropped = 0;
   int abandoned_total = 0;
@@ -198,6 +222,8 @@ module ruhr_ime_tb;
   int unknown_min = 0, unknown_max = 0;
   int unmapped_min = 0, unmapped_max = 0;
   int invalid_min = 0, invalid_max = 0;
+  int host_framing_min = 0, host_framing_max = 0;
+  int media_framing_min = 0, media_framing_max = 0;
 
   // Line history for ordering
   int line_last_write [logic [33:0]];
@@ -228,6 +254,12 @@ module ruhr_ime_tb;
   int unknown_returns_wanted = 0;
   int unknown_returns_sent = 0;
   bit injecting = 0;
+  logic [1:0] return_frame = '0;
+  int media_misframe_percent = 0;
+  int unknown_misframes_wanted = 0;
+  int misframed_returns_sent = 0;
+  int misframed_writes_sent = 0;
+  bit [3:0] read_frames_seen = '0;
 
   // AXI4-Lite master
   bit write_active = 0;
@@ -325,6 +357,8 @@ module ruhr_ime_tb;
     return_presenting = 0;
     unknown_returns_wanted = 0;
     injecting = 0;
+    return_frame = '0;
+    unknown_misframes_wanted = 0;
   endfunction
 
   // Request bookkeeping
@@ -576,8 +610,9 @@ module ruhr_ime_tb;
     latency_samples++;
     if (latency > latency_max)
       latency_max = latency;
-    if (latency > LATENCY_BOUND)
-      fail($sformatf("uncontended read latency %0d cycles for %s, bound %0d", latency, request.describe(), LATENCY_BOUND));
+    if (latency > latency_bound())
+      fail($sformatf("uncontended read latency %0d cycles for %s, bound %0d at %0d round units", latency,
+                     request.describe(), latency_bound(), round_units));
   endfunction
 
   function automatic void check_read_beat();
@@ -606,17 +641,19 @@ module ruhr_ime_tb;
       fail($sformatf("host read beat %0d of %s with last = %b", beat, request.describe(), host_rdata_last));
     if (beat == 0) begin
       request.received_error = host_rdata_error;
-      if (host_rdata_error) begin
+      request.answered_rejected = host_rdata_error && !request.media_read_issued;
+      if (request.answered_rejected) begin
         if (!request.may_be_rejected())
           fail($sformatf("%s slot %0d answered with error", request.describe(), request.slot[0]));
-        if (request.media_read_issued)
-          fail($sformatf("%s answered with error after its media read", request.describe()));
         remove_unissued(id);
       end else begin
         if (!request.may_be_ok())
           fail($sformatf("%s should be rejected (%s) but returned data", request.describe(), request.kind[0].name()));
         else if (request.media_last_beat < 0)
           fail($sformatf("%s returned data before its media return", request.describe()));
+        if (host_rdata_error !== request.media_frame[0])
+          fail($sformatf("%s beat 0 error flag %b after a media return whose beat 0 had last %s", request.describe(),
+                         host_rdata_error, request.media_frame[0] ? "set" : "clear"));
         source = read_source(request, known);
         if (!known)
           fail($sformatf("%s returned before the data of earlier write #%0d was complete", request.describe(),
@@ -638,10 +675,14 @@ module ruhr_ime_tb;
         end
         request.chosen = match;
       end
+    end else if (request.answered_rejected) begin
+      if (host_rdata_error !== 1'b1)
+        fail($sformatf("error flag of rejected %s clear on beat 1", request.describe()));
     end else begin
-      if (host_rdata_error !== request.received_error)
-        fail($sformatf("error flag of %s differs between its beats", request.describe()));
-      if (!host_rdata_error && request.chosen >= 0) begin
+      if (host_rdata_error !== (request.media_frame != 2'b00))
+        fail($sformatf("%s beat 1 error flag %b after a media return with last %s", request.describe(), host_rdata_error,
+                       request.media_frame != 2'b00 ? "misframed" : "in place"));
+      if (request.chosen >= 0) begin
         source = read_source(request, known);
         expected = decrypt_line(request.key1[request.chosen], request.key2[request.chosen], request.addr, source);
         if (expected[511:256] !== host_rdata_data)
@@ -649,7 +690,7 @@ module ruhr_ime_tb;
                          difference({256'b0, expected[511:256]}, {256'b0, host_rdata_data})));
       end
     end
-    if (host_rdata_error && host_rdata_data !== '0)
+    if (request.answered_rejected && host_rdata_data !== '0)
       fail($sformatf("error beat of %s carries data %h...", request.describe(), host_rdata_data[255:192]));
     request.received[256*beat +: 256] = host_rdata_data;
     request.beats_returned++;
@@ -657,14 +698,18 @@ module ruhr_ime_tb;
       current_read_line = id;
     end else begin
       current_read_line = -1;
-      if (host_rdata_error)
+      if (request.answered_rejected)
         error_reads_checked++;
+      else if (request.media_frame != 2'b00)
+        misframed_reads_checked++;
+      if (!request.answered_rejected)
+        read_frames_seen[request.media_frame] = 1;
       else
         reads_checked++;
       read_by_host_tag.delete(key);
       host_tags_busy[request.host][request.tag] = 0;
       finish_request(request);
-      if (!host_rdata_error)
+      if (!request.answered_rejected && request.media_frame == 2'b00)
         measure_latency(request);
     end
   endfunction
@@ -700,6 +745,10 @@ module ruhr_ime_tb;
     unmapped_max = 0;
     invalid_min = 0;
     invalid_max = 0;
+    host_framing_min = 0;
+    host_framing_max = 0;
+    media_framing_min = 0;
+    media_framing_max = 0;
   endfunction
 
   function automatic void dump_open_requests();
@@ -797,11 +846,16 @@ module ruhr_ime_tb;
         void'(pending_beats.pop_front());
         request = requests[id];
         if (trace_on)
-          $display("[%0d] trace: host write beat %0d of #%0d", edge_count, beat, id);
+          $display("[%0d] trace: host write beat %0d of #%0d, last %b", edge_count, beat, id, host_wdata_last);
         beats_taken_total++;
         request.beats_taken++;
         if (beat == 0)
           request.first_beat_edge = edge_count;
+        if (beat == 1 && request.wdata_frame != 2'b00) begin
+          host_framing_min++;
+          host_framing_max++;
+          misframed_writes_sent++;
+        end
         if (request.beats_taken == 2)
           complete_write_data(request);
       end
@@ -881,9 +935,14 @@ module ruhr_ime_tb;
     if (media_rdata_valid && media_rdata_ready === 1'b1) begin
       last_progress_edge = edge_count;
       if (trace_on)
-        $display("[%0d] trace: media return beat %0d tag %0d%s", edge_count, return_beat, return_tag,
-                 return_unknown ? " unknown" : "");
+        $display("[%0d] trace: media return beat %0d tag %0d%s, last %b", edge_count, return_beat, return_tag,
+                 return_unknown ? " unknown" : "", media_rdata_last);
       return_presenting = 0;
+      if (return_beat == 1 && return_frame != 2'b00) begin
+        media_framing_min++;
+        media_framing_max++;
+        misframed_returns_sent++;
+      end
       media_beat_log[edge_count % LOG_SIZE] = return_unknown ? 99 : return_tag + 1;
       if (return_unknown) begin
         if (return_beat == 1) begin
@@ -894,6 +953,7 @@ module ruhr_ime_tb;
       end else begin
         owner = tag_owner[return_tag];
         if (owner >= 0) begin
+          requests[owner].media_frame = return_frame;
           if (return_beat == 0)
             requests[owner].media_first_beat = edge_count;
           else
@@ -1129,7 +1189,7 @@ module ruhr_ime_tb;
       if (allowed) begin
         host_wdata_data = request.data[256*beat +: 256];
         host_wdata_strb = request.enables[32*beat +: 32];
-        host_wdata_last = beat == 1;
+        host_wdata_last = (beat == 1) ^ request.wdata_frame[beat];
         wdata_presenting = 1;
       end
     end
@@ -1181,6 +1241,11 @@ module ruhr_ime_tb;
           return_tag = tag;
           return_beat = 0;
           return_data = model.random_line();
+          return_frame = '0;
+          if (unknown_misframes_wanted > 0) begin
+            unknown_misframes_wanted--;
+            return_frame = 2'(model.pick(1, 3));
+          end
           injecting = 1;
           return_presenting = 1;
         end
@@ -1190,6 +1255,9 @@ module ruhr_ime_tb;
           return_tag = tag;
           return_beat = 0;
           return_data = tag_data[tag];
+          return_frame = '0;
+          if (media_misframe_percent > 0 && model.chance(media_misframe_percent))
+            return_frame = 2'(model.pick(1, 3));
           return_presenting = 1;
         end
       end
@@ -1201,7 +1269,7 @@ module ruhr_ime_tb;
     if (return_presenting) begin
       media_rdata_tag = 6'(return_tag);
       media_rdata_data = return_data[256*return_beat +: 256];
-      media_rdata_last = return_beat == 1;
+      media_rdata_last = (return_beat == 1) ^ return_frame[return_beat];
     end else begin
       media_rdata_tag = 6'(model.word());
       media_rdata_data = {model.word(), model.word(), model.word(), model.word(), model.word(), model.word(),
@@ -1449,6 +1517,22 @@ module ruhr_ime_tb;
     end
   endtask
 
+  // Take the unit count from FEATURES, the same after every reset
+  task automatic read_features();
+    logic [31:0] value;
+    read_register(REG_FEATURES, value);
+    if (value[31:2] !== '0 || value[1:0] < 1 || int'(value[1:0]) > MAX_ROUND_UNITS)
+      fail($sformatf("FEATURES reads 0x%08h, expected 1 to %0d round units in bits 1:0 and zero above", value,
+                     MAX_ROUND_UNITS));
+    if (round_units > 0 && int'(value[1:0]) != round_units)
+      fail($sformatf("FEATURES reads %0d round units, earlier %0d", value[1:0], round_units));
+    if (round_units <= 0) begin
+      round_units = int'(value[1:0]);
+      note($sformatf("bench: slice built with %0d round units, latency bound %0d cycles, %.1f cycles per line",
+                     round_units, latency_bound(), line_cycles_bound()));
+    end
+  endtask
+
   task automatic setup_standard(int slots = 8);
     note("setup: load keys of the standard slots and ranges of all hosts");
     wait_core_ready();
@@ -1462,7 +1546,7 @@ module ruhr_ime_tb;
     expect_register(REG_RANGE_LOADED, 32'h0000_ffff);
     expect_register(REG_SLOT_VALID_LO, (32'h1 << slots) - 1);
     expect_register(REG_RANGE, 32'h0);
-    expect_register(REG_STATUS, 32'h1, 32'h3);
+    expect_register(REG_STATUS, 32'h1);
   endtask
 
   // Hold both resets from a clean edge for their minimum lengths
@@ -1494,6 +1578,7 @@ module ruhr_ime_tb;
     cfg_tick();
     rst_n = 1;
     cfg_rst_n = 1;
+    read_features();
   endtask
 
   function automatic int issue_read(int host, logic [33:0] addr);
@@ -1580,12 +1665,32 @@ module ruhr_ime_tb;
       fail($sformatf("%s reads %0d, expected %0d to %0d", name, value, low, high));
   endtask
 
+  // Framing counters and their STATUS bits
+  task automatic check_framing();
+    logic [31:0] value;
+    if (host_framing_max > 0 || media_framing_max > 0)
+      note($sformatf("check: framing counters, host %0d..%0d, media %0d..%0d", host_framing_min, host_framing_max,
+                     media_framing_min, media_framing_max));
+    check_counter(REG_HOST_FRAMING_COUNT, "HOST_FRAMING_COUNT", host_framing_min, host_framing_max);
+    check_counter(REG_MEDIA_FRAMING_COUNT, "MEDIA_FRAMING_COUNT", media_framing_min, media_framing_max);
+    read_register(REG_STATUS, value);
+    if (value[31:4] !== '0)
+      fail($sformatf("STATUS reads 0x%08h, with bits above 3 set", value));
+    if ((host_framing_min > 0 && value[2] !== 1'b1) || (host_framing_max == 0 && value[2] !== 1'b0))
+      fail($sformatf("STATUS HOST_FRAMING_ERROR is %b with %0d to %0d misframed write lines", value[2],
+                     host_framing_min, host_framing_max));
+    if ((media_framing_min > 0 && value[3] !== 1'b1) || (media_framing_max == 0 && value[3] !== 1'b0))
+      fail($sformatf("STATUS MEDIA_FRAMING_ERROR is %b with %0d to %0d misframed media returns", value[3],
+                     media_framing_min, media_framing_max));
+  endtask
+
   task automatic check_counters();
     note($sformatf("check: counters, unknown tag %0d, unmapped %0d..%0d, invalid slot %0d..%0d", unknown_min,
                    unmapped_min, unmapped_max, invalid_min, invalid_max));
     check_counter(REG_UNKNOWN_TAG_COUNT, "UNKNOWN_TAG_COUNT", unknown_min, unknown_max);
     check_counter(REG_UNMAPPED_COUNT, "UNMAPPED_COUNT", unmapped_min, unmapped_max);
     check_counter(REG_INVALID_SLOT_COUNT, "INVALID_SLOT_COUNT", invalid_min, invalid_max);
+    check_framing();
   endtask
 
   function automatic void set_quiet_buses();
@@ -1611,8 +1716,10 @@ module ruhr_ime_tb;
              test_name, edge_count, accepted_total, reads_checked, error_reads_checked);
     $display("bench: %0d media writes checked, %0d rejected writes dropped, %0d lines abandoned by reset,",
              media_writes_checked, rejected_writes_dropped, abandoned_total);
-    $display("bench: %0d unknown-tag returns, %0d AXI4-Lite writes and %0d reads, %0d uncontended reads timed",
+    $display("bench: %0d unknown-tag returns, %0d AXI4-Lite writes and %0d reads, %0d uncontended reads timed,",
              unknown_returns_sent, axi_writes, axi_reads, latency_samples);
+    $display("bench: %0d misframed write lines, %0d misframed media returns, %0d reads checked after one",
+             misframed_writes_sent, misframed_returns_sent, misframed_reads_checked);
     if (latency_samples > 0)
       $display("FIGURE read_latency_cycles %0d", latency_max);
     if (error_count == 0 && reason == "")
@@ -1702,9 +1809,11 @@ module ruhr_ime_tb;
     cycles_per_line = real'(last_edge - first_edge) / real'(measured);
     note($sformatf("workload: %0d lines accepted in %0d cycles after %0d lines of warm-up", measured,
                    last_edge - first_edge, warmup));
+    $display("FIGURE round_units %0d", round_units);
     $display("FIGURE cycles_per_line %.2f", cycles_per_line);
-    if (cycles_per_line > LINE_CYCLES_BOUND)
-      fail($sformatf("sustained mix takes %.2f cycles per line, bound %.1f", cycles_per_line, LINE_CYCLES_BOUND));
+    if (cycles_per_line > line_cycles_bound())
+      fail($sformatf("sustained mix takes %.2f cycles per line, bound %.2f at %0d round units", cycles_per_line,
+                     line_cycles_bound(), round_units));
     note("phase: drain");
     drain();
 
@@ -2146,6 +2255,47 @@ module ruhr_ime_tb;
     end
   endtask
 
+  // Random mapped and rejected lines, some writes misframed
+  task automatic misframed_traffic(int count, int misframe_percent);
+    int host;
+    logic [33:0] addr;
+    bit write;
+    int id;
+    for (int i = 0; i < count; i++) begin
+      wait_pending_below(3);
+      write = model.chance(45);
+      if (!model.choose_target(write, model.chance(15), 0, host, addr))
+        continue;
+      if (write) begin
+        id = issue_write(host, addr, model.random_line(), model.chance(25) ? model.random_enables() : '1);
+        if (model.chance(misframe_percent))
+          requests[id].wdata_frame = 2'(model.pick(1, 3));
+      end else begin
+        id = issue_read(host, addr);
+      end
+    end
+  endtask
+
+  // Every misframing of full, partial and rejected writes, each followed by a framed write and read back
+  task automatic misframed_writes();
+    int host;
+    logic [33:0] addr;
+    int next_host;
+    logic [33:0] next_addr;
+    int id;
+    for (int i = 0; i < 12; i++) begin
+      if (!model.choose_target(1, i % 4 >= 2, 0, host, addr) || !model.choose_target(1, 0, 0, next_host, next_addr)) begin
+        fail("bench: no target for a misframed write");
+        continue;
+      end
+      id = issue_write(host, addr, model.random_line(), i % 2 == 0 ? '1 : model.random_enables());
+      requests[id].wdata_frame = 2'(i / 4 + 1);
+      id = issue_write(next_host, next_addr, model.random_line(), i % 2 == 0 ? model.random_enables() : '1);
+      id = issue_read(host, addr);
+      id = issue_read(next_host, next_addr);
+    end
+  endtask
+
   // Answers while the clk domain is in reset or wiping its key table
   task automatic registers_in_reset();
     logic [31:0] value;
@@ -2153,10 +2303,11 @@ module ruhr_ime_tb;
     bit aborted;
     longint start;
     expect_register(REG_VERSION, VERSION_VALUE);
+    read_features();
     read_register(REG_STATUS, value);
-    if (value[1:0] !== 2'b00)
+    if (value !== 32'h0)
       fail($sformatf("STATUS reads 0x%08h while the clk domain is in reset or wiping", value));
-    for (logic [11:0] address = REG_SLOT_VALID_LO; address <= REG_INVALID_SLOT_COUNT; address += 12'h4) begin
+    for (logic [11:0] address = REG_SLOT_VALID_LO; address <= REG_MEDIA_FRAMING_COUNT; address += 12'h4) begin
       if (address == 12'h04c)
         continue;
       read_register(address, value, RESP_SLVERR);
@@ -2178,18 +2329,23 @@ module ruhr_ime_tb;
     logic [31:0] value;
     logic [1:0] response;
     bit aborted;
-    logic [11:0] read_only [8];
+    logic [11:0] read_only [11];
     logic [11:0] unmapped [10];
     logic [3:0] strobes [6];
-    read_only = '{REG_VERSION, REG_STATUS, REG_SLOT_VALID_LO, REG_SLOT_VALID_HI, REG_RANGE_LOADED, REG_UNKNOWN_TAG_COUNT,
-                  REG_UNMAPPED_COUNT, REG_INVALID_SLOT_COUNT};
-    unmapped = '{12'h00c, 12'h00f, 12'h04c, 12'h05c, 12'h060, 12'h0fc, 12'h100, 12'h400, 12'h800, 12'hffc};
+    read_only = '{REG_VERSION, REG_STATUS, REG_FEATURES, REG_SLOT_VALID_LO, REG_SLOT_VALID_HI, REG_RANGE_LOADED,
+                  REG_UNKNOWN_TAG_COUNT, REG_UNMAPPED_COUNT, REG_INVALID_SLOT_COUNT, REG_HOST_FRAMING_COUNT,
+                  REG_MEDIA_FRAMING_COUNT};
+    unmapped = '{12'h04c, 12'h04f, 12'h064, 12'h067, 12'h07c, 12'h0fc, 12'h100, 12'h400, 12'h800, 12'hffc};
     strobes = '{4'b0000, 4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0111};
 
     // Read every register at every byte offset
-    for (int offset = 0; offset < 4; offset++)
+    for (int offset = 0; offset < 4; offset++) begin
       expect_register(REG_VERSION + 12'(offset), VERSION_VALUE);
-    expect_register(REG_STATUS + 12'h3, 32'h1, 32'h3);
+      expect_register(REG_FEATURES + 12'(offset), 32'(round_units));
+    end
+    expect_register(REG_STATUS + 12'h3, 32'h1);
+    expect_register(REG_HOST_FRAMING_COUNT + 12'h1, 32'h0, 32'h0000_ffff);
+    expect_register(REG_MEDIA_FRAMING_COUNT + 12'h2, 32'h0, 32'h0000_ffff);
     expect_register(REG_COMMAND, 32'h0);
     for (int i = 0; i < 4; i++) begin
       write_register(REG_K1 + 12'(4 * i), 32'hffff_ffff);
@@ -2208,9 +2364,10 @@ module ruhr_ime_tb;
     foreach (read_only[i])
       write_register(read_only[i], 32'hffff_ffff);
     expect_register(REG_VERSION, VERSION_VALUE);
-    expect_register(REG_STATUS, 32'h1, 32'h3);
-    for (int i = 2; i < 8; i++)
-      expect_register(read_only[i], 32'h0, i >= 4 ? 32'h0000_ffff : 32'hffff_ffff);
+    expect_register(REG_STATUS, 32'h1);
+    expect_register(REG_FEATURES, 32'(round_units));
+    for (int i = 3; i < 11; i++)
+      expect_register(read_only[i], 32'h0, i >= 6 ? 32'h0000_ffff : 32'hffff_ffff);
 
     // Unmapped addresses
     foreach (unmapped[i]) begin
@@ -2510,6 +2667,44 @@ module ruhr_ime_tb;
     drain();
     check_counters();
 
+    note("phase: misframed write data and media returns, alone and in mid-traffic");
+    misframed_writes();
+    drain();
+    check_counters();
+    media_misframe_percent = 30;
+    branches_left[0] = 2;
+    fork
+      begin
+        misframed_traffic(160, 20);
+        branches_left[0]--;
+      end
+      begin
+        for (int i = 0; i < 6; i++) begin
+          tick(model.pick(10, 60));
+          unknown_returns_wanted++;
+          if (i % 2 == 0)
+            unknown_misframes_wanted++;
+        end
+        branches_left[0]--;
+      end
+    join_none
+    wait (branches_left[0] == 0);
+    while (unknown_returns_wanted > 0 || return_tag >= 0)
+      tick();
+    media_misframe_percent = 0;
+    drain();
+    check_counters();
+    if (read_frames_seen[3:1] != 3'b111 || misframed_returns_sent <= misframed_reads_checked)
+      fail($sformatf("bench: %0d misframed media returns, %0d of them to reads, with the patterns %b", misframed_returns_sent,
+                     misframed_reads_checked, read_frames_seen[3:1]));
+
+    note("phase: framing counters through cfg_rst_n, then correctly framed lines");
+    apply_resets(0, 1);
+    check_framing();
+    error_traffic(60, 20);
+    drain();
+    check_counters();
+
     note("phase: range staging written before the keys, then loaded");
     staging_order(13);
 
@@ -2776,7 +2971,7 @@ module ruhr_ime_tb;
     tick(300);
     if (forked_finished)
       fail($sformatf("LOAD_KEYS %0d finished while a write accepted before it waited for data", slot));
-    expect_register(REG_STATUS, 32'h3, 32'h3);
+    expect_register(REG_STATUS, 32'h3);
   endtask
 
   // Apply rst_n, or both resets, a given number of clk cycles after a command's handshake
@@ -3131,6 +3326,7 @@ module ruhr_ime_tb;
     if (value[0] !== 1'b0)
       fail("STATUS shows CORE_READY in the first cycle after both resets");
     expect_register(REG_RANGE, 32'h8000_0fff);
+    read_features();
     wait_core_ready();
     wait_done(first_read);
     if (!requests[first_read].received_error)

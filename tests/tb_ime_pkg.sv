@@ -256,6 +256,9 @@ package tb_ime_pkg;
     bit hold_data = 0;
     int data_lag = 0;
 
+    // Misframing of a line: bit 0 sets last on beat 0, bit 1 clears it on beat 1
+    logic [1:0] wdata_frame = '0;
+
     bit accepted = 0;
     bit abandoned = 0;
     longint accept_edge = 0;
@@ -277,6 +280,7 @@ package tb_ime_pkg;
     int chosen = 0;
     line_t received = '0;
     bit received_error = 0;
+    bit answered_rejected = 0;
     longint presented_edge = 0;
 
     bit media_read_issued = 0;
@@ -287,6 +291,7 @@ package tb_ime_pkg;
     bit link_unique = 0;
     longint media_first_beat = 0;
     longint media_last_beat = 0;
+    logic [1:0] media_frame = '0;
 
     bit done = 0;
     longint done_edge = 0;

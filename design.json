@@ -84,7 +84,8 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_both",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=key_liveness"
     ]
   },
   "spec": "doc/plan.rst",

@@ -46,9 +46,11 @@ module ruhr_ime_tb;
   localparam int INPUT_BUFFER_EXTRA = 2;
   localparam int RESET_FALL_EDGES = 5;
   localparam int COMMAND_RESPONSE_BOUND = 200;
+  localparam int KEY_LOAD_BOUND_CFG_CYCLES = 13;
 
   localparam int ERROR_LIMIT = 20;
   localparam int STALL_LIMIT = 4000;
+  localparam int LIVENESS_WAIT_LIMIT = 12000;
   localparam int LOG_SIZE = 65536;
 
   // Ports
@@ -137,6 +139,7 @@ module ruhr_ime_tb;
   int media_beat_gap_percent = 0;
   int media_latency_min = 0;
   int media_latency_max = 0;
+  int media_return_age_limit = 0;
   longint media_req_hold_until = 0;
   longint rdata_hold_until = 0;
   int axi_delay_max = 0;
@@ -275,6 +278,7 @@ module ruhr_ime_tb;
   int write_w_delay = 0;
   longint write_handshake_edge = 0;
   bit write_response_seen = 0;
+  longint write_response_edge = -1;
   bit read_active = 0;
   bit read_ar_done = 0;
   bit read_done = 0;
@@ -1015,6 +1019,9 @@ module ruhr_ime_tb;
 
     if (!cfg_rst_n)
       return;
+    // bvalid is sampled before the edge, so it rose at the previous cfg_clk edge
+    if (axil_bvalid === 1'b1 && !write_response_seen)
+      write_response_edge = edge_count - 2;
     if (axil_bvalid === 1'b1)
       write_response_seen = 1;
     if (axil_awvalid && axil_awready === 1'b1)
@@ -1217,6 +1224,18 @@ module ruhr_ime_tb;
   function automatic int pick_due_return();
     int start;
     int tag;
+    int oldest;
+
+    // Return a line that has waited too long first, so that no read starves in a long run
+    if (media_return_age_limit > 0) begin
+      oldest = -1;
+      for (int t = 0; t < 64; t++)
+        if (tag_busy[t] && tag_ready[t] && tag_due[t] + media_return_age_limit <= edge_count
+            && (oldest < 0 || tag_due[t] < tag_due[oldest]))
+          oldest = t;
+      if (oldest >= 0)
+        return oldest;
+    end
     start = model.pick(0, 63);
     for (int i = 0; i < 64; i++) begin
       tag = (start + i) % 64;
@@ -1372,6 +1391,7 @@ module ruhr_ime_tb;
     write_aborted = 0;
     write_handshake_edge = -1;
     write_response_seen = 0;
+    write_response_edge = -1;
     write_active = 1;
     while (!write_done && !write_aborted)
       tick();
@@ -1704,6 +1724,7 @@ module ruhr_ime_tb;
     media_beat_gap_percent = 0;
     media_latency_min = 0;
     media_latency_max = 20;
+    media_return_age_limit = 0;
     axi_delay_max = 0;
     axi_ready_percent = 100;
   endfunction
@@ -3453,9 +3474,268 @@ module ruhr_ime_tb;
     check_counters();
   endtask
 
+  // Key-load liveness under heavy traffic
+
+  bit traffic_held;
+  int probes [$];
+  int worst_key_load_edges;
+
+  // Keep the host request queue full until stopped, pausing while held
+  task automatic heavy_traffic(int reject_percent, int write_percent, int partial_percent);
+    int host;
+    logic [33:0] addr;
+    bit write;
+    int id;
+    while (!traffic_stop) begin
+      if (traffic_held || pending_requests.size() >= 6 || !rst_n) begin
+        tick();
+        continue;
+      end
+      write = model.chance(write_percent);
+      if (!model.choose_target(write, model.chance(reject_percent), model.chance(30), host, addr)) begin
+        tick();
+        continue;
+      end
+      if (write)
+        id = issue_write(host, addr, model.random_line(), model.chance(partial_percent) ? model.random_enables() : '1);
+      else
+        id = issue_read(host, addr);
+    end
+  endtask
+
+  // A read that the command's step 1 turns from mapped to rejected
+  function automatic int issue_probe(bit range_command, int index);
+    int host;
+    logic [33:0] addr;
+    if (range_command) begin
+      host = index;
+      addr = {12'(model.pick(0, 15)), 22'(model.word())};
+    end else if (!model.target_in_slot(index, host, addr)) begin
+      fail($sformatf("bench: no line maps to slot %0d", index));
+    end
+    return issue_read(host, addr);
+  endfunction
+
+  // Top up the probes so that no other request is taken between them
+  function automatic void feed_probes(bit range_command, int index);
+    while (pending_requests.size() < 2 || probes.size() == 0)
+      probes.push_back(issue_probe(range_command, index));
+  endfunction
+
+  // Run LOAD_KEYS or LOAD_RANGES beside the traffic and time its response
+  task automatic timed_command(bit range_command, int index);
+    string name;
+    block_t key1;
+    block_t key2;
+    logic [127:0] ranges;
+    longint start;
+    longint mapped_until;
+    longint rejected_from;
+    longint last_leave;
+    int last_line;
+    longint elapsed;
+    bit rejected_seen;
+    int before_step [$];
+    bit all_left;
+    longint first_edge;
+    int first_accepted;
+    int first_beats;
+    name = $sformatf("%s %0d", range_command ? "LOAD_RANGES" : "LOAD_KEYS", index);
+    first_edge = edge_count;
+    first_accepted = accepted_total;
+    first_beats = beats_taken_total;
+
+    // Stage the new words
+    if (range_command) begin
+      ranges = model.standard_ranges(index);
+      ranges[31:0] = range_word(1, (index + 1) % 8, 12'h000, 12'h00f);
+      stage_ranges(ranges);
+    end else begin
+      key1 = model.random_block();
+      key2 = model.random_block();
+      stage_keys(key1, key2);
+    end
+
+    // Hold other traffic until a probe is taken, so that only probes are taken around step 1
+    probes.delete();
+    traffic_held = 1;
+    feed_probes(range_command, index);
+    start = edge_count;
+    while (!requests[probes[0]].accepted && edge_count - start < 2000) begin
+      tick();
+      feed_probes(range_command, index);
+    end
+    if (!requests[probes[0]].accepted) begin
+      fail($sformatf("bench: no probe of %s was taken in 2000 cycles", name));
+      abort_run("probe not taken");
+      return;
+    end
+
+    // Start the command once the first probe is in
+    if (range_command) begin
+      model.unsettle_host(index);
+      model.host_loaded[index] = 1;
+      model.ranges[index] = ranges;
+    end else begin
+      model.unsettle_slot(index);
+      model.slot_valid[index] = 0;
+      model.key1[index] = key1;
+      model.key2[index] = key2;
+    end
+    start_command(range_command ? OP_LOAD_RANGES : OP_LOAD_KEYS, index);
+
+    // Probe until a rejected one has been answered, then let traffic go on
+    rejected_seen = 0;
+    start = edge_count;
+    while (!rejected_seen && edge_count - start < 2000) begin
+      tick();
+      feed_probes(range_command, index);
+      foreach (probes[i])
+        rejected_seen = rejected_seen || requests[probes[i]].answered_rejected;
+    end
+    traffic_held = 0;
+    if (!rejected_seen) begin
+      fail($sformatf("no probe was rejected in 2000 cycles after %s was issued", name));
+      abort_run("step 1 not seen");
+      return;
+    end
+
+    // Place step 1 between the last mapped probe and the first rejected one
+    foreach (probes[i])
+      wait_done(probes[i], LIVENESS_WAIT_LIMIT);
+    mapped_until = -1;
+    rejected_from = -1;
+    foreach (probes[i]) begin
+      if (requests[probes[i]].answered_rejected) begin
+        if (rejected_from < 0 || requests[probes[i]].accept_edge < rejected_from)
+          rejected_from = requests[probes[i]].accept_edge;
+      end else if (requests[probes[i]].accept_edge > mapped_until) begin
+        mapped_until = requests[probes[i]].accept_edge;
+      end
+    end
+    if (mapped_until < 0 || rejected_from < 0 || mapped_until >= rejected_from) begin
+      fail($sformatf("%s: probes taken at edge %0d and before were mapped, from %0d on rejected", name, mapped_until,
+                     rejected_from));
+      abort_run("step 1 not placed");
+      return;
+    end
+
+    // Wait for every line taken before step 1 to leave
+    before_step.delete();
+    foreach (requests[i])
+      if (requests[i].accepted && !requests[i].abandoned && requests[i].accept_edge <= mapped_until)
+        before_step.push_back(i);
+    start = edge_count;
+    while (!forked_finished && edge_count - start < LIVENESS_WAIT_LIMIT) begin
+      all_left = 1;
+      foreach (before_step[i])
+        all_left = all_left && requests[before_step[i]].done;
+      if (all_left)
+        break;
+      tick();
+    end
+    if (!forked_finished && !all_left) begin
+      fail($sformatf("%s: lines taken before step 1 still in flight %0d cycles later", name, LIVENESS_WAIT_LIMIT));
+      foreach (before_step[i])
+        if (!requests[before_step[i]].done)
+          $display("    open: %s accepted at %0d, media read at %0d tag %0d, media beats at %0d and %0d, %0d beats returned",
+                   requests[before_step[i]].describe(), requests[before_step[i]].accept_edge,
+                   requests[before_step[i]].media_read_edge, requests[before_step[i]].media_tag,
+                   requests[before_step[i]].media_first_beat, requests[before_step[i]].media_last_beat,
+                   requests[before_step[i]].beats_returned);
+    end
+    last_leave = rejected_from;
+    last_line = -1;
+    foreach (before_step[i]) begin
+      if (!requests[before_step[i]].done)
+        continue;
+      if (requests[before_step[i]].done_edge > last_leave) begin
+        last_leave = requests[before_step[i]].done_edge;
+        last_line = before_step[i];
+      end
+    end
+
+    // Give the response its bound with traffic running, then hold traffic if it is late
+    while (!forked_finished && edge_count <= last_leave + 2 * KEY_LOAD_BOUND_CFG_CYCLES + 4)
+      tick();
+    if (!forked_finished) begin
+      fail($sformatf("%s gave no response %0d cfg_clk cycles after the last line taken before its step 1 left", name,
+                     KEY_LOAD_BOUND_CFG_CYCLES));
+      traffic_held = 1;
+      start = edge_count;
+      while (!forked_finished && edge_count - start < LIVENESS_WAIT_LIMIT)
+        tick();
+      traffic_held = 0;
+    end
+    if (!forked_finished || forked_aborted || forked_response !== RESP_OKAY) begin
+      fail($sformatf("%s answered %b (finished %b, aborted %b)", name, forked_response, forked_finished, forked_aborted));
+      abort_run("command lost");
+      return;
+    end
+    check_drained_before(write_handshake_edge, name);
+    if (range_command)
+      model.unsettled_host = -1;
+    else
+      model.unsettled_slot = -1;
+
+    // Time the response from the last of those lines leaving
+    elapsed = write_response_edge - last_leave;
+    note($sformatf("liveness: %s took %0d cycles, with %0d requests and %0d write beats taken", name,
+                   edge_count - first_edge, accepted_total - first_accepted, beats_taken_total - first_beats));
+    note($sformatf("liveness: %s step 1 at edge %0d..%0d, last line before it left at %0d%s, response at %0d, %0d cfg_clk cycles",
+                   name, mapped_until + 1, rejected_from, last_leave,
+                   last_line >= 0 ? $sformatf(" (%s)", requests[last_line].describe()) : "", write_response_edge,
+                   (elapsed + 1) / 2));
+    if (elapsed > worst_key_load_edges)
+      worst_key_load_edges = int'(elapsed);
+    if (elapsed > 2 * KEY_LOAD_BOUND_CFG_CYCLES)
+      fail($sformatf("%s responded %0d cfg_clk cycles after the last line taken before its step 1 left, bound %0d", name,
+                     (elapsed + 1) / 2, KEY_LOAD_BOUND_CFG_CYCLES));
+  endtask
+
+  task automatic test_key_liveness();
+    int reject_percents [3] = '{0, 0, 70};
+    int write_percents [3] = '{35, 0, 50};
+    int key_slots [3] = '{3, 5, 1};
+    int range_hosts [3] = '{6, 9, 12};
+    int first_accepted;
+    set_quiet_buses();
+    media_latency_min = 0;
+    media_latency_max = 12;
+    media_return_age_limit = 400;
+    reset_all();
+    setup_standard();
+    model.build_pool(512, 12'h000, 12'h027);
+    worst_key_load_edges = 0;
+
+    for (int mix = 0; mix < 3; mix++) begin
+      note($sformatf("phase: LOAD_KEYS and LOAD_RANGES beside traffic with %0d%% rejected requests, %0d%% writes",
+                     reject_percents[mix], write_percents[mix]));
+      traffic_stop = 0;
+      traffic_held = 0;
+      fork
+        heavy_traffic(reject_percents[mix], write_percents[mix], 20);
+      join_none
+      first_accepted = accepted_total;
+      tick(300);
+      note($sformatf("liveness: %0d requests taken in 300 cycles of traffic alone", accepted_total - first_accepted));
+      timed_command(0, key_slots[mix]);
+      tick(100);
+      timed_command(1, range_hosts[mix]);
+      tick(100);
+      traffic_stop = 1;
+      tick();
+      drain();
+      set_slot_valid(key_slots[mix], 1);
+      check_counters();
+    end
+    note($sformatf("liveness: slowest response %0d cfg_clk cycles after the last line before step 1 left, bound %0d",
+                   (worst_key_load_edges + 1) / 2, KEY_LOAD_BOUND_CFG_CYCLES));
+  endtask
+
   // One process per test keeps each test's code in a function of its own
-  localparam string TEST_NAMES [11] = '{"workload", "latency", "partial", "hazard", "reload", "errors", "backpressure",
-                                        "reset_core", "reset_cfg", "reset_both", "vectors"};
+  localparam string TEST_NAMES [12] = '{"workload", "latency", "partial", "hazard", "reload", "errors", "backpressure",
+                                        "reset_core", "reset_cfg", "reset_both", "vectors", "key_liveness"};
   int launched = -1;
   bit test_finished;
 
@@ -3522,6 +3802,12 @@ module ruhr_ime_tb;
   initial begin
     wait (launched == 10);
     test_vectors();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait (launched == 11);
+    test_key_liveness();
     test_finished = 1;
   end
 

@@ -39,7 +39,7 @@ module ruhr_ime_tb;
   localparam int WIPE_CYCLES = 256;
   localparam int LATENCY_BOUND_TWO_UNITS = 25;
   localparam int LATENCY_PER_MISSING_UNIT = 20;
-  localparam int QUIET_BEFORE_RETURN = 24;
+  localparam int QUIET_TWO_UNITS = 24;
   localparam real LINE_CYCLES_TWO_UNITS = 16.0;
   localparam int MAX_ROUND_UNITS = 3;
   localparam int HAZARD_QUEUE_DEPTH = 4;
@@ -190,6 +190,10 @@ module ruhr_ime_tb;
 
   function automatic int latency_bound();
     return LATENCY_BOUND_TWO_UNITS + LATENCY_PER_MISSING_UNIT * (built_units() < 2 ? 2 - built_units() : 0);
+  endfunction
+
+  function automatic int quiet_window();
+    return QUIET_TWO_UNITS + LATENCY_PER_MISSING_UNIT * (built_units() < 2 ? 2 - built_units() : 0);
   endfunction
 
   function automatic real line_cycles_bound();
@@ -600,9 +604,9 @@ module ruhr_ime_tb;
     presented = request.presented_edge;
     if (!request.link_unique || first < 0 || presented < 0)
       return;
-    if (first - QUIET_BEFORE_RETURN < 1 || presented - first > LOG_SIZE / 2)
+    if (first - quiet_window() < 1 || presented - first > LOG_SIZE / 2)
       return;
-    for (longint e = first - QUIET_BEFORE_RETURN; e <= presented; e++) begin
+    for (longint e = first - quiet_window(); e <= presented; e++) begin
       if (media_beat_log[e % LOG_SIZE] != 0 && e != first && e != last)
         return;
       if (presented_log[e % LOG_SIZE] != 0 && presented_log[e % LOG_SIZE] != request.id + 1)
@@ -1548,8 +1552,8 @@ module ruhr_ime_tb;
       fail($sformatf("FEATURES reads %0d round units, earlier %0d", value[1:0], round_units));
     if (round_units <= 0) begin
       round_units = int'(value[1:0]);
-      note($sformatf("bench: slice built with %0d round units, latency bound %0d cycles, %.1f cycles per line",
-                     round_units, latency_bound(), line_cycles_bound()));
+      note($sformatf("bench: slice built with %0d round units, latency bound %0d cycles after a quiet %0d, %.1f cycles per line",
+                     round_units, latency_bound(), quiet_window(), line_cycles_bound()));
     end
   endtask
 
@@ -1838,12 +1842,12 @@ module ruhr_ime_tb;
     note("phase: drain");
     drain();
 
-    note("phase: isolated reads after the mix");
+    note("phase: isolated reads after the mix, a quiet window apart");
     for (int i = 0; i < 12; i++) begin
       void'(model.choose_target(0, 0, 1, host, addr));
       id = issue_read(host, addr);
       wait_done(id);
-      tick(4);
+      tick(quiet_window());
     end
     if (latency_samples == 0)
       fail("no isolated read after the mix was uncontended");
@@ -1868,12 +1872,12 @@ module ruhr_ime_tb;
         id = issue_write(hosts[i], lines[i], model.random_line(), model.random_enables());
     end
     drain();
-    note("phase: isolated reads with zero media latency");
+    note("phase: isolated reads with zero media latency, a quiet window apart");
     for (int round = 0; round < 2; round++) begin
       for (int i = 0; i < 24; i++) begin
         id = issue_read(round == 0 ? hosts[i] : model.host_for_line(lines[i], 0), lines[i]);
         wait_done(id);
-        tick(4);
+        tick(quiet_window());
       end
     end
     note($sformatf("latency: %0d uncontended reads, largest latency %0d cycles", latency_samples, latency_max));

@@ -356,7 +356,7 @@ A command's write response comes when the command has finished, so software must
 
 After LOAD_KEYS, software sets the slot valid with SET_VALID. The wait in step 2 has no time-out: a write whose data never arrives holds the command until it does. SET_VALID and CLEAR_VALID take effect at once and wait for nothing. A line therefore always runs under the keys that were in force when it was accepted.
 
-In step 3 the key table's single port is shared with line traffic. A word that is ready waits at most 4 ``clk`` cycles for the port. In the next cycle the command takes the port, and every line that asked for it waits. The write response of LOAD_KEYS or LOAD_RANGES is therefore given at most 13 ``cfg_clk`` cycles after the last line accepted before its step 1 has left the slice, or after step 1 if no such line exists, whatever other line traffic does. The bound is 25 ``clk`` cycles: 1 for a rejected write to be counted out, 1 to end step 2, 11 to derive K1's last round key (which covers the wait for K1), 5 for each of the last round key and K2, and 2 to reach the ``cfg_clk`` edge that raises ``axil_bvalid``.
+In step 3 the key table's single port is shared with line traffic. A word that is ready waits at most 4 ``clk`` cycles for the port. In the next cycle the command takes the port, and every line that asked for it waits. The write response of LOAD_KEYS or LOAD_RANGES is therefore given at most B = 13 ``cfg_clk`` cycles after the last line accepted before its step 1 has left the slice, or after step 1 if no such line exists, whatever other line traffic does. B is 25 ``clk`` cycles rounded up to whole ``cfg_clk`` cycles: 1 because a rejected write is counted out a cycle after its last data beat, 1 to end step 2, 11 to derive K1's last round key (which covers the wait for K1), 5 for each of the last round key and K2, and 2 to reach the ``cfg_clk`` edge that raises ``axil_bvalid``.
 
 Reset behaviour
 ---------------

@@ -79,10 +79,11 @@ set sram_lead_tolerance 20
 set scan_enable_fanout 64
 
 # Repair margins
-# Sign-off reads the fast corner with minimum RC, a little faster than the
-# flow's extraction, so hold keeps a margin.
+# Sign-off extracts every corner with the flow's rules plus via resistance,
+# and its fast-corner hold read at most 4.8 ps below the flow's wherever the
+# flow read under 60 ps, so hold is repaired to 5 ps.
 set setup_margin 10
-set hold_margin 15
+set hold_margin 5
 
 # Fill
 # Only plain fillers go in after routing, since decap cells carry M1 shapes

@@ -56,6 +56,12 @@ set aspect_width 4
 set aspect_height 3
 set core_margin 2.16
 
+# Frozen outline
+# Fixed at RTL freeze from 7,355.6 um2 of synthesized cells and 6,433.9 um2
+# of macros at 53%. The floorplan still prints the size that the current
+# netlist would give, but builds this one.
+set frozen_core_width 187.002
+set frozen_core_height 139.050
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054

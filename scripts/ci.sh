@@ -19,6 +19,7 @@ steps=(
   "equivalence|flow|make equivalence"
   "early|flow|make early"
   "check-floorplan|flow|make check-floorplan"
+  "pin-table|flow|make pin-table-check PIN_TABLE_LAYOUT=build/flow/6_place.def"
 )
 for script in tests/unit/run_*.sh; do
   [ -e "$script" ] || continue

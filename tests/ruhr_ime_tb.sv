@@ -710,10 +710,10 @@ module ruhr_ime_tb;
         error_reads_checked++;
       else if (request.media_frame != 2'b00)
         misframed_reads_checked++;
-      if (!request.answered_rejected)
-        read_frames_seen[request.media_frame] = 1;
       else
         reads_checked++;
+      if (!request.answered_rejected)
+        read_frames_seen[request.media_frame] = 1;
       read_by_host_tag.delete(key);
       host_tags_busy[request.host][request.tag] = 0;
       finish_request(request);

@@ -1,7 +1,7 @@
 Ruhr-IME implementation plan
 ============================
 
-Ruhr-IME is one of the sixteen inline encryption slices of the CXL memory controller. Eight slices serve each DDR5 channel, interleaved by line address. The slice encrypts every 64-byte line with XTS-AES-128 on its way to media and decrypts it on its way back, and it is hardened as one flat ASAP7 macro, ``ruhr_ime``, closed at 900 MHz at the slow corner. This plan is the specification of the slice. The behaviour at the ports and registers is given in the Ruhr-IME interface specification, and this page explains how the slice produces it, how it is floorplanned and clocked, and where its sizes and margins come from.
+Ruhr-IME is one of the sixteen inline encryption slices of the CXL memory controller. Eight slices serve each DDR5 channel, interleaved by line address. The slice encrypts every 64-byte line with XTS-AES-128 on its way to media and decrypts it on its way back, and it is hardened as one flat ASAP7 macro, ``ruhr_ime``, closed at 900 MHz at the slow corner with one round unit per direction. This plan is the specification of the slice. The behaviour at the ports and registers is given in the Ruhr-IME interface specification, and this page explains how the slice produces it, how it is floorplanned and clocked, and where its sizes and margins come from.
 
 Targets
 -------
@@ -22,15 +22,19 @@ Targets
    * - Modes
      - func, and shift at 100 MHz over 16 chains
    * - Throughput
-     - one line every 16 cycles at two reads to one full write
+     - one line every 16 x 2 / ROUND_UNITS cycles at two reads to one full write, which is 32 cycles at one unit
    * - Read-return latency
-     - at most 25 cycles, uncontended
+     - at most 25 + 20 x max(0, 2 - ROUND_UNITS) cycles, uncontended, which is 45 cycles at one unit
    * - SLVT share
      - at most 25% of cells
    * - Static IR drop
      - at most 3% per rail at SS
    * - Starting utilization
      - 53%, outline 4:3 with the long edge south
+   * - Die area
+     - at most 27,800 um2
+   * - Placed cells
+     - about 50,000, an estimate
 
 Units
 -----
@@ -75,7 +79,9 @@ Units
      - ``ime_clock_gate``, ``ime_reset_sync``, ``ime_*_ram``
      - Clock gates, reset synchronizers and SRAM wrappers.
 
-ROUND_UNITS, the number of round units per direction, is the size parameter. It is 2, chosen from the cell counts of the first synthesis and placement (see Sizes below). Each step of it adds or removes one encrypt and one decrypt unit.
+ROUND_UNITS, the number of round units per direction, is the size parameter, and the slice is built with 1. The requirements accept 1 to 3 once trial synthesis gives the area, and the trial placed 50,570 cells at one unit against 61,046 at two (run record Trial size). One unit lies nearest the estimate of 50,000 placed cells, and its figures meet the scaled targets of one line every 32 cycles in the 2:1 mix and a read-return bound of 45 cycles.
+
+The parameter still builds 2 and 3. With two units, unit 0 of each direction takes the even blocks and unit 1 the odd blocks, and each unit's datapath stays within its own half of the byte lanes. A third unit takes a block whose own unit is busy.
 
 Data flow
 ---------
@@ -86,7 +92,7 @@ A write is accepted and given a write-buffer line at once, since full or partial
 
 Both two-beat input buffers, on host write data and media read data, fill beat 0 and then beat 1 by position, and keep each beat's last flag beside its data. A line whose flags disagree with their positions is counted when the buffer releases it, in its own 16-bit saturating counter in ``ime_status``. A misframed media line runs through the return path unchanged. Its two flags reach the host read entry, the flag of beat 0 when the entry is filled from the tracker word and that of beat 1 when the line's last block is loaded, which is at least 20 cycles before host beat 1 can be formed. The output register ORs them into ``host_rdata_error``, so the check costs no cycle on the return path.
 
-Byte lanes 0 to 15 of each beat always carry the even blocks (0 and 2) and lanes 16 to 31 the odd blocks (1 and 3). Round unit 0 of each direction serves the even pair and unit 1 the odd pair, so each unit's datapath stays within its own half of the byte lanes.
+Byte lanes 0 to 15 of each beat carry the even blocks (0 and 2) and lanes 16 to 31 the odd blocks (1 and 3). The one encrypt unit serves both halves and encrypts every tweak and every block of write data. The one decrypt unit also serves both halves and decrypts the blocks of reads and the old blocks of partial writes. Because each unit takes an even block before an odd one, a line whose two beats are both in passes through in the order 0, 2, 1, 3, and a line whose beat 1 comes late in the order 0, 1, 2, 3. A line's four blocks fill the unit's two slots twice and hold it for two turns of 20 cycles.
 
 Round units
 -----------
@@ -111,17 +117,21 @@ Each round unit is a two-stage loop on a 128-bit state that runs one AES round e
 
 The key schedule runs beside the state in the same two stages, with its own register for each slot, so each slot carries its own key. A slot's key register is cleared when its block leaves. A block loaded at edge E leaves through the unit's output register at edge E+20, and its slot takes the next block at that same edge, so a unit turns over two blocks every 20 cycles. The final tweak xor sits in the consumer's register. The latency bound leaves no room for a third stage in the loop.
 
-A block starts only when its output has room reserved (host read data, the merge path or media write staging), so a finished block never waits in a slot. Tweak blocks take single free encrypt slots in arrival order. A write pair reserves its unit only once its own T0 is stored, since a pair that held slots while waiting for its tweak could keep every tweak behind it from starting.
+A block starts only when its output has room reserved (host read data, the merge path or media write staging), so a finished block never waits in a slot. A write's blocks are offered only once its own T0 is stored, since blocks that held slots while waiting for their tweak could keep every tweak behind them from starting. In the encrypt unit a write block outranks a tweak, and a tweak never takes a slot for which a write block is waiting, because it would hold that block back by a whole turn. Tweaks take free slots one at a time in arrival order, and the tweak request queue takes reads and writes in turn.
+
+These rules bound every wait for the encrypt unit. A write block waits at most 35 cycles, because a tweak holds a slot for at most 20 cycles and a write's own blocks 1 and 3 wait one turn. A tweak waits while write lines find the unit ready, but only lines whose T0 is already stored can offer blocks. Those are the four entries of the encrypt-ready queue, the two T0 result entries, the two entries of the partial read queue and the merge buffer. Nine lines of 40 cycles and one turn in progress give 9 x 40 + 20 = 380 cycles, and a partial line in the merge path adds its media latency. In a write-heavy mix with partial writes the one-unit design review measured at most 35 cycles for a write block and 176 cycles for a tweak.
 
 Throughput
 ----------
 
-In the sustained mix of two reads to one full write, 48 cycles carry three lines. The encrypt units run three tweaks and four data blocks, which is 140 of the 192 slot-cycles that two units offer, and the decrypt units run eight blocks, 160 of 192. The slice therefore carries one line every 16 cycles with about 15% margin in the decrypt units, and throughput scales with ROUND_UNITS.
+In the sustained mix of two reads to one full write, three lines arrive every 96 cycles at the target of 32 cycles per line. In that time the encrypt unit runs three tweaks and four data blocks, which is 140 of the 192 slot-cycles that its two slots offer, and the decrypt unit runs eight blocks, 160 of 192. The decrypt unit therefore sets the limit. Each read holds it for two turns, so the two reads of three lines take 80 cycles and the slice carries one line every 26.7 cycles in steady state, 17% inside the target. The one-unit design review measured 26.68 cycles per line over lines 1,500 to 2,900 of a 3,000-line run. The core testbench reports 23.3 (run record Trial size), because it measures acceptance over the first 300 lines, and the 64 tags and the queues absorb the difference.
+
+Two units about halve the cycles per line. A third unit takes only the blocks whose own unit is busy, and the design review measured 11.84 cycles per line at three units, against the scaled figure of 10.67.
 
 Read latency
 ------------
 
-The budget below is for an uncontended read at ROUND_UNITS = 2. L is the edge that accepts the line's last media beat.
+The budget below is for an uncontended read at ROUND_UNITS = 1 whose two media beats arrive back to back. L is the edge that accepts the line's last media beat.
 
 .. list-table::
    :header-rows: 1
@@ -135,17 +145,25 @@ The budget below is for an uncontended read at ROUND_UNITS = 2. L is the edge th
    * - L+1
      - Key table read of K1's last round key, addressed by the slot from the tracker word.
    * - L+2
-     - Blocks 0 and 1 (C xor Tj xor round key 10) loaded into slot A of both decrypt units.
+     - Block 0 (C xor Tj xor round key 10) loaded into slot A.
    * - L+3
-     - Blocks 2 and 3 loaded into slot B.
+     - Block 2 loaded into slot B.
    * - L+22
-     - Slot A's result in the output register.
+     - Block 0's result in the output register. Block 1 loaded into slot A.
    * - L+23
-     - Beat 0 presented, plaintext = result xor Tj.
-   * - L+24
+     - Block 2's result in the output register. Block 3 loaded into slot B.
+   * - L+42
+     - Block 1's result in the output register.
+   * - L+43
+     - Beat 0 presented, plaintext = result xor Tj. Block 3's result in the output register.
+   * - L+44
      - Beat 1 presented.
 
-That is 24 cycles against the bound of 25. With one unit per direction the odd pair waits for the even pair, which adds 20 cycles, and the bound grows by the same 20 cycles. The return path has the first claim on the tracker and key table ports. Only the key loader can refuse it the key table, in the write cycles of a command (see Key and range loading), and it then reads the tracker word again and asks for the key in the next cycle.
+That is 44 cycles against the bound of 45. With two units the odd blocks load into the second unit in the same cycles as the even ones, and a read takes 24 cycles against 25.
+
+An earlier line can still hold the decrypt unit when a read arrives. Its last two blocks load 20 cycles after its first two, and the unit stays busy for 43 cycles after that line's last beat. A partial write's old data takes the decrypt unit too, but presents no host read beat. The interface specification therefore calls a read uncontended only when no other media read data beat was accepted in the 44 cycles before its first beat (Read latency). The one-unit design review found that a read arriving 25 cycles after a partial write's last media beat took 58 cycles, and that from a gap of 38 cycles on every read met 45.
+
+The return path has the first claim on the tracker and key table ports. Only the key loader can refuse it the key table, in the write cycles of a command (see Key and range loading), and it then reads the tracker word again and asks for the key in the next cycle.
 
 Memories
 --------
@@ -242,9 +260,18 @@ Clocks
 
 ``cfg_clk`` is divided from ``clk``'s source outside the slice, and its rising edges meet every second rising edge of ``clk`` at the ports. The two are timed together as one synchronous pair, so no crossing between them needs a synchronizer, but every event must survive the 2:1 ratio. A ``cfg_clk`` command is held as a level and acted on once, at its rising edge, in the ``clk`` domain, and acknowledged by a level. Counters and events stay in the ``clk`` domain, and ``cfg_clk`` reads them as levels.
 
-The ``cfg_clk`` tree is built to the ``clk`` tree's insertion delay, so that the registers on the crossing paths see at most 30 ps of skew between the two trees. The SRAMs are clocked from the register tree rather than from a macro tree of their own, which keeps their clock arrival near that of the registers that drive them and cuts the hold buffers on the 1,003 SRAM inputs.
+The clock tree is built for the registers alone, from LVT buffers (BUFx4, BUFx8 and BUFx12 under a BUFx16f root) with a skew bound of 25 ps, because without a bound the tree builder spends skew on timing. Clock wires are estimated on M5, which carries the trunks, and clock nets route on M4 to M7.
+
+The ``cfg_clk`` tree is much smaller than the ``clk`` tree and ends early. BUFx2 delay buffers are put between the ``cfg_clk`` port and the tree's root, one at a time, until the mean latency of the ``cfg_clk`` registers at SS comes within 7.5 ps of ``clk``'s, with at most 12 buffers. The registers on the crossing paths then see at most 30 ps of skew between the two trees, which the clock measurement checks in every mode and corner.
+
+The SRAMs are taken off the clock while the tree is built, so that they get no macro tree of their own, and are then hung on the register tree. Each SRAM gets a BUFx12f buffer, placed halfway along its clock wire and fed from the tree net that brings the SRAM's clock nearest 70 ps ahead of the registers' mean latency at SS, with the wire's length weighed in. Where the wire still eats more than 20 ps of that lead, the buffer takes its input one tree level earlier. The lead meets the SRAMs' 50 ps input hold with few buffers and costs setup only on the SRAM inputs, which have ample slack.
 
 Clock gates (``ime_clock_gate``, an ICG cell behind a wrapper) gate each round unit, the port buffers and the staging registers, with their test enable on ``scan_en``. Valid and ready flip-flops run on ungated clocks.
+
+Timing repair
+-------------
+
+Setup is repaired at SS with a margin of 10 ps, and hold at SS and FF with a margin of 5 ps, after the clock tree and again on the global routes. Because sign-off extracts every corner with the flow's extraction rules plus via resistance, the fast corner with minimum RC that the earlier margin of 15 ps was set for does not arise. On the r4 layout sign-off's hold at FF read at most 4.8 ps below the flow's wherever the flow read under 60 ps, and with sign-off's parasitics the internal endpoints agreed to within 0.54 ps (run record Cells added after placement). With the 5 ps margin, run r11 needed 3,285 hold buffers where r10 had needed 4,895, and the flow read +34.6 ps of setup at SS and +7.8 ps of hold at FF.
 
 Resets
 ------
@@ -284,23 +311,111 @@ Modes and scan
      - ``scan_en`` = 1
      - clk and cfg_clk at 10 ns from the tester
 
-Scan is full. Every flip-flop is a scan flip-flop, in 16 chains stitched by location after the first global placement. The ``cfg_clk`` flip-flops have chains of their own, so no chain crosses between the clocks, and no chain ends on a synchronizer's first stage. Key registers in the round units are cleared when their block leaves and the staging registers after each load, so that scan shift finds no key in flip-flops. A capture cycle can still read the key table, which is why both resets are applied around scan and the ``rst_n`` wipe clears the table.
+Scan is full. Every flip-flop is swapped for a scan flip-flop after the floorplan, and the flops are stitched into 16 chains by location after global placement. The ``cfg_clk`` flip-flops take chains of their own in proportion to their number, so that no chain crosses between the clocks. At the built size that is one chain, chain 15. Each ``clk`` chain covers an upright strip of equal flop count and runs south through the strip's western half and back north through its eastern half, so it starts and ends near its scan pins on the north edge. No chain ends on a synchronizer's first stage.
+
+Once the clock tree is built, every chain is linked again leaf net by leaf net. A chain keeps its flops, visits the clock leaves nearest first from its ``scan_in`` buffer and links each leaf's flops in turn. A link within one leaf shares the whole tree up to the leaf and sees almost no skew, while a link between two leaves carries their skew and was the main cause of hold buffers on the shift paths. Relinking cut the links between leaves from 7,781 of 12,086 in run r7 to 1,126, and the shift-path hold buffers from 6,261 to 1,248 in run r8 (run record Cells added after placement).
+
+Key registers in the round units are cleared when their block leaves and the staging registers after each load, so that scan shift finds no key in flip-flops. A capture cycle can still read the key table, which is why both resets are applied around scan and the ``rst_n`` wipe clears the table.
 
 Floorplan
 ---------
 
-The outline is a 4:3 rectangle with the long edge south, fixed at RTL freeze from the utilization of the trial placement. All six data buses leave on the south edge, where the slice abuts the controller's line switch. The switch is bit-sliced, so its pin order governs. The pins run by byte lane from lane 0 at the west end to lane 31, each lane holding the ``host_wdata_data``, ``host_wdata_strb``, ``host_rdata_data``, ``media_wdata_data`` and ``media_rdata_data`` bits of its byte (33 pins). The request, tag, last, error and handshake pins (123) stand at the east end. That makes 1,179 pins on M5 and M7. The north edge holds the AXI4-Lite port, clocks, resets and scan (143 pins). The order is written out in ``pins/south_pin_order.txt``.
+The outline is a 4:3 rectangle with the long edge south, fixed at RTL freeze (see Sizes). All six data buses leave on the south edge, where the slice abuts the controller's line switch. The switch is bit-sliced, so its pin order governs. The pins run by byte lane from lane 0 at the west end to lane 31, each lane holding the ``host_wdata_data``, ``host_wdata_strb``, ``host_rdata_data``, ``media_wdata_data`` and ``media_rdata_data`` bits of its byte (33 pins). The request, tag, last, error and handshake pins (123) stand at the east end. That makes 1,179 pins, spread evenly over the width of the core and alternating between M5 and M7. The north edge holds the AXI4-Lite port, clocks, resets and scan (143 pins) between the macro columns. The order is written out in ``pins/south_pin_order.txt`` and ``pins/north_pin_order.txt``.
 
-The die is split west and east by byte lane. Port registers form a band along the south edge under their pins. Decrypt unit 0 and encrypt unit 0 sit in the west half and unit 1 of each in the east half, decrypt below encrypt. The write buffer's even half and the read tracker stand in a column on the west edge from the north corner, pins facing east. The odd half and the enable memory stand on the east edge, pins facing west. The key table lies along the north edge between them, turned so that its pins face south, with the AXI4-Lite port and key loader under it. The front end and the tracker and write-buffer control sit in the south-east, by the request pins.
+The SRAMs stand in two columns on the west and east edges of the core, each filled from the north corner with 3 um between macros, and the key table stands on the north edge, centred between the columns. Every macro keeps a halo of 3 um free of rows and cells, which leaves its pin escapes on M4 and the hold buffers in front of them to the rows outside.
 
-Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps fed from the chip's bumps, which lie on a 40 um lattice with VDD and VSS alternating as a checkerboard and 16 um pads on M9. The lattice's first point is 20 um in from the die's south-west corner, and only pads that lie wholly on the die feed it.
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Place
+     - Orientation
+     - Pins face
+   * - ``u_wbuf_even_ram``
+     - fakeram7_64x256
+     - west column, north end
+     - MY
+     - east
+   * - ``u_tracker_ram``
+     - fakeram7_64x256
+     - west column, below the even half
+     - MY
+     - east
+   * - ``u_wbuf_odd_ram``
+     - fakeram7_64x256
+     - east column, north end
+     - R0
+     - west
+   * - ``u_wbuf_enable_ram``
+     - fakeram7_128x64
+     - east column, below the odd half
+     - R0
+     - west
+   * - ``u_key_ram``
+     - fakeram_256x128
+     - north edge, centred between the columns
+     - R0
+     - west
+
+The key table stands unturned, with its pins snapped to the M4 tracks. Turned with its pins south, its M4 supply stripes ran beside the signal pins. The detailed router then found no access point for 267 of them (DRT-0073 in run r1), and left 604 violations once the pins were put on the track grid. Unturned, run r2 routed with no violation (run record Key table orientation).
+
+Because the one encrypt unit and the one decrypt unit serve both byte-lane halves, they sit on the centre line between the macro columns, each in a region of its own. The encrypt region lies directly under the key table, 3 um below it, and the decrypt region below the encrypt region. A region is 80 um wide. It holds the unit's registers and every cell whose outputs load only the unit, which brings in the S-boxes, MixColumns, key schedule and load multiplexers. Its height is the area of those cells at the placement density of 0.62, with 5% left for taps, rounded up to whole rows. In run r7 the regions spanned x = 55.62 to 135.62 um, the encrypt region y = 32.57 to 54.17 um and the decrypt region y = 12.32 to 32.57 um, which leaves the band below 12 um to the port registers under their pins. Without regions the placer had put the encrypt unit 30 um west of the centre line, and the regions raised the round-loop slack at placement from +48.1 to +73.9 ps (run record One round unit). Every bus beat lands in a port register before any lane multiplexer, so the wires from both lane halves into the units run from register to register. The rest of the logic is placed without regions.
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry only the supply. Both nets have straps on every layer below. Each layer joins the next, so every crossing of two straps of one net carries a via.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Joined to
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - one row
+     - each other, and M2 to M5
+   * - M5
+     - vertical
+     - 0.120, 0.072 from the other net
+     - 5.4
+     - M6, and the SRAMs' M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288, 0.096 from the other net
+     - 5.4
+     - M7, with a cut pitch of 0.078 um
+   * - M7
+     - vertical
+     - 0.544, 0.128 from the other net
+     - 8.0
+     - M8
+   * - M8
+     - horizontal
+     - 1.6
+     - 8.0
+     - M9, with a cut pitch of 0.114 um
+   * - M9
+     - vertical
+     - 1.6
+     - 8.0
+     - the bump pads
+
+The M6 to M7 and M8 to M9 vias take a wider cut pitch than the grid generator's default, which packs V6 and V8 cuts closer than the layout rules allow. The M7 straps replace direct M6 to M9 stacks, which the other net's M8 straps blocked at most sites and whose M7 landing pads broke the M7 width rule (run record First full sign-off). The SRAMs' M4 supply stripes join the M5 straps within a halo of 1 um.
+
+The chip's bumps lie on a 40 um lattice with VDD and VSS alternating as a checkerboard and 16 um pads on M9. The lattice's first point, a VDD pad, lies 20 um in from the die's south-west corner, and only pads that lie wholly on the die feed it. The M9 pitch of 8 um and its offset put two straps of each net under every pad, and a pad feeds each of them at three points, at the pad's centre and 6 um north and south of it. At the built size 15 pads lie on the die (see Sizes). The highest row of them is centred at y = 100 um, while the key table and the two write-buffer data SRAMs reach up to about 141 um.
 
 Sizes
 -----
 
-The plan estimated about 46,000 synthesized cells with about 11,000 flip-flops at ROUND_UNITS = 2, and about 10,000 more cells from layout (hold buffers on the SRAM inputs and scan paths, port buffers and the clock tree). The frozen RTL synthesizes to 55,918 cells with 13,480 flip-flops, and the routed layout holds 71,245 cells. The excess comes mostly from the write buffer's 64 line hashes and their compare, the per-request copy of the slot valid bits, the deeper write start queue and the registers kept apart for the equivalence checks.
+The requirements estimate about 50,000 placed cells. At the trial, one unit gave 46,227 synthesized cells with 11,233 registers and 50,570 placed cells (run record Trial size). The frozen RTL places 50,967 cells and routes 55,246 in run r11, of which 3,285 are hold buffers and 1,147 belong to the clock tree (run record Cells added after placement).
 
-The outline follows from the synthesized cell area A_c (8,814.5 um2 at freeze) and the macro area A_m (6,433.9 um2) at the starting utilization u = 0.53. With a core margin m of 2.16 um, a die of 4k by 3k um gives a core of (4k - 2m) by (3k - 2m), and k solves (4k - 2m)(3k - 2m) = (A_c + A_m) / u. The core sides then snap to whole sites (0.054 um) and rows (0.27 um), which gives a core of 196.56 x 146.34 um and a die of 200.88 x 150.66 um. These sizes were frozen with the RTL.
+The outline follows from the synthesized cell area A_c (7,355.6 um2 at freeze) and the macro area A_m (6,433.9 um2) at the starting utilization u = 0.53. With a core margin m of 2.16 um, a die of 4k by 3k um gives a core of (4k - 2m) by (3k - 2m), and k solves (4k - 2m)(3k - 2m) = (A_c + A_m) / u = 13,789.5 / 0.53 = 26,017.9 um2. That gives k = 47.824 um and a core of 186.98 x 139.15 um. The core sides then snap to whole sites (0.054 um) and rows (0.27 um), 3,463 sites by 515 rows, which gives a core of 187.002 x 139.050 um and a die of 191.322 x 143.370 um. The die's 27,429.8 um2 lie 1.3% inside the specification's 27,800 um2. About 7,530 um2 of synthesized cells, 2.4% more than at freeze, would reach that limit. These sizes were frozen with the RTL, and the floorplan builds them whatever the netlist's area.
 
 .. list-table::
    :header-rows: 1
@@ -309,20 +424,38 @@ The outline follows from the synthesized cell area A_c (8,814.5 um2 at freeze) a
      - Derivation
      - Figure
    * - South pins
-     - 32 byte lanes of 33 pins, plus 123 request, tag and handshake pins
-     - 1,179 on M5 and M7, one every 0.17 um of the 200.88 um edge
+     - 32 byte lanes of 33 pins, plus 123 request, tag and handshake pins, over the 187.002 um of the core
+     - 1,179 on M5 and M7, one every 0.159 um, and one every 0.317 um on each layer
    * - North pins
-     - 106 AXI4-Lite, 5 clock, reset and scan-enable, 32 scan data
-     - 143
-   * - Encrypt slot-cycles in 48 cycles at the 2:1 mix
-     - (3 tweaks + 4 data blocks) x 20 cycles, of 2 units x 2 slots x 48
+     - 106 AXI4-Lite, 5 clock, reset and scan-enable, 32 scan data, over the 120.50 um between the macro columns
+     - 143, one every 0.84 um
+   * - Macro area
+     - 3 x 33.25 x 46.8 + 16.72 x 84.0 + 16.72 x 21.6 um2
+     - 6,433.9 um2
+   * - Macro columns
+     - 33.25 um wide, from the core's west and east edges at x = 2.16 and 189.162 um
+     - 120.50 um between them, from x = 35.41 to 155.91 um
+   * - Column heights
+     - west 46.8 + 3 + 46.8 um, east 46.8 + 3 + 21.6 um, of the 139.05 um of the core
+     - 96.6 and 71.4 um
+   * - Key table
+     - 16.72 x 84.0 um, centred between the columns, top on the core's north edge at y = 141.21 um
+     - x = 87.30 to 104.02 um, down to about y = 57.2 um
+   * - Bump pads on the die
+     - columns at x = 20 + 40i up to 180 um, whose pads end at 188 um of 191.32 um, and rows at y = 20, 60 and 100 um, since a row at 140 um would reach 148 um of 143.37 um
+     - 5 x 3 = 15 pads, 8 VDD and 7 VSS
+   * - Encrypt slot-cycles in 96 cycles at the 2:1 mix
+     - (3 tweaks + 4 data blocks) x 20 cycles, of 1 unit x 2 slots x 96 cycles
      - 140 of 192
-   * - Decrypt slot-cycles in 48 cycles at the 2:1 mix
+   * - Decrypt slot-cycles in 96 cycles at the 2:1 mix
      - 8 blocks x 20 cycles, of 192
      - 160 of 192
+   * - Steady-state throughput
+     - 2 reads x 2 turns x 20 cycles for every 3 lines
+     - 26.7 of 32 cycles per line
    * - Read latency
      - the budget above
-     - 24 of 25 cycles
+     - 44 of 45 cycles
    * - Loop stage
      - 1111 ps less clock-to-output, setup, 35 ps uncertainty and 5% derate
      - about 900 ps for S-box, ShiftRows wiring and the load mux

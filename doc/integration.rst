@@ -1,64 +1,223 @@
 Integration notes
 =================
 
-Ruhr-IME is delivered as a hard macro, ``ruhr_ime``, for the ASAP7 kit. This page lists what you need to place it in the memory controller, connect it and close timing around it. The behaviour at the ports is in the Ruhr-IME interface specification.
+Ruhr-IME is delivered as one flat hard macro, ``ruhr_ime``, for the ASAP7 kit. The macro is 191.322 x 143.370 um with its long edge south, holds five SRAM macros, and is built with one round unit per direction, which the FEATURES register reports. It accepts a line every 32 cycles or better in the 2:1 read/write mix and returns an uncontended read within 45 cycles of its last media beat. This page gives what you need to place, supply, clock, reset and connect it. The behaviour at the ports is in the Ruhr-IME interface specification, and the Ruhr-IME implementation plan explains how the slice is built.
 
 Views
 -----
 
-``make handoff`` builds every view from the checkout and collects them in ``build/handoff``.
+``make handoff`` builds the views below into ``build/handoff``. It reads every view back in a fresh session before it replaces the folder, and ``make handoff-check HANDOFF_DIR=FOLDER`` runs the same read-backs on a copy that you received.
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Content
+     - Use
+     - Read back as
    * - ``ruhr_ime.gds``
-     - Layout, with the three SRAM macros as black boxes that the kit's own views fill
+     - Layout for the chip's GDS, with the SRAMs as black boxes
+     - one top cell in KLayout, SRAM black boxes listed
    * - ``ruhr_ime.lef``
-     - Abstract with pins, obstructions and the M8 and M9 supply straps
+     - Abstract for placement and routing at the top level
+     - read with the kit's technology LEF
    * - ``ruhr_ime_SS.lib``, ``ruhr_ime_TT.lib``, ``ruhr_ime_FF.lib``
-     - Timing models, each written in a session of its own corner
+     - Timing models for top-level timing, each written in a session of its own corner, with the die's area as the cell area
+     - each alone
    * - ``ruhr_ime.v``
-     - Final netlist, with scan chains
+     - Final netlist with the scan chains, for gate-level simulation, equivalence and LVS at the top
+     - linked against the cell and SRAM views
    * - ``ruhr_ime.spef``
-     - Parasitics of the final layout
-   * - ``ruhr_ime.sdc``
-     - Functional constraints as the layout was closed
+     - Parasitics of the final layout, for flat timing
+     - on the netlist, every net with loads annotated
+   * - ``ruhr_ime_func.sdc``, ``ruhr_ime_shift.sdc``
+     - Constraints of each mode as the layout was closed, with the budgets resolved to numbers and no outside file sourced
+     - on the linked netlist, with no unmatched object
+   * - ``ruhr_ime_pin_table.csv``
+     - Edge, position, direction, layer, centre and size of every pin
+     - compared with the layout's pins before the folder is built
    * - ``south_pin_order.txt``, ``north_pin_order.txt``
-     - Pin order of each edge, from west to east
+     - Pin order of each edge from west to east
+     -
+   * - ``SHA256SUMS``
+     - Checksums of the files above
+     -
 
-Timing through the SRAMs rests on their typical-only Liberty with a 10% derate, so every figure that touches them is an estimate.
+The ASAP7 kit has no layout for the three SRAM masters, fakeram7_64x256 (three instances), fakeram_256x128 (one) and fakeram7_128x64 (one). ``ruhr_ime.gds`` references them but defines none of them, so you must supply their layouts before the chip's GDS is complete. The kit's Verilog for fakeram7_64x256 and fakeram7_128x64 is an empty stub, so you need behavioural models to simulate the netlist. The project's models of these two are in ``rtl/macros``. The kit's model of fakeram_256x128 ORs a write into the old word and must be corrected before use (Tools of the flow, Testbench runs by hand).
 
-Placement and pins
-------------------
+The SRAMs have typical-only Liberty, which every corner uses under a 10% derate. Every arc in the timing models that passes through an SRAM is therefore an estimate, and so are the power and drop figures below. The outputs ``axil_bresp[0]`` and ``axil_rresp[0]`` are constant, because the port answers only OKAY and SLVERR, and they have no timing arc.
 
-The macro is a 4:3 rectangle with its long edge south. Abut the south edge to the line switch. The 1,179 south pins run by byte lane from lane 0 at the west end to lane 31, 33 pins per lane, followed at the east end by the request, tag, last, error and handshake pins, on M5 and M7. The switch is bit-sliced, so its own pin order must match ``south_pin_order.txt`` bit for bit. The AXI4-Lite port, the clocks, the resets and the scan pins are on the north edge.
+Placement and bumps
+-------------------
 
-Signals inside the macro use M1 to M7. M8 and M9 carry only power, and the macro's M9 straps lie under the chip's bump lattice (40 um pitch, VDD and VSS alternating, first point 20 um from the macro's south-west corner), so place the macro so that a lattice point lies 20 um in from its south-west corner in both directions. Only bump pads that lie wholly on the macro feed it.
+Abut the south edge to the line switch. Place the macro so that a point of the chip's bump lattice lies 20 um in from its south-west corner in both directions. The lattice has a pitch of 40 um and 16 um pads on M9, with VDD and VSS alternating as a checkerboard and VDD at that first point. Only pads that lie wholly on the macro feed it. These are the 15 below, given by the centre of each pad from the macro's south-west corner.
 
-Clocks
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y (um)
+     - x = 20
+     - 60
+     - 100
+     - 140
+     - 180
+   * - 100
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 60
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 20
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+The macro's M9 straps are 1.6 um wide and repeat every 8 um per net, so two straps of each net run under every pad. A pad feeds each of its two straps at three points, at its centre and 6 um north and south of it. The next row of the lattice, at y = 140 um, would reach past the north edge. The highest pads therefore end at y = 108 um, while the key table and the two write-buffer data SRAMs reach up to about 141 um.
+
+Signals inside the macro use M1 to M7, and M8 and M9 carry only the supply.
+
+Supply and power
+----------------
+
+The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures below come from the release run at SS, with the activity of the testbench's workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release run
+   * - Static IR drop on VDD
+     - 3% (18.9 mV)
+     - |IR_VDD|
+   * - Static IR drop on VSS
+     - 3% (18.9 mV)
+     - |IR_VSS|
+   * - Power with the workload (mW)
+     -
+     - |POWER_MW|
+
+The drop is the slice's own, from the bump pads to the cells. Add it to the chip's drop at the bumps, because the two share the 3% budget. The drop analysis takes the SRAMs at fixed powers of 2.5 mW for each fakeram7_64x256, 3.0 mW for the fakeram_256x128 and 1.2 mW for the fakeram7_128x64 (11.7 mW together), and their models are typical-only, so all three figures are estimates.
+
+Clocks and port budgets
+-----------------------
+
+Drive ``cfg_clk`` from the same source as ``clk``, divided by two, with its rising edges on every second rising edge of ``clk`` at the macro's pins. The two clocks are timed as one synchronous pair, and no crossing between them has a synchronizer. Inside the macro the ``cfg_clk`` tree is delayed to the ``clk`` tree's mean latency, which keeps the crossing registers within 30 ps of each other. The constraints take the two edges as aligned at the pins, so any skew between them there comes out of the crossing paths' uncertainty of 35 ps for setup and 8 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``host_*``
+     - clk
+     - 0 to 500
+     - 0 to 500
+   * - ``media_*``
+     - clk
+     - 0 to 420
+     - 0 to 420
+   * - ``axil_*``
+     - cfg_clk
+     - 0 to 1000
+     - 0 to 1000
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - clk
+     - 0 to 500
+     - 0 to 500
+   * - ``rst_n``, ``cfg_rst_n``
+     - clk, cfg_clk
+     - 0 to 500, and at most one period to the first synchronizer stage with no hold check
+     -
+
+Each budget counts from the clock edge as it reaches the slice's registers, taken at the register whose arrival lies nearest the mean over all registers of its clock. An input budget of 500 ps lets your side of the path take up to 500 ps after that edge, and an output budget of 500 ps leaves your side 500 ps before the next edge. The budgets therefore assume that the registers on your side see the edge when the slice's registers do. The hand-off constraints name the reference register of each clock and hold the budgets as numbers. The constraints drive every input from a BUFx4_ASAP7_75t_R and load every output with 4 fF. In shift mode both clocks run at 10 ns and every port has a budget of 3000 ps.
+
+Resets
 ------
 
-Drive ``cfg_clk`` from the same source as ``clk``, divided by two, with their rising edges aligned at the macro's pins. The two are timed as one synchronous pair and no crossing between them has a synchronizer. Inside the macro both trees have the same insertion delay, so the crossing registers see less than 30 ps of skew between them. You need to keep the two clocks' arrival at the macro's pins matched to the same degree.
+.. list-table::
+   :header-rows: 1
 
-The port budgets (500 ps on the host side, 420 ps on the media side, 1000 ps on AXI4-Lite) count from the mean clock arrival at the registers inside the macro, which the Liberty views carry.
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Every line in flight is lost, and slot valid bits, RANGE_LOADED bits and counters are cleared. The key table is then wiped over 256 cycles, and only after that do the host and media readys rise and CORE_READY set.
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles
+     - The AXI4-Lite port and the staging registers are cleared and a command in progress is abandoned. Line traffic goes on.
 
-Resets and scan
----------------
+Either reset may be applied alone or both together, at any time. After ``rst_n`` software must load keys and ranges again. ``rst_n`` must also reset the line switch's and the media scheduler's ports that face the slice, because media tags and half-sent lines cannot be recovered from one side alone (Ruhr-IME interface specification, Reset behaviour).
 
-* Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``cfg_rst_n`` for at least 8 ``cfg_clk`` cycles.
-* ``rst_n`` must also reset the line switch's and the media scheduler's ports that face the slice, because media tags and half-sent lines cannot be recovered from one side alone.
-* After ``rst_n`` the slice wipes its key table for 256 cycles before any port becomes ready. Software must load keys and ranges again afterwards.
-* Apply both resets before entering scan and after leaving it, and hold scan entry until the wipe of the first ``rst_n`` has finished (CORE_READY set). A capture cycle can read the key table, so this is the only protection of the keys against scan.
-* The 16 scan chains shift at 100 MHz. Chain 15 holds the ``cfg_clk`` flip-flops, so no chain crosses between the clocks.
+Scan
+----
+
+A capture cycle can read the key table into flip-flops, and the resets around scan are the only protection of the keys. Follow these steps.
+
+#. After power-up, apply ``rst_n`` and wait for CORE_READY, so that the first wipe of the key table has finished.
+#. Apply both resets, then raise ``scan_en``.
+#. Shift through the 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with ``clk`` and ``cfg_clk`` at up to 100 MHz and their rising edges aligned. Chain 15 holds the ``cfg_clk`` flip-flops, and no chain crosses between the clocks. No SRAM is written while ``scan_en`` is high.
+#. Lower ``scan_en`` and apply both resets. The wipe after ``rst_n`` clears the key table, so no key survives the session.
+
+``scan_out`` is undefined while ``scan_en`` is low, and ``scan_en`` low has no effect on function.
 
 Media scheduler
 ---------------
 
-The media scheduler must complete requests to one line in the order in which they appear on media request, and must return the two beats of a line back to back. It must not make its acceptance of media requests depend on the slice taking its read data, and it must not send a return for a tag that has no media read outstanding, except after ``rst_n``, which clears both sides.
+The media scheduler must keep these rules.
 
-Power
------
+* Complete requests to one line in the order in which they appear on media request, so that a read sees every earlier write.
+* Return each line as beat 0 and then beat 1, with no other line's beat between them. Lines may return in any order.
+* Send a return only for a tag that has a media read outstanding. The slice takes, discards and counts any other return.
+* Send no return after ``rst_n`` for a read issued before it. Your port that faces the slice must be reset with ``rst_n``.
 
-For static IR analysis the SRAMs are taken at 2.5 mW for each 64x256, 3.0 mW for the 256x128 and 1.2 mW for the 128x64. The slice's own drop must be added to the chip's drop at the bumps, so the two levels share the 3% budget.
+The slice has 64 read tags. It reuses a tag only after both beats of its return have been accepted, and for a partial write only after the merged line has been encrypted, so at most one read is outstanding per tag. Write requests carry tag zero. Media write data follows the order of the media write requests, and a line's two beats may come before, with or after its request.
+
+Framing, counters and key loads
+-------------------------------
+
+The slice counts the beats on host write data and on media read data by position from ``rst_n``, and checks ``last`` against that count. Beat 0 must have ``last`` clear and beat 1 must have it set. A misframed line is still taken as the two beats of the count. A misframed host write is written to media as received, or discarded if it was rejected, and a misframed media return is decrypted as received with ``host_rdata_error`` set on its beat 1, and on its beat 0 too when media beat 0 was the wrong one. Because the count runs on from ``rst_n``, one lost or extra beat misframes every later line until the next ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Counts
+   * - 0x050
+     - UNKNOWN_TAG_COUNT
+     - media returns with an unknown tag
+   * - 0x054
+     - UNMAPPED_COUNT
+     - requests that matched no range
+   * - 0x058
+     - INVALID_SLOT_COUNT
+     - requests whose slot was not valid
+   * - 0x05C
+     - HOST_FRAMING_COUNT
+     - misframed host write lines
+   * - 0x060
+     - MEDIA_FRAMING_COUNT
+     - misframed media read lines, whatever their tag
+
+The counters are 16 bits wide, saturate at 0xFFFF and are cleared by ``rst_n``. STATUS bits 2 and 3 are set while the host and media framing counts are not zero.
+
+LOAD_KEYS and LOAD_RANGES wait until every line accepted before the command has left the slice, and then write the key table while line traffic goes on. A word that is ready waits at most 4 ``clk`` cycles for the key table port, and the command then takes the port for one cycle, in which every line that asked for it waits. The write response therefore comes at most B = 13 ``cfg_clk`` cycles after the last line accepted before the command has left the slice, or after the command's first step if no such line exists, whatever other traffic does. The wait for old lines has no time-out, so a write whose data never arrives holds the command until the data comes. Software must not write COMMAND again before the response, and after LOAD_KEYS it sets the slot valid with SET_VALID (Ruhr-IME interface specification, Commands).
+
+Pin order
+---------
+
+The south edge holds 1,179 pins on M5 and M7 in turn, one every 0.159 um across the 187.002 um of the core. They run by byte lane from lane 0 at the west end to lane 31, each lane holding the ``host_wdata_data``, ``host_wdata_strb``, ``host_rdata_data``, ``media_wdata_data`` and ``media_rdata_data`` bits of its byte (33 pins), followed at the east end by the 123 request, tag, last, error and handshake pins. The north edge holds the AXI4-Lite port, the clocks, the resets and the scan pins (143 pins) between the macro columns.
+
+The line switch is bit-sliced, so its pin order must match ``pins/south_pin_order.txt`` bit for bit. ``pins/ruhr_ime_pin_table.csv`` gives every pin's edge, position, direction, layer, centre and size, and ``make pin-table-check`` fails when the table differs from the pins of the layout. The switch owner has not yet accepted the south pin order, so it is still open.

@@ -13,15 +13,17 @@ Top-level testbench
 
 The testbench (``tests/ruhr_ime_tb.sv``) carries its own AES and XTS model, bus models for the six buses with random back-pressure and out-of-order media returns, and an AXI4-Lite master. It checks every host read beat and every media write beat bit for bit, the port rules, the ordering rules and the register map, and stops on a watchdog.
 
+Every run reads FEATURES after reset and takes the unit count N from it, never from a constant. The read-return bound of 25 + 20 x max(0, 2 - N) cycles, the quiet window of an uncontended read (24 + 20 x max(0, 2 - N) cycles) and the throughput bound of 16 x 2 / N cycles per line all follow that count, so the same runs judge a slice of any size. With the slice as built (N = 1) these are 45, 44 and 32 cycles.
+
 .. list-table::
    :header-rows: 1
 
    * - Run
      - What it covers
    * - workload
-     - The sustained 2:1 mix over 640 lines, with ``cycles_per_line`` and ``read_latency_cycles``, and the activity for power
+     - The sustained 2:1 mix over 640 lines, with ``round_units``, ``cycles_per_line`` and ``read_latency_cycles``, and the activity for power
    * - latency
-     - Isolated reads with a zero-latency media model
+     - Isolated reads with a zero-latency media model, a quiet window apart
    * - partial
      - Partial writes of varied strobes, back to back on one line
    * - hazard
@@ -29,15 +31,19 @@ The testbench (``tests/ruhr_ime_tb.sv``) carries its own AES and XTS model, bus 
    * - reload
      - Key and range reloads in mid-traffic, each line checked under the keys of its acceptance
    * - errors
-     - Unknown-tag returns, unmapped addresses, invalid slots, hosts never loaded, every register and response rule, each way a line leaves ahead of a command, rejected reads with read data held
+     - Unknown-tag returns, unmapped addresses, invalid slots, hosts never loaded, every register and response rule (FEATURES and the framing counters included), each way a line leaves ahead of a command, rejected reads with read data held, and misframed lines. Host write lines with ``last`` set on beat 0, clear on beat 1 or both, on full, partial and rejected writes, each followed by a framed line, and media returns with each pattern to reads, partial writes and unknown tags, alone and in mid-traffic. It checks the data on media and at the host, ``host_rdata_error`` on each beat, both framing counters exactly, and STATUS bits 2 and 3 through ``cfg_rst_n`` and after ``rst_n``
    * - backpressure
      - Random throttling on all buses and AXI4-Lite, write data 40 cycles late, bursts with many tweaks and write pairs in flight
    * - reset_core, reset_cfg, reset_both
      - Each reset alone and both together at minimum length, in mid-traffic and in each cycle of a command's transfer, from a random start, with an access in the first cycle after each reset
    * - vectors
      - The known-answer lines of the reference model
+   * - key_liveness
+     - LOAD_KEYS and LOAD_RANGES beside three mixes that keep the host request queue full (mapped reads and writes, reads alone, and mostly rejected requests). Reads of the command's slot or host are taken alone around the command, and the last of them that returns data and the first that is rejected place step 1 at the ports. Each write response must come within 13 ``cfg_clk`` cycles of the last line taken before step 1 leaving
 
-The runs take about 3 s of simulation together in Verilator. They cover 99.3% of the RTL's lines and 99.0% of its branches. In run r5, sign-off's mutant check caught 29 of 30 mutants and 20 of 20 in control logic.
+The twelve runs take about 5 s of simulation together in Verilator. They cover 99.3% of the RTL's lines and 99.0% of its branches. Sign-off's mutant check on the one-unit RTL caught 28 of 30 mutants and 20 of 20 in control logic. One survivor inverts a bit of encrypt unit 0's round tag register, like mutant 13 of the earlier draw. The other forces bit 1 of the read return's load mask in its last-load compare, which no run told apart at one unit.
+
+At one unit, no mix keeps the key table port busy long enough to make a loader word wait, because the front end takes at most one request every four cycles. LOAD_KEYS answered 8 or 9 ``cfg_clk`` cycles and LOAD_RANGES 2 or 3 after the last line left, in six seeds in Verilator and one in the simulator. These are the times of the specification's derivation with no wait for the port. The loader of the earlier RTL, which waited for an idle port, passes key_liveness as well. The run therefore checks the bound but cannot show the bounded wait at work.
 
 Own checks
 ----------

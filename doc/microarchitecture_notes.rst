@@ -63,7 +63,7 @@ Reads
 
 A read takes a media tag from the free list when it enters the tweak request queue. The tweak path reads K2, loads the tweak into any free encrypt slot, collects T0 into one of two result entries reserved at the load, and writes the tracker word. The tracker write also pushes the media read into the media read queue, so a read is issued only once T0 is stored. A tag is outstanding from the edge that accepts its media read request until its return starts.
 
-The read return path starts a line as soon as beat 0 is in and its tag is outstanding, which reserves a read line entry in the host port. Beats may follow one another without a gap. The timeline at ROUND_UNITS = 2 is the following, with L the edge that accepts beat 1.
+The read return path starts a line as soon as beat 0 is in and its tag is outstanding, which reserves a read line entry in the host port. Beats may follow one another without a gap. The timeline at ROUND_UNITS = 2 is the following, with L the edge that accepts beat 1. With the single decrypt unit of the built slice, blocks 0 and 2 load at L+2 and L+3, blocks 1 and 3 at L+22 and L+23 when the first pair leaves the loop, and beat 1 reaches the host read data register at L+44.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ Beat 0 of a write waits in the write data buffer while its byte enables are writ
 
 A full write's T0 goes into the tracker word of its tag, and the tag enters the encrypt-ready queue. The write encryption takes a free staging entry, reads the tracker word, then K1 at 3s on port 2 and both data halves, and loads the four blocks xored with their tweaks. The ciphertext is collected in the same registers that held the plaintext, the tag is freed, and the line is sent as one media write request and two beats. The next line is loaded into the other entry meanwhile, so a write's 20 cycles in the units do not hold up the next one. Entries are sent in the order in which they were loaded. The buffer line and its hash are freed when the media write request is accepted.
 
-A partial write's T0 also goes into the tracker, and its media read waits in the partial read queue. The arbiter issues it only when the merge buffer is free, and issuing it reserves the buffer until the merged line is written back, so one partial line at a time has its media read out. Its return therefore starts as soon as beat 0 is in, as a read's does, and a partial line never holds up the return of a later read. The merge buffer reads both data halves and both enable words of the line while the old blocks are in the decrypt units, merges each old block as it arrives, and writes the merged line back. The tag then goes to write encryption, which runs as for a full write, so a partial line keeps its tag and T0 until it has been encrypted.
+A partial write's T0 also goes into the tracker, and its media read waits in the partial read queue. The arbiter issues it only when the merge buffer is free, and issuing it reserves the buffer until the merged line is written back, so one partial line at a time has its media read out. Its return therefore starts as soon as beat 0 is in, as a read's does. With two units a partial line never holds up the return of a later read. With one unit it holds the decrypt unit for 43 cycles after its last beat, so a read whose return comes within that time waits for it, which the interface specification counts as contention. The merge buffer reads both data halves and both enable words of the line while the old blocks are in the decrypt units, merges each old block as it arrives, and writes the merged line back. The tag then goes to write encryption, which runs as for a full write, so a partial line keeps its tag and T0 until it has been encrypted.
 
 Round unit scheduling
 ---------------------
@@ -289,6 +289,6 @@ The unit testbench ``tests/unit/ime_core_tb.sv`` drives ``ruhr_ime`` through all
 
 Each run has a directed sequence on one line (full and partial writes and reads of three slots, an invalid slot and two unmapped hosts), 600 random requests over 12 lines with back-pressure on every bus and injected unknown-tag returns, eight uncontended reads, 300 lines of the 2:1 mix on distinct lines, and a key reload. It then holds media requests so that a write keeps its buffer line, fills the hazard queue with four reads of that line, and checks that five reads of other lines are still taken, that a sixth read of the line stops the front end with at most two more requests taken, and that ``host_req_ready`` stays low. With the front end stopped it issues CLEAR_VALID and, in a second round, LOAD_KEYS on the slot of the waiting requests, and checks that these requests are served under the slot's state and keys from their acceptance and that LOAD_KEYS answers only after they have left. The run ends with an ``rst_n`` pulse of 8 cycles in the middle of 200 random requests followed by 200 more. It also checks that no control output is unknown once the wipe is done, which the simulator can see because it runs in four states. These checks fail on a front end that judges requests by the valid bits of the cycle in which it checks them, and on one that stops whenever the hazard queue is full.
 
-At ROUND_UNITS = 2 the 2:1 mix is limited by the encrypt units, which carry 7 blocks for every 3 lines and are busy in about 84% of their slot-cycles at 13.4 cycles per line. The top-level testbench's sustained mix, spread over hosts, lines and slots, measured 14.1 to 14.2 cycles per line at seeds 1 to 3.
+At ROUND_UNITS = 1, as built, the single decrypt unit limits the 2:1 mix: two reads in three lines hold it about 40 cycles each, which gives about 26.7 cycles per line in steady state against the bound of 32. At ROUND_UNITS = 2 the mix is limited by the encrypt units, which carry 7 blocks for every 3 lines and are busy in about 84% of their slot-cycles at 13.4 cycles per line. The top-level testbench's sustained mix, spread over hosts, lines and slots, measured 14.1 to 14.2 cycles per line at seeds 1 to 3.
 
-Trial synthesis of the whole slice at ROUND_UNITS = 2 gave 56,036 cells with 13,480 registers, 9,903 of the registers in the core, and met 1111 ps with no time to spare by the synthesis estimate of the layout. The latest path of that estimate lies in the key loader's key expansion, not in the core. The request state kept from acceptance, the partial read queue and the 16-entry start queue take 853 registers and 2,755 cells, and holding the entries of every queue on gated clocks saves 2,547 cells. No layout has been run on this RTL yet, and the testbench does not cover ``cfg_rst_n`` alone, scan, or a reset in each cycle of a transfer between the clocks.
+Trial synthesis of the whole slice at ROUND_UNITS = 2 gave 56,036 cells with 13,480 registers, 9,903 of the registers in the core, and met 1111 ps with no time to spare by the synthesis estimate of the layout. The latest path of that estimate lies in the key loader's key expansion, not in the core. The request state kept from acceptance, the partial read queue and the 16-entry start queue take 853 registers and 2,755 cells, and holding the entries of every queue on gated clocks saves 2,547 cells. At one unit the frozen RTL synthesizes to 46,248 cells with 12,129 registers. Its layouts and their figures are in the run records.

@@ -156,7 +156,7 @@ Media request
      - 6
      - Read tag, returned with the media read data. Zero on writes.
 
-The slice issues a media read for every accepted host read that is not rejected, and for every partial write. It issues a media write for every full write and every partial write that is not rejected. A read tag is never reused before both beats of its return have been accepted. The media scheduler must complete requests to one line in the order in which they appear on this bus.
+The slice issues a media read for every accepted host read that is not rejected, and for every partial write. It issues a media write for every full write and every partial write that is not rejected. A read tag is never reused before both beats of its return have been accepted. The media scheduler must complete requests to one line in the order in which they appear on this bus, and must not make its acceptance of media requests depend on the slice taking media read data.
 
 Media write data
 ----------------

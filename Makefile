@@ -222,6 +222,7 @@ own-checks: layout cells-report
 	@status=0; \
 	$(MAKE) --no-print-directory scan-sim DFT_LAYOUT=$(FINAL)/ruhr_ime.odb || status=1; \
 	$(MAKE) --no-print-directory xprop DFT_LAYOUT=$(FINAL)/ruhr_ime.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
 signoff: layout

@@ -1,10 +1,10 @@
 # Scan shift simulation and four-state check
 
 DFT_BUILD := build/dft
-DFT_LAYOUT ?= build/flow/6_place.odb
-SCAN_CHAINS ?= build/flow/scan_chains.txt
+DFT_LAYOUT ?= $(BUILD)/6_place.odb
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 XPROP_RTL ?= rtl
-XPROP_SYNTH_NETLIST ?= build/flow/synth/ruhr_ime.v
+XPROP_SYNTH_NETLIST ?= $(BUILD)/synth/ruhr_ime.v
 dft_kit_verilog = $(FLOW_HOME)/platforms/asap7/verilog
 dft_key_ram := $(DFT_BUILD)/models/fakeram_256x128.v
 

@@ -53,6 +53,9 @@ module ruhr_ime_tb;
   localparam int LIVENESS_WAIT_LIMIT = 12000;
   localparam int LOG_SIZE = 65536;
 
+  localparam int MEDIA_TAGS = 64;
+  localparam int HIDDEN_TAGS = 4;
+
   // Ports
   logic         clk;
   logic         cfg_clk;
@@ -1225,6 +1228,14 @@ module ruhr_ime_tb;
     return -1;
   endfunction
 
+  function automatic int media_tags_busy();
+    int busy;
+    busy = 0;
+    for (int t = 0; t < MEDIA_TAGS; t++)
+      busy += int'(tag_busy[t]);
+    return busy;
+  endfunction
+
   function automatic int pick_due_return();
     int start;
     int tag;
@@ -1774,10 +1785,12 @@ module ruhr_ime_tb;
   bit traffic_stop;
 
   task automatic test_workload();
-    int warmup;
+    int warmup_limit;
     int measured;
-    int total;
     int base;
+    int start_line;
+    int start_tags;
+    bit measure_done;
     longint first_edge;
     longint last_edge;
     real cycles_per_line;
@@ -1792,17 +1805,18 @@ module ruhr_ime_tb;
     reset_all();
     setup_standard();
     model.build_pool(2048, 12'h000, 12'h027);
-    warmup = 150;
-    measured = 450;
-    total = warmup + measured + 40;
-    note($sformatf("phase: sustained mix of two reads to one full write, %0d lines", total));
+    warmup_limit = 1500;
+    measured = 1500;
+    note($sformatf("phase: sustained mix of two reads to one full write, %0d lines after the media tags fill",
+                   measured));
     base = accepted_total;
+    measure_done = 0;
     last_written = '0;
     last_host = -1;
     branches_left[0] = 2;
     fork
       begin
-        for (int i = 0; i < total; i++) begin
+        for (int i = 0; !measure_done; i++) begin
           wait_pending_below(4);
           if (i % 3 == 2) begin
             void'(model.choose_target(1, 0, model.chance(50), host, addr));
@@ -1815,30 +1829,44 @@ module ruhr_ime_tb;
             void'(model.choose_target(0, 0, model.chance(50), host, addr));
             id = issue_read(host, addr);
           end
-          if (i % 200 == 199)
-            note($sformatf("workload: %0d lines issued", i + 1));
+          if (i % 500 == 499)
+            note($sformatf("workload: %0d lines issued, %0d media tags in use", i + 1, media_tags_busy()));
         end
         branches_left[0]--;
       end
+
+      // Start the count once the media tags are full
+      // The front end outruns the decrypt unit for about a thousand lines at
+      // one unit, until every tag is held. Reads whose tweak is still being
+      // encrypted hold tags that the media bus does not show, so the tags
+      // count as full at 60. A slice whose tags never fill is measured from
+      // the warm-up limit instead.
       begin
-        while (accepted_total < base + warmup)
+        while (media_tags_busy() < MEDIA_TAGS - HIDDEN_TAGS && accepted_total - base < warmup_limit)
           tick();
+        start_line = accepted_total - base;
+        start_tags = media_tags_busy();
         first_edge = edge_count;
-        while (accepted_total < base + warmup + measured)
+        note($sformatf("workload: steady state from line %0d, %0d of %0d media tags in use", start_line, start_tags,
+                       MEDIA_TAGS));
+        while (accepted_total < base + start_line + measured)
           tick();
         last_edge = edge_count;
+        measure_done = 1;
         branches_left[0]--;
       end
     join_none
     wait (branches_left[0] == 0);
     cycles_per_line = real'(last_edge - first_edge) / real'(measured);
-    note($sformatf("workload: %0d lines accepted in %0d cycles after %0d lines of warm-up", measured,
-                   last_edge - first_edge, warmup));
+    note($sformatf("workload: %0d lines accepted in %0d cycles from line %0d on", measured, last_edge - first_edge,
+                   start_line));
+    if (start_tags < MEDIA_TAGS - HIDDEN_TAGS)
+      note($sformatf("workload: media tags never filled, measured from the warm-up limit of %0d lines", warmup_limit));
     $display("FIGURE round_units %0d", round_units);
     $display("FIGURE cycles_per_line %.2f", cycles_per_line);
     if (cycles_per_line > line_cycles_bound())
-      fail($sformatf("sustained mix takes %.2f cycles per line, bound %.2f at %0d round units", cycles_per_line,
-                     line_cycles_bound(), round_units));
+      fail($sformatf("steady mix takes %.2f cycles per line over %0d lines from line %0d, bound %.2f at %0d round units",
+                     cycles_per_line, measured, start_line, line_cycles_bound(), round_units));
     note("phase: drain");
     drain();
 

@@ -53,6 +53,12 @@ module ruhr_ime_tb;
   localparam int LIVENESS_WAIT_LIMIT = 12000;
   localparam int LOG_SIZE = 65536;
 
+  // Media return release edge of a held line
+  localparam longint RETURN_HELD = 64'h4000_0000_0000_0000;
+
+  // Read return offsets from the quiet window, in cycles
+  localparam int PARTIAL_GAPS [5] = '{-19, -1, 0, 1, 4};
+
   localparam int MEDIA_TAGS = 64;
   localparam int HIDDEN_TAGS = 4;
 
@@ -605,11 +611,18 @@ module ruhr_ime_tb;
     first = request.media_first_beat;
     last = request.media_last_beat;
     presented = request.presented_edge;
-    if (!request.link_unique || first < 0 || presented < 0)
+    if (first < 0 || presented < 0)
+      return;
+    request.read_latency = int'(presented - last);
+    if (!request.link_unique)
       return;
     if (first - quiet_window() < 1 || presented - first > LOG_SIZE / 2)
       return;
-    for (longint e = first - quiet_window(); e <= presented; e++) begin
+    // Leave out a beat a whole window before the first
+    // An earlier line frees the decrypt unit one cycle inside the window (43
+    // cycles after its last beat at one unit), so a beat a whole window ahead
+    // cannot delay this read.
+    for (longint e = first - quiet_window() + 1; e <= presented; e++) begin
       if (media_beat_log[e % LOG_SIZE] != 0 && e != first && e != last)
         return;
       if (presented_log[e % LOG_SIZE] != 0 && presented_log[e % LOG_SIZE] != request.id + 1)
@@ -618,6 +631,7 @@ module ruhr_ime_tb;
         return;
     end
     latency = int'(presented - last);
+    request.latency_timed = 1;
     latency_samples++;
     if (latency > latency_max)
       latency_max = latency;
@@ -1236,6 +1250,10 @@ module ruhr_ime_tb;
     return busy;
   endfunction
 
+  function automatic bit return_held(int tag);
+    return tag_owner[tag] >= 0 && requests[tag_owner[tag]].return_from > edge_count;
+  endfunction
+
   function automatic int pick_due_return();
     int start;
     int tag;
@@ -1245,7 +1263,7 @@ module ruhr_ime_tb;
     if (media_return_age_limit > 0) begin
       oldest = -1;
       for (int t = 0; t < 64; t++)
-        if (tag_busy[t] && tag_ready[t] && tag_due[t] + media_return_age_limit <= edge_count
+        if (tag_busy[t] && tag_ready[t] && tag_due[t] + media_return_age_limit <= edge_count && !return_held(t)
             && (oldest < 0 || tag_due[t] < tag_due[oldest]))
           oldest = t;
       if (oldest >= 0)
@@ -1254,7 +1272,7 @@ module ruhr_ime_tb;
     start = model.pick(0, 63);
     for (int i = 0; i < 64; i++) begin
       tag = (start + i) % 64;
-      if (tag_busy[tag] && tag_ready[tag] && tag_due[tag] <= edge_count)
+      if (tag_busy[tag] && tag_ready[tag] && tag_due[tag] <= edge_count && !return_held(tag))
         return tag;
     end
     return -1;
@@ -1882,6 +1900,56 @@ module ruhr_ime_tb;
     check_counters();
   endtask
 
+  // Place a read's media return a set number of cycles after a partial write's
+  task automatic partial_then_read(int gap, int write_host, logic [33:0] write_line, int read_host,
+                                   logic [33:0] read_line);
+    int writer;
+    int reader;
+    longint start;
+    bit contended;
+    string verdict;
+    contended = gap < quiet_window();
+    writer = issue_write(write_host, write_line, model.random_line(), model.random_enables());
+    reader = issue_read(read_host, read_line);
+
+    // Hold both returns until both media reads are out
+    requests[writer].return_from = RETURN_HELD;
+    requests[reader].return_from = RETURN_HELD;
+    start = edge_count;
+    while (!(requests[writer].media_read_issued && requests[reader].media_read_issued) && edge_count - start < 2000)
+      tick();
+    if (!requests[writer].media_read_issued || !requests[reader].media_read_issued) begin
+      fail($sformatf("media reads of %s and %s not issued within 2000 cycles", requests[writer].describe(),
+                     requests[reader].describe()));
+      abort_run("media read lost");
+      return;
+    end
+
+    // Release the partial write's return, then the read's after the gap
+    requests[writer].return_from = edge_count;
+    start = edge_count;
+    while (requests[writer].media_last_beat < 0 && edge_count - start < 2000)
+      tick();
+    requests[reader].return_from = requests[writer].media_last_beat + gap - 1;
+    wait_done(reader);
+    wait_done(writer);
+
+    // Judge the read's classification and latency
+    if (requests[reader].media_first_beat - requests[writer].media_last_beat != gap)
+      fail($sformatf("bench sequencing: media return of %s came %0d cycles after that of %s, not %0d",
+                     requests[reader].describe(), requests[reader].media_first_beat - requests[writer].media_last_beat,
+                     requests[writer].describe(), gap));
+    verdict = requests[reader].latency_timed ? "timed as uncontended" : "contended";
+    note($sformatf("latency: read returned %0d cycles after a partial write's last media beat took %0d cycles, %s", gap,
+                   requests[reader].read_latency, verdict));
+    if (contended && requests[reader].latency_timed)
+      fail($sformatf("%s, returned %0d cycles after a partial write's, counted as uncontended inside the %0d-cycle window",
+                     requests[reader].describe(), gap, quiet_window()));
+    if (!contended && !requests[reader].latency_timed)
+      fail($sformatf("%s, returned %0d cycles after a partial write's, not counted as uncontended outside the %0d-cycle window",
+                     requests[reader].describe(), gap, quiet_window()));
+  endtask
+
   task automatic test_latency();
     int hosts [24];
     logic [33:0] lines [24];
@@ -1912,6 +1980,13 @@ module ruhr_ime_tb;
     if (latency_samples < 40)
       fail($sformatf("only %0d of 48 isolated reads were uncontended", latency_samples));
     drain();
+
+    note("phase: reads returned just inside and outside the quiet window after a partial write's return");
+    foreach (PARTIAL_GAPS[i]) begin
+      partial_then_read(quiet_window() + PARTIAL_GAPS[i], hosts[i], lines[i], hosts[i + 8], lines[i + 8]);
+      drain();
+      tick(quiet_window());
+    end
     check_counters();
   endtask
 

@@ -293,6 +293,12 @@ package tb_ime_pkg;
     longint media_last_beat = 0;
     logic [1:0] media_frame = '0;
 
+    // Media return held back until this edge
+    longint return_from = 0;
+
+    bit latency_timed = 0;
+    int read_latency = 0;
+
     bit done = 0;
     longint done_edge = 0;
     longint leave_deadline = 0;
@@ -314,6 +320,7 @@ package tb_ime_pkg;
       media_tag = -1;
       media_first_beat = -1;
       media_last_beat = -1;
+      read_latency = -1;
       done_edge = -1;
       leave_deadline = -1;
       chosen = -1;

@@ -11,6 +11,12 @@ module ime_core_tb;
   localparam int ROUND_UNITS = `CORE_ROUND_UNITS;
   localparam int LATENCY_BOUND = (ROUND_UNITS == 1) ? 45 : 25;
 
+  // Steady-state window of the 2:1 mix
+  localparam int  THROUGHPUT_LINES = 3000;
+  localparam int  WINDOW_FIRST = 1500;
+  localparam int  WINDOW_LAST = 2900;
+  localparam real THROUGHPUT_BOUND = 16.0 * 2.0 / ROUND_UNITS;
+
   // Clocks with aligned rising edges
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -479,8 +485,8 @@ module ime_core_tb;
   bit       expected_error [int];
   int       reads_outstanding = 0;
   int       lines_accepted = 0;
-  longint   first_accept_cycle = -1;
-  longint   last_accept_cycle = 0;
+  bit       record_accepts = 0;
+  longint   accept_cycles [$];
   int       expected_unmapped = 0;
   int       expected_invalid = 0;
 
@@ -507,10 +513,9 @@ module ime_core_tb;
       if (host_req_valid && host_req_ready) begin
         accepted = request_queue.pop_front();
         lines_accepted++;
-        if (first_accept_cycle < 0) begin
-          first_accept_cycle = cycle;
+        if (record_accepts) begin
+          accept_cycles.push_back(cycle);
         end
-        last_accept_cycle = cycle;
         touch_line(accepted.addr);
         slot = map_request(accepted.host, accepted.addr);
         if (slot == -1) begin
@@ -1031,8 +1036,8 @@ module ime_core_tb;
     logic [1:0] response;
     request_t request;
     longint start_cycle;
-    int accepted_before;
     real cycles_per_line;
+    real filling_cycles_per_line;
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -1152,22 +1157,30 @@ module ime_core_tb;
     $display("phase latency: worst uncontended read latency %0d cycles", latency_worst);
 
     // Sustained two reads to one full write on distinct lines
+    // The figure is taken from line 1,500 on. The first few hundred lines
+    // are taken faster than the slice carries them while the tags, the
+    // hazard queue and the write buffer fill, so they would flatter it.
     media_latency_min = 40;
     media_latency_max = 80;
-    accepted_before = lines_accepted;
-    first_accept_cycle = -1;
-    for (int index = 0; index < 300; index++) begin
-      int host;
-      host = index % 3;
-      request = make_request(index % 3 == 2, host, 34'(64 + index), 0);
+    accept_cycles.delete();
+    record_accepts = 1;
+    for (int index = 0; index < THROUGHPUT_LINES; index++) begin
+      request = make_request(index % 3 == 2, index % 3, 34'h1000 + 34'(index), 0);
       queue_request(request);
     end
-    wait_idle(20000);
-    cycles_per_line = real'(last_accept_cycle - first_accept_cycle) / real'(lines_accepted - accepted_before - 1);
-    if (ROUND_UNITS >= 2) begin
-      check(cycles_per_line <= 16.0, $sformatf("%0.2f cycles per line", cycles_per_line));
+    wait_idle(100 * THROUGHPUT_LINES);
+    record_accepts = 0;
+    if (accept_cycles.size() <= WINDOW_LAST) begin
+      check(0, $sformatf("only %0d of %0d lines of the 2:1 mix accepted", accept_cycles.size(), THROUGHPUT_LINES));
+    end else begin
+      cycles_per_line = real'(accept_cycles[WINDOW_LAST] - accept_cycles[WINDOW_FIRST]) / real'(WINDOW_LAST - WINDOW_FIRST);
+      filling_cycles_per_line = real'(accept_cycles[299] - accept_cycles[0]) / 299.0;
+      check(cycles_per_line <= THROUGHPUT_BOUND,
+            $sformatf("steady-state throughput %0.2f cycles per line, above the bound of %0.2f at ROUND_UNITS %0d",
+                      cycles_per_line, THROUGHPUT_BOUND, ROUND_UNITS));
+      $display("phase throughput: %0.2f cycles per line over lines %0d to %0d, bound %0.2f (%0.2f over the first 300)",
+               cycles_per_line, WINDOW_FIRST, WINDOW_LAST, THROUGHPUT_BOUND, filling_cycles_per_line);
     end
-    $display("phase throughput: %0.2f cycles per line over %0d lines", cycles_per_line, lines_accepted - accepted_before);
 
     // Counters
     axil_read(12'h050, value);

@@ -17,6 +17,8 @@ module ime_core_tb;
   localparam int  WINDOW_LAST = 2900;
   localparam real THROUGHPUT_BOUND = 16.0 * 2.0 / ROUND_UNITS;
 
+  localparam int  REFUSAL_COMMANDS = 12;
+
   // Clocks with aligned rising edges
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -856,6 +858,57 @@ module ime_core_tb;
     end
   end
 
+  // Key table claims
+
+  bit  claim_align = 0;
+  int  claim_wait = 0;
+  int  loader_claims = 0;
+  int  return_refusals = 0;
+  int  merge_refusals = 0;
+  int  tracker_contests = 0;
+
+  // Count the claims and the refused key steps of the read return
+  always @(posedge clk) begin
+    if (dut.u_key_table.port_claim) begin
+      loader_claims++;
+    end
+    if (dut.u_key_table.core_ready && dut.u_key_table.read_req[0] && !dut.u_key_table.read_grant[0]) begin
+      return_refusals++;
+      if (dut.u_read_return.to_merge) begin
+        merge_refusals++;
+      end
+      if (dut.encrypt_tracker_read) begin
+        tracker_contests++;
+      end
+    end
+  end
+
+  // Line the loader's claim up with a read return's key step
+  // Line traffic leaves the port idle too often for a word to wait out its
+  // four cycles, and a claim would seldom meet the single cycle in which a
+  // return asks. While a word waits, the port is therefore forced to look
+  // busy and the wait counter is held at 3 until a return starts, so that
+  // the loader's own count reaches 4 in the cycle in which port 0 asks.
+  // A word held for 200 cycles is let go to claim on its own.
+  always @(negedge clk) begin
+    if (claim_align && dut.u_key_table.u_loader.write_state) begin
+      force dut.u_key_table.port_free = 1'b0;
+      if (dut.u_key_table.u_loader.wait_count == 3'd0) begin
+        claim_wait = 0;
+      end
+      claim_wait++;
+      if (dut.u_read_return.start || claim_wait > 200) begin
+        release dut.u_key_table.u_loader.wait_count;
+      end else if (dut.u_key_table.u_loader.wait_count == 3'd3) begin
+        force dut.u_key_table.u_loader.wait_count = 3'd3;
+      end
+    end else if (claim_wait > 0) begin
+      claim_wait = 0;
+      release dut.u_key_table.port_free;
+      release dut.u_key_table.u_loader.wait_count;
+    end
+  end
+
   // Stimulus
 
   logic [33:0] address_pool [$];
@@ -1180,6 +1233,68 @@ module ime_core_tb;
                       cycles_per_line, THROUGHPUT_BOUND, ROUND_UNITS));
       $display("phase throughput: %0.2f cycles per line over lines %0d to %0d, bound %0.2f (%0.2f over the first 300)",
                cycles_per_line, WINDOW_FIRST, WINDOW_LAST, THROUGHPUT_BOUND, filling_cycles_per_line);
+    end
+
+    // Key and range loads in heavy read traffic
+    // Only hosts 0 to 2 send, on slots 0 to 2. LOAD_KEYS goes to slot 3,
+    // which stays invalid, and LOAD_RANGES rewrites host 3 with its own
+    // ranges, so no line's outcome hangs on when a command takes effect.
+    host_wdata_gap = 0;
+    host_rdata_stall = 0;
+    media_req_stall = 0;
+    media_wdata_stall = 0;
+    media_latency_min = 0;
+    media_latency_max = 30;
+    begin
+      logic [33:0] lines [$];
+      bit          commands_done;
+      int          claims_before;
+      int          refusals_before;
+      int          merges_before;
+      int          contests_before;
+      for (int index = 0; index < 16; index++) begin
+        lines.push_back(34'h400 + 34'(index));
+        lines.push_back(34'((1 << 22) | (34'h400 + index)));
+      end
+      claims_before = loader_claims;
+      refusals_before = return_refusals;
+      merges_before = merge_refusals;
+      contests_before = tracker_contests;
+      commands_done = 0;
+      claim_align = 1;
+      fork
+        begin
+          for (int command = 0; command < REFUSAL_COMMANDS; command++) begin
+            repeat (20 + $urandom_range(60)) @(posedge clk);
+            if (command % 2 == 0) begin
+              key1[3] = {$urandom(), $urandom(), $urandom(), $urandom()};
+              key2[3] = {$urandom(), $urandom(), $urandom(), $urandom()};
+              load_slot(3);
+            end else begin
+              load_host(3);
+            end
+          end
+          commands_done = 1;
+        end
+        begin
+          while (!commands_done) begin
+            if (request_queue.size() < 4 && reads_outstanding < 48) begin
+              queue_request(make_request($urandom_range(3) == 0, $urandom_range(2), lines[$urandom_range(lines.size() - 1)],
+                                         $urandom_range(1)));
+            end
+            @(posedge clk);
+          end
+        end
+      join
+      claim_align = 0;
+      wait_idle(20000);
+      foreach (reference_line[addr]) begin
+        check(media_line[addr] == reference_line[addr], $sformatf("media line %h differs from the reference after the key loads", addr));
+      end
+      check(return_refusals > refusals_before, "no read return was refused the key table port during the key loads");
+      $display("phase key refusal: %0d commands, %0d claims, %0d refusals of port 0 (%0d for merges, %0d against a tracker read of write encryption), %0d checks, %0d errors",
+               REFUSAL_COMMANDS, loader_claims - claims_before, return_refusals - refusals_before,
+               merge_refusals - merges_before, tracker_contests - contests_before, checks, errors);
     end
 
     // Counters

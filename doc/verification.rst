@@ -15,15 +15,19 @@ The testbench (``tests/ruhr_ime_tb.sv``) carries its own AES and XTS model, bus 
 
 Every run reads FEATURES after reset and takes the unit count N from it, never from a constant. The read-return bound of 25 + 20 x max(0, 2 - N) cycles, the quiet window of an uncontended read (24 + 20 x max(0, 2 - N) cycles) and the throughput bound of 16 x 2 / N cycles per line all follow that count, so the same runs judge a slice of any size. With the slice as built (N = 1) these are 45, 44 and 32 cycles.
 
+A read is timed as uncontended when no other media read data beat was accepted in the 43 edges before its first beat (at N = 1). A beat exactly 44 cycles ahead lies outside the window, because the line it belongs to has left the decrypt unit by then.
+
+The workload run counts ``cycles_per_line`` in steady state. The front end takes lines faster than the one decrypt unit can return them until the media tags are full, which takes about 900 lines. The count therefore starts once 60 of the 64 tags are in use on the media bus, or at line 1,500 if they never fill, and runs over the next 1,500 lines. Reads whose tweak is still being encrypted hold the other tags out of sight of the media bus. The run prints the line it started from and the number of lines measured.
+
 .. list-table::
    :header-rows: 1
 
    * - Run
      - What it covers
    * - workload
-     - The sustained 2:1 mix over 640 lines, with ``round_units``, ``cycles_per_line`` and ``read_latency_cycles``, and the activity for power
+     - The sustained 2:1 mix, measured over 1,500 lines once the media tags are full, with ``round_units``, ``cycles_per_line`` and ``read_latency_cycles``, and the activity for power
    * - latency
-     - Isolated reads with a zero-latency media model, a quiet window apart
+     - Isolated reads with a zero-latency media model, a quiet window apart. Then a partial write and a read to another line, whose media returns are held and released so that the read's first beat comes 25, 43, 44, 45 or 48 cycles after the partial write's last beat. Reads at 44 cycles and beyond must be timed and meet the bound, and those at 25 and 43 must not be timed
    * - partial
      - Partial writes of varied strobes, back to back on one line
    * - hazard
@@ -41,7 +45,9 @@ Every run reads FEATURES after reset and takes the unit count N from it, never f
    * - key_liveness
      - LOAD_KEYS and LOAD_RANGES beside three mixes that keep the host request queue full (mapped reads and writes, reads alone, and mostly rejected requests). Reads of the command's slot or host are taken alone around the command, and the last of them that returns data and the first that is rejected place step 1 at the ports. Each write response must come within 13 ``cfg_clk`` cycles of the last line taken before step 1 leaving
 
-The twelve runs take about 5 s of simulation together in Verilator. They cover 99.3% of the RTL's lines and 99.0% of its branches. Sign-off's mutant check on the one-unit RTL caught 28 of 30 mutants and 20 of 20 in control logic. One survivor inverts a bit of encrypt unit 0's round tag register, like mutant 13 of the earlier draw. The other forces bit 1 of the read return's load mask in its last-load compare, which no run told apart at one unit.
+At one unit the workload run measures 26.62 cycles per line over lines 915 to 2,415, the decrypt unit's rate of two reads of 40 cycles every three lines. Counted from line 150, before the tags filled, the same run gave 24.12. The directed reads after a partial write took 58 cycles at a gap of 25 and 44 cycles at every other gap.
+
+The twelve runs take about 5.6 s of simulation together in Verilator, 1.2 s of it in the workload run. They cover 99.3% of the RTL's lines and 99.0% of its branches. Sign-off's mutant check on the one-unit RTL caught 28 of 30 mutants and 20 of 20 in control logic. One survivor inverts a bit of encrypt unit 0's round tag register, like mutant 13 of the earlier draw. The other forces bit 1 of the read return's load mask in its last-load compare, which no run told apart at one unit.
 
 At one unit, no mix keeps the key table port busy long enough to make a loader word wait, because the front end takes at most one request every four cycles. LOAD_KEYS answered 8 or 9 ``cfg_clk`` cycles and LOAD_RANGES 2 or 3 after the last line left, in six seeds in Verilator and one in the simulator. These are the times of the specification's derivation with no wait for the port. The loader of the earlier RTL, which waited for an idle port, passes key_liveness as well. The run therefore checks the bound but cannot show the bounded wait at work.
 

@@ -210,7 +210,7 @@ Read latency
 
 The read-return latency of a line counts from the rising edge that accepts its last media read beat to the edge at which its last decrypted beat is first presented on host read data (``host_rdata_valid`` and ``host_rdata_last`` high). An uncontended read has a latency of at most 25 + 20 x max(0, 2 - ROUND_UNITS) cycles, where ROUND_UNITS is the number of round units per direction that ``FEATURES`` reports. The slice is built with one unit, which gives 45 cycles.
 
-A read is *uncontended* when, from 24 + 20 x max(0, 2 - ROUND_UNITS) cycles (44 with one unit) before its first media beat is accepted until its last decrypted beat is presented, no other media read data beat is accepted, no other host read beat is presented, ``host_rdata_ready`` is high, and no AXI4-Lite command is in progress. The window grows with the bound, because with one unit an earlier line holds the decrypt unit for 20 cycles longer. The testbench reports the largest latency over the uncontended reads of a run as ``read_latency_cycles``.
+A read is *uncontended* when no other media read data beat is accepted at any edge less than 24 + 20 x max(0, 2 - ROUND_UNITS) cycles (44 with one unit) before the edge that accepts its first media beat, and when, from that first beat until its last decrypted beat is presented, no other media read data beat is accepted, no other host read beat is presented, ``host_rdata_ready`` is high, and no AXI4-Lite command is in progress. The window grows with the bound, because with one unit an earlier line holds the decrypt unit for 20 cycles longer. The testbench reports the largest latency over the uncontended reads of a run as ``read_latency_cycles``.
 
 Throughput
 ----------

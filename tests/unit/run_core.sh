@@ -119,11 +119,11 @@ for units in "${sizes[@]}"; do
     throughput=$(grep -E '^phase throughput:' "$log" | tail -n 1 | sed 's/^phase throughput: //')
     if [ "$exit_code" -ne 0 ] || [ -z "$summary" ] || ! [[ "$summary" =~ ^[0-9]+\ passed,\ 0\ failed$ ]]; then
       echo "run_core: ROUND_UNITS $units, $mode FAILED in ${seconds} s (exit $exit_code, summary '${summary:-none}', log $log)"
-      results+=("ROUND_UNITS $units, $mode: FAIL, ${summary:-no summary}, ${throughput:-no throughput figure}")
+      results+=("ROUND_UNITS $units, $mode: FAIL in ${seconds} s, ${summary:-no summary}, ${throughput:-no throughput figure}")
       status=1
     else
       echo "run_core: ROUND_UNITS $units, $mode passed in ${seconds} s ($summary)"
-      results+=("ROUND_UNITS $units, $mode: pass, $summary, $throughput")
+      results+=("ROUND_UNITS $units, $mode: pass in ${seconds} s, $summary, $throughput")
     fi
   done
 done

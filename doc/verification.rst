@@ -47,7 +47,7 @@ The workload run counts ``cycles_per_line`` in steady state. The front end takes
 
 At one unit the workload run measures 26.62 cycles per line over lines 915 to 2,415, the decrypt unit's rate of two reads of 40 cycles every three lines. Counted from line 150, before the tags filled, the same run gave 24.12. The directed reads after a partial write took 58 cycles at a gap of 25 and 44 cycles at every other gap.
 
-The twelve runs take about 5.6 s of simulation together in Verilator, 1.2 s of it in the workload run. They cover 99.3% of the RTL's lines and 99.0% of its branches. Sign-off's mutant check on the one-unit RTL caught 28 of 30 mutants and 20 of 20 in control logic. One survivor inverts a bit of encrypt unit 0's round tag register, like mutant 13 of the earlier draw. The other forces bit 1 of the read return's load mask in its last-load compare, which no run told apart at one unit.
+The twelve runs take about 5.6 s of simulation together in Verilator, 1.2 s of it in the workload run. They cover 99.3% of the RTL's lines and 99.0% of its branches. Sign-off's mutant check on the one-unit RTL caught 28 of 30 mutants and 20 of 20 in control logic. The two survivors are listed under Known gaps.
 
 At one unit, no mix keeps the key table port busy long enough to make a loader word wait, because the front end takes at most one request every four cycles. LOAD_KEYS answered 8 or 9 ``cfg_clk`` cycles and LOAD_RANGES 2 or 3 after the last line left, in six seeds in Verilator and one in the simulator. These are the times of the specification's derivation with no wait for the port. The loader of the earlier RTL, which waited for an idle port, passes key_liveness as well. The run therefore checks the bound but cannot show the bounded wait at work.
 
@@ -78,16 +78,25 @@ Own checks
    * - Murphi models of the ordering rules
      - ``make model``
      - the models with a rule switched off
+   * - Every hand-off view read back in a fresh session, and the pin table against the layout
+     - ``make handoff``, ``make handoff-check``, ``make pin-table-check``
+     - the damaged copies listed below
+   * - Cells added after placement, by class
+     - ``make added-cells``
+     - a clock-tree database given as the placed one
+
+Before ``make handoff`` replaces ``build/handoff``, it reads every view back in a fresh session, and you can run the same read-backs on any folder with ``make handoff-check HANDOFF_DIR=FOLDER``. Each read-back was seen to fail on a damaged copy. A LEF cut off after 4,904 lines stopped with a parse error. A slow-corner Liberty without its cell was read as empty. A netlist in which one hold buffer names a missing master did not link, so the SPEF and SDC read-backs, which link it, failed too. A SPEF without one net read in, but the net stayed unannotated and the check failed. An SDC with a misspelt port stopped at the unmatched name. A GDS cut off at 50 MB did not read, and a folder without the TT Liberty failed as incomplete. The SDC text check failed on ``constraints/func.sdc``, which sources the installed helper, and the pin-table check failed when one south pin was moved by 48 nm. The Liberty read-back allows the two constant response bits as untimed outputs by their count, not their names, and the SPEF read-back passes over drivers with no load (full-adder CON outputs and unused SRAM read bits).
 
 Known gaps
 ----------
 
-* Mutant 13 of the sign-off draw, an inverted bit of encrypt unit 0's round tag register, survives. The tag passes that register ten times, once per round, so the inversion cancels and no output changes, but sign-off's prover does not decide it in time.
+* Two mutants of sign-off's draw survive, and no test can catch either at one round unit. Mutant 11 inverts bit 2 of the encrypt unit's round tag register; the tag passes that register ten times, once per round, so the inversion cancels. Mutant 21 forces bit 1 of the read return's load mask in its last-load compare; with one decrypt unit block 1 always loads before block 3, so the compare never sees the difference. Sign-off's prover decides neither in time.
+* At ROUND_UNITS = 3 the core testbench measures 11.84 cycles per line in steady state against the scaled bound of 10.67, because the front end and the write buffer then set the rate. ``ROUND_UNITS=3 bash tests/unit/run_core.sh`` fails on it and runs outside CI. The slice is built with one unit, and sizes 1 and 2 pass.
 * The event counters' saturation at 0xFFFF is not simulated, because it needs 65,535 events.
-* Only ROUND_UNITS = 2 runs in the top-level testbench. The core's unit testbench also runs 1 and 3.
-* The loader writes the key table only in cycles in which no other reader asks for it. Traffic that never leaves the port idle would delay a command without a bound. The testbench's traffic has never done so.
+* At one unit the top-level traffic never makes the key loader wait for the port, so the bounded wait is shown by the key table unit test and by the core testbench, which forces the loader's claim. The read return's second tracker read, which guards against a write encryption reading the tracker in the cycle of a refusal, met that case 0 to 3 times a run and is not checked on its own.
 * After traffic, T0 values (K2 applied to line indices) remain in the tweak path's registers, where scan can read them. They are not keys, and the architecture asks only that keys leave the flip-flops.
 * A key that is staged but never loaded stays in the staging registers until ``cfg_rst_n``. The rule to apply both resets before scan covers it.
 * The equivalence proof of the placed netlist takes 15 to 20 s. A planted fault deep in the logic took 579 s to end without an answer, which counts as a failure, so the time budget of 900 s leaves little margin for such a case.
-* Sign-off's DRC judges a sample of the die's windows (68 of 336 in run r4), and no LVS deck exists for the kit: LVS traces metal and vias to the cells' pins.
-* Timing through the SRAMs rests on typical-only models with a 10% derate, so those figures are estimates.
+* Sign-off's DRC judges a sample of the die's windows (60 of 300 in the release run), and no LVS deck exists for the kit: LVS traces metal and vias to the cells' pins.
+* The kit has no layout for the SRAM macros, so DRC and LVS take them as black boxes with their LEF pins.
+* Timing, power and IR drop through the SRAMs rest on typical-only models with a 10% derate, so those figures are estimates.

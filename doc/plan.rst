@@ -124,7 +124,7 @@ These rules bound every wait for the encrypt unit. A write block waits at most 3
 Throughput
 ----------
 
-In the sustained mix of two reads to one full write, three lines arrive every 96 cycles at the target of 32 cycles per line. In that time the encrypt unit runs three tweaks and four data blocks, which is 140 of the 192 slot-cycles that its two slots offer, and the decrypt unit runs eight blocks, 160 of 192. The decrypt unit therefore sets the limit. Each read holds it for two turns, so the two reads of three lines take 80 cycles and the slice carries one line every 26.7 cycles in steady state, 17% inside the target. The one-unit design review measured 26.68 cycles per line over lines 1,500 to 2,900 of a 3,000-line run. The core testbench reports 23.3 (run record Trial size), because it measures acceptance over the first 300 lines, and the 64 tags and the queues absorb the difference.
+In the sustained mix of two reads to one full write, three lines arrive every 96 cycles at the target of 32 cycles per line. In that time the encrypt unit runs three tweaks and four data blocks, which is 140 of the 192 slot-cycles that its two slots offer, and the decrypt unit runs eight blocks, 160 of 192. The decrypt unit therefore sets the limit. Each read holds it for two turns, so the two reads of three lines take 80 cycles and the slice carries one line every 26.7 cycles in steady state, 17% inside the target. The top-level testbench's workload run measures 26.62 cycles per line over 1,500 lines once the media tags are full, and the core testbench 26.66 between lines 1,500 and 2,900 of a 3,000-line run. Over the first 300 lines the figure reads 23.3, because the 64 tags and the queues absorb the difference.
 
 Two units about halve the cycles per line. A third unit takes only the blocks whose own unit is busy, and the design review measured 11.84 cycles per line at three units, against the scaled figure of 10.67.
 

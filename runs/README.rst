@@ -76,3 +76,63 @@ Each row is one run of the flow that decided something. Timing is at SS for setu
      - 0
      - 11,171
      - Sign-off from a clean checkout
+   * - r6
+     - 6eed2a5, ROUND_UNITS 1
+     - placement
+     - +48.1 (flow)
+     - 0
+     - ideal clocks
+     - not run
+     - not run
+     - 8,617
+     - One round unit
+   * - r7
+     - 7b91ceb (flow), RTL 6eed2a5
+     - GDS, sign-off slack
+     - +34.7
+     - 0
+     - +14.9
+     - 0
+     - 0 (router)
+     - not measured
+     - One round unit; Added cells
+   * - r8
+     - 7b91ceb, RTL e28097f
+     - GDS
+     - +30.3 (flow)
+     - 0
+     - +15.3 (flow)
+     - 0
+     - 0 (router)
+     - not measured
+     - Added cells
+   * - r9
+     - r10 with HB delay cells freed
+     - GDS; rejected
+     - +34.3 (flow)
+     - 0
+     - +15.1 (flow)
+     - 0
+     - 0 (router)
+     - not measured
+     - Added cells
+   * - r10
+     - 52ceda2, RTL b5179fc
+     - GDS, sign-off without bench: all layout, logic and timing checks passed
+     - +42.6
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 9,223.7
+     - Added cells
+   * - r11
+     - 0e19e0b, RTL b5179fc
+     - GDS, whole sign-off: every check passed but the record of the two-unit figures
+     - +49.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 9,083.2
+     - Added cells

@@ -78,7 +78,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - medium
      - Budget corrected to about 46,000 synthesized and 56,000 placed cells, SRAMs clocked from the register tree.
      - cell counts of the first synthesis and placement (runs/)
-     - open: 61,225 placed and 71,644 routed cells at ROUND_UNITS = 2 (run record "Trial size")
+     - open: 50,967 placed and 55,246 routed cells at ROUND_UNITS = 1 (r12), 2% and 10% over the estimate
    * - 12
      - A read of line A is accepted, then a full write of A. The write is checked only against the write buffer and the hazard queue, so it does not wait. With media request back-pressure, the write's media request can be taken before the read's, and the read returns the new data.
      - high
@@ -105,3 +105,57 @@ The plan was reviewed against the requirements before any design work, by workin
      - passed, 24 reset positions and the unit test
 
 Budgets that recomputed cleanly: macro area 6,434 um2, outline 187 x 140 um at 53% with the estimated cell area, 1,179 south and 143 north pins, 140 and 160 of 192 slot-cycles in the 2:1 mix, read latency 24 cycles (44 with one unit per direction), the tracker-to-key-table path at about 450 of 760 ps, and the loop stage at about 900 ps available against about 650 ps of S-box and ShiftRows wiring in LVT. These are the plan's estimates, and the run records replace them with measured figures.
+
+Review at one round unit
+------------------------
+
+Building the slice with one round unit per direction changed the architecture, so the plan was reviewed again in the same way, with cases chosen to break the single encrypt and decrypt units: the read-return margin (44 cycles against 45), a write against a steady stream of tweaks, partial writes through the one decrypt unit, and the wires from both byte-lane halves to the units on the centre line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 14 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 16
+     - A partial write's return holds the single decrypt unit 43 cycles after its last beat. A read whose first beat comes 25 cycles after that return counted as uncontended under the 24-cycle quiet window, and took 58 cycles against 45 (53 and 52 in the hazard and backpressure runs). A block cannot be taken out of the round loop, so the design cannot return it sooner.
+     - high
+     - The quiet window before an uncontended read grows with the latency bound: 24 + 20 x max(0, 2 - ROUND_UNITS) cycles, 44 at one unit (interface specification, Read latency). The microarchitecture notes no longer claim that a partial line never delays a later read.
+     - latency (directed read 44 cycles after a partial write's return), hazard, backpressure
+     - passed; 58 cycles at a gap of 25 counted as contended, 44 at gaps of 44 to 48 (run r12)
+   * - 17
+     - Throughput was recorded as acceptance over the first 300 lines, which the tags and queues absorb, so the figure read 23.3 cycles per line against 26.7 in steady state, and the core testbench made no throughput check at one unit.
+     - low
+     - The core testbench measures lines 1,500 to 2,900 of a long 2:1 run and checks 16 x 2 / ROUND_UNITS at every size.
+     - core unit test at ROUND_UNITS 1 and 2
+     - passed; 26.66 and 13.9 cycles per line at one and two units, 26.62 in the top-level workload run (r12)
+   * - 18
+     - At ROUND_UNITS = 3 the slice carries 11.8 cycles per line in steady state against the scaled 10.67, because the front end and the write buffer, not the round units, then set the rate.
+     - low
+     - None at the built size. The plan states the rate at three units, and the miss is listed in the verification page.
+     - ``ROUND_UNITS=3 bash tests/unit/run_core.sh`` (outside CI)
+     - listed miss; 11.84 against 10.67 cycles per line
+   * - 19
+     - The plan and three other documents still described two units, the old outline and a turned key table.
+     - low
+     - The plan, integration notes, verification page and microarchitecture notes describe the design as built.
+     - reading
+     - fixed
+   * - 20
+     - The die-area goal leaves 1.4% of margin (27,422 against 27,800 um2 at the trial), which any addition before freeze draws on.
+     - low
+     - The outline was fixed at RTL freeze at 27,429.8 um2.
+     - sign-off goals (die_area_um2)
+     - met; 27,429.8 um2 (r12)
+   * - 21
+     - The bounded key-table wait lets the loader take the port while a read return is in its key step. A return that assumed it was always granted would decrypt with whatever the port gave.
+     - high
+     - The read return waits in its key step for its grant and reads its tracker word again meanwhile.
+     - key table unit test; core unit test (loader forced to claim the port during reads)
+     - passed; 24 forced claims refused port 0 at each size with no data error
+
+The cases that held: an isolated read reaches at most 44 cycles with beat 1 delayed by 0 to 30 cycles, and the block order through the unit (0, 2, 1, 3) adds nothing. A tweak is never missing when read data arrives, since the media read is issued in the cycle its T0 is stored. No request waits without bound: a tweak waits only behind writes already queued for the encrypt unit (at most about 380 cycles, 176 measured), a write block at most 35 cycles, and a read no longer than its tweak. Partial writes mixed with reads kept their data, order and tag reuse over 900 mixed requests. From either end of the south edge to a unit on the centre line is about 112 um, some 115 to 130 ps of wire at the slow corner, and every bus beat lands in a port register first, so no path runs from a port through a lane multiplexer into a unit in one cycle (run r7's placed lane paths have 131 ps or more).

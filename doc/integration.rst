@@ -87,23 +87,23 @@ Signals inside the macro use M1 to M7, and M8 and M9 carry only the supply.
 Supply and power
 ----------------
 
-The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures below come from the release run at SS, with the activity of the testbench's workload run.
+The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures below come from sign-off run r12, which the release runs repeated, with the activity of the testbench's workload run. Power is taken at the typical corner, sign-off's default, and the drop at that power.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Release run
+     - Run r12
    * - Static IR drop on VDD
      - 3% (18.9 mV)
-     - |IR_VDD|
+     - 1.07% (6.8 mV)
    * - Static IR drop on VSS
      - 3% (18.9 mV)
-     - |IR_VSS|
+     - 1.47% (9.2 mV)
    * - Power with the workload (mW)
      -
-     - |POWER_MW|
+     - 35.5
 
 The drop is the slice's own, from the bump pads to the cells. Add it to the chip's drop at the bumps, because the two share the 3% budget. The drop analysis takes the SRAMs at fixed powers of 2.5 mW for each fakeram7_64x256, 3.0 mW for the fakeram_256x128 and 1.2 mW for the fakeram7_128x64 (11.7 mW together), and their models are typical-only, so all three figures are estimates.
 

@@ -1,0 +1,72 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of Ruhr-IME is the inline XTS-AES-128 slice ``ruhr_ime`` as a flat ASAP7 hard macro of 191.322 x 143.370 um, built with one round unit per direction (``ROUND_UNITS = 1``). The RTL was frozen at commit 7e7bd1d. The release adds, against the first signed-off build with two round units:
+
+* The size set to one encrypt and one decrypt round unit, which serve both byte-lane halves from regions on the die's centre line. The parameter still builds two and three units.
+* Checks of ``host_wdata_last`` and ``media_rdata_last``: a misframed line is counted in HOST_FRAMING_COUNT or MEDIA_FRAMING_COUNT, flagged in STATUS, and a misframed read returns with ``host_rdata_error``.
+* A bounded key-table wait: the write response of LOAD_KEYS or LOAD_RANGES comes at most 13 ``cfg_clk`` cycles after the last earlier line has left.
+* The FEATURES register (0x00C), which reports the built unit count.
+* Scan chains linked along the clock tree's leaves and a hold margin of 5 ps, which cut the hold buffers at one round unit from 8,699 to 3,285.
+
+Contents
+--------
+
+``make handoff`` writes the views from the closed layout and reads each back: GDS, LEF, Liberty at SS, TT and FF, the netlist with its 16 scan chains, SPEF, the func and shift SDC with resolved budgets, the pin table and the pin-order files. The kit has no layout for the SRAM macros (fakeram7_64x256, fakeram_256x128 and fakeram7_128x64), so the GDS holds them as black boxes, and the chip's assembly must supply their layouts.
+
+Targets and figures
+-------------------
+
+The figures come from run r12 on the frozen RTL's layout. Those that touch the SRAMs are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.0
+   * - Setup at SS, 900 MHz
+     - 0 ps
+     - +49.8 ps (round-unit loops +62.3 ps)
+   * - Hold at FF
+     - 0 ps
+     - +8.5 ps
+   * - Throughput, 2:1 mix
+     - 32 cycles per line at one unit
+     - 26.62
+   * - Read-return latency, uncontended
+     - 45 cycles at one unit
+     - 44
+   * - Static IR drop
+     - 3% per rail
+     - 1.07% VDD, 1.47% VSS
+   * - SLVT share
+     - 25%
+     - 2.5%
+   * - Die area
+     - 27,800 um2
+     - 27,429.8 um2
+   * - Cells
+     - about 50,000 placed
+     - 50,967 placed, 55,246 routed
+   * - Power at the workload, TT
+     - none
+     - 35.5 mW
+
+Known gaps
+----------
+
+* Two mutants survive that no test can catch at one round unit (verification page, Known gaps).
+* At three round units the slice carries 11.84 cycles per line against the scaled 10.67. The release is built with one.
+* At one unit the top-level traffic never makes the key loader wait, so the bounded wait is shown by the unit testbenches.
+* Timing, power and IR drop through the SRAMs rest on typical-only models, so those figures are estimates.
+* Sign-off's DRC judges a sample of the die's windows, and the kit has no LVS deck.
+
+Open items
+----------
+
+* The switch owner has not accepted the south pin order. The files to accept are ``pins/south_pin_order.txt`` and ``pins/ruhr_ime_pin_table.csv`` at the release commit.
+* The placed cell count is 2% over the requirements' estimate of 50,000, and the routed count 10% over.

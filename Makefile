@@ -43,6 +43,16 @@ help:
 	@echo "  make power-sources    write the bump feed points of the grid to signoff/"
 	@echo "  make bench-sim        one testbench run in the simulator (TEST=, SEED=)"
 	@echo "  make bench-verilator  one testbench run in Verilator (TEST=, SEED=)"
+	@echo ""
+	@echo "Back end and hand-off:"
+	@echo "  make layout           the flow to GDS, views and clock measurements"
+	@echo "  make signoff          layout, the whole sign-off run and the own checks"
+	@echo "  make handoff          hand-off views in $(BUILD)/handoff, each read back"
+	@echo "  make handoff-check    read-backs of the views in HANDOFF_DIR"
+	@echo "  make pin-table        regenerate pins/ruhr_ime_pin_table.csv"
+	@echo "  make pin-table-check  committed pin table against the layout's pins"
+	@echo "  make added-cells      cells added after placement, by class"
+	@echo "  make picture          the README's floorplan picture"
 
 flow: place image check-floorplan
 

@@ -136,3 +136,13 @@ Each row is one run of the flow that decided something. Timing is at SS for setu
      - 0
      - 9,083.2
      - Added cells
+   * - r12
+     - 4162bd0 to ff48cdb (testbench), layout of r11
+     - whole sign-off with --record: SIGNOFF PASS, 28 checks passed
+     - +49.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 9,083.2
+     - Release 1.0

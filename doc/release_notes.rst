@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of Ruhr-IME is the inline XTS-AES-128 slice ``ruhr_ime`` as a flat ASAP7 hard macro of 191.322 x 143.370 um, built with one round unit per direction (``ROUND_UNITS = 1``). The RTL was frozen at commit 7e7bd1d. The release adds, against the first signed-off build with two round units:
+Release 1.0 of Ruhr-IME is the inline XTS-AES-128 slice ``ruhr_ime`` as a flat ASAP7 hard macro of 191.322 x 143.370 um, built with one round unit per direction (``ROUND_UNITS = 1``). It is commit 2dc5659, and the RTL was frozen at commit 7e7bd1d. The release adds, against the first signed-off build with two round units:
 
 * The size set to one encrypt and one decrypt round unit, which serve both byte-lane halves from regions on the die's centre line. The parameter still builds two and three units.
 * Checks of ``host_wdata_last`` and ``media_rdata_last``: a misframed line is counted in HOST_FRAMING_COUNT or MEDIA_FRAMING_COUNT, flagged in STATUS, and a misframed read returns with ``host_rdata_error``.
@@ -20,7 +20,7 @@ Contents
 Targets and figures
 -------------------
 
-The figures come from run r12 on the frozen RTL's layout. Those that touch the SRAMs are estimates.
+The figures come from run r12 on the frozen RTL's layout. From a clean checkout of the release commit, ``make signoff`` (r13) and ``signoff run --release`` (r14) both gave SIGNOFF PASS with 28 checks passed and the same figures, and the own checks passed. Figures that touch the SRAMs are estimates.
 
 .. list-table::
    :header-rows: 1

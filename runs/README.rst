@@ -146,3 +146,23 @@ Each row is one run of the flow that decided something. Timing is at SS for setu
      - 0
      - 9,083.2
      - Release 1.0
+   * - r13
+     - 2dc5659 (release 1.0)
+     - clean-checkout ``make signoff``: SIGNOFF PASS and own checks passed
+     - +49.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 9,083.2
+     - Release 1.0
+   * - r14
+     - 2dc5659 (release 1.0)
+     - ``signoff run --release`` on r13's build: SIGNOFF PASS
+     - +49.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 9,083.2
+     - Release 1.0

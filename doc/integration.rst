@@ -6,7 +6,7 @@ Ruhr-IME is delivered as one flat hard macro, ``ruhr_ime``, for the ASAP7 kit. T
 Views
 -----
 
-``make handoff`` builds the views below into ``build/handoff``. It reads every view back in a fresh session before it replaces the folder, and ``make handoff-check HANDOFF_DIR=FOLDER`` runs the same read-backs on a copy that you received.
+``make handoff`` builds the views below into ``build/flow/handoff`` (``$(BUILD)/handoff``). It reads every view back in a fresh session before it replaces the folder, and ``make handoff-check HANDOFF_DIR=FOLDER`` runs the same read-backs on a copy that you received.
 
 .. list-table::
    :header-rows: 1

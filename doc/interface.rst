@@ -263,7 +263,7 @@ The AXI4-Lite port runs on ``cfg_clk``, with 12-bit byte addresses and 32-bit da
    * - 0x000
      - VERSION
      - read
-     - 0x0001_0000
+     - Release number, major in bits 31:16 and minor in bits 15:0. Release 1.1 reads 0x0001_0001 and release 1.0 reads 0x0001_0000.
    * - 0x004
      - STATUS
      - read
@@ -302,28 +302,44 @@ The AXI4-Lite port runs on ``cfg_clk``, with 12-bit byte addresses and 32-bit da
      - Bit *h*: host *h* has had its ranges loaded since the last ``rst_n``.
    * - 0x050
      - UNKNOWN_TAG_COUNT
-     - read
+     - read, clear
      - Bits 15:0, media returns with an unknown tag.
    * - 0x054
      - UNMAPPED_COUNT
-     - read
+     - read, clear
      - Bits 15:0, requests that matched no range.
    * - 0x058
      - INVALID_SLOT_COUNT
-     - read
+     - read, clear
      - Bits 15:0, requests whose slot was not valid.
    * - 0x05C
      - HOST_FRAMING_COUNT
-     - read
+     - read, clear
      - Bits 15:0, misframed host write lines.
    * - 0x060
      - MEDIA_FRAMING_COUNT
-     - read
+     - read, clear
      - Bits 15:0, misframed media read lines.
 
-Bits that the table does not name read 0. The counters saturate at 0xFFFF, and ``rst_n`` clears them, so STATUS bits 2 and 3 stay set from the first misframed line until the next ``rst_n``. Registers hold their values through ``cfg_rst_n`` alone, except the staging registers, which it clears.
+Bits that the table does not name read 0. The counters saturate at 0xFFFF. A write to a counter clears it (see Clearing the counters), and ``rst_n`` clears them all. STATUS bits 2 and 3 follow their counters, so each stays set from the first misframed line until its counter is cleared. Registers hold their values through ``cfg_rst_n`` alone, except the staging registers, which it clears.
 
-Address bits 1:0 are ignored. A write must enable all four bytes. A write with any other ``wstrb`` is ignored and answered SLVERR. A write to a read-only register is ignored and answered OKAY. An access to an address outside the table is answered SLVERR, and a read then returns 0. While the ``clk`` domain is in reset or wiping its key table (CORE_READY low), a COMMAND write and a read of any register from 0x040 onwards are answered SLVERR at once. VERSION, FEATURES, STATUS, the staging registers and their writes work throughout. OKAY is 2'b00 and SLVERR is 2'b10.
+Address bits 1:0 are ignored. A write must enable all four bytes. A write with any other ``wstrb`` is ignored and answered SLVERR. A write to a read-only register is ignored and answered OKAY. An access to an address outside the table is answered SLVERR, and a read then returns 0. While the ``clk`` domain is in reset or wiping its key table (CORE_READY low), a COMMAND write, a counter write and a read of any register from 0x040 onwards are answered SLVERR at once and change nothing. VERSION, FEATURES, STATUS, the staging registers and their writes work throughout. OKAY is 2'b00 and SLVERR is 2'b10.
+
+Clearing the counters
+---------------------
+
+A write to UNKNOWN_TAG_COUNT, UNMAPPED_COUNT, INVALID_SLOT_COUNT, HOST_FRAMING_COUNT or MEDIA_FRAMING_COUNT clears that counter, whatever the data, and is answered OKAY. The other counters and line traffic are not affected, so you can read, log and clear each counter while traffic runs. Release 1.0 ignores such a write and answers it OKAY.
+
+The clear is carried into the ``clk`` domain as a command is, and takes effect at one rising edge of ``clk``: the edge one ``clk`` cycle before the ``cfg_clk`` edge that raises ``axil_bvalid``. With no wait on the write channel this edge comes three ``clk`` cycles after the ``cfg_clk`` edge at which the later of the address and data is accepted. Every read whose address is accepted at or after the edge that raises ``axil_bvalid`` returns the cleared count, plus the events counted since.
+
+Each counter counts an event at one rising edge of ``clk``. An event counted at the same edge as the clear is counted after it, so the counter then reads 1, and for the framing counters the STATUS bit stays set. No event is lost or counted twice: after a clear, a counter holds exactly the events counted at or after the clear's edge, up to 0xFFFF. With the slice otherwise idle, HOST_FRAMING_COUNT counts a misframed write at the first ``clk`` edge after the one that accepts its beat 1.
+
+A clear and resets:
+
+- While ``rst_n`` holds the ``clk`` domain in reset, and until CORE_READY rises after the key table wipe, a counter write is answered SLVERR at once and changes nothing. The counters read 0 from the reset on. This holds in the first cycle after ``rst_n`` rises too, since the wipe follows.
+- If ``rst_n`` falls while a clear is in progress, the clear ends with OKAY if it had taken effect and with SLVERR otherwise. Either way the counters are 0 after the reset.
+- While ``cfg_rst_n`` holds the AXI4-Lite port in reset, the port accepts no write, so no clear starts, and the counters go on counting. In the first cycle after ``cfg_rst_n`` rises the readys are still low; a counter write is accepted once the synchronized reset is released, and clears as usual.
+- If ``cfg_rst_n`` falls while a clear is in progress, the clear is abandoned as a command is, and its write response may be lost. The counter is then either cleared at the edge stated above or untouched, never cleared later. Read it once the port is back.
 
 Commands
 --------
@@ -367,9 +383,9 @@ Reset behaviour
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Every line in flight is lost. All slot valid bits and RANGE_LOADED bits and the counters are cleared, and both beat counts start again at beat 0. After ``rst_n`` rises, the slice writes zero to every key table word, which takes 256 cycles, and only then raises any host or media ready. Keys must be loaded again. A command in progress ends with SLVERR.
+     - Every line in flight is lost. All slot valid bits and RANGE_LOADED bits and the counters are cleared, and both beat counts start again at beat 0. After ``rst_n`` rises, the slice writes zero to every key table word, which takes 256 cycles, and only then raises any host or media ready. Keys must be loaded again. A command in progress ends with SLVERR. A counter clear in progress ends with SLVERR, or with OKAY if it had taken effect.
    * - ``cfg_rst_n`` alone
-     - The AXI4-Lite port and the staging registers are cleared. A command in progress is abandoned, and no write response is given for it. If it had already cleared its slot's valid bit or its host's RANGE_LOADED bit (step 1), that bit stays clear; if it was still waiting for an earlier command's lines to leave, nothing has changed. Line traffic goes on. After ``cfg_rst_n`` rises, the port takes no command until the abandoned one has stopped, and the first new command runs normally.
+     - The AXI4-Lite port and the staging registers are cleared. A command in progress is abandoned, and no write response is given for it. If it had already cleared its slot's valid bit or its host's RANGE_LOADED bit (step 1), that bit stays clear; if it was still waiting for an earlier command's lines to leave, nothing has changed. A counter clear in progress has either taken effect or not. Line traffic goes on, and the counters go on counting. After ``cfg_rst_n`` rises, the port takes no command until the abandoned one has stopped, and the first new command runs normally.
    * - Both
      - As both rows above.
 

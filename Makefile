@@ -158,6 +158,7 @@ check-floorplan: $(BUILD)/6_place.odb
 # Clock tree, routing and hand-off views
 -include flow/backend.mk
 -include flow/reports.mk
+-include flow/eco.mk
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.png $(BUILD)/power_sources.toml $(BUILD)/STATUS.txt

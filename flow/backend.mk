@@ -1,4 +1,4 @@
-# Back end of the flow: clock tree, routing, finishing, hand-off views, ECO
+# Back end of the flow: clock tree, routing, finishing, hand-off views
 # Included by the Makefile after its stage macros.
 
 include tools/backend.mk
@@ -7,11 +7,9 @@ VIEW_CORNERS := SS TT FF
 CLOCK_MODES := func shift
 FINAL := $(BUILD)/final
 VIEWS := $(BUILD)/views
-ECO := $(BUILD)/eco
-ECO_EDITS := $(sort $(wildcard eco/*.tcl))
 BACKEND_COMMON := $(STAGE_COMMON) flow/backend.tcl constraints/func.sdc
 
-.PHONY: cts route finish gds views eco clock-report layout
+.PHONY: cts route finish gds views clock-report layout
 
 # Clock tree
 $(BUILD)/stamps/cts.sha: $(BUILD)/6_place.odb FORCE
@@ -65,21 +63,6 @@ $(VIEWS)/ruhr_ime.lef: $(BUILD)/stamps/views.sha
 	done
 
 views: $(VIEWS)/ruhr_ime.lef
-
-# ECO round on the finished layout, with the edits in eco/
-$(BUILD)/stamps/eco.sha: $(FINAL)/ruhr_ime.def FORCE
-	$(call stamp,$(FINAL)/ruhr_ime.def flow/eco.tcl tools/hooks/eco.tcl $(ECO_EDITS) $(BACKEND_COMMON),$(tool_versions))
-
-$(ECO)/ruhr_ime.def: $(BUILD)/stamps/eco.sha
-	$(call layout_stage,eco)
-
-$(ECO)/ruhr_ime.gds: $(ECO)/ruhr_ime.def scripts/merge_gds.py
-	@echo "Streaming the ECO's GDS, log in $(BUILD)/logs/eco_gds.log"
-	@$(TIME) -o $(BUILD)/logs/eco_gds.time python3 scripts/merge_gds.py $(ECO)/layout_views.json $@ > $(BUILD)/logs/eco_gds.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/logs/eco_gds.log; echo "ECO gds failed"; exit 1; }
-	@cat $(BUILD)/logs/eco_gds.time
-
-eco: $(ECO)/ruhr_ime.gds
 
 # Clock trees of the final layout at each mode and corner
 clock-report: $(FINAL)/ruhr_ime.def

@@ -51,7 +51,7 @@ foreach clock {clk cfg_clk} {
   set expected 0
   foreach pin [all_registers -clock $clock -clock_pins] {
     set master [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] getName]
-    if {[string match SDF* $master]} {
+    if {[string match SDF* $master] || [string match DFF* $master]} {
       incr expected
     }
   }

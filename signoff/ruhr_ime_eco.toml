@@ -1,10 +1,11 @@
 # Ruhr-IME release 1.1 sign-off configuration: the counter clear ECO
-include = ["signoff/ruhr_ime.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/ruhr_ime.limits.toml", "signoff/power_sources.toml", "signoff/ruhr_ime_eco_frozen.toml"]
 name = "ruhr_ime_eco"
 design = "eco/design.json"
 patience = 3
 related_clocks = [["clk", "cfg_clk"]]
 
+# The ECO's layout and the netlist of the patched RTL
 [files]
 synth = "build/eco/synth/ruhr_ime.v"
 def = "build/eco/final/ruhr_ime.def"
@@ -59,3 +60,24 @@ reason = "scan chains are stitched by location after the first global placement"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# ECO targets, derived from the patch's size in runs/eco_1_1.rst
+[[goal]]
+figure = "cells_added"
+max = 306
+
+[[goal]]
+figure = "cells_removed"
+max = 55
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 640

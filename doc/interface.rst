@@ -328,18 +328,20 @@ Address bits 1:0 are ignored. A write must enable all four bytes. A write with a
 Clearing the counters
 ---------------------
 
-A write to UNKNOWN_TAG_COUNT, UNMAPPED_COUNT, INVALID_SLOT_COUNT, HOST_FRAMING_COUNT or MEDIA_FRAMING_COUNT clears that counter, whatever the data, and is answered OKAY. The other counters and line traffic are not affected, so you can read, log and clear each counter while traffic runs. Release 1.0 ignores such a write and answers it OKAY.
+A write to UNKNOWN_TAG_COUNT, UNMAPPED_COUNT, INVALID_SLOT_COUNT, HOST_FRAMING_COUNT or MEDIA_FRAMING_COUNT clears that counter, whatever the data, and is answered OKAY. The other counters and line traffic are not affected, so you can acknowledge an error and clear its counter while traffic runs. Release 1.0 ignores such a write and answers it OKAY.
 
-The clear is carried into the ``clk`` domain as a command is, and takes effect at one rising edge of ``clk``: the edge one ``clk`` cycle before the ``cfg_clk`` edge that raises ``axil_bvalid``. With no wait on the write channel this edge comes three ``clk`` cycles after the ``cfg_clk`` edge at which the later of the address and data is accepted. Every read whose address is accepted at or after the edge that raises ``axil_bvalid`` returns the cleared count, plus the events counted since.
+The clear is carried into the ``clk`` domain as a command is. Let A be the ``cfg_clk`` edge at which the later of the write's address and data is accepted. The clear takes effect at the rising edge of ``clk`` three ``clk`` cycles after A, and ``axil_bvalid`` rises at the next ``cfg_clk`` edge, four ``clk`` cycles after A. A clear never waits for anything else. A read accepted at a ``cfg_clk`` edge returns the count as it stood just before that edge, so every read accepted before the edge that raises ``axil_bvalid`` returns the old count, and every read accepted at or after it returns the cleared count plus the events counted since.
 
-Each counter counts an event at one rising edge of ``clk``. An event counted at the same edge as the clear is counted after it, so the counter then reads 1, and for the framing counters the STATUS bit stays set. No event is lost or counted twice: after a clear, a counter holds exactly the events counted at or after the clear's edge, up to 0xFFFF. With the slice otherwise idle, HOST_FRAMING_COUNT counts a misframed write at the first ``clk`` edge after the one that accepts its beat 1.
+Each counter counts an event at one rising edge of ``clk``. An event counted at the same edge as the clear is counted after it, so the counter then reads 1, and for the framing counters the STATUS bit becomes or stays set. No event is counted twice, and none that is counted at or after the clear's edge is lost: after a clear, a counter holds exactly the events counted at or after that edge, up to 0xFFFF. With the slice otherwise idle, HOST_FRAMING_COUNT counts a misframed write at the first ``clk`` edge after the one that accepts its beat 1.
+
+A clear wipes every event counted before its edge, including those counted after you read the counter. If you read, log and then clear, the log misses the events counted from the edge at which the read was accepted up to the clear's edge, which is at least one ``clk`` edge and, in the usual sequence, the read's latency plus three ``clk`` cycles. Use the clear to acknowledge an error. For an exact count over a period, read without clearing and take the difference, which holds until the counter saturates.
 
 A clear and resets:
 
 - While ``rst_n`` holds the ``clk`` domain in reset, and until CORE_READY rises after the key table wipe, a counter write is answered SLVERR at once and changes nothing. The counters read 0 from the reset on. This holds in the first cycle after ``rst_n`` rises too, since the wipe follows.
 - If ``rst_n`` falls while a clear is in progress, the clear ends with OKAY if it had taken effect and with SLVERR otherwise. Either way the counters are 0 after the reset.
-- While ``cfg_rst_n`` holds the AXI4-Lite port in reset, the port accepts no write, so no clear starts, and the counters go on counting. In the first cycle after ``cfg_rst_n`` rises the readys are still low; a counter write is accepted once the synchronized reset is released, and clears as usual.
-- If ``cfg_rst_n`` falls while a clear is in progress, the clear is abandoned as a command is, and its write response may be lost. The counter is then either cleared at the edge stated above or untouched, never cleared later. Read it once the port is back.
+- While ``cfg_rst_n`` holds the AXI4-Lite port in reset, the port accepts no write, so no clear starts, and the counters go on counting. A write whose handshake completes at the very edge at which the synchronized reset first acts is dropped without a response and clears nothing. In the first cycle after ``cfg_rst_n`` rises the readys are still low; a counter write is accepted once the synchronized reset is released, and clears as usual.
+- If ``cfg_rst_n`` falls while a clear is in progress, the clear is abandoned as a command is, and its write response may be lost. The counter is then either cleared at the edge three ``clk`` cycles after A or untouched, never cleared later. A read cannot tell the two apart, so write the counter again once the port is back.
 
 Commands
 --------
@@ -389,7 +391,7 @@ Reset behaviour
    * - Both
      - As both rows above.
 
-No port accepts a transfer while the logic behind it is in reset. The host and media readys and valids fall within five rising edges of ``clk`` after ``rst_n`` falls, and stay low until the wipe is done. The AXI4-Lite readys and valids fall within five rising edges of ``cfg_clk`` after ``cfg_rst_n`` falls, and stay low until the synchronized reset is released.
+No port accepts a transfer while the logic behind it is in reset. The host and media readys and valids fall within five rising edges of ``clk`` after ``rst_n`` falls, and stay low until the wipe is done. The AXI4-Lite readys and valids fall within five rising edges of ``cfg_clk`` after ``cfg_rst_n`` falls, and stay low until the synchronized reset is released. The AXI4-Lite readys are registered, so a handshake can still complete at the edge at which the synchronized reset first acts. Such a transfer is dropped without a response.
 
 ``rst_n`` must also reset the line switch's and the media scheduler's ports that face the slice. Media tags and half-sent lines cannot be recovered from one side alone, so a return that was in flight when ``rst_n`` fell must not arrive afterwards.
 

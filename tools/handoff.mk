@@ -1,8 +1,9 @@
 # Tool command lines of the hand-off
 # Included by flow/handoff.mk, which holds the targets and their inputs.
 
-# Constraints of mode $(1), written by laypnr from the finished layout to $(2)
-run_handoff_sdc = env BUILD_DIR=$(BUILD) HANDOFF_MODE=$(1) HANDOFF_SDC=$(2) laypnr -exit -no_splash --no-guess flow/handoff_sdc.tcl
+# Constraints of mode $(1), written by laypnr to $(2) from the finished layout
+# of build folder $(3), else the flow's
+run_handoff_sdc = env BUILD_DIR=$(or $(3),$(BUILD)) HANDOFF_MODE=$(1) HANDOFF_SDC=$(2) laypnr -exit -no_splash --no-guess flow/handoff_sdc.tcl
 
 # Read-back $(1) of the views in folder $(2), in a fresh laypnr session that
 # stops at any name or value that it would drop or guess.

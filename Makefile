@@ -153,7 +153,7 @@ image: $(BUILD)/6_place.png
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/6_place.odb
-	openroad -no_init -exit scripts/check_floorplan.tcl
+	$(run_floorplan_check)
 
 # Clock tree, routing and hand-off views
 -include flow/backend.mk
@@ -210,7 +210,7 @@ ci:
 # Threshold share and utilization of the final layout
 cells-report: $(FINAL)/ruhr_ime.def
 	BUILD_DIR=$(BUILD) CELLS_DEF=$(FINAL)/ruhr_ime.def CELLS_REPORT=final_cells.rpt \
-	  openroad -no_init -exit flow/report_cells.tcl > $(BUILD)/logs/final_cells.log 2>&1 \
+	  $(run_cells_report) > $(BUILD)/logs/final_cells.log 2>&1 \
 	  || { tail -n 5 $(BUILD)/logs/final_cells.log; echo "cells-report failed"; exit 1; }
 	@cat $(BUILD)/reports/final_cells.rpt
 

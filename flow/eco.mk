@@ -109,3 +109,27 @@ eco-clock-report: $(ECO_FINAL)/ruhr_ime.def
 	if [ $$failed -ne 0 ]; then echo "eco-clock-report failed"; exit 1; fi
 
 eco-layout: $(ECO_FINAL)/ruhr_ime.gds eco-clock-report
+
+# LEF and one Liberty view for each corner of the ECO layout
+$(ECO_BUILD)/stamps/views.sha: $(ECO_FINAL)/ruhr_ime.def FORCE
+	$(call eco_stamp,$(ECO_FINAL)/ruhr_ime.def $(ECO_FINAL)/ruhr_ime.spef flow/views.tcl $(BACKEND_COMMON),$(VIEW_CORNERS) $(tool_versions))
+
+$(ECO_BUILD)/views/ruhr_ime.lef: $(ECO_BUILD)/stamps/views.sha
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "Writing the ECO's $$corner views, log in $(ECO_BUILD)/logs/views_$$corner.log"; \
+	  $(TIME) -o $(ECO_BUILD)/logs/views_$$corner.time $(call run_view,$$corner,$(ECO_BUILD)) > $(ECO_BUILD)/logs/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(ECO_BUILD)/logs/views_$$corner.log; echo "ECO views $$corner failed"; exit 1; }; \
+	  cat $(ECO_BUILD)/logs/views_$$corner.time; \
+	done
+
+# Hand-off of release 1.1
+# The ECO keeps the pins and the outline, so its LEF and pin table must equal
+# release 1.0's.
+.PHONY: handoff-eco
+handoff-eco: HANDOFF_LOGS := $(ECO_BUILD)/logs
+handoff-eco: $(ECO_FINAL)/ruhr_ime.gds $(ECO_BUILD)/views/ruhr_ime.lef $(VIEWS)/ruhr_ime.lef
+	@$(MAKE) --no-print-directory pin-table-check PIN_TABLE_LAYOUT=$(ECO_FINAL)/ruhr_ime.def
+	@cmp $(ECO_BUILD)/views/ruhr_ime.lef $(VIEWS)/ruhr_ime.lef \
+	  && echo "The ECO's LEF equals release 1.0's ($(VIEWS)/ruhr_ime.lef)" \
+	  || { diff $(VIEWS)/ruhr_ime.lef $(ECO_BUILD)/views/ruhr_ime.lef | head -n 20; echo "The ECO's LEF differs from release 1.0's"; exit 1; }
+	$(call assemble_handoff,$(ECO_BUILD),$(ECO_BUILD)/handoff)

@@ -62,6 +62,9 @@ set released_wires [wire_record]
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set before [time_corners Released]
 
+# Time the edits by estimate until the routes are done
+estimate_parasitics -placement
+
 # Open the rows and the global routes
 remove_fillers
 global_route -start_incremental
@@ -73,6 +76,35 @@ global_route -start_incremental
 # hook of this stage gives the layout tool's command for it.
 set changed_nets [take_patched_netlist $target]
 puts "ECO netlist: $changed_nets nets with other pins"
+
+# Keep the port buffers
+# A new cone may read an input port's own net. Each such pin moves behind
+# the port's released buffer, so that no logic meets the port directly.
+set moved_loads 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set buffered ""
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $released [$inst getName]]} {
+      lappend new_loads $iterm
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      set buffered [[$inst findITerm Y] getNet]
+    }
+  }
+  if {![llength $new_loads]} continue
+  if {$buffered eq ""} {
+    error "input [$bterm getName] has new loads but no released buffer"
+  }
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $buffered
+    incr moved_loads
+  }
+}
+puts "ECO netlist: $moved_loads new loads moved behind port buffers"
 
 # Place the new cells in free sites
 # Every released cell is locked, so the legalizer moves only the new ones.

@@ -24,10 +24,51 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# Stitch each chain flop by flop, as released
+# Give each new flop a place in a chain of its clock
+# A new flop joins the chain of its clock that holds the most flops of its
+# own module, behind the last of them, so that its scan wires stay short.
+# It never takes a chain's head or tail, whose scan buffers then stay as
+# they are.
+set released_flops {}
+dict for {index names} $chains {
+  foreach name $names {
+    dict set released_flops $name $index
+  }
+}
+set cfg_clock_net [[$block findBTerm cfg_clk] getNet]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  if {[dict exists $released_flops $name]} continue
+  set domain [expr {[[$inst findITerm CLK] getNet] eq $cfg_clock_net ? "cfg_clk" : "clk"}]
+  set module [join [lrange [split $name .] 0 end-1] .]
+  set best ""
+  set best_count -1
+  dict for {index names} $chains {
+    if {[dict get $chain_domains $index] ne $domain} continue
+    set count [llength [lsearch -all -glob $names "$module.*"]]
+    if {$count > $best_count} {
+      set best $index
+      set best_count $count
+    }
+  }
+  if {$best eq ""} {
+    error "$name: no chain on $domain"
+  }
+  set names [dict get $chains $best]
+  set anchor [lindex [lsearch -all -glob $names "$module.*"] end]
+  if {$anchor eq "" || $anchor == [llength $names] - 1} {
+    set anchor 0
+  }
+  dict set chains $best [linsert $names [expr {$anchor + 1}] $name]
+  puts "New flop $name joins chain $best ($domain) behind [lindex $names $anchor]"
+}
+
+# Stitch each chain flop by flop
 # A flop of the released chains that the patched netlist lacks stops the
-# stage, since the chains could then not stay as they are.
+# stage.
 set stitched {}
+set chain_ends {}
 dict for {index names} $chains {
   set in_net [[$block findBTerm "scan_in\[$index\]"] getNet]
   if {$in_net eq "NULL"} {
@@ -46,12 +87,16 @@ dict for {index names} $chains {
     set previous [[$inst findITerm QN] getNet]
     dict set stitched $name $index
   }
+  dict set chain_ends $index $previous
+}
+puts "Stitched [dict size $stitched] flops into [dict size $chains] chains"
 
-  # Drive scan_out from the last flop in place of its tie
+# Drive each scan_out from its chain's last flop in place of its tie
+dict for {index names} $chains {
   set out_port [$block findBTerm "scan_out\[$index\]"]
   set tie_net [$out_port getNet]
   $out_port disconnect
-  $out_port connect $previous
+  $out_port connect [dict get $chain_ends $index]
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1} {
     foreach iterm [$tie_net getITerms] {
       odb::dbInst_destroy [$iterm getInst]
@@ -59,35 +104,27 @@ dict for {index names} $chains {
     odb::dbNet_destroy $tie_net
   }
 }
-puts "Stitched [dict size $stitched] flops into [dict size $chains] chains"
 
-# Keep the new flops off the chains
-# The ECO leaves the released chains as they are, so a flop that the patch
-# adds becomes a plain flop again, with its scan twin's drive and flavour.
-set plain 0
+# Check that every flop is on a chain
 foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {![regexp {^SDF([HL])x(\d+)_ASAP7_75t_(\w+)$} $master_name -> edge drive flavor]} continue
-  set name [$inst getName]
-  if {[dict exists $stitched $name]} continue
-  set plain_master [$db findMaster DFF${edge}QNx${drive}_ASAP7_75t_$flavor]
-  if {$plain_master eq "NULL"} {
-    error "$name: no plain flop for $master_name"
+  if {[string match DFF* [[$inst getMaster] getName]]} {
+    error "[$inst getName] is a plain flop"
   }
-  set clock [[$inst findITerm CLK] getNet]
-  set data [[$inst findITerm D] getNet]
-  set output [[$inst findITerm QN] getNet]
-  odb::dbInst_destroy $inst
-  set flop [odb::dbInst_create $block $plain_master $name]
-  [$flop findITerm CLK] connect $clock
-  [$flop findITerm D] connect $data
-  [$flop findITerm QN] connect $output
-  puts "Added flop $name stays off the scan chains"
-  incr plain
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $stitched [$inst getName]]} {
+    error "[$inst getName] is on no chain"
+  }
 }
-if {[dict size $stitched] + $plain != [llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^(S?DFF?[HL])}]]} {
-  error "the flop count does not add up after stitching"
+
+# Record the chains
+set channel [open $build_dir/scan_chains.txt w]
+puts $channel "# Scan chains in shift order from scan_in to scan_out, written by flow/eco_stitch.tcl"
+dict for {index names} $chains {
+  puts $channel "chain $index [dict get $chain_domains $index] [llength $names]"
+  foreach name $names {
+    puts $channel "  $name"
+  }
 }
+close $channel
 
 # Name the patched netlist's gates apart
 # Synthesis numbers gates afresh, so a gate of the patched netlist can carry

@@ -5,7 +5,6 @@
 include tools/handoff.mk
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_NEXT := $(HANDOFF).new
 HANDOFF_DIR ?= $(HANDOFF)
 HANDOFF_LOGS ?= $(BUILD)/logs
 HANDOFF_VIEWS := ruhr_ime.gds ruhr_ime.lef $(foreach corner,$(VIEW_CORNERS),ruhr_ime_$(corner).lib) \
@@ -23,13 +22,14 @@ readback_step = echo "Reading back $(1), log in $(HANDOFF_LOGS)/readback_$(1).lo
 
 define check_views
 	@mkdir -p $(HANDOFF_LOGS)
+	@echo "Reading back the views in $(1)"
 	@failed=""; \
 	for file in $(HANDOFF_VIEWS); do \
 	  [ -s $(1)/$$file ] || { echo "FAIL: $(1)/$$file is missing or empty"; failed="$$failed $$file"; }; \
 	done; \
 	$(foreach view,$(READBACKS),$(call readback_step,$(view),$(1))) \
 	echo "Reading back the GDS, log in $(HANDOFF_LOGS)/readback_gds.log"; \
-	python3 scripts/check_gds.py $(1)/ruhr_ime.gds $(FINAL)/layout_views.json > $(HANDOFF_LOGS)/readback_gds.log 2>&1 \
+	python3 scripts/check_gds.py $(1)/ruhr_ime.gds $(or $(2),$(FINAL))/layout_views.json > $(HANDOFF_LOGS)/readback_gds.log 2>&1 \
 	  && grep -q "^Read-back of .* passed" $(HANDOFF_LOGS)/readback_gds.log && grep -h "^GDS:" $(HANDOFF_LOGS)/readback_gds.log \
 	  || { tail -n 8 $(HANDOFF_LOGS)/readback_gds.log; failed="$$failed gds"; }; \
 	if [ -n "$$failed" ]; then echo "Read-back of $(1) failed:$$failed"; exit 1; fi; \
@@ -41,24 +41,29 @@ handoff-check:
 
 # Collect the views
 # The folder is assembled beside the last hand-off and takes its place only
-# once every view has read back.
-handoff: $(FINAL)/ruhr_ime.gds $(VIEWS)/ruhr_ime.lef pin-table-check
-	@rm -rf $(HANDOFF_NEXT)
-	@mkdir -p $(HANDOFF_NEXT) $(HANDOFF_LOGS)
-	cp $(FINAL)/ruhr_ime.gds $(FINAL)/ruhr_ime.v $(FINAL)/ruhr_ime.spef $(VIEWS)/ruhr_ime.lef \
-	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ruhr_ime_$(corner).lib) $(HANDOFF_NEXT)/
+# once every view has read back. $(1) is the build folder of the layout, and
+# $(2) the folder of the hand-off.
+define assemble_handoff
+	@rm -rf $(2).new
+	@mkdir -p $(2).new $(HANDOFF_LOGS)
+	cp $(1)/final/ruhr_ime.gds $(1)/final/ruhr_ime.v $(1)/final/ruhr_ime.spef $(1)/views/ruhr_ime.lef \
+	  $(foreach corner,$(VIEW_CORNERS),$(1)/views/ruhr_ime_$(corner).lib) $(2).new/
 	@for mode in $(CLOCK_MODES); do \
 	  echo "Writing the $$mode constraints, log in $(HANDOFF_LOGS)/handoff_sdc_$$mode.log"; \
-	  $(call run_handoff_sdc,$$mode,$(HANDOFF_NEXT)/ruhr_ime_$$mode.sdc) > $(HANDOFF_LOGS)/handoff_sdc_$$mode.log 2>&1 \
+	  $(call run_handoff_sdc,$$mode,$(2).new/ruhr_ime_$$mode.sdc,$(1)) > $(HANDOFF_LOGS)/handoff_sdc_$$mode.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_LOGS)/handoff_sdc_$$mode.log; echo "$$mode constraints failed"; exit 1; }; \
-	  tclsh scripts/check_sdc_text.tcl $(HANDOFF_NEXT)/ruhr_ime_$$mode.sdc $(HANDOFF_NEXT) || exit 1; \
+	  tclsh scripts/check_sdc_text.tcl $(2).new/ruhr_ime_$$mode.sdc $(2).new || exit 1; \
 	done
-	$(call check_views,$(HANDOFF_NEXT))
-	cp $(PIN_TABLE) pins/south_pin_order.txt pins/north_pin_order.txt $(HANDOFF_NEXT)/
-	@cd $(HANDOFF_NEXT) && sha256sum * > SHA256SUMS
-	@rm -rf $(HANDOFF) && mv $(HANDOFF_NEXT) $(HANDOFF)
-	@echo "Hand-off views in $(HANDOFF):"
-	@ls -l $(HANDOFF)
+	$(call check_views,$(2).new,$(1)/final)
+	cp $(PIN_TABLE) pins/south_pin_order.txt pins/north_pin_order.txt $(2).new/
+	@cd $(2).new && sha256sum * > SHA256SUMS
+	@rm -rf $(2) && mv $(2).new $(2)
+	@echo "Hand-off views in $(2):"
+	@ls -l $(2)
+endef
+
+handoff: $(FINAL)/ruhr_ime.gds $(VIEWS)/ruhr_ime.lef pin-table-check
+	$(call assemble_handoff,$(BUILD),$(HANDOFF))
 
 # Write and check the pin table for the switch owner
 # The committed table must match the pins of the layout. The pins are fixed

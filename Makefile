@@ -225,8 +225,9 @@ picture: $(FINAL)/ruhr_ime.def scripts/layout_picture.py
 # Hand-off views for chip integration
 -include flow/handoff.mk
 
-# Full sign-off: the layout from a clean checkout, the sign-off command and
-# the project's own checks of what it does not measure
+# Full sign-off of both releases: the layouts from a clean checkout, the
+# sign-off command on each configuration, and the project's own checks of
+# what it does not measure
 SIGNOFF_OUT := build/signoff/ruhr_ime
 .PHONY: signoff own-checks cells-report picture
 own-checks: layout cells-report
@@ -236,10 +237,13 @@ own-checks: layout cells-report
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-signoff: layout
+signoff: layout eco-layout
 	@status=0; \
+	echo "Sign-off of release 1.0"; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	echo "Sign-off of release 1.1"; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 

@@ -133,3 +133,72 @@ handoff-eco: $(ECO_FINAL)/ruhr_ime.gds $(ECO_BUILD)/views/ruhr_ime.lef $(VIEWS)/
 	  && echo "The ECO's LEF equals release 1.0's ($(VIEWS)/ruhr_ime.lef)" \
 	  || { diff $(VIEWS)/ruhr_ime.lef $(ECO_BUILD)/views/ruhr_ime.lef | head -n 20; echo "The ECO's LEF differs from release 1.0's"; exit 1; }
 	$(call assemble_handoff,$(ECO_BUILD),$(ECO_BUILD)/handoff)
+
+# Equivalence of the ECO layout's netlist with the patched RTL
+.PHONY: equivalence-eco own-checks-eco signoff-eco
+equivalence-eco: $(ECO_FINAL)/ruhr_ime.def
+	@$(MAKE) --no-print-directory equivalence EQ_NAME=eqcheck_eco EQ_LAYOUT=$(ECO_FINAL)/ruhr_ime.odb \
+	  EQ_RTL="$(ECO_RTL_SOURCES)" EQ_STAGES=$(ECO_BUILD)/synth/stages EQ_SYNTH_STAMP=$(ECO_BUILD)/stamps/synth.sha
+
+# The project's own checks on the ECO layout
+# Scan shift runs through the ECO's chains, the four-state check on the
+# patched RTL and the ECO's netlists, and the floorplan, threshold, pin and
+# equivalence checks on the ECO's final layout.
+own-checks-eco: eco-layout
+	@status=0; \
+	$(MAKE) --no-print-directory scan-sim DFT_LAYOUT=$(ECO_FINAL)/ruhr_ime.odb SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory xprop DFT_LAYOUT=$(ECO_FINAL)/ruhr_ime.odb XPROP_RTL=$(ECO_SRC)/rtl \
+	  XPROP_SYNTH_NETLIST=$(ECO_BUILD)/synth/ruhr_ime.v || status=1; \
+	echo "check-floorplan: ECO layout $(ECO_FINAL)/ruhr_ime.def"; \
+	env PLACED_DEF=$(ECO_FINAL)/ruhr_ime.def $(run_floorplan_check) > $(ECO_BUILD)/logs/check_floorplan.log 2>&1 || status=1; \
+	grep -h -E "^(pass|FAIL|check_floorplan)" $(ECO_BUILD)/logs/check_floorplan.log || status=1; \
+	mkdir -p $(ECO_BUILD)/reports; \
+	BUILD_DIR=$(ECO_BUILD) CELLS_DEF=$(ECO_FINAL)/ruhr_ime.def CELLS_REPORT=final_cells.rpt \
+	  $(run_cells_report) > $(ECO_BUILD)/logs/final_cells.log 2>&1 || status=1; \
+	cat $(ECO_BUILD)/reports/final_cells.rpt || status=1; \
+	$(MAKE) --no-print-directory pin-table-check PIN_TABLE_LAYOUT=$(ECO_FINAL)/ruhr_ime.def || status=1; \
+	$(MAKE) --no-print-directory equivalence-eco || status=1; \
+	exit $$status
+
+# Sign-off of release 1.1: the ECO layout, the sign-off command on its
+# configuration, and the own checks
+ECO_SIGNOFF_CONFIG := signoff/ruhr_ime_eco.toml
+ECO_SIGNOFF_OUT := build/signoff/ruhr_ime_eco
+signoff-eco: eco-layout eco-frozen-check
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	exit $$status
+
+# The committed frozen table must match the ECO's change list
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: $(ECO_FINAL)/ruhr_ime.def
+	python3 scripts/eco_frozen.py $(ECO_BUILD)/reports/eco_changes.tsv $(FINAL)/ruhr_ime.def signoff/ruhr_ime_eco_frozen.toml
+
+eco-frozen-check: $(ECO_FINAL)/ruhr_ime.def
+	@python3 scripts/eco_frozen.py $(ECO_BUILD)/reports/eco_changes.tsv $(FINAL)/ruhr_ime.def $(ECO_BUILD)/frozen.toml
+	@cmp -s $(ECO_BUILD)/frozen.toml signoff/ruhr_ime_eco_frozen.toml \
+	  || { diff signoff/ruhr_ime_eco_frozen.toml $(ECO_BUILD)/frozen.toml | head -n 20; \
+	       echo "signoff/ruhr_ime_eco_frozen.toml differs from the ECO's change list: run make eco-frozen"; exit 1; }
+	@echo "signoff/ruhr_ime_eco_frozen.toml matches the ECO's change list"
+
+# Function checks of release 1.1 in CI: the patched testbench, its coverage
+# and the mutants on the patched RTL
+.PHONY: eco-function eco-unit-tests
+eco-function: $(ECO_SRC)/applied.txt
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_eco_function -j $(SIGNOFF_THREADS)
+
+# Unit testbenches that the patches add or change, run in the patched copy
+# A unit runs if its script or its testbench (run_NAME.sh, ime_NAME_tb.sv)
+# is new or differs from release 1.0's.
+eco-unit-tests: $(ECO_SRC)/applied.txt
+	@status=0; ran=0; \
+	for script in $(ECO_SRC)/tests/unit/run_*.sh; do \
+	  name=$$(basename $$script .sh); name=$${name#run_}; \
+	  bench=tests/unit/ime_$${name}_tb.sv; \
+	  if cmp -s $$script tests/unit/run_$$name.sh && cmp -s $(ECO_SRC)/$$bench $$bench; then continue; fi; \
+	  echo "Running $$script"; ran=$$((ran + 1)); \
+	  bash $$script || status=1; \
+	done; \
+	if [ $$ran -eq 0 ]; then echo "eco-unit-tests: no unit testbench of release 1.1 differs from release 1.0's"; exit 1; fi; \
+	exit $$status

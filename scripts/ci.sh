@@ -20,6 +20,9 @@ steps=(
   "early|flow|make early"
   "check-floorplan|flow|make check-floorplan"
   "pin-table|flow|make pin-table-check PIN_TABLE_LAYOUT=build/flow/6_place.def"
+  "eco-source||make eco-source"
+  "eco-function|eco-source|make eco-function"
+  "eco-unit-tests|eco-source|make eco-unit-tests"
 )
 for script in tests/unit/run_*.sh; do
   [ -e "$script" ] || continue

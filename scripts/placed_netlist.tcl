@@ -4,12 +4,19 @@ source flow/settings.tcl
 set netlist_dir $::env(NETLIST_DIR)
 file mkdir $netlist_dir
 
-# Read the placed design
-read_db $build_dir/6_place.odb
+# Read the placed design, or the layout that NETLIST_LAYOUT names
+set layout [expr {[info exists ::env(NETLIST_LAYOUT)] ? $::env(NETLIST_LAYOUT) : "$build_dir/6_place.odb"}]
+read_db $layout
 
 # Write the netlist as placed
-# Tap cells have no logic view, so they are left out.
-write_verilog -remove_cells $tap_cell $netlist_dir/$design.placed.v
+# Tap and filler cells have no logic view, so they are left out.
+set physical_only [list $tap_cell]
+foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }]] {
+  if {[[[ord::get_db] findMaster $master] getType] eq "CORE_SPACER"} {
+    lappend physical_only $master
+  }
+}
+write_verilog -remove_cells $physical_only $netlist_dir/$design.placed.v
 puts "Wrote $netlist_dir/$design.placed.v"
 
 # Write a copy without scan outputs
@@ -26,5 +33,5 @@ foreach bterm [$block getBTerms] {
 if {$removed != $scan_chains} {
   error "expected $scan_chains scan outputs, found $removed"
 }
-write_verilog -remove_cells $tap_cell $netlist_dir/$design.v
+write_verilog -remove_cells $physical_only $netlist_dir/$design.v
 puts "Wrote $netlist_dir/$design.v without its $removed scan outputs"

@@ -159,3 +159,49 @@ Building the slice with one round unit per direction changed the architecture, s
      - passed; 24 forced claims refused port 0 at each size with no data error
 
 The cases that held: an isolated read reaches at most 44 cycles with beat 1 delayed by 0 to 30 cycles, and the block order through the unit (0, 2, 1, 3) adds nothing. A tweak is never missing when read data arrives, since the media read is issued in the cycle its T0 is stored. No request waits without bound: a tweak waits only behind writes already queued for the encrypt unit (at most about 380 cycles, 176 measured), a write block at most 35 cycles, and a read no longer than its tweak. Partial writes mixed with reads kept their data, order and tag reuse over 900 mixed requests. From either end of the south edge to a unit on the centre line is about 112 um, some 115 to 130 ps of wire at the slow corner, and every bus beat lands in a port register first, so no path runs from a port through a lane multiplexer into a unit in one cycle (run r7's placed lane paths have 131 ps or more).
+
+Release 1.1: clearing the counters
+----------------------------------
+
+The change of release 1.1 was reviewed the same way, from the requirements, the interface specification and the RTL patch alone, by working clears through the patch cycle by cycle against events, both resets, commands and the crossing, with directed and random simulations of the patched RTL. No fault was found in the logic. The rows below are the faults found in the specification's text and one older behaviour that the new text first described wrongly. A is the ``cfg_clk`` edge at which the later of a write's address and data is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 14 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 22
+     - Read, log and clear loses events. HOST_FRAMING_COUNT is 5, a clear is accepted at A, a read at A+2 returns 5, a misframed write is counted at A+2 and the clear at A+3 wipes it: six events, five logged.
+     - medium
+     - None in the design: the change asked for is a clear, and a clear wipes what came before its edge. The specification now states the window (from the read's edge to the clear's edge, at least one ``clk`` edge) and gives the clear for acknowledging errors, and reads without clearing for exact counts.
+     - errors (clear in mid-traffic: a cleared counter holds exactly the events counted from the clear's edge on)
+     - passed, seeds 1 to 3 (each counter cleared in mid-traffic)
+   * - 23
+     - The text gave the count seen by reads accepted at or after the ``axil_bvalid`` edge only, and said a framing STATUS bit "stays set" where it can become set.
+     - low
+     - A read returns the count as it stood just before its edge; the STATUS bit becomes or stays set.
+     - errors (reads around the write response)
+     - passed; a read at the ``axil_bvalid`` edge and one ``cfg_clk`` edge earlier in 8 cases
+   * - 24
+     - The clear's edge was stated through ``axil_bvalid`` and "with no wait on the write channel", and the ``cfg_rst_n`` case referred to an edge that an abandoned clear never reaches.
+     - low
+     - The clear's edge is A+3 ``clk`` cycles, with ``axil_bvalid`` one cycle later, and the reset cases refer to it.
+     - errors (event swept across the clear's edge)
+     - passed; event one edge before, at, one and two edges after the clear, mapped and rejected writes
+   * - 25
+     - After ``cfg_rst_n`` abandons a clear, a read cannot tell a cleared counter with later events from an untouched one.
+     - low
+     - The specification tells software to write the counter again once the port is back.
+     - reset_cfg (clears around ``cfg_rst_n``)
+     - passed; ``cfg_rst_n`` falling at 10 offsets, counter cleared or untouched
+   * - 26
+     - Release 1.0 behaviour: the AXI4-Lite readys are registered, so a write handshake can complete at the edge at which the synchronized ``cfg_rst`` first acts. The transfer is then dropped without a response, which the new text ("the port accepts no write") did not allow for.
+     - low
+     - No RTL change, since release 1.1 changes only the clear. The specification states the case. Whether the host and media ports behave alike was not checked.
+     - not tested at the top level; seen in the review's directed simulation
+     - open

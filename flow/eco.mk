@@ -202,3 +202,12 @@ eco-unit-tests: $(ECO_SRC)/applied.txt
 	done; \
 	if [ $$ran -eq 0 ]; then echo "eco-unit-tests: no unit testbench of release 1.1 differs from release 1.0's"; exit 1; fi; \
 	exit $$status
+
+# Small picture of the release 1.1 layout for the README
+.PHONY: picture-eco
+picture-eco: $(ECO_FINAL)/ruhr_ime.def scripts/layout_picture.py
+	@mkdir -p doc/images $(ECO_BUILD)/reports
+	python3 scripts/layout_picture.py $(ECO_FINAL)/ruhr_ime.def doc/images/layout.png \
+	  --report $(ECO_BUILD)/reports/picture_units.rpt > $(ECO_BUILD)/logs/picture.log 2>&1 \
+	  || { tail -n 5 $(ECO_BUILD)/logs/picture.log; exit 1; }
+	@grep -E "^(Assigned|Other|Wrote)" $(ECO_BUILD)/logs/picture.log

@@ -5,18 +5,22 @@
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_BASE_FILES := $(sort $(wildcard rtl/*.sv rtl/*.vlt rtl/macros/*.sv tests/*.sv tests/*.f tests/unit/* tests/cases/* tests/scan/* tests/xprop/*))
+ECO_BASE_FILES := $(sort $(wildcard rtl/*.sv rtl/*.vlt rtl/macros/*.sv tests/*.sv tests/*.f tests/unit/* tests/cases/* tests/scan/* tests/xprop/* tools/*.sh))
 
 .PHONY: eco-source
 
 # Patched copy of the sources
+# The unit testbenches run from the copy, so it takes their simulator
+# scripts from tools/ as well.
 $(ECO_BUILD)/stamps/source.sha: FORCE
 	$(call stamp,$(ECO_BASE_FILES) $(ECO_PATCHES),)
 
 $(ECO_SRC)/applied.txt: $(ECO_BUILD)/stamps/source.sha
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)/tools
 	@cp -r rtl tests $(ECO_SRC)/
+	@cp tools/*.sh $(ECO_SRC)/tools/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "Applying $$patch to $(ECO_SRC)"; \
 	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch > /dev/null \

@@ -87,12 +87,37 @@ Own checks
 
 Before ``make handoff`` replaces ``build/handoff``, it reads every view back in a fresh session, and you can run the same read-backs on any folder with ``make handoff-check HANDOFF_DIR=FOLDER``. Each read-back was seen to fail on a damaged copy. A LEF cut off after 4,904 lines stopped with a parse error. A slow-corner Liberty without its cell was read as empty. A netlist in which one hold buffer names a missing master did not link, so the SPEF and SDC read-backs, which link it, failed too. A SPEF without one net read in, but the net stayed unannotated and the check failed. An SDC with a misspelt port stopped at the unmatched name. A GDS cut off at 50 MB did not read, and a folder without the TT Liberty failed as incomplete. The SDC text check failed on ``constraints/func.sdc``, which sources the installed helper, and the pin-table check failed when one south pin was moved by 48 nm. The Liberty read-back allows the two constant response bits as untimed outputs by their count, not their names, and the SPEF read-back passes over drivers with no load (full-adder CON outputs and unused SRAM read bits).
 
+Release 1.1
+-----------
+
+Release 1.1's testbench is release 1.0's with the patch ``eco/counter_clear_tests.patch``, which ``make eco-source`` applies in ``build/eco/src``. It was written from the interface specification (Clearing the counters). It keeps the twelve runs and adds these checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Added checks
+   * - errors
+     - VERSION reads 0x0001_0001. Each counter is cleared in mid-traffic while the others count: the answer is OKAY, the clear lands three ``clk`` cycles after the later of address and data and ``axil_bvalid`` one cycle later, the counter then holds exactly the later events, and the STATUS bit follows. A misframed write is counted one edge before, at, one and two edges after the clear's edge, for mapped and rejected writes, with a read at the ``axil_bvalid`` edge or one ``cfg_clk`` edge before it. A partial-strobe write to each counter is answered SLVERR and changes nothing.
+   * - reset_core
+     - A counter write while ``rst_n`` is held and in the first cycle after it rises is answered SLVERR. ``rst_n`` falls at 12 offsets around a clear: the answer is SLVERR or an OKAY on time, and the counters read 0 afterwards.
+   * - reset_cfg
+     - With traffic running, a counter write while ``cfg_rst_n`` is held is not taken and the counter goes on counting, a clear in the first cycle after the release works, and with ``cfg_rst_n`` falling at 10 offsets around a clear the counter is either cleared at the clear's edge or untouched.
+   * - reset_both
+     - The same writes while both resets are held and after, and both resets falling at 6 offsets around a clear.
+
+The status unit's testbench (``tests/unit/ime_status_tb.sv``, run by ``make eco-unit-tests``) drives the unit directly against a reference model, 187 checks in each simulator: an event one edge before, at and after a clear for each counter, clears at and into saturation, a request held for several cycles that clears once, the acknowledge handshake at the port's rate, random events and clears, and a reset at the clear's edge. An assertion checks that a new request never rises while the last acknowledge is high. The key table's unit testbench follows the 1.1 ports and treats a counter write as a clear.
+
+Every added check failed on release 1.0's RTL or on a broken copy of the patched RTL (clear winning over an event at its edge, a clear applied twice or a cycle late, a clear of the wrong counter, a partial strobe that clears, an answer in reset or two cycles late, a clear replayed after ``cfg_rst_n``, readys not reset, a sticky STATUS bit, and a late or missing acknowledge in the unit). Three guards of the bench itself and the both-resets sweep were never seen failing, because no change of the RTL reaches them; the sweep checks only that a clear's answer is legal and the counters are 0. The ``cfg_rst_n`` sweep never met the dropped handshake at the edge where the synchronized reset first acts (design review, row 26).
+
+On the patched RTL the twelve runs cover 99.47% of the lines and 99.06% of the branches (run e2). The one new branch not covered is the AXI4-Lite port waiting in its clear state with CORE_READY high and no acknowledge, which the status unit never leaves unanswered. Sign-off's mutant check caught 28 of 30 and 20 of 20, and the two survivors are release 1.0's (Known gaps); no drawn mutant fell on the new lines, which the broken copies above cover. Same-edge behaviour of the four counters other than HOST_FRAMING_COUNT is checked in the unit testbench only, since the specification gives an idle-slice counting edge for that counter alone. The unchanged unit testbenches of the round units and the core also pass on the patched copy, by hand (``bash build/eco/src/tests/unit/run_core.sh`` and ``run_aes_unit.sh``); CI runs only the unit testbenches that the patches add or change.
+
 Known gaps
 ----------
 
 * Two mutants of sign-off's draw survive, and no test can catch either at one round unit. Mutant 11 inverts bit 2 of the encrypt unit's round tag register; the tag passes that register ten times, once per round, so the inversion cancels. Mutant 21 forces bit 1 of the read return's load mask in its last-load compare; with one decrypt unit block 1 always loads before block 3, so the compare never sees the difference. Sign-off's prover decides neither in time.
 * At ROUND_UNITS = 3 the core testbench measures 11.84 cycles per line in steady state against the scaled bound of 10.67, because the front end and the write buffer then set the rate. ``ROUND_UNITS=3 bash tests/unit/run_core.sh`` fails on it and runs outside CI. The slice is built with one unit, and sizes 1 and 2 pass.
-* The event counters' saturation at 0xFFFF is not simulated, because it needs 65,535 events.
+* The top-level testbench does not reach a counter's saturation at 0xFFFF, because it needs 65,535 events. In release 1.1 the status unit's testbench counts into saturation and clears there.
 * At one unit the top-level traffic never makes the key loader wait for the port, so the bounded wait is shown by the key table unit test and by the core testbench, which forces the loader's claim. The read return's second tracker read, which guards against a write encryption reading the tracker in the cycle of a refusal, met that case 0 to 3 times a run and is not checked on its own.
 * After traffic, T0 values (K2 applied to line indices) remain in the tweak path's registers, where scan can read them. They are not keys, and the architecture asks only that keys leave the flip-flops.
 * A key that is staged but never loaded stays in the staging registers until ``cfg_rst_n``. The rule to apply both resets before scan covers it.

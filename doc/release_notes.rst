@@ -1,6 +1,49 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of Ruhr-IME is release 1.0 with one functional change, made as an ECO on release 1.0's signed-off layout. Its commit is named in the run record Release 1.1 after the release runs. VERSION reads 0x0001_0001.
+
+* A write to UNKNOWN_TAG_COUNT, UNMAPPED_COUNT, INVALID_SLOT_COUNT, HOST_FRAMING_COUNT or MEDIA_FRAMING_COUNT (0x050 to 0x060) clears that counter and is answered OKAY, so firmware can acknowledge a framing error, an unmapped request or an unknown tag, and restart a saturated counter, without ``rst_n``. STATUS bits 2 and 3 fall with their counters. The clear lands three ``clk`` cycles after the write's address and data are accepted, an event at the same edge is counted after it, and the specification states what a clear does around each reset (Ruhr-IME interface specification, Clearing the counters).
+* Nothing else changes behaviour. A clear wipes the events counted between a read and the clear, so a read-then-clear log can miss events; read without clearing for exact counts.
+
+The ECO added 153 cells and removed 55, moved and resized none, and rerouted 483 nets, against targets of 306, 55, 0, 0 and 640 derived from the patch. Ports, pins, pin order, outline, placement of every kept cell and the clock tree are unchanged, which sign-off's frozen check confirms against release 1.0's layout. The seven new flops are on the scan chains. The LEF and the pin table are equal to release 1.0's, so the chip's floorplan and the line switch's pin order need no change; the GDS, netlist, SPEF and Liberty views are new (``make handoff-eco``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.1 (e3)
+   * - Setup at SS, 900 MHz
+     - 0 ps
+     - +39.1 ps (round-unit loops +62.3 ps)
+   * - Hold at FF
+     - 0 ps
+     - +8.5 ps
+   * - Throughput, 2:1 mix
+     - 32 cycles per line at one unit
+     - 26.62
+   * - Read-return latency, uncontended
+     - 45 cycles at one unit
+     - 44
+   * - Static IR drop
+     - 3% per rail
+     - 1.08% VDD, 1.47% VSS
+   * - SLVT share
+     - 25%
+     - 2.5%
+   * - Die area
+     - 27,800 um2
+     - 27,429.8 um2
+   * - Power at the workload, TT
+     - none
+     - 35.5 mW
+
+Known gaps and open items of release 1.0 stand unchanged. In addition, an AXI4-Lite write handshake at the edge where the port's synchronized reset first acts is dropped without a response, as in release 1.0; the specification now states it, and it is not tested at the top level.
+
 Release 1.0
 -----------
 

@@ -166,3 +166,62 @@ Each row is one run of the flow that decided something. Timing is at SS for setu
      - 0
      - 9,083.2
      - Release 1.0
+
+Release 1.1 ECO
+---------------
+
+Runs of the functional ECO on release 1.0's layout (record Release 1.1 ECO). Cells added, removed, moved and nets rerouted are sign-off's frozen figures against r12's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Cells added, removed, moved
+     - Nets rerouted
+     - DRC
+     - Cell area (um2)
+   * - e0
+     - before 022b2fe, by hand
+     - ECO stage to GDS; first try stopped in legalization (DPL-0033)
+     - +18.1 (flow)
+     - 0
+     - +7.9 (flow)
+     - 153, 55, 0 (flow)
+     - 293 (flow)
+     - 0 (router)
+     - not measured
+   * - e1
+     - 022b2fe
+     - sign-off without the bench: electrical failed (port buffers)
+     - +40.4
+     - 0
+     - +8.5
+     - 153, 55, 0
+     - 480
+     - 0
+     - 9,092.1
+   * - e2
+     - 1bea263
+     - whole sign-off: all but record passed
+     - +39.1
+     - 0
+     - +8.5
+     - 153, 55, 0
+     - 483
+     - 0
+     - 9,092.6
+   * - e3
+     - 1bea263
+     - whole sign-off with --record: SIGNOFF PASS, 29 checks passed
+     - +39.1
+     - 0
+     - +8.5
+     - 153, 55, 0
+     - 483
+     - 0
+     - 9,092.6

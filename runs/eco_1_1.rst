@@ -62,8 +62,8 @@ Runs
      - FAIL on record only (no row yet); 29 checks passed
    * - e3
      - 1bea263
-     - Whole sign-off with ``--record``
-     - see below
+     - Whole sign-off with ``--record``, on e2's layout and the final testbench patch
+     - SIGNOFF PASS, 29 checks passed; figures written to ``runs/signoff.csv``
 
 e1 failed the port-buffer item: ``axil_araddr[5]`` and ``axil_araddr[6]`` fed new gates directly, because the netlist step found the port's own net equal to its buffered copy. Those loads now move behind the released port buffers. The floorplan check on e1's layout found the seven new flops plain and off the chains (``FAIL u_axil_port.clear_req$_DFFE_PP_ is a plain flop``); they are now scan flops on the chains as described above. The clock measurement counted only scan flops and failed on the plain ones (``clk reaches 11645 of 11644 registers``); it now counts every flop. The floorplan check also failed on routed wires, which it had never been given (``Invalid method`` on a wire); it now reads them with the wire decoder.
 
@@ -78,6 +78,19 @@ e2's sign-off lines:
    PASS  mutants      2 of 2 items passed, 1230 s
    FAIL  record       ... runs/signoff.csv has no row for ruhr_ime_eco: run once with --record
    SIGNOFF FAIL ruhr_ime_eco (not signed off): 29 passed; failed: record
+
+e3's sign-off lines:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 221 s
+   PASS  bench        16 of 16 items passed, 476 s
+   PASS  coverage     3 of 3 items passed, 686 s
+   PASS  mutants      2 of 2 items passed, 1158 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_line=26.62 bench_read_latency_cycles=44 synth_cells=46217
+     cell_area_um2=9092.6 power_mw=35.513 setup_slack_ns=0.039073 hold_slack_ns=0.008467
+   SIGNOFF PASS ruhr_ime_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Before and after
 ----------------

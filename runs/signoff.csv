@@ -17,3 +17,21 @@ ruhr_ime,setup_slack_ns,0.049776
 ruhr_ime,synth_cells,46243
 ruhr_ime,timed_endpoints,51771
 ruhr_ime,wire_length_um,552786
+ruhr_ime_eco,bench_cycles_per_line,26.62
+ruhr_ime_eco,bench_read_latency_cycles,44
+ruhr_ime_eco,bench_round_units,1
+ruhr_ime_eco,cell_area_um2,9092.63
+ruhr_ime_eco,core_area_um2,26002.6
+ruhr_ime_eco,cycles_per_line_at_two_units,13.31
+ruhr_ime_eco,die_area_um2,27429.8
+ruhr_ime_eco,excepted_endpoints,8
+ruhr_ime_eco,exceptions,6
+ruhr_ime_eco,hold_slack_ns,0.008467
+ruhr_ime_eco,max_delays_ns,11.111
+ruhr_ime_eco,period_ns,1.111
+ruhr_ime_eco,power_mw,35.5129
+ruhr_ime_eco,read_latency_less_single_unit_allowance,24
+ruhr_ime_eco,setup_slack_ns,0.039073
+ruhr_ime_eco,synth_cells,46217
+ruhr_ime_eco,timed_endpoints,51799
+ruhr_ime_eco,wire_length_um,554339

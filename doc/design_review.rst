@@ -205,3 +205,6 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - No RTL change, since release 1.1 changes only the clear. The specification states the case. Whether the host and media ports behave alike was not checked.
      - not tested at the top level; seen in the review's directed simulation
      - open
+
+The cases that held in release 1.1: with no event the clear landed at A+3 and ``axil_bvalid`` rose at A+4 with OKAY, in every directed run and in about 25,000 random clears. An event from three edges before to three after the clear, at both phases of ``clk`` against ``cfg_clk`` and from saturation, left the counter at 1 exactly when it came at or after the clear's edge. ``rst_n`` acting up to the clear's edge gave SLVERR and no clear, and acting after it gave OKAY; the counters were 0 afterwards in every case. ``cfg_rst_n`` left a clear either done at A+3 or undone, never late or twice. The request stays high for exactly two ``clk`` edges, so it cannot outlast a reset. A clear behind LOAD_KEYS waited for the command's response, and one after a LOAD_KEYS that ``cfg_rst_n`` abandoned worked. Clears of one counter land 10 ``clk`` cycles apart at the port's rate, and clears of two counters both apply. Every partial strobe was answered SLVERR and changed nothing.
+

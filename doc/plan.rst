@@ -258,7 +258,7 @@ Clocks
      - 2222 ps
      - AXI4-Lite port and staging registers
 
-``cfg_clk`` is divided from ``clk``'s source outside the slice, and its rising edges meet every second rising edge of ``clk`` at the ports. The two are timed together as one synchronous pair, so no crossing between them needs a synchronizer, but every event must survive the 2:1 ratio. A ``cfg_clk`` command is held as a level and acted on once, at its rising edge, in the ``clk`` domain, and acknowledged by a level. Counters and events stay in the ``clk`` domain, and ``cfg_clk`` reads them as levels.
+``cfg_clk`` is divided from ``clk``'s source outside the slice, and its rising edges meet every second rising edge of ``clk`` at the ports. The two are timed together as one synchronous pair, so no crossing between them needs a synchronizer, but every event must survive the 2:1 ratio. A ``cfg_clk`` command is held as a level and acted on once, at its rising edge, in the ``clk`` domain, and acknowledged by a level. Counters and events stay in the ``clk`` domain, and ``cfg_clk`` reads them as levels. Release 1.1's counter clear crosses the same way: the AXI4-Lite port holds a request and a one-hot counter select as levels, the status unit clears at the first ``clk`` edge that sees the request and raises an acknowledge that follows the request, and the port answers at the next ``cfg_clk`` edge. Its paths are timed like the commands', one ``clk`` cycle in each direction, and need no timing exception.
 
 The clock tree is built for the registers alone, from LVT buffers (BUFx4, BUFx8 and BUFx12 under a BUFx16f root) with a skew bound of 25 ps, because without a bound the tree builder spends skew on timing. Clock wires are estimated on M5, which carries the trunks, and clock nets route on M4 to M7.
 

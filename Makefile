@@ -52,7 +52,7 @@ help:
 	@echo "  make pin-table        regenerate pins/ruhr_ime_pin_table.csv"
 	@echo "  make pin-table-check  committed pin table against the layout's pins"
 	@echo "  make added-cells      cells added after placement, by class"
-	@echo "  make picture          the README's floorplan picture"
+	@echo "  make picture          release 1.0's floorplan picture (doc/images/layout.png)"
 	@echo ""
 	@echo "Release 1.1 (the ECO on release 1.0's layout, in build/eco):"
 	@echo "  make eco-source       patched copy of rtl/ and tests/ in build/eco/src"

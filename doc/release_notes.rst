@@ -4,7 +4,7 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 of Ruhr-IME is release 1.0 with one functional change, made as an ECO on release 1.0's signed-off layout. Its commit is named in the run record Release 1.1 after the release runs. VERSION reads 0x0001_0001.
+Release 1.1 of Ruhr-IME is release 1.0 with one functional change, made as an ECO on release 1.0's signed-off layout. It is commit 6fadc78. From a clean checkout of it, ``make signoff`` (r15) and ``signoff run --release`` on each configuration (r16, r17) gave SIGNOFF PASS on both releases with the same figures, and every own check passed. VERSION reads 0x0001_0001.
 
 * A write to UNKNOWN_TAG_COUNT, UNMAPPED_COUNT, INVALID_SLOT_COUNT, HOST_FRAMING_COUNT or MEDIA_FRAMING_COUNT (0x050 to 0x060) clears that counter and is answered OKAY, so firmware can acknowledge a framing error, an unmapped request or an unknown tag, and restart a saturated counter, without ``rst_n``. STATUS bits 2 and 3 fall with their counters. The clear lands three ``clk`` cycles after the write's address and data are accepted, an event at the same edge is counted after it, and the specification states what a clear does around each reset (Ruhr-IME interface specification, Clearing the counters).
 * Nothing else changes behaviour. A clear wipes the events counted between a read and the clear, so a read-then-clear log can miss events; read without clearing for exact counts.

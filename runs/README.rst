@@ -170,7 +170,7 @@ Each row is one run of the flow that decided something. Timing is at SS for setu
 Release 1.1 ECO
 ---------------
 
-Runs of the functional ECO on release 1.0's layout (record Release 1.1 ECO). Cells added, removed, moved and nets rerouted are sign-off's frozen figures against r12's layout.
+Runs of the functional ECO on release 1.0's layout (record Release 1.1 ECO), and the release runs r15 to r17 (record Release 1.1). Cells added, removed, moved and nets rerouted are sign-off's frozen figures against r12's layout. Where a row covers both releases, release 1.0's figure is in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +225,34 @@ Runs of the functional ECO on release 1.0's layout (record Release 1.1 ECO). Cel
      - 483
      - 0
      - 9,092.6
+   * - r15
+     - 6fadc78 (release 1.1)
+     - clean-checkout ``make signoff`` of both releases: SIGNOFF PASS on each, own checks passed
+     - +39.1 (1.0: +49.8)
+     - 0
+     - +8.5
+     - 153, 55, 0
+     - 483
+     - 0
+     - 9,092.6 (1.0: 9,083.2)
+   * - r16
+     - 6fadc78 (release 1.1)
+     - ``signoff run signoff/ruhr_ime.toml --release`` on r15's build: SIGNOFF PASS
+     - +49.8
+     - 0
+     - +8.5
+     - none
+     - none
+     - 0
+     - 9,083.2
+   * - r17
+     - 6fadc78 (release 1.1)
+     - ``signoff run signoff/ruhr_ime_eco.toml --release`` on r15's build: SIGNOFF PASS
+     - +39.1
+     - 0
+     - +8.5
+     - 153, 55, 0
+     - 483
+     - 0
+     - 9,092.6
+

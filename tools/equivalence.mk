@@ -2,9 +2,10 @@
 
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs one level down.
-# The placed layout of the flow and the RTL, unless EQ_NAME, EQ_LAYOUT,
-# EQ_RTL, EQ_STAGES and EQ_SYNTH_STAMP name another pair (release 1.1's).
-EQ_NAME ?= eqcheck
+# The placed layout of the flow and the RTL, unless EQ_RELEASE, EQ_LAYOUT,
+# EQ_RTL, EQ_STAGES and EQ_SYNTH_STAMP name another pair (a later release's,
+# in a folder of its own).
+EQ_NAME := eqcheck$(if $(EQ_RELEASE),_$(EQ_RELEASE))
 EQ_LAYOUT ?= $(BUILD)/6_place.odb
 EQ_RTL ?= $(RTL_SOURCES)
 EQ_STAGES ?= $(BUILD)/synth/stages

@@ -141,7 +141,7 @@ handoff-eco: $(ECO_FINAL)/ruhr_ime.gds $(ECO_BUILD)/views/ruhr_ime.lef $(VIEWS)/
 # Equivalence of the ECO layout's netlist with the patched RTL
 .PHONY: equivalence-eco own-checks-eco signoff-eco
 equivalence-eco: $(ECO_FINAL)/ruhr_ime.def
-	@$(MAKE) --no-print-directory equivalence EQ_NAME=eqcheck_eco EQ_LAYOUT=$(ECO_FINAL)/ruhr_ime.odb \
+	@$(MAKE) --no-print-directory equivalence EQ_RELEASE=eco EQ_LAYOUT=$(ECO_FINAL)/ruhr_ime.odb \
 	  EQ_RTL="$(ECO_RTL_SOURCES)" EQ_STAGES=$(ECO_BUILD)/synth/stages EQ_SYNTH_STAMP=$(ECO_BUILD)/stamps/synth.sha
 
 # The project's own checks on the ECO layout

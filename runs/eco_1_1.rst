@@ -10,7 +10,7 @@ How the ECO is built
 
 1. Synthesis of the patched RTL with release 1.0's synthesis script (``build/eco/synth``).
 2. The patched netlist gets release 1.0's scan flops by the release 1.0 scan swap script, and is stitched into release 1.0's 16 chains in their released order. The seven flops that the patch adds join a chain of their own clock behind a flop of their own module, never at a chain's head or tail, so every scan buffer stays. The patched netlist's gates are renamed apart, since synthesis numbers gates afresh and reused names would pair unrelated cells.
-3. The layout tool takes this netlist into 1.0's routed database and keeps every cell that still serves, so only the changed registers' fan-in cones come in (laypnr's own command, see ``tools/README.rst``). New loads on an input port's net move behind that port's released buffer. Every 1.0 cell is locked while the legalizer puts the new cells in free sites. Only the changed nets are routed; 1.0's cells are kept from sizing and removal during the routed repair. Then the layout is filled, checked, extracted and streamed to GDS.
+3. The layout tool takes this netlist into 1.0's routed database and keeps every cell that still serves, so only the changed registers' fan-in cones come in (a command of the layout tool's own, named in ``tools/README.rst``). New loads on an input port's net move behind that port's released buffer. Every 1.0 cell is locked while the legalizer puts the new cells in free sites. Only the changed nets are routed; 1.0's cells are kept from sizing and removal during the routed repair. Then the layout is filled, checked, extracted and streamed to GDS.
 
 The base has no spare cells, so this is an all-layer ECO: the new cells take free sites in the rows, and their nets are routed on any signal layer.
 

@@ -30,7 +30,7 @@ Run r15 was ``make signoff``. It rebuilt release 1.0 from synthesis to GDS, view
    3 passed, 0 failed         (four-state reset check, patched RTL)
    check_floorplan: all passed
    pins/ruhr_ime_pin_table.csv matches the pins of build/eco/final/ruhr_ime.def
-   eqcheck: PASS              (ECO netlist against the patched RTL)
+   equivalence: PASS          (ECO netlist against the patched RTL; the checker's own line is named in tools/README.rst)
 
 The clock measurements passed at SS, TT and FF in both modes on both layouts, and the cell report gave 55,344 cells with an SLVT share of 2.5% and a utilization of 60.0% on the ECO layout.
 

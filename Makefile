@@ -63,6 +63,7 @@ help:
 	@echo "  make eco-frozen       regenerate signoff/ruhr_ime_eco_frozen.toml from the ECO's change list"
 	@echo "  make eco-function     sign-off's function checks on the patched copy (as in CI)"
 	@echo "  make eco-unit-tests   the unit testbenches that the patches add or change"
+	@echo "  make reset-edge       transfers at the edge where each synchronized reset first acts"
 	@echo "  make picture-eco      the README's picture from the ECO layout"
 
 flow: place image check-floorplan

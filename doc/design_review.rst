@@ -200,11 +200,11 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - reset_cfg (clears around ``cfg_rst_n``)
      - passed; ``cfg_rst_n`` falling at 10 offsets, counter cleared or untouched
    * - 26
-     - Release 1.0 behaviour: the AXI4-Lite readys are registered, so a write handshake can complete at the edge at which the synchronized ``cfg_rst`` first acts. The transfer is then dropped without a response, which the new text ("the port accepts no write") did not allow for.
+     - Release 1.0 behaviour: the AXI4-Lite readys are registered, so a write handshake can complete at the edge at which the synchronized ``cfg_rst`` first acts. The transfer is then dropped without a response, which the new text ("the port accepts no write") did not allow for. The host and media ports behave alike under ``rst_n``: ``host_req``, ``host_wdata`` and ``media_rdata`` accept a transfer at the acting edge (and at the two edges before it) and drop it with the lines in flight, and ``host_rdata``, ``media_req`` and ``media_wdata`` can complete a handshake at the acting edge, after which the rest of the line is lost.
      - low
-     - No RTL change, since release 1.1 changes only the clear. The specification states the case. Whether the host and media ports behave alike was not checked.
-     - not tested at the top level; seen in the review's directed simulation
-     - open
+     - No RTL change, since the function is locked in releases 1.1 and 1.2. The specification (interface specification, Reset behaviour) states every case. A port that accepts and then drops a transfer stays open for a later functional release.
+     - reset-edge (``make reset-edge``, a directed simulation outside the locked testbench): each reset alone, an offer at two, one and zero edges before the acting edge and one and two after, at two reset phases, on each of the six buses and each AXI4-Lite channel
+     - open; 240 cases, 0 failed, 34 observations of the behaviour above
 
 The cases that held in release 1.1: with no event the clear landed at A+3 and ``axil_bvalid`` rose at A+4 with OKAY, in every directed run and in about 25,000 random clears. An event from three edges before to three after the clear, at both phases of ``clk`` against ``cfg_clk`` and from saturation, left the counter at 1 exactly when it came at or after the clear's edge. ``rst_n`` acting up to the clear's edge gave SLVERR and no clear, and acting after it gave OKAY; the counters were 0 afterwards in every case. ``cfg_rst_n`` left a clear either done at A+3 or undone, never late or twice. The request stays high for exactly two ``clk`` edges, so it cannot outlast a reset. A clear behind LOAD_KEYS waited for the command's response, and one after a LOAD_KEYS that ``cfg_rst_n`` abandoned worked. Clears of one counter land 10 ``clk`` cycles apart at the port's rate, and clears of two counters both apply. Every partial strobe was answered SLVERR and changed nothing.
 

@@ -391,7 +391,9 @@ Reset behaviour
    * - Both
      - As both rows above.
 
-No port accepts a transfer while the logic behind it is in reset. The host and media readys and valids fall within five rising edges of ``clk`` after ``rst_n`` falls, and stay low until the wipe is done. The AXI4-Lite readys and valids fall within five rising edges of ``cfg_clk`` after ``cfg_rst_n`` falls, and stay low until the synchronized reset is released. The AXI4-Lite readys are registered, so a handshake can still complete at the edge at which the synchronized reset first acts. Such a transfer is dropped without a response.
+No port accepts a transfer while the logic behind it is in reset. The host and media readys and valids fall within five rising edges of ``clk`` after ``rst_n`` falls, and stay low until the wipe is done. The AXI4-Lite readys and valids fall within five rising edges of ``cfg_clk`` after ``cfg_rst_n`` falls, and stay low until the synchronized reset is released. The AXI4-Lite readys are registered, so a handshake can still complete at the edge at which the synchronized reset first acts. Such a transfer is dropped without a response. A write address or data handshake one ``cfg_clk`` edge before that edge is dropped the same way; a write response or read data handshake at that edge completes.
+
+The host and media readys are registered too. Under ``rst_n`` the synchronized reset first acts at the third rising edge of ``clk`` after the first edge that samples ``rst_n`` low, and the readys are low from the edge after it. A ``host_req``, ``host_wdata`` or ``media_rdata`` transfer whose handshake completes at that edge, or at one of the two edges before it, is accepted and then lost with the lines in flight. A ``host_rdata``, ``media_req`` or ``media_wdata`` handshake can complete at that edge, and the rest of its line is lost. ``cfg_rst_n`` alone leaves the six buses untouched, and ``rst_n`` alone leaves the AXI4-Lite channels untouched. A later functional release may hold the readys low from the first edge that samples the reset.
 
 ``rst_n`` must also reset the line switch's and the media scheduler's ports that face the slice. Media tags and half-sent lines cannot be recovered from one side alone, so a return that was in flight when ``rst_n`` fell must not arrive afterwards.
 

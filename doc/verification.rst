@@ -110,6 +110,8 @@ The status unit's testbench (``tests/unit/ime_status_tb.sv``, run by ``make eco-
 
 Every added check failed on release 1.0's RTL or on a broken copy of the patched RTL (clear winning over an event at its edge, a clear applied twice or a cycle late, a clear of the wrong counter, a partial strobe that clears, an answer in reset or two cycles late, a clear replayed after ``cfg_rst_n``, readys not reset, a sticky STATUS bit, and a late or missing acknowledge in the unit). Three guards of the bench itself and the both-resets sweep were never seen failing, because no change of the RTL reaches them; the sweep checks only that a clear's answer is legal and the counters are 0. The ``cfg_rst_n`` sweep never met the dropped handshake at the edge where the synchronized reset first acts (design review, row 26).
 
+The reset-edge test (``tests/directed/reset_edge_tb.sv``, run by ``make reset-edge`` and in CI) stands outside the locked testbench and simulates release 1.1's RTL. For each reset alone it offers one transfer on each of the six buses and each AXI4-Lite channel at two, one and zero edges before the edge where the synchronized reset first acts and one and two edges after it, at two phases of the reset against the clock: 240 cases. A case fails if the reset acts at another edge than planned, if a bus of the reset's domain completes a transfer after that edge, if the other domain's transfer does not complete, or if a configuration transfer gets no or more than one response where one is due, or a response where the reset drops it. Where the slice accepts a transfer at the acting edge and drops it, or completes one at that edge, the case passes with an observation: 34 such cases, listed in design review row 26, which stays open. The test failed on three broken copies of the RTL (host ready falling one edge late, the read address channel beating ``cfg_rst_n``, the beat-pair buffer's ready not reset), and passed on the RTL in about 1 s.
+
 On the patched RTL the twelve runs cover 99.47% of the lines and 99.06% of the branches (run e2). The one new branch not covered is the AXI4-Lite port waiting in its clear state with CORE_READY high and no acknowledge, which the status unit never leaves unanswered. Sign-off's mutant check caught 28 of 30 and 20 of 20, and the two survivors are release 1.0's (Known gaps); no drawn mutant fell on the new lines, which the broken copies above cover. Same-edge behaviour of the four counters other than HOST_FRAMING_COUNT is checked in the unit testbench only, since the specification gives an idle-slice counting edge for that counter alone. The unchanged unit testbenches of the round units and the core also pass on the patched copy, by hand (``bash build/eco/src/tests/unit/run_core.sh`` and ``run_aes_unit.sh``); CI runs only the unit testbenches that the patches add or change.
 
 Known gaps

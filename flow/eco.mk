@@ -207,6 +207,13 @@ eco-unit-tests: $(ECO_SRC)/applied.txt
 	if [ $$ran -eq 0 ]; then echo "eco-unit-tests: no unit testbench of release 1.1 differs from release 1.0's"; exit 1; fi; \
 	exit $$status
 
+# Transfers offered at the edge where a synchronized reset first acts
+# A directed simulation of release 1.1's RTL outside the locked testbench:
+# each reset alone, each of the six buses and each AXI4-Lite channel.
+.PHONY: reset-edge
+reset-edge: $(ECO_SRC)/applied.txt
+	@RESET_EDGE_WORK_DIR=$(CURDIR)/$(ECO_BUILD)/reset_edge bash tests/directed/run_reset_edge.sh --rtl $(ECO_SRC)/rtl
+
 # Small picture of the release 1.1 layout for the README
 .PHONY: picture-eco
 picture-eco: $(ECO_FINAL)/ruhr_ime.def scripts/layout_picture.py

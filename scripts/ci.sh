@@ -23,6 +23,7 @@ steps=(
   "eco-source||make eco-source"
   "eco-function|eco-source|make eco-function"
   "eco-unit-tests|eco-source|make eco-unit-tests"
+  "reset-edge|eco-source|make reset-edge"
 )
 for script in tests/unit/run_*.sh; do
   [ -e "$script" ] || continue

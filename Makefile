@@ -46,7 +46,7 @@ help:
 	@echo ""
 	@echo "Back end and hand-off:"
 	@echo "  make layout           the flow to GDS, views and clock measurements"
-	@echo "  make signoff          both releases: layouts, sign-off runs and own checks"
+	@echo "  make signoff          every release: layouts, sign-off runs and own checks"
 	@echo "  make handoff          hand-off views in $(BUILD)/handoff, each read back"
 	@echo "  make handoff-check    read-backs of the views in HANDOFF_DIR"
 	@echo "  make pin-table        regenerate pins/ruhr_ime_pin_table.csv"
@@ -64,7 +64,17 @@ help:
 	@echo "  make eco-function     sign-off's function checks on the patched copy (as in CI)"
 	@echo "  make eco-unit-tests   the unit testbenches that the patches add or change"
 	@echo "  make reset-edge       transfers at the edge where each synchronized reset first acts"
-	@echo "  make picture-eco      the README's picture from the ECO layout"
+	@echo "  make picture-eco      release 1.1's picture from the ECO layout"
+	@echo ""
+	@echo "Release 1.2 (the threshold swap on release 1.1's layout, in build/leakage):"
+	@echo "  make leakage-census   release 1.1's cells by class and flavour, leakage and slack"
+	@echo "  make leakage-layout   the swap, to GDS, parasitics and clock measurements"
+	@echo "  make leakage-timing   flow timing of releases 1.1 and 1.2, a session a mode and corner"
+	@echo "  make leakage-trace    release 1.1's flow timing against sign-off's, one change at a time"
+	@echo "  make signoff-leakage  the swapped layout, its sign-off run and the own checks on it"
+	@echo "  make own-checks-leakage  the own checks on the swapped layout, equivalence included"
+	@echo "  make handoff-leakage  release 1.2's hand-off views, LEF and pin table checked against 1.0's"
+	@echo "  make picture-leakage  the README's picture from the swapped layout"
 
 flow: place image check-floorplan
 
@@ -171,6 +181,7 @@ check-floorplan: $(BUILD)/6_place.odb
 -include flow/backend.mk
 -include flow/reports.mk
 -include flow/eco.mk
+-include flow/leakage.mk
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.png $(BUILD)/power_sources.toml $(BUILD)/STATUS.txt
@@ -237,7 +248,7 @@ picture: $(FINAL)/ruhr_ime.def scripts/layout_picture.py
 # Hand-off views for chip integration
 -include flow/handoff.mk
 
-# Full sign-off of both releases: the layouts from a clean checkout, the
+# Full sign-off of every release: the layouts from a clean checkout, the
 # sign-off command on each configuration, and the project's own checks of
 # what it does not measure
 SIGNOFF_OUT := build/signoff/ruhr_ime
@@ -249,13 +260,15 @@ own-checks: layout cells-report
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-signoff: layout eco-layout
+signoff: layout eco-layout leakage-layout
 	@status=0; \
 	echo "Sign-off of release 1.0"; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	echo "Sign-off of release 1.1"; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	echo "Sign-off of release 1.2"; \
+	$(MAKE) --no-print-directory signoff-leakage || status=1; \
 	exit $$status
 
 

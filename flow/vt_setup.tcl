@@ -104,20 +104,19 @@ proc cell_classes {} {
 }
 
 # Worst setup and hold slack through a cell
-# A cell's setup slack is that of its worst output pin at the slow corner,
-# and its hold slack that of its worst pin at the fast corner. Pins that no
-# path reaches read as unconstrained.
+# A cell's setup slack is that of its worst pin at the slow corner, so that
+# a register's data inputs count, and its hold slack that of its worst
+# input at the fast corner. Pins that no path reaches read as unconstrained.
 proc cell_slacks {name} {
   set setup 1e30
   set hold 1e30
   foreach pin [get_pins -of_objects [get_cells $name]] {
     set direction [get_property $pin direction]
-    if {$direction eq "output"} {
-      set slack [get_property $pin slack_max]
-      if {$slack ne "" && $slack < $setup} {
-        set setup $slack
-      }
-    } elseif {$direction eq "input"} {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $setup} {
+      set setup $slack
+    }
+    if {$direction eq "input"} {
       set slack [get_property $pin slack_min]
       if {$slack ne "" && $slack < $hold} {
         set hold $slack
@@ -125,6 +124,15 @@ proc cell_slacks {name} {
     }
   }
   list $setup $hold
+}
+
+# Database name of a timing cell
+# The database escapes the brackets of bus and generate names, the timer
+# does not, and the swap keys its cells by the database's names. The top
+# level, which owns the ports, has no database instance.
+proc db_name {cell} {
+  set inst [sta::sta_to_db_inst $cell]
+  expr {$inst eq "NULL" ? "" : [$inst getName]}
 }
 
 # Delay of each cell on a path
@@ -141,7 +149,7 @@ proc path_cell_delays {path_end} {
       set time [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
     }
     set inst [get_cells -quiet -of_objects $pin]
-    set cell [expr {$inst eq "" ? "" : [get_full_name $inst]}]
+    set cell [expr {$inst eq "" ? "" : [db_name $inst]}]
     if {$cell ne "" && [lindex $previous 0] eq $cell && [get_property $pin direction] eq "output"} {
       lappend found $cell [expr {$time - [lindex $previous 1]}]
     }

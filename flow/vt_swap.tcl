@@ -41,15 +41,24 @@ dict for {name class} $classes {
 puts "Swap candidates: [dict size $candidates] cells outside the clock tree"
 
 # Undo swaps on failing paths
-# Each endpoint under a floor gets its worst path traced, and the cell of the
-# batch with the longest delay on it goes back. A slew or capacitance miss
-# sends back the driver of the pin that misses.
+# Each endpoint under a floor gets its worst path traced. Its capturing
+# register goes back if the batch holds it, or else the batch's cell with
+# the longest delay on the path, or else every cell of the batch that loads
+# a net of the path. A slew or capacitance miss sends back
+# the driver of the pin that misses.
 proc failing_cells {batch} {
   set found {}
   set ends [concat \
     [find_timing_paths -path_delay max -scenes SS -group_path_count 100000 -endpoint_path_count 1 -slack_max $::setup_floor] \
     [find_timing_paths -path_delay min -scenes FF -group_path_count 100000 -endpoint_path_count 1 -slack_max $::hold_floor]]
   foreach path_end $ends {
+    # A slower capturing register has a longer setup time
+    set end_cell [get_cells -quiet -of_objects [$path_end pin]]
+    if {$end_cell ne "" && [dict exists $batch [db_name $end_cell]]} {
+      dict set found [db_name $end_cell] 1
+      continue
+    }
+
     set longest ""
     set longest_delay -1e30
     foreach {name delay} [path_cell_delays $path_end] {
@@ -60,6 +69,25 @@ proc failing_cells {batch} {
     }
     if {$longest ne ""} {
       dict set found $longest 1
+      continue
+    }
+
+    # A batch cell off the path still changes the load on the nets that it
+    # shares with the path, and a swapped register changes its clock leaf's
+    # delay to the launching and capturing registers beside it.
+    set pins [[$path_end path] pins]
+    if {$end_cell ne ""} {
+      lappend pins {*}[get_pins -quiet -of_objects $end_cell -filter "is_clock == 1"]
+    }
+    foreach pin $pins {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set name [db_name [get_cells -of_objects $load]]
+        if {[dict exists $batch $name]} {
+          dict set found $name 1
+        }
+      }
     }
   }
   foreach check {max_slew max_capacitance} {
@@ -68,7 +96,7 @@ proc failing_cells {batch} {
       if {![regexp {^(\S+)\s+[-0-9.eE]+\s+[-0-9.eE]+\s+[-0-9.eE]+\s+\(VIOLATED\)} $line -> pin_name]} continue
       set net [get_nets -of_objects [get_pins $pin_name]]
       foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-        set name [get_full_name [get_cells -of_objects $driver]]
+        set name [db_name [get_cells -of_objects $driver]]
         if {[dict exists $batch $name]} {
           dict set found $name 1
         }
@@ -116,6 +144,9 @@ foreach threshold $thresholds {
   for {set round 1} {$round <= 60 && ![limits_met]} {incr round} {
     set failing [failing_cells $batch]
     if {![llength $failing]} {
+      timing_summary "Batch $batch_number, round $round"
+      report_checks -scenes SS -path_delay max -format end -group_path_count 3
+      report_checks -scenes FF -path_delay min -format end -group_path_count 3
       puts "Batch $batch_number: limits missed with no cell of the batch on a failing path; undoing the batch"
       set failing [dict keys $batch]
     }

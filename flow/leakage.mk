@@ -109,6 +109,35 @@ leakage-timing: $(LEAK_FINAL)/ruhr_ime.spef
 	  grep -h "^layout_timing" $(LEAK_BUILD)/reports/timing_$${layout}_$${mode}_$$corner.rpt | sed "s/^/$$layout /"; \
 	done; done; done
 
+# Workload activity at the slice's ports
+# The top-level testbench's workload run on release 1.1's patched RTL,
+# with the ports dumped for the flow's power report.
+WORKLOAD_WRAPPER := tests/power/workload_ports.sv
+$(LEAK_BUILD)/stamps/workload.sha: $(ECO_SRC)/applied.txt $(SIM_DIR)/fakeram_256x128.v FORCE
+	$(call leakage_stamp,$(ECO_SRC)/tests/bench.f $(WORKLOAD_WRAPPER) $(SIM_DIR)/fakeram_256x128.v tools/leakage.mk $(addprefix $(ECO_SRC)/,$(shell cat $(ECO_SRC)/tests/bench.f 2>/dev/null)),$(tool_versions))
+
+$(LEAK_BUILD)/power/workload_ports.vcd: $(LEAK_BUILD)/stamps/workload.sha
+	@mkdir -p $(@D)
+	@{ echo $(SIM_DIR)/fakeram_256x128.v; echo $(kit_cell_models); \
+	  sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/tests/bench.f; echo $(WORKLOAD_WRAPPER); } > $(LEAK_BUILD)/power/workload.f
+	@echo "Running the workload with the ports dumped, log in $(LEAK_BUILD)/power/workload.log"
+	@$(call run_workload_sim,$(LEAK_BUILD)/power/workload.f,$@) > $(LEAK_BUILD)/power/workload.log 2>&1 \
+	  || { tail -n 20 $(LEAK_BUILD)/power/workload.log; echo "workload run failed"; exit 1; }
+	@grep -q '^BENCH PASS$$' $(LEAK_BUILD)/power/workload.log || { echo "the workload run did not pass"; exit 1; }
+
+# Flow power of releases 1.1 and 1.2
+# One session for each layout and corner, on OpenROAD's parasitics and the
+# workload's port activity. Only the leakage is used.
+.PHONY: leakage-power
+leakage-power: $(LEAK_BUILD)/power/workload_ports.vcd $(LEAK_FINAL)/ruhr_ime.spef
+	@for layout in base final; do for corner in $(VIEW_CORNERS); do \
+	  folder=$(ECO_FINAL); [ $$layout = final ] && folder=$(LEAK_FINAL); \
+	  report=$(LEAK_BUILD)/power/power_$${layout}_$$corner.rpt; \
+	  $(call run_flow_power,$$folder,$(LEAK_BUILD)/$$layout/ruhr_ime.spef,$$corner) > $$report 2>&1 \
+	    || { tail -n 20 $$report; exit 1; }; \
+	  grep -h "^flow_power $$corner total" $$report | sed "s/^/$$layout /" || { echo "no total in $$report"; exit 1; }; \
+	done; done
+
 # Trace of the flow's timing against sign-off's on release 1.1's layout
 # Each setting changes one thing against the one before: release 1.1's
 # report (the layout tool's extraction, SDC before SPEF), the SPEF first,
@@ -142,8 +171,9 @@ leakage-trace: $(LEAK_BUILD)/base/ruhr_ime.spef
 	done; done
 
 # LEF and one Liberty view for each corner of the swapped layout
-$(LEAK_BUILD)/stamps/views.sha: $(LEAK_FINAL)/ruhr_ime.spef FORCE
-	$(call leakage_stamp,$(LEAK_FINAL)/ruhr_ime.def $(LEAK_FINAL)/ruhr_ime.spef flow/views.tcl $(BACKEND_COMMON),$(VIEW_CORNERS) $(tool_versions))
+# Each Liberty view carries the layout's leakage at its corner.
+$(LEAK_BUILD)/stamps/views.sha: $(LEAK_FINAL)/ruhr_ime.spef $(LEAK_BUILD)/power/workload_ports.vcd FORCE
+	$(call leakage_stamp,$(LEAK_FINAL)/ruhr_ime.def $(LEAK_FINAL)/ruhr_ime.spef $(LEAK_BUILD)/power/workload_ports.vcd flow/views.tcl tools/leakage.mk $(BACKEND_COMMON),$(VIEW_CORNERS) $(tool_versions))
 
 $(LEAK_BUILD)/views/ruhr_ime.lef: $(LEAK_BUILD)/stamps/views.sha
 	@for corner in $(VIEW_CORNERS); do \

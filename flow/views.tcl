@@ -65,6 +65,29 @@ puts -nonewline $channel $text
 close $channel
 puts "Timing model of $corner written to $views_dir/${design}_$corner.lib"
 
+# Give the model the layout's leakage
+# Only with VIEW_LEAKAGE_VCD, a dump of the slice's ports under the scope
+# VIEW_LEAKAGE_SCOPE, whose activity sets the cells' states. The figure is
+# the flow's power report at this corner, in the model's unit of 1 pW.
+if {[info exists ::env(VIEW_LEAKAGE_VCD)]} {
+  read_vcd -scope $::env(VIEW_LEAKAGE_SCOPE) $::env(VIEW_LEAKAGE_VCD)
+  set leakage [lindex [sta::design_power [sta::cmd_scene]] 2]
+  set channel [open $model r]
+  set text [read $channel]
+  close $channel
+  if {![regexp {leakage_power_unit : 1pW;} $text]} {
+    error "$model does not give leakage in pW"
+  }
+  set line [format "cell_leakage_power : %.1f;" [expr {$leakage * 1e12}]]
+  if {![regsub {(cell \("?ruhr_ime"?\) \{\s*area : [0-9.]+;)} $text "\\1\n    $line" text]} {
+    error "$model has no area line for the ruhr_ime cell"
+  }
+  set channel [open $model w]
+  puts -nonewline $channel $text
+  close $channel
+  puts [format "Leakage at %s: %.4f mW, written to the model" $corner [expr {$leakage * 1e3}]]
+}
+
 # Write the abstract once, from the slow corner's session
 if {$corner eq [lindex $view_corners 0]} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef

@@ -87,7 +87,7 @@ Signals inside the macro use M1 to M7, and M8 and M9 carry only the supply.
 Supply and power
 ----------------
 
-The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures below come from sign-off run r12, which the release runs repeated, with the activity of the testbench's workload run. Power is taken at the typical corner, sign-off's default, and the drop at that power.
+The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures below come from sign-off run r12, which the release runs repeated, with the activity of the testbench's workload run. Power is taken at the slow corner, which the locked limits set for sign-off's power analysis (SS, 0.63 V, 100 °C for the standard cells, the SRAMs at their typical-only view), and the drop at that power. The sign-off report states the corner itself: ``35.51 mW on the run test=workload, mode func, corner SS``.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,7 @@ The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures
    * - Static IR drop on VSS
      - 3% (18.9 mV)
      - 1.47% (9.2 mV)
-   * - Power with the workload (mW)
+   * - Power with the workload at SS (mW)
      -
      - 35.5
 

@@ -38,7 +38,7 @@ The ECO added 153 cells and removed 55, moved and resized none, and rerouted 483
    * - Die area
      - 27,800 um2
      - 27,429.8 um2
-   * - Power at the workload, TT
+   * - Power at the workload, SS
      - none
      - 35.5 mW
 
@@ -95,7 +95,7 @@ The figures come from run r12 on the frozen RTL's layout. From a clean checkout 
    * - Cells
      - about 50,000 placed
      - 50,967 placed, 55,246 routed
-   * - Power at the workload, TT
+   * - Power at the workload, SS
      - none
      - 35.5 mW
 

@@ -124,7 +124,7 @@ Release 1.0 is run r12; the ECO is run e2, whose layout e3 repeated.
      - at most 3%
      - 1.08%, 1.47%
      - 1.08%, 1.47%
-   * - Power at the workload, TT
+   * - Power at the workload, SS
      - none
      - 35.51 mW
      - 35.51 mW

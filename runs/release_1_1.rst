@@ -77,7 +77,7 @@ Each figure of the README's table came out as the README gives it, from e3 for r
      - 26.62, 44
      - 26.62, 44
      - 26.62, 44
-   * - Power at TT (mW)
+   * - Power at the workload, SS (mW)
      - 35.5
      - 35.5
      - 35.5

@@ -106,7 +106,7 @@ leakage-timing: $(LEAK_FINAL)/ruhr_ime.spef
 	  $(call run_layout_timing,$$mode,$$corner,$$folder,$(LEAK_BUILD)/$$layout/ruhr_ime.spef) \
 	    > $(LEAK_BUILD)/reports/timing_$${layout}_$${mode}_$$corner.rpt 2>&1 \
 	    || { tail -n 20 $(LEAK_BUILD)/reports/timing_$${layout}_$${mode}_$$corner.rpt; exit 1; }; \
-	  grep -h "^layout_timing" $(LEAK_BUILD)/reports/timing_$${layout}_$${mode}_$$corner.rpt | sed "s/^/$$layout /"; \
+	  grep -h "^layout_timing $$mode $$corner" $(LEAK_BUILD)/reports/timing_$${layout}_$${mode}_$$corner.rpt | sed "s/^/$$layout /"; \
 	done; done; done
 
 # Workload activity at the slice's ports
@@ -238,7 +238,8 @@ leakage-census-final: $(LEAK_FINAL)/ruhr_ime.def scripts/leakage_census.py
 	python3 scripts/leakage_census.py $(LEAK_BUILD)/reports/census_after.tsv $(LEAK_BUILD)/reports/census_after.rpt \
 	  $(if $(LEAKAGE_INSTANCES),--instances $(LEAKAGE_INSTANCES))
 
-# Small picture of the release 1.2 layout for the README
+# Small pictures of the release 1.2 layout for the README
+# One by unit, and one by threshold flavour against release 1.1.
 .PHONY: picture-leakage
 picture-leakage: $(LEAK_FINAL)/ruhr_ime.def scripts/layout_picture.py
 	@mkdir -p doc/images $(LEAK_BUILD)/reports
@@ -246,3 +247,7 @@ picture-leakage: $(LEAK_FINAL)/ruhr_ime.def scripts/layout_picture.py
 	  --report $(LEAK_BUILD)/reports/picture_units.rpt > $(LEAK_BUILD)/logs/picture.log 2>&1 \
 	  || { tail -n 5 $(LEAK_BUILD)/logs/picture.log; exit 1; }
 	@grep -E "^(Assigned|Other|Wrote)" $(LEAK_BUILD)/logs/picture.log
+	python3 scripts/layout_picture.py $(LEAK_FINAL)/ruhr_ime.def doc/images/layout_flavours.png \
+	  --flavour-from $(ECO_FINAL)/ruhr_ime.def > $(LEAK_BUILD)/logs/picture_flavours.log 2>&1 \
+	  || { tail -n 5 $(LEAK_BUILD)/logs/picture_flavours.log; exit 1; }
+	@grep -E "^(Flavour|Wrote)" $(LEAK_BUILD)/logs/picture_flavours.log

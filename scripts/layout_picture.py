@@ -26,6 +26,14 @@ UNITS = [
     ("Key table logic", "#00a6b4", r"u_key_table\."),
     ("AXI4-Lite, status", "#fdd835", r"u_(axil_port|status)\."),
 ]
+# Threshold flavours, with the released flavour where a swap changed it
+FLAVOURS = [
+    ("SLVT", "#d62728", None),
+    ("LVT", "#ff7f0e", None),
+    ("RVT", "#c8c8c8", None),
+    ("LVT, was SLVT", "#74c476", None),
+    ("RVT, was SLVT or LVT", "#1b7837", None),
+]
 NEUTRALS = {
     "clock": ("Clock tree", "#3c3c3c"),
     "other": ("Other", "#9e9e9e"),
@@ -66,6 +74,8 @@ def parse_arguments():
     parser.add_argument("output", help="PNG to write")
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
     parser.add_argument("--report", help="text file for the unit assignment table")
+    parser.add_argument("--flavour-from", metavar="DEF",
+                        help="colour the cells by threshold flavour against the released layout in DEF")
     return parser.parse_args()
 
 
@@ -353,7 +363,27 @@ def macro_label(lines, box, dbu, pixel):
     return region.transformed(db.ICplxTrans(max(upright, turned), rotation, False, centre.x, centre.y))
 
 
-def draw(layout, masters, kinds, units, output, width):
+def flavour(master):
+    match = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
+    return match.group(1) if match else ""
+
+
+def classify_flavours(layout, kinds, released):
+    before = {component[0]: component[1] for component in released["components"]}
+    groups = []
+    for (name, master, _, _, _), kind in zip(layout["components"], kinds):
+        now = flavour(master)
+        was = flavour(before.get(name, master))
+        if kind != "cell" or not now:
+            groups.append(-1)
+        elif now == was:
+            groups.append({"SL": 0, "L": 1, "R": 2}[now])
+        else:
+            groups.append(3 if now == "L" else 4)
+    return groups
+
+
+def draw(layout, masters, kinds, units, output, width, groups=UNITS):
     units_per_micron = layout["units"]
     left, bottom, right, top = layout["die"]
 
@@ -361,7 +391,7 @@ def draw(layout, masters, kinds, units, output, width):
     present = set(kinds)
     if any(kind == "cell" and unit < 0 for kind, unit in zip(kinds, units)):
         present.add("other")
-    entries = [(unit, label) for unit, (label, _, _) in enumerate(UNITS)]
+    entries = [(unit, label) for unit, (label, _, _) in enumerate(groups)]
     entries += [(kind, label) for kind, (label, _) in NEUTRALS.items() if kind in present]
     entries += [("macro", "SRAM macro"), ("pins", "Pins")]
     legend_rows = -(-len(entries) // LEGEND_COLUMNS)
@@ -454,7 +484,7 @@ def draw(layout, masters, kinds, units, output, width):
     # Layers listed later are drawn on top. A style is a fill colour, or None
     # for a hollow shape, a frame colour and a frame width in pixels.
     styles = [(kind, colour, colour, 0) for kind, (_, colour) in reversed(NEUTRALS.items())]
-    styles += [(unit, colour, colour, 0) for unit, (_, colour, _) in enumerate(UNITS)]
+    styles += [(unit, colour, colour, 0) for unit, (_, colour, _) in enumerate(groups)]
     styles += [("die", None, "#000000", 1), ("pins", "#202020", "#202020", 0),
                ("macro", "#ffffff", "#000000", 2), ("macro label", "#000000", "#000000", 0),
                ("text", "#000000", "#000000", 0)]
@@ -510,9 +540,19 @@ def main():
         with open(arguments.report, "w") as channel:
             channel.write("\n".join(summary) + "\n")
 
+    # Colour by flavour instead of unit
+    groups = UNITS
+    if arguments.flavour_from:
+        print(f"Reading the released layout {arguments.flavour_from}")
+        released = read_def(arguments.flavour_from)
+        units = classify_flavours(layout, kinds, released)
+        groups = FLAVOURS
+        for index, (label, _, _) in enumerate(FLAVOURS):
+            print(f"Flavour {label}: {units.count(index)} cells")
+
     # Draw the picture
     print(f"Drawing {arguments.output}")
-    width, height = draw(layout, masters, kinds, units, arguments.output, arguments.width)
+    width, height = draw(layout, masters, kinds, units, arguments.output, arguments.width, groups)
     print(f"Wrote {arguments.output}, {width} x {height} pixels, {os.path.getsize(arguments.output) // 1024} kB, "
           f"in {time.time() - started:.1f} s")
 

@@ -273,6 +273,11 @@ Timing repair
 
 Setup is repaired at SS with a margin of 10 ps, and hold at SS and FF with a margin of 5 ps, after the clock tree and again on the global routes. Because sign-off extracts every corner with the flow's extraction rules plus via resistance, the fast corner with minimum RC that the earlier margin of 15 ps was set for does not arise. On the r4 layout sign-off's hold at FF read at most 4.8 ps below the flow's wherever the flow read under 60 ps, and with sign-off's parasitics the internal endpoints agreed to within 0.54 ps (run record Cells added after placement). With the 5 ps margin, run r11 needed 3,285 hold buffers where r10 had needed 4,895, and the flow read +34.6 ps of setup at SS and +7.8 ps of hold at FF.
 
+Leakage recovery
+----------------
+
+From release 1.2 on, the routed layout's leakage is recovered by swapping cells with slack to a higher threshold voltage (SLVT to LVT, LVT to RVT), which keeps each cell's footprint, pins and wires. The swap keeps the repair margins above: setup at SS stays at 10 ps or more and hold at FF at 5 ps or more, with no new slew, capacitance or fanout miss. It times on OpenROAD's extraction of the layout, read before the SDC, because the layout tool's own extraction read more capacitance than sign-off's and cost 17 ps of setup on release 1.1's worst path. The clock tree keeps its LVT buffers, for a short insertion delay. The SRAMs hold two thirds of the leakage at SS, so the swap can reach at most 19% of the block's leakage, and reached 14% (run record Release 1.2 leakage recovery).
+
 Resets
 ------
 

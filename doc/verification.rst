@@ -114,6 +114,11 @@ The reset-edge test (``tests/directed/reset_edge_tb.sv``, run by ``make reset-ed
 
 On the patched RTL the twelve runs cover 99.47% of the lines and 99.06% of the branches (run e2). The one new branch not covered is the AXI4-Lite port waiting in its clear state with CORE_READY high and no acknowledge, which the status unit never leaves unanswered. Sign-off's mutant check caught 28 of 30 and 20 of 20, and the two survivors are release 1.0's (Known gaps); no drawn mutant fell on the new lines, which the broken copies above cover. Same-edge behaviour of the four counters other than HOST_FRAMING_COUNT is checked in the unit testbench only, since the specification gives an idle-slice counting edge for that counter alone. The unchanged unit testbenches of the round units and the core also pass on the patched copy, by hand (``bash build/eco/src/tests/unit/run_core.sh`` and ``run_aes_unit.sh``); CI runs only the unit testbenches that the patches add or change.
 
+Release 1.2
+-----------
+
+Release 1.2 changes no function and no test: its netlist is release 1.1's with other threshold flavours of the same cells. Sign-off's equiv and rtl checks prove the swapped layout's netlist equal to the synthesized and the patched RTL, the project's equivalence step proves it equal to the patched RTL (``make equivalence-leakage``), and the testbench, gate simulation, coverage and mutant checks run on it in sign-off as on release 1.1. The scan shift and four-state checks run on the swapped netlist (run l2: 42 and 3 passed).
+
 Known gaps
 ----------
 

@@ -256,3 +256,62 @@ Runs of the functional ECO on release 1.0's layout (record Release 1.1 ECO), and
      - 0
      - 9,092.6
 
+
+Release 1.2 leakage recovery
+----------------------------
+
+Runs of the threshold swap on release 1.1's layout (record Release 1.2 leakage recovery). Cells resized, added, removed, moved and nets rerouted are sign-off's frozen figures against release 1.1's layout, or the swap stage's own count where marked (flow). Leakage is sign-off's at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Cells resized; added, removed, moved
+     - Nets rerouted
+     - DRC
+     - Leakage (mW)
+   * - p10, p11
+     - ae52c5e
+     - ``signoff run --only power`` on releases 1.0 and 1.1
+     - not run
+     - not run
+     - not run
+     - none
+     - none
+     - not run
+     - 0.9788, 0.9791
+   * - t11
+     - ae52c5e
+     - ``signoff run --only timing`` on release 1.1
+     - +39.1
+     - 0
+     - +8.5
+     - none
+     - none
+     - not run
+     - not run
+   * - l1
+     - b7f8ba8
+     - swap stage to GDS; batches undone whole
+     - +10.0 (flow)
+     - 0
+     - +7.5 (flow)
+     - 3,650; 0, 0, 0 (flow)
+     - 0 (flow)
+     - not run
+     - not run
+   * - l2
+     - d54bb67
+     - whole sign-off: all but record passed
+     - +10.1
+     - 0
+     - +8.4
+     - 4,129; 0, 0, 0
+     - 0
+     - 0
+     - 0.8406

@@ -152,7 +152,7 @@ The ratios are over this design's masters (for example ``INVx1`` at SS: 30,699, 
 Setup slack of the candidates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Candidates are the SLVT and LVT cells outside the clock tree: 1,407 SLVT and 4,005 LVT cells, 5,412 in all. Their worst setup slack at SS in the flow (layout tool, OpenROAD's parasitics), with the library leakage at SS that one step would save:
+Candidates are the SLVT and LVT cells outside the clock tree: 1,407 SLVT and 4,005 LVT cells, 5,412 in all. Their worst setup slack at SS in the flow (layout tool, OpenROAD's parasitics), with the library leakage at SS that one step would save, is below. A register's slack includes its data inputs. The census taken before the first swap run counted output pins only, and differed in three bins by at most six registers; the swap's fix of run l1 changed it, and the table is the census as ``make leakage-census`` now gives it.
 
 .. list-table::
    :header-rows: 1
@@ -170,17 +170,17 @@ Candidates are the SLVT and LVT cells outside the clock tree: 1,407 SLVT and 4,0
      - 7
      - 0.84
    * - 35 to 60 ps
-     - 185
+     - 191
      - 226
-     - 15.55
+     - 16.37
    * - 60 to 110 ps
-     - 579
-     - 2,286
-     - 78.09
+     - 573
+     - 2,288
+     - 77.32
    * - 110 to 250 ps
      - 455
-     - 1,099
-     - 66.55
+     - 1,097
+     - 66.51
    * - 250 ps and over
      - 176
      - 385
@@ -337,10 +337,188 @@ Runs
      - What it did
      - Outcome
    * - p10, p11
-     - ae52c5e with the census scripts of this record
+     - ae52c5e with the census scripts of b7f8ba8
      - ``signoff run --only power`` on releases 1.0 and 1.1
      - PASS; figures above
    * - t11
      - as p10
      - ``signoff run --only timing`` on release 1.1, for the trace
-     - see Flow against sign-off
+     - PASS, 8 checks; see Flow against sign-off
+   * - l1
+     - b7f8ba8
+     - First swap stage (flow only, no sign-off)
+     - 3,650 cells resized; batches 6 and 8 to 13 were undone whole
+   * - l2
+     - d54bb67
+     - Swap stage with the fixes below, whole sign-off of its layout
+     - SIGNOFF FAIL on record only (no row yet), 29 checks passed
+   * - l3
+     - d54bb67
+     - Whole sign-off of l2's layout with ``--record``
+     - see below
+
+In l1 batches 6 and 8 to 13 missed the setup floor with, as the stage saw it, no cell of the batch on the failing path, and were undone whole:
+
+.. code-block:: text
+
+   Batch 6, round 11: setup WNS 8.4 ps and TNS 0.0 ps at SS, hold WNS 7.5 ps at FF, ...
+   Batch 6: limits missed with no cell of the batch on a failing path; undoing the batch
+
+The failing path ended on ``u_key_table.u_loader.u_expand.round_key[104]``, which the batch had stepped from LVT to RVT. Its library setup time rose from 16.19 to 31.57 ps, and the stage looked only at the cells' delays along the path. It also could not have found the register: the timer names it ``...round_key[104]$_DFFE_PP_`` and the database ``...round_key\[104\]$_DFFE_PP_``, and the stage keyed its batch by the database's names, so no register on a bus or generate name ever matched. The fix (d54bb67) keys every lookup by the database's name, counts a register's data inputs in its slack, sends a batch's capturing register back first, and else the batch's cell with the longest delay on the path, or else the batch's cells that load the path's nets or share its registers' clock leaves. In l2 no batch was undone whole:
+
+.. code-block:: text
+
+   batch  threshold_ps  tried  undone  kept  setup_wns_ps  hold_wns_ps
+   1      400            110      0     110     33.4          7.6
+   4      110           1249     16    1233     12.1          7.5
+   5       80           1609    248    1361     10.2          7.5
+   6       60            497     90     407     10.2          7.5
+   9       28            169     73      96     10.1          7.5
+   13      12            317    314       3     10.0          7.5
+   Swap changes: 0 added, 0 removed, 4129 resized, 0 moved
+
+l2's sign-off lines:
+
+.. code-block:: text
+
+   PASS  frozen       26 of 26 items passed, 163 s
+   PASS  equiv        6 of 6 items passed, 113 s
+   PASS  rtl          6 of 6 items passed, 404 s
+   PASS  power        4 of 4 items passed, 756 s
+   PASS  goals        9 of 9 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ruhr_ime_leakage: run once with --record, and commit it
+   SIGNOFF FAIL ruhr_ime_leakage (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+   goals leakage_power_mw pass 0.8406 (at most 0.88)
+   goals cells_resized pass 4129 (at most 5412)
+   power total pass 35.28 mW on the run test=workload, mode func, corner SS
+
+Before and after
+----------------
+
+Release 1.1 is runs p11 and t11 (with e3 for the drop); release 1.2 is run l2. Leakage at TT and FF is the flow's power report with the workload's port activity (``make leakage-power``), marked (flow).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.1
+     - Release 1.2 (l2)
+   * - Leakage at SS (mW)
+     - at most 0.88
+     - 0.9791
+     - 0.8406
+   * - Leakage at TT, FF (mW, flow)
+     - none
+     - 0.685, 0.670
+     - 0.664, 0.657
+   * - Standard cells' leakage at SS (mW)
+     - none
+     - 0.3346
+     - 0.1961
+   * - Power at the workload, SS (mW)
+     - none
+     - 35.513
+     - 35.282
+   * - Cells resized
+     - at most 5,412
+     - none
+     - 4,129
+   * - Cells added, removed, moved; nets rerouted
+     - 0
+     - none
+     - 0, 0, 0; 0
+   * - SLVT, LVT, RVT standard cells
+     - SLVT at most 25%
+     - 1,407, 5,152, 48,669 (SLVT 2.55%)
+     - 314, 2,503, 52,411 (SLVT 0.57%)
+   * - Setup WNS at SS, TT, FF, func (ps)
+     - 0 or more
+     - +39.1, +208.9, +286.8
+     - +10.1, +183.9, +273.0
+   * - Setup WNS at SS, TT, FF, shift (ps)
+     - 0 or more
+     - +6,101.7, +6,395.7, +6,557.1
+     - +6,049.7, +6,356.9, +6,523.5
+   * - Hold WNS at SS, TT, FF, func and shift (ps)
+     - 0 or more
+     - +24.0, +16.8, +8.5
+     - +24.0, +15.3, +8.4
+   * - Static IR drop at SS, VDD and VSS
+     - at most 3%
+     - 1.08%, 1.47%
+     - 1.07%, 1.47%
+
+The swap stepped these cells, by class (``build/leakage/reports/vt_changes.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Logic
+     - Port buffers
+     - Scan flops
+     - Sign-off leakage after, by class (mW)
+   * - SLVT to LVT
+     - 339
+     - 1
+     - 47
+     -
+   * - SLVT to RVT (two steps)
+     - 698
+     - 4
+     - 4
+     -
+   * - LVT to RVT
+     - 2,949
+     - 10
+     - 77
+     -
+   * - After the swap, SLVT, LVT, RVT
+     - 231, 1,183, 36,129
+     - 0, 1, 1,295
+     - 83, 172, 11,881
+     - logic 0.0169, 0.0124, 0.0502; scan flops 0.0125, 0.0043, 0.0436
+
+Leakage fell by 0.139 mW, 14.1% of the block's and 41% of the standard cells'. It beat the safe-set estimate (0.8796 mW) because the stage re-times after each batch and steps 706 cells twice, but stayed above the one-step figure of all candidates (0.817 mW), since the round units and the key expansion, whose paths set the clock, keep most of their SLVT and LVT cells (picture ``doc/images/layout_flavours.png``). What remains reachable is small: the SLVT and LVT cells outside the clock tree now leak 0.046 mW, while the clock tree's LVT buffers (0.050 mW), which stay as released, and the SRAMs (0.645 mW) make up most of the rest.
+
+Setup at SS fell from +39.1 to +10.1 ps, to the flow's 10 ps margin, as the swap intends; sign-off's worst path is now ``u_key_table.u_loader.state[3]`` to the key table's ``addr_in[0]``.
+
+Flow against sign-off on release 1.2
+------------------------------------
+
+``make leakage-timing`` on l2's layout (OpenROAD's parasitics, SPEF first, one session a mode and corner), against l2's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Swap stage (SS and FF loaded)
+     - Flow, one mode and corner
+     - Sign-off (l2)
+   * - Setup WNS, func SS (ps)
+     - +10.0
+     - +9.8
+     - +10.1
+   * - Hold WNS, func FF (ps)
+     - +7.5
+     - +7.5
+     - +8.4
+   * - Hold WNS, shift FF (ps)
+     - timed with the scan enable free
+     - +7.5
+     - +8.4
+
+The remaining gap is within 0.9 ps. On sign-off's worst path (to ``addr_in[0]``) the flow reads +10.09 ps and sign-off +10.06 ps, 0.03 ps less; on the flow's worst (``host_rdata_ready`` to ``u_host_port.host_rdata_data[3]``) the flow reads +9.80 ps and sign-off +10.64 ps. The layout tool's timer, 5.6 ps pessimistic on release 1.1's worst path, is therefore not pessimistic everywhere; the stage's 10 ps floor covered it here, but a future swap to a smaller floor should be judged by sign-off's timer.
+
+Own checks on release 1.2
+-------------------------
+
+``make own-checks-leakage`` on l2's layout: scan shift through all 16 chains (42 passed, 0 failed), the four-state reset check on the patched RTL and the swapped netlist (3 passed, 0 failed), clock measurements at SS, TT and FF in both modes (all passed), the floorplan check (all passed), the cell report (SLVT share 0.57%, utilization 60.0%), the pin table against the committed table (matches), and equivalence of the swapped layout's netlist with the patched RTL (PASS, 12 s).
+
+Not checked
+-----------
+
+The leakage at TT and FF rests on the flow's power report and the SRAMs' typical-only view; sign-off analyses power at SS only. The flow's power report propagates activity from the ports, so its internal and switching figures are too high and are not used. Why the layout tool's timer gave one AO32x1 stage of release 1.1 4.2 ps more delay than OpenROAD's, with the same load and input slew, was not traced. The swap steps a cell at most one flavour a batch and never tries a held cell again; a finer search, or one that weighs leakage saved against delay added, might recover part of the remaining 0.046 mW.

@@ -6,7 +6,7 @@ Ruhr-IME is delivered as one flat hard macro, ``ruhr_ime``, for the ASAP7 kit. T
 Views
 -----
 
-``make handoff-leakage`` builds release 1.2's views below into ``build/leakage/handoff``, from the swapped layout. ``make handoff-eco`` builds release 1.1's into ``build/eco/handoff`` and ``make handoff`` release 1.0's into ``build/flow/handoff``. Each reads every view back in a fresh session before it replaces the folder, and ``make handoff-check HANDOFF_DIR=FOLDER`` runs the same read-backs on a copy that you received. Releases 1.1 and 1.2 keep release 1.0's outline, pins and pin order: their LEF and pin table are equal to 1.0's, which ``make handoff-eco`` and ``make handoff-leakage`` check, so a chip floorplan built on 1.0's abstract takes either without change. Their GDS, netlist, SPEF and Liberty views are new. From release 1.2 on, each Liberty view carries the macro's leakage at its corner as ``cell_leakage_power`` (see Supply and power).
+``make handoff`` builds the current release's views below, release 1.2's, into ``build/leakage/handoff``, from the swapped layout. ``make handoff-eco`` builds release 1.1's into ``build/eco/handoff`` and ``make handoff-base`` release 1.0's into ``build/flow/handoff``. Each reads every view back in a fresh session before it replaces the folder, and ``make handoff-check HANDOFF_DIR=FOLDER`` runs the same read-backs on a copy that you received. Releases 1.1 and 1.2 keep release 1.0's outline, pins and pin order: their LEF and pin table are equal to 1.0's, which ``make handoff-eco`` and ``make handoff`` check, so a chip floorplan built on 1.0's abstract takes either without change. Their GDS, netlist, SPEF and Liberty views are new. From release 1.2 on, each Liberty view carries the macro's leakage at its corner as ``cell_leakage_power`` (see Supply and power).
 
 .. list-table::
    :header-rows: 1

@@ -79,13 +79,13 @@ Own checks
      - ``make model``
      - the models with a rule switched off
    * - Every hand-off view read back in a fresh session, and the pin table against the layout
-     - ``make handoff``, ``make handoff-check``, ``make pin-table-check``
+     - ``make handoff`` (each release's), ``make handoff-check``, ``make pin-table-check``
      - the damaged copies listed below
    * - Cells added after placement, by class
      - ``make added-cells``
      - a clock-tree database given as the placed one
 
-Before ``make handoff`` replaces ``build/handoff``, it reads every view back in a fresh session, and you can run the same read-backs on any folder with ``make handoff-check HANDOFF_DIR=FOLDER``. Each read-back was seen to fail on a damaged copy. A LEF cut off after 4,904 lines stopped with a parse error. A slow-corner Liberty without its cell was read as empty. A netlist in which one hold buffer names a missing master did not link, so the SPEF and SDC read-backs, which link it, failed too. A SPEF without one net read in, but the net stayed unannotated and the check failed. An SDC with a misspelt port stopped at the unmatched name. A GDS cut off at 50 MB did not read, and a folder without the TT Liberty failed as incomplete. The SDC text check failed on ``constraints/func.sdc``, which sources the installed helper, and the pin-table check failed when one south pin was moved by 48 nm. The Liberty read-back allows the two constant response bits as untimed outputs by their count, not their names, and the SPEF read-back passes over drivers with no load (full-adder CON outputs and unused SRAM read bits).
+Before a hand-off target (``make handoff``, ``handoff-eco``, ``handoff-base``) replaces its folder, it reads every view back in a fresh session, and you can run the same read-backs on any folder with ``make handoff-check HANDOFF_DIR=FOLDER``. Each read-back was seen to fail on a damaged copy. A LEF cut off after 4,904 lines stopped with a parse error. A slow-corner Liberty without its cell was read as empty. A netlist in which one hold buffer names a missing master did not link, so the SPEF and SDC read-backs, which link it, failed too. A SPEF without one net read in, but the net stayed unannotated and the check failed. An SDC with a misspelt port stopped at the unmatched name. A GDS cut off at 50 MB did not read, and a folder without the TT Liberty failed as incomplete. The SDC text check failed on ``constraints/func.sdc``, which sources the installed helper, and the pin-table check failed when one south pin was moved by 48 nm. The Liberty read-back allows the two constant response bits as untimed outputs by their count, not their names, and the SPEF read-back passes over drivers with no load (full-adder CON outputs and unused SRAM read bits).
 
 Release 1.1
 -----------

@@ -13,7 +13,7 @@ READBACKS := lef $(addprefix liberty_,$(VIEW_CORNERS)) netlist spef $(addprefix 
 PIN_TABLE := pins/ruhr_ime_pin_table.csv
 PIN_TABLE_LAYOUT ?= $(FINAL)/ruhr_ime.def
 
-.PHONY: handoff handoff-check pin-table pin-table-check
+.PHONY: handoff-base handoff-check pin-table pin-table-check
 
 # Read the views back
 # Each view is read in a session of its own. Every read-back runs, so that one
@@ -62,7 +62,8 @@ define assemble_handoff
 	@ls -l $(2)
 endef
 
-handoff: $(FINAL)/ruhr_ime.gds $(VIEWS)/ruhr_ime.lef pin-table-check
+# Release 1.0's views; make handoff builds the current release's
+handoff-base: $(FINAL)/ruhr_ime.gds $(VIEWS)/ruhr_ime.lef pin-table-check
 	$(call assemble_handoff,$(BUILD),$(HANDOFF))
 
 # Write and check the pin table for the switch owner

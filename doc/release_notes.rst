@@ -1,6 +1,48 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Ruhr-IME is release 1.1 with lower leakage, made as an ECO on release 1.1's signed-off layout. Its commit is named in the run record Release 1.2 leakage recovery after the release runs. Its function, VERSION (0x0001_0001), pins and outline are release 1.1's.
+
+* 4,129 standard cells that had setup slack were swapped to a higher threshold voltage of the same cell: 387 from SLVT to LVT, 706 from SLVT to RVT and 3,036 from LVT to RVT. The flavours share one footprint and pin shapes, so no cell was added, removed or moved, and no wire changed. The clock tree is untouched.
+* Leakage at SS fell from 0.979 to 0.841 mW, 14% of the block's leakage and 41% of the standard cells'. The five SRAMs leak 0.645 mW, which no swap reaches. Setup at SS fell from +39.1 to +10.1 ps, the flow's margin of 10 ps.
+* Each Liberty view now carries the macro's leakage at its corner (``cell_leakage_power``): 0.852 mW at SS, 0.664 mW at TT and 0.657 mW at FF, from the flow's power report with the workload's activity. The LEF and the pin table equal release 1.0's, so the chip's floorplan needs no change; the GDS, netlist, SPEF and Liberty views are new (``make handoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.2 (l3)
+   * - Leakage at the workload, SS
+     - 0.88 mW
+     - 0.8406 mW
+   * - Cells resized
+     - 5,412
+     - 4,129
+   * - Cells added, removed, moved; nets rerouted
+     - 0
+     - 0, 0, 0; 0
+   * - Setup at SS, 900 MHz
+     - 0 ps
+     - +10.1 ps
+   * - Hold at FF
+     - 0 ps
+     - +8.4 ps
+   * - Static IR drop
+     - 3% per rail
+     - 1.07% VDD, 1.47% VSS
+   * - SLVT share
+     - 25%
+     - 0.57%
+   * - Power at the workload, SS
+     - none
+     - 35.28 mW
+
+Known gaps and open items of release 1.1 stand unchanged. The reset-edge test now shows, on every host, media and AXI4-Lite channel, which transfers are accepted and dropped or completed at the edge where a synchronized reset first acts, and the interface specification states them (design review, row 26, open).
+
 Release 1.1
 -----------
 
@@ -58,7 +100,7 @@ Release 1.0 of Ruhr-IME is the inline XTS-AES-128 slice ``ruhr_ime`` as a flat A
 Contents
 --------
 
-``make handoff`` writes the views from the closed layout and reads each back: GDS, LEF, Liberty at SS, TT and FF, the netlist with its 16 scan chains, SPEF, the func and shift SDC with resolved budgets, the pin table and the pin-order files. The kit has no layout for the SRAM macros (fakeram7_64x256, fakeram_256x128 and fakeram7_128x64), so the GDS holds them as black boxes, and the chip's assembly must supply their layouts.
+``make handoff-base`` (``make handoff`` at release 1.0) writes the views from the closed layout and reads each back: GDS, LEF, Liberty at SS, TT and FF, the netlist with its 16 scan chains, SPEF, the func and shift SDC with resolved budgets, the pin table and the pin-order files. The kit has no layout for the SRAM macros (fakeram7_64x256, fakeram_256x128 and fakeram7_128x64), so the GDS holds them as black boxes, and the chip's assembly must supply their layouts.
 
 Targets and figures
 -------------------

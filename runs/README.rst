@@ -315,3 +315,13 @@ Runs of the threshold swap on release 1.1's layout (record Release 1.2 leakage r
      - 0
      - 0
      - 0.8406
+   * - l3
+     - d54bb67
+     - whole sign-off with --record: SIGNOFF PASS, 29 checks passed
+     - +10.1
+     - 0
+     - +8.4
+     - 4,129; 0, 0, 0
+     - 0
+     - 0
+     - 0.8406

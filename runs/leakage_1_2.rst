@@ -355,7 +355,7 @@ Runs
    * - l3
      - d54bb67
      - Whole sign-off of l2's layout with ``--record``
-     - see below
+     - SIGNOFF PASS, 29 checks passed; 18 figures written to ``runs/signoff.csv``
 
 In l1 batches 6 and 8 to 13 missed the setup floor with, as the stage saw it, no cell of the batch on the failing path, and were undone whole:
 
@@ -393,6 +393,16 @@ l2's sign-off lines:
    goals leakage_power_mw pass 0.8406 (at most 0.88)
    goals cells_resized pass 4129 (at most 5412)
    power total pass 35.28 mW on the run test=workload, mode func, corner SS
+
+l3 repeated l2's figures exactly and wrote the configuration's row:
+
+.. code-block:: text
+
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=9092.6 wire_length_um=5.5434e+05 power_mw=35.282 period_ns=1.111
+     setup_slack_ns=0.01006 hold_slack_ns=0.00835 ...
+   SIGNOFF PASS ruhr_ime_leakage: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Before and after
 ----------------
@@ -517,6 +527,24 @@ Own checks on release 1.2
 -------------------------
 
 ``make own-checks-leakage`` on l2's layout: scan shift through all 16 chains (42 passed, 0 failed), the four-state reset check on the patched RTL and the swapped netlist (3 passed, 0 failed), clock measurements at SS, TT and FF in both modes (all passed), the floorplan check (all passed), the cell report (SLVT share 0.57%, utilization 60.0%), the pin table against the committed table (matches), and equivalence of the swapped layout's netlist with the patched RTL (PASS, 12 s).
+
+Hand-off
+--------
+
+``make handoff`` now builds the current release's views, release 1.2's, from l2's layout, and reads each back (``make handoff-base`` builds release 1.0's, ``make handoff-eco`` release 1.1's). Its lines on l2's layout:
+
+.. code-block:: text
+
+   Leakage at SS: 0.8523 mW, written to the model
+   Leakage at TT: 0.6642 mW, written to the model
+   Leakage at FF: 0.6569 mW, written to the model
+   pins/ruhr_ime_pin_table.csv matches the pins of build/leakage/final/ruhr_ime.def
+   The swapped layout's LEF equals release 1.0's (build/flow/views/ruhr_ime.lef)
+   Liberty SS: library ruhr_ime_SS, cell ruhr_ime, 1322 pins
+   GDS: top cell ruhr_ime, 207 cells, extent 191.322 x 143.370 um from (0.000, 0.000)
+   Every view in build/leakage/handoff.new reads back
+
+The LEF is compared byte for byte with release 1.0's, and the pin table with the committed one, which release 1.0's layout gave. Each Liberty view carries ``cell_leakage_power`` in pW (852,329,695.3 at SS, 664,174,903.7 at TT, 656,870,273.8 at FF), the flow's figure with the workload's port activity.
 
 Not checked
 -----------

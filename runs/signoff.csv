@@ -35,3 +35,21 @@ ruhr_ime_eco,setup_slack_ns,0.039073
 ruhr_ime_eco,synth_cells,46217
 ruhr_ime_eco,timed_endpoints,51799
 ruhr_ime_eco,wire_length_um,554339
+ruhr_ime_leakage,bench_cycles_per_line,26.62
+ruhr_ime_leakage,bench_read_latency_cycles,44
+ruhr_ime_leakage,bench_round_units,1
+ruhr_ime_leakage,cell_area_um2,9092.63
+ruhr_ime_leakage,core_area_um2,26002.6
+ruhr_ime_leakage,cycles_per_line_at_two_units,13.31
+ruhr_ime_leakage,die_area_um2,27429.8
+ruhr_ime_leakage,excepted_endpoints,8
+ruhr_ime_leakage,exceptions,6
+ruhr_ime_leakage,hold_slack_ns,0.00835
+ruhr_ime_leakage,max_delays_ns,11.111
+ruhr_ime_leakage,period_ns,1.111
+ruhr_ime_leakage,power_mw,35.2817
+ruhr_ime_leakage,read_latency_less_single_unit_allowance,24
+ruhr_ime_leakage,setup_slack_ns,0.01006
+ruhr_ime_leakage,synth_cells,46217
+ruhr_ime_leakage,timed_endpoints,51799
+ruhr_ime_leakage,wire_length_um,554339

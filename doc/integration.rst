@@ -87,23 +87,31 @@ Signals inside the macro use M1 to M7, and M8 and M9 carry only the supply.
 Supply and power
 ----------------
 
-The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures below come from sign-off run r12, which the release runs repeated, with the activity of the testbench's workload run. Power is taken at the slow corner, which the locked limits set for sign-off's power analysis (SS, 0.63 V, 100 °C for the standard cells, the SRAMs at their typical-only view), and the drop at that power. The sign-off report states the corner itself: ``35.51 mW on the run test=workload, mode func, corner SS``.
+The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures below come from sign-off runs r12 (release 1.0) and l3 (release 1.2), with the activity of the testbench's workload run. Power is taken at the slow corner, which the locked limits set for sign-off's power analysis (SS, 0.63 V, 100 °C for the standard cells, the SRAMs at their typical-only view), and the drop at that power. The sign-off report states the corner itself: ``35.51 mW on the run test=workload, mode func, corner SS``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Run r12
+     - Release 1.0 (r12)
+     - Release 1.2 (l3)
    * - Static IR drop on VDD
      - 3% (18.9 mV)
+     - 1.07% (6.8 mV)
      - 1.07% (6.8 mV)
    * - Static IR drop on VSS
      - 3% (18.9 mV)
      - 1.47% (9.2 mV)
+     - 1.47% (9.2 mV)
    * - Power with the workload at SS (mW)
      -
      - 35.5
+     - 35.3
+   * - Leakage with the workload at SS (mW)
+     -
+     - 0.979
+     - 0.841
 
 The drop is the slice's own, from the bump pads to the cells. Add it to the chip's drop at the bumps, because the two share the 3% budget. The drop analysis takes the SRAMs at fixed powers of 2.5 mW for each fakeram7_64x256, 3.0 mW for the fakeram_256x128 and 1.2 mW for the fakeram7_128x64 (11.7 mW together), and their models are typical-only, so all three figures are estimates.
 

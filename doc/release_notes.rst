@@ -4,7 +4,7 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 of Ruhr-IME is release 1.1 with lower leakage, made as an ECO on release 1.1's signed-off layout. Its commit is named in the run record Release 1.2 leakage recovery after the release runs. Its function, VERSION (0x0001_0001), pins and outline are release 1.1's.
+Release 1.2 of Ruhr-IME is release 1.1 with lower leakage, made as an ECO on release 1.1's signed-off layout. It is commit a2d2404. From a clean checkout of it, ``make signoff`` (r18) and ``signoff run --release`` on each configuration (r19 to r21) gave SIGNOFF PASS on all three releases with the same figures, and every own check passed. Its function, VERSION (0x0001_0001), pins and outline are release 1.1's.
 
 * 4,129 standard cells that had setup slack were swapped to a higher threshold voltage of the same cell: 387 from SLVT to LVT, 706 from SLVT to RVT and 3,036 from LVT to RVT. The flavours share one footprint and pin shapes, so no cell was added, removed or moved, and no wire changed. The clock tree is untouched.
 * Leakage at SS fell from 0.979 to 0.841 mW, 14% of the block's leakage and 41% of the standard cells'. The five SRAMs leak 0.645 mW, which no swap reaches. Setup at SS fell from +39.1 to +10.1 ps, the flow's margin of 10 ps.
@@ -15,7 +15,7 @@ Release 1.2 of Ruhr-IME is release 1.1 with lower leakage, made as an ECO on rel
 
    * - Target
      - Limit
-     - Release 1.2 (l3)
+     - Release 1.2 (l3, r21)
    * - Leakage at the workload, SS
      - 0.88 mW
      - 0.8406 mW

@@ -260,7 +260,7 @@ Runs of the functional ECO on release 1.0's layout (record Release 1.1 ECO), and
 Release 1.2 leakage recovery
 ----------------------------
 
-Runs of the threshold swap on release 1.1's layout (record Release 1.2 leakage recovery). Cells resized, added, removed, moved and nets rerouted are sign-off's frozen figures against release 1.1's layout, or the swap stage's own count where marked (flow). Leakage is sign-off's at SS.
+Runs of the threshold swap on release 1.1's layout, and the release runs r18 to r21 (record Release 1.2 leakage recovery). Cells resized, added, removed, moved and nets rerouted are sign-off's frozen figures against release 1.1's layout, or the swap stage's own count where marked (flow). Leakage is sign-off's at SS.
 
 .. list-table::
    :header-rows: 1
@@ -318,6 +318,46 @@ Runs of the threshold swap on release 1.1's layout (record Release 1.2 leakage r
    * - l3
      - d54bb67
      - whole sign-off with --record: SIGNOFF PASS, 29 checks passed
+     - +10.1
+     - 0
+     - +8.4
+     - 4,129; 0, 0, 0
+     - 0
+     - 0
+     - 0.8406
+   * - r18
+     - a2d2404 (release 1.2)
+     - clean-checkout ``make signoff`` of the three releases: SIGNOFF PASS on each, own checks passed
+     - +10.1 (1.1: +39.1, 1.0: +49.8)
+     - 0
+     - +8.4
+     - 4,129; 0, 0, 0
+     - 0
+     - 0
+     - 0.8406 (1.1: 0.9791, 1.0: 0.9788)
+   * - r19
+     - a2d2404 (release 1.2)
+     - ``signoff run signoff/ruhr_ime.toml --release`` on r18's build: SIGNOFF PASS
+     - +49.8
+     - 0
+     - +8.5
+     - none
+     - none
+     - 0
+     - 0.9788
+   * - r20
+     - a2d2404 (release 1.2)
+     - ``signoff run signoff/ruhr_ime_eco.toml --release`` on r18's build: SIGNOFF PASS
+     - +39.1
+     - 0
+     - +8.5
+     - 0; 153, 55, 0
+     - 483
+     - 0
+     - 0.9791
+   * - r21
+     - a2d2404 (release 1.2)
+     - ``signoff run signoff/ruhr_ime_leakage.toml --release`` on r18's build: SIGNOFF PASS
      - +10.1
      - 0
      - +8.4

@@ -546,6 +546,38 @@ Hand-off
 
 The LEF is compared byte for byte with release 1.0's, and the pin table with the committed one, which release 1.0's layout gave. Each Liberty view carries ``cell_leakage_power`` in pW (852,329,695.3 at SS, 664,174,903.7 at TT, 656,870,273.8 at FF), the flow's figure with the workload's port activity.
 
+Release runs (r18 to r21)
+-------------------------
+
+Release 1.2 is commit a2d2404. Run r18 was ``make signoff`` in a fresh clone of it, beside the locked limits, with an empty build folder. It rebuilt the three layouts, ran the whole sign-off on each configuration and the own checks on each layout, and ended with exit 0 after 5,638 s. Each layout's DEF, and the GDS of releases 1.1 and 1.2, had the same SHA-256 as those of this session's working build, on which l2 and l3 ran.
+
+.. code-block:: text
+
+   SIGNOFF PASS ruhr_ime: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ruhr_ime_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ruhr_ime_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   42 passed, 0 failed        (scan shift, on each of the three layouts)
+   3 passed, 0 failed         (four-state reset check, on each of the three)
+   check_floorplan: all passed (on each of the three)
+   pins/ruhr_ime_pin_table.csv matches the pins of build/leakage/final/ruhr_ime.def
+   equivalence: PASS          (swapped netlist against the patched RTL; the checker's own line is named in tools/README.rst)
+   slvt_share 0.0057, utilization 0.6002 (release 1.2)
+   make signoff exit 0 after 5638 s
+
+Runs r19, r20 and r21 were ``signoff run --release`` on r18's build, one for each configuration (``signoff/ruhr_ime.toml`` with ``-D build=build/flow``, ``signoff/ruhr_ime_eco.toml`` and ``signoff/ruhr_ime_leakage.toml``). r19 and r20 ran side by side while r18 signed off release 1.1, and r21 after them; each took 32 to 36 minutes and ended with exit 0.
+
+.. code-block:: text
+
+   r19  SIGNOFF PASS ruhr_ime: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   r20  SIGNOFF PASS ruhr_ime_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   r21  PASS  lock         2 of 2 items passed, 0 s
+        PASS  frozen       26 of 26 items passed, 186 s
+        PASS  goals        9 of 9 items passed, 0 s
+        PASS  record       20 of 20 items passed, 0 s
+        SIGNOFF PASS ruhr_ime_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure of the README's tables repeated exactly: release 1.2 leakage 0.8406 mW, 4,129 cells resized, 0 added and 0 rerouted, setup +10.06 ps, hold +8.35 ps, drop 1.47%, power 35.282 mW; release 1.1 0.9791 mW, setup +39.07 ps, hold +8.47 ps; release 1.0 0.9788 mW, setup +49.78 ps, hold +8.45 ps. CI (``bash .ci/run`` in a fresh clone of a2d2404, empty HOME) passed 16 steps, 0 failed, in 1,014 s.
+
 Not checked
 -----------
 

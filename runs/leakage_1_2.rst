@@ -322,7 +322,7 @@ Hold on ``scan_in[6]``: the -0.0 ps has two causes.
       b  layout_timing clk port budget reference: -clock clk -reference_pin {u_write_buffer.u_encrypt.g_entry[1].held_tweak[127]$_DFF_P_/CLK}
       f  layout_timing clk port budget reference: -clock clk -reference_pin {u_write_buffer.u_encrypt.g_entry[1].held_tweak[84]$_DFF_P_/CLK}
 
-2. Extraction, 3.3 ps (b to c), as for setup. The named path then reads +9.25 ps in c and +9.22 ps in f, sign-off's +9.2 ps. The worst hold path of c, at +7.6 ps, is another endpoint.
+2. Extraction, 3.3 ps (b to c), as for setup. The named path then reads +9.25 ps in c and +9.22 ps in f (func), sign-off's +9.2 ps. The worst hold path of c, at +7.6 ps, is another endpoint. In shift mode OpenROAD's timer on the netlist (e, f) reports no path from ``scan_in[6]`` to that pin ("No paths found"), while the layout tool and sign-off time it; why was not traced, and the trace's shift figures of e and f are other paths.
 
 The swap and the timing report take both fixes: OpenROAD's parasitics, read before the SDC. The swap stage loads SS and FF in one session, which picks one reference pin for both; its hold at FF on release 1.1 was +7.6 ps, as in the one-corner session c. The remaining gap is the layout tool's timer: on release 1.1, 5.7 ps of setup at SS and 0.9 ps of hold at FF in func (3.0 ps in shift), each on the pessimistic side. The gap on release 1.2 is in Before and after. Releases 1.0 and 1.1 build as before: their stages and their repair margins were not changed, and only the report script (``scripts/layout_timing.tcl``) reads the SPEF first now.
 
@@ -545,6 +545,8 @@ Hand-off
    Every view in build/leakage/handoff.new reads back
 
 The LEF is compared byte for byte with release 1.0's, and the pin table with the committed one, which release 1.0's layout gave. Each Liberty view carries ``cell_leakage_power`` in pW (852,329,695.3 at SS, 664,174,903.7 at TT, 656,870,273.8 at FF), the flow's figure with the workload's port activity.
+
+The project's new checks were each seen to fail on a bad input: the trace target on a sign-off folder without parasitics (``leakage-trace: no /nonexistent/parasitics/SS.spef``), the timing report on a path file with an unparsed line (``unparsed line in /tmp/badpaths.txt: max a b c``), the power report without its dump (``missing /tmp/none.vcd``), and the reset-edge test on three broken copies of the RTL (verification page, Release 1.1). The swap stage's stop on an added, removed or moved cell was not seen to fail, since no swap run moved one.
 
 Release runs (r18 to r21)
 -------------------------

@@ -67,9 +67,13 @@ if {$order eq "sdc_first"} {
 puts "layout_timing parasitics $spef, order $order"
 foreach clock {clk cfg} {
   if {[info exists ::${clock}_outside]} {
-    set shown [lmap item [set ::${clock}_outside] {
-      expr {[catch {get_full_name $item} name] ? $item : $name}
-    }]
+    set shown {}
+    foreach {option value} [set ::${clock}_outside] {
+      if {$option eq "-reference_pin"} {
+        set value [get_full_name $value]
+      }
+      lappend shown $option $value
+    }
     puts "layout_timing $clock port budget reference: $shown"
   }
 }

@@ -47,7 +47,7 @@ help:
 	@echo "Back end and hand-off:"
 	@echo "  make layout           the flow to GDS, views and clock measurements"
 	@echo "  make signoff          every release: layouts, sign-off runs and own checks"
-	@echo "  make handoff          the current release's (1.2's) hand-off views, each read back"
+	@echo "  make handoff          the current release's (1.3's) hand-off views, each read back"
 	@echo "  make handoff-base     release 1.0's hand-off views in $(BUILD)/handoff, each read back"
 	@echo "  make handoff-check    read-backs of the views in HANDOFF_DIR"
 	@echo "  make pin-table        regenerate pins/ruhr_ime_pin_table.csv"
@@ -62,9 +62,9 @@ help:
 	@echo "  make own-checks-eco   the own checks on the ECO layout, equivalence included"
 	@echo "  make handoff-eco      release 1.1's hand-off views, LEF and pin table checked against 1.0's"
 	@echo "  make eco-frozen       regenerate signoff/ruhr_ime_eco_frozen.toml from the ECO's change list"
-	@echo "  make eco-function     sign-off's function checks on the patched copy (as in CI)"
+	@echo "  make eco-function     sign-off's function checks on the patched copy (in make signoff)"
 	@echo "  make eco-unit-tests   the unit testbenches that the patches add or change"
-	@echo "  make reset-edge       transfers at the edge where each synchronized reset first acts"
+	@echo "  make reset-edge-eco   the reset-edge test in record mode on release 1.1's RTL"
 	@echo "  make picture-eco      release 1.1's picture from the ECO layout"
 	@echo ""
 	@echo "Release 1.2 (the threshold swap on release 1.1's layout, in build/leakage):"
@@ -74,8 +74,25 @@ help:
 	@echo "  make leakage-trace    release 1.1's flow timing against sign-off's, one change at a time"
 	@echo "  make signoff-leakage  the swapped layout, its sign-off run and the own checks on it"
 	@echo "  make own-checks-leakage  the own checks on the swapped layout, equivalence included"
-	@echo "  make handoff-leakage  release 1.2's hand-off views, LEF and pin table checked against 1.0's"
-	@echo "  make picture-leakage  the README's picture from the swapped layout"
+	@echo "  make picture-leakage  the swapped layout's pictures"
+	@echo "  make handoff-leakage  release 1.2's hand-off views"
+	@echo ""
+	@echo "Release 1.3 (the reset-edge ECO on release 1.2's layout, in build/reset_edge):"
+	@echo "  make edge-source      copy of rtl/ and tests/ with release 1.1's and 1.3's patches"
+	@echo "  make edge-layout      synthesis and the ECO, to GDS, OpenROAD parasitics, clock and timing reports"
+	@echo "  make edge-timing      flow timing of releases 1.2 and 1.3 with the new paths in full"
+	@echo "  make edge-census      cells by class and flavour of releases 1.2 and 1.3"
+	@echo "  make edge-power       flow power of releases 1.2 and 1.3 at each corner"
+	@echo "  make signoff-edge     the ECO layout, its sign-off run and the own checks on it"
+	@echo "  make own-checks-edge  the own checks on release 1.3's layout, equivalence and reset edge included"
+	@echo "  make edge-frozen      regenerate signoff/ruhr_ime_reset_edge_frozen.toml"
+	@echo "  make edge-function    sign-off's function checks on release 1.3's copy (as in CI)"
+	@echo "  make edge-unit-tests  the unit testbenches that release 1.3's patches change"
+	@echo "  make reset-edge       the reset-edge rule checked on release 1.3 (as in CI)"
+	@echo "  make reset-edge-negative  the same check on release 1.1, which must fail"
+	@echo "  make swap-stop-check  release 1.2's swap stage with a cell moved, which must stop"
+	@echo "  make handoff-edge     release 1.3's hand-off views, LEF and pin table checked against 1.0's"
+	@echo "  make picture-edge     the README's picture from release 1.3's layout"
 
 flow: place image check-floorplan
 
@@ -183,6 +200,7 @@ check-floorplan: $(BUILD)/6_place.odb
 -include flow/reports.mk
 -include flow/eco.mk
 -include flow/leakage.mk
+-include flow/reset_edge.mk
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.png $(BUILD)/power_sources.toml $(BUILD)/STATUS.txt
@@ -261,15 +279,20 @@ own-checks: layout cells-report
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-signoff: layout eco-layout leakage-layout
+signoff: layout eco-layout leakage-layout edge-layout
 	@status=0; \
 	echo "Sign-off of release 1.0"; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	echo "Sign-off of release 1.1"; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory reset-edge-eco || status=1; \
 	echo "Sign-off of release 1.2"; \
 	$(MAKE) --no-print-directory signoff-leakage || status=1; \
+	$(MAKE) --no-print-directory swap-stop-check || status=1; \
+	echo "Sign-off of release 1.3"; \
+	$(MAKE) --no-print-directory signoff-edge || status=1; \
+	$(MAKE) --no-print-directory reset-edge-negative || status=1; \
 	exit $$status
 
 

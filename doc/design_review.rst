@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 12 to 15. Each row gives the failing case, its severity, the fix now in the plan and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. The status column gives the latest result of that test on the current RTL, in Verilator unless it says otherwise.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 12 to 15. Rows 27 to 35 come from release 1.3's change and from a fresh review of it, which was given the reset sections of both specifications, the reset-edge test and the patch, and tried each reset alone and both together, the reset falling at each phase and in each cycle of a transfer, the wipe, and scan entry and exit. Each row gives the failing case, its severity, the fix now in the plan and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. The status column gives the latest result of that test on the current RTL, in Verilator unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -203,8 +203,62 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - Release 1.0 behaviour: the AXI4-Lite readys are registered, so a write handshake can complete at the edge at which the synchronized ``cfg_rst`` first acts. The transfer is then dropped without a response, which the new text ("the port accepts no write") did not allow for. The host and media ports behave alike under ``rst_n``: ``host_req``, ``host_wdata`` and ``media_rdata`` accept a transfer at the acting edge (and at the two edges before it) and drop it with the lines in flight, and ``host_rdata``, ``media_req`` and ``media_wdata`` can complete a handshake at the acting edge, after which the rest of the line is lost.
      - low
      - No RTL change, since the function is locked in releases 1.1 and 1.2. The specification (interface specification, Reset behaviour) states every case. A port that accepts and then drops a transfer stays open for a later functional release.
-     - reset-edge (``make reset-edge``, a directed simulation outside the locked testbench): each reset alone, an offer at two, one and zero edges before the acting edge and one and two after, at two reset phases, on each of the six buses and each AXI4-Lite channel
-     - open; 240 cases, 0 failed, 34 observations of the behaviour above
+     - reset-edge in record mode (``make reset-edge-eco``, a directed simulation outside the locked testbench): each reset alone, an offer at two, one and zero edges before the acting edge and one and two after, at two reset phases, on each of the six buses and each AXI4-Lite channel
+     - open for releases 1.0 to 1.2 (240 cases, 0 failed, 34 observations of the behaviour above); closed in release 1.3, see row 27
+   * - 27
+     - Release 1.3 change. No port may accept a transfer at the edge E at which its synchronized reset acts. The readys of ``host_req``, ``host_wdata``, ``media_rdata``, AW, W and AR are registered and fell one edge after E.
+     - medium
+     - The readys load the synchronized reset's next value from the synchronizer's last stage, so they are low in the cycle before E (implementation plan, Resets). The interface specification states the last handshake on each input and output and what happens to transfers in flight.
+     - reset-edge in check mode (``make reset-edge``) on release 1.3: each reset alone and both together, two phases, offsets -2 to +2, every bus and channel; ``make reset-edge-negative`` runs the same check on release 1.1
+     - passed; 480 cases, 0 failed, 112 observations of what the rule allows. On release 1.1 the check fails 360 of 480.
+   * - 28
+     - Fresh review of the change. The directed test passed release 1.1 although release 1.1 accepts transfers at E: an input taken at E and dropped was an observation, and the ready levels were checked only from five edges after the fall.
+     - high
+     - The test gained a check mode for release 1.3's rule: any input handshake at or after E until the readys rise, any output handshake after E, input readys high at the sample at E, and beat contents at E fail it. Record mode keeps the stated behaviour of releases 1.0 to 1.2.
+     - reset-edge-negative (the check must fail release 1.1); reset-edge on a copy with the host request ready one edge late, and with ``axil_arready`` one edge early and one late
+     - passed; release 1.1 fails 360 cases, the three broken copies 5, 180 and 180
+   * - 29
+     - Fresh review. The text called the two clocks unrelated when both resets act, though ``cfg_clk`` rises on every second ``clk`` edge.
+     - low
+     - Each port follows its own reset, with S and E counted in its own clock. The edges follow from the two resets' fall times.
+     - reset-edge, both resets falling at one instant (240 cases), each channel judged against its own domain's E
+     - passed
+   * - 30
+     - Fresh review. Around scan, the synchronizers shift with the chains, so a reset counts only at edges with ``scan_en`` low, and shift data on the readys and valids can complete handshakes until the reset after scan acts.
+     - medium
+     - The interface specification and the integration notes (Scan) tell you to hold the valids into the slice low and ignore its outputs from scan entry until the readys rise after the reset that follows scan, and to lower ``scan_en`` with both resets held low.
+     - none: the RTL has no chains, and no netlist simulation drives the ports around scan. The rule binds the integrator.
+     - not tested
+   * - 31
+     - Fresh review. The specification did not say what a reset pulse shorter than the minimum does.
+     - low
+     - A pulse that no edge samples low has no effect, and a shorter pulse is outside the specification.
+     - none, since the case is outside the specification
+     - not tested
+   * - 32
+     - Fresh review. When the readys rise again was stated only as "the first cycle after ``cfg_rst_n`` rises".
+     - low
+     - The AXI4-Lite readys rise at the third ``cfg_clk`` edge after the first that samples ``cfg_rst_n`` high, and the host and media readys one ``clk`` edge after CORE_READY rises.
+     - reset-edge check mode: the AXI4-Lite readys low at that third edge and high at the fourth. Under ``rst_n`` only a lower bound of 256 cycles is checked, since CORE_READY's edge is not seen at the ports.
+     - passed for ``cfg_rst_n``; ``rst_n`` checked as a bound only
+   * - 33
+     - Fresh review. The counter-clear text and the reset text both named an edge A, for two different edges.
+     - low
+     - The reset's acting edge is now E.
+     - none (text)
+     - closed
+   * - 34
+     - Fresh review. The text said a staging write was undone only if unanswered, while the reset clears every staging register.
+     - low
+     - Every staging register reads 0 after the reset, whether or not its write was answered.
+     - the key-table unit testbench (``cfg_rst`` clears the staging registers). The reset-edge check reads K1 word 0 after each ``cfg_rst_n`` case, but K1 always reads 0 at the port, so that read cannot see the clearing.
+     - passed (unit testbench)
+   * - 35
+     - Sign-off's mutation run on release 1.3's RTL left alive a mutant that switches the rule off for the host and media ports (``u_reset_sync.sync_stage[1]`` stuck at 1 in ``core_ready & ~rst_next``). The locked testbench did not check the ports at E.
+     - medium
+     - Release 1.3's testbench patch adds a monitor of the input readys and handshakes from E until the readys rise, in every test.
+     - mutants (sign-off), reset_core, reset_cfg, reset_both
+     - pending
 
 The cases that held in release 1.1: with no event the clear landed at A+3 and ``axil_bvalid`` rose at A+4 with OKAY, in every directed run and in about 25,000 random clears. An event from three edges before to three after the clear, at both phases of ``clk`` against ``cfg_clk`` and from saturation, left the counter at 1 exactly when it came at or after the clear's edge. ``rst_n`` acting up to the clear's edge gave SLVERR and no clear, and acting after it gave OKAY; the counters were 0 afterwards in every case. ``cfg_rst_n`` left a clear either done at A+3 or undone, never late or twice. The request stays high for exactly two ``clk`` edges, so it cannot outlast a reset. A clear behind LOAD_KEYS waited for the command's response, and one after a LOAD_KEYS that ``cfg_rst_n`` abandoned worked. Clears of one counter land 10 ``clk`` cycles apart at the port's rate, and clears of two counters both apply. Every partial strobe was answered SLVERR and changed nothing.
 

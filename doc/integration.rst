@@ -186,15 +186,36 @@ Resets
 
 Either reset may be applied alone or both together, at any time. After ``rst_n`` software must load keys and ranges again. ``rst_n`` must also reset the line switch's and the media scheduler's ports that face the slice, because media tags and half-sent lines cannot be recovered from one side alone (Ruhr-IME interface specification, Reset behaviour).
 
+Each reset acts at E, the third rising edge of its own clock after the first edge that samples its pin low. This is what each neighbour sees from release 1.3 on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour
+     - Transfers into the slice
+     - Transfers out of the slice
+   * - Line switch (``rst_n``)
+     - ``host_req_ready`` and ``host_wdata_ready`` are low in the cycle before E, so the last request or write beat that the slice accepts is the one at the edge before E. It is lost with every line in flight. The readys rise again one ``clk`` edge after CORE_READY rises at the end of the wipe.
+     - A ``host_rdata`` beat can complete at E and carries its line's data. No beat completes after E, so a line whose last beat has not completed by E is cut off.
+   * - Media scheduler (``rst_n``)
+     - ``media_rdata_ready`` is low in the cycle before E, so the last return beat accepted is the one at the edge before E. It is lost with its line.
+     - A ``media_req`` or ``media_wdata`` handshake can complete at E and carries its request or data. None completes after E. A write line cut off at E reaches media half sent, and its request may have gone before.
+   * - AXI4-Lite master (``cfg_rst_n``)
+     - ``axil_awready``, ``axil_wready`` and ``axil_arready`` are low in the cycle before E. A write or read accepted before E gets its response only if that response completes by E. The readys rise at the third ``cfg_clk`` edge after the first that samples ``cfg_rst_n`` high.
+     - A write response or read data can complete at E and is true. None completes after E until the port is out of reset.
+
+Releases 1.0 to 1.2 lower these readys one edge later. In those releases a request, write beat, media return, write address, write data or read address can be accepted at E itself and is then dropped, with no response on the AXI4-Lite port. Their outputs behave as in release 1.3.
+
 Scan
 ----
 
 A capture cycle can read the key table into flip-flops, and the resets around scan are the only protection of the keys. Follow these steps.
 
 #. After power-up, apply ``rst_n`` and wait for CORE_READY, so that the first wipe of the key table has finished.
-#. Apply both resets, then raise ``scan_en``.
+#. Apply both resets, then raise ``scan_en``. From that edge the slice's readys and valids carry shift data: hold every valid into the slice low and ignore the slice's valids and readys until its readys rise after the last step.
 #. Shift through the 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with ``clk`` and ``cfg_clk`` at up to 100 MHz and their rising edges aligned. Chain 15 holds the ``cfg_clk`` flip-flops, and no chain crosses between the clocks. No SRAM is written while ``scan_en`` is high.
-#. Lower ``scan_en`` and apply both resets. The wipe after ``rst_n`` clears the key table, so no key survives the session.
+#. Pull both resets low, then lower ``scan_en``, and hold the resets low for at least 8 cycles of each clock after that. The synchronizers shift with the chains, so a reset counts only from the first edge with ``scan_en`` low.
+#. Release both resets and wait for CORE_READY. The wipe after ``rst_n`` clears the key table, so no key survives the session, and the readys rise only after it.
 
 ``scan_out`` is undefined while ``scan_en`` is low, and ``scan_en`` low has no effect on function.
 

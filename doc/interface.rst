@@ -263,7 +263,7 @@ The AXI4-Lite port runs on ``cfg_clk``, with 12-bit byte addresses and 32-bit da
    * - 0x000
      - VERSION
      - read
-     - Release number, major in bits 31:16 and minor in bits 15:0. Release 1.1 reads 0x0001_0001 and release 1.0 reads 0x0001_0000.
+     - Release number, major in bits 31:16 and minor in bits 15:0. Release 1.3 reads 0x0001_0003, releases 1.1 and 1.2 read 0x0001_0001 and release 1.0 reads 0x0001_0000.
    * - 0x004
      - STATUS
      - read
@@ -340,7 +340,7 @@ A clear and resets:
 
 - While ``rst_n`` holds the ``clk`` domain in reset, and until CORE_READY rises after the key table wipe, a counter write is answered SLVERR at once and changes nothing. The counters read 0 from the reset on. This holds in the first cycle after ``rst_n`` rises too, since the wipe follows.
 - If ``rst_n`` falls while a clear is in progress, the clear ends with OKAY if it had taken effect and with SLVERR otherwise. Either way the counters are 0 after the reset.
-- While ``cfg_rst_n`` holds the AXI4-Lite port in reset, the port accepts no write, so no clear starts, and the counters go on counting. A write whose handshake completes at the very edge at which the synchronized reset first acts is dropped without a response and clears nothing. In the first cycle after ``cfg_rst_n`` rises the readys are still low; a counter write is accepted once the synchronized reset is released, and clears as usual.
+- While ``cfg_rst_n`` holds the AXI4-Lite port in reset, the port accepts no write, so no clear starts, and the counters go on counting. From release 1.3 on, no address or data handshake completes at or after the edge at which the synchronized reset acts (Reset behaviour); in releases 1.0 to 1.2 one could, and was dropped without a response. The readys rise again at the third ``cfg_clk`` edge after the first that samples ``cfg_rst_n`` high, and a counter write accepted after that clears as usual.
 - If ``cfg_rst_n`` falls while a clear is in progress, the clear is abandoned as a command is, and its write response may be lost. The counter is then either cleared at the edge three ``clk`` cycles after A or untouched, never cleared later. A read cannot tell the two apart, so write the counter again once the port is back.
 
 Commands
@@ -391,13 +391,28 @@ Reset behaviour
    * - Both
      - As both rows above.
 
-No port accepts a transfer while the logic behind it is in reset. The host and media readys and valids fall within five rising edges of ``clk`` after ``rst_n`` falls, and stay low until the wipe is done. The AXI4-Lite readys and valids fall within five rising edges of ``cfg_clk`` after ``cfg_rst_n`` falls, and stay low until the synchronized reset is released. The AXI4-Lite readys are registered, so a handshake can still complete at the edge at which the synchronized reset first acts. Such a transfer is dropped without a response. A write address or data handshake one ``cfg_clk`` edge before that edge is dropped the same way; a write response or read data handshake at that edge completes.
+No port accepts a transfer while the logic behind it is in reset. Each reset is sampled by two synchronizer flip-flops in its own clock and then drives a fan-out register. Let S be the first rising edge of the reset's own clock that samples the port low. The synchronized reset acts at E, the third rising edge after S: from E on, the logic behind the port is in reset. A pulse that no rising edge samples low has no effect, and a pulse shorter than the minimum length above is outside this specification.
 
-The host and media readys are registered too. Under ``rst_n`` the synchronized reset first acts at the third rising edge of ``clk`` after the first edge that samples ``rst_n`` low, and the readys are low from the edge after it. A ``host_req``, ``host_wdata`` or ``media_rdata`` transfer whose handshake completes at that edge, or at one of the two edges before it, is accepted and then lost with the lines in flight. A ``host_rdata``, ``media_req`` or ``media_wdata`` handshake can complete at that edge, and the rest of its line is lost. ``cfg_rst_n`` alone leaves the six buses untouched, and ``rst_n`` alone leaves the AXI4-Lite channels untouched. A later functional release may hold the readys low from the first edge that samples the reset.
+Inputs (``host_req``, ``host_wdata``, ``media_rdata``, write address, write data, read address):
+
+- Each ready is registered. From release 1.3 on, it takes the synchronized reset's next value, which comes from the synchronizer's last stage, so every such ready is low in the cycle before E. No handshake on these channels completes at E, nor at any later edge until the readys rise again. The last handshake that can complete is at the edge before E.
+- Under ``rst_n``, the host and media readys rise at the first ``clk`` edge after the one that raises CORE_READY at the end of the key table wipe. Under ``cfg_rst_n``, let S' be the first ``cfg_clk`` edge that samples the port high: the AXI4-Lite readys rise at the third ``cfg_clk`` edge after S', so the first handshake can complete at the fourth.
+- ``host_req``, ``host_wdata`` and ``media_rdata`` transfers accepted before E are lines in flight and are lost with them at E. The switch and the scheduler learn of it only by the reset, which also resets their ports that face the slice (see below).
+- A write to the AXI4-Lite port whose response handshake has not completed by E gets no response. If it was a command or a counter clear, it has taken effect or not as the table above says of a command or clear in progress. Every staging register reads 0 after the reset, whether or not its write was answered.
+- A read whose data handshake has not completed by E gets no data.
+
+Outputs (``host_rdata``, ``media_req``, ``media_wdata``, write response, read data):
+
+- Each valid comes from registers that hold their state up to E. The last handshake that can complete is at E. From the edge after E, every valid is low until the port's logic is out of reset, so no handshake completes there.
+- A beat or response whose handshake completes at or before E carries what it would have carried without the reset: a ``host_rdata`` or ``media_wdata`` beat its line's data, a ``media_req`` its request, a write response the true outcome of its write, and read data the register's value. A line whose last beat has not completed by E is cut off. Its other beats never come, and the slice does not resume it after the reset.
+
+``cfg_rst_n`` alone leaves the six buses untouched, and ``rst_n`` alone leaves the AXI4-Lite channels untouched. With both, each port follows its own reset, with S and E counted in its own clock. Since the rising edges of ``cfg_clk`` fall on every second edge of ``clk``, the two edges E are fixed by the two resets' fall times.
+
+Releases 1.0 to 1.2 register the readys from the reset itself, one edge later. There a ``host_req``, ``host_wdata``, ``media_rdata``, write address or write data handshake can complete at E and is then dropped (without a response on the AXI4-Lite port), and a read address handshake at E gets no data. Their outputs behave as above.
 
 ``rst_n`` must also reset the line switch's and the media scheduler's ports that face the slice. Media tags and half-sent lines cannot be recovered from one side alone, so a return that was in flight when ``rst_n`` fell must not arrive afterwards.
 
 Scan
 ----
 
-With ``scan_en`` high, the slice shifts its flip-flops through 16 chains and writes no memory. Apply both resets before entering scan and after leaving it. The ``rst_n`` that follows scan wipes the key table, so no key survives a scan session. While ``scan_en`` is low it has no effect on function.
+With ``scan_en`` high, the slice shifts its flip-flops through 16 chains and writes no memory. Apply both resets before entering scan and after leaving it. While ``scan_en`` is high the readys and valids carry shift data, and the synchronizers shift too, so a reset counts only at edges with ``scan_en`` low. Hold every valid into the slice low and ignore the slice's valids and readys from the edge that raises ``scan_en`` until the readys rise after the reset that follows scan. Lower ``scan_en`` with both resets still held low; their edges S then come at the first edges with ``scan_en`` low. The ``rst_n`` that follows scan wipes the key table, so no key survives a scan session. While ``scan_en`` is low it has no effect on function.

@@ -285,6 +285,8 @@ Each domain has its own reset, ``rst_n`` and ``cfg_rst_n``, asynchronous and act
 
 A reset takes effect three edges after the port falls: two synchronizer edges and the fan-out register. The minimum length adds one edge for the clock gates' latches and one edge in which every synchronous reset is applied, and then rounds up for margin, which gives 8 cycles of each reset's own clock.
 
+Each synchronizer also gives the reset's next value: its last stage, inverted, which is what the fan-out register loads at the next edge. The readys of the host, media and AXI4-Lite inputs are registered, and from release 1.3 on they load that next value too: the host and media readys take it through their accept enable, with CORE_READY, and the AXI4-Lite readys directly. So each such ready is low in the cycle before the edge at which its reset acts, and no handshake completes at that edge or while the logic behind the port is in reset (interface specification, Reset behaviour). Nothing reads a synchronizer's first stage, the readys stay registered, so no input reaches an output through logic alone, and the round units and the data paths are untouched. Releases 1.0 to 1.2 load the readys from the fan-out register, one edge later, so there a handshake could complete at the acting edge and be lost.
+
 .. list-table::
    :header-rows: 1
 

@@ -4,7 +4,9 @@
 
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# Release 1.1's patches; later releases' patches apply on top of them
+# in their own copies.
+ECO_PATCHES := eco/counter_clear_rtl.patch eco/counter_clear_tests.patch
 ECO_BASE_FILES := $(sort $(wildcard rtl/*.sv rtl/*.vlt rtl/macros/*.sv tests/*.sv tests/*.f tests/unit/* tests/cases/* tests/scan/* tests/xprop/* tools/*.sh))
 
 .PHONY: eco-source
@@ -208,11 +210,13 @@ eco-unit-tests: $(ECO_SRC)/applied.txt
 	exit $$status
 
 # Transfers offered at the edge where a synchronized reset first acts
-# A directed simulation of release 1.1's RTL outside the locked testbench:
-# each reset alone, each of the six buses and each AXI4-Lite channel.
-.PHONY: reset-edge
-reset-edge: $(ECO_SRC)/applied.txt
-	@RESET_EDGE_WORK_DIR=$(CURDIR)/$(ECO_BUILD)/reset_edge bash tests/directed/run_reset_edge.sh --rtl $(ECO_SRC)/rtl
+# A directed simulation of release 1.1's RTL outside the locked testbench,
+# which records the stated behaviour of releases 1.0 to 1.2: each reset
+# alone, each of the six buses and each AXI4-Lite channel.
+.PHONY: reset-edge-eco
+reset-edge-eco: $(ECO_SRC)/applied.txt
+	@RESET_EDGE_WORK_DIR=$(CURDIR)/$(ECO_BUILD)/reset_edge bash tests/directed/run_reset_edge.sh --rtl $(ECO_SRC)/rtl \
+	  --rule record --version 0x0001_0001
 
 # Small picture of the release 1.1 layout for the README
 .PHONY: picture-eco

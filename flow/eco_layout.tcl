@@ -13,6 +13,16 @@ file mkdir $reports $final_dir
 
 read_corner_libraries $repair_corners
 read_db $base_layout
+
+# Read the base layout's parasitics ahead of the constraints
+# Only with BASE_SPEF, OpenROAD's extraction of the base layout. The port
+# budgets take their reference pin when the SDC is read, so with the
+# parasitics in first the timing before the edits is sign-off's.
+if {[info exists ::env(BASE_SPEF)]} {
+  foreach corner $repair_corners {
+    read_spef -corner $corner $::env(BASE_SPEF)
+  }
+}
 set ::clock_tree_built 1
 read_sdc $func_sdc
 free_scan_enable
@@ -59,7 +69,9 @@ proc time_corners {label} {
 
 set released [cell_record]
 set released_wires [wire_record]
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+if {![info exists ::env(BASE_SPEF)]} {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+}
 set before [time_corners Released]
 
 # Time the edits by estimate until the routes are done
@@ -76,6 +88,27 @@ global_route -start_incremental
 # hook of this stage gives the layout tool's command for it.
 set changed_nets [take_patched_netlist $target]
 puts "ECO netlist: $changed_nets nets with other pins"
+
+# Give the new gates one threshold flavour
+# Only with ECO_CELL_FLAVOUR (R, L or SL). The patched netlist's gates come
+# in with synthesis's flavours; the repair below can still change a new
+# gate whose slack calls for a faster one.
+if {[info exists ::env(ECO_CELL_FLAVOUR)]} {
+  set flavour $::env(ECO_CELL_FLAVOUR)
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $released [$inst getName]] || [$master isSequential] || [$master isBlock]} continue
+    if {![regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] "_ASAP7_75t_$flavour" name] || $name eq [$master getName]} continue
+    set flavoured [[ord::get_db] findMaster $name]
+    if {$flavoured eq "NULL"} {
+      error "no master $name for [$inst getName]"
+    }
+    $inst swapMaster $flavoured
+    incr swapped
+  }
+  puts "ECO netlist: $swapped new gates take flavour $flavour"
+}
 
 # Keep the port buffers
 # A new cone may read an input port's own net. Each such pin moves behind
@@ -133,7 +166,17 @@ set route_layers [list -bottom_routing_layer $min_signal_layer -top_routing_laye
 set_thread_count $route_threads
 detailed_route -output_drc $reports/eco_route_drc.rpt {*}$route_layers
 write_status "eco layout: detailed route done"
-repair_routed_layout $route_layers
+
+# Repair only where the stage's parasitics can be trusted
+# With ECO_REPAIR = 0 the routes are only finished. On a base that was
+# timed on OpenROAD's extraction, the layout tool's own extraction reads
+# more capacitance and would repair paths that meet; the new paths are then
+# judged on OpenROAD's extraction after the stage.
+if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+  finish_routed_layout
+} else {
+  repair_routed_layout $route_layers
+}
 set_thread_count $stage_threads
 foreach inst $locked {
   $inst setDoNotTouch 0

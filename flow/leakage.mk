@@ -196,9 +196,6 @@ handoff-leakage: $(LEAK_FINAL)/ruhr_ime.gds $(LEAK_BUILD)/views/ruhr_ime.lef $(V
 	  || { diff $(VIEWS)/ruhr_ime.lef $(LEAK_BUILD)/views/ruhr_ime.lef | head -n 20; echo "The swapped layout's LEF differs from release 1.0's"; exit 1; }
 	$(call assemble_handoff,$(LEAK_BUILD),$(LEAK_BUILD)/handoff)
 
-# The current release's hand-off is release 1.2's
-.PHONY: handoff
-handoff: handoff-leakage
 
 # Equivalence of the swapped layout's netlist with the patched RTL
 .PHONY: equivalence-leakage own-checks-leakage signoff-leakage

@@ -10,6 +10,8 @@ mkdir -p "$ci_dir"
 : > "$results"
 
 # List the steps with the step each needs
+# Release 1.1's function checks left CI for release 1.3's, to keep CI within
+# its time; they run in make signoff, in release 1.1's sign-off run.
 steps=(
   "model-test||make model-test"
   "vector-check||make vector-check"
@@ -21,9 +23,13 @@ steps=(
   "check-floorplan|flow|make check-floorplan"
   "pin-table|flow|make pin-table-check PIN_TABLE_LAYOUT=build/flow/6_place.def"
   "eco-source||make eco-source"
-  "eco-function|eco-source|make eco-function"
   "eco-unit-tests|eco-source|make eco-unit-tests"
-  "reset-edge|eco-source|make reset-edge"
+  "reset-edge-eco|eco-source|make reset-edge-eco"
+  "edge-source||make edge-source"
+  "edge-function|edge-source|make edge-function"
+  "edge-unit-tests|edge-source|make edge-unit-tests"
+  "reset-edge|edge-source|make reset-edge"
+  "reset-edge-negative|eco-source|make reset-edge-negative"
 )
 for script in tests/unit/run_*.sh; do
   [ -e "$script" ] || continue

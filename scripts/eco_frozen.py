@@ -46,13 +46,13 @@ def main():
     ]
     lines.append("  # gates of the changed registers' old fan-in cones")
     lines += [f"  {toml_name(name)}," for name in removed]
-    lines.append("  # flops that the patch adds")
-    lines += [f"  {toml_name(name)}," for name in flops]
-    lines += [
-        "]",
-        'reason = "The removed cells are the gates of the changed registers\' old fan-in cones, which the patched cones replace. '
-        'The added flops are the clear request, select and acknowledge registers of the patch, which are new sinks of the clock trees."',
-    ]
+    reason = "The removed cells are the gates of the changed registers' old fan-in cones, which the patched cones replace."
+    if flops:
+        lines.append("  # flops that the patch adds")
+        lines += [f"  {toml_name(name)}," for name in flops]
+        reason += (" The added flops are the clear request, select and acknowledge registers of the patch,"
+                   " which are new sinks of the clock trees.")
+    lines += ["]", f'reason = "{reason}"']
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

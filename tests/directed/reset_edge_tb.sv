@@ -13,12 +13,17 @@ module reset_edge_tb;
   localparam int FALL_EDGES = 5;
   localparam int STALL_LIMIT = 2000;
   localparam int CFG_SETTLE_CYCLES = 260;
+  localparam int RISE_EDGES = 16;
   localparam longint EDGE_LIMIT = 400000;
 
   // Each synchronizer samples its reset twice and then registers the
   // synchronized reset, so the logic first sees it at the third edge after
   // the first edge that samples the port low.
   localparam int SYNC_EDGES = 3;
+
+  // Under the check rule the AXI4-Lite readys rise at the third cfg_clk edge
+  // after the first that samples cfg_rst_n high.
+  localparam int CFG_READY_EDGES = 3;
 
   // Offsets of the offer from the acting edge, and reset phases in a cycle
   localparam int OFFSETS [5] = '{-2, -1, 0, 1, 2};
@@ -32,7 +37,6 @@ module reset_edge_tb;
   localparam logic [11:0] REG_RANGE = 12'h030;
   localparam logic [11:0] REG_VERSION = 12'h000;
   localparam logic [11:0] REG_SLOT_VALID_LO = 12'h040;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -147,9 +151,14 @@ module reset_edge_tb;
     logic        error;
     logic [1:0]  resp;
     logic [31:0] data;
+    logic [255:0] beat;
   } transfer_t;
 
   transfer_t transfers [BUSES][$];
+
+  // Rule and expected VERSION, set from the plusargs
+  bit check_rule = 0;
+  logic [31:0] version_value = 32'h0001_0001;
 
   // Run state
   longint edge_count = 0;
@@ -180,6 +189,11 @@ module reset_edge_tb;
   bit check_cfg_levels = 0;
   string core_level_faults [$];
   string cfg_level_faults [$];
+  string staging_faults [$];
+
+  // First edge at which each input ready is high again after a reset
+  longint core_ready_back [3] = '{-1, -1, -1};
+  longint cfg_ready_back [3] = '{-1, -1, -1};
 
   // Media read responder
   bit media_auto = 1;
@@ -209,7 +223,7 @@ module reset_edge_tb;
   // Logging
 
   function automatic void record(int bus, logic write, logic [33:0] addr, logic [7:0] tag, logic last, logic error,
-                                 logic [1:0] resp, logic [31:0] data);
+                                 logic [1:0] resp, logic [31:0] data, logic [255:0] beat = '0);
     transfer_t entry;
     entry.edge_index = edge_count;
     entry.write = write;
@@ -219,6 +233,7 @@ module reset_edge_tb;
     entry.error = error;
     entry.resp = resp;
     entry.data = data;
+    entry.beat = beat;
     transfers[bus].push_back(entry);
   endfunction
 
@@ -227,11 +242,18 @@ module reset_edge_tb;
       transfers[bus].delete();
     core_level_faults.delete();
     cfg_level_faults.delete();
+    staging_faults.delete();
   endfunction
 
-  function automatic void note_level_fault(bit core, string text);
+  function automatic void note_level_fault(bit core, string text, string level = "high");
     string line;
-    line = $sformatf("%s high at clk edge %0d", text, edge_count);
+    line = $sformatf("%s %s at clk edge %0d", text, level, edge_count);
+    foreach (core_level_faults[i])
+      if (core && core_level_faults[i] == line)
+        return;
+    foreach (cfg_level_faults[i])
+      if (!core && cfg_level_faults[i] == line)
+        return;
     if (core && core_level_faults.size() < 4)
       core_level_faults.push_back(line);
     if (!core && cfg_level_faults.size() < 4)
@@ -245,14 +267,15 @@ module reset_edge_tb;
     if (host_wdata_valid === 1'b1 && host_wdata_ready === 1'b1)
       record(HOST_WDATA, 1'b1, 34'd0, 8'd0, host_wdata_last, 1'b0, 2'b00, 32'd0);
     if (host_rdata_valid === 1'b1 && host_rdata_ready === 1'b1)
-      record(HOST_RDATA, 1'b0, 34'd0, host_rdata_tag, host_rdata_last, host_rdata_error, 2'b00, 32'd0);
+      record(HOST_RDATA, 1'b0, 34'd0, host_rdata_tag, host_rdata_last, host_rdata_error, 2'b00, 32'd0,
+             host_rdata_data);
     if (media_req_valid === 1'b1 && media_req_ready === 1'b1) begin
       record(MEDIA_REQ, media_req_write, media_req_addr, 8'(media_req_tag), 1'b0, 1'b0, 2'b00, 32'd0);
       if (media_req_write === 1'b0 && media_auto)
         media_pending.push_back(media_req_tag);
     end
     if (media_wdata_valid === 1'b1 && media_wdata_ready === 1'b1)
-      record(MEDIA_WDATA, 1'b1, 34'd0, 8'd0, media_wdata_last, 1'b0, 2'b00, 32'd0);
+      record(MEDIA_WDATA, 1'b1, 34'd0, 8'd0, media_wdata_last, 1'b0, 2'b00, 32'd0, media_wdata_data);
     if (media_rdata_valid === 1'b1 && media_rdata_ready === 1'b1)
       record(MEDIA_RDATA, 1'b0, 34'd0, 8'(media_rdata_tag), media_rdata_last, 1'b0, 2'b00, 32'd0);
   endfunction
@@ -278,6 +301,8 @@ module reset_edge_tb;
       core_fall = edge_count;
       core_act = -1;
       core_rise = -1;
+      foreach (core_ready_back[i])
+        core_ready_back[i] = -1;
     end else if (rst_n === 1'b1 && core_low) begin
       core_low = 0;
       core_rise = edge_count;
@@ -296,6 +321,8 @@ module reset_edge_tb;
       cfg_fall = edge_count;
       cfg_act = -1;
       cfg_rise = -1;
+      foreach (cfg_ready_back[i])
+        cfg_ready_back[i] = -1;
     end else if (cfg_rst_n === 1'b1 && cfg_low) begin
       cfg_low = 0;
       cfg_rise = edge_count;
@@ -352,15 +379,98 @@ module reset_edge_tb;
       note_level_fault(0, "axil_rvalid");
   endfunction
 
+  // Watch the input readys of the clk domain through rst_n
+  // They must be low in every cycle from the acting edge until the wipe is
+  // done, and then rise again. The record rule leaves the sample at the
+  // acting edge to the handshake checks, since releases 1.0 to 1.2 may still
+  // take a transfer there. The check rule also wants the ready low in the
+  // cycle before that edge. host_wdata_ready is low while no write waits for
+  // its data, so only the next write shows it back.
+  function automatic void watch_core_readys();
+    longint first;
+    longint last;
+    logic readys [3];
+    string names [3];
+    if (!check_core_levels || core_fall < 0)
+      return;
+    readys = '{host_req_ready, media_rdata_ready, host_wdata_ready};
+    names = '{"host_req_ready", "media_rdata_ready", "host_wdata_ready"};
+    first = core_fall + SYNC_EDGES + (check_rule ? 0 : 1);
+    last = core_low || core_rise < 0 ? EDGE_LIMIT : core_rise + WIPE_CYCLES;
+    for (int i = 0; i < 3; i++) begin
+      if (edge_count >= first && edge_count <= last && readys[i] !== 1'b0)
+        note_level_fault(1, names[i]);
+      if (edge_count > last && readys[i] === 1'b1 && core_ready_back[i] < 0)
+        core_ready_back[i] = edge_count;
+    end
+  endfunction
+
+  // Last clk edge at which the AXI4-Lite input readys must still be low
+  function automatic longint cfg_readys_low_until();
+    if (cfg_low || cfg_rise < 0)
+      return EDGE_LIMIT;
+    return check_rule ? cfg_rise + 2 * CFG_READY_EDGES : cfg_rise + 2 * SYNC_EDGES - 2;
+  endfunction
+
+  // Watch the AXI4-Lite input readys through cfg_rst_n
+  // They must be low in every cfg_clk cycle from the acting edge up to the
+  // release, and then rise again. The check rule starts one sample earlier,
+  // as for rst_n, and wants them high in the cfg_clk cycle after the edge
+  // that raises them. axil_wready is spared there while write data taken
+  // since the release is held.
+  function automatic void watch_cfg_readys();
+    longint first;
+    longint last;
+    logic readys [3];
+    string names [3];
+    bit data_held;
+    if (!check_cfg_levels || cfg_fall < 0)
+      return;
+    readys = '{axil_awready, axil_wready, axil_arready};
+    names = '{"axil_awready", "axil_wready", "axil_arready"};
+    first = cfg_fall + 2 * SYNC_EDGES + (check_rule ? 0 : 2);
+    last = cfg_readys_low_until();
+    data_held = cfg_rise >= 0 && count_between(AXI_W, cfg_rise, edge_count - 1) > 0;
+    for (int i = 0; i < 3; i++) begin
+      if (edge_count >= first && edge_count <= last && readys[i] !== 1'b0)
+        note_level_fault(0, names[i]);
+      if (check_rule && edge_count == last + 2 && readys[i] !== 1'b1 && !(i == 1 && data_held))
+        note_level_fault(0, names[i], "not high");
+      if (edge_count > last && readys[i] === 1'b1 && cfg_ready_back[i] < 0)
+        cfg_ready_back[i] = edge_count;
+    end
+  endfunction
+
+  // Fail every input ready that did not rise soon after the release
+  function automatic void check_readys_back(bit core);
+    string names [3];
+    longint last;
+    if (core) begin
+      names = '{"host_req_ready", "media_rdata_ready", "host_wdata_ready"};
+      last = core_rise + WIPE_CYCLES;
+      for (int i = 0; i < 2; i++)
+        if (core_ready_back[i] < 0 || core_ready_back[i] > last + RISE_EDGES)
+          core_level_faults.push_back($sformatf("%s not back by clk edge %0d", names[i], last + RISE_EDGES));
+    end else begin
+      names = '{"axil_awready", "axil_wready", "axil_arready"};
+      last = cfg_readys_low_until();
+      for (int i = 0; i < 3; i++)
+        if (cfg_ready_back[i] < 0 || cfg_ready_back[i] > last + RISE_EDGES)
+          cfg_level_faults.push_back($sformatf("%s not back by clk edge %0d", names[i], last + RISE_EDGES));
+    end
+  endfunction
+
   // Sample every port at the rising edge, ahead of the design's updates
   always @(posedge clk) begin
     log_core_buses();
     track_core_reset();
     check_core_quiet();
+    watch_core_readys();
     if (cfg_edge) begin
       log_cfg_buses();
       track_cfg_reset();
       check_cfg_quiet();
+      watch_cfg_readys();
     end
   end
 
@@ -593,6 +703,28 @@ module reset_edge_tb;
     slice_loaded = !broken;
   endtask
 
+  // Read back the staging register that an offer wrote
+  // K1 reads 0 whatever it holds, so the read shows only that the port
+  // answers it with OKAY after the reset. The read is taken out of the logs
+  // again, so that the judges see only the transfers of the event.
+  task automatic check_staging_cleared(int offer);
+    logic [31:0] value;
+    logic [1:0] response;
+    int addresses_before;
+    int reads_before;
+    if (!check_rule || !(offer == OFFER_AW || offer == OFFER_W || offer == OFFER_B || offer == OFFER_AW_W))
+      return;
+    addresses_before = transfers[AXI_AR].size();
+    reads_before = transfers[AXI_R].size();
+    axi_read(REG_K1, value, response);
+    if (!broken && (response !== OKAY || value !== 32'd0))
+      staging_faults.push_back($sformatf("K1 word 0 read after the reset answered %b with 0x%08h", response, value));
+    while (transfers[AXI_AR].size() > addresses_before)
+      void'(transfers[AXI_AR].pop_back());
+    while (transfers[AXI_R].size() > reads_before)
+      void'(transfers[AXI_R].pop_back());
+  endtask
+
   // Return every bus to its idle drive
   task automatic idle_drive();
     host_req_valid = 1'b0;
@@ -799,6 +931,19 @@ module reset_edge_tb;
     rst_n = 1'b1;
   endtask
 
+  // Pulse both resets together, a delay after a clk edge
+  // They rise together too, after 10 cfg_clk cycles, which also covers the
+  // shorter minimum of rst_n.
+  task automatic pulse_both_resets(longint after_edge, real delay);
+    do @(posedge clk); while (edge_count < after_edge);
+    #(delay);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    #(2 * HOLD_CYCLES * CLK_PERIOD);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+  endtask
+
   // Pulse cfg_rst_n so that its first low sample is at a given cfg_clk edge
   task automatic pulse_cfg_reset(longint first_low, real phase);
     do @(posedge clk); while (edge_count < first_low - 2);
@@ -886,7 +1031,7 @@ module reset_edge_tb;
   // Print one case and count it
   // A case with faults fails. One without faults but with an open point is an
   // observation, and any other case passes.
-  function automatic void report_case(string reset_name, string bus_name, int offset, real phase, longint offer,
+  function automatic void report_case(string scope, string bus_name, int offset, real phase, longint offer,
                                       longint acting, string edge_unit, bit handshake, string outcome,
                                       string faults [$], string open_point);
     string line;
@@ -902,8 +1047,8 @@ module reset_edge_tb;
       verdict = "pass";
       pass_count++;
     end
-    line = $sformatf("case %0d: %s alone, %s, offset %s %s (phase %.1f), offer at clk edge %0d, acting edge %0d: handshake %s, %s: %s",
-                     case_count, reset_name, bus_name, signed_offset(offset), edge_unit, phase, offer, acting,
+    line = $sformatf("case %0d: %s, %s, offset %s %s (phase %.1f), offer at clk edge %0d, acting edge %0d: handshake %s, %s: %s",
+                     case_count, scope, bus_name, signed_offset(offset), edge_unit, phase, offer, acting,
                      handshake ? "yes" : "no", outcome, verdict);
     $display("%s", line);
     if (faults.size() > 0)
@@ -1005,7 +1150,7 @@ module reset_edge_tb;
       open_point = $sformatf("%s accepts at the acting edge and drops the transfer", bus_names[bus]);
     else if (core_transfers_between(acting, acting) != "")
       open_point = {"transfer completes at the acting edge:", core_transfers_between(acting, acting)};
-    report_case("rst_n", bus_names[bus], offset, phase, offer, acting, "clk edges", handshake, outcome, faults,
+    report_case("rst_n alone", bus_names[bus], offset, phase, offer, acting, "clk edges", handshake, outcome, faults,
                 open_point);
   endfunction
 
@@ -1047,7 +1192,7 @@ module reset_edge_tb;
       outcome = $sformatf("%s, %s", outcome, response.resp == OKAY ? "OKAY" : response.resp == SLVERR ? "SLVERR"
                           : $sformatf("response %b", response.resp));
       if (offer == OFFER_R || offer == OFFER_AR_VERSION) begin
-        if (response.resp !== OKAY || response.data !== VERSION_VALUE)
+        if (response.resp !== OKAY || response.data !== version_value)
           faults.push_back($sformatf("VERSION read answered %b with 0x%08h", response.resp, response.data));
       end else if (offer == OFFER_AR_SLOT) begin
         if (offer_edge >= first_low + FALL_EDGES) begin
@@ -1062,7 +1207,7 @@ module reset_edge_tb;
         faults.push_back($sformatf("staging write answered %b", response.resp));
       end
     end
-    report_case("rst_n", offer_names[offer], offset, phase, offer_edge, acting, "clk edges", handshake, outcome,
+    report_case("rst_n alone", offer_names[offer], offset, phase, offer_edge, acting, "clk edges", handshake, outcome,
                 faults, "");
   endfunction
 
@@ -1115,7 +1260,7 @@ module reset_edge_tb;
       open_point = "accepted before the acting edge and dropped without response";
     else if (at_acting != "" && !(!is_response && handshake && offset == 0))
       open_point = {"transfer completes at the acting edge:", at_acting};
-    report_case("cfg_rst_n", offer_names[offer], offset, phase, offer_edge, acting, "cfg_clk edges", handshake,
+    report_case("cfg_rst_n alone", offer_names[offer], offset, phase, offer_edge, acting, "cfg_clk edges", handshake,
                 outcome, faults, open_point);
   endfunction
 
@@ -1132,8 +1277,246 @@ module reset_edge_tb;
       faults.push_back("cfg_rst_n kept the offer from completing");
     if (!processed)
       faults.push_back("the transfer was not fully processed");
-    report_case("cfg_rst_n", bus_names[bus], offset, phase, offer, acting, "cfg_clk edges", handshake,
+    report_case("cfg_rst_n alone", bus_names[bus], offset, phase, offer, acting, "cfg_clk edges", handshake,
                 processed ? {"processed, ", outcome} : outcome, faults, "");
+  endfunction
+
+  // Rule checks
+
+  // Payload that an output holds before the reset, while its ready is low
+  function automatic transfer_t held_output(int bus);
+    transfer_t entry;
+    entry.edge_index = edge_count;
+    entry.write = 1'b0;
+    entry.addr = '0;
+    entry.tag = '0;
+    entry.last = 1'b0;
+    entry.error = 1'b0;
+    entry.resp = 2'b00;
+    entry.data = '0;
+    entry.beat = '0;
+    case (bus)
+      HOST_RDATA: begin
+        entry.tag = host_rdata_tag;
+        entry.last = host_rdata_last;
+        entry.error = host_rdata_error;
+        entry.beat = host_rdata_data;
+      end
+      MEDIA_REQ: begin
+        entry.write = media_req_write;
+        entry.addr = media_req_addr;
+        entry.tag = 8'(media_req_tag);
+      end
+      MEDIA_WDATA: begin
+        entry.last = media_wdata_last;
+        entry.beat = media_wdata_data;
+      end
+      AXI_B: entry.resp = axil_bresp;
+      AXI_R: begin
+        entry.resp = axil_rresp;
+        entry.data = axil_rdata;
+      end
+      default: begin
+      end
+    endcase
+    return entry;
+  endfunction
+
+  function automatic string bus_transfers_between(int bus, longint first, longint last);
+    string text;
+    text = "";
+    for (int i = 0; i < transfers[bus].size(); i++)
+      if (transfers[bus][i].edge_index >= first && transfers[bus][i].edge_index <= last)
+        text = {text, $sformatf(" %s at %0d", bus_names[bus], transfers[bus][i].edge_index)};
+    return text;
+  endfunction
+
+  // Check the beats that an output completed from the offer up to the acting
+  // edge. The first beat must be the one held before the reset.
+  function automatic void check_core_content(int bus, longint offer, longint acting, line_t line, transfer_t held,
+                                             ref string faults [$]);
+    transfer_t entry;
+    int beat;
+    bit good;
+    beat = 0;
+    for (int i = 0; i < transfers[bus].size(); i++) begin
+      entry = transfers[bus][i];
+      if (entry.edge_index < offer || entry.edge_index > acting)
+        continue;
+      case (bus)
+        HOST_RDATA: good = entry.tag === line.tag && entry.error === 1'b0 && entry.last === 1'(beat)
+                           && (beat > 0 || entry.beat === held.beat);
+        MEDIA_REQ: good = entry.write === 1'b0 && entry.addr === line.addr && entry.tag === held.tag && beat == 0;
+        MEDIA_WDATA: good = entry.last === 1'(beat) && (beat > 0 || entry.beat === held.beat);
+        default: good = 1;
+      endcase
+      if (!good)
+        faults.push_back($sformatf("%s beat %0d at %0d carries tag %0d, error %b, last %b%s", bus_names[bus], beat,
+                                   entry.edge_index, entry.tag, entry.error, entry.last,
+                                   beat == 0 && entry.beat !== held.beat ? ", data not as held" : ""));
+      beat++;
+    end
+  endfunction
+
+  // Check a write response or read data completed by the acting edge
+  function automatic void check_axi_content(int offer, transfer_t response, longint offer_edge, longint core_first_low,
+                                            transfer_t held, ref string faults [$]);
+    case (offer)
+      OFFER_R, OFFER_AR_VERSION: begin
+        if (response.resp !== OKAY || response.data !== version_value
+            || (offer == OFFER_R && response.data !== held.data))
+          faults.push_back($sformatf("VERSION read answered %b with 0x%08h", response.resp, response.data));
+      end
+      OFFER_AR_SLOT: begin
+        if (core_first_low >= 0 && offer_edge >= core_first_low + FALL_EDGES) begin
+          if (response.resp !== SLVERR || response.data !== 32'd0)
+            faults.push_back($sformatf("SLOT_VALID_LO read in reset answered %b with 0x%08h, expected SLVERR",
+                                       response.resp, response.data));
+        end else if (!(response.resp === OKAY && response.data === 32'h1)
+                     && !(core_first_low >= 0 && response.resp === SLVERR && response.data === 32'd0)) begin
+          faults.push_back($sformatf("SLOT_VALID_LO read answered %b with 0x%08h", response.resp, response.data));
+        end
+      end
+      OFFER_B: begin
+        if (response.resp !== OKAY || response.resp !== held.resp)
+          faults.push_back($sformatf("staging write answered %b", response.resp));
+      end
+      default: begin
+        if (response.resp !== OKAY)
+          faults.push_back($sformatf("staging write answered %b", response.resp));
+      end
+    endcase
+  endfunction
+
+  // Judge a host or media offer against the release 1.3 rule
+  // An input may complete up to the edge before the acting edge, and an
+  // output up to the acting edge. Nothing completes after that. The record
+  // rule lets an input complete at the acting edge too, as releases 1.0 to
+  // 1.2 do, and reports it.
+  function automatic void judge_core_offer(string scope, int bus, int offset, real phase, longint offer,
+                                           longint acting, longint first_low, line_t line, transfer_t held);
+    string faults [$];
+    string outcome;
+    string open_point;
+    string late;
+    string at_acting;
+    bit handshake;
+    bit processed;
+    open_point = "";
+    handshake = transfer_at(bus, offer);
+    outcome = bus_outcome(bus, offer, line, processed);
+    if (core_fall != first_low || core_act != acting)
+      faults.push_back($sformatf("rst_n first sampled low at %0d and acted at %0d, planned %0d and %0d",
+                                 core_fall, core_act, first_low, acting));
+
+    // List the handshakes that the reset must stop
+    late = "";
+    at_acting = "";
+    for (int other = HOST_REQ; other <= MEDIA_RDATA; other++) begin
+      late = {late, bus_transfers_between(other, is_input(other) && check_rule ? acting : acting + 1, edge_count)};
+      if (!is_input(other) || !check_rule)
+        at_acting = {at_acting, bus_transfers_between(other, acting, acting)};
+    end
+    if (late != "")
+      faults.push_back({"handshakes from the acting edge on:", late});
+
+    // Judge the offer itself
+    if (is_input(bus)) begin
+      outcome = !handshake ? "not accepted" : processed ? {"processed, ", outcome}
+                : {"dropped without response (", outcome, ")"};
+      if (handshake && offer < acting && !processed)
+        open_point = "accepted before the acting edge and lost in flight";
+    end else begin
+      if (offer <= acting && !handshake)
+        faults.push_back("held output not taken at the offer edge");
+      check_core_content(bus, offer, acting, line, held, faults);
+    end
+    if (open_point == "" && at_acting != "")
+      open_point = {"transfer completes at the acting edge:", at_acting};
+    foreach (core_level_faults[i])
+      faults.push_back(core_level_faults[i]);
+    report_case(scope, bus_names[bus], offset, phase, offer, acting, "clk edges", handshake, outcome, faults,
+                open_point);
+  endfunction
+
+  // Judge a configuration offer against the release 1.3 rule, or the record
+  // rule as above
+  function automatic void judge_cfg_offer(string scope, int offer, int offset, real phase, longint offer_edge,
+                                          longint acting, longint first_low, longint released,
+                                          longint core_first_low, transfer_t held);
+    string faults [$];
+    string outcome;
+    string open_point;
+    string late;
+    string at_acting;
+    bit handshake;
+    bit is_response;
+    int bus;
+    int response_bus;
+    int early;
+    int first_response;
+    int after_release;
+    open_point = "";
+    bus = offer_bus_id(offer);
+    handshake = transfer_at(bus, offer_edge);
+    if (offer == OFFER_AW_W)
+      handshake = handshake && transfer_at(AXI_W, offer_edge);
+    if (cfg_fall != first_low || cfg_act != acting)
+      faults.push_back($sformatf("cfg_rst_n first sampled low at %0d and acted at %0d, planned %0d and %0d",
+                                 cfg_fall, cfg_act, first_low, acting));
+
+    // List the handshakes that the reset must stop
+    late = "";
+    at_acting = "";
+    for (int other = AXI_AW; other <= AXI_R; other++) begin
+      is_response = other == AXI_B || other == AXI_R;
+      late = {late, bus_transfers_between(other, !is_response && check_rule ? acting : acting + 1, released - 1)};
+      if (is_response || !check_rule)
+        at_acting = {at_acting, bus_transfers_between(other, acting, acting)};
+    end
+    if (late != "")
+      faults.push_back({"handshakes while in reset:", late});
+    after_release = count_between(AXI_B, released, edge_count) + count_between(AXI_R, released, edge_count);
+    if (after_release > 0)
+      faults.push_back($sformatf("%0d response(s) after the release for a transfer from before the reset",
+                                 after_release));
+    is_response = offer == OFFER_B || offer == OFFER_R;
+    response_bus = is_response ? bus : bus == AXI_AR ? AXI_R : AXI_B;
+
+    // Find the response that completed by the acting edge
+    early = 0;
+    first_response = -1;
+    for (int i = 0; i < transfers[response_bus].size(); i++)
+      if (transfers[response_bus][i].edge_index >= (is_response ? offer_edge : offer_edge + 1)
+          && transfers[response_bus][i].edge_index <= acting) begin
+        early++;
+        if (first_response < 0)
+          first_response = i;
+      end
+    if (early > 1)
+      faults.push_back($sformatf("%0d responses by the acting edge, expected at most 1", early));
+    if (first_response >= 0)
+      check_axi_content(offer, transfers[response_bus][first_response], offer_edge, core_first_low, held, faults);
+
+    // Judge the offer itself
+    if (is_response) begin
+      outcome = handshake ? "pending response taken at the offer edge" : "pending response lost";
+      if (offer_edge <= acting && !handshake)
+        faults.push_back("held response not taken at the offer edge");
+    end else begin
+      outcome = !handshake ? "not accepted" : early > 0 ? $sformatf("processed, %0d response(s)", early)
+                : "dropped without response";
+      if (handshake && offer_edge < acting && early == 0)
+        open_point = "accepted before the acting edge and dropped without response";
+    end
+    if (open_point == "" && at_acting != "")
+      open_point = {"transfer completes at the acting edge:", at_acting};
+    foreach (cfg_level_faults[i])
+      faults.push_back(cfg_level_faults[i]);
+    foreach (staging_faults[i])
+      faults.push_back(staging_faults[i]);
+    report_case(scope, offer_names[offer], offset, phase, offer_edge, acting, "cfg_clk edges", handshake, outcome,
+                faults, open_point);
   endfunction
 
   // Events
@@ -1145,6 +1528,7 @@ module reset_edge_tb;
     longint offer;
     longint acting;
     longint first_low;
+    transfer_t held;
     int bus;
     int offer_kind;
     int offset;
@@ -1163,6 +1547,7 @@ module reset_edge_tb;
     prepare_axi(offer_kind);
     if (broken)
       return;
+    held = held_output(bus);
 
     // Place the offer on a cfg_clk edge, and the reset around it
     offer = cfg_edge_from(edge_count + 12);
@@ -1176,11 +1561,15 @@ module reset_edge_tb;
     join
 
     // Wait through the wipe, then judge
-    wait_until(first_low + HOLD_CYCLES + WIPE_CYCLES + 16);
+    wait_until(first_low + HOLD_CYCLES + WIPE_CYCLES + RISE_EDGES);
     check_core_levels = 0;
     idle_drive();
     slice_loaded = 0;
-    judge_core_bus(bus, offset, phase, offer, acting, first_low, line);
+    check_readys_back(1);
+    if (check_rule)
+      judge_core_offer("rst_n alone", bus, offset, phase, offer, acting, first_low, line, held);
+    else
+      judge_core_bus(bus, offset, phase, offer, acting, first_low, line);
     judge_core_axi(offer_kind, offset, phase, offer, acting, first_low);
   endtask
 
@@ -1192,6 +1581,7 @@ module reset_edge_tb;
     longint acting;
     longint first_low;
     longint released;
+    transfer_t held;
     int bus;
     int offer_kind;
     int offset;
@@ -1210,6 +1600,7 @@ module reset_edge_tb;
     prepare_axi(offer_kind);
     if (broken)
       return;
+    held = held_output(offer_bus_id(offer_kind));
 
     // Place the offer on a cfg_clk edge, and the reset around it
     offer = cfg_edge_from(edge_count + 24);
@@ -1227,8 +1618,91 @@ module reset_edge_tb;
     wait_until(offer + CFG_SETTLE_CYCLES);
     check_cfg_levels = 0;
     idle_drive();
-    judge_cfg_axi(offer_kind, offset, phase, offer, acting, first_low, released);
+    check_readys_back(0);
+    check_staging_cleared(offer_kind);
+    if (check_rule)
+      judge_cfg_offer("cfg_rst_n alone", offer_kind, offset, phase, offer, acting, first_low, released, -1, held);
+    else
+      judge_cfg_axi(offer_kind, offset, phase, offer, acting, first_low, released);
     judge_cfg_bus(bus, offset, phase, offer, acting, line);
+  endtask
+
+  // Offer on one host or media bus and one configuration channel with both
+  // resets falling at the same instant, placed by the acting edge of one of
+  // them. Each domain's acting edge follows from the instant in its own clock.
+  task automatic both_event(bit cfg_places, int kind, int offset_index, int phase_index);
+    line_t line;
+    transfer_t held_bus;
+    transfer_t held_axi;
+    longint offer;
+    longint after_edge;
+    real delay;
+    longint core_first_low;
+    longint core_acting;
+    longint cfg_first_low;
+    longint cfg_acting;
+    longint cfg_released;
+    int bus;
+    int offer_kind;
+    int offset;
+    real phase;
+    string placed;
+    bus = EVENT_BUS[kind];
+    offer_kind = cfg_places ? CFG_EVENT_OFFER[kind] : CORE_EVENT_OFFER[kind];
+    offset = OFFSETS[offset_index];
+    phase = PHASES[phase_index];
+    if (!slice_loaded)
+      load_slice();
+    if (broken)
+      return;
+    clear_logs();
+    line = new_line();
+    prepare_bus(bus, line);
+    prepare_axi(offer_kind);
+    if (broken)
+      return;
+    held_bus = held_output(bus);
+    held_axi = held_output(offer_bus_id(offer_kind));
+
+    // Place the offer and the falling instant as the leading reset's event does
+    if (cfg_places) begin
+      offer = cfg_edge_from(edge_count + 24);
+      after_edge = offer - 2 * offset - 2 * SYNC_EDGES - 2;
+      delay = phase * CFG_PERIOD;
+    end else begin
+      offer = cfg_edge_from(edge_count + 12);
+      after_edge = offer - offset - SYNC_EDGES - 1;
+      delay = phase * CLK_PERIOD;
+    end
+
+    // Derive each domain's first low sample and acting edge from the instant
+    core_first_low = after_edge + longint'($floor(delay / CLK_PERIOD)) + 1;
+    core_acting = core_first_low + SYNC_EDGES;
+    cfg_first_low = cfg_edge_from(core_first_low);
+    cfg_acting = cfg_first_low + 2 * SYNC_EDGES;
+    cfg_released = cfg_first_low + 2 * HOLD_CYCLES + 2 * SYNC_EDGES;
+    check_core_levels = 1;
+    check_cfg_levels = 1;
+    fork
+      pulse_both_resets(after_edge, delay);
+      offer_bus(bus, offer, line);
+      offer_axi(offer_kind, offer);
+    join
+
+    // Wait through the wipe and the configuration port's settling, then judge
+    wait_until(core_first_low + 2 * HOLD_CYCLES + WIPE_CYCLES + RISE_EDGES);
+    wait_until(offer + CFG_SETTLE_CYCLES);
+    check_core_levels = 0;
+    check_cfg_levels = 0;
+    idle_drive();
+    slice_loaded = 0;
+    check_readys_back(1);
+    check_readys_back(0);
+    check_staging_cleared(offer_kind);
+    placed = cfg_places ? "both resets placed by cfg_rst_n" : "both resets placed by rst_n";
+    judge_core_offer(placed, bus, int'(offer - core_acting), phase, offer, core_acting, core_first_low, line, held_bus);
+    judge_cfg_offer(placed, offer_kind, int'((offer - cfg_acting) / 2), phase, offer, cfg_acting, cfg_first_low,
+                  cfg_released, core_first_low, held_axi);
   endtask
 
   // Watchdog
@@ -1242,13 +1716,18 @@ module reset_edge_tb;
   // Run
   initial begin
     string which;
+    string rule;
     int phases;
     which = "both";
+    rule = "record";
     phases = 2;
     void'($value$plusargs("reset=%s", which));
     void'($value$plusargs("phases=%d", phases));
+    void'($value$plusargs("rule=%s", rule));
+    void'($value$plusargs("version=%h", version_value));
     if (phases < 1 || phases > 2)
       phases = 2;
+    check_rule = rule == "check";
 
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
@@ -1268,13 +1747,14 @@ module reset_edge_tb;
     idle_drive();
 
     // Start from both resets
+    $display("reset_edge: rule %s, VERSION 0x%08h expected", check_rule ? "check" : "record", version_value);
     $display("reset_edge: both resets from time zero, acting edge %0d edges after the first low sample", SYNC_EDGES);
     wait_until(2 * HOLD_CYCLES);
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
 
     // Sweep cfg_rst_n alone, then rst_n alone
-    if (which == "both" || which == "cfg") begin
+    if (which == "both" || which == "all" || which == "cfg") begin
       $display("reset_edge: cfg_rst_n alone, %0d events", 6 * 5 * phases);
       for (int kind = 0; kind < 6 && !broken; kind++) begin
         for (int offset = 0; offset < 5 && !broken; offset++)
@@ -1284,7 +1764,7 @@ module reset_edge_tb;
                  bus_names[EVENT_BUS[kind]], edge_count);
       end
     end
-    if (which == "both" || which == "core") begin
+    if (which == "both" || which == "all" || which == "core") begin
       $display("reset_edge: rst_n alone, %0d events", 6 * 5 * phases);
       for (int kind = 0; kind < 6 && !broken; kind++) begin
         for (int offset = 0; offset < 5 && !broken; offset++)
@@ -1292,6 +1772,21 @@ module reset_edge_tb;
             core_event(kind, offset, phase);
         $display("reset_edge: rst_n, %s and %s done at clk edge %0d", bus_names[EVENT_BUS[kind]],
                  offer_names[CORE_EVENT_OFFER[kind]], edge_count);
+      end
+    end
+
+    // Sweep both resets together, placed by each in turn
+    if (which == "together" || which == "all") begin
+      for (int cfg_places = 1; cfg_places >= 0 && !broken; cfg_places--) begin
+        $display("reset_edge: both resets placed by %s, %0d events", cfg_places ? "cfg_rst_n" : "rst_n",
+                 6 * 5 * phases);
+        for (int kind = 0; kind < 6 && !broken; kind++) begin
+          for (int offset = 0; offset < 5 && !broken; offset++)
+            for (int phase = 0; phase < phases && !broken; phase++)
+              both_event(cfg_places, kind, offset, phase);
+          $display("reset_edge: both resets, %s and %s done at clk edge %0d", bus_names[EVENT_BUS[kind]],
+                   offer_names[cfg_places ? CFG_EVENT_OFFER[kind] : CORE_EVENT_OFFER[kind]], edge_count);
+        end
       end
     end
 

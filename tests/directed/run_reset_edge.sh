@@ -4,8 +4,12 @@
 set -uo pipefail
 
 usage() {
-  echo "usage: $0 [--rtl DIR] [--reset core|cfg|both] [--phases 1|2] [SEED]" >&2
+  echo "usage: $0 [--rtl DIR] [--rule record|check] [--version HEX] [--reset core|cfg|both|together|all] [--phases 1|2] [SEED]" >&2
   echo "  DIR: RTL folder to simulate, default build/eco/src/rtl (release 1.1, made by make eco-source)" >&2
+  echo "  record: report what happens around the acting edge, releases 1.0 to 1.2 (default)" >&2
+  echo "  check: hold the ports to release 1.3's reset rule (handshakes, ready levels, staging reads after cfg_rst_n)" >&2
+  echo "  HEX: expected VERSION value, default 0x0001_0001" >&2
+  echo "  both: each reset alone (default with record), together: both at one instant, all: the three (default with check)" >&2
   echo "  work folder: RESET_EDGE_WORK_DIR, default build/h_reset" >&2
   exit 2
 }
@@ -14,7 +18,9 @@ repo=$(cd "$(dirname "$0")/../.." && pwd)
 
 # Read the arguments
 rtl_dir=
-reset=both
+rule=record
+version=0x0001_0001
+reset=
 phases=2
 seed=1
 while [ "$#" -gt 0 ]; do
@@ -22,6 +28,16 @@ while [ "$#" -gt 0 ]; do
     --rtl)
       [ "$#" -ge 2 ] || usage
       rtl_dir=$2
+      shift 2
+      ;;
+    --rule)
+      [ "$#" -ge 2 ] || usage
+      rule=$2
+      shift 2
+      ;;
+    --version)
+      [ "$#" -ge 2 ] || usage
+      version=$2
       shift 2
       ;;
     --reset)
@@ -41,10 +57,18 @@ while [ "$#" -gt 0 ]; do
       ;;
   esac
 done
-case "$reset" in
-  core | cfg | both) ;;
+case "$rule" in
+  record) reset=${reset:-both} ;;
+  check) reset=${reset:-all} ;;
   *) usage ;;
 esac
+case "$reset" in
+  core | cfg | both | together | all) ;;
+  *) usage ;;
+esac
+version_hex=${version#0x}
+version_hex=${version_hex//_/}
+[[ "$version_hex" =~ ^[0-9a-fA-F]{1,8}$ ]] || usage
 [[ "$phases" =~ ^[12]$ ]] || usage
 
 fail() {
@@ -87,11 +111,13 @@ done
   printf '%s\n' "${sources[@]}"
   echo "+reset=$reset"
   echo "+phases=$phases"
+  echo "+rule=$rule"
+  echo "+version=$version_hex"
 } > "$work_dir/files.f"
 
 # Run the bench and show its progress
 log=$work_dir/simulation.log
-echo "run_reset_edge: simulator, RTL from $rtl_dir, resets $reset, $phases phase(s), log $log"
+echo "run_reset_edge: simulator, RTL from $rtl_dir, rule $rule, VERSION 0x$version_hex, resets $reset, $phases phase(s), log $log"
 start=$(date +%s)
 timeout 3000 tools/unit_sim.sh simulator "$work_dir/files.f" reset_edge_tb "$seed" "$work_dir/sim" 2>&1 \
   | tee "$log" | grep --line-buffered -E '^(reset_edge|FAIL|summary)|^case .*: FAIL'

@@ -32,3 +32,6 @@ run_edge_flow_power = env BUILD_DIR=$(EDGE_BUILD) POWER_LAYOUT=$(1) POWER_SPEF=$
 # Release 1.2's swap stage with a cell moved, outside the release build:
 # the hook folder $(1) holds the stage's hook with the fault added
 run_swap_negative = env FLOW_HOOKS=$(1) BUILD_DIR=$(EDGE_BUILD)/swap_negative BASE_LAYOUT=$(ECO_FINAL)/ruhr_ime.odb BASE_SPEF=$(LEAK_BUILD)/base/ruhr_ime.spef laypnr -exit -no_splash --no-guess --run-record $(EDGE_BUILD)/swap_negative/logs/vt_swap.record.json flow/vt_swap.tcl
+
+# Threshold census of layout $(1) with parasitics $(2), to census $(3)
+run_edge_census = env BUILD_DIR=$(EDGE_BUILD) CENSUS_LAYOUT=$(1) CENSUS_SPEF=$(2) CENSUS_FILE=$(3) laypnr -exit -no_splash flow/vt_census.tcl

@@ -6,7 +6,7 @@ Ruhr-IME is delivered as one flat hard macro, ``ruhr_ime``, for the ASAP7 kit. T
 Views
 -----
 
-``make handoff`` builds the current release's views below, release 1.2's, into ``build/leakage/handoff``, from the swapped layout. ``make handoff-eco`` builds release 1.1's into ``build/eco/handoff`` and ``make handoff-base`` release 1.0's into ``build/flow/handoff``. Each reads every view back in a fresh session before it replaces the folder, and ``make handoff-check HANDOFF_DIR=FOLDER`` runs the same read-backs on a copy that you received. Releases 1.1 and 1.2 keep release 1.0's outline, pins and pin order: their LEF and pin table are equal to 1.0's, which ``make handoff-eco`` and ``make handoff`` check, so a chip floorplan built on 1.0's abstract takes either without change. Their GDS, netlist, SPEF and Liberty views are new. From release 1.2 on, each Liberty view carries the macro's leakage at its corner as ``cell_leakage_power`` (see Supply and power).
+``make handoff`` builds the current release's views below, release 1.3's, into ``build/reset_edge/handoff``, from its ECO layout. ``make handoff-leakage`` builds release 1.2's into ``build/leakage/handoff``, ``make handoff-eco`` release 1.1's into ``build/eco/handoff`` and ``make handoff-base`` release 1.0's into ``build/flow/handoff``. Each reads every view back in a fresh session before it replaces the folder, and ``make handoff-check HANDOFF_DIR=FOLDER`` runs the same read-backs on a copy that you received. Releases 1.1 to 1.3 keep release 1.0's outline, pins and pin order: their LEF and pin table are equal to 1.0's, which each of their hand-off targets checks, so a chip floorplan built on 1.0's abstract takes any of them without change. Their GDS, netlist, SPEF and Liberty views are new. From release 1.2 on, each Liberty view carries the macro's leakage at its corner as ``cell_leakage_power`` (see Supply and power).
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,7 @@ Signals inside the macro use M1 to M7, and M8 and M9 carry only the supply.
 Supply and power
 ----------------
 
-The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures below come from sign-off runs r12 (release 1.0) and l3 (release 1.2), with the activity of the testbench's workload run. Power is taken at the slow corner, which the locked limits set for sign-off's power analysis (SS, 0.63 V, 100 °C for the standard cells, the SRAMs at their typical-only view), and the drop at that power. The sign-off report states the corner itself: ``35.51 mW on the run test=workload, mode func, corner SS``.
+The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures below come from sign-off runs r12 (release 1.0) and l3 (release 1.2), with the activity of the testbench's workload run. Release 1.3 (run x3) reads the same power, leakage and drop as release 1.2 to the figures given. Power is taken at the slow corner, which the locked limits set for sign-off's power analysis (SS, 0.63 V, 100 °C for the standard cells, the SRAMs at their typical-only view), and the drop at that power. The sign-off report states the corner itself: ``35.51 mW on the run test=workload, mode func, corner SS``.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures
 
 The drop is the slice's own, from the bump pads to the cells. Add it to the chip's drop at the bumps, because the two share the 3% budget. The drop analysis takes the SRAMs at fixed powers of 2.5 mW for each fakeram7_64x256, 3.0 mW for the fakeram_256x128 and 1.2 mW for the fakeram7_128x64 (11.7 mW together), and their models are typical-only, so all three figures are estimates.
 
-Leakage at each corner comes from the flow's power report of the final layout, with the workload's activity at the ports (``make leakage-power``). These are flow figures, not sign-off's: the flow reads 0.015 mW more than sign-off at SS on release 1.1 (0.994 against 0.979 mW). The SRAMs have one typical view, so their 0.645 mW is the same at every corner and the TT and FF figures are estimates. Release 1.2's Liberty views carry its three figures.
+Leakage at each corner comes from the flow's power report of the final layout, with the workload's activity at the ports (``make leakage-power``). These are flow figures, not sign-off's: the flow reads 0.015 mW more than sign-off at SS on release 1.1 (0.994 against 0.979 mW). The SRAMs have one typical view, so their 0.645 mW is the same at every corner and the TT and FF figures are estimates. Release 1.2's Liberty views carry its three figures, and release 1.3's carry its own, which are the same (``make edge-power``).
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +129,10 @@ Leakage at each corner comes from the flow's power report of the final layout, w
      - 0.685
      - 0.670
    * - Release 1.2
+     - 0.852
+     - 0.664
+     - 0.657
+   * - Release 1.3
      - 0.852
      - 0.664
      - 0.657

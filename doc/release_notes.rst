@@ -1,6 +1,49 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of Ruhr-IME is release 1.2 with one functional change, made as an ECO on release 1.2's signed-off layout. VERSION reads 0x0001_0003. Pins, outline, placement and clock tree are release 1.2's.
+
+* No input accepts a transfer at the edge at which its reset acts. ``host_req_ready``, ``host_wdata_ready``, ``media_rdata_ready``, ``axil_awready``, ``axil_wready`` and ``axil_arready`` are now low in the cycle before that edge and stay low until the port is out of reset. In releases 1.0 to 1.2 a transfer could be accepted at that edge and was then lost. The outputs behave as before: the last beat or response can complete at the acting edge and is valid. The interface specification (Reset behaviour) and the integration notes (Resets) give the edges each neighbour sees.
+* The ECO adds 22 RVT cells and removes 10. No cell of release 1.2 moves or changes size, and 64 nets are rerouted. Leakage stays at 0.841 mW at SS, and setup at SS is +9.5 ps (release 1.2: +10.1 ps).
+* The scan steps in the integration notes now hold both resets low while ``scan_en`` falls, and ask you to hold the valids into the slice low from scan entry until the readys rise after the reset that follows scan.
+* The hand-off views are release 1.3's (``make handoff``). The LEF and the pin table equal release 1.0's, so the chip's floorplan needs no change; the GDS, netlist, SPEF and Liberty views are new, with the same leakage figures as release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.3 (x3)
+   * - Input handshakes at or after the acting reset edge
+     - none
+     - none in 480 cases of the reset-edge check
+   * - Cells added, removed, resized, moved
+     - 44, 10, 0, 0
+     - 22, 10, 0, 0
+   * - Nets rerouted
+     - 114
+     - 64
+   * - Leakage at the workload, SS
+     - 0.88 mW
+     - 0.8406 mW
+   * - Setup at SS, 900 MHz
+     - 0 ps
+     - +9.5 ps
+   * - Hold at FF
+     - 0 ps
+     - +8.5 ps
+   * - Static IR drop
+     - 3% per rail
+     - 1.07% VDD, 1.47% VSS
+   * - Power at the workload, SS
+     - none
+     - 35.28 mW
+
+Known gaps and open items of release 1.2 stand, but for the reset edge (design review, row 26, closed for release 1.3). The ports around scan entry and exit are a rule for the integrator that no simulation checks (row 30).
+
 Release 1.2
 -----------
 

@@ -110,7 +110,7 @@ The status unit's testbench (``tests/unit/ime_status_tb.sv``, run by ``make eco-
 
 Every added check failed on release 1.0's RTL or on a broken copy of the patched RTL (clear winning over an event at its edge, a clear applied twice or a cycle late, a clear of the wrong counter, a partial strobe that clears, an answer in reset or two cycles late, a clear replayed after ``cfg_rst_n``, readys not reset, a sticky STATUS bit, and a late or missing acknowledge in the unit). Three guards of the bench itself and the both-resets sweep were never seen failing, because no change of the RTL reaches them; the sweep checks only that a clear's answer is legal and the counters are 0. The ``cfg_rst_n`` sweep never met the dropped handshake at the edge where the synchronized reset first acts (design review, row 26).
 
-The reset-edge test (``tests/directed/reset_edge_tb.sv``, run by ``make reset-edge`` and in CI) stands outside the locked testbench and simulates release 1.1's RTL. For each reset alone it offers one transfer on each of the six buses and each AXI4-Lite channel at two, one and zero edges before the edge where the synchronized reset first acts and one and two edges after it, at two phases of the reset against the clock: 240 cases. A case fails if the reset acts at another edge than planned, if a bus of the reset's domain completes a transfer after that edge, if the other domain's transfer does not complete, or if a configuration transfer gets no or more than one response where one is due, or a response where the reset drops it. Where the slice accepts a transfer at the acting edge and drops it, or completes one at that edge, the case passes with an observation: 34 such cases, listed in design review row 26, which stays open. The test failed on three broken copies of the RTL (host ready falling one edge late, the read address channel beating ``cfg_rst_n``, the beat-pair buffer's ready not reset), and passed on the RTL in about 1 s.
+The reset-edge test (``tests/directed/reset_edge_tb.sv``, run in record mode by ``make reset-edge-eco`` and in CI) stands outside the locked testbench and simulates release 1.1's RTL. For each reset alone it offers one transfer on each of the six buses and each AXI4-Lite channel at two, one and zero edges before the edge where the synchronized reset first acts and one and two edges after it, at two phases of the reset against the clock: 240 cases. A case fails if the reset acts at another edge than planned, if a bus of the reset's domain completes a transfer after that edge, if the other domain's transfer does not complete, or if a configuration transfer gets no or more than one response where one is due, or a response where the reset drops it. Where the slice accepts a transfer at the acting edge and drops it, or completes one at that edge, the case passes with an observation: 34 such cases, listed in design review row 26, which stays open. The test failed on three broken copies of the RTL (host ready falling one edge late, the read address channel beating ``cfg_rst_n``, the beat-pair buffer's ready not reset), and passed on the RTL in about 1 s.
 
 On the patched RTL the twelve runs cover 99.47% of the lines and 99.06% of the branches (run e2). The one new branch not covered is the AXI4-Lite port waiting in its clear state with CORE_READY high and no acknowledge, which the status unit never leaves unanswered. Sign-off's mutant check caught 28 of 30 and 20 of 20, and the two survivors are release 1.0's (Known gaps); no drawn mutant fell on the new lines, which the broken copies above cover. Same-edge behaviour of the four counters other than HOST_FRAMING_COUNT is checked in the unit testbench only, since the specification gives an idle-slice counting edge for that counter alone. The unchanged unit testbenches of the round units and the core also pass on the patched copy, by hand (``bash build/eco/src/tests/unit/run_core.sh`` and ``run_aes_unit.sh``); CI runs only the unit testbenches that the patches add or change.
 
@@ -118,6 +118,58 @@ Release 1.2
 -----------
 
 Release 1.2 changes no function and no test: its netlist is release 1.1's with other threshold flavours of the same cells. Sign-off's equiv and rtl checks prove the swapped layout's netlist equal to the synthesized and the patched RTL, the project's equivalence step proves it equal to the patched RTL (``make equivalence-leakage``), and the testbench, gate simulation, coverage and mutant checks run on it in sign-off as on release 1.1. The scan shift and four-state checks run on the swapped netlist (run l2: 42 and 3 passed).
+
+Release 1.3
+-----------
+
+Release 1.3's testbench is release 1.1's with the patch ``eco/reset_edge_tests.patch``, which ``make edge-source`` applies in ``build/reset_edge/src`` after release 1.1's. The locked testbench had to change for two reasons. It checks the VERSION register, which release 1.3 raises to 0x0001_0003. And sign-off's mutation run on release 1.3's RTL with only that change left alive a mutant that switches the new rule off for the host and media ports (``u_reset_sync.sync_stage[1]`` stuck at 1 in ``core_ready & ~rst_next``, run f1), because no test offered a transfer across a reset. The patch adds a monitor that is active in every run. It finds each reset's first sampling edge S and acting edge E from the port it drives, and fails the run if an input ready of that reset's domain is high at the sample at E or any handshake on those inputs completes from E until the readys may rise again. reset_core and reset_cfg gain a last phase that offers a host write, its data and a media return across ``rst_n``, and an AXI4-Lite write and read across ``cfg_rst_n``. With the monitor, in the simulator, reset_core and reset_both failed on a copy of the RTL with the host and media gate removed, and reset_core, reset_cfg and reset_both failed on a copy with the AXI4-Lite gate removed; the testbench before the patch passed both copies. The key table's unit testbench connects the new synchronizer output and expects the new VERSION (755 passed, ``make edge-unit-tests``).
+
+On release 1.3's patched RTL the twelve runs pass, cover 99.47% of the lines and 99.06% of the branches, the same uncovered branch as release 1.1, and sign-off's mutant check catches 28 of 30 and 20 of 20. The two survivors are release 1.0's (run x2).
+
+The reset-edge test gained a check mode for release 1.3's rule (``make reset-edge``, in CI). It runs every case of the record mode, each reset alone, and the same cases with both resets falling at one instant, each channel judged against its own domain's E: 480 cases. A case fails on an input handshake at or after E until the readys rise, an input ready high at the sample at E, an output handshake after E, a wrong beat, request, response or register value completed at E, or AXI4-Lite readys that are not low at the third ``cfg_clk`` edge after the release and high at the fourth. Transfers lost in flight and outputs completing at E are kept as observations. On release 1.3 it passes 480 of 480 with 112 observations. On release 1.1 it fails 360 of 480 (``make reset-edge-negative``, in CI), each at E, and it failed three broken copies of release 1.3's RTL (host request ready one cycle late, ``axil_arready`` one edge early, one edge late). Record mode on release 1.1 gives the same case, summary and closing lines as before the check mode was added.
+
+The check has weaknesses. Under ``rst_n`` the rise of the readys is checked only as a bound of 256 cycles after the release, since CORE_READY's edge is not seen at the ports. After ``cfg_rst_n`` it reads the staging register K1, which reads 0 at the port whatever it holds, so that read shows only that the port answers; the key table's unit testbench checks that ``cfg_rst`` clears the staging registers. The second beats of ``host_rdata`` and ``media_wdata`` at E are checked for their tag and order, not their data. The ports around scan entry and exit and reset pulses shorter than the minimum are not simulated (design review, rows 30 and 31).
+
+Sign-off's equiv and rtl checks prove release 1.3's layout netlist equal to its synthesized netlist and its patched RTL, and the project's equivalence step proves it equal to the patched RTL (``make equivalence-edge``). The scan shift and four-state checks pass on its netlists (42 and 3 passed).
+
+Where each check runs
+---------------------
+
+CI has 20 minutes, so it runs the function checks of the current release and the quick directed checks, and ``make signoff`` runs the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - CI (``make ci``)
+     - ``make signoff``
+   * - Release 1.0's testbench, coverage and mutants
+     - yes (``make function``)
+     - yes, in release 1.0's sign-off run
+   * - Release 1.1's testbench, coverage and mutants on the patched copy
+     - no, since release 1.3
+     - yes, in release 1.1's and release 1.2's sign-off runs
+   * - Release 1.3's testbench, coverage and mutants on the patched copy
+     - yes (``make edge-function``)
+     - yes, in release 1.3's sign-off run
+   * - Unit testbenches that release 1.1's or release 1.3's patches change
+     - yes (``make eco-unit-tests``, ``make edge-unit-tests``)
+     - no
+   * - Release 1.0's unit testbenches
+     - yes
+     - no
+   * - Reset-edge record of release 1.1
+     - yes (``make reset-edge-eco``)
+     - yes
+   * - Reset-edge check of release 1.3, and on release 1.1 where it must fail
+     - yes (``make reset-edge``, ``make reset-edge-negative``)
+     - yes (``reset-edge`` also in ``make own-checks-edge``)
+   * - Swap stage's stop on a moved cell
+     - no
+     - yes (``make swap-stop-check``)
+   * - Scan shift, four-state, clock, floorplan, threshold, pin-table and equivalence checks of each layout
+     - the flow through placement only
+     - yes, on each release's final layout
 
 Known gaps
 ----------

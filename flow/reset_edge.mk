@@ -130,11 +130,15 @@ edge-clock-report: $(EDGE_BUILD)/extract/ruhr_ime.spef
 
 # Flow timing of releases 1.2 and 1.3
 # One session for each layout, mode and corner, on OpenROAD's parasitics read
-# before the SDC, with the new paths of release 1.3 in full. Release 1.3
-# must meet setup and hold in each.
-EDGE_PATHS := flow/reset_edge_paths.txt
-edge-timing: $(EDGE_BUILD)/extract/ruhr_ime.spef
+# before the SDC, with the new synchronizer paths of release 1.3 in full and
+# the worst path through each cell that the ECO added, from its change list.
+# Release 1.3 must meet setup and hold in each.
+EDGE_PATHS := $(EDGE_BUILD)/reports/timing_paths.txt
+edge-timing: $(EDGE_BUILD)/extract/ruhr_ime.spef flow/reset_edge_paths.txt
 	@mkdir -p $(EDGE_BUILD)/reports
+	@{ cat flow/reset_edge_paths.txt; echo "# Each cell that the ECO added, from $(EDGE_BUILD)/reports/eco_changes.tsv"; \
+	  awk -F '\t' '$$1 == "added" { print "max through " $$2; print "min through " $$2 }' $(EDGE_BUILD)/reports/eco_changes.tsv; } > $(EDGE_PATHS)
+	@grep -q "^max through" $(EDGE_PATHS) || { echo "edge-timing: no added cell in the change list"; exit 1; }
 	@failed=0; for layout in base final; do for mode in $(CLOCK_MODES); do for corner in $(VIEW_CORNERS); do \
 	  folder=$(LEAK_FINAL); paths=; [ $$layout = final ] && { folder=$(EDGE_FINAL); paths=TIMING_PATHS=$(EDGE_PATHS); }; \
 	  report=$(EDGE_BUILD)/reports/timing_$${layout}_$${mode}_$$corner.rpt; \

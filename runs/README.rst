@@ -365,3 +365,82 @@ Runs of the threshold swap on release 1.1's layout, and the release runs r18 to 
      - 0
      - 0
      - 0.8406
+
+Release 1.3 reset edge
+----------------------
+
+Runs of the reset-edge ECO on release 1.2's layout (record Release 1.3 reset edge). Cells added, removed, resized, moved and nets rerouted are sign-off's frozen figures against release 1.2's layout, or the ECO stage's own count where marked (flow). Flow timing is on OpenROAD's parasitics. Leakage is sign-off's at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Cells added, removed, resized, moved
+     - Nets rerouted
+     - DRC
+     - Leakage (mW)
+   * - s0
+     - before 5e65375, by hand
+     - ECO stage with the layout tool's routed repair: stopped, since it moved 299 released cells
+     - -16.9 (layout tool's extraction)
+     - not read
+     - not read
+     - 1,157, 10, 84, 299 (flow)
+     - not read
+     - not run
+     - not run
+   * - s1
+     - 5e65375
+     - ECO stage without repair, to GDS and flow timing
+     - +9.5 (flow)
+     - 0
+     - +7.4 (flow)
+     - 22, 10, 0, 0 (flow)
+     - 39 and 17 new (flow)
+     - 0 (router)
+     - not run
+   * - f1
+     - before b104d04
+     - ``make edge-function`` with the VERSION-only testbench patch: mutants 19 of 20 in control logic
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - x1
+     - before b104d04
+     - whole sign-off with the same testbench: stopped after 19 checks had passed, with no report written
+     - slack passed
+     - not read
+     - not read
+     - frozen passed
+     - not read
+     - not run
+     - not read
+   * - x2
+     - b104d04
+     - whole sign-off: SIGNOFF FAIL on record alone (no row yet), 29 checks passed
+     - +9.5
+     - 0
+     - +8.5
+     - 22, 10, 0, 0
+     - 64
+     - 0
+     - 0.8406
+   * - x3
+     - b104d04
+     - whole sign-off with --record: SIGNOFF PASS, 29 checks passed
+     - +9.5
+     - 0
+     - +8.5
+     - 22, 10, 0, 0
+     - 64
+     - 0
+     - 0.8406

@@ -322,7 +322,9 @@ Hold on ``scan_in[6]``: the -0.0 ps has two causes.
       b  layout_timing clk port budget reference: -clock clk -reference_pin {u_write_buffer.u_encrypt.g_entry[1].held_tweak[127]$_DFF_P_/CLK}
       f  layout_timing clk port budget reference: -clock clk -reference_pin {u_write_buffer.u_encrypt.g_entry[1].held_tweak[84]$_DFF_P_/CLK}
 
-2. Extraction, 3.3 ps (b to c), as for setup. The named path then reads +9.25 ps in c and +9.22 ps in f (func), sign-off's +9.2 ps. The worst hold path of c, at +7.6 ps, is another endpoint. In shift mode OpenROAD's timer on the netlist (e, f) reports no path from ``scan_in[6]`` to that pin ("No paths found"), while the layout tool and sign-off time it; why was not traced, and the trace's shift figures of e and f are other paths.
+2. Extraction, 3.3 ps (b to c), as for setup. The named path then reads +9.25 ps in c and +9.22 ps in f (func), sign-off's +9.2 ps. The worst hold path of c, at +7.6 ps, is another endpoint. In shift mode OpenROAD's timer on the netlist (e, f) reports no path from ``scan_in[6]`` to that pin ("No paths found"), while the layout tool and sign-off time it. The cause was traced for release 1.3 (next paragraph).
+
+The missing shift path is the clock gate trap of ASAP7's ICG. The flop ``u_write_buffer.u_encrypt.line_key[80]`` is clocked through ``clkbuf_leaf_4__013135_`` and ``clkbuf_0__013135_`` from the clock gate ``u_write_buffer.u_encrypt.u_key_gate.u_cell`` (ICGx1_ASAP7_75t_R), whose SE pin the shift SDC holds at 1 through ``scan_en``. OpenROAD's timer passes no rising edge through an ICG whose enable or SE is held at 1, so in that session every flop behind a clock gate has no clock. With ``-unconstrained`` the path is there, and its endpoint reads "(rising edge-triggered flip-flop)" with no clock, where session c reads "clocked by clk" and +9.25 ps. The same cause explains the 2.1 ps of shift hold above: sign-off's reference pin ``u_write_buffer.u_encrypt.g_entry[1].held_tweak[84]`` sits behind the clock gate ``g_entry[1].u_word_gate.u_cell``, so OpenROAD's session could not choose it. The layout tool and sign-off time gated flops in shift mode, so no figure of the flow's timing reports, clock measurements, views or own checks is touched: they run in the layout tool, and OpenROAD only extracts. The only figures touched are sessions e and f in shift mode in the table above (+10.6 ps and the like), which leave out every flop behind a clock gate and read too well.
 
 The swap and the timing report take both fixes: OpenROAD's parasitics, read before the SDC. The swap stage loads SS and FF in one session, which picks one reference pin for both; its hold at FF on release 1.1 was +7.6 ps, as in the one-corner session c. The remaining gap is the layout tool's timer: on release 1.1, 5.7 ps of setup at SS and 0.9 ps of hold at FF in func (3.0 ps in shift), each on the pessimistic side. The gap on release 1.2 is in Before and after. Releases 1.0 and 1.1 build as before: their stages and their repair margins were not changed, and only the report script (``scripts/layout_timing.tcl``) reads the SPEF first now.
 

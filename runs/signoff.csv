@@ -53,3 +53,21 @@ ruhr_ime_leakage,setup_slack_ns,0.01006
 ruhr_ime_leakage,synth_cells,46217
 ruhr_ime_leakage,timed_endpoints,51799
 ruhr_ime_leakage,wire_length_um,554339
+ruhr_ime_reset_edge,bench_cycles_per_line,26.62
+ruhr_ime_reset_edge,bench_read_latency_cycles,44
+ruhr_ime_reset_edge,bench_round_units,1
+ruhr_ime_reset_edge,cell_area_um2,9093.23
+ruhr_ime_reset_edge,core_area_um2,26002.6
+ruhr_ime_reset_edge,cycles_per_line_at_two_units,13.31
+ruhr_ime_reset_edge,die_area_um2,27429.8
+ruhr_ime_reset_edge,excepted_endpoints,8
+ruhr_ime_reset_edge,exceptions,6
+ruhr_ime_reset_edge,hold_slack_ns,0.008476
+ruhr_ime_reset_edge,max_delays_ns,11.111
+ruhr_ime_reset_edge,period_ns,1.111
+ruhr_ime_reset_edge,power_mw,35.2819
+ruhr_ime_reset_edge,read_latency_less_single_unit_allowance,24
+ruhr_ime_reset_edge,setup_slack_ns,0.009458
+ruhr_ime_reset_edge,synth_cells,46319
+ruhr_ime_reset_edge,timed_endpoints,51799
+ruhr_ime_reset_edge,wire_length_um,554623

@@ -11,7 +11,8 @@
 #   TIMING_NETLIST  1 reads the layout's Verilog netlist instead of its
 #                   database, for a timer that cannot read the database
 #   TIMING_PATHS    a file of lines "max|min FROM TO" whose paths are reported
-#                   in full, with each stage's capacitance and slew
+#                   in full, with each stage's capacitance and slew, and of
+#                   lines "max|min through CELL", whose worst slack is given
 
 source flow/stage.tcl
 source flow/backend.tcl
@@ -94,6 +95,18 @@ if {[info exists ::env(TIMING_PATHS)]} {
       error "unparsed line in $::env(TIMING_PATHS): $line"
     }
     lassign $line delay from to
+    if {$from eq "through"} {
+      set outputs [get_pins -of_objects [get_cells $to] -filter "direction == output"]
+      if {![llength $outputs]} {
+        error "no cell $to with an output in $::env(TIMING_PATHS)"
+      }
+      set path [lindex [find_timing_paths -path_delay $delay -through $outputs] 0]
+      if {$path eq ""} {
+        error "no $delay path through $to"
+      }
+      puts [format "layout_timing through %s %s slack_ps %.2f" $delay $to [sta::time_sta_ui [$path slack]]]
+      continue
+    }
     puts "layout_timing path $delay from $from to $to"
     report_checks -path_delay $delay -from $from -to $to -fields {capacitance slew input_pins} -digits 2
   }

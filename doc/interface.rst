@@ -403,7 +403,7 @@ Inputs (``host_req``, ``host_wdata``, ``media_rdata``, write address, write data
 
 Outputs (``host_rdata``, ``media_req``, ``media_wdata``, write response, read data):
 
-- Each valid comes from registers that hold their state up to E. The last handshake that can complete is at E. From the edge after E, every valid is low until the port's logic is out of reset, so no handshake completes there.
+- Each valid comes from registers that hold their state up to E. The last handshake that can complete is at E. From the edge after E every valid is low, and it rises again only for a transfer that the slice accepts after its readys have risen.
 - A beat or response whose handshake completes at or before E carries what it would have carried without the reset: a ``host_rdata`` or ``media_wdata`` beat its line's data, a ``media_req`` its request, a write response the true outcome of its write, and read data the register's value. A line whose last beat has not completed by E is cut off. Its other beats never come, and the slice does not resume it after the reset.
 
 ``cfg_rst_n`` alone leaves the six buses untouched, and ``rst_n`` alone leaves the AXI4-Lite channels untouched. With both, each port follows its own reset, with S and E counted in its own clock. Since the rising edges of ``cfg_clk`` fall on every second edge of ``clk``, the two edges E are fixed by the two resets' fall times.

@@ -4,7 +4,7 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 of Ruhr-IME is release 1.2 with one functional change, made as an ECO on release 1.2's signed-off layout. VERSION reads 0x0001_0003. Pins, outline, placement and clock tree are release 1.2's.
+Release 1.3 of Ruhr-IME is release 1.2 with one functional change, made as an ECO on release 1.2's signed-off layout. It is commit 8df7ae2. From a clean checkout of it, ``make signoff`` (r22) and ``signoff run --release`` on each configuration (r23 to r26) gave SIGNOFF PASS on all four releases with the same figures, and every own check passed. VERSION reads 0x0001_0003. Pins, outline, placement and clock tree are release 1.2's.
 
 * No input accepts a transfer at the edge at which its reset acts. ``host_req_ready``, ``host_wdata_ready``, ``media_rdata_ready``, ``axil_awready``, ``axil_wready`` and ``axil_arready`` are now low in the cycle before that edge and stay low until the port is out of reset. In releases 1.0 to 1.2 a transfer could be accepted at that edge and was then lost. The outputs behave as before: the last beat or response can complete at the acting edge and is valid. The interface specification (Reset behaviour) and the integration notes (Resets) give the edges each neighbour sees.
 * The ECO adds 22 RVT cells and removes 10. No cell of release 1.2 moves or changes size, and 64 nets are rerouted. Leakage stays at 0.841 mW at SS, and setup at SS is +9.5 ps (release 1.2: +10.1 ps).
@@ -16,7 +16,7 @@ Release 1.3 of Ruhr-IME is release 1.2 with one functional change, made as an EC
 
    * - Target
      - Limit
-     - Release 1.3 (x3)
+     - Release 1.3 (x3, r26)
    * - Input handshakes at or after the acting reset edge
      - none
      - none in 480 cases of the reset-edge check

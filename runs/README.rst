@@ -444,3 +444,33 @@ Runs of the reset-edge ECO on release 1.2's layout (record Release 1.3 reset edg
      - 64
      - 0
      - 0.8406
+   * - r22
+     - 8df7ae2 (release 1.3)
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS on all four releases (29, 30, 30 and 30 checks), every own check passed
+     - +9.5
+     - 0
+     - +8.5
+     - 22, 10, 0, 0
+     - 64
+     - 0
+     - 0.8406
+   * - r23, r24, r25
+     - 8df7ae2 (release 1.3)
+     - ``signoff run --release`` on r22's build for releases 1.0, 1.1 and 1.2: SIGNOFF PASS, 29, 30 and 30 checks
+     - +49.8, +39.1, +10.1
+     - 0
+     - +8.5, +8.5, +8.4
+     - not applicable
+     - not applicable
+     - 0
+     - 0.9788, 0.9791, 0.8406
+   * - r26
+     - 8df7ae2 (release 1.3)
+     - ``signoff run signoff/ruhr_ime_reset_edge.toml --release`` on r22's build: SIGNOFF PASS, 30 checks
+     - +9.5
+     - 0
+     - +8.5
+     - 22, 10, 0, 0
+     - 64
+     - 0
+     - 0.8406

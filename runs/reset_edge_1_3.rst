@@ -83,6 +83,14 @@ Runs
      - b104d04
      - Whole sign-off with ``--record``
      - SIGNOFF PASS, 29 checks passed, figures written to ``runs/signoff.csv``; every figure equal to x2's
+   * - r22
+     - 8df7ae2 (release 1.3)
+     - ``make signoff`` from a clean checkout
+     - SIGNOFF PASS on all four releases, every own check passed (Release runs below)
+   * - r23 to r26
+     - 8df7ae2
+     - ``signoff run --release`` on each configuration, on r22's build
+     - SIGNOFF PASS on each
 
 Before and after
 ----------------
@@ -209,6 +217,28 @@ Hand-off
    Release 1.3's LEF equals release 1.0's (build/flow/views/ruhr_ime.lef)
 
 Flow leakage on the workload's port activity of release 1.3's own RTL (``make edge-power``) equals release 1.2's to the fourth digit at each corner.
+
+Release runs (r22 to r26)
+-------------------------
+
+Release 1.3 is commit 8df7ae2. Run r22 was ``make signoff`` in a fresh clone of it beside the locked limits, with ``build/`` a new empty folder. It rebuilt the four releases' layouts, whose DEFs equal the working build's byte for byte (the GDS of releases 1.1 to 1.3 too), then ran the whole sign-off and the own checks of each release in turn, the reset-edge record of release 1.1, the swap stage's stop check, and release 1.3's reset-edge check and its negative run. Runs r23 to r26 were ``signoff run --release`` on r22's build, one for each configuration (``signoff/ruhr_ime.toml`` with ``-D build=build/flow``, then ``ruhr_ime_eco``, ``ruhr_ime_leakage`` and ``ruhr_ime_reset_edge``), two at a time beside r22 with ``-j 4``; each took 36 to 42 minutes and ended with exit 0.
+
+.. code-block:: text
+
+   r22  SIGNOFF PASS ruhr_ime: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   r22  SIGNOFF PASS ruhr_ime_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   r22  SIGNOFF PASS ruhr_ime_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   r22  SIGNOFF PASS ruhr_ime_reset_edge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   r23  SIGNOFF PASS ruhr_ime: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   r24  SIGNOFF PASS ruhr_ime_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   r25  SIGNOFF PASS ruhr_ime_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   r26  SIGNOFF PASS ruhr_ime_reset_edge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each release run passed lock, goals and record (20 of 20 figures against ``runs/signoff.csv``), and the frozen check where the configuration has one (7, 7 and 26 items). Every figure of the README's tables repeated: release 1.3 setup +9.458 ps, hold +8.476 ps, leakage 0.84062 mW, power 35.282 mW, 22 cells added, 10 removed, 64 nets rerouted; release 1.2 setup +10.06 ps, hold +8.35 ps, leakage 0.8406 mW, 4,129 resized; release 1.1 setup +39.07 ps, hold +8.47 ps; release 1.0 setup +49.78 ps, hold +8.45 ps.
+
+r22 ended with exit 0 after 125 minutes. Its own checks passed on every layout: scan shift 42 passed and the four-state check 3 passed on each release, the clock measurements and the floorplan check on each, the SLVT share (2.54% on releases 1.0 and 1.1, 0.57% on 1.2 and 1.3) and utilization (60.0%), the pin table and equivalence on releases 1.1 to 1.3, release 1.1's reset-edge record (240 passed), the swap stage's stop check, release 1.3's reset-edge check (480 passed, 0 failed) and its negative run on release 1.1 (120 passed, 360 failed, as it must).
+
+CI (``bash .ci/run`` in another fresh clone of 8df7ae2, with an empty HOME and the shell's PATH) passed 20 steps, 0 failed, in 1,024 s, release 1.3's function checks (246 s), the reset-edge check and its negative run included.
 
 Not checked
 -----------

@@ -215,7 +215,7 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - Fresh review of the change. The directed test passed release 1.1 although release 1.1 accepts transfers at E: an input taken at E and dropped was an observation, and the ready levels were checked only from five edges after the fall.
      - high
      - The test gained a check mode for release 1.3's rule: any input handshake at or after E until the readys rise, any output handshake after E, input readys high at the sample at E, and beat contents at E fail it. Record mode keeps the stated behaviour of releases 1.0 to 1.2.
-     - reset-edge-negative (the check must fail release 1.1); reset-edge on a copy with the host request ready one edge late, and with ``axil_arready`` one edge early and one late
+     - reset-edge-negative (the check must fail release 1.1); reset-edge on a copy with the host request ready held high one cycle longer, and with ``axil_arready`` one edge early and one late
      - passed; release 1.1 fails 360 cases, the three broken copies 5, 180 and 180
    * - 29
      - Fresh review. The text called the two clocks unrelated when both resets act, though ``cfg_clk`` rises on every second ``clk`` edge.
@@ -258,7 +258,7 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - medium
      - Release 1.3's testbench patch adds a monitor of the input readys and handshakes from E until the readys rise, in every test.
      - mutants (sign-off), reset_core, reset_cfg, reset_both
-     - pending
+     - passed; the mutant is killed and sign-off's control mutants are 20 of 20 (runs x2, x3). In the simulator reset_core and reset_both fail with the host and media gate removed, and all three fail with the AXI4-Lite gate removed.
 
 The cases that held in release 1.1: with no event the clear landed at A+3 and ``axil_bvalid`` rose at A+4 with OKAY, in every directed run and in about 25,000 random clears. An event from three edges before to three after the clear, at both phases of ``clk`` against ``cfg_clk`` and from saturation, left the counter at 1 exactly when it came at or after the clear's edge. ``rst_n`` acting up to the clear's edge gave SLVERR and no clear, and acting after it gave OKAY; the counters were 0 afterwards in every case. ``cfg_rst_n`` left a clear either done at A+3 or undone, never late or twice. The request stays high for exactly two ``clk`` edges, so it cannot outlast a reset. A clear behind LOAD_KEYS waited for the command's response, and one after a LOAD_KEYS that ``cfg_rst_n`` abandoned worked. Clears of one counter land 10 ``clk`` cycles apart at the port's rate, and clears of two counters both apply. Every partial strobe was answered SLVERR and changed nothing.
 

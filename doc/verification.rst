@@ -126,7 +126,7 @@ Release 1.3's testbench is release 1.1's with the patch ``eco/reset_edge_tests.p
 
 On release 1.3's patched RTL the twelve runs pass, cover 99.47% of the lines and 99.06% of the branches, the same uncovered branch as release 1.1, and sign-off's mutant check catches 28 of 30 and 20 of 20. The two survivors are release 1.0's (run x2).
 
-The reset-edge test gained a check mode for release 1.3's rule (``make reset-edge``, in CI). It runs every case of the record mode, each reset alone, and the same cases with both resets falling at one instant, each channel judged against its own domain's E: 480 cases. A case fails on an input handshake at or after E until the readys rise, an input ready high at the sample at E, an output handshake after E, a wrong beat, request, response or register value completed at E, or AXI4-Lite readys that are not low at the third ``cfg_clk`` edge after the release and high at the fourth. Transfers lost in flight and outputs completing at E are kept as observations. On release 1.3 it passes 480 of 480 with 112 observations. On release 1.1 it fails 360 of 480 (``make reset-edge-negative``, in CI), each at E, and it failed three broken copies of release 1.3's RTL (host request ready one cycle late, ``axil_arready`` one edge early, one edge late). Record mode on release 1.1 gives the same case, summary and closing lines as before the check mode was added.
+The reset-edge test gained a check mode for release 1.3's rule (``make reset-edge``, in CI). It runs every case of the record mode, each reset alone, and the same cases with both resets falling at one instant, each channel judged against its own domain's E: 480 cases. A case fails on an input handshake at or after E until the readys rise, an input ready high at the sample at E, an output handshake after E, a wrong beat, request, response or register value completed at E, or AXI4-Lite readys that are not low at the third ``cfg_clk`` edge after the release and high at the fourth. Transfers lost in flight and outputs completing at E are kept as observations. On release 1.3 it passes 480 of 480 with 112 observations. On release 1.1 it fails 360 of 480 (``make reset-edge-negative``, in CI), each at E, and it failed three broken copies of release 1.3's RTL (host request ready held high one cycle longer, ``axil_arready`` one edge early, one edge late). Record mode on release 1.1 gives the same case, summary and closing lines as before the check mode was added.
 
 The check has weaknesses. Under ``rst_n`` the rise of the readys is checked only as a bound of 256 cycles after the release, since CORE_READY's edge is not seen at the ports. After ``cfg_rst_n`` it reads the staging register K1, which reads 0 at the port whatever it holds, so that read shows only that the port answers; the key table's unit testbench checks that ``cfg_rst`` clears the staging registers. The second beats of ``host_rdata`` and ``media_wdata`` at E are checked for their tag and order, not their data. The ports around scan entry and exit and reset pulses shorter than the minimum are not simulated (design review, rows 30 and 31).
 

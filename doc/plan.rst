@@ -466,3 +466,86 @@ The outline follows from the synthesized cell area A_c (7,355.6 um2 at freeze) a
    * - Loop stage
      - 1111 ps less clock-to-output, setup, 35 ps uncertainty and 5% derate
      - about 900 ps for S-box, ShiftRows wiring and the load mux
+
+1 GHz grade
+-----------
+
+Release 1.4 adds a second speed grade of the slice, ``ruhr_ime_1ghz``: release 1.3's function at ``ROUND_UNITS = 1`` (VERSION 0x0001_0003), laid out anew for a 1000 ps ``clk`` and a 2000 ps ``cfg_clk``, still divided by two with rising edges aligned. It keeps release 1.0's outline, pins and pin order, so either grade drops into the same site of the chip and meets the line switch unchanged. The port budgets stay in nanoseconds as at 900 MHz (500 ps host, 420 ps media, 1000 ps AXI4-Lite, 500 ps for the other ports, 3000 ps in shift), the uncertainty stays 35 ps setup and 8 ps hold, and scan shift stays at 100 MHz. The 900 MHz grade, releases 1.0 to 1.3, is built and signed off as before.
+
+Only the period differs between the grades' constraints. The func SDC takes ``clk``'s period in ps from the variable ``CLK_PERIOD_PS`` where it is set, and 1111 otherwise; ``cfg_clk``'s period, its waveform and the one-period bound on the reset inputs follow from it. The grade's synthesis, layout stages and sign-off configuration set it to 1000, and nothing else sets it. The shift SDC serves both grades unchanged.
+
+The grade is built in its own folder from release 1.3's patched sources, with the same stage scripts as release 1.0, and ends with release 1.2's threshold swap (Leakage recovery). No RTL change is planned: a path class that the layout's own means cannot close gets an RTL patch on top of release 1.3's only with a timing report for its reason and a design review row of its own, and keeps every port and register of the interface specification cycle for cycle.
+
+Budgets at 1000 ps
+~~~~~~~~~~~~~~~~~~
+
+The table takes each class's worst path at SS in release 1.0's sign-off run r12 (run record Release 1.1 ECO, Worst paths by class) and moves it to 1000 ps with the same cells, which costs 111 ps of slack on every path timed within one ``clk`` cycle. The flow repairs setup to a margin of 10 ps, so the gain needed is the deficit plus 10 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 10 48
+
+   * - Class
+     - r12 at 1111 ps
+     - Same cells at 1000 ps
+     - Gain needed
+     - How it is to be gained
+   * - Round loop (``round_loop`` group), 20 stages in 875 ps
+     - +62.3 ps
+     - about -49 ps
+     - about 60 ps, 7% of the logic delay
+     - Synthesis for 1000 ps, which maps the S-box and MixColumns cones for the shorter clock; then the layout's repair with LVT and SLVT on the loop's cells and sizing. The two units keep their regions on the centre line under the key table, which put each unit's registers and cones together (+25.8 ps at placement in release 1.0). The loop is 2 x 128 state and key bits, so even every cell of both loops in SLVT would stay far under the 25% cap.
+   * - Key expansion (``u_key_table.u_loader.u_expand.round_key``)
+     - +49.8 ps
+     - about -61 ps
+     - about 71 ps
+     - The same means as the round loop. If placement shows the expansion's registers spread over the die, the loader's expansion gets a region of its own beside the key table, whose ports it feeds.
+   * - ``cfg_clk`` registers to the key table's SRAM inputs
+     - +66.6 ps
+     - about -44 ps
+     - about 54 ps
+     - The key table's clock arrived 132 ps ahead of the ``cfg_clk`` launch in r12, where the plan asked for a lead of 70 ps at the buffer. The grade gives the key table its own, smaller lead at the clock tree stage, which moves the missing time back to these paths, and repairs the SRAM's 50 ps input hold with buffers in front of its pins (Floorplan leaves room for them). Paths out of the key table lose what its inputs gain; they start with about +80 ps (below).
+   * - Input ports, ``host_rdata_ready`` to ``u_status.in_flight[14]``, 14 stages after the 500 ps budget
+     - +56.2 ps
+     - about -55 ps
+     - about 65 ps
+     - The budget counts from the registers' mean clock arrival, so the 500 ps stay and the logic's share falls from about 575 to about 465 ps. Sizing and faster flavours on the 14 stages of the in-flight counter's increment, and the port buffers placed at their pins as now.
+   * - SRAM outputs (separate run) and output ports
+     - +191.1, +216.2 ps
+     - about +80, +105 ps
+     - none
+     - Nothing planned. The outputs keep their 420 and 500 ps budgets, and an SRAM's 240 ps clock-to-output still fits.
+   * - Crossings between ``clk`` and ``cfg_clk``
+     - within the classes above
+     - one ``clk`` period each way
+     - as their class
+     - The two clocks stay one synchronous pair, and each crossing path is timed from one ``clk`` edge to the next, in both directions, at 1000 ps as it was at 1111 ps. ``cfg_clk`` at 500 MHz gives its own register-to-register paths 2000 ps. The delay buffers ahead of the ``cfg_clk`` tree keep bringing its mean latency within 7.5 ps of ``clk``'s at SS, and the crossing registers within 30 ps of each other at every corner (own clock measurement).
+   * - Hold at FF and SS, func and shift
+     - +8.5 ps (FF)
+     - as now
+     - none
+     - Hold does not depend on the period. It is repaired to 5 ps at SS and FF as before; the faster flavours that setup repair brings shorten paths, so hold is read again after each repair. Scan shift at 10 ns keeps its 3000 ps port budgets.
+
+The reset inputs keep a one-period bound to their synchronizers' first stage, 1000 ps in the grade, from a 500 ps input budget.
+
+Thresholds, sizing and synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis reads the func SDC with the grade's period, so it maps for 1000 ps from the three flavours, as it mapped release 1.0 for 1111 ps (where it left 2.5% SLVT and 88% RVT). The layout then repairs setup at SS with sizing and flavour changes. The SLVT share is capped at 25% of the cells; the grade is expected to need under 10%, since only the classes above miss, and the share is read at placement, after the clock tree and at the end. The last stage swaps every cell with slack back towards RVT, one flavour step at a time, keeping setup at SS at 10 ps or more and hold at FF at 5 ps or more, so that no cell is faster than its path needs with the flow's margin.
+
+Clock tree at 1 GHz
+~~~~~~~~~~~~~~~~~~~
+
+The tree keeps release 1.0's buffers, skew bound and layers. Its budgets at 1000 ps: clock-pin slew at TT at most 60 ps (sign-off; release 1.3 read 45.2 ps at the sinks), registers on port paths within 5% of the period, 50 ps, of their clock's mean arrival (release 1.3 read 14.3 ps), and the crossing registers within 30 ps. The insertion delay (about 323 ps mean at SS in release 1.0) does not count against the port budgets, which start at the mean arrival, and is not planned to change.
+
+IR drop, power and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid, the bumps and the feed points stay as in release 1.0. Sign-off's IR analysis takes the SRAM power scaled to 1 GHz (2.78 mW for each 64x256, 3.33 mW for the 256x128 and 1.33 mW for the 128x64, 13.0 mW in all against 11.7 mW) and the cells' power at the workload, which grows with the clock by about 11%. Release 1.3 dropped 1.07% on VDD and 1.47% on VSS, so the grade is expected at about 1.2% and 1.7%, against 3% per rail. The power grid changes only if the drop map shows a cause.
+
+Release 1.3 used 35.28 mW at SS at the workload. The same work in 10% less time gives about 39 mW, and faster flavours add some internal power, so the grade is expected at 39 to 42 mW. Of release 1.3's 0.8406 mW of leakage at SS, the SRAMs hold 0.6445 mW, which no flavour changes. The cells' leakage per cell at SS in the library is about 1.9 nW in RVT, 16 nW in LVT and 89 nW in SLVT (census of release 1.3). With 3% of the cells in SLVT and 12% in LVT after the swap, the cells would leak about 0.39 mW and the block about 1.03 mW; the grade's leakage is stated before and after its swap, against release 1.3's.
+
+Attempts
+~~~~~~~~
+
+Each idea is judged at placement or global route, and detailed routing starts only with no overflow and setup nearly met. If 1000 ps is still missed after three different attempts, each fixing a cause that the paths showed, the miss stands as a pending item with its best figure and cause, and the hand-off goes on from the best routed layout, marked as not signed off.

@@ -12,6 +12,10 @@ TIME := /usr/bin/time -f "%e s wall, %M kB peak"
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# The 1 GHz grade passes its period and settings to its own sessions only;
+# from the shell they would reach the 900 MHz builds too.
+unexport CLK_PERIOD_PS GRADE_SETTINGS
+
 include tools/flow.mk
 include tools/equivalence.mk
 include tools/bench.mk
@@ -201,6 +205,7 @@ check-floorplan: $(BUILD)/6_place.odb
 -include flow/eco.mk
 -include flow/leakage.mk
 -include flow/reset_edge.mk
+-include flow/grade.mk
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.png $(BUILD)/power_sources.toml $(BUILD)/STATUS.txt

@@ -3,8 +3,13 @@
 # Clocks
 # cfg_clk is divided from the source of clk outside the slice with rising
 # edges aligned, so the two clocks are timed together as one synchronous pair.
-create_clock -name clk -period 1111 [get_ports clk]
-create_clock -name cfg_clk -period 2222 -waveform {0 1111} [get_ports cfg_clk]
+# The 1 GHz grade sets CLK_PERIOD_PS to 1000; the 900 MHz grade leaves it unset.
+set clk_period 1111
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name cfg_clk -period [expr {2 * $clk_period}] -waveform [list 0 $clk_period] [get_ports cfg_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -71,7 +76,7 @@ set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
 # rst_n and cfg_rst_n change at any time and only reach the first stage of
 # their two-flop synchronizers, so they keep a one-period bound to that stage
 # and no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Round-unit loops

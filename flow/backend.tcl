@@ -73,6 +73,7 @@ set clock_delay_step 15
 set max_delay_buffers 12
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_lead 70
+set sram_clock_leads {}
 set sram_buffer_delay 35
 set sram_wire_weight 0.2
 set sram_lead_tolerance 20
@@ -224,4 +225,10 @@ proc write_layout_views {folder} {
   puts $channel "  \"black_boxes\": [json_list $::macro_masters]"
   puts $channel "\}"
   close $channel
+}
+
+# Speed grade
+# A grade other than 900 MHz names a file of its own settings, read last.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source $::env(GRADE_SETTINGS)
 }

@@ -120,10 +120,22 @@ proc place_between {buffer pin} {
   $buffer setLocation {*}$middle
 }
 
+# Look up an SRAM's lead
+# An SRAM named in sram_clock_leads takes its own lead, the others the common one.
+proc sram_lead {inst} {
+  foreach {pattern lead} $::sram_clock_leads {
+    if {[string match $pattern [$inst getName]]} {
+      return $lead
+    }
+  }
+  return $::sram_clock_lead
+}
+
 set corner [lindex $repair_corners 0]
-set want [expr {[mean_latency clk $corner] - $sram_clock_lead - $sram_buffer_delay}]
+set register_mean [mean_latency clk $corner]
 foreach entry $sram_clocks {
   lassign $entry inst root_name
+  set want [expr {$register_mean - [sram_lead $inst] - $sram_buffer_delay}]
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found x y
   set best ""
@@ -171,7 +183,8 @@ foreach entry $sram_clocks {
   set input [[[$clock_pin_iterm getNet] getFirstOutput] getInst]
   set input [$input findITerm A]
   set lead [expr {$mean - [clock_arrival $clock_pin $root_name $corner]}]
-  while {$lead < $sram_clock_lead - $sram_lead_tolerance} {
+  set aim [sram_lead $inst]
+  while {$lead < $aim - $sram_lead_tolerance} {
     set net [$input getNet]
     set parent_driver [[$net getFirstOutput] getInst]
     if {![string match clkbuf_* [$parent_driver getName]]} break
@@ -180,7 +193,7 @@ foreach entry $sram_clocks {
     place_between [$input getInst] $clock_pin_iterm
     estimate_parasitics -placement
     set earlier [expr {$mean - [clock_arrival $clock_pin $root_name $corner]}]
-    if {abs($earlier - $sram_clock_lead) > abs($lead - $sram_clock_lead)} {
+    if {abs($earlier - $aim) > abs($lead - $aim)} {
       $input disconnect
       $input connect $net
       place_between [$input getInst] $clock_pin_iterm

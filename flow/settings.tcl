@@ -118,3 +118,9 @@ set scan_chains 16
 # Placement
 set place_density 0.62
 set place_seed 1
+
+# Speed grade
+# A grade other than 900 MHz names a file of its own settings, read last.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source $::env(GRADE_SETTINGS)
+}

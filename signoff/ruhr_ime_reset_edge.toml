@@ -11,9 +11,11 @@ synth = "build/reset_edge/synth/ruhr_ime.v"
 def = "build/reset_edge/final/ruhr_ime.def"
 gds = "build/reset_edge/final/ruhr_ime.gds"
 
+# The func SDC is read at the 900 MHz period, whatever the shell sets
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "1111" }
 
 [[mode]]
 name = "shift"

@@ -50,7 +50,7 @@ help:
 	@echo ""
 	@echo "Back end and hand-off:"
 	@echo "  make layout           the flow to GDS, views and clock measurements"
-	@echo "  make signoff          every release: layouts, sign-off runs and own checks"
+	@echo "  make signoff          every release and grade: layouts, sign-off runs and own checks"
 	@echo "  make handoff          the current release's (1.3's) hand-off views, each read back"
 	@echo "  make handoff-base     release 1.0's hand-off views in $(BUILD)/handoff, each read back"
 	@echo "  make handoff-check    read-backs of the views in HANDOFF_DIR"
@@ -97,6 +97,19 @@ help:
 	@echo "  make swap-stop-check  release 1.2's swap stage with a cell moved, which must stop"
 	@echo "  make handoff-edge     release 1.3's hand-off views, LEF and pin table checked against 1.0's"
 	@echo "  make picture-edge     the README's picture from release 1.3's layout"
+	@echo ""
+	@echo "Release 1.4 (the 1 GHz grade of release 1.3, laid out anew in build/grade_1ghz):"
+	@echo "  make grade-place      synthesis for 1000 ps and the layout through placement"
+	@echo "  make grade-layout     the layout to GDS, with the threshold swap, parasitics and clock measurements"
+	@echo "  make grade-timing     flow timing before and after the swap, a session a mode and corner"
+	@echo "  make grade-census     cells by class and flavour before and after the swap"
+	@echo "  make grade-power      flow power before and after the swap at each corner, on the workload at 1 GHz"
+	@echo "  make signoff-grade    the grade's layout, its sign-off run and the own checks on it"
+	@echo "  make own-checks-grade the own checks on the grade's layout, equivalence included"
+	@echo "  make grade-function   sign-off's function checks through the grade's configuration (as in CI)"
+	@echo "  make grade-early      early sign-off of the grade's placed layout (as in CI)"
+	@echo "  make handoff-grade    the grade's hand-off views, LEF and pin table checked against release 1.0's"
+	@echo "  make picture-grade    the grade's picture (doc/images/layout_1ghz.png)"
 
 flow: place image check-floorplan
 
@@ -284,7 +297,7 @@ own-checks: layout cells-report
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-signoff: layout eco-layout leakage-layout edge-layout
+signoff: layout eco-layout leakage-layout edge-layout grade-layout
 	@status=0; \
 	echo "Sign-off of release 1.0"; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) || status=1; \
@@ -298,6 +311,8 @@ signoff: layout eco-layout leakage-layout edge-layout
 	echo "Sign-off of release 1.3"; \
 	$(MAKE) --no-print-directory signoff-edge || status=1; \
 	$(MAKE) --no-print-directory reset-edge-negative || status=1; \
+	echo "Sign-off of release 1.4, the 1 GHz grade"; \
+	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	exit $$status
 
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 12 to 15. Rows 27 to 35 come from release 1.3's change and from a fresh review of it, which was given the reset sections of both specifications, the reset-edge test and the patch, and tried each reset alone and both together, the reset falling at each phase and in each cycle of a transfer, the wipe, and scan entry and exit. Each row gives the failing case, its severity, the fix now in the plan and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. The status column gives the latest result of that test on the current RTL, in Verilator unless it says otherwise.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 12 to 15. Rows 27 to 35 come from release 1.3's change and from a fresh review of it, which was given the reset sections of both specifications, the reset-edge test and the patch, and tried each reset alone and both together, the reset falling at each phase and in each cycle of a transfer, the wipe, and scan entry and exit. Rows 36 to 53 come from a fresh review of the plan's section on the 1 GHz grade before its first flow run. The reviewer was given that section, the requirements and the grade's limits, read the 900 MHz layouts' reports and sign-off tables, and tried each path class at SS and FF in both modes, the crossings between ``clk`` and ``cfg_clk``, the port budgets, IR and leakage. It ran no flow. Where a row's run is a sign-off run of the grade, its status comes from run g1 (``build/signoff/g1``) and the grade's flow reports. Each row gives the failing case, its severity, the fix now in the plan and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. The status column gives the latest result of that test on the current RTL, in Verilator unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +259,114 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - Release 1.3's testbench patch adds a monitor of the input readys and handshakes from E until the readys rise, in every test.
      - mutants (sign-off), reset_core, reset_cfg, reset_both
      - passed; the mutant is killed and sign-off's control mutants are 20 of 20 (runs x2, x3). In the simulator reset_core and reset_both fail with the host and media gate removed, and all three fail with the AXI4-Lite gate removed.
+   * - 36
+     - 1 GHz review. Moved to 1000 ps with the same cells, 469 of release 1.0's 26,454 setup endpoints miss and 614 lie under the flow's 10 ps margin, in about 25 groups. The plan's table named five classes.
+     - high
+     - The plan's budget table now holds every group, with the clear cone, the front end's free-list paths, the tweak queue to the key table and the queue counters, and the synthesis for 1000 ps that all of them rely on.
+     - sign-off ``setup/func/SS`` of the grade, and ``scripts/path_classes.py`` on its timing table, worst path by class
+     - passed in g1: setup at SS +10.5 ps, no endpoint under 10 ps in any class
+   * - 37
+     - 1 GHz review. 249 of the 250 failing input-port endpoints start at ``host_rdata_ready``, whose pin stands at x = 178 um while its 231 data registers run along 175 um of the south edge. Sizing the in-flight counter does not reach them.
+     - high
+     - The plan names the fan-out as its own class, to be closed by a buffer tree from the port buffer and sizing, and rules out a registered ready, which would change the port's cycles.
+     - sign-off ``setup/func/SS``, class ``host_rdata_ready`` of ``scripts/path_classes.py``
+     - passed in g1: +10.5 ps over 303 endpoints (the grade's worst path)
+   * - 38
+     - 1 GHz review. Five clock-gate enables miss or come near it at 1000 ps (-44.9 to +9.3 ps with the same cells), because a gate is clocked up to 180 ps ahead of its registers.
+     - medium
+     - The plan adds the class; the flow repairs the enables after the tree like register paths.
+     - sign-off gating and setup items, class ``clock-gate enables``
+     - passed in g1: +11.8 ps over 97 enables
+   * - 39
+     - 1 GHz review. The gains were stated in sign-off terms, while the flow repairs on its own timing, which read 15 to 17 ps worse, so the flow needs about 75 ps on the loop and 86 ps on the key expansion.
+     - medium
+     - The plan states each gain in the flow's terms and gives a gate of -10 ps on the global routes for detailed routing.
+     - the grade's stage timing reports against its sign-off run
+     - passed: flow -51.7 ps at placement, +24.7 ps after the tree, +24.1 ps on the global routes, +23.8 ps routed (+30.4 ps on OpenROAD's parasitics), sign-off +10.5 ps after the swap
+   * - 40
+     - 1 GHz review. The SLVT argument counted register bits. The round units are 21% of the cells and with the key table's logic 26%, over the 25% cap.
+     - medium
+     - The plan derives the expectation from the paths that miss and relies on the placement stage's stop above 25%; the share is read by unit at each stage.
+     - the grade's cell reports and ``make grade-units``
+     - passed: 3.3% SLVT at placement, 3.7% before the swap (2,122 of 56,677), 0.57% after it (323)
+   * - 41
+     - 1 GHz review. The key expansion's worst paths are already 40% SLVT and carry hold buffers at the shared D pins, so it has less room than the loop.
+     - medium
+     - The plan says so and asks hold repair to pad the short fan-in.
+     - sign-off ``setup/func/SS``, class ``key expansion``
+     - passed in g1: +11.1 ps over 280 endpoints
+   * - 42
+     - 1 GHz review. The key table's smaller lead had no number, the tree stage reads 64 ps where the timed path shows 132 ps, and the stage only moves a lead earlier.
+     - medium
+     - The grade aims the key table's clock at the registers' mean (lead 0) and lets hold repair buffer its inputs. The tree stage takes a lead per SRAM.
+     - the tree stage's log, sign-off ``setup/func/SS`` and ``hold/func/FF`` at ``u_key_ram`` pins
+     - passed: the key table's clock arrives 19.4 ps after the mean at the tree stage; key table inputs +17.8 ps at SS in g1 (release 1.3: +9.5 ps at 1111 ps)
+   * - 43
+     - 1 GHz review. The SDC and settings edits rebuild all four 900 MHz releases, and ``CLK_PERIOD_PS`` from the shell would reach their sessions, where sign-off's period check (at most 1.111 ns) would not notice a 1.0 ns build.
+     - medium
+     - Make keeps both variables from the shell out of every build, and the 900 MHz sign-off configurations set 1111. Releases 1.0 to 1.3 were rebuilt after the edits.
+     - ``make layout eco-layout leakage-layout edge-layout`` with the DEFs compared byte for byte; the clean checkout's ``make signoff``
+     - passed: all four final DEFs byte-identical in the working build
+   * - 44
+     - 1 GHz review. The plan said the ``cfg_clk`` tree ends within 7.5 ps of ``clk``'s at SS; it ended 8.6 to 15.7 ps behind, and the crossing skew read 25.5 of 30 ps.
+     - low
+     - The plan now states what the stage does (delay buffers while more than 7.5 ps ahead) and that the crossing margin is small.
+     - own clock measurement of the grade at every corner
+     - passed: ``cfg_clk`` 14.2 ps behind at SS; crossing skew 22.2, 14.1 and 10.8 ps at SS, TT and FF
+   * - 45
+     - 1 GHz review. Paths that start and end on ``cfg_clk`` lose 222 ps, not 111 ps.
+     - low
+     - The plan adds the row; all of them keep room.
+     - sign-off ``setup/func/SS``, class ``AXI4-Lite port registers``
+     - passed in g1: +90.4 ps
+   * - 46
+     - 1 GHz review. The reset inputs' bound leaves the wire about 137 ps (``cfg_rst_n``) and 150 ps (``rst_n``), not 500 ps, and binds ``cfg_rst_n`` by a ``clk`` period.
+     - low
+     - The plan states the effective budget and that the ``clk`` period binds both on purpose.
+     - sign-off ``setup/func/SS``, group ``path delay``
+     - passed in g1: +77.3 ps (``cfg_rst_n``) and +89.9 ps (``rst_n``)
+   * - 47
+     - 1 GHz review. The flow leaves ``scan_en`` free and so times it at 1000 ps, which sign-off never does, and may spend repair on it.
+     - low
+     - The plan says so; its paths are read in the flow's reports.
+     - the grade's ``cts_paths.rpt`` and final flow reports
+     - held in run a1: the worst ``scan_en`` paths after the tree end on ``cfg_clk`` staging registers at +146.9 ps, far from the repair margin, so no exception was added
+   * - 48
+     - 1 GHz review. The port-skew and clock-slew figures were quoted at TT, where SS binds.
+     - low
+     - The plan quotes the worst corner.
+     - own clock measurement and sign-off ``clocks``
+     - passed: port-register skew at most 18.4 ps (``clk``, SS) of 50 ps; sink slew 59.7 ps at SS and 51.9 ps at TT in the own measurement
+   * - 49
+     - 1 GHz review. The plan's leakage estimate mixed the census's state-free basis with sign-off's figure.
+     - low
+     - The plan states the basis and gives the grade's leakage on sign-off's basis, with the census before and after the swap.
+     - sign-off ``leakage_power_mw`` and ``make grade-census``
+     - see the run record of the grade
+   * - 50
+     - 1 GHz review. The round-unit regions grow downward with the units' area and could reach the port-register band.
+     - low
+     - The regions are sized from the grade's own synthesis, and the floorplan check reads the result.
+     - the floorplan check on the grade's placement and final layout; the picture
+     - passed: floorplan check clean on both
+   * - 51
+     - 1 GHz review. The swap leaves a wall of endpoints just above 10 ps and gives later ECOs no slack.
+     - low
+     - The plan says so, and the layout before the swap is kept beside the swapped one.
+     - the swap's report and sign-off ``setup/func/SS``
+     - observed: on OpenROAD's parasitics no register read under 25 ps of setup before the swap and 347 read under 15 ps after it (``make grade-census``); sign-off g1 has 75 endpoints under 15 ps at SS (release 1.3's x3: 50)
+   * - 52
+     - 1 GHz review. The attempt rule had no numeric gate and did not name the layout that a missed grade hands off.
+     - low
+     - The plan gives the gate (-10 ps on the global routes, no overflow) and the layout to hand off.
+     - the runs table
+     - closed: the first attempt met the gate
+   * - 53
+     - 1 GHz review. The budgets stay in nanoseconds, so the line switch keeps 111 ps less of each cycle at 1 GHz, and nobody on the switch side has accepted that.
+     - low
+     - The plan and the integration notes ask the switch owner to accept it, as for the south pin order.
+     - none: no run covers it
+     - open
 
 The cases that held in release 1.1: with no event the clear landed at A+3 and ``axil_bvalid`` rose at A+4 with OKAY, in every directed run and in about 25,000 random clears. An event from three edges before to three after the clear, at both phases of ``clk`` against ``cfg_clk`` and from saturation, left the counter at 1 exactly when it came at or after the clear's edge. ``rst_n`` acting up to the clear's edge gave SLVERR and no clear, and acting after it gave OKAY; the counters were 0 afterwards in every case. ``cfg_rst_n`` left a clear either done at A+3 or undone, never late or twice. The request stays high for exactly two ``clk`` edges, so it cannot outlast a reset. A clear behind LOAD_KEYS waited for the command's response, and one after a LOAD_KEYS that ``cfg_rst_n`` abandoned worked. Clears of one counter land 10 ``clk`` cycles apart at the port's rate, and clears of two counters both apply. Every partial strobe was answered SLVERR and changed nothing.
 

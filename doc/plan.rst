@@ -470,82 +470,99 @@ The outline follows from the synthesized cell area A_c (7,355.6 um2 at freeze) a
 1 GHz grade
 -----------
 
-Release 1.4 adds a second speed grade of the slice, ``ruhr_ime_1ghz``: release 1.3's function at ``ROUND_UNITS = 1`` (VERSION 0x0001_0003), laid out anew for a 1000 ps ``clk`` and a 2000 ps ``cfg_clk``, still divided by two with rising edges aligned. It keeps release 1.0's outline, pins and pin order, so either grade drops into the same site of the chip and meets the line switch unchanged. The port budgets stay in nanoseconds as at 900 MHz (500 ps host, 420 ps media, 1000 ps AXI4-Lite, 500 ps for the other ports, 3000 ps in shift), the uncertainty stays 35 ps setup and 8 ps hold, and scan shift stays at 100 MHz. The 900 MHz grade, releases 1.0 to 1.3, is built and signed off as before.
+Release 1.4 adds a second speed grade of the slice, ``ruhr_ime_1ghz``: release 1.3's function at ``ROUND_UNITS = 1`` (VERSION 0x0001_0003), laid out anew for a 1000 ps ``clk`` and a 2000 ps ``cfg_clk``, still divided by two with rising edges aligned. It keeps release 1.0's outline, pins and pin order, so either grade drops into the same site of the chip and meets the line switch's wiring unchanged. The port budgets stay in nanoseconds as at 900 MHz (500 ps host, 420 ps media, 1000 ps AXI4-Lite, 500 ps for the other ports, 3000 ps in shift), the uncertainty stays 35 ps setup and 8 ps hold, and scan shift stays at 100 MHz. The line switch therefore keeps 500 ps of each 1000 ps host cycle and 580 ps of each media cycle, 111 ps less than at 900 MHz, and its owner must accept that for the 1 GHz bin as for the south pin order. The 900 MHz grade, releases 1.0 to 1.3, is built and signed off as before.
 
-Only the period differs between the grades' constraints. The func SDC takes ``clk``'s period in ps from the variable ``CLK_PERIOD_PS`` where it is set, and 1111 otherwise; ``cfg_clk``'s period, its waveform and the one-period bound on the reset inputs follow from it. The grade's synthesis, layout stages and sign-off configuration set it to 1000, and nothing else sets it. The shift SDC serves both grades unchanged.
+Only the period differs between the grades' constraints. The func SDC takes ``clk``'s period in ps from the variable ``CLK_PERIOD_PS`` where it is set, and 1111 otherwise; ``cfg_clk``'s period, its waveform and the one-period bound on the reset inputs follow from it. The grade's synthesis, layout stages and sign-off configuration set it to 1000. The 900 MHz sign-off configurations set 1111, and make keeps the variable from the shell out of every build. The shift SDC serves both grades unchanged.
 
-The grade is built in its own folder from release 1.3's patched sources, with the same stage scripts as release 1.0, and ends with release 1.2's threshold swap (Leakage recovery). No RTL change is planned: a path class that the layout's own means cannot close gets an RTL patch on top of release 1.3's only with a timing report for its reason and a design review row of its own, and keeps every port and register of the interface specification cycle for cycle.
+The grade is built in its own folder from release 1.3's patched sources with release 1.0's stage scripts, and ends with release 1.2's threshold swap (Leakage recovery). The stage scripts gained two settings for it, which leave the 900 MHz builds as they were: a settings file of the grade's own, read after the flow's, and a clock lead for each SRAM. No RTL change is planned: a path class that the layout's own means cannot close gets an RTL patch on top of release 1.3's only with a timing report for its reason and a design review row of its own, and keeps every port and register of the interface specification cycle for cycle.
 
 Budgets at 1000 ps
 ~~~~~~~~~~~~~~~~~~
 
-The table takes each class's worst path at SS in release 1.0's sign-off run r12 (run record Release 1.1 ECO, Worst paths by class) and moves it to 1000 ps with the same cells, which costs 111 ps of slack on every path timed within one ``clk`` cycle. The flow repairs setup to a margin of 10 ps, so the gain needed is the deficit plus 10 ps.
+Every path timed within one ``clk`` cycle loses 111 ps, and paths that start and end on ``cfg_clk`` lose 222 ps. Sign-off run t11 (release 1.1 on release 1.0's cells, before any threshold swap) has the worst path to each of 26,454 setup endpoints at SS. Moved to 1000 ps with the same cells, 469 of them miss and 614 lie under the flow's 10 ps margin, in about 25 groups by start and end. The flow repairs on its own timing, which read 15 to 17 ps worse than sign-off on release 1.0's worst paths, so the gain that the flow must find is the sign-off deficit, plus about 15 ps, plus its 10 ps margin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 12 12 10 48
+   :widths: 22 10 10 10 48
 
    * - Class
-     - r12 at 1111 ps
+     - t11 or r12 at 1111 ps
      - Same cells at 1000 ps
-     - Gain needed
+     - Flow gain needed
      - How it is to be gained
-   * - Round loop (``round_loop`` group), 20 stages in 875 ps
+   * - Round loop (``round_loop`` group), 20 stages in 875 ps, 224 endpoints
      - +62.3 ps
      - about -49 ps
-     - about 60 ps, 7% of the logic delay
-     - Synthesis for 1000 ps, which maps the S-box and MixColumns cones for the shorter clock; then the layout's repair with LVT and SLVT on the loop's cells and sizing. The two units keep their regions on the centre line under the key table, which put each unit's registers and cones together (+25.8 ps at placement in release 1.0). The loop is 2 x 128 state and key bits, so even every cell of both loops in SLVT would stay far under the 25% cap.
+     - about 75 ps, 8.6% of the logic delay
+     - Synthesis for 1000 ps, then the layout's repair with sizing and LVT or SLVT on the loop's cones. The worst path holds no SLVT cell yet. The two units keep their regions on the centre line, which put each unit's registers and cones together (+25.8 ps at placement in release 1.0).
    * - Key expansion (``u_key_table.u_loader.u_expand.round_key``)
      - +49.8 ps
      - about -61 ps
-     - about 71 ps
-     - The same means as the round loop. If placement shows the expansion's registers spread over the die, the loader's expansion gets a region of its own beside the key table, whose ports it feeds.
+     - about 86 ps
+     - The same means, with less room: its worst paths are already 40% SLVT and carry hold buffers at the shared D pins (29 to 59 ps at SS). Hold repair must pad the short fan-in, from the staging registers, rather than the D pin. If placement shows the expansion's registers spread over the die, the expansion gets a region beside the key table.
+   * - ``host_rdata_ready`` to the host read data registers, 249 endpoints
+     - +56.2 ps (in-flight counter)
+     - -26 to -55 ps
+     - about 80 ps
+     - The pin stands at x = 178 um and its loads, 231 ``host_rdata_data`` registers, the in-flight counter and a clock-gate enable, run along 175 um of the south edge, within the 465 ps that the 500 ps budget leaves. The repair must build a buffer tree from the port buffer along the south band and size the counter's 14 stages. A registered ready would change the port's cycle behaviour and is not open to the grade.
+   * - Clock-gate enables (``u_out_gate``, ``u_held_gate``, the hazard queue's payload gate, and the partial queue's and request buffer's gates)
+     - +66.1 to +120.3 ps
+     - -44.9 to +9.3 ps
+     - up to about 70 ps
+     - A gate's clock arrives up to 180 ps ahead of its registers, which synthesis cannot see, so the enable paths are repaired in layout after the tree like register paths.
+   * - Other ``clk`` groups: release 1.1's clear cone (``read_pointer`` to ``invalid_slot_count``), the front end's held slot and hash to the free lists, the tweak queue to the key table's ``addr_in``, four queue counters, the decrypt unit's ``sub_word``
+     - +39.1 to +104.6 ps
+     - -71.9 to -6.4 ps
+     - up to about 97 ps
+     - Synthesis for 1000 ps and the layout's repair. The clear cone came from release 1.1's ECO with x1 gates; the grade synthesizes it anew.
    * - ``cfg_clk`` registers to the key table's SRAM inputs
      - +66.6 ps
      - about -44 ps
-     - about 54 ps
-     - The key table's clock arrived 132 ps ahead of the ``cfg_clk`` launch in r12, where the plan asked for a lead of 70 ps at the buffer. The grade gives the key table its own, smaller lead at the clock tree stage, which moves the missing time back to these paths, and repairs the SRAM's 50 ps input hold with buffers in front of its pins (Floorplan leaves room for them). Paths out of the key table lose what its inputs gain; they start with about +80 ps (below).
-   * - Input ports, ``host_rdata_ready`` to ``u_status.in_flight[14]``, 14 stages after the 500 ps budget
-     - +56.2 ps
-     - about -55 ps
-     - about 65 ps
-     - The budget counts from the registers' mean clock arrival, so the 500 ps stay and the logic's share falls from about 575 to about 465 ps. Sizing and faster flavours on the 14 stages of the in-flight counter's increment, and the port buffers placed at their pins as now.
+     - about 70 ps
+     - The key table's clock arrived 132 ps ahead of the ``cfg_clk`` launch in r12, where the tree stage had read a lead of 64 ps: the ``cfg_clk`` tree ends later than ``clk``'s, the two trees share no path, and routing adds the rest. The grade's tree stage aims the key table's clock at the registers' mean, with no lead. Its input hold at FF (+33.5 ps on ``wd_in``, +61.4 ps on ``addr_in``) then falls by about 30 ps, so up to 128 data pins may need hold buffers, which their setup room (233 ps at SS) allows. Paths out of the key table, at +101 ps or more at 1000 ps, lose what its inputs gain.
+   * - ``cfg_clk`` paths: AXI4-Lite inputs and outputs, ``cfg_clk`` register to register
+     - +323.7, +914.3, +1,974.9 ps
+     - +101.7, +692.3, +1,752.9 ps
+     - none
+     - Nothing planned. The AXI4-Lite budgets keep 1000 ps of the 2000 ps cycle.
    * - SRAM outputs (separate run) and output ports
      - +191.1, +216.2 ps
      - about +80, +105 ps
      - none
-     - Nothing planned. The outputs keep their 420 and 500 ps budgets, and an SRAM's 240 ps clock-to-output still fits.
+     - Nothing planned. An SRAM's 240 ps clock-to-output still fits.
    * - Crossings between ``clk`` and ``cfg_clk``
-     - within the classes above
-     - one ``clk`` period each way
-     - as their class
-     - The two clocks stay one synchronous pair, and each crossing path is timed from one ``clk`` edge to the next, in both directions, at 1000 ps as it was at 1111 ps. ``cfg_clk`` at 500 MHz gives its own register-to-register paths 2000 ps. The delay buffers ahead of the ``cfg_clk`` tree keep bringing its mean latency within 7.5 ps of ``clk``'s at SS, and the crossing registers within 30 ps of each other at every corner (own clock measurement).
+     - +244 ps and more
+     - +133 ps and more
+     - none
+     - Setup pairs the ``cfg_clk`` edge at 0 with the ``clk`` edge at 1000 ps, and the ``clk`` edge at 1000 ps with the ``cfg_clk`` edge at 2000 ps. Hold is checked at the shared edge, as at 900 MHz, and does not depend on the period.
    * - Hold at FF and SS, func and shift
      - +8.5 ps (FF)
      - as now
      - none
-     - Hold does not depend on the period. It is repaired to 5 ps at SS and FF as before; the faster flavours that setup repair brings shorten paths, so hold is read again after each repair. Scan shift at 10 ns keeps its 3000 ps port budgets.
+     - Hold is repaired to 5 ps at SS and FF as before. The faster flavours that setup repair brings shorten paths, so hold is read again after each repair.
 
-The reset inputs keep a one-period bound to their synchronizers' first stage, 1000 ps in the grade, from a 500 ps input budget.
+The reset inputs keep a bound of one ``clk`` period to their synchronizers' first stage, which is 1000 ps in the grade, on purpose for ``cfg_rst_n`` too, whose first stage runs on ``cfg_clk``. Because the 500 ps input delay starts at the reference register's clock arrival and the bound ignores the capture latency, the wire from the port to the first stage has about 137 ps for ``cfg_rst_n`` and 150 ps for ``rst_n``. Those paths take about 30 ps.
+
+The flow leaves ``scan_en`` free in its sessions, so that shift paths get hold repair, and it therefore also times ``scan_en`` at the functional period, which sign-off does not (scan_en is 0 there). At 1000 ps the worst of those paths comes to about +28 ps. If they show among the worst paths, the flow spends repair on them for nothing, and they are read in the tree stage's report.
 
 Thresholds, sizing and synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis reads the func SDC with the grade's period, so it maps for 1000 ps from the three flavours, as it mapped release 1.0 for 1111 ps (where it left 2.5% SLVT and 88% RVT). The layout then repairs setup at SS with sizing and flavour changes. The SLVT share is capped at 25% of the cells; the grade is expected to need under 10%, since only the classes above miss, and the share is read at placement, after the clock tree and at the end. The last stage swaps every cell with slack back towards RVT, one flavour step at a time, keeping setup at SS at 10 ps or more and hold at FF at 5 ps or more, so that no cell is faster than its path needs with the flow's margin.
+Synthesis reads the func SDC with the grade's period, so it maps for 1000 ps from the three flavours, as it mapped release 1.0 for 1111 ps. The layout then repairs setup at SS with sizing and flavour changes. The SLVT share is capped at 25% of the cells, and the placement stage stops above it. The two round units hold about 11,800 cells (21% of release 1.3's 55,240), and with the key table's logic about 14,350 (26%), so SLVT on every cell of the classes above would break the cap. The repair only changes cells on failing paths, and release 1.0 ended with 2.5% SLVT after its placement read -1.5 ps, so the grade, whose flow deficit is about 75 to 97 ps on a few thousand paths, is expected under 10%. The share is read by unit at placement, after the tree and at the end. The last stage swaps every cell with slack back towards RVT, one flavour step at a time, keeping setup at SS at 10 ps or more and hold at FF at 5 ps or more. It leaves many endpoints just above 10 ps on the flow's timing, so the layout before the swap is kept as well, and the number of endpoints under 15 ps is stated before and after.
 
 Clock tree at 1 GHz
 ~~~~~~~~~~~~~~~~~~~
 
-The tree keeps release 1.0's buffers, skew bound and layers. Its budgets at 1000 ps: clock-pin slew at TT at most 60 ps (sign-off; release 1.3 read 45.2 ps at the sinks), registers on port paths within 5% of the period, 50 ps, of their clock's mean arrival (release 1.3 read 14.3 ps), and the crossing registers within 30 ps. The insertion delay (about 323 ps mean at SS in release 1.0) does not count against the port budgets, which start at the mean arrival, and is not planned to change.
+The tree keeps release 1.0's buffers, skew bound and layers. Its budgets at 1000 ps, with release 1.3's worst figures over the corners: clock-pin slew at TT at most 60 ps (sign-off read 29.3 ps; the own measurement reads 45.2 ps at TT and 51.6 ps at SS at the sinks), registers on port paths within 5% of the period, 50 ps, of their clock's mean arrival (20.0 ps at SS), and the crossing registers within 30 ps of each other (25.5 ps at SS). The delay buffers ahead of the ``cfg_clk`` tree are added while its mean latency at SS is more than 7.5 ps ahead of ``clk``'s, so it can end up to about 10 ps behind; release 1.3 read it 11.4 ps behind at SS. The crossing margin is small, and the grade's clock measurement reads it at every corner. The insertion delay (about 323 ps mean at SS in release 1.0) does not count against the port budgets, which start at the mean arrival.
 
 IR drop, power and leakage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grid, the bumps and the feed points stay as in release 1.0. Sign-off's IR analysis takes the SRAM power scaled to 1 GHz (2.78 mW for each 64x256, 3.33 mW for the 256x128 and 1.33 mW for the 128x64, 13.0 mW in all against 11.7 mW) and the cells' power at the workload, which grows with the clock by about 11%. Release 1.3 dropped 1.07% on VDD and 1.47% on VSS, so the grade is expected at about 1.2% and 1.7%, against 3% per rail. The power grid changes only if the drop map shows a cause.
+The grid, the bumps and the feed points stay as in release 1.0. Sign-off's IR analysis takes the SRAM power scaled to 1 GHz (2.78 mW for each 64x256, 3.33 mW for the 256x128 and 1.33 mW for the 128x64, 13.0 mW in all against 11.7 mW) and the cells' power at the workload, which grows with the clock. Release 1.3 dropped 1.07% on VDD and 1.47% on VSS, so the grade is expected at about 1.19% and 1.63%, against 3% per rail. The power grid changes only if the drop map shows a cause.
 
-Release 1.3 used 35.28 mW at SS at the workload. The same work in 10% less time gives about 39 mW, and faster flavours add some internal power, so the grade is expected at 39 to 42 mW. Of release 1.3's 0.8406 mW of leakage at SS, the SRAMs hold 0.6445 mW, which no flavour changes. The cells' leakage per cell at SS in the library is about 1.9 nW in RVT, 16 nW in LVT and 89 nW in SLVT (census of release 1.3). With 3% of the cells in SLVT and 12% in LVT after the swap, the cells would leak about 0.39 mW and the block about 1.03 mW; the grade's leakage is stated before and after its swap, against release 1.3's.
+Release 1.3 used 35.28 mW at SS at the workload, of which the macros hold 24.55 mW. The same work in 10% less time gives about 39.3 mW, and faster flavours add some internal power, so the grade is expected at 39 to 42 mW. Of release 1.3's 0.8406 mW of leakage at SS, the SRAMs hold 0.6445 mW, which no flavour changes, and the cells 0.196 mW. The library's state-free leakage at SS of a logic cell averages 1.9 nW in RVT, 16 nW in LVT and 89 nW in SLVT (census of release 1.3, 0.234 mW for all cells on that basis). If the grade ends near release 1.0's mix (2.5% SLVT, 9% LVT), it would leak as release 1.1 did before its swap, 0.979 mW at SS with 0.335 mW in the cells (run p11), and the swap is expected to take part of that back. The grade's leakage is stated on sign-off's basis, with the census before and after its swap.
 
 Attempts
 ~~~~~~~~
 
-Each idea is judged at placement or global route, and detailed routing starts only with no overflow and setup nearly met. If 1000 ps is still missed after three different attempts, each fixing a cause that the paths showed, the miss stands as a pending item with its best figure and cause, and the hand-off goes on from the best routed layout, marked as not signed off.
+An attempt is a run from the first stage that changed, with every change tied to a cause in the paths, the congestion map or the picture. It goes on to detailed routing only with no global-route overflow and the flow's setup at SS at -10 ps or better on the global routes, since release 1.0 gained 7 ps from there to the flow's final timing and 15 ps more at sign-off. If 1000 ps is still missed after three different attempts, the miss stands as a pending item with its best figure and cause, and the hand-off goes on from the best routed layout (the swapped one if it meets the flow's floors, else the one before the swap), marked as not signed off.

@@ -292,3 +292,15 @@ picture-grade: $(GRADE_FINAL)/ruhr_ime.def scripts/layout_picture.py
 	  --report $(GRADE_BUILD)/reports/picture_units.rpt > $(GRADE_BUILD)/logs/picture.log 2>&1 \
 	  || { tail -n 5 $(GRADE_BUILD)/logs/picture.log; exit 1; }
 	@grep -E "^(Assigned|Other|Wrote)" $(GRADE_BUILD)/logs/picture.log
+
+# Cells of each unit by flavour, before and after the swap, for the run record
+.PHONY: grade-units
+grade-units: $(GRADE_FINAL)/ruhr_ime.def scripts/layout_picture.py
+	@mkdir -p $(GRADE_BUILD)/reports
+	@for layout in base final; do \
+	  folder=$(GRADE_LAYOUT)/final; [ $$layout = final ] && folder=$(GRADE_FINAL); \
+	  python3 scripts/layout_picture.py $$folder/ruhr_ime.def $(GRADE_BUILD)/reports/units_$$layout.png \
+	    --report $(GRADE_BUILD)/reports/units_$$layout.rpt > $(GRADE_BUILD)/logs/units_$$layout.log 2>&1 \
+	    || { tail -n 5 $(GRADE_BUILD)/logs/units_$$layout.log; exit 1; }; \
+	  echo "Units of the $$layout layout:"; sed -n '/^Unit /,$$p' $(GRADE_BUILD)/reports/units_$$layout.rpt; \
+	done

@@ -10,8 +10,9 @@ mkdir -p "$ci_dir"
 : > "$results"
 
 # List the steps with the step each needs
-# Release 1.1's function checks left CI for release 1.3's, to keep CI within
-# its time; they run in make signoff, in release 1.1's sign-off run.
+# CI keeps within its time by running the function checks of release 1.0 and
+# of the current release, the 1 GHz grade. Those of releases 1.1 and 1.3 and
+# the reset-edge record and negative runs are in make signoff.
 steps=(
   "model-test||make model-test"
   "vector-check||make vector-check"
@@ -24,12 +25,13 @@ steps=(
   "pin-table|flow|make pin-table-check PIN_TABLE_LAYOUT=build/flow/6_place.def"
   "eco-source||make eco-source"
   "eco-unit-tests|eco-source|make eco-unit-tests"
-  "reset-edge-eco|eco-source|make reset-edge-eco"
   "edge-source||make edge-source"
-  "edge-function|edge-source|make edge-function"
   "edge-unit-tests|edge-source|make edge-unit-tests"
   "reset-edge|edge-source|make reset-edge"
-  "reset-edge-negative|eco-source|make reset-edge-negative"
+  "grade-function|edge-source|make grade-function"
+  "grade-flow|edge-source|make grade-place"
+  "grade-early|grade-flow|make grade-early"
+  "grade-pin-table|grade-flow|make pin-table-check PIN_TABLE_LAYOUT=build/grade_1ghz/layout/6_place.def"
 )
 for script in tests/unit/run_*.sh; do
   [ -e "$script" ] || continue

@@ -301,11 +301,13 @@ def summarize(layout, masters, kinds, units, hops):
         members = [index for index, value in enumerate(kinds) if value == kind]
         lines.append(f"{NEUTRALS[kind][0]}: {len(members)} cells, {sum(area(index) for index in members):.1f} um2")
     lines.append("")
-    lines.append(f"{'Unit':<24} {'cells':>7} {'named':>7} {'area um2':>9}")
+    lines.append(f"{'Unit':<24} {'cells':>7} {'named':>7} {'area um2':>9} {'SLVT':>6} {'LVT':>6} {'RVT':>6}")
     for unit, (label, _, _) in enumerate(UNITS):
         members = [index for index in logic if units[index] == unit]
         count_named = sum(1 for index in members if hops[index] == 0)
-        lines.append(f"{label:<24} {len(members):>7} {count_named:>7} {sum(area(index) for index in members):>9.1f}")
+        mix = collections.Counter(flavour(layout["components"][index][1]) for index in members)
+        lines.append(f"{label:<24} {len(members):>7} {count_named:>7} {sum(area(index) for index in members):>9.1f} "
+                     f"{mix['SL']:>6} {mix['L']:>6} {mix['R']:>6}")
     return lines
 
 

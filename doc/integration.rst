@@ -1,7 +1,35 @@
 Integration notes
 =================
 
-Ruhr-IME is delivered as one flat hard macro, ``ruhr_ime``, for the ASAP7 kit. The macro is 191.322 x 143.370 um with its long edge south, holds five SRAM macros, and is built with one round unit per direction, which the FEATURES register reports. It accepts a line every 32 cycles or better in the 2:1 read/write mix and returns an uncontended read within 45 cycles of its last media beat. This page gives what you need to place, supply, clock, reset and connect it. The behaviour at the ports is in the Ruhr-IME interface specification, and the Ruhr-IME implementation plan explains how the slice is built.
+Ruhr-IME is delivered as one flat hard macro, ``ruhr_ime``, for the ASAP7 kit. The macro is 191.322 x 143.370 um with its long edge south, holds five SRAM macros, and is built with one round unit per direction, which the FEATURES register reports, in a 900 MHz and a 1 GHz grade. It accepts a line every 32 cycles or better in the 2:1 read/write mix and returns an uncontended read within 45 cycles of its last media beat. This page gives what you need to place, supply, clock, reset and connect it. The behaviour at the ports is in the Ruhr-IME interface specification, and the Ruhr-IME implementation plan explains how the slice is built.
+
+Speed grades
+------------
+
+The slice comes in two grades that share the outline, the pins, the pin order, the LEF and the pin table, so either drops into the same site of the chip with the same wiring to the line switch. Choose the grade by the clock of the controller's speed bin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Release
+     - ``clk``, ``cfg_clk``
+     - Views
+     - Sign-off configuration
+   * - 900 MHz
+     - 1.3 (``make handoff``, ``build/reset_edge/handoff``)
+     - 1111 ps, 2222 ps
+     - func SDC at 1111 ps
+     - ``signoff/ruhr_ime_reset_edge.toml``
+   * - 1 GHz
+     - 1.4 (``make handoff-grade``, ``build/grade_1ghz/handoff``)
+     - 1000 ps, 2000 ps
+     - func SDC at 1000 ps
+     - ``signoff/ruhr_ime_1ghz.toml``
+
+Both grades have release 1.3's function and VERSION (0x0001_0003), so software cannot tell them apart. Tell them apart by the views: the 1 GHz grade's func SDC creates ``clk`` with a period of 1000 and its Liberty views are timed at 1000 ps, and its GDS, netlist and SPEF differ from release 1.3's because it is laid out anew. Never mix the views of the two grades. The shift SDC is the same for both. Run the 1 GHz grade only with a clock of 1000 ps or longer, and the 900 MHz grade only with 1111 ps or longer.
+
+At 1 GHz the port budgets stay in nanoseconds as at 900 MHz (Clocks and port budgets), so your side of each host and media path keeps 111 ps less of the cycle than at 900 MHz: 500 ps of each 1000 ps host cycle and 580 ps of each media cycle. The AXI4-Lite port keeps its 1000 ps of a 2000 ps ``cfg_clk`` cycle. In cycles the grades are the same: 26.62 cycles per line in the 2:1 mix and 44 cycles of uncontended read latency, which at 1 GHz is 26.62 ns per line (2.40 GB/s of 64-byte lines per slice) and 44 ns.
 
 Views
 -----
@@ -87,7 +115,7 @@ Signals inside the macro use M1 to M7, and M8 and M9 carry only the supply.
 Supply and power
 ----------------
 
-The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures below come from sign-off runs r12 (release 1.0) and l3 (release 1.2), with the activity of the testbench's workload run. Release 1.3 (run x3) reads the same power, leakage and drop as release 1.2 to the figures given. Power is taken at the slow corner, which the locked limits set for sign-off's power analysis (SS, 0.63 V, 100 °C for the standard cells, the SRAMs at their typical-only view), and the drop at that power. The sign-off report states the corner itself: ``35.51 mW on the run test=workload, mode func, corner SS``.
+The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures below come from sign-off runs r12 (release 1.0), l3 (release 1.2) and g2 (the 1 GHz grade), with the activity of the testbench's workload run at each grade's clock. Release 1.3 (run x3) reads the same power, leakage and drop as release 1.2 to the figures given. Power is taken at the slow corner, which the locked limits set for sign-off's power analysis (SS, 0.63 V, 100 °C for the standard cells, the SRAMs at their typical-only view), and the drop at that power. The sign-off report states the corner itself: ``35.51 mW on the run test=workload, mode func, corner SS``.
 
 .. list-table::
    :header-rows: 1
@@ -96,26 +124,31 @@ The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures
      - Limit
      - Release 1.0 (r12)
      - Release 1.2 (l3)
+     - 1 GHz grade (g2)
    * - Static IR drop on VDD
      - 3% (18.9 mV)
      - 1.07% (6.8 mV)
      - 1.07% (6.8 mV)
+     - 1.29% (8.1 mV)
    * - Static IR drop on VSS
      - 3% (18.9 mV)
      - 1.47% (9.2 mV)
      - 1.47% (9.2 mV)
+     - 1.63% (10.3 mV)
    * - Power with the workload at SS (mW)
      -
      - 35.5
      - 35.3
+     - 38.7
    * - Leakage with the workload at SS (mW)
      -
      - 0.979
      - 0.841
+     - 0.847
 
-The drop is the slice's own, from the bump pads to the cells. Add it to the chip's drop at the bumps, because the two share the 3% budget. The drop analysis takes the SRAMs at fixed powers of 2.5 mW for each fakeram7_64x256, 3.0 mW for the fakeram_256x128 and 1.2 mW for the fakeram7_128x64 (11.7 mW together), and their models are typical-only, so all three figures are estimates.
+The drop is the slice's own, from the bump pads to the cells. Add it to the chip's drop at the bumps, because the two share the 3% budget. The drop analysis takes the SRAMs at fixed powers of 2.5 mW for each fakeram7_64x256, 3.0 mW for the fakeram_256x128 and 1.2 mW for the fakeram7_128x64 (11.7 mW together), and at 1 GHz of 2.78, 3.33 and 1.33 mW (13.0 mW). Their models are typical-only, so all these figures are estimates.
 
-Leakage at each corner comes from the flow's power report of the final layout, with the workload's activity at the ports (``make leakage-power``). These are flow figures, not sign-off's: the flow reads 0.015 mW more than sign-off at SS on release 1.1 (0.994 against 0.979 mW). The SRAMs have one typical view, so their 0.645 mW is the same at every corner and the TT and FF figures are estimates. Release 1.2's Liberty views carry its three figures, and release 1.3's carry its own, which are the same (``make edge-power``).
+Leakage at each corner comes from the flow's power report of the final layout, with the workload's activity at the ports (``make leakage-power``). These are flow figures, not sign-off's: the flow reads 0.015 mW more than sign-off at SS on release 1.1 (0.994 against 0.979 mW). The SRAMs have one typical view, so their 0.645 mW is the same at every corner and the TT and FF figures are estimates. Release 1.2's Liberty views carry its three figures, release 1.3's carry its own, which are the same (``make edge-power``), and the 1 GHz grade's carry its own (``make grade-power``, with the workload run at 1 GHz).
 
 .. list-table::
    :header-rows: 1
@@ -135,6 +168,10 @@ Leakage at each corner comes from the flow's power report of the final layout, w
    * - Release 1.3
      - 0.852
      - 0.664
+     - 0.657
+   * - 1 GHz grade
+     - 0.858
+     - 0.665
      - 0.657
 
 Clocks and port budgets
@@ -170,7 +207,7 @@ Drive ``cfg_clk`` from the same source as ``clk``, divided by two, with its risi
      - 0 to 500, and at most one period to the first synchronizer stage with no hold check
      -
 
-Each budget counts from the clock edge as it reaches the slice's registers, taken at the register whose arrival lies nearest the mean over all registers of its clock. An input budget of 500 ps lets your side of the path take up to 500 ps after that edge, and an output budget of 500 ps leaves your side 500 ps before the next edge. The budgets therefore assume that the registers on your side see the edge when the slice's registers do. The hand-off constraints name the reference register of each clock and hold the budgets as numbers. The constraints drive every input from a BUFx4_ASAP7_75t_R and load every output with 4 fF. In shift mode both clocks run at 10 ns and every port has a budget of 3000 ps.
+Each budget counts from the clock edge as it reaches the slice's registers, taken at the register whose arrival lies nearest the mean over all registers of its clock. An input budget of 500 ps lets your side of the path take up to 500 ps after that edge, and an output budget of 500 ps leaves your side 500 ps before the next edge. The budgets therefore assume that the registers on your side see the edge when the slice's registers do. The hand-off constraints name the reference register of each clock and hold the budgets as numbers. The constraints drive every input from a BUFx4_ASAP7_75t_R and load every output with 4 fF. In shift mode both clocks run at 10 ns and every port has a budget of 3000 ps. The 1 GHz grade has the same budgets in picoseconds against a 1000 ps ``clk`` and a 2000 ps ``cfg_clk``, and its reset inputs are bound by 1000 ps to the first synchronizer stage.
 
 Resets
 ------

@@ -1,6 +1,49 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of Ruhr-IME is a second speed grade, ``ruhr_ime_1ghz``: release 1.3's function laid out anew for a 1000 ps ``clk`` and a 2000 ps ``cfg_clk`` in release 1.0's outline, pins and pin order. The release commit and its clean-checkout runs are in the README's Status. VERSION reads 0x0001_0003, as in release 1.3, and the RTL is release 1.3's; no RTL change was needed. Release 1.3 stays the 900 MHz release, and releases 1.0 to 1.3 build as they were signed off.
+
+* The slice runs at 1 GHz with the same cycles: 26.62 cycles per line in the 2:1 mix and 44 cycles of read latency, 26.62 ns and 44 ns. The port budgets stay in nanoseconds, so the line switch keeps 111 ps less of each cycle.
+* The LEF and the pin table equal release 1.0's, so the chip's floorplan and the line switch's wiring need no change. The GDS, netlist, SPEF, Liberty and func SDC are the grade's own (``make handoff-grade``), with the func SDC at 1000 ps. The integration notes (Speed grades) tell you how to choose a grade and keep their views apart.
+* The func SDC serves both grades and takes the period from ``CLK_PERIOD_PS``; the 900 MHz views read exactly what they read before.
+* The grade ends with release 1.2's threshold swap, which took its SLVT share from 3.74% to 0.57%. Its leakage at SS is 0.847 mW, against release 1.3's 0.841 mW, and its power 38.7 mW against 35.3 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.4 (g2)
+   * - Setup at SS, 1 GHz
+     - 0 ps
+     - +10.5 ps (round loop +11.6 ps)
+   * - Hold at FF, both modes
+     - 0 ps
+     - +10.1 ps
+   * - SLVT share
+     - 25%
+     - 0.57%
+   * - Static IR drop (SRAM power scaled to 1 GHz)
+     - 3% per rail
+     - 1.29% VDD, 1.63% VSS
+   * - Leakage at the workload, SS
+     - none
+     - 0.8473 mW
+   * - Power at the workload, SS
+     - none
+     - 38.72 mW
+   * - Throughput, read latency
+     - 32 and 45 cycles at one unit
+     - 26.62 and 44 cycles
+   * - Die area
+     - 27,800 um2
+     - 27,429.8 um2
+
+Known gaps and open items of release 1.3 stand. The switch owner has also to accept the budgets at 1 GHz (design review, row 53).
+
 Release 1.3
 -----------
 

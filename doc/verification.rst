@@ -132,6 +132,13 @@ The check has weaknesses. Under ``rst_n`` the rise of the readys is checked only
 
 Sign-off's equiv and rtl checks prove release 1.3's layout netlist equal to its synthesized netlist and its patched RTL, and the project's equivalence step proves it equal to the patched RTL (``make equivalence-edge``). The scan shift and four-state checks pass on its netlists (42 and 3 passed).
 
+Release 1.4
+-----------
+
+The 1 GHz grade has release 1.3's RTL and testbench, so it adds no test. Sign-off runs the locked testbench with release 1.3's patch through the grade's own configuration (``design_1ghz.json``), whose clocks are 1.0 and 2.0 ns, so every run toggles ``clk`` at 1000 ps. There the twelve runs pass, cover 99.47% of the lines and 99.06% of the branches, and the mutant check catches 28 of 30 and 20 of 20, the same as release 1.3 (run g1). The gate simulation runs on the grade's own netlist (24 items passed). The reset-edge check is not repeated for the grade, because its RTL is release 1.3's, on which ``make reset-edge`` passes in CI.
+
+On the grade's layout the scan shift check traced and shifted all 16 chains (42 passed), the four-state check passed on the RTL, the synthesized netlist and the layout's netlist (3 passed), and eqcheck proved the final netlist equal to release 1.3's patched RTL (``make equivalence-grade``, exit 0). The floorplan check runs on both the placed and the final layout, and the pin-table check against the committed table, which is release 1.0's.
+
 Where each check runs
 ---------------------
 
@@ -144,14 +151,20 @@ CI has 20 minutes, so it runs the function checks of the current release and the
      - CI (``make ci``)
      - ``make signoff``
    * - Release 1.0's testbench, coverage and mutants
-     - yes (``make function``)
+     - no, since release 1.4 (``make function`` by hand)
      - yes, in release 1.0's sign-off run
    * - Release 1.1's testbench, coverage and mutants on the patched copy
      - no, since release 1.3
      - yes, in release 1.1's and release 1.2's sign-off runs
    * - Release 1.3's testbench, coverage and mutants on the patched copy
-     - yes (``make edge-function``)
+     - no, since release 1.4 (``make edge-function`` by hand)
      - yes, in release 1.3's sign-off run
+   * - The 1 GHz grade's testbench, coverage and mutants (release 1.3's copy at 1.0 ns)
+     - yes (``make grade-function``)
+     - yes, in the grade's sign-off run
+   * - The 1 GHz grade's flow through placement, early sign-off and pin table
+     - yes (``make grade-place``, ``make grade-early``)
+     - the whole layout, in the grade's sign-off run and own checks
    * - Unit testbenches that release 1.1's or release 1.3's patches change
      - yes (``make eco-unit-tests``, ``make edge-unit-tests``)
      - no
@@ -159,11 +172,11 @@ CI has 20 minutes, so it runs the function checks of the current release and the
      - yes
      - no
    * - Reset-edge record of release 1.1
+     - no, since release 1.4
      - yes (``make reset-edge-eco``)
-     - yes
    * - Reset-edge check of release 1.3, and on release 1.1 where it must fail
-     - yes (``make reset-edge``, ``make reset-edge-negative``)
-     - yes (``reset-edge`` also in ``make own-checks-edge``)
+     - the check (``make reset-edge``); the negative run no, since release 1.4
+     - yes (``reset-edge`` also in ``make own-checks-edge``, ``make reset-edge-negative``)
    * - Swap stage's stop on a moved cell
      - no
      - yes (``make swap-stop-check``)

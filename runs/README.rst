@@ -474,3 +474,52 @@ Runs of the reset-edge ECO on release 1.2's layout (record Release 1.3 reset edg
      - 64
      - 0
      - 0.8406
+
+Release 1.4 1 GHz grade
+-----------------------
+
+Runs of the 1 GHz grade (record Release 1.4 1 GHz grade). The grade is laid out anew, so the frozen check holds only ports, pins, pin order and outline against release 1.3's layout. Flow timing after routing is on OpenROAD's parasitics. Leakage is sign-off's at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - SLVT share
+     - Leakage (mW)
+   * - b1
+     - 27b5692
+     - ``make layout eco-layout leakage-layout edge-layout`` after the period and settings edits: releases 1.0 to 1.3 rebuilt from synthesis, all four final DEFs byte-identical to r22's
+     - as r22
+     - as r22
+     - as r22
+     - 0
+     - as r22
+     - as r22
+     - as r22
+   * - a1
+     - 27b5692
+     - grade to GDS with the swap (placement -51.7 (flow), after the tree +24.7 (flow), global routes +24.1 (flow), routed +30.4 (flow) before the swap)
+     - +10.0 (flow)
+     - 0 (flow)
+     - +10.1 (flow)
+     - 0
+     - 0 (router)
+     - 0.57% (3.74% before the swap)
+     - 0.8579 (flow)
+   * - g1
+     - dab8d44, layout of a1
+     - whole sign-off of the grade: 29 passed, record failed since ``runs/signoff.csv`` had no row for it
+     - +10.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 0.57%
+     - 0.8473

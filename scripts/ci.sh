@@ -10,13 +10,12 @@ mkdir -p "$ci_dir"
 : > "$results"
 
 # List the steps with the step each needs
-# CI keeps within its time by running the function checks of release 1.0 and
-# of the current release, the 1 GHz grade. Those of releases 1.1 and 1.3 and
-# the reset-edge record and negative runs are in make signoff.
+# CI keeps within its time by running the function checks of the current
+# release, the 1 GHz grade, alone. Those of releases 1.0, 1.1 and 1.3 and the
+# reset-edge record and negative runs are in make signoff.
 steps=(
   "model-test||make model-test"
   "vector-check||make vector-check"
-  "function||make function"
   "flow||make place image"
   "power-sources|flow|make power-sources-check"
   "equivalence|flow|make equivalence"

@@ -131,6 +131,20 @@ proc sram_lead {inst} {
   return $::sram_clock_lead
 }
 
+# Check that each listed pattern names an SRAM
+# A pattern that matches nothing would leave its SRAM on the common lead.
+foreach {pattern lead} $sram_clock_leads {
+  set matched 0
+  foreach entry $sram_clocks {
+    if {[string match $pattern [[lindex $entry 0] getName]]} {
+      incr matched
+    }
+  }
+  if {!$matched} {
+    error "sram_clock_leads pattern $pattern matches no SRAM"
+  }
+}
+
 set corner [lindex $repair_corners 0]
 set register_mean [mean_latency clk $corner]
 foreach entry $sram_clocks {

@@ -298,6 +298,33 @@ Runs
 
 Own checks on the grade's layout (``make own-checks-grade``): scan shift through all 16 chains passed (15 chains of 776 or 777 flops on ``clk`` and one of 491 on ``cfg_clk``), the four-state reset check passed on the RTL, the synthesized netlist and the layout's netlist, the floorplan check passed on the placement and the final layout, the SLVT share is 0.57% and utilization 60.45%, the pin table equals release 1.0's, and eqcheck proved the final netlist equal to release 1.3's RTL (exit 0, 12 s). ``make handoff-grade`` found the LEF identical to release 1.0's and read every view back.
 
+Hand-off
+--------
+
+``make handoff-grade`` wrote the grade's views to ``build/grade_1ghz/handoff`` and read each back in a fresh session: GDS, LEF, SS, TT and FF Liberty with the layout's leakage at each corner (0.8579, 0.6647 and 0.6572 mW, flow), netlist, SPEF, func and shift SDC, pin table and pin-order files. Against release 1.3's hand-off (``build/reset_edge/handoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.3's
+     - Reason
+   * - LEF
+     - identical (``cmp``), and so equal to release 1.0's: 191.322 x 143.370 um, 1,322 signal pins with the same shapes, VDD and VSS
+     - same outline and pins
+   * - Pin table, south and north pin orders
+     - identical
+     - same pins
+   * - Shift SDC
+     - identical but for the reference pin of each clock (``u_axil_port.staged_k1[0]`` and a ``u_host_port`` block register, against ``staged_k1[112]`` and ``u_read_tracker.outstanding[0]``)
+     - the budgets count from the register nearest each clock's mean arrival, which differs in a new layout
+   * - Func SDC
+     - the periods (1000 and 2000 ps against 1111 and 2222), the reset bound (1000 against 1111 ps) and the reference pins; nothing else
+     - the grade's period
+   * - GDS, netlist, SPEF, Liberty
+     - differ
+     - laid out anew, with timing at 1000 ps
+
 Not checked
 -----------
 

@@ -342,7 +342,7 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - low
      - The plan states the basis and gives the grade's leakage on sign-off's basis, with the census before and after the swap.
      - sign-off ``leakage_power_mw`` and ``make grade-census``
-     - see the run record of the grade
+     - done in g1: 0.8473 mW at SS on sign-off's basis (release 1.3: 0.8406 mW); 1.0875 mW before the swap and 0.8579 mW after it on the flow's
    * - 50
      - 1 GHz review. The round-unit regions grow downward with the units' area and could reach the port-register band.
      - low

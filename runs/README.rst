@@ -523,3 +523,23 @@ Runs of the 1 GHz grade (record Release 1.4 1 GHz grade). The grade is laid out 
      - 0
      - 0.57%
      - 0.8473
+   * - g2
+     - dab8d44, layout of a1
+     - whole sign-off of the grade with ``--record``: SIGNOFF PASS, 29 passed, figures as g1
+     - +10.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 0.57%
+     - 0.8473
+   * - b2
+     - 4182ce8
+     - ``make layout eco-layout leakage-layout edge-layout grade-layout grade-timing`` after the tree stage's pattern check: the two tree stages reran, gave the same databases, and the later stages did not rerun; all five final DEFs byte-identical
+     - as r22 and g2
+     - as r22 and g2
+     - as r22 and g2
+     - 0
+     - as r22 and g2
+     - as r22 and g2
+     - as r22 and g2

@@ -8,9 +8,10 @@ What changed for the grade
 
 * The func SDC takes ``clk``'s period from ``CLK_PERIOD_PS`` (1111 ps when unset), and ``cfg_clk``'s period and waveform and the reset bound follow it. Synthesis, the layout stages and the sign-off configuration of the grade set 1000; the 900 MHz configurations set 1111, and make keeps the variable from the shell out of every build.
 * The tree stage takes a clock lead for each SRAM. The grade aims the key table's clock at the registers' mean (lead 0, against 70 ps for the other SRAMs), because r12 timed its lead as 132 ps from the ``cfg_clk`` launch, which cost the ``cfg_clk`` paths into its address and data pins that much setup.
+* The tree stage stops if a pattern in ``sram_clock_leads`` names no SRAM. Run by hand on a copy of a1's placement with the pattern mistyped as ``*u_key_rom*``, it stopped with "sram_clock_leads pattern \*u_key_rom\* matches no SRAM".
 * Nothing else. Outline, macro places, regions, grid, bumps, pins, tree buffers and repair margins are release 1.0's.
 
-After these edits ``make layout eco-layout leakage-layout edge-layout`` rebuilt releases 1.0 to 1.3 from synthesis in the working build, and all four final DEFs were byte-identical to those signed off in r22 (SHA-256 compared).
+After these edits ``make layout eco-layout leakage-layout edge-layout`` rebuilt releases 1.0 to 1.3 from synthesis in the working build, and all four final DEFs were byte-identical to those signed off in r22 (SHA-256 compared, run b1). After the tree stage's pattern check was added, the same targets and ``make grade-layout`` reran the two tree stages, which gave the same databases, and all five final DEFs stayed byte-identical (run b2).
 
 Attempt a1
 ----------
@@ -281,6 +282,13 @@ Runs
      - as r22
      - as r22
      - as r22
+   * - b2
+     - 4182ce8
+     - the same and ``make grade-layout`` after the tree stage's pattern check: all five final DEFs byte-identical
+     - as r22 and g2
+     - as r22 and g2
+     - as r22 and g2
+     - as r22 and g2
    * - g1
      - dab8d44 (layout of a1)
      - whole sign-off of the grade: 29 passed, record failed (no row yet in ``runs/signoff.csv``)
@@ -290,11 +298,13 @@ Runs
      - 0.8473
    * - g2
      - dab8d44 (layout of a1)
-     - whole sign-off of the grade with ``--record``
-     - see the runs table
-     - 
-     - 
-     - 
+     - whole sign-off of the grade with ``--record``: SIGNOFF PASS, 29 passed, 18 figures written to ``runs/signoff.csv``, all as g1
+     - +10.5
+     - +10.1
+     - 0.57%
+     - 0.8473
+
+CI (``bash .ci/run`` in a fresh clone of 53f2181 with an empty HOME and the shell's PATH, beside g2) passed 20 steps, 0 failed, in 962 s, the grade's function checks (248 s), placement (18 s) and early sign-off (128 s) included. A first CI run of dab8d44, which still held release 1.0's function checks, took 1,339 s beside g1, over the 20 minutes, and those checks moved to ``make signoff``.
 
 Own checks on the grade's layout (``make own-checks-grade``): scan shift through all 16 chains passed (15 chains of 776 or 777 flops on ``clk`` and one of 491 on ``cfg_clk``), the four-state reset check passed on the RTL, the synthesized netlist and the layout's netlist, the floorplan check passed on the placement and the final layout, the SLVT share is 0.57% and utilization 60.45%, the pin table equals release 1.0's, and eqcheck proved the final netlist equal to release 1.3's RTL (exit 0, 12 s). ``make handoff-grade`` found the LEF identical to release 1.0's and read every view back.
 

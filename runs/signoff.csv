@@ -17,6 +17,24 @@ ruhr_ime,setup_slack_ns,0.049776
 ruhr_ime,synth_cells,46243
 ruhr_ime,timed_endpoints,51771
 ruhr_ime,wire_length_um,552786
+ruhr_ime_1ghz,bench_cycles_per_line,26.62
+ruhr_ime_1ghz,bench_read_latency_cycles,44
+ruhr_ime_1ghz,bench_round_units,1
+ruhr_ime_1ghz,cell_area_um2,9205.43
+ruhr_ime_1ghz,core_area_um2,26002.6
+ruhr_ime_1ghz,cycles_per_line_at_two_units,13.31
+ruhr_ime_1ghz,die_area_um2,27429.8
+ruhr_ime_1ghz,excepted_endpoints,8
+ruhr_ime_1ghz,exceptions,6
+ruhr_ime_1ghz,hold_slack_ns,0.010096
+ruhr_ime_1ghz,max_delays_ns,11
+ruhr_ime_1ghz,period_ns,1
+ruhr_ime_1ghz,power_mw,38.717
+ruhr_ime_1ghz,read_latency_less_single_unit_allowance,24
+ruhr_ime_1ghz,setup_slack_ns,0.010496
+ruhr_ime_1ghz,synth_cells,46456
+ruhr_ime_1ghz,timed_endpoints,51799
+ruhr_ime_1ghz,wire_length_um,543970
 ruhr_ime_eco,bench_cycles_per_line,26.62
 ruhr_ime_eco,bench_read_latency_cycles,44
 ruhr_ime_eco,bench_round_units,1

@@ -137,7 +137,7 @@ Release 1.4
 
 The 1 GHz grade has release 1.3's RTL and testbench, so it adds no test. Sign-off runs the locked testbench with release 1.3's patch through the grade's own configuration (``design_1ghz.json``), whose clocks are 1.0 and 2.0 ns, so every run toggles ``clk`` at 1000 ps. There the twelve runs pass, cover 99.47% of the lines and 99.06% of the branches, and the mutant check catches 28 of 30 and 20 of 20, the same as release 1.3 (run g1). The gate simulation runs on the grade's own netlist (24 items passed). The reset-edge check is not repeated for the grade, because its RTL is release 1.3's, on which ``make reset-edge`` passes in CI.
 
-On the grade's layout the scan shift check traced and shifted all 16 chains (42 passed), the four-state check passed on the RTL, the synthesized netlist and the layout's netlist (3 passed), and eqcheck proved the final netlist equal to release 1.3's patched RTL (``make equivalence-grade``, exit 0). The floorplan check runs on both the placed and the final layout, and the pin-table check against the committed table, which is release 1.0's.
+On the grade's layout the scan shift check traced and shifted all 16 chains (42 passed), the four-state check passed on the RTL, the synthesized netlist and the layout's netlist (3 passed), and the equivalence check proved the final netlist equal to release 1.3's patched RTL (``make equivalence-grade``, exit 0). The floorplan check runs on both the placed and the final layout, and the pin-table check against the committed table, which is release 1.0's.
 
 Where each check runs
 ---------------------

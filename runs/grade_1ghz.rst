@@ -306,7 +306,7 @@ Runs
 
 CI (``bash .ci/run`` in a fresh clone of 53f2181 with an empty HOME and the shell's PATH, beside g2) passed 20 steps, 0 failed, in 962 s, the grade's function checks (248 s), placement (18 s) and early sign-off (128 s) included. A first CI run of dab8d44, which still held release 1.0's function checks, took 1,339 s beside g1, over the 20 minutes, and those checks moved to ``make signoff``.
 
-Own checks on the grade's layout (``make own-checks-grade``): scan shift through all 16 chains passed (15 chains of 776 or 777 flops on ``clk`` and one of 491 on ``cfg_clk``), the four-state reset check passed on the RTL, the synthesized netlist and the layout's netlist, the floorplan check passed on the placement and the final layout, the SLVT share is 0.57% and utilization 60.45%, the pin table equals release 1.0's, and eqcheck proved the final netlist equal to release 1.3's RTL (exit 0, 12 s). ``make handoff-grade`` found the LEF identical to release 1.0's and read every view back.
+Own checks on the grade's layout (``make own-checks-grade``): scan shift through all 16 chains passed (15 chains of 776 or 777 flops on ``clk`` and one of 491 on ``cfg_clk``), the four-state reset check passed on the RTL, the synthesized netlist and the layout's netlist, the floorplan check passed on the placement and the final layout, the SLVT share is 0.57% and utilization 60.45%, the pin table equals release 1.0's, and the equivalence check proved the final netlist equal to release 1.3's RTL (exit 0, 12 s). ``make handoff-grade`` found the LEF identical to release 1.0's and read every view back.
 
 Hand-off
 --------

@@ -15,6 +15,8 @@ Targets
      - 900 MHz (1111 ps) at SS, 0.63 V, 100 C, 5% OCV
    * - Configuration clock ``cfg_clk``
      - 450 MHz (2222 ps), divided from the same source, synchronous
+   * - 1 GHz grade (release 1.4)
+     - ``clk`` 1000 ps and ``cfg_clk`` 2000 ps, the same outline, pins and port budgets in ps (see 1 GHz grade)
    * - Uncertainty
      - 35 ps setup, 8 ps hold
    * - Port budgets

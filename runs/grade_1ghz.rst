@@ -251,7 +251,7 @@ Leakage, power, IR and clocks
      - 22.2, 14.1, 10.8 ps (at most 30)
      - 25.5, 14.4, 11.3 ps
 
-The plan expected 39 to 42 mW and 1.19% and 1.63% of drop. Leakage is 0.8% above release 1.3's: the grade keeps 323 SLVT and 3,239 LVT cells where release 1.3 has 314 and 2,503. The grade's tree has 899 cells where release 1.3's has 1,244, built by the same stage with the same settings on a different placement, and its clock-pin slew at TT is 8.2 ps inside the limit; this is noted, not changed.
+The plan expected 39 to 42 mW and 1.19% and 1.63% of drop. Leakage is 0.8% above release 1.3's: the grade keeps 323 SLVT and 3,239 LVT cells where release 1.3 has 314 and 2,503. The grade's tree has 899 cells where release 1.3's has 1,244, built by the same stage with the same settings on a different placement: the tree builder made 640 leaf buffers for ``clk`` with fan-outs up to 44, where it made 838 for release 1.0 with fan-outs up to 32, and reported the largest slew at a register as 89.0 ps against 47.3 ps. The clock-pin slew at TT is therefore 8.2 ps inside sign-off's limit, and the own measurement reads 59.7 ps at the sinks at SS. This is noted, not changed; a tree with more leaf buffers would need the tree builder's clustering bounded in the grade's settings and a new run from the tree stage.
 
 Throughput and latency are release 1.3's in cycles: 26.62 cycles per line (13.31 at two units' scale, limit 16) and 44 cycles of read latency (24 after the allowance, limit 25). At 1 GHz one line takes 26.62 ns, 37.6 million lines or 2.40 GB/s of 64-byte lines per slice, against 2.16 GB/s at 900 MHz, and the read latency is 44 ns against 48.9 ns.
 
@@ -341,3 +341,4 @@ Not checked
 * The line switch's side of the kept budgets at 1 GHz (design review, row 53).
 * The worst path out of each SRAM, which sign-off's timing table does not hold (see Worst paths by class).
 * The grade was built once; no second attempt was needed, so the plan's attempt rule was not exercised.
+* The clock tree's slew margin is smaller than release 1.3's (Leakage, power, IR and clocks); no run tried a bound on the tree builder's clustering.

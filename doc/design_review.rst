@@ -362,11 +362,11 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - the runs table
      - closed: the first attempt met the gate
    * - 53
-     - 1 GHz review. The budgets stay in nanoseconds, so the line switch keeps 111 ps less of each cycle at 1 GHz, and nobody on the switch side has accepted that.
+     - 1 GHz review. The budgets stay in nanoseconds, and the review read that as the line switch keeping 111 ps less of each cycle at 1 GHz, with nobody on the switch side having accepted it.
      - low
-     - The plan and the integration notes ask the switch owner to accept it, as for the south pin order.
-     - none: no run covers it
-     - open
+     - None needed: the budgets are the time that the outside takes at the pins (500 ps host, 420 ps media), so the switch and the media scheduler keep exactly that at 1 GHz, and the 111 ps come out of the slice's own share, which the grade meets. The plan and the integration notes say so. That the neighbours meet the same budgets at their own 1 GHz clock is their owners' matter, as at 900 MHz.
+     - the grade's port classes in sign-off (``host_rdata_ready`` +10.5 ps, other inputs +14.5 ps, outputs +86.8 ps in g1)
+     - closed: the finding misread the budgets
 
 The cases that held in release 1.1: with no event the clear landed at A+3 and ``axil_bvalid`` rose at A+4 with OKAY, in every directed run and in about 25,000 random clears. An event from three edges before to three after the clear, at both phases of ``clk`` against ``cfg_clk`` and from saturation, left the counter at 1 exactly when it came at or after the clear's edge. ``rst_n`` acting up to the clear's edge gave SLVERR and no clear, and acting after it gave OKAY; the counters were 0 afterwards in every case. ``cfg_rst_n`` left a clear either done at A+3 or undone, never late or twice. The request stays high for exactly two ``clk`` edges, so it cannot outlast a reset. A clear behind LOAD_KEYS waited for the command's response, and one after a LOAD_KEYS that ``cfg_rst_n`` abandoned worked. Clears of one counter land 10 ``clk`` cycles apart at the port's rate, and clears of two counters both apply. Every partial strobe was answered SLVERR and changed nothing.
 

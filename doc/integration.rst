@@ -29,7 +29,7 @@ The slice comes in two grades that share the outline, the pins, the pin order, t
 
 Both grades have release 1.3's function and VERSION (0x0001_0003), so software cannot tell them apart. Tell them apart by the views: the 1 GHz grade's func SDC creates ``clk`` with a period of 1000 and its Liberty views are timed at 1000 ps, and its GDS, netlist and SPEF differ from release 1.3's because it is laid out anew. Never mix the views of the two grades. The shift SDC is the same for both. Run the 1 GHz grade only with a clock of 1000 ps or longer, and the 900 MHz grade only with 1111 ps or longer.
 
-At 1 GHz the port budgets stay in nanoseconds as at 900 MHz (Clocks and port budgets), so your side of each host and media path keeps 111 ps less of the cycle than at 900 MHz: 500 ps of each 1000 ps host cycle and 580 ps of each media cycle. The AXI4-Lite port keeps its 1000 ps of a 2000 ps ``cfg_clk`` cycle. In cycles the grades are the same: 26.62 cycles per line in the 2:1 mix and 44 cycles of uncontended read latency, which at 1 GHz is 26.62 ns per line (2.40 GB/s of 64-byte lines per slice) and 44 ns.
+At 1 GHz the port budgets stay in nanoseconds as at 900 MHz (Clocks and port budgets). Your side keeps the same time at the pins: 500 ps after the edge on each host input and 500 ps before the next edge on each host output, and 420 ps on the media side, which is now half and 42% of the cycle. The 111 ps that the shorter cycle takes come out of the slice's own share, which the grade's layout meets. The AXI4-Lite port keeps its 1000 ps of a 2000 ps ``cfg_clk`` cycle. In cycles the grades are the same: 26.62 cycles per line in the 2:1 mix and 44 cycles of uncontended read latency, which at 1 GHz is 26.62 ns per line (2.40 GB/s of 64-byte lines per slice) and 44 ns.
 
 Views
 -----

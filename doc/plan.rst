@@ -472,7 +472,7 @@ The outline follows from the synthesized cell area A_c (7,355.6 um2 at freeze) a
 1 GHz grade
 -----------
 
-Release 1.4 adds a second speed grade of the slice, ``ruhr_ime_1ghz``: release 1.3's function at ``ROUND_UNITS = 1`` (VERSION 0x0001_0003), laid out anew for a 1000 ps ``clk`` and a 2000 ps ``cfg_clk``, still divided by two with rising edges aligned. It keeps release 1.0's outline, pins and pin order, so either grade drops into the same site of the chip and meets the line switch's wiring unchanged. The port budgets stay in nanoseconds as at 900 MHz (500 ps host, 420 ps media, 1000 ps AXI4-Lite, 500 ps for the other ports, 3000 ps in shift), the uncertainty stays 35 ps setup and 8 ps hold, and scan shift stays at 100 MHz. The line switch therefore keeps 500 ps of each 1000 ps host cycle and 580 ps of each media cycle, 111 ps less than at 900 MHz, and its owner must accept that for the 1 GHz bin as for the south pin order. The 900 MHz grade, releases 1.0 to 1.3, is built and signed off as before.
+Release 1.4 adds a second speed grade of the slice, ``ruhr_ime_1ghz``: release 1.3's function at ``ROUND_UNITS = 1`` (VERSION 0x0001_0003), laid out anew for a 1000 ps ``clk`` and a 2000 ps ``cfg_clk``, still divided by two with rising edges aligned. It keeps release 1.0's outline, pins and pin order, so either grade drops into the same site of the chip and meets the line switch's wiring unchanged. The port budgets stay in nanoseconds as at 900 MHz (500 ps host, 420 ps media, 1000 ps AXI4-Lite, 500 ps for the other ports, 3000 ps in shift), the uncertainty stays 35 ps setup and 8 ps hold, and scan shift stays at 100 MHz. The line switch and the media scheduler therefore keep the same time at the pins, 500 ps and 420 ps, now half and 42% of the cycle, and the 111 ps that the shorter cycle takes come out of the slice's own share. The 900 MHz grade, releases 1.0 to 1.3, is built and signed off as before.
 
 Only the period differs between the grades' constraints. The func SDC takes ``clk``'s period in ps from the variable ``CLK_PERIOD_PS`` where it is set, and 1111 otherwise; ``cfg_clk``'s period, its waveform and the one-period bound on the reset inputs follow from it. The grade's synthesis, layout stages and sign-off configuration set it to 1000. The 900 MHz sign-off configurations set 1111, and make keeps the variable from the shell out of every build. The shift SDC serves both grades unchanged.
 

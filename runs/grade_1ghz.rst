@@ -338,7 +338,7 @@ Hand-off
 Not checked
 -----------
 
-* The line switch's side of the kept budgets at 1 GHz (design review, row 53).
+* Whether the line switch and the media scheduler meet their unchanged budgets at their own 1 GHz clock, which is their owners' matter (design review, row 53).
 * The worst path out of each SRAM, which sign-off's timing table does not hold (see Worst paths by class).
 * The grade was built once; no second attempt was needed, so the plan's attempt rule was not exercised.
 * The clock tree's slew margin is smaller than release 1.3's (Leakage, power, IR and clocks); no run tried a bound on the tree builder's clustering.

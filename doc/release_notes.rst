@@ -4,7 +4,7 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 of Ruhr-IME is a second speed grade, ``ruhr_ime_1ghz``: release 1.3's function laid out anew for a 1000 ps ``clk`` and a 2000 ps ``cfg_clk`` in release 1.0's outline, pins and pin order. The release commit and its clean-checkout runs are in the README's Status. VERSION reads 0x0001_0003, as in release 1.3, and the RTL is release 1.3's; no RTL change was needed. Release 1.3 stays the 900 MHz release, and releases 1.0 to 1.3 build as they were signed off.
+Release 1.4 of Ruhr-IME is a second speed grade, ``ruhr_ime_1ghz``: release 1.3's function laid out anew for a 1000 ps ``clk`` and a 2000 ps ``cfg_clk`` in release 1.0's outline, pins and pin order. It is commit 3fdc952. From a clean checkout of it, ``make signoff`` (r27) and ``signoff run --release`` on each configuration (r28 to r32) gave SIGNOFF PASS on the grade and on releases 1.0 to 1.3 with the same figures, and every own check passed. VERSION reads 0x0001_0003, as in release 1.3, and the RTL is release 1.3's; no RTL change was needed. Release 1.3 stays the 900 MHz release, and releases 1.0 to 1.3 build as they were signed off.
 
 * The slice runs at 1 GHz with the same cycles: 26.62 cycles per line in the 2:1 mix and 44 cycles of read latency, 26.62 ns and 44 ns. The port budgets stay in nanoseconds, so the line switch and the media scheduler keep the same time at the pins, and the slice's own share of each cycle is 111 ps shorter.
 * The LEF and the pin table equal release 1.0's, so the chip's floorplan and the line switch's wiring need no change. The GDS, netlist, SPEF, Liberty and func SDC are the grade's own (``make handoff-grade``), with the func SDC at 1000 ps. The integration notes (Speed grades) tell you how to choose a grade and keep their views apart.
@@ -16,7 +16,7 @@ Release 1.4 of Ruhr-IME is a second speed grade, ``ruhr_ime_1ghz``: release 1.3'
 
    * - Target
      - Limit
-     - Release 1.4 (g2)
+     - Release 1.4 (g2, r32)
    * - Setup at SS, 1 GHz
      - 0 ps
      - +10.5 ps (round loop +11.6 ps)

@@ -543,3 +543,33 @@ Runs of the 1 GHz grade (record Release 1.4 1 GHz grade). The grade is laid out 
      - as r22 and g2
      - as r22 and g2
      - as r22 and g2
+   * - r27
+     - 3fdc952 (release 1.4)
+     - ``make signoff`` from a clean checkout with an empty build folder: the five layouts rebuilt with every final DEF identical to b2's, SIGNOFF PASS on all five configurations (29, 30, 30, 30 and 30 checks), every own check passed, exit 0 in 152 minutes
+     - +10.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 0.57%
+     - 0.8473
+   * - r28 to r31
+     - 3fdc952 (release 1.4)
+     - ``signoff run --release`` on r27's build for releases 1.0 to 1.3: SIGNOFF PASS, 29, 30, 30 and 30 checks, figures as r23 to r26
+     - +49.8, +39.1, +10.1, +9.5
+     - 0
+     - +8.5, +8.5, +8.4, +8.5
+     - 0
+     - 0
+     - 2.5%, 2.5%, 0.57%, 0.57%
+     - 0.9788, 0.9791, 0.8406, 0.8406
+   * - r32
+     - 3fdc952 (release 1.4)
+     - ``signoff run signoff/ruhr_ime_1ghz.toml --release`` on r27's build: SIGNOFF PASS, 30 checks (lock, frozen, goals and record included)
+     - +10.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 0.57%
+     - 0.8473

@@ -303,8 +303,24 @@ Runs
      - +10.1
      - 0.57%
      - 0.8473
+   * - r27
+     - 3fdc952
+     - ``make signoff`` from a clean checkout: all five layouts rebuilt byte for byte, SIGNOFF PASS on each, every own check passed
+     - +10.5
+     - +10.1
+     - 0.57%
+     - 0.8473
+   * - r32
+     - 3fdc952
+     - ``signoff run --release`` on r27's build: SIGNOFF PASS, 30 checks
+     - +10.5
+     - +10.1
+     - 0.57%
+     - 0.8473
 
 CI (``bash .ci/run`` in a fresh clone of 53f2181 with an empty HOME and the shell's PATH, beside g2) passed 20 steps, 0 failed, in 962 s, the grade's function checks (248 s), placement (18 s) and early sign-off (128 s) included. A first CI run of dab8d44, which still held release 1.0's function checks, took 1,339 s beside g1, over the 20 minutes, and those checks moved to ``make signoff``.
+
+Release 1.4 is commit 3fdc952. From a fresh clone of it with an empty build folder, ``make signoff`` (run r27) rebuilt all five configurations in 152 minutes. The four 900 MHz final DEFs equalled r22's and the grade's equalled a1's, byte for byte, and each configuration gave SIGNOFF PASS (release 1.0 29 checks, releases 1.1 to 1.3 and the grade 30, the grade's record now compared) with every own check passing. ``signoff run --release`` on that build gave SIGNOFF PASS on releases 1.0 to 1.3 (r28 to r31, 29, 30, 30 and 30 checks) and on the grade (r32, 30 checks, lock, frozen, goals and record included), and every figure in the tables above and in the README repeated.
 
 Own checks on the grade's layout (``make own-checks-grade``): scan shift through all 16 chains passed (15 chains of 776 or 777 flops on ``clk`` and one of 491 on ``cfg_clk``), the four-state reset check passed on the RTL, the synthesized netlist and the layout's netlist, the floorplan check passed on the placement and the final layout, the SLVT share is 0.57% and utilization 60.45%, the pin table equals release 1.0's, and the equivalence check proved the final netlist equal to release 1.3's RTL (exit 0, 12 s). ``make handoff-grade`` found the LEF identical to release 1.0's and read every view back.
 

@@ -318,7 +318,7 @@ Runs
      - 0.57%
      - 0.8473
 
-CI (``bash .ci/run`` in a fresh clone of 53f2181 with an empty HOME and the shell's PATH, beside g2) passed 20 steps, 0 failed, in 962 s, the grade's function checks (248 s), placement (18 s) and early sign-off (128 s) included. A first CI run of dab8d44, which still held release 1.0's function checks, took 1,339 s beside g1, over the 20 minutes, and those checks moved to ``make signoff``.
+CI (``bash .ci/run`` in a fresh clone of 53f2181 with an empty HOME and the shell's PATH, beside g2) passed 20 steps, 0 failed, in 962 s, and again at 9d67742, the record of release 1.4, alone on the machine, in 825 s, the grade's function checks (248 s), placement (18 s) and early sign-off (128 s) included. A first CI run of dab8d44, which still held release 1.0's function checks, took 1,339 s beside g1, over the 20 minutes, and those checks moved to ``make signoff``.
 
 Release 1.4 is commit 3fdc952. From a fresh clone of it with an empty build folder, ``make signoff`` (run r27) rebuilt all five configurations in 152 minutes. The four 900 MHz final DEFs equalled r22's and the grade's equalled a1's, byte for byte, and each configuration gave SIGNOFF PASS (release 1.0 29 checks, releases 1.1 to 1.3 and the grade 30, the grade's record now compared) with every own check passing. ``signoff run --release`` on that build gave SIGNOFF PASS on releases 1.0 to 1.3 (r28 to r31, 29, 30, 30 and 30 checks) and on the grade (r32, 30 checks, lock, frozen, goals and record included), and every figure in the tables above and in the README repeated.
 

@@ -219,6 +219,7 @@ check-floorplan: $(BUILD)/6_place.odb
 -include flow/leakage.mk
 -include flow/reset_edge.mk
 -include flow/grade.mk
+-include flow/two_units.mk
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.png $(BUILD)/power_sources.toml $(BUILD)/STATUS.txt

@@ -17,6 +17,8 @@ Targets
      - 450 MHz (2222 ps), divided from the same source, synchronous
    * - 1 GHz grade (release 1.4)
      - ``clk`` 1000 ps and ``cfg_clk`` 2000 ps, the same outline, pins and port budgets in ps (see 1 GHz grade)
+   * - Two-unit derivative (release 1.5)
+     - ``ROUND_UNITS = 2`` at 900 MHz in an outline of its own: one line every 16 cycles, 25 cycles of read-return latency, die at most 31,000 um2 (see Two-unit derivative)
    * - Uncertainty
      - 35 ps setup, 8 ps hold
    * - Port budgets
@@ -568,3 +570,109 @@ Attempts
 ~~~~~~~~
 
 An attempt is a run from the first stage that changed, with every change tied to a cause in the paths, the congestion map or the picture. It goes on to detailed routing only with no global-route overflow and the flow's setup at SS at -10 ps or better on the global routes, since release 1.0 gained 7 ps from there to the flow's final timing and 15 ps more at sign-off. If 1000 ps is still missed after three different attempts, the miss stands as a pending item with its best figure and cause, and the hand-off goes on from the best routed layout (the swapped one if it meets the flow's floors, else the one before the swap), marked as not signed off.
+
+Two-unit derivative
+-------------------
+
+Release 1.5 adds ``ruhr_ime_two_units``: release 1.3's function (VERSION 0x0001_0003) with ``ROUND_UNITS = 2``, two encrypt and two decrypt round units, laid out anew at 900 MHz in an outline of its own. It meets the unscaled targets, one line every 16 cycles in the 2:1 mix and at most 25 cycles of uncontended read-return latency, which the one-unit releases meet only with the requirements' scaling and allowance. The one-unit releases 1.0 to 1.4 are built and signed off as before.
+
+The only RTL change is the size parameter. A patch on top of release 1.3's sets the top's default ``ROUND_UNITS`` from 1 to 2, so FEATURES reads two units and the locked RTL stays as it is; synthesis and the equivalence check pass the same value. Any further RTL change needs a report for its reason, a design review row of its own, and the locked testbench, the reset-edge check and the unit testbenches passing on it unchanged. The func and shift SDC are unchanged and read at the 900 MHz period. The derivative is built in its own folder by release 1.0's stage scripts with a settings file of its own, read after the flow's, and ends with release 1.2's threshold swap (Leakage recovery).
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+Synthesis of the patched RTL for 1111 ps gives 56,447 cells, 13,629 of them sequential, with 8,842.3 um2 of cells and the same 6,433.9 um2 of macros (run record Release 1.5 two-unit derivative). Trial synthesis at ROUND_UNITS = 2 gave 8,607 um2 with the RTL of commit 9ab917d (run record Trial size); the difference is release 1.1's and 1.3's patches and the registers kept for equivalence. By the formula of Floorplan, k solves (4k - 2m)(3k - 2m) = (8,842.3 + 6,433.9) / 0.53 = 28,823.0 um2 with m = 2.16 um, so k = 50.270 um and the core is 196.76 x 146.49 um. Snapped to 3,644 sites and 543 rows, the core is 196.776 x 146.610 um and the die 201.096 x 150.930 um, 30,351.4 um2, 2.1% inside the specification's ceiling of 31,000 um2, at a starting utilization of 52.95%. Synthesized cells of about 9,180 um2 would reach the ceiling. The outline is fixed in the derivative's settings before placement, and the floorplan builds it whatever a later netlist's area. The trial placed 61,046 cells at two units from 55,828 synthesized; about 62,000 placed cells and 65,000 after the tree and hold repair are expected, inside the specification's ceiling of 100,000.
+
+Macros
+~~~~~~
+
+The macros keep release 1.0's arrangement, since the data flow is the same. The write buffer's even half feeds the even blocks, byte lanes 0 to 15, and stands with the read tracker in the west column from the north corner, pins facing east. The odd half, lanes 16 to 31, and the enable memory stand in the east column, pins facing west. The key table stands unturned on the north edge midway between the columns, pins facing west, as in release 1.0 (Floorplan). At the new size the west column spans x = 2.16 to 35.41 um, the east column x = 165.69 to 198.94 um, and the key table x = 92.19 to 108.91 um and y = 64.77 to 148.77 um, 84 um of the 146.6 um core height. The script finds each macro by its instance pattern and places it from the core's edges, so only the outline differs from release 1.0's floorplan.
+
+Round-unit regions
+~~~~~~~~~~~~~~~~~~
+
+Unit 0 of each direction takes the even pair, lanes 0 to 15, and unit 1 the odd pair, lanes 16 to 31 (Round units); a tweak, a single block, goes to the lowest encrypt unit that no pair block waits for. Each half therefore holds its own encrypt and decrypt unit, as the architecture's first floorplan has it:
+
+* ``encrypt_0`` (``g_round[0].u_enc_unit``): write blocks 0 and 2 from the even write-buffer half in the west column, and tweaks; output to the media write lanes 0 to 15 and to the tweak path.
+* ``decrypt_0`` (``g_round[0].u_dec_unit``): read and partial-write old-data blocks 0 and 2 from the media read lanes 0 to 15; output to the host read lanes 0 to 15 and the merge path.
+* ``encrypt_1`` and ``decrypt_1``: the same for blocks 1 and 3, lanes 16 to 31, in the east half.
+
+Each half's two regions stand midway between its macro column and the key table, 48 um wide (x = 39.80 to 87.80 um in the west and 113.30 to 161.30 um in the east), inside the 3 um halos on both sides. Each region holds the unit's registers and the cells that load only the unit, and is sized at the placement density of 0.62 with 5% left for taps. With release 1.0's unit areas (1,008.9 and 947.2 um2) the encrypt region is about 35.9 um and the decrypt region 33.8 um tall. Each half's stack is centred in height on the key table's lower edge: the encrypt unit lies beside the key table, from about y = 99.6 to 63.7 um, and the decrypt unit below it, to about y = 30.0 um. That leaves the band below 30 um to the port registers and the logic of their lanes, and the decrypt unit, whose inputs and outputs are both south pins, nearest to them. The four key schedules run inside the units. Their keys come from the key table in the north centre through the staging registers and the two schedulers, whose even and odd loads go west and east; from the key table's outputs at x = 92 um to a unit's load multiplexer is 5 to 60 um. The regions are scripted: a unit's column is named in the settings, and the stage stops if a region does not fit between the halos or leaves the core.
+
+Pins
+~~~~
+
+The south edge keeps release 1.0's 1,179 pins in release 1.0's order on M5 and M7: byte lane 0 at the west end to lane 31, 33 pins each, then the request, tag, last, error and handshake pins at the east end. Spread across the 196.776 um core, the pitch is 0.1669 um (release 1.0: 0.1586 um), a lane takes 5.51 um, the 32 lanes take 176.2 um from x = 2.16 um, and the 123 east pins the last 20.5 um. The north edge keeps its 143 pins between the macro columns, now 130.3 um wide. The line switch's slice must match these positions; the derivative's pin table, written from its layout, gives them. Sign-off's [frozen] table holds the ports and the order on each edge against release 1.3, and the floorplan check compares each edge's order with release 1.0's files.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps release 1.0's layers, widths and pitches (rails on M1 and M2, straps on M5 to M9, M9 at 8 um), laid over the larger core by the same script. The bump lattice stays at a 40 um pitch from 20 um inside the south-west corner, which puts 5 columns by 4 rows of pads wholly on the 201.1 x 150.9 um die, 20 pads against release 1.0's 15, with feed points on the M9 straps under each pad. The derivative's feed points are committed as its own power sources file and checked against the grid.
+
+Scan
+~~~~
+
+Every flop is a scan flop, in 16 chains stitched by location after the first global placement, as in release 1.0. With about 13,600 flops a chain holds about 850; at 100 MHz shift this is 8.5 us a load. No chain may cross between the clocks or end on a synchronizer's first stage; the floorplan check reads both, and the scan shift simulation shifts through all 16 chains on the final netlist.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps release 1.0's buffers, skew bound of 25 ps, layers and SRAM leads (70 ps ahead of the registers' mean at SS). The 1 GHz grade's tree came out with 640 leaf buffers and fan-outs up to 44, and its clock-pin slew read 51.8 ps at TT in sign-off and 59.7 ps at SS at the sinks in the own measurement (run record Release 1.4 1 GHz grade); release 1.0's, with 838 leaf buffers and fan-outs up to 32, read 29.3 ps and 51.6 ps. The derivative has about 1,400 more registers. Its tree must reach at most 48 ps at SS at every register and SRAM clock pin in the own measurement, 12 ps (20%) inside sign-off's 60 ps, and at most 40 ps at TT in sign-off. The derivative's settings bound the leaf clusters to 24 sinks and give the tree builder a sink slew limit of 50 ps, which it aims at four fifths of, 40 ps; that needs at least 570 leaf buffers, and about 700 are expected. The tree's other budgets are release 1.0's: port registers within 5% of the period, 55 ps, of their clock's mean arrival, and crossing registers within 30 ps of each other.
+
+Budgets at 1111 ps
+~~~~~~~~~~~~~~~~~~
+
+The figures are release 1.3's worst setup at SS by class, from the 1 GHz grade's derivation (run t11 on release 1.1's cells, r12 for release 1.0), and what two units change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Class
+     - One unit at 1111 ps
+     - With two units
+   * - Round loop (``round_loop``), 20 stages in 875 ps
+     - +62.3 ps
+     - Each unit is release 1.3's module, without the lane multiplexers that one unit needs for both halves; the trial read +64.4 ps at placement at two units against +51.2 ps at one. Four regions keep each unit's registers and cones together. Expected at +50 ps or better.
+   * - Key expansion (``u_key_table.u_loader.u_expand``)
+     - +49.8 ps
+     - Unchanged logic beside the key table; synthesis names it the latest path (+6 ps on its estimate). Expected as at one unit, repaired by sizing and flavours.
+   * - Clock-gate enables
+     - +66.1 to +120.3 ps
+     - Four unit gates in place of two, each in its unit's region, and the port and staging gates as before; their enables are repaired after the tree like register paths.
+   * - SRAM inputs (write buffer, tracker, enable memory from ``clk``; key table from ``cfg_clk``)
+     - +66.6 ps (key table)
+     - The same macros and leads; the write-buffer halves now feed a unit in their own half, 5 to 50 um away.
+   * - SRAM outputs
+     - +191.1 ps (separate run)
+     - The write-buffer outputs go to the encrypt unit of their half, not to one unit on the centre line, so their wires shorten. The flow's worst path out of each SRAM goes into the run record.
+   * - Input ports (host 500 ps, media 420 ps), ``host_rdata_ready`` included
+     - +56.2 ps (``host_rdata_ready``)
+     - The ready's 231 host read data loads spread over 196.8 um of the south edge instead of 187 um: about 3 ps more wire. Expected within 5 ps of one unit.
+   * - Output ports
+     - +216.2 ps
+     - Unchanged in kind.
+   * - AXI4-Lite and ``cfg_clk`` paths
+     - +323.7 ps and more
+     - Unchanged.
+   * - Crossings between ``clk`` and ``cfg_clk``
+     - +244 ps and more
+     - Unchanged.
+   * - Hold at FF, TT and SS, func and shift
+     - +8.5 ps (FF)
+     - Repaired to 5 ps at SS and FF as before, and read again after the swap.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+With two units per direction each half's blocks have their own unit, so a line's four blocks take one turn of 20 cycles in both directions, and a tweak takes whichever encrypt unit is free. The locked testbench's workload run on the derivative's RTL reads 14.14 cycles per line in the 2:1 mix and 24 cycles of uncontended read-return latency, against 16 and 25 (run f1, Release 1.5 two-unit derivative). The latency bound leaves one cycle.
+
+Power, leakage and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload moves the same lines in about 53% of release 1.3's time (14.14 against 26.62 cycles a line), so the activity a nanosecond of the SRAMs and the units grows by up to 1.9 times. Release 1.3 used 35.28 mW at SS, 24.55 mW of it in the macros; the derivative is expected at 50 to 65 mW. Of release 1.3's 0.8406 mW of leakage at SS, 0.6445 mW is the SRAMs', and the cells' 0.196 mW grows with the cell area by about 20%, so the derivative is expected at 0.88 to 0.92 mW after its swap. Sign-off's IR analysis takes the specification's SRAM power (11.7 mW) and the cells' power at the workload: release 1.3 dropped 1.07% on VDD and 1.47% on VSS with 15 pads; twice the cell power on 20 pads gives an expected 1.3 to 1.9%, against 3% per rail. The grid changes only if the drop map shows a cause.
+
+Attempts
+~~~~~~~~
+
+As for the 1 GHz grade: an attempt is a run from the first stage that changed, each change tied to a cause in the paths, the congestion map or the picture, and detailed routing starts only with no global-route overflow and the flow's setup at SS at -10 ps or better. If a target is still missed after three different attempts, the miss stands in the pending list with its best figure and cause, and the hand-off goes on from the best routed layout, marked as not signed off.

@@ -32,8 +32,12 @@ foreach inst [find_macros] {
 }
 
 # Build the trees
-# Without a skew bound the tree builder spends skew on timing.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+# Without a skew bound the tree builder spends skew on timing. A layout's
+# settings may add bounds on the leaf clusters in clock_tree_options.
+if {![info exists clock_tree_options]} {
+  set clock_tree_options {}
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew {*}$clock_tree_options
 estimate_parasitics -placement
 
 # Buffer small clocks

@@ -16,8 +16,9 @@ run_tu_stage = env $(two_units_env) FLOW_HOOKS=tools/hooks BUILD_DIR=$(TU_LAYOUT
 # OpenROAD's parasitics of it
 run_tu_swap = env $(two_units_env) FLOW_HOOKS=tools/hooks BUILD_DIR=$(TU_BUILD) BASE_LAYOUT=$(TU_LAYOUT)/final/ruhr_ime.odb BASE_SPEF=$(TU_BUILD)/base/ruhr_ime.spef laypnr -exit -no_splash --no-guess --run-record $(TU_BUILD)/logs/vt_swap.record.json flow/vt_swap.tcl
 
-# Clock tree measurement of layout folder $(3), one session for each mode and corner
-run_tu_clock_report = env $(two_units_env) BUILD_DIR=$(TU_BUILD) CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_LAYOUT=$(3) laypnr -exit -no_splash scripts/clock_report.tcl
+# Clock tree measurement of layout folder $(3), one session for each mode and
+# corner, failing above the plan's slew at the register and SRAM clock pins
+run_tu_clock_report = env $(two_units_env) CLOCK_SINK_SLEW_LIMIT_PS=$(TU_SINK_SLEW_PS) BUILD_DIR=$(TU_BUILD) CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_LAYOUT=$(3) laypnr -exit -no_splash scripts/clock_report.tcl
 
 # Flow timing of layout folder $(3) in mode $(1) at corner $(2), with parasitics $(4)
 run_tu_timing = env $(two_units_env) BUILD_DIR=$(TU_BUILD) TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_LAYOUT=$(3) TIMING_SPEF=$(4) laypnr -exit -no_splash scripts/layout_timing.tcl

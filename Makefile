@@ -106,10 +106,30 @@ help:
 	@echo "  make grade-power      flow power before and after the swap at each corner, on the workload at 1 GHz"
 	@echo "  make signoff-grade    the grade's layout, its sign-off run and the own checks on it"
 	@echo "  make own-checks-grade the own checks on the grade's layout, equivalence included"
-	@echo "  make grade-function   sign-off's function checks through the grade's configuration (as in CI)"
+	@echo "  make grade-function   sign-off's function checks through the grade's configuration"
 	@echo "  make grade-early      early sign-off of the grade's placed layout (as in CI)"
 	@echo "  make handoff-grade    the grade's hand-off views, LEF and pin table checked against release 1.0's"
 	@echo "  make picture-grade    the grade's picture (doc/images/layout_1ghz.png)"
+	@echo ""
+	@echo "Release 1.5 (the two-unit derivative of release 1.3, laid out anew in build/two_units):"
+	@echo "  make tu-source        copy of rtl/ and tests/ with release 1.1's, 1.3's and the derivative's patches"
+	@echo "  make tu-place         synthesis at two units and the layout through placement"
+	@echo "  make tu-check-floorplan  the floorplan check on the derivative's placement (as in CI)"
+	@echo "  make tu-layout        the layout to GDS, with the threshold swap, parasitics and clock measurements"
+	@echo "  make tu-timing        flow timing before and after the swap, a session a mode and corner"
+	@echo "  make tu-census        cells by class and flavour before and after the swap"
+	@echo "  make tu-power         flow power before and after the swap at each corner, on the workload"
+	@echo "  make tu-units         cells of each unit by flavour before and after the swap"
+	@echo "  make signoff-two-units  the derivative's layout, its sign-off run, the own checks, reset-edge check and unit testbenches"
+	@echo "  make own-checks-two-units  the own checks on the derivative's layout, equivalence included"
+	@echo "  make tu-function      sign-off's function checks through the derivative's configuration (as in CI)"
+	@echo "  make tu-early         early sign-off of the derivative's placed layout (as in CI)"
+	@echo "  make tu-reset-edge    release 1.3's reset-edge rule checked at two units"
+	@echo "  make tu-unit-tests    the unit testbenches in the derivative's copy, the core's at two units"
+	@echo "  make tu-power-sources regenerate signoff/power_sources_two_units.toml from the derivative's grid"
+	@echo "  make tu-pin-table     regenerate pins/ruhr_ime_two_units_pin_table.csv"
+	@echo "  make handoff-two-units  the derivative's hand-off views, each read back"
+	@echo "  make picture-two-units  the derivative's picture (doc/images/layout_two_units.png)"
 
 flow: place image check-floorplan
 
@@ -298,7 +318,7 @@ own-checks: layout cells-report
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-signoff: layout eco-layout leakage-layout edge-layout grade-layout
+signoff: layout eco-layout leakage-layout edge-layout grade-layout tu-layout
 	@status=0; \
 	echo "Sign-off of release 1.0"; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) || status=1; \
@@ -314,6 +334,8 @@ signoff: layout eco-layout leakage-layout edge-layout grade-layout
 	$(MAKE) --no-print-directory reset-edge-negative || status=1; \
 	echo "Sign-off of release 1.4, the 1 GHz grade"; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
+	echo "Sign-off of release 1.5, the two-unit derivative"; \
+	$(MAKE) --no-print-directory signoff-two-units || status=1; \
 	exit $$status
 
 

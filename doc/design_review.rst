@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 12 to 15. Rows 27 to 35 come from release 1.3's change and from a fresh review of it, which was given the reset sections of both specifications, the reset-edge test and the patch, and tried each reset alone and both together, the reset falling at each phase and in each cycle of a transfer, the wipe, and scan entry and exit. Rows 36 to 53 come from a fresh review of the plan's section on the 1 GHz grade before its first flow run. The reviewer was given that section, the requirements and the grade's limits, read the 900 MHz layouts' reports and sign-off tables, and tried each path class at SS and FF in both modes, the crossings between ``clk`` and ``cfg_clk``, the port budgets, IR and leakage. It ran no flow. Where a row's run is a sign-off run of the grade, its status comes from run g1 (``build/signoff/g1``) and the grade's flow reports. Each row gives the failing case, its severity, the fix now in the plan and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. The status column gives the latest result of that test on the current RTL, in Verilator unless it says otherwise.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 12 to 15. Rows 27 to 35 come from release 1.3's change and from a fresh review of it, which was given the reset sections of both specifications, the reset-edge test and the patch, and tried each reset alone and both together, the reset falling at each phase and in each cycle of a transfer, the wipe, and scan entry and exit. Rows 36 to 53 come from a fresh review of the plan's section on the 1 GHz grade before its first flow run. Rows 54 to 68 come from a fresh review of the plan's section on the two-unit derivative before its first flow run, given that section, the requirements and the derivative's limits; it read the derivative's synthesis reports, the RTL at two units and the earlier layouts' logs, and ran no flow. The reviewer was given that section, the requirements and the grade's limits, read the 900 MHz layouts' reports and sign-off tables, and tried each path class at SS and FF in both modes, the crossings between ``clk`` and ``cfg_clk``, the port budgets, IR and leakage. It ran no flow. Where a row's run is a sign-off run of the grade, its status comes from run g1 (``build/signoff/g1``) and the grade's flow reports. Each row gives the failing case, its severity, the fix now in the plan and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. The status column gives the latest result of that test on the current RTL, in Verilator unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -367,6 +367,96 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - None needed: the budgets are the time that the outside takes at the pins (500 ps host, 420 ps media), so the switch and the media scheduler keep exactly that at 1 GHz, and the 111 ps come out of the slice's own share, which the grade meets. The plan and the integration notes say so. That the neighbours meet the same budgets at their own 1 GHz clock is their owners' matter, as at 900 MHz.
      - the grade's port classes in sign-off (``host_rdata_ready`` +10.5 ps, other inputs +14.5 ps, outputs +86.8 ps in g1)
      - closed: the finding misread the budgets
+   * - 54
+     - Two-unit review. 48 um west regions left 1.4 um of rows in front of the read tracker's pins and the key table's read data pins, and non-members stay out of the regions, so the cells serving those pins, their hold buffers and the SRAM clock buffers would have had to go around them.
+     - high
+     - The regions are 36 um wide, which leaves 7.4 um of rows beyond each halo; the region script stops if less than 7 um remains (``unit_region_clearance``).
+     - the placement log's Unit region lines, the picture and the global-route congestion, sign-off at the tracker's and key table's pins
+     - open: run d2
+   * - 55
+     - Two-unit review. The clock slew targets had no basis: both earlier trees missed the tree builder's own aim, and nothing failed above the plan's figure. 48 ps at SS and 40 ps at TT also disagreed.
+     - high
+     - The bound is 48 ps at SS at every register and SRAM clock pin in the own clock measurement, which now fails above it at every corner and mode; the leaves are bounded to 20 sinks within 40 um (release 1.0 averaged 13.9, the grade 18.2). The TT figure follows from SS.
+     - the own clock measurement (``make tu-clock-report``, ``CLOCK_SINK_SLEW_LIMIT_PS``), sign-off's clock slew at TT
+     - open: run d2
+   * - 56
+     - Two-unit review. The key table's read data enters both decrypt units unregistered in a read's first load cycle, not through staging registers, and the east unit is 22 to 140 um away. Registering it would use the one spare latency cycle.
+     - medium
+     - The decrypt units lie beside the key table and the encrypt units below; the budget table holds the path as an SRAM output class.
+     - the flow's worst path out of the key table into each decrypt unit (run record), sign-off ``setup/func/SS``
+     - open: run d2
+   * - 57
+     - Two-unit review. The lane-path report stopped placement when a unit had no input from one half, which a unit that serves one half may lack, and it did not give each unit's loop.
+     - medium
+     - A unit in one half reports no path from the other without stopping; each unit's own loop is reported too.
+     - the placement log's Lane path and Loop lines
+     - open: run d2
+   * - 58
+     - Two-unit review. The derivative's power sources file was a copy of release 1.0's 15 pads, while the plan counts 20.
+     - medium
+     - The file is written from the derivative's grid by ``make tu-power-sources``, and CI and the own checks compare it with the grid.
+     - ``make tu-power-sources-check``; sign-off IR
+     - open: run d2
+   * - 59
+     - Two-unit review. The budget table left out the lowest non-loop classes at one unit (other ``clk`` groups, +39.1 ps), synthesis's worst estimate (``line_complete``, one INVx1 on 32 loads) and the shared registers that now feed two units.
+     - medium
+     - The table holds all three.
+     - ``scripts/path_classes.py`` on the derivative's sign-off timing table; the lane-path report
+     - open: run d2
+   * - 60
+     - Two-unit review. The plan cited a run record for 14.14 cycles per line and 24 cycles of latency that did not exist, under a run name already taken.
+     - medium
+     - The function run is d1, recorded in the runs table and the derivative's record.
+     - run d1 (``make tu-function``)
+     - closed: d1 recorded
+   * - 61
+     - Two-unit review. The key table keeps the common 70 ps lead, which r12 timed as 132 ps from the ``cfg_clk`` launch, and the crossing skew read 25.5 of 30 ps in release 1.3.
+     - medium
+     - The lead stays: at 900 MHz the key table's inputs met with it in releases 1.0 to 1.3, and its outputs now feed the decrypt units. The crossing skew is held to 30 ps by the clock measurement at every corner.
+     - the tree stage's SRAM lead lines, the own clock measurement's crossing skew, sign-off at the key table's pins
+     - open: run d2
+   * - 62
+     - Two-unit review. Each lane at the new edge's pitch means a line-switch slice of its own for the derivative, and nothing records the switch owner's acceptance.
+     - medium
+     - The issue asks for the new edge's pitch. The pin table gives the positions and the integration notes say that the derivative needs its own slice; the acceptance stays open, as for release 1.0's order.
+     - none: an acceptance outside the project
+     - open
+   * - 63
+     - Two-unit review. ``-max_sink_slew`` is the layout tool's own option, which the flow's settings must not hold.
+     - medium
+     - The settings use only OpenROAD's clustering options (``-sink_clustering_size``, ``-sink_clustering_max_diameter``).
+     - reading ``flow/two_units.tcl``
+     - closed
+   * - 64
+     - Two-unit review. ``host_rdata_ready``'s extra wire was put at 3 ps, about a third of the project's own rate; ``media_rdata_valid`` drives 512 registers across the edge.
+     - low
+     - The plan gives about 10 ps and names both ports.
+     - ``scripts/path_classes.py``, input-port classes
+     - open: run d2
+   * - 65
+     - Two-unit review. One ``round_loop`` group hides the four units' own loop figures.
+     - low
+     - The lane-path report gives each unit's loop at placement; the run record gives them after routing.
+     - the placement log's Loop lines; the run record
+     - open: run d2
+   * - 66
+     - Two-unit review. The scan figures ignored the ``cfg_clk`` chain: the other 15 chains hold about 869 flops.
+     - low
+     - The plan gives the split.
+     - the scan chain report and the scan shift simulation
+     - open: run d2
+   * - 67
+     - Two-unit review. With the outline fixed, the floorplan check's one-point window on utilization caps the cells' growth at about 9,145 um2, before the die ceiling.
+     - low
+     - The plan says so.
+     - the floorplan check's utilization line
+     - open: run d2
+   * - 68
+     - Two-unit review. The power estimate scaled the SRAMs' per-edge clock energy with throughput.
+     - low
+     - The plan scales only the access part: 46 to 56 mW.
+     - sign-off ``power_mw``; ``make tu-power``
+     - open: run d2
 
 The cases that held in release 1.1: with no event the clear landed at A+3 and ``axil_bvalid`` rose at A+4 with OKAY, in every directed run and in about 25,000 random clears. An event from three edges before to three after the clear, at both phases of ``clk`` against ``cfg_clk`` and from saturation, left the counter at 1 exactly when it came at or after the clear's edge. ``rst_n`` acting up to the clear's edge gave SLVERR and no clear, and acting after it gave OKAY; the counters were 0 afterwards in every case. ``cfg_rst_n`` left a clear either done at A+3 or undone, never late or twice. The request stays high for exactly two ``clk`` edges, so it cannot outlast a reset. A clear behind LOAD_KEYS waited for the command's response, and one after a LOAD_KEYS that ``cfg_rst_n`` abandoned worked. Clears of one counter land 10 ``clk`` cycles apart at the port's rate, and clears of two counters both apply. Every partial strobe was answered SLVERR and changed nothing.
 

@@ -581,7 +581,7 @@ The only RTL change is the size parameter. A patch on top of release 1.3's sets 
 Size and outline
 ~~~~~~~~~~~~~~~~
 
-Synthesis of the patched RTL for 1111 ps gives 56,447 cells, 13,629 of them sequential, with 8,842.3 um2 of cells and the same 6,433.9 um2 of macros (run record Release 1.5 two-unit derivative). Trial synthesis at ROUND_UNITS = 2 gave 8,607 um2 with the RTL of commit 9ab917d (run record Trial size); the difference is release 1.1's and 1.3's patches and the registers kept for equivalence. By the formula of Floorplan, k solves (4k - 2m)(3k - 2m) = (8,842.3 + 6,433.9) / 0.53 = 28,823.0 um2 with m = 2.16 um, so k = 50.270 um and the core is 196.76 x 146.49 um. Snapped to 3,644 sites and 543 rows, the core is 196.776 x 146.610 um and the die 201.096 x 150.930 um, 30,351.4 um2, 2.1% inside the specification's ceiling of 31,000 um2, at a starting utilization of 52.95%. Synthesized cells of about 9,180 um2 would reach the ceiling. The outline is fixed in the derivative's settings before placement, and the floorplan builds it whatever a later netlist's area. The trial placed 61,046 cells at two units from 55,828 synthesized; about 62,000 placed cells and 65,000 after the tree and hold repair are expected, inside the specification's ceiling of 100,000.
+Synthesis of the patched RTL for 1111 ps gives 56,447 cells, 13,629 of them sequential, with 8,842.3 um2 of cells and the same 6,433.9 um2 of macros (run record Release 1.5 two-unit derivative). Trial synthesis at ROUND_UNITS = 2 gave 8,607 um2 with the RTL of commit 9ab917d (run record Trial size); the difference is release 1.1's and 1.3's patches and the registers kept for equivalence. By the formula of Floorplan, k solves (4k - 2m)(3k - 2m) = (8,842.3 + 6,433.9) / 0.53 = 28,823.0 um2 with m = 2.16 um, so k = 50.270 um and the core is 196.76 x 146.49 um. Snapped to 3,644 sites and 543 rows, the core is 196.776 x 146.610 um and the die 201.096 x 150.930 um, 30,351.4 um2, 2.1% inside the specification's ceiling of 31,000 um2, at a starting utilization of 52.95%. The outline is fixed in the derivative's settings before placement, and the floorplan builds it whatever a later netlist's area. The floorplan check holds the starting utilization to 53% within one point, so with the outline fixed the synthesized cells may grow to about 9,145 um2 (3.4%) before that check fails, earlier than the 9,180 um2 at which a recomputed outline would pass the die ceiling. The trial placed 61,046 cells at two units from 55,828 synthesized; about 62,000 placed cells and 65,000 after the tree and hold repair are expected, inside the specification's ceiling of 100,000.
 
 Macros
 ~~~~~~
@@ -597,12 +597,12 @@ Unit 0 of each direction takes the even pair, lanes 0 to 15, and unit 1 the odd 
 * ``decrypt_0`` (``g_round[0].u_dec_unit``): read and partial-write old-data blocks 0 and 2 from the media read lanes 0 to 15; output to the host read lanes 0 to 15 and the merge path.
 * ``encrypt_1`` and ``decrypt_1``: the same for blocks 1 and 3, lanes 16 to 31, in the east half.
 
-Each half's two regions stand midway between its macro column and the key table, 48 um wide (x = 39.80 to 87.80 um in the west and 113.30 to 161.30 um in the east), inside the 3 um halos on both sides. Each region holds the unit's registers and the cells that load only the unit, and is sized at the placement density of 0.62 with 5% left for taps. With release 1.0's unit areas (1,008.9 and 947.2 um2) the encrypt region is about 35.9 um and the decrypt region 33.8 um tall. Each half's stack is centred in height on the key table's lower edge: the encrypt unit lies beside the key table, from about y = 99.6 to 63.7 um, and the decrypt unit below it, to about y = 30.0 um. That leaves the band below 30 um to the port registers and the logic of their lanes, and the decrypt unit, whose inputs and outputs are both south pins, nearest to them. The four key schedules run inside the units. Their keys come from the key table in the north centre through the staging registers and the two schedulers, whose even and odd loads go west and east; from the key table's outputs at x = 92 um to a unit's load multiplexer is 5 to 60 um. The regions are scripted: a unit's column is named in the settings, and the stage stops if a region does not fit between the halos or leaves the core.
+Each half's two regions stand midway between its macro column and the key table, 36 um wide (x = 45.80 to 81.80 um in the west and 119.30 to 155.30 um in the east). Beyond the 3 um halos that leaves 7.4 um of rows on each side, in front of the read tracker's pins facing east and the key table's read data pins on its west face, for the cells that serve those pins, their hold buffers and the SRAM clock buffers; the stage stops if a region leaves less than 7 um. Each region holds the unit's registers and the cells that load only the unit, and is sized at the placement density of 0.62 with 5% left for taps. With release 1.0's unit areas (947.2 and 1,008.9 um2) the decrypt region is about 44.8 um and the encrypt region 47.8 um tall. Each half's stack is centred in height on the key table's lower edge: the decrypt unit lies beside the key table, from about y = 111 to 66 um, and the encrypt unit below it, to about y = 19 um, which leaves the band below 19 um to the port registers under their pins. The decrypt unit goes beside the key table because the key table's read data enters both decrypt units unregistered: in a read's first load cycle the line's key is the key table's output itself, through the decrypt scheduler into the unit's first AddRoundKey and key register. The west decrypt unit faces those pins 10 um away; the east one takes them over or around the key table, 17 to 60 um of wire. Both units' other ends, the media read data and the host read data, are registered port paths to the south. The encrypt units take their blocks from the write encrypt and merge paths' held blocks, which the write-buffer halves load, and their keys from staging registers loaded in earlier cycles, and they send their results to the media write lanes and the tweak path. The registers shared by both halves (read return control, the tweak stage, the write encrypt entries) belong to no region, and the placer puts them; their paths into the far unit are read at placement. The regions are scripted: a unit's column is named in the settings, and the stage stops if a region does not fit or leaves the core.
 
 Pins
 ~~~~
 
-The south edge keeps release 1.0's 1,179 pins in release 1.0's order on M5 and M7: byte lane 0 at the west end to lane 31, 33 pins each, then the request, tag, last, error and handshake pins at the east end. Spread across the 196.776 um core, the pitch is 0.1669 um (release 1.0: 0.1586 um), a lane takes 5.51 um, the 32 lanes take 176.2 um from x = 2.16 um, and the 123 east pins the last 20.5 um. The north edge keeps its 143 pins between the macro columns, now 130.3 um wide. The line switch's slice must match these positions; the derivative's pin table, written from its layout, gives them. Sign-off's [frozen] table holds the ports and the order on each edge against release 1.3, and the floorplan check compares each edge's order with release 1.0's files.
+The south edge keeps release 1.0's 1,179 pins in release 1.0's order on M5 and M7: byte lane 0 at the west end to lane 31, 33 pins each, then the request, tag, last, error and handshake pins at the east end. Spread across the 196.776 um core, the pitch is 0.1669 um (release 1.0: 0.1586 um), a lane takes 5.51 um, the 32 lanes take 176.2 um from x = 2.16 um, and the 123 east pins the last 20.5 um. The north edge keeps its 143 pins between the macro columns, now 130.3 um wide. Each lane at the new edge's pitch means that the line switch needs a slice of its own for the derivative, since lane 31 ends at x = 178.4 um instead of 169.7 um; the derivative's pin table, written from its layout, gives the positions, and the switch owner's acceptance of them, like that of release 1.0's order, is open. Sign-off's [frozen] table holds the ports and the order on each edge against release 1.3, and the floorplan check compares each edge's order with release 1.0's files.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -612,12 +612,12 @@ The grid keeps release 1.0's layers, widths and pitches (rails on M1 and M2, str
 Scan
 ~~~~
 
-Every flop is a scan flop, in 16 chains stitched by location after the first global placement, as in release 1.0. With about 13,600 flops a chain holds about 850; at 100 MHz shift this is 8.5 us a load. No chain may cross between the clocks or end on a synchronizer's first stage; the floorplan check reads both, and the scan shift simulation shifts through all 16 chains on the final netlist.
+Every flop is a scan flop, in 16 chains stitched by location after the first global placement, as in release 1.0: the 491 ``cfg_clk`` flops in one chain and the 13,039 ``clk`` flops in 15 chains of about 869, so a load takes about 8.7 us at 100 MHz. No chain may cross between the clocks or end on a synchronizer's first stage; the floorplan check reads both, and the scan shift simulation shifts through all 16 chains on the final netlist.
 
 Clock tree
 ~~~~~~~~~~
 
-The tree keeps release 1.0's buffers, skew bound of 25 ps, layers and SRAM leads (70 ps ahead of the registers' mean at SS). The 1 GHz grade's tree came out with 640 leaf buffers and fan-outs up to 44, and its clock-pin slew read 51.8 ps at TT in sign-off and 59.7 ps at SS at the sinks in the own measurement (run record Release 1.4 1 GHz grade); release 1.0's, with 838 leaf buffers and fan-outs up to 32, read 29.3 ps and 51.6 ps. The derivative has about 1,400 more registers. Its tree must reach at most 48 ps at SS at every register and SRAM clock pin in the own measurement, 12 ps (20%) inside sign-off's 60 ps, and at most 40 ps at TT in sign-off. The derivative's settings bound the leaf clusters to 24 sinks and give the tree builder a sink slew limit of 50 ps, which it aims at four fifths of, 40 ps; that needs at least 570 leaf buffers, and about 700 are expected. The tree's other budgets are release 1.0's: port registers within 5% of the period, 55 ps, of their clock's mean arrival, and crossing registers within 30 ps of each other.
+The tree keeps release 1.0's buffers, skew bound of 25 ps, layers and SRAM leads (70 ps ahead of the registers' mean at SS). The key table keeps the common lead too: at 900 MHz its inputs met with it in releases 1.0 to 1.3 (the lowest, +10.1 ps at ``addr_in[0]`` after release 1.2's swap), and the early clock serves its outputs, which now drive both decrypt units' first load unregistered. The 1 GHz grade's lead of 0 was for a shorter cycle. The tree stage's lines give each SRAM's lead, and sign-off's paths at the key table's pins show what routing made of it. The 1 GHz grade's tree came out with 640 leaf buffers and fan-outs up to 44, and its clock-pin slew read 51.8 ps at TT in sign-off and 59.7 ps at SS at the sinks in the own measurement (run record Release 1.4 1 GHz grade); release 1.0's, with 838 leaf buffers and fan-outs up to 32, read 29.3 ps and 51.6 ps. Both trees met sign-off's 60 ps at TT, but the aim that the tree builder set itself (33.1 ps) was missed in both. The derivative has about 1,400 more registers. Its tree must keep every register and SRAM clock pin at or under 48 ps at SS in the own measurement, and the measurement fails above that at every corner and mode. SS is the slowest corner, so this bounds TT too; by the grade's ratio of the own figures (51.8 to 59.7) it is about 42 ps at TT in the own measurement, and sign-off's TT figure, which reads registers alone, has come out 10 to 16 ps under the own TT figure. The lever is the leaf size: release 1.0's leaves held 13.9 sinks on average and up to 32, the grade's 18.2 and up to 44. The derivative's settings bound the leaf clusters to 20 sinks within 40 um, which needs at least 680 leaf buffers for about 13,600 sinks, and about 800 are expected. More leaves mean about 10% more clock buffers than release 1.0's tree and little change in skew, so no more hold buffers are planned for. The tree's other budgets are release 1.0's: port registers within 5% of the period, 55 ps, of their clock's mean arrival, and crossing registers within 30 ps of each other.
 
 Budgets at 1111 ps
 ~~~~~~~~~~~~~~~~~~
@@ -633,22 +633,28 @@ The figures are release 1.3's worst setup at SS by class, from the 1 GHz grade's
      - With two units
    * - Round loop (``round_loop``), 20 stages in 875 ps
      - +62.3 ps
-     - Each unit is release 1.3's module, without the lane multiplexers that one unit needs for both halves; the trial read +64.4 ps at placement at two units against +51.2 ps at one. Four regions keep each unit's registers and cones together. Expected at +50 ps or better.
+     - Each unit is release 1.3's module, without the lane multiplexers that one unit needs for both halves; the trial read +64.4 ps at placement at two units against +51.2 ps at one. Four regions keep each unit's registers and cones together. Expected at +50 ps or better. The ``round_loop`` group holds all four units, so the lane-path report gives each unit's own loop figure at placement, and the run record gives them after routing.
    * - Key expansion (``u_key_table.u_loader.u_expand``)
      - +49.8 ps
      - Unchanged logic beside the key table; synthesis names it the latest path (+6 ps on its estimate). Expected as at one unit, repaired by sizing and flavours.
+   * - Other ``clk`` groups: release 1.1's clear cone, the front end's held slot and hash to the free lists, the tweak queue to the key table's ``addr_in``, four queue counters, the decrypt unit's ``sub_word``
+     - +39.1 to +104.6 ps
+     - The lowest non-loop class at one unit. Unchanged logic; the longer die adds up to 10 um to the front end's paths. Synthesis's worst estimate (-177.7 ps, ideal clocks, before any repair) is ``u_write_buffer.line_complete``, where one INVx1 drives 32 loads; placement's repair buffers it.
+   * - Shared registers into the far unit: read return control (the select of the decrypt load multiplexer), the tweak stage, the write encrypt entries
+     - +131.4 ps (``u_read_return.loaded`` into the decrypt unit)
+     - A shared register now feeds two units about 75 um apart, so wherever the placer puts it one path is long: about 70 to 80 ps more wire than at one unit. Read from the lane-path report at placement.
    * - Clock-gate enables
      - +66.1 to +120.3 ps
      - Four unit gates in place of two, each in its unit's region, and the port and staging gates as before; their enables are repaired after the tree like register paths.
    * - SRAM inputs (write buffer, tracker, enable memory from ``clk``; key table from ``cfg_clk``)
      - +66.6 ps (key table)
-     - The same macros and leads; the write-buffer halves now feed a unit in their own half, 5 to 50 um away.
-   * - SRAM outputs
+     - The same macros and leads.
+   * - SRAM outputs: the key table's read data into both decrypt units' first load (unregistered), the write-buffer halves into the write encrypt and merge paths' held blocks, the tracker word
      - +191.1 ps (separate run)
-     - The write-buffer outputs go to the encrypt unit of their half, not to one unit on the centre line, so their wires shorten. The flow's worst path out of each SRAM goes into the run record.
-   * - Input ports (host 500 ps, media 420 ps), ``host_rdata_ready`` included
+     - The east decrypt unit takes the key table's data 17 to 60 um further than the one unit did; about 50 ps of that margin may go. The held-block registers belong to no region. The flow's worst path out of each SRAM goes into the run record.
+   * - Input ports (host 500 ps, media 420 ps), ``host_rdata_ready`` and ``media_rdata_valid`` included
      - +56.2 ps (``host_rdata_ready``)
-     - The ready's 231 host read data loads spread over 196.8 um of the south edge instead of 187 um: about 3 ps more wire. Expected within 5 ps of one unit.
+     - The ready pin moves from x = 178 to 187 um and its 231 host read data loads spread over 196.8 um of the south edge instead of 187 um: about 9 um more wire to the farthest load, about 10 ps at the rate of the review at one round unit (about 112 um for 115 to 130 ps). ``media_rdata_valid`` at the east end drives the 512 media beat registers across the edge and is read too.
    * - Output ports
      - +216.2 ps
      - Unchanged in kind.
@@ -665,12 +671,12 @@ The figures are release 1.3's worst setup at SS by class, from the 1 GHz grade's
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With two units per direction each half's blocks have their own unit, so a line's four blocks take one turn of 20 cycles in both directions, and a tweak takes whichever encrypt unit is free. The locked testbench's workload run on the derivative's RTL reads 14.14 cycles per line in the 2:1 mix and 24 cycles of uncontended read-return latency, against 16 and 25 (run f1, Release 1.5 two-unit derivative). The latency bound leaves one cycle.
+With two units per direction each half's blocks have their own unit, so a line's four blocks take one turn of 20 cycles in both directions, and a tweak takes whichever encrypt unit is free. The locked testbench's workload run on the derivative's RTL reads 14.14 cycles per line in the 2:1 mix and 24 cycles of uncontended read-return latency, against 16 and 25 (run d1, run record Release 1.5 two-unit derivative); the ideal steady state is two reads of 20 cycles per three lines, 13.33 cycles a line. The latency bound leaves one cycle, so no register may be added on the read path.
 
 Power, leakage and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The workload moves the same lines in about 53% of release 1.3's time (14.14 against 26.62 cycles a line), so the activity a nanosecond of the SRAMs and the units grows by up to 1.9 times. Release 1.3 used 35.28 mW at SS, 24.55 mW of it in the macros; the derivative is expected at 50 to 65 mW. Of release 1.3's 0.8406 mW of leakage at SS, 0.6445 mW is the SRAMs', and the cells' 0.196 mW grows with the cell area by about 20%, so the derivative is expected at 0.88 to 0.92 mW after its swap. Sign-off's IR analysis takes the specification's SRAM power (11.7 mW) and the cells' power at the workload: release 1.3 dropped 1.07% on VDD and 1.47% on VSS with 15 pads; twice the cell power on 20 pads gives an expected 1.3 to 1.9%, against 3% per rail. The grid changes only if the drop map shows a cause.
+The workload moves the same lines in about 53% of release 1.3's time (14.14 against 26.62 cycles a line), so the activity a nanosecond of the units and of the SRAMs' accesses grows by up to 1.9 times. Release 1.3 used 35.28 mW at SS, 24.55 mW of it in the macros. About half of the macros' figure is the clock energy that each fakeram charges on every edge whatever it does, about 2.4 mW each, which does not grow; scaling the rest gives about 35.5 mW in the macros and 46 to 56 mW in all. Of release 1.3's 0.8406 mW of leakage at SS, 0.6445 mW is the SRAMs', and the cells' 0.196 mW grows with the cell area by about 20%, so the derivative is expected at 0.88 to 0.92 mW after its swap. Sign-off's IR analysis takes the specification's SRAM power (11.7 mW) and the cells' power at the workload: release 1.3 dropped 1.07% on VDD and 1.47% on VSS with 15 pads; twice the cell power on 20 pads gives an expected 1.3 to 1.9%, against 3% per rail. The grid changes only if the drop map shows a cause.
 
 Attempts
 ~~~~~~~~

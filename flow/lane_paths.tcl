@@ -1,9 +1,11 @@
 # Lane paths into the round units
 
 # Report the worst path into each unit from each half
-# Every unit serves both byte-lane halves, so its inputs come from registers
-# and ports on both sides of the centre line. The report gives the worst
-# setup path from each side.
+# A unit on the centre line serves both byte-lane halves, so its inputs come
+# from registers and ports on both sides of the centre line. A unit in one
+# half takes only shared registers from the other, if any. The report gives
+# the worst setup path from each side, and the unit's own loop: the worst
+# path from its registers to its registers.
 proc lane_path_report {reports_file} {
   set block [ord::get_db_block]
   set channel [open $reports_file w]
@@ -26,8 +28,14 @@ proc lane_path_report {reports_file} {
     }
     set west {}
     set east {}
+    set own {}
     foreach inst [$block getInsts] {
-      if {[dict exists $members [$inst getName]]} continue
+      if {[dict exists $members [$inst getName]]} {
+        if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
+          lappend own [get_pins [$inst getName]/CLK]
+        }
+        continue
+      }
       set master [$inst getMaster]
       if {![$master isSequential] || [$master isBlock]} continue
       if {[$inst findITerm CLK] eq "NULL"} continue
@@ -41,7 +49,12 @@ proc lane_path_report {reports_file} {
     foreach half {west east} sources [list $west $east] {
       set paths [find_timing_paths -from $sources -to $ends -path_delay max -group_path_count 1]
       if {![llength $paths]} {
-        error "no path into the $unit unit from the $half half"
+        if {[unit_column $unit] eq "centre"} {
+          error "no path into the $unit unit from the $half half"
+        }
+        puts $channel "$unit $half none - -"
+        puts "Lane path into $unit from the $half half: none"
+        continue
       }
       set path [lindex $paths 0]
       set slack [sta::time_sta_ui [$path slack]]
@@ -50,6 +63,14 @@ proc lane_path_report {reports_file} {
       puts $channel [format "%s %s %.1f %s %s" $unit $half $slack $start $end]
       puts [format "Lane path into %s from the %s half: %.1f ps (%s)" $unit $half $slack $start]
     }
+    set paths [find_timing_paths -from $own -to $ends -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+      error "no path within the $unit unit"
+    }
+    set path [lindex $paths 0]
+    set slack [sta::time_sta_ui [$path slack]]
+    puts $channel [format "%s loop %.1f %s %s" $unit $slack [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
+    puts [format "Loop of %s: %.1f ps" $unit $slack]
   }
   close $channel
 }

@@ -15,6 +15,8 @@ TU_SETTINGS := flow/two_units.tcl
 TU_COMMON := $(STAGE_COMMON) $(TU_SETTINGS) tools/two_units.mk
 TU_PIN_TABLE := pins/ruhr_ime_two_units_pin_table.csv
 TU_POWER_SOURCES := signoff/power_sources_two_units.toml
+# The plan's bound on the slew at register and SRAM clock pins, every corner
+TU_SINK_SLEW_PS := 48
 
 include tools/two_units.mk
 
@@ -324,6 +326,13 @@ signoff-two-units: tu-layout tu-timing
 	$(MAKE) --no-print-directory tu-reset-edge || status=1; \
 	$(MAKE) --no-print-directory tu-unit-tests || status=1; \
 	exit $$status
+
+# Floorplan check of the placed layout, as in CI
+.PHONY: tu-check-floorplan
+tu-check-floorplan: $(TU_LAYOUT)/6_place.odb
+	@$(run_tu_floorplan_check) > $(TU_LAYOUT)/logs/check_floorplan.log 2>&1 \
+	  || { grep -h -E "^(pass|FAIL|check_floorplan)" $(TU_LAYOUT)/logs/check_floorplan.log; tail -n 5 $(TU_LAYOUT)/logs/check_floorplan.log; exit 1; }
+	@grep -h -E "^(pass|FAIL|check_floorplan)" $(TU_LAYOUT)/logs/check_floorplan.log
 
 # Function checks and early sign-off of the derivative in CI
 # The derivative's function runs through its own configuration; the early

@@ -13,25 +13,28 @@ set frozen_core_height 146.610
 # Round unit regions
 # Unit 0 of each direction serves the even blocks (byte lanes 0 to 15, the
 # west half) and unit 1 the odd blocks (lanes 16 to 31, the east half). Each
-# half's pair stands midway between its macro column and the key table,
-# encrypt beside the key table and decrypt below it, nearer the media and
-# host pins of its lanes.
+# half's pair stands midway between its macro column and the key table. The
+# decrypt unit lies beside the key table, since the key table's read data
+# enters both decrypt units unregistered in a read's first load cycle, and
+# the encrypt unit below it. 36 um boxes leave 7.4 um of rows beyond the
+# halos in front of the read tracker's and the key table's pins.
 set unit_regions {
-  encrypt_0 {*g_round\[0\].u_enc_unit.*}
   decrypt_0 {*g_round\[0\].u_dec_unit.*}
-  encrypt_1 {*g_round\[1\].u_enc_unit.*}
+  encrypt_0 {*g_round\[0\].u_enc_unit.*}
   decrypt_1 {*g_round\[1\].u_dec_unit.*}
+  encrypt_1 {*g_round\[1\].u_enc_unit.*}
 }
 set unit_region_columns {
-  encrypt_0 west
   decrypt_0 west
-  encrypt_1 east
+  encrypt_0 west
   decrypt_1 east
+  encrypt_1 east
 }
-set region_width 48.0
+set region_width 36.0
+set unit_region_clearance 7.0
 
 # Clock tree leaf clusters
-# The derivative has about 13,600 registers. Leaves of at most 24 sinks and
-# an aim of 4/5 of a 50 ps sink limit, 40 ps, keep the clock-pin slew at SS
-# at or under the plan's 48 ps, 12 ps inside sign-off's 60 ps.
-set clock_tree_options {-sink_clustering_size 24 -max_sink_slew 50}
+# The derivative has about 13,600 registers. Leaves of at most 20 sinks
+# within 40 um aim the clock-pin slew at SS at or under the plan's 48 ps,
+# which the clock measurement holds at every corner.
+set clock_tree_options {-sink_clustering_size 20 -sink_clustering_max_diameter 40}

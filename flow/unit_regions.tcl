@@ -154,9 +154,15 @@ if {[llength $side_units]} {
     set key_left [expr {min($key_left, [microns [$box xMin]])}]
     set key_right [expr {max($key_right, [microns [$box xMax]])}]
   }
+  # Rows must stay free in front of the macros' pin faces for the cells
+  # that serve the pins, hold buffers and clock buffers included
+  if {![info exists unit_region_clearance]} {
+    set unit_region_clearance 0.0
+  }
   foreach {room_left room_right} [list $west_edge $key_left $key_right $east_edge] {
-    if {$region_width > $room_right - $room_left - 2.0 * $macro_halo} {
-      error [format "unit regions of %.1f um do not fit between x %.2f and %.2f um with their halos" $region_width $room_left $room_right]
+    if {$region_width > $room_right - $room_left - 2.0 * ($macro_halo + $unit_region_clearance)} {
+      error [format "unit regions of %.1f um leave less than %.1f um of rows beside the halos between x %.2f and %.2f um" \
+        $region_width $unit_region_clearance $room_left $room_right]
     }
   }
   foreach column {west east} {

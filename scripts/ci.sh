@@ -11,8 +11,9 @@ mkdir -p "$ci_dir"
 
 # List the steps with the step each needs
 # CI keeps within its time by running the function checks of the current
-# release, the 1 GHz grade, alone. Those of releases 1.0, 1.1 and 1.3 and the
-# reset-edge record and negative runs are in make signoff.
+# release, the two-unit derivative, alone. Those of releases 1.0 to 1.4, the
+# reset-edge record and negative runs, and the derivative's reset-edge check
+# and unit testbenches are in make signoff.
 steps=(
   "model-test||make model-test"
   "vector-check||make vector-check"
@@ -27,10 +28,16 @@ steps=(
   "edge-source||make edge-source"
   "edge-unit-tests|edge-source|make edge-unit-tests"
   "reset-edge|edge-source|make reset-edge"
-  "grade-function|edge-source|make grade-function"
   "grade-flow|edge-source|make grade-place"
   "grade-early|grade-flow|make grade-early"
   "grade-pin-table|grade-flow|make pin-table-check PIN_TABLE_LAYOUT=build/grade_1ghz/layout/6_place.def"
+  "two-units-source||make tu-source"
+  "two-units-function|two-units-source|make tu-function"
+  "two-units-flow|two-units-source|make tu-place"
+  "two-units-early|two-units-flow|make tu-early"
+  "two-units-power-sources|two-units-flow|make tu-power-sources-check"
+  "two-units-check-floorplan|two-units-flow|make tu-check-floorplan"
+  "two-units-pin-table|two-units-flow|make pin-table-check PIN_TABLE_LAYOUT=build/two_units/layout/6_place.def PIN_TABLE=pins/ruhr_ime_two_units_pin_table.csv"
 )
 for script in tests/unit/run_*.sh; do
   [ -e "$script" ] || continue

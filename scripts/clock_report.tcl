@@ -218,6 +218,18 @@ figure clock_slew_ps $slowest [format "Clock trees: %d pins, slowest edge %.1f p
   [expr {$slew_limit eq "" ? "none in the SDC" : "$slew_limit ps"}]]
 figure clock_sink_slew_ps $slowest_sink [format "Register and SRAM clock pins: slowest edge %.1f ps" $slowest_sink]
 
+# A layout's plan may bound the slew at the register and SRAM clock pins
+if {[info exists ::env(CLOCK_SINK_SLEW_LIMIT_PS)]} {
+  set sink_limit $::env(CLOCK_SINK_SLEW_LIMIT_PS)
+  if {![string is double -strict $sink_limit]} {
+    fail "CLOCK_SINK_SLEW_LIMIT_PS is '$sink_limit', not a number"
+  } elseif {$slowest_sink > $sink_limit} {
+    fail [format "register and SRAM clock pins reach %.1f ps, over the plan's %.1f ps" $slowest_sink $sink_limit]
+  } else {
+    puts [format "Register and SRAM clock pins within the plan's %.1f ps" $sink_limit]
+  }
+}
+
 # Write the figures
 file mkdir $build_dir/reports
 set channel [open $build_dir/reports/clock_[file tail $layout]_${mode}_$corner.rpt w]

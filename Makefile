@@ -120,6 +120,7 @@ help:
 	@echo "  make tu-census        cells by class and flavour before and after the swap"
 	@echo "  make tu-power         flow power before and after the swap at each corner, on the workload"
 	@echo "  make tu-units         cells of each unit by flavour before and after the swap"
+	@echo "  make tu-sram-paths    the flow's worst path out of each SRAM on the final layout at SS"
 	@echo "  make signoff-two-units  the derivative's layout, its sign-off run, the own checks, reset-edge check and unit testbenches"
 	@echo "  make own-checks-two-units  the own checks on the derivative's layout, equivalence included"
 	@echo "  make tu-function      sign-off's function checks through the derivative's configuration (as in CI)"

@@ -11,6 +11,7 @@ HANDOFF_VIEWS := ruhr_ime.gds ruhr_ime.lef $(foreach corner,$(VIEW_CORNERS),ruhr
   ruhr_ime.v ruhr_ime.spef $(foreach mode,$(CLOCK_MODES),ruhr_ime_$(mode).sdc)
 READBACKS := lef $(addprefix liberty_,$(VIEW_CORNERS)) netlist spef $(addprefix sdc_,$(CLOCK_MODES))
 PIN_TABLE := pins/ruhr_ime_pin_table.csv
+PIN_TABLE_TARGET := pin-table
 PIN_TABLE_LAYOUT ?= $(FINAL)/ruhr_ime.def
 
 .PHONY: handoff-base handoff-check pin-table pin-table-check
@@ -74,7 +75,7 @@ pin-table: $(PIN_TABLE_LAYOUT)
 
 pin-table-check: $(PIN_TABLE_LAYOUT)
 	@mkdir -p $(BUILD)/pin_table
-	@python3 scripts/pin_table.py $(PIN_TABLE_LAYOUT) $(BUILD)/pin_table/ruhr_ime_pin_table.csv
+	@python3 scripts/pin_table.py $(PIN_TABLE_LAYOUT) $(BUILD)/pin_table/ruhr_ime_pin_table.csv --target $(PIN_TABLE_TARGET)
 	@cmp -s $(BUILD)/pin_table/ruhr_ime_pin_table.csv $(PIN_TABLE) \
 	  || { diff -u $(PIN_TABLE) $(BUILD)/pin_table/ruhr_ime_pin_table.csv | head -n 20 || true; \
 	       echo "$(PIN_TABLE) differs from the pins of $(PIN_TABLE_LAYOUT): run make pin-table"; exit 1; }

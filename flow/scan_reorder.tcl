@@ -6,10 +6,25 @@
 
 set block [ord::get_db_block]
 
+# Next flop of a chain, also behind buffers that placement's repair put on
+# a net; the buffers passed are kept in ::chain_buffers
+set chain_buffers {}
 proc scan_load {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
       return [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set next [[$inst findITerm Y] getNet]
+    if {$next eq "NULL"} continue
+    set found [scan_load $next]
+    if {$found ne ""} {
+      lappend ::chain_buffers $inst
+      return $found
     }
   }
   return ""
@@ -154,6 +169,21 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   lappend report [list $index [dict get $chain_domains $index] [llength $ordered] [lmap inst $ordered { $inst getName }]]
 }
 puts "Scan chains reordered by clock leaf: $cross_before links between leaves before, $cross_after after"
+
+# Remove buffers that the relinking left without loads
+set removed 0
+foreach inst [lsort -unique $chain_buffers] {
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  incr removed
+}
+if {[llength $chain_buffers]} {
+  puts "Scan links behind [llength [lsort -unique $chain_buffers]] buffers, $removed of them left without loads and removed"
+}
 
 # Record the chains
 set channel [open $build_dir/scan_chains.txt w]

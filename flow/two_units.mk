@@ -201,6 +201,16 @@ tu-timing: $(TU_FINAL)/ruhr_ime.spef
 
 tu-layout: $(TU_FINAL)/ruhr_ime.gds $(TU_FINAL)/ruhr_ime.spef tu-clock-report
 
+# Worst path out of each SRAM on the flow's timing
+# Sign-off lists one path for each endpoint, so none of these shows there;
+# the key table's read data into each decrypt unit is given in full.
+.PHONY: tu-sram-paths
+tu-sram-paths: $(TU_FINAL)/ruhr_ime.spef flow/two_units_paths.txt
+	@mkdir -p $(TU_BUILD)/reports
+	@env TIMING_PATHS=flow/two_units_paths.txt $(call run_tu_timing,func,SS,$(TU_FINAL),$(TU_FINAL)/ruhr_ime.spef) > $(TU_BUILD)/reports/sram_paths.rpt 2>&1 \
+	  || { tail -n 20 $(TU_BUILD)/reports/sram_paths.rpt; exit 1; }
+	@grep -h -E "^layout_timing (through|path)|^(Startpoint|Endpoint)|slack \(" $(TU_BUILD)/reports/sram_paths.rpt
+
 # Bump feed points of the derivative's grid
 # The committed copy in signoff/ must match the grid just built.
 .PHONY: tu-power-sources tu-power-sources-check
@@ -269,17 +279,17 @@ $(TU_BUILD)/views/ruhr_ime.lef: $(TU_BUILD)/stamps/views.sha
 # Its pins keep release 1.0's order on a longer edge, so the table is its own.
 .PHONY: tu-pin-table tu-pin-table-check
 tu-pin-table: $(TU_LAYOUT)/4_pins.odb
-	python3 scripts/pin_table.py $(TU_LAYOUT)/4_pins.def $(TU_PIN_TABLE)
+	python3 scripts/pin_table.py $(TU_LAYOUT)/4_pins.def $(TU_PIN_TABLE) --target tu-pin-table
 
 tu-pin-table-check: $(TU_FINAL)/ruhr_ime.def
-	@$(MAKE) --no-print-directory pin-table-check PIN_TABLE_LAYOUT=$(TU_FINAL)/ruhr_ime.def PIN_TABLE=$(TU_PIN_TABLE)
+	@$(MAKE) --no-print-directory pin-table-check PIN_TABLE_LAYOUT=$(TU_FINAL)/ruhr_ime.def PIN_TABLE=$(TU_PIN_TABLE) PIN_TABLE_TARGET=tu-pin-table
 
 # Hand-off of the derivative
 # GDS, LEF, Liberty at SS, TT and FF with the layout's leakage, netlist,
 # SPEF, func and shift SDC, pin table and pin orders, each read back.
 .PHONY: handoff-two-units handoff-two-units-views
 handoff-two-units: $(TU_FINAL)/ruhr_ime.gds $(TU_BUILD)/views/ruhr_ime.lef tu-pin-table-check
-	@$(MAKE) --no-print-directory handoff-two-units-views HANDOFF_ENV="$(two_units_env)" HANDOFF_LOGS=$(TU_BUILD)/logs PIN_TABLE=$(TU_PIN_TABLE)
+	@$(MAKE) --no-print-directory handoff-two-units-views HANDOFF_ENV="$(two_units_env)" HANDOFF_LOGS=$(TU_BUILD)/logs PIN_TABLE=$(TU_PIN_TABLE) PIN_TABLE_TARGET=tu-pin-table
 
 handoff-two-units-views:
 	$(call assemble_handoff,$(TU_BUILD),$(TU_BUILD)/handoff)

@@ -17,12 +17,13 @@ set frozen_core_height 146.610
 # decrypt unit lies beside the key table, since the key table's read data
 # enters both decrypt units unregistered in a read's first load cycle, and
 # the encrypt unit below it. 36 um boxes leave 7.4 um of rows beyond the
-# halos in front of the read tracker's and the key table's pins.
+# halos in front of the read tracker's and the key table's pins. The
+# layout keeps the backslashes of the netlist's escaped names.
 set unit_regions {
-  decrypt_0 {*g_round\[0\].u_dec_unit.*}
-  encrypt_0 {*g_round\[0\].u_enc_unit.*}
-  decrypt_1 {*g_round\[1\].u_dec_unit.*}
-  encrypt_1 {*g_round\[1\].u_enc_unit.*}
+  decrypt_0 {*g_round\\\[0\\\].u_dec_unit.*}
+  encrypt_0 {*g_round\\\[0\\\].u_enc_unit.*}
+  decrypt_1 {*g_round\\\[1\\\].u_dec_unit.*}
+  encrypt_1 {*g_round\\\[1\\\].u_enc_unit.*}
 }
 set unit_region_columns {
   decrypt_0 west

@@ -37,7 +37,7 @@ steps=(
   "two-units-early|two-units-flow|make tu-early"
   "two-units-power-sources|two-units-flow|make tu-power-sources-check"
   "two-units-check-floorplan|two-units-flow|make tu-check-floorplan"
-  "two-units-pin-table|two-units-flow|make pin-table-check PIN_TABLE_LAYOUT=build/two_units/layout/6_place.def PIN_TABLE=pins/ruhr_ime_two_units_pin_table.csv"
+  "two-units-pin-table|two-units-flow|make pin-table-check PIN_TABLE_LAYOUT=build/two_units/layout/6_place.def PIN_TABLE=pins/ruhr_ime_two_units_pin_table.csv PIN_TABLE_TARGET=tu-pin-table"
 )
 for script in tests/unit/run_*.sh; do
   [ -e "$script" ] || continue

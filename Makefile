@@ -320,24 +320,51 @@ own-checks: layout cells-report
 	exit $$status
 
 signoff: layout eco-layout leakage-layout edge-layout grade-layout tu-layout
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=target $(SIGNOFF_RELEASES)
+
+# Sign-off of each release as a job of its own
+# The releases' layouts are built first. Their sign-off runs and own checks
+# then go SIGNOFF_JOBS at a time, each with its own folders, the derivative's
+# first since it is the largest.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_RELEASES := signoff-release-1.5 signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4
+.PHONY: $(SIGNOFF_RELEASES)
+
+signoff-release-1.0:
 	@status=0; \
 	echo "Sign-off of release 1.0"; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	echo "Sign-off of release 1.1"; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory reset-edge-eco || status=1; \
-	echo "Sign-off of release 1.2"; \
-	$(MAKE) --no-print-directory signoff-leakage || status=1; \
-	$(MAKE) --no-print-directory swap-stop-check || status=1; \
-	echo "Sign-off of release 1.3"; \
-	$(MAKE) --no-print-directory signoff-edge || status=1; \
-	$(MAKE) --no-print-directory reset-edge-negative || status=1; \
-	echo "Sign-off of release 1.4, the 1 GHz grade"; \
-	$(MAKE) --no-print-directory signoff-grade || status=1; \
-	echo "Sign-off of release 1.5, the two-unit derivative"; \
-	$(MAKE) --no-print-directory signoff-two-units || status=1; \
+	$(MAKE) --no-print-directory own-checks DFT_BUILD=build/dft/flow || status=1; \
 	exit $$status
+
+signoff-release-1.1:
+	@status=0; \
+	echo "Sign-off of release 1.1"; \
+	$(MAKE) --no-print-directory signoff-eco DFT_BUILD=build/dft/eco || status=1; \
+	$(MAKE) --no-print-directory reset-edge-eco || status=1; \
+	exit $$status
+
+signoff-release-1.2:
+	@status=0; \
+	echo "Sign-off of release 1.2"; \
+	$(MAKE) --no-print-directory signoff-leakage DFT_BUILD=build/dft/leakage || status=1; \
+	$(MAKE) --no-print-directory swap-stop-check || status=1; \
+	exit $$status
+
+signoff-release-1.3:
+	@status=0; \
+	echo "Sign-off of release 1.3"; \
+	$(MAKE) --no-print-directory signoff-edge DFT_BUILD=build/dft/reset_edge || status=1; \
+	$(MAKE) --no-print-directory reset-edge-negative || status=1; \
+	exit $$status
+
+signoff-release-1.4:
+	@echo "Sign-off of release 1.4, the 1 GHz grade"
+	@$(MAKE) --no-print-directory signoff-grade DFT_BUILD=build/dft/grade_1ghz
+
+signoff-release-1.5:
+	@echo "Sign-off of release 1.5, the two-unit derivative"
+	@$(MAKE) --no-print-directory signoff-two-units DFT_BUILD=build/dft/two_units
 
 
 # Murphi models of the ordering rules, outside CI

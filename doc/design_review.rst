@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 12 to 15. Rows 27 to 35 come from release 1.3's change and from a fresh review of it, which was given the reset sections of both specifications, the reset-edge test and the patch, and tried each reset alone and both together, the reset falling at each phase and in each cycle of a transfer, the wipe, and scan entry and exit. Rows 36 to 53 come from a fresh review of the plan's section on the 1 GHz grade before its first flow run. Rows 54 to 68 come from a fresh review of the plan's section on the two-unit derivative before its first flow run, given that section, the requirements and the derivative's limits; it read the derivative's synthesis reports, the RTL at two units and the earlier layouts' logs, and ran no flow. The reviewer was given that section, the requirements and the grade's limits, read the 900 MHz layouts' reports and sign-off tables, and tried each path class at SS and FF in both modes, the crossings between ``clk`` and ``cfg_clk``, the port budgets, IR and leakage. It ran no flow. Where a row's run is a sign-off run of the grade, its status comes from run g1 (``build/signoff/g1``) and the grade's flow reports. Each row gives the failing case, its severity, the fix now in the plan and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. The status column gives the latest result of that test on the current RTL, in Verilator unless it says otherwise.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 12 to 15. Rows 27 to 35 come from release 1.3's change and from a fresh review of it, which was given the reset sections of both specifications, the reset-edge test and the patch, and tried each reset alone and both together, the reset falling at each phase and in each cycle of a transfer, the wipe, and scan entry and exit. Rows 36 to 53 come from a fresh review of the plan's section on the 1 GHz grade before its first flow run. Rows 54 to 68 come from a fresh review of the plan's section on the two-unit derivative before its first flow run. The reviewer was given that section, the requirements and the derivative's limits, read the derivative's synthesis reports, the RTL at two units and the earlier layouts' logs, and ran no flow. Row 69 comes from the derivative's first sign-off run. The reviewer was given that section, the requirements and the grade's limits, read the 900 MHz layouts' reports and sign-off tables, and tried each path class at SS and FF in both modes, the crossings between ``clk`` and ``cfg_clk``, the port budgets, IR and leakage. It ran no flow. Where a row's run is a sign-off run of the grade, its status comes from run g1 (``build/signoff/g1``) and the grade's flow reports. Each row gives the failing case, its severity, the fix now in the plan and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. The status column gives the latest result of that test on the current RTL, in Verilator unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -457,6 +457,12 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - The plan scales only the access part: 46 to 56 mW.
      - sign-off ``power_mw``; ``make tu-power``
      - open: run d2
+   * - 69
+     - Two-unit sign-off d5. In gate simulation of the final netlist from a random power-up state (seed 1), ``axil_arready`` was high at the edge at which ``cfg_rst_n``, low from time zero, acts, in 11 of 12 tests; the other seeds passed. The read block held arready while a response waited, and the write block held awready and wready while both words were held. After any reset those readys are already low in those states, but a power-up state can have them high with ``axil_rvalid`` high and ``axil_rready`` low, and nothing lowers them until the reset acts. The registers ahead of the synchronizer's last stage cannot know of the reset, so the hold branches must lower the readys themselves. Releases 1.3 and 1.4 have the same branches; their gate simulations passed with the same seeds, whose power-up states did not reach them.
+     - high
+     - The derivative's second RTL patch lowers the readys in both hold branches (``eco/two_units_ready_rtl.patch``), which is the same in every state that a reset reaches; VERSION stays 0x0001_0003. Releases 1.3 and 1.4 stay as signed off, and the integration notes say that their AXI4-Lite readys may be high at the acting edge after power-up, before any reset has acted.
+     - sign-off ``gatesim`` on the derivative's final netlist (seeds 1 to 3 and all ones), the locked testbench, the reset-edge check and the unit testbenches on the patched RTL
+     - open: run d10
 
 The cases that held in release 1.1: with no event the clear landed at A+3 and ``axil_bvalid`` rose at A+4 with OKAY, in every directed run and in about 25,000 random clears. An event from three edges before to three after the clear, at both phases of ``clk`` against ``cfg_clk`` and from saturation, left the counter at 1 exactly when it came at or after the clear's edge. ``rst_n`` acting up to the clear's edge gave SLVERR and no clear, and acting after it gave OKAY; the counters were 0 afterwards in every case. ``cfg_rst_n`` left a clear either done at A+3 or undone, never late or twice. The request stays high for exactly two ``clk`` edges, so it cannot outlast a reset. A clear behind LOAD_KEYS waited for the command's response, and one after a LOAD_KEYS that ``cfg_rst_n`` abandoned worked. Clears of one counter land 10 ``clk`` cycles apart at the port's rate, and clears of two counters both apply. Every partial strobe was answered SLVERR and changed nothing.
 

@@ -576,7 +576,7 @@ Two-unit derivative
 
 Release 1.5 adds ``ruhr_ime_two_units``: release 1.3's function (VERSION 0x0001_0003) with ``ROUND_UNITS = 2``, two encrypt and two decrypt round units, laid out anew at 900 MHz in an outline of its own. It meets the unscaled targets, one line every 16 cycles in the 2:1 mix and at most 25 cycles of uncontended read-return latency, which the one-unit releases meet only with the requirements' scaling and allowance. The one-unit releases 1.0 to 1.4 are built and signed off as before.
 
-The only RTL change is the size parameter. A patch on top of release 1.3's sets the top's default ``ROUND_UNITS`` from 1 to 2, so FEATURES reads two units and the locked RTL stays as it is; synthesis and the equivalence check pass the same value. Any further RTL change needs a report for its reason, a design review row of its own, and the locked testbench, the reset-edge check and the unit testbenches passing on it unchanged. The func and shift SDC are unchanged and read at the 900 MHz period. The derivative is built in its own folder by release 1.0's stage scripts with a settings file of its own, read after the flow's, and ends with release 1.2's threshold swap (Leakage recovery).
+The derivative's RTL is release 1.3's with two patches on top, so the locked RTL stays as it is. The first sets the top's default ``ROUND_UNITS`` from 1 to 2, so FEATURES reads two units; synthesis and the equivalence check pass the same value. The second came from the derivative's first sign-off run (d5, design review row 69): in two hold branches of the AXI4-Lite port the readys kept their value, which after any reset is already low, but from a power-up state could stay high into the edge at which ``cfg_rst_n`` acts. Both branches now lower the readys, which changes nothing in a state that a reset sequence reaches. VERSION stays 0x0001_0003. Any further RTL change needs a report for its reason, a design review row of its own, and the locked testbench, the reset-edge check and the unit testbenches passing on it unchanged. The func and shift SDC are unchanged and read at the 900 MHz period. The derivative is built in its own folder by release 1.0's stage scripts with a settings file of its own, read after the flow's, and ends with release 1.2's threshold swap (Leakage recovery).
 
 Size and outline
 ~~~~~~~~~~~~~~~~

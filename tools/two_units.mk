@@ -12,9 +12,12 @@ run_tu_synth = gatesyn --no-guess --allow OUT-012 --run-record $(TU_LAYOUT)/logs
 # Layout stages in laypnr, in the derivative's layout folder
 run_tu_stage = env $(two_units_env) FLOW_HOOKS=tools/hooks BUILD_DIR=$(TU_LAYOUT) laypnr -exit -no_splash --no-guess --run-record $(TU_LAYOUT)/logs/$(1).record.json flow/$(1).tcl
 
-# Release 1.2's threshold swap on the derivative's routed layout, timed on
+# Hold repair of the routed layout, timed on OpenROAD's parasitics of it
+run_tu_hold_eco = env $(two_units_env) FLOW_HOOKS=tools/hooks BUILD_DIR=$(TU_HOLD) BASE_LAYOUT=$(TU_LAYOUT)/final/ruhr_ime.odb BASE_SPEF=$(TU_BUILD)/base/ruhr_ime.spef laypnr -exit -no_splash --no-guess --run-record $(TU_BUILD)/logs/hold_eco.record.json flow/hold_eco.tcl
+
+# Release 1.2's threshold swap on the derivative's repaired layout, timed on
 # OpenROAD's parasitics of it
-run_tu_swap = env $(two_units_env) FLOW_HOOKS=tools/hooks BUILD_DIR=$(TU_BUILD) BASE_LAYOUT=$(TU_LAYOUT)/final/ruhr_ime.odb BASE_SPEF=$(TU_BUILD)/base/ruhr_ime.spef laypnr -exit -no_splash --no-guess --run-record $(TU_BUILD)/logs/vt_swap.record.json flow/vt_swap.tcl
+run_tu_swap = env $(two_units_env) FLOW_HOOKS=tools/hooks BUILD_DIR=$(TU_BUILD) BASE_LAYOUT=$(TU_HOLD)/final/ruhr_ime.odb BASE_SPEF=$(TU_BASE_SPEF) laypnr -exit -no_splash --no-guess --run-record $(TU_BUILD)/logs/vt_swap.record.json flow/vt_swap.tcl
 
 # Clock tree measurement of layout folder $(3), one session for each mode and
 # corner, failing above the plan's slew at the register and SRAM clock pins

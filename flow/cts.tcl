@@ -66,7 +66,53 @@ set port_pin [lindex [[$block findBTerm cfg_clk] getBPins] 0]
 set port_box [$port_pin getBBox]
 set delay_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set delay_y [expr {[microns [$port_box yMin]] - 2.0}]
-set target [mean_latency clk [lindex $repair_corners 0]]
+# A layout's settings may aim it at the clk registers that exchange data
+# with cfg_clk registers instead (cfg_clk_aim crossing): at the middle of
+# their latencies, which bounds the crossing skew where the clk tree spreads
+# wider than the crossing limit.
+proc crossing_aim {corner} {
+  set latencies {}
+  foreach {from to} {cfg_clk clk clk cfg_clk} {
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
+        -group_path_count 1000000 -endpoint_path_count 1 -scenes $corner] {
+      # Leave out ports, whose budgets pair them with a reference register
+      if {[get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port]} continue
+      if {$to eq "clk"} {
+        set pin [get_property $path endpoint_clock_pin]
+      } else {
+        set pin [get_property $path startpoint]
+      }
+      if {![llength $pin]} continue
+      set cell [get_cells -of_objects $pin]
+      if {![string match SDF* [get_property $cell ref_name]]} continue
+      # Take the clock pin by object, since names with brackets do not
+      # round-trip through a pattern
+      set clock_pin ""
+      foreach cell_pin [get_pins -of_objects $cell] {
+        if {[get_property $cell_pin lib_pin_name] eq "CLK"} {
+          set clock_pin $cell_pin
+        }
+      }
+      if {$clock_pin eq ""} continue
+      set latency [clock_arrival $clock_pin clk $corner]
+      if {$latency ne ""} {
+        lappend latencies $latency
+      }
+    }
+  }
+  if {![llength $latencies]} {
+    error "no clk register on a path to or from cfg_clk"
+  }
+  set low [tcl::mathfunc::min {*}$latencies]
+  set high [tcl::mathfunc::max {*}$latencies]
+  puts [format "Crossing clk registers: %d, latency %.1f to %.1f ps" [llength $latencies] $low $high]
+  expr {($low + $high) / 2.0}
+}
+if {[info exists cfg_clk_aim] && $cfg_clk_aim eq "crossing"} {
+  set target [crossing_aim [lindex $repair_corners 0]]
+} else {
+  set target [mean_latency clk [lindex $repair_corners 0]]
+}
 set delays 0
 while {1} {
   set current [mean_latency cfg_clk [lindex $repair_corners 0]]
@@ -108,8 +154,14 @@ proc tree_of {net} {
 
 # Split the long wire at an SRAM clock buffer
 # Halfway between its feeding net and the SRAM pin, the buffer keeps the
-# edges on both wires sharp.
+# edges on both wires sharp. A layout's settings may put it nearer the pin
+# (sram_buffer_share, the share of the way from the net), where the SRAM's
+# edge matters more than the feeding net's.
 proc place_between {buffer pin} {
+  set share 0.5
+  if {[info exists ::sram_buffer_share]} {
+    set share $::sram_buffer_share
+  }
   lassign [$pin getAvgXY] found pin_x pin_y
   set best_distance 1e18
   foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
@@ -118,7 +170,11 @@ proc place_between {buffer pin} {
     set distance [expr {abs($net_x - $pin_x) + abs($net_y - $pin_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set middle [list [expr {($net_x + $pin_x) / 2}] [expr {($net_y + $pin_y) / 2}]]
+      if {$share == 0.5} {
+        set middle [list [expr {($net_x + $pin_x) / 2}] [expr {($net_y + $pin_y) / 2}]]
+      } else {
+        set middle [list [expr {round($net_x + $share * ($pin_x - $net_x))}] [expr {round($net_y + $share * ($pin_y - $net_y))}]]
+      }
     }
   }
   $buffer setLocation {*}$middle

@@ -14,6 +14,9 @@ TU_ROUND_UNITS := 2
 TU_SETTINGS := flow/two_units.tcl
 TU_COMMON := $(STAGE_COMMON) $(TU_SETTINGS) tools/two_units.mk
 TU_PIN_TABLE := pins/ruhr_ime_two_units_pin_table.csv
+# The layout before the swap: the routed layout after its hold repair
+TU_HOLD := $(TU_BUILD)/hold
+TU_BASE_SPEF := $(TU_HOLD)/ruhr_ime.spef
 TU_POWER_SOURCES := signoff/power_sources_two_units.toml
 # The plan's bound on the slew at register and SRAM clock pins, every corner
 TU_SINK_SLEW_PS := 48
@@ -147,9 +150,30 @@ $(TU_BUILD)/base/ruhr_ime.spef: $(TU_BUILD)/stamps/base_extract.sha
 	@mkdir -p $(@D)
 	$(call tu_extract,$(TU_LAYOUT)/final/ruhr_ime.def,$@,base_extract)
 
+# Hold repair on the routed layout
+# The routing stage took the port budgets' reference register on estimated
+# wires. This stage reads the SDC after OpenROAD's parasitics of the routed
+# layout, as sign-off does, and repairs what that shows.
+$(TU_BUILD)/stamps/hold_eco.sha: $(TU_BUILD)/base/ruhr_ime.spef FORCE
+	$(call tu_stamp,$(TU_LAYOUT)/final/ruhr_ime.def $(TU_BUILD)/base/ruhr_ime.spef flow/hold_eco.tcl tools/hooks/hold_eco.tcl $(BACKEND_COMMON) $(TU_COMMON),$(tool_versions))
+
+$(TU_HOLD)/final/ruhr_ime.def: $(TU_BUILD)/stamps/hold_eco.sha
+	@mkdir -p $(TU_HOLD)/logs
+	@echo "Running hold_eco for the two-unit derivative, log in $(TU_BUILD)/logs/hold_eco.log"
+	@$(TIME) -o $(TU_BUILD)/logs/hold_eco.time $(run_tu_hold_eco) > $(TU_BUILD)/logs/hold_eco.log 2>&1 \
+	  || { tail -n 30 $(TU_BUILD)/logs/hold_eco.log; echo "hold_eco failed"; exit 1; }
+	@cat $(TU_BUILD)/logs/hold_eco.time
+	@grep -h -E "^(Routed|Repaired) timing" $(TU_BUILD)/logs/hold_eco.log
+
+$(TU_BUILD)/stamps/hold_extract.sha: $(TU_HOLD)/final/ruhr_ime.def FORCE
+	$(call tu_stamp,$(TU_HOLD)/final/ruhr_ime.def flow/extract.tcl flow/settings.tcl,$(extract_version))
+
+$(TU_BASE_SPEF): $(TU_BUILD)/stamps/hold_extract.sha
+	$(call tu_extract,$(TU_HOLD)/final/ruhr_ime.def,$@,hold_extract)
+
 # Threshold swap, the derivative's last stage
-$(TU_BUILD)/stamps/vt_swap.sha: $(TU_BUILD)/base/ruhr_ime.spef FORCE
-	$(call tu_stamp,$(TU_LAYOUT)/final/ruhr_ime.def $(TU_BUILD)/base/ruhr_ime.spef flow/vt_swap.tcl tools/hooks/vt_swap.tcl $(LEAK_COMMON) $(TU_COMMON),$(tool_versions))
+$(TU_BUILD)/stamps/vt_swap.sha: $(TU_BASE_SPEF) FORCE
+	$(call tu_stamp,$(TU_HOLD)/final/ruhr_ime.def $(TU_BASE_SPEF) flow/vt_swap.tcl tools/hooks/vt_swap.tcl $(LEAK_COMMON) $(TU_COMMON),$(tool_versions))
 
 $(TU_FINAL)/ruhr_ime.def: $(TU_BUILD)/stamps/vt_swap.sha
 	@echo "Running vt_swap for the two-unit derivative, log in $(TU_BUILD)/logs/vt_swap.log"
@@ -190,9 +214,9 @@ tu-clock-report: $(TU_FINAL)/ruhr_ime.spef
 tu-timing: $(TU_FINAL)/ruhr_ime.spef
 	@mkdir -p $(TU_BUILD)/reports
 	@failed=0; for layout in base final; do for mode in $(CLOCK_MODES); do for corner in $(VIEW_CORNERS); do \
-	  folder=$(TU_LAYOUT)/final; [ $$layout = final ] && folder=$(TU_FINAL); \
+	  folder=$(TU_HOLD)/final; spef=$(TU_BASE_SPEF); [ $$layout = final ] && folder=$(TU_FINAL) && spef=$(TU_FINAL)/ruhr_ime.spef; \
 	  report=$(TU_BUILD)/reports/timing_$${layout}_$${mode}_$$corner.rpt; \
-	  $(call run_tu_timing,$$mode,$$corner,$$folder,$(TU_BUILD)/$$layout/ruhr_ime.spef) > $$report 2>&1 || { tail -n 20 $$report; exit 1; }; \
+	  $(call run_tu_timing,$$mode,$$corner,$$folder,$$spef) > $$report 2>&1 || { tail -n 20 $$report; exit 1; }; \
 	  line=$$(grep -h "^layout_timing $$mode $$corner" $$report) || { echo "tu-timing: no figures in $$report"; exit 1; }; \
 	  echo "$$layout $$line"; \
 	  if [ $$layout = final ] && echo "$$line" | grep -q -- "_ps -"; then failed=1; fi; \
@@ -244,9 +268,9 @@ $(TU_BUILD)/power/workload_ports.vcd: $(TU_BUILD)/stamps/workload.sha
 .PHONY: tu-power tu-census
 tu-power: $(TU_BUILD)/power/workload_ports.vcd $(TU_FINAL)/ruhr_ime.spef
 	@for layout in base final; do for corner in $(VIEW_CORNERS); do \
-	  folder=$(TU_LAYOUT)/final; [ $$layout = final ] && folder=$(TU_FINAL); \
+	  folder=$(TU_HOLD)/final; spef=$(TU_BASE_SPEF); [ $$layout = final ] && folder=$(TU_FINAL) && spef=$(TU_FINAL)/ruhr_ime.spef; \
 	  report=$(TU_BUILD)/power/power_$${layout}_$$corner.rpt; \
-	  $(call run_tu_flow_power,$$folder,$(TU_BUILD)/$$layout/ruhr_ime.spef,$$corner) > $$report 2>&1 \
+	  $(call run_tu_flow_power,$$folder,$$spef,$$corner) > $$report 2>&1 \
 	    || { tail -n 20 $$report; exit 1; }; \
 	  grep -h "^flow_power $$corner total" $$report | sed "s/^/$$layout /" || { echo "no total in $$report"; exit 1; }; \
 	done; done
@@ -255,9 +279,9 @@ tu-power: $(TU_BUILD)/power/workload_ports.vcd $(TU_FINAL)/ruhr_ime.spef
 tu-census: $(TU_FINAL)/ruhr_ime.spef scripts/leakage_census.py
 	@mkdir -p $(TU_BUILD)/reports
 	@for layout in base final; do \
-	  folder=$(TU_LAYOUT)/final; [ $$layout = final ] && folder=$(TU_FINAL); \
+	  folder=$(TU_HOLD)/final; spef=$(TU_BASE_SPEF); [ $$layout = final ] && folder=$(TU_FINAL) && spef=$(TU_FINAL)/ruhr_ime.spef; \
 	  echo "Taking the census of $$folder, log in $(TU_BUILD)/logs/census_$$layout.log"; \
-	  $(call run_tu_census,$$folder/ruhr_ime.odb,$(TU_BUILD)/$$layout/ruhr_ime.spef,$(TU_BUILD)/reports/census_$$layout.tsv) \
+	  $(call run_tu_census,$$folder/ruhr_ime.odb,$$spef,$(TU_BUILD)/reports/census_$$layout.tsv) \
 	    > $(TU_BUILD)/logs/census_$$layout.log 2>&1 || { tail -n 20 $(TU_BUILD)/logs/census_$$layout.log; exit 1; }; \
 	  python3 scripts/leakage_census.py $(TU_BUILD)/reports/census_$$layout.tsv $(TU_BUILD)/reports/census_$$layout.rpt || exit 1; \
 	done
@@ -381,7 +405,7 @@ picture-two-units: $(TU_FINAL)/ruhr_ime.def scripts/layout_picture.py
 tu-units: $(TU_FINAL)/ruhr_ime.def scripts/layout_picture.py
 	@mkdir -p $(TU_BUILD)/reports
 	@for layout in base final; do \
-	  folder=$(TU_LAYOUT)/final; [ $$layout = final ] && folder=$(TU_FINAL); \
+	  folder=$(TU_HOLD)/final; [ $$layout = final ] && folder=$(TU_FINAL); \
 	  python3 scripts/layout_picture.py $$folder/ruhr_ime.def $(TU_BUILD)/reports/units_$$layout.png \
 	    --report $(TU_BUILD)/reports/units_$$layout.rpt > $(TU_BUILD)/logs/units_$$layout.log 2>&1 \
 	    || { tail -n 5 $(TU_BUILD)/logs/units_$$layout.log; exit 1; }; \

@@ -39,3 +39,21 @@ set unit_region_clearance 7.0
 # within 40 um aim the clock-pin slew at SS at or under the plan's 48 ps,
 # which the clock measurement holds at every corner.
 set clock_tree_options {-sink_clustering_size 20 -sink_clustering_max_diameter 40}
+
+# SRAM clocks
+# The SRAMs' clock pins stand at the macros' north ends. With the common
+# weight of 0.2 ps/um the tree stage fed three SRAM clock buffers from one
+# leaf net with 175 um of wire, and 48 um of wire after two of the buffers
+# took the key table's and the even write buffer's clock pins to 51.7 ps at
+# SS. A weight of 0.6 ps/um takes tree nets nearer to each SRAM. The corner
+# between the even write buffer and the key table holds few clk registers,
+# so that SRAM's buffer still stood 49 um from its pin (51.9 ps); each
+# buffer now stands 85% of the way from its net to the pin.
+set sram_wire_weight 0.6
+set sram_buffer_share 0.85
+
+# cfg_clk tree aim
+# The clk tree spreads over about 56 ps at SS, and aimed at its mean the
+# cfg_clk tree left 30.3 ps of skew on one crossing path. It aims at the
+# middle of the crossing clk registers instead.
+set cfg_clk_aim crossing

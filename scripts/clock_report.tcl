@@ -103,9 +103,16 @@ set worst_pair ""
 set pairs 0
 set apart [dict create gate 0 macro 0]
 set macro_worst 0.0
+set port_paths 0
 foreach {from to} {cfg_clk clk clk cfg_clk} {
   foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
       -group_path_count 1000000 -endpoint_path_count 1 -scenes $corner] {
+    # A path from or to a port pairs it with its budget's reference register,
+    # which the port skew below measures
+    if {[get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port]} {
+      incr port_paths
+      continue
+    }
     set launch [clock_pin_of [get_property $path startpoint]]
     set capture [get_property $path endpoint_clock_pin]
     if {$launch eq "" || $capture eq ""} continue
@@ -137,7 +144,7 @@ foreach {from to} {cfg_clk clk clk cfg_clk} {
 if {!$pairs} {
   fail "no path crosses between clk and cfg_clk registers"
 } else {
-  figure crossing_skew_ps [expr {abs($worst)}] [format "Crossing registers: %d paths, largest skew %.1f ps (%s)" $pairs $worst $worst_pair]
+  figure crossing_skew_ps [expr {abs($worst)}] [format "Crossing registers: %d paths, largest skew %.1f ps (%s); %d port paths left out" $pairs $worst $worst_pair $port_paths]
   figure crossing_macro_skew_ps [expr {abs($macro_worst)}] [format "Crossings into SRAMs: %d paths, largest skew %.1f ps; gating checks: %d" \
     [dict get $apart macro] $macro_worst [dict get $apart gate]]
   if {abs($worst) > $crossing_skew_limit} {

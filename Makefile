@@ -129,6 +129,7 @@ help:
 	@echo "  make tu-unit-tests    the unit testbenches in the derivative's copy, the core's at two units"
 	@echo "  make tu-power-sources regenerate signoff/power_sources_two_units.toml from the derivative's grid"
 	@echo "  make tu-pin-table     regenerate pins/ruhr_ime_two_units_pin_table.csv"
+	@echo "  make tu-pin-table-check  committed pin table of the derivative against its final layout"
 	@echo "  make handoff-two-units  the derivative's hand-off views, each read back"
 	@echo "  make picture-two-units  the derivative's picture (doc/images/layout_two_units.png)"
 
@@ -326,14 +327,18 @@ signoff: layout eco-layout leakage-layout edge-layout grade-layout tu-layout
 # The releases' layouts are built first. Their sign-off runs and own checks
 # then go SIGNOFF_JOBS at a time, each with its own folders, the derivative's
 # first since it is the largest.
+# SIGNOFF_RUN_THREADS is each run's thread count, and SIGNOFF_RELEASE=--release
+# holds every run to the release bars.
 SIGNOFF_JOBS ?= 2
+SIGNOFF_RUN_THREADS ?= 8
+SIGNOFF_RELEASE ?=
 SIGNOFF_RELEASES := signoff-release-1.5 signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4
 .PHONY: $(SIGNOFF_RELEASES)
 
 signoff-release-1.0:
 	@status=0; \
 	echo "Sign-off of release 1.0"; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_RELEASE) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks DFT_BUILD=build/dft/flow || status=1; \
 	exit $$status
 

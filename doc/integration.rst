@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Ruhr-IME is delivered as one flat hard macro, ``ruhr_ime``, for the ASAP7 kit. The macro is 191.322 x 143.370 um with its long edge south, holds five SRAM macros, and is built with one round unit per direction, which the FEATURES register reports, in a 900 MHz and a 1 GHz grade. It accepts a line every 32 cycles or better in the 2:1 read/write mix and returns an uncontended read within 45 cycles of its last media beat. This page gives what you need to place, supply, clock, reset and connect it. The behaviour at the ports is in the Ruhr-IME interface specification, and the Ruhr-IME implementation plan explains how the slice is built.
+Ruhr-IME is delivered as one flat hard macro, ``ruhr_ime``, for the ASAP7 kit, in three variants. The one-unit macro is 191.322 x 143.370 um with its long edge south, holds five SRAM macros, and is built with one round unit per direction, which the FEATURES register reports, in a 900 MHz and a 1 GHz grade. It accepts a line every 32 cycles or better in the 2:1 read/write mix and returns an uncontended read within 45 cycles of its last media beat. The two-unit derivative is 201.096 x 150.930 um, runs at 900 MHz with two round units per direction, and accepts a line every 16 cycles or better with reads back within 25 cycles. This page gives what you need to place, supply, clock, reset and connect it. The behaviour at the ports is in the Ruhr-IME interface specification, and the Ruhr-IME implementation plan explains how the slice is built.
 
-Speed grades
-------------
+Variants
+--------
 
-The slice comes in two grades that share the outline, the pins, the pin order, the LEF and the pin table, so either drops into the same site of the chip with the same wiring to the line switch. Choose the grade by the clock of the controller's speed bin.
+The slice comes in two speed grades of the one-unit design and a two-unit derivative. The two grades share the outline, the pins, the pin order, the LEF and the pin table, so either drops into the same site of the chip with the same wiring to the line switch. Choose a grade by the clock of the controller's speed bin, and the derivative where a slice must sustain one line every 16 cycles or return reads within 25 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +26,15 @@ The slice comes in two grades that share the outline, the pins, the pin order, t
      - 1000 ps, 2000 ps
      - func SDC at 1000 ps
      - ``signoff/ruhr_ime_1ghz.toml``
+   * - Two units, 900 MHz
+     - 1.5 (``make handoff-two-units``, ``build/two_units/handoff``)
+     - 1111 ps, 2222 ps
+     - func SDC at 1111 ps, its own LEF and pin table
+     - ``signoff/ruhr_ime_two_units.toml``
 
 Both grades have release 1.3's function and VERSION (0x0001_0003), so software cannot tell them apart. Tell them apart by the views: the 1 GHz grade's func SDC creates ``clk`` with a period of 1000 and its Liberty views are timed at 1000 ps, and its GDS, netlist and SPEF differ from release 1.3's because it is laid out anew. Never mix the views of the two grades. The shift SDC is the same for both. Run the 1 GHz grade only with a clock of 1000 ps or longer, and the 900 MHz grade only with 1111 ps or longer.
+
+The two-unit derivative has the same ports in the same order on each edge, the same port budgets, the same AXI4-Lite register map and VERSION (0x0001_0003), and FEATURES reads 2 (round units per direction). It differs from release 1.3 in two ways. It is larger, 201.096 x 150.930 um (30,351.4 um2 against 27,429.8 um2), so its pins stand at a wider pitch: the 1,179 south pins are spread over its 196.776 um core, one every 0.1669 um, so byte lane 31 ends at x = 178.4 um instead of 169.7 um and the east pins lie further east, and the north pins spread over 130.3 um between its macro columns. The line switch therefore needs a slice of its own for it, built from ``pins/ruhr_ime_two_units_pin_table.csv``, and the chip floorplan needs a site of its size. Its AXI4-Lite readys also fall in two hold branches of the port where release 1.3's keep their value (design review row 69): after power-up, before ``cfg_rst_n`` has acted once, release 1.3's ``axil_arready``, ``axil_awready`` and ``axil_wready`` can be high at the edge at which that reset acts, and the derivative's cannot. Hold the AXI4-Lite valids low until the readys rise after the first reset, which is what an AXI4-Lite master in reset does anyway. In cycles the derivative reads 14.14 cycles per line in the 2:1 mix and 24 cycles of uncontended read latency, 15.7 ns and 26.7 ns at 900 MHz (run d17).
 
 At 1 GHz the port budgets stay in nanoseconds as at 900 MHz (Clocks and port budgets). Your side keeps the same time at the pins: 500 ps after the edge on each host input and 500 ps before the next edge on each host output, and 420 ps on the media side, which is now half and 42% of the cycle. The 111 ps that the shorter cycle takes come out of the slice's own share, which the grade's layout meets. The AXI4-Lite port keeps its 1000 ps of a 2000 ps ``cfg_clk`` cycle. In cycles the grades are the same: 26.62 cycles per line in the 2:1 mix and 44 cycles of uncontended read latency, which at 1 GHz is 26.62 ns per line (2.40 GB/s of 64-byte lines per slice) and 44 ns.
 
@@ -77,7 +84,7 @@ The SRAMs have typical-only Liberty, which every corner uses under a 10% derate.
 Placement and bumps
 -------------------
 
-Abut the south edge to the line switch. Place the macro so that a point of the chip's bump lattice lies 20 um in from its south-west corner in both directions. The lattice has a pitch of 40 um and 16 um pads on M9, with VDD and VSS alternating as a checkerboard and VDD at that first point. Only pads that lie wholly on the macro feed it. These are the 15 below, given by the centre of each pad from the macro's south-west corner.
+Abut the south edge to the line switch. Place the macro so that a point of the chip's bump lattice lies 20 um in from its south-west corner in both directions. The lattice has a pitch of 40 um and 16 um pads on M9, with VDD and VSS alternating as a checkerboard and VDD at that first point. Only pads that lie wholly on the macro feed it. For the one-unit macro these are the 15 below, given by the centre of each pad from the macro's south-west corner. The two-unit derivative, 150.930 um tall, takes a fourth row at y = 140 um (VSS, VDD, VSS, VDD, VSS from x = 20 to 180 um), 20 pads in all, which ``signoff/power_sources_two_units.toml`` lists as feed points.
 
 .. list-table::
    :header-rows: 1
@@ -307,5 +314,7 @@ Pin order
 ---------
 
 The south edge holds 1,179 pins on M5 and M7 in turn, one every 0.159 um across the 187.002 um of the core. They run by byte lane from lane 0 at the west end to lane 31, each lane holding the ``host_wdata_data``, ``host_wdata_strb``, ``host_rdata_data``, ``media_wdata_data`` and ``media_rdata_data`` bits of its byte (33 pins), followed at the east end by the 123 request, tag, last, error and handshake pins. The north edge holds the AXI4-Lite port, the clocks, the resets and the scan pins (143 pins) between the macro columns.
+
+The two-unit derivative keeps both orders and layers on its longer edges: one pin every 0.1669 um across its 196.776 um core on the south edge, and the north pins between its macro columns, 130.3 um apart. ``pins/ruhr_ime_two_units_pin_table.csv`` gives its positions, and ``make tu-pin-table-check`` compares the table with its layout.
 
 The line switch is bit-sliced, so its pin order must match ``pins/south_pin_order.txt`` bit for bit. ``pins/ruhr_ime_pin_table.csv`` gives every pin's edge, position, direction, layer, centre and size, and ``make pin-table-check`` fails when the table differs from the pins of the layout. The switch owner has not yet accepted the south pin order, so it is still open.

@@ -7,7 +7,7 @@ Release 1.4
 Release 1.4 of Ruhr-IME is a second speed grade, ``ruhr_ime_1ghz``: release 1.3's function laid out anew for a 1000 ps ``clk`` and a 2000 ps ``cfg_clk`` in release 1.0's outline, pins and pin order. It is commit 3fdc952. From a clean checkout of it, ``make signoff`` (r27) and ``signoff run --release`` on each configuration (r28 to r32) gave SIGNOFF PASS on the grade and on releases 1.0 to 1.3 with the same figures, and every own check passed. VERSION reads 0x0001_0003, as in release 1.3, and the RTL is release 1.3's; no RTL change was needed. Release 1.3 stays the 900 MHz release, and releases 1.0 to 1.3 build as they were signed off.
 
 * The slice runs at 1 GHz with the same cycles: 26.62 cycles per line in the 2:1 mix and 44 cycles of read latency, 26.62 ns and 44 ns. The port budgets stay in nanoseconds, so the line switch and the media scheduler keep the same time at the pins, and the slice's own share of each cycle is 111 ps shorter.
-* The LEF and the pin table equal release 1.0's, so the chip's floorplan and the line switch's wiring need no change. The GDS, netlist, SPEF, Liberty and func SDC are the grade's own (``make handoff-grade``), with the func SDC at 1000 ps. The integration notes (Speed grades) tell you how to choose a grade and keep their views apart.
+* The LEF and the pin table equal release 1.0's, so the chip's floorplan and the line switch's wiring need no change. The GDS, netlist, SPEF, Liberty and func SDC are the grade's own (``make handoff-grade``), with the func SDC at 1000 ps. The integration notes (Variants) tell you how to choose a grade and keep their views apart.
 * The func SDC serves both grades and takes the period from ``CLK_PERIOD_PS``; the 900 MHz views read exactly what they read before.
 * The grade ends with release 1.2's threshold swap, which took its SLVT share from 3.74% to 0.57%. Its leakage at SS is 0.847 mW, against release 1.3's 0.841 mW, and its power 38.7 mW against 35.3 mW.
 

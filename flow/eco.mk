@@ -172,7 +172,7 @@ ECO_SIGNOFF_CONFIG := signoff/ruhr_ime_eco.toml
 ECO_SIGNOFF_OUT := build/signoff/ruhr_ime_eco
 signoff-eco: eco-layout eco-frozen-check
 	@status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --out $(ECO_SIGNOFF_OUT) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_RELEASE) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
 

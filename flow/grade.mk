@@ -270,7 +270,7 @@ GRADE_SIGNOFF_CONFIG := signoff/ruhr_ime_1ghz.toml
 GRADE_SIGNOFF_OUT := build/signoff/ruhr_ime_1ghz
 signoff-grade: grade-layout grade-timing
 	@status=0; \
-	signoff run $(GRADE_SIGNOFF_CONFIG) -j 8 --out $(GRADE_SIGNOFF_OUT) || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_RELEASE) --out $(GRADE_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks-grade || status=1; \
 	exit $$status
 

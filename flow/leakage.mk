@@ -229,7 +229,7 @@ LEAK_SIGNOFF_CONFIG := signoff/ruhr_ime_leakage.toml
 LEAK_SIGNOFF_OUT := build/signoff/ruhr_ime_leakage
 signoff-leakage: leakage-layout
 	@status=0; \
-	signoff run $(LEAK_SIGNOFF_CONFIG) -j 8 --out $(LEAK_SIGNOFF_OUT) || status=1; \
+	signoff run $(LEAK_SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_RELEASE) --out $(LEAK_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks-leakage || status=1; \
 	exit $$status
 

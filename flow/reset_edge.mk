@@ -239,7 +239,7 @@ EDGE_SIGNOFF_CONFIG := signoff/ruhr_ime_reset_edge.toml
 EDGE_SIGNOFF_OUT := build/signoff/ruhr_ime_reset_edge
 signoff-edge: edge-layout edge-frozen-check
 	@status=0; \
-	signoff run $(EDGE_SIGNOFF_CONFIG) -j 8 --out $(EDGE_SIGNOFF_OUT) || status=1; \
+	signoff run $(EDGE_SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_RELEASE) --out $(EDGE_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks-edge || status=1; \
 	exit $$status
 

@@ -355,7 +355,7 @@ TU_SIGNOFF_CONFIG := signoff/ruhr_ime_two_units.toml
 TU_SIGNOFF_OUT := build/signoff/ruhr_ime_two_units
 signoff-two-units: tu-layout tu-timing
 	@status=0; \
-	signoff run $(TU_SIGNOFF_CONFIG) -j 8 --out $(TU_SIGNOFF_OUT) || status=1; \
+	signoff run $(TU_SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_RELEASE) --out $(TU_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks-two-units || status=1; \
 	$(MAKE) --no-print-directory tu-reset-edge || status=1; \
 	$(MAKE) --no-print-directory tu-unit-tests || status=1; \

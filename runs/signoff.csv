@@ -89,3 +89,22 @@ ruhr_ime_reset_edge,setup_slack_ns,0.009458
 ruhr_ime_reset_edge,synth_cells,46319
 ruhr_ime_reset_edge,timed_endpoints,51799
 ruhr_ime_reset_edge,wire_length_um,554623
+ruhr_ime_two_units,bench_cycles_per_line,14.14
+ruhr_ime_two_units,bench_read_latency_cycles,24
+ruhr_ime_two_units,bench_round_units,2
+ruhr_ime_two_units,cell_area_um2,10749.5
+ruhr_ime_two_units,core_area_um2,28849.3
+ruhr_ime_two_units,cycles_per_line,14.14
+ruhr_ime_two_units,die_area_um2,30351.4
+ruhr_ime_two_units,excepted_endpoints,8
+ruhr_ime_two_units,exceptions,6
+ruhr_ime_two_units,hold_slack_ns,0.009401
+ruhr_ime_two_units,max_delays_ns,11.111
+ruhr_ime_two_units,period_ns,1.111
+ruhr_ime_two_units,power_mw,41.1485
+ruhr_ime_two_units,read_latency_cycles,24
+ruhr_ime_two_units,round_units,2
+ruhr_ime_two_units,setup_slack_ns,0.010443
+ruhr_ime_two_units,synth_cells,56269
+ruhr_ime_two_units,timed_endpoints,57379
+ruhr_ime_two_units,wire_length_um,646188

@@ -372,37 +372,37 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - high
      - The regions are 36 um wide, which leaves 7.4 um of rows beyond each halo; the region script stops if less than 7 um remains (``unit_region_clearance``).
      - the placement log's Unit region lines, the picture and the global-route congestion, sign-off at the tracker's and key table's pins
-     - open: run d2
+     - passed in d17: 36 um regions with 7.4 um of rows beside each halo, no global-route overflow; other SRAM inputs +12.6 ps and key table inputs +16.2 ps at SS
    * - 55
      - Two-unit review. The clock slew targets had no basis: both earlier trees missed the tree builder's own aim, and nothing failed above the plan's figure. 48 ps at SS and 40 ps at TT also disagreed.
      - high
      - The bound is 48 ps at SS at every register and SRAM clock pin in the own clock measurement, which now fails above it at every corner and mode; the leaves are bounded to 20 sinks within 40 um (release 1.0 averaged 13.9, the grade 18.2). The TT figure follows from SS.
      - the own clock measurement (``make tu-clock-report``, ``CLOCK_SINK_SLEW_LIMIT_PS``), sign-off's clock slew at TT
-     - open: run d2
+     - passed in a3: 39.3 ps at SS at the slowest SRAM clock pin, 30.7 ps at TT in sign-off d17. a2 read 51.7 ps there and failed the check; the SRAM clock buffers now stand near their pins (run record)
    * - 56
      - Two-unit review. The key table's read data enters both decrypt units unregistered in a read's first load cycle, not through staging registers, and the east unit is 22 to 140 um away. Registering it would use the one spare latency cycle.
      - medium
      - The decrypt units lie beside the key table and the encrypt units below; the budget table holds the path as an SRAM output class.
      - the flow's worst path out of the key table into each decrypt unit (run record), sign-off ``setup/func/SS``
-     - open: run d2
+     - passed: the flow's worst path from the key table into decrypt_0 +326.3 ps and into decrypt_1 +358.3 ps at SS (``make tu-sram-paths``)
    * - 57
      - Two-unit review. The lane-path report stopped placement when a unit had no input from one half, which a unit that serves one half may lack, and it did not give each unit's loop.
      - medium
      - A unit in one half reports no path from the other without stopping; each unit's own loop is reported too.
      - the placement log's Lane path and Loop lines
-     - open: run d2
+     - passed: the placement log gives both halves and the loop of each unit (loops +45.0 to +79.7 ps at placement in a3)
    * - 58
      - Two-unit review. The derivative's power sources file was a copy of release 1.0's 15 pads, while the plan counts 20.
      - medium
      - The file is written from the derivative's grid by ``make tu-power-sources``, and CI and the own checks compare it with the grid.
      - ``make tu-power-sources-check``; sign-off IR
-     - open: run d2
+     - passed: 20 pads, 60 feed points for each rail; the check failed with release 1.0's file in place
    * - 59
      - Two-unit review. The budget table left out the lowest non-loop classes at one unit (other ``clk`` groups, +39.1 ps), synthesis's worst estimate (``line_complete``, one INVx1 on 32 loads) and the shared registers that now feed two units.
      - medium
      - The table holds all three.
      - ``scripts/path_classes.py`` on the derivative's sign-off timing table; the lane-path report
-     - open: run d2
+     - passed in d17: no class under +10.4 ps; other clk registers +11.3 ps, input ports +14.2 ps
    * - 60
      - Two-unit review. The plan cited a run record for 14.14 cycles per line and 24 cycles of latency that did not exist, under a run name already taken.
      - medium
@@ -414,7 +414,7 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - medium
      - The lead stays: at 900 MHz the key table's inputs met with it in releases 1.0 to 1.3, and its outputs now feed the decrypt units. The crossing skew is held to 30 ps by the clock measurement at every corner.
      - the tree stage's SRAM lead lines, the own clock measurement's crossing skew, sign-off at the key table's pins
-     - open: run d2
+     - passed: the key table's clock led by 56.3 ps at the tree stage, its inputs +16.2 ps in d17; the crossing skew read 30.3 ps in a2, which failed, and 23.1 ps in a3 with the cfg_clk tree aimed at the crossing registers
    * - 62
      - Two-unit review. Each lane at the new edge's pitch means a line-switch slice of its own for the derivative, and nothing records the switch owner's acceptance.
      - medium
@@ -432,37 +432,37 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - low
      - The plan gives about 10 ps and names both ports.
      - ``scripts/path_classes.py``, input-port classes
-     - open: run d2
+     - passed in d17: ``host_rdata_ready`` +13.5 ps at SS
    * - 65
      - Two-unit review. One ``round_loop`` group hides the four units' own loop figures.
      - low
      - The lane-path report gives each unit's loop at placement; the run record gives them after routing.
      - the placement log's Loop lines; the run record
-     - open: run d2
+     - passed in d17: loops +10.4 (decrypt_0), +10.9 (decrypt_1), +11.1 (encrypt_1) and +14.5 ps (encrypt_0) at SS
    * - 66
      - Two-unit review. The scan figures ignored the ``cfg_clk`` chain: the other 15 chains hold about 869 flops.
      - low
      - The plan gives the split.
      - the scan chain report and the scan shift simulation
-     - open: run d2
+     - passed: 15 chains of 869 or 870 flops and one of 491, all shifted in the scan check
    * - 67
      - Two-unit review. With the outline fixed, the floorplan check's one-point window on utilization caps the cells' growth at about 9,145 um2, before the die ceiling.
      - low
      - The plan says so.
      - the floorplan check's utilization line
-     - open: run d2
+     - observed: 53.0% at the floorplan with 8,856.0 um2 of cells after the ready patch
    * - 68
      - Two-unit review. The power estimate scaled the SRAMs' per-edge clock energy with throughput.
      - low
      - The plan scales only the access part: 46 to 56 mW.
      - sign-off ``power_mw``; ``make tu-power``
-     - open: run d2
+     - observed in d17: 41.15 mW, under the range, since the macros' 24.63 mW barely grew
    * - 69
      - Two-unit sign-off d5. In gate simulation of the final netlist from a random power-up state (seed 1), ``axil_arready`` was high at the edge at which ``cfg_rst_n``, low from time zero, acts, in 11 of 12 tests; the other seeds passed. The read block held arready while a response waited, and the write block held awready and wready while both words were held. After any reset those readys are already low in those states, but a power-up state can have them high with ``axil_rvalid`` high and ``axil_rready`` low, and nothing lowers them until the reset acts. The registers ahead of the synchronizer's last stage cannot know of the reset, so the hold branches must lower the readys themselves. Releases 1.3 and 1.4 have the same branches; their gate simulations passed with the same seeds, whose power-up states did not reach them.
      - high
      - The derivative's second RTL patch lowers the readys in both hold branches (``eco/two_units_ready_rtl.patch``), which is the same in every state that a reset reaches; VERSION stays 0x0001_0003. Releases 1.3 and 1.4 stay as signed off, and the integration notes say that their AXI4-Lite readys may be high at the acting edge after power-up, before any reset has acted.
      - sign-off ``gatesim`` on the derivative's final netlist (seeds 1 to 3 and all ones), the locked testbench, the reset-edge check and the unit testbenches on the patched RTL
-     - open: run d10
+     - passed in d17: gate simulation 24 of 24; the reset-edge check 480 of 480 and the unit testbenches on the patched RTL (d10)
 
 The cases that held in release 1.1: with no event the clear landed at A+3 and ``axil_bvalid`` rose at A+4 with OKAY, in every directed run and in about 25,000 random clears. An event from three edges before to three after the clear, at both phases of ``clk`` against ``cfg_clk`` and from saturation, left the counter at 1 exactly when it came at or after the clear's edge. ``rst_n`` acting up to the clear's edge gave SLVERR and no clear, and acting after it gave OKAY; the counters were 0 afterwards in every case. ``cfg_rst_n`` left a clear either done at A+3 or undone, never late or twice. The request stays high for exactly two ``clk`` edges, so it cannot outlast a reset. A clear behind LOAD_KEYS waited for the command's response, and one after a LOAD_KEYS that ``cfg_rst_n`` abandoned worked. Clears of one counter land 10 ``clk`` cycles apart at the port's rate, and clears of two counters both apply. Every partial strobe was answered SLVERR and changed nothing.
 

@@ -581,7 +581,7 @@ The derivative's RTL is release 1.3's with two patches on top, so the locked RTL
 Size and outline
 ~~~~~~~~~~~~~~~~
 
-Synthesis of the patched RTL for 1111 ps gives 56,447 cells, 13,629 of them sequential, with 8,842.3 um2 of cells and the same 6,433.9 um2 of macros (run record Release 1.5 two-unit derivative). Trial synthesis at ROUND_UNITS = 2 gave 8,607 um2 with the RTL of commit 9ab917d (run record Trial size); the difference is release 1.1's and 1.3's patches and the registers kept for equivalence. By the formula of Floorplan, k solves (4k - 2m)(3k - 2m) = (8,842.3 + 6,433.9) / 0.53 = 28,823.0 um2 with m = 2.16 um, so k = 50.270 um and the core is 196.76 x 146.49 um. Snapped to 3,644 sites and 543 rows, the core is 196.776 x 146.610 um and the die 201.096 x 150.930 um, 30,351.4 um2, 2.1% inside the specification's ceiling of 31,000 um2, at a starting utilization of 52.95%. The outline is fixed in the derivative's settings before placement, and the floorplan builds it whatever a later netlist's area. The floorplan check holds the starting utilization to 53% within one point, so with the outline fixed the synthesized cells may grow to about 9,145 um2 (3.4%) before that check fails, earlier than the 9,180 um2 at which a recomputed outline would pass the die ceiling. The trial placed 61,046 cells at two units from 55,828 synthesized; about 62,000 placed cells and 65,000 after the tree and hold repair are expected, inside the specification's ceiling of 100,000.
+Synthesis of the patched RTL for 1111 ps gives 56,447 cells, 13,629 of them sequential, with 8,842.3 um2 of cells and the same 6,433.9 um2 of macros (run record Release 1.5 two-unit derivative). Trial synthesis at ROUND_UNITS = 2 gave 8,607 um2 with the RTL of commit 9ab917d (run record Trial size); the difference is release 1.1's and 1.3's patches and the registers kept for equivalence. By the formula of Floorplan, k solves (4k - 2m)(3k - 2m) = (8,842.3 + 6,433.9) / 0.53 = 28,823.0 um2 with m = 2.16 um, so k = 50.270 um and the core is 196.76 x 146.49 um. Snapped to 3,644 sites and 543 rows, the core is 196.776 x 146.610 um and the die 201.096 x 150.930 um, 30,351.4 um2, 2.1% inside the specification's ceiling of 31,000 um2, at a starting utilization of 52.95%. The outline is fixed in the derivative's settings before placement, and the floorplan builds it whatever a later netlist's area. With the AXI4-Lite ready patch the synthesized cells are 8,856.0 um2, which the fixed outline holds at 53.0%. The floorplan check holds the starting utilization to 53% within one point, so with the outline fixed the synthesized cells may grow to about 9,145 um2 (3.4%) before that check fails, earlier than the 9,180 um2 at which a recomputed outline would pass the die ceiling. The trial placed 61,046 cells at two units from 55,828 synthesized; about 62,000 placed cells and 65,000 after the tree and hold repair are expected, inside the specification's ceiling of 100,000.
 
 Macros
 ~~~~~~
@@ -618,6 +618,10 @@ Clock tree
 ~~~~~~~~~~
 
 The tree keeps release 1.0's buffers, skew bound of 25 ps, layers and SRAM leads (70 ps ahead of the registers' mean at SS). The key table keeps the common lead too: at 900 MHz its inputs met with it in releases 1.0 to 1.3 (the lowest, +10.1 ps at ``addr_in[0]`` after release 1.2's swap), and the early clock serves its outputs, which now drive both decrypt units' first load unregistered. The 1 GHz grade's lead of 0 was for a shorter cycle. The tree stage's lines give each SRAM's lead, and sign-off's paths at the key table's pins show what routing made of it. The 1 GHz grade's tree came out with 640 leaf buffers and fan-outs up to 44, and its clock-pin slew read 51.8 ps at TT in sign-off and 59.7 ps at SS at the sinks in the own measurement (run record Release 1.4 1 GHz grade); release 1.0's, with 838 leaf buffers and fan-outs up to 32, read 29.3 ps and 51.6 ps. Both trees met sign-off's 60 ps at TT, but the aim that the tree builder set itself (33.1 ps) was missed in both. The derivative has about 1,400 more registers. Its tree must keep every register and SRAM clock pin at or under 48 ps at SS in the own measurement, and the measurement fails above that at every corner and mode. SS is the slowest corner, so this bounds TT too; by the grade's ratio of the own figures (51.8 to 59.7) it is about 42 ps at TT in the own measurement, and sign-off's TT figure, which reads registers alone, has come out 10 to 16 ps under the own TT figure. The lever is the leaf size: release 1.0's leaves held 13.9 sinks on average and up to 32, the grade's 18.2 and up to 44. The derivative's settings bound the leaf clusters to 20 sinks within 40 um, which needs at least 680 leaf buffers for about 13,600 sinks, and about 800 are expected. More leaves mean about 10% more clock buffers than release 1.0's tree and little change in skew, so no more hold buffers are planned for. The tree's other budgets are release 1.0's: port registers within 5% of the period, 55 ps, of their clock's mean arrival, and crossing registers within 30 ps of each other.
+
+The first layouts showed two more needs (run record Release 1.5 two-unit derivative). The SRAMs' clock pins stand at the macros' north ends, where the corner between the even write buffer and the key table holds few ``clk`` registers, so an SRAM clock buffer halfway along its wire still drove up to 49 um of it and the pin read 51.9 ps. The derivative's tree stage therefore weighs wire at 0.6 ps/um when it picks the tree net for each SRAM, and stands each SRAM buffer 85% of the way from that net to the pin. The ``clk`` tree spreads over about 50 ps at SS, and aimed at its mean the ``cfg_clk`` tree left 30.3 ps on one crossing path, so the derivative aims the ``cfg_clk`` tree at the middle of the crossing ``clk`` registers' latencies instead. Neither setting reaches the one-unit builds.
+
+The routing stage takes the port budgets' reference register when it reads the SDC, on estimated wires. On the routed layout the SDC read after OpenROAD's parasitics takes another register, as sign-off does, and an input path into a register that the tree clocks after it can lose hold that the routing stage saw. The derivative's flow therefore repairs the routed layout once more with the SDC read after those parasitics (``flow/hold_eco.tcl``), before the threshold swap.
 
 Budgets at 1111 ps
 ~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,55 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of Ruhr-IME is the two-unit derivative, ``ruhr_ime_two_units``: release 1.3's function with two encrypt and two decrypt round units, laid out anew at 900 MHz in an outline of 201.096 x 150.930 um derived from its own synthesis at 53% starting utilization. It is commit 236e1f7. Sign-off run d17 gave SIGNOFF PASS with the figures recorded, and every own check passed on its layout. Releases 1.0 to 1.4 build as they were signed off, with their final DEFs byte for byte (runs b3 and b4).
+
+* The slice sustains one line every 14.14 cycles in the 2:1 mix (15.7 ns, 4.07 GB/s of 64-byte lines) and returns an uncontended read in 24 cycles (26.7 ns), against the specification's unscaled 16 and 25 cycles. FEATURES reads 2; VERSION stays 0x0001_0003.
+* Its RTL is release 1.3's with two patches in ``eco/``: the unit count, and the AXI4-Lite readys lowered in two hold branches of the port. After any reset the second changes nothing; from a power-up state it keeps the readys low at the edge at which ``cfg_rst_n`` first acts, which release 1.3 does not ensure (design review row 69).
+* Ports and their order on each edge are release 1.3's, at the pitch of the longer edges, so the line switch needs a slice of its own built from ``pins/ruhr_ime_two_units_pin_table.csv``. The hand-off views are its own (``make handoff-two-units``). The integration notes (Variants) tell you how to choose a variant.
+* The layout adds a scripted hold repair on the routed database, with the SDC read after OpenROAD's parasitics, and ends with release 1.2's threshold swap, which took its SLVT share from 3.60% to 0.69%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.5 (d17)
+   * - Setup at SS, 900 MHz
+     - 0 ps
+     - +10.4 ps (each unit's loop +10.4 to +14.5 ps)
+   * - Hold at FF, both modes
+     - 0 ps
+     - +9.4 ps
+   * - Throughput, read latency
+     - 16 and 25 cycles
+     - 14.14 and 24 cycles
+   * - Round units per direction
+     - 2
+     - 2
+   * - Die area
+     - 31,000 um2
+     - 30,351.4 um2
+   * - SLVT share
+     - 25%
+     - 0.69%
+   * - Static IR drop
+     - 3% per rail
+     - 1.20% VDD, 1.32% VSS
+   * - Leakage at the workload, SS
+     - none
+     - 0.8766 mW (release 1.3: 0.8406 mW)
+   * - Power at the workload, SS
+     - none
+     - 41.15 mW (release 1.3: 35.28 mW)
+   * - Clock-pin slew at TT
+     - 60 ps
+     - 30.7 ps
+
+Known gaps and open items of release 1.3 stand, and the switch owner's acceptance of the derivative's pin positions is open too. One mutant survives at two units that no test can catch (verification page, Known gaps).
+
 Release 1.4
 -----------
 

@@ -139,6 +139,15 @@ The 1 GHz grade has release 1.3's RTL and testbench, so it adds no test. Sign-of
 
 On the grade's layout the scan shift check traced and shifted all 16 chains (42 passed), the four-state check passed on the RTL, the synthesized netlist and the layout's netlist (3 passed), and the equivalence check proved the final netlist equal to release 1.3's patched RTL (``make equivalence-grade``, exit 0). The floorplan check runs on both the placed and the final layout, and the pin-table check against the committed table, which is release 1.0's.
 
+Release 1.5
+-----------
+
+The two-unit derivative runs the locked testbench through its own configuration (``design_two_units.json``), on its patched copy in ``build/two_units/src`` at 1.111 and 2.222 ns. The testbench reads FEATURES and holds the slice to the bounds of the unit count that it reports, 16 cycles per line and 25 cycles of latency at two units. There the twelve runs pass, with 14.14 cycles per line and 24 cycles, cover 99.47% of the lines and 99.06% of the branches, and the mutant check catches 29 of 30 and 20 of 20 (runs d10 and d17). The gate simulation of the synthesized and final netlists passed all 24 items in d17, from seeds 1 to 3 and an all-ones start. In d5, before the AXI4-Lite ready patch, seed 1 failed 11 of the 12 tests on the final netlist with ``axil_arready`` high at the acting edge of ``cfg_rst_n`` (design review row 69).
+
+The reset-edge check passed 480 of 480 cases at two units (``make tu-reset-edge``), and the unit testbenches passed in the derivative's copy (``make tu-unit-tests``): the core at two units in the simulator and in Verilator, at 13.91 cycles per line against 16, the round unit, the key table and the status unit.
+
+On the derivative's final layout the scan shift check traced and shifted all 16 chains (42 passed), the four-state check passed on the RTL and both netlists (3 passed), the clock measurement held the register and SRAM clock pins to the plan's 48 ps at every corner and mode (39.3 ps at SS), and the equivalence check proved the final netlist equal to the derivative's RTL (``make equivalence-two-units``, exit 0). The floorplan check runs on both the placed and the final layout and compares each edge's pin order with release 1.0's files, and the pin-table and feed-point checks compare the committed files with the layout.
+
 Where each check runs
 ---------------------
 
@@ -160,8 +169,17 @@ CI has 20 minutes, so it runs the function checks of the current release and the
      - no, since release 1.4 (``make edge-function`` by hand)
      - yes, in release 1.3's sign-off run
    * - The 1 GHz grade's testbench, coverage and mutants (release 1.3's copy at 1.0 ns)
-     - yes (``make grade-function``)
+     - no, since release 1.5 (``make grade-function`` by hand)
      - yes, in the grade's sign-off run
+   * - The derivative's testbench, coverage and mutants (its copy at two units)
+     - yes (``make tu-function``)
+     - yes, in the derivative's sign-off run
+   * - The derivative's flow through placement, early sign-off, floorplan check, feed points and pin table
+     - yes (``make tu-place``, ``make tu-early``, ``make tu-check-floorplan``, ``make tu-power-sources-check``)
+     - the whole layout, in the derivative's sign-off run and own checks
+   * - The derivative's reset-edge check and unit testbenches
+     - no
+     - yes (``make tu-reset-edge``, ``make tu-unit-tests``)
    * - The 1 GHz grade's flow through placement, early sign-off and pin table
      - yes (``make grade-place``, ``make grade-early``)
      - the whole layout, in the grade's sign-off run and own checks
@@ -187,6 +205,8 @@ CI has 20 minutes, so it runs the function checks of the current release and the
 Known gaps
 ----------
 
+* At two round units one mutant of sign-off's draw survives, mutant 13: bit 2 of encrypt unit 0's round tag register inverted, which is release 1.0's mutant 11 in unit 0 and cancels the same way. A copy with that bit inverted passed the twelve tests in the simulator (seeds 1 to 3) and in Verilator, and a model check of the encrypt unit alone, run outside the repository, proved its tag equal whenever ``done_valid`` is high. Sign-off's prover stopped undecided.
+* Releases 1.3 and 1.4 keep the AXI4-Lite hold branches that design review row 69 mends in the derivative. Their gate simulations passed from the same seeds, but a power-up state like the one of run d5 would leave a ready high at the acting edge of the first ``cfg_rst_n``.
 * Two mutants of sign-off's draw survive, and no test can catch either at one round unit. Mutant 11 inverts bit 2 of the encrypt unit's round tag register; the tag passes that register ten times, once per round, so the inversion cancels. Mutant 21 forces bit 1 of the read return's load mask in its last-load compare; with one decrypt unit block 1 always loads before block 3, so the compare never sees the difference. Sign-off's prover decides neither in time.
 * At ROUND_UNITS = 3 the core testbench measures 11.84 cycles per line in steady state against the scaled bound of 10.67, because the front end and the write buffer then set the rate. ``ROUND_UNITS=3 bash tests/unit/run_core.sh`` fails on it and runs outside CI. The slice is built with one unit, and sizes 1 and 2 pass.
 * The top-level testbench does not reach a counter's saturation at 0xFFFF, because it needs 65,535 events. In release 1.1 the status unit's testbench counts into saturation and clears there.

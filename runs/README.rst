@@ -573,3 +573,112 @@ Runs of the 1 GHz grade (record Release 1.4 1 GHz grade). The grade is laid out 
      - 0
      - 0.57%
      - 0.8473
+
+Release 1.5 two-unit derivative
+-------------------------------
+
+Runs of the two-unit derivative (record Release 1.5 two-unit derivative). It is laid out anew, so the frozen check holds only ports and pin order against release 1.3's layout. Flow timing after routing is on OpenROAD's parasitics. Leakage is sign-off's at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - SLVT share
+     - Leakage (mW)
+   * - d1
+     - 483f827
+     - ``make tu-function``: twelve runs pass at two units, 14.14 cycles per line, 24 cycles of latency, coverage 99.47% and 99.06%, mutants 29 of 30 and 20 of 20 (survivor 13)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - b3
+     - 4a6413a
+     - ``make layout eco-layout leakage-layout edge-layout grade-layout`` after the region, lane-path and tree edits: all five earlier final DEFs byte-identical to r27's
+     - as r27
+     - as r27
+     - as r27
+     - 0
+     - as r27
+     - as r27
+     - as r27
+   * - d2 (a1)
+     - 4a6413a, chain trace fixed in 359df86
+     - derivative to GDS with the swap (placement +14.5 (flow), after the tree +34.6 (flow), routed +31.1 (flow)); reset-edge check 480 of 480 (d3) and unit testbenches (d4) passed
+     - +10.0 (flow)
+     - 0 (flow)
+     - +9.2 (flow)
+     - 0
+     - 0 (router)
+     - 0.76%
+     - not run
+   * - d5
+     - 359df86, layout of d2
+     - whole sign-off: 28 passed; gate simulation failed from seed 1's power-up state (``axil_arready`` high at the acting edge of ``cfg_rst_n``), record not yet written
+     - +9.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 0.76%
+     - 0.8779
+   * - d10, d12 (a2)
+     - 6ea192c
+     - with the ready patch: function, reset-edge check and unit testbenches passed; the swap stage stopped on -3.0 ps of hold at FF; with the hold repair stage (d12) GDS, but the clock measurement failed at SS (crossing 30.3 ps, SRAM clock pin 51.7 ps)
+     - +10.0 (flow)
+     - 0 (flow)
+     - +9.8 (flow)
+     - 0
+     - 0 (router)
+     - not taken
+     - not run
+   * - d13 to d16 (a3)
+     - 9c19236
+     - tree stage only: ``cfg_clk`` aimed at the crossing registers (d13, crossing 17.3 ps), SRAM buffers 85% of the way to their pins (d14, 39.3 ps), port paths left out of the crossing figure (d16, 23.1 ps); every clock measurement passed
+     - +10.0 (flow)
+     - 0 (flow)
+     - +9.4 (flow)
+     - 0
+     - 0 (router)
+     - 0.69% (3.60% before the swap)
+     - 0.8934 (flow)
+   * - b4
+     - 9c19236
+     - the same targets as b3 after the chain and SRAM-buffer edits: the tree stages of release 1.0 and the grade reran and all five earlier final DEFs stayed byte-identical
+     - as r27
+     - as r27
+     - as r27
+     - 0
+     - as r27
+     - as r27
+     - as r27
+   * - d17
+     - 9c19236, layout of d14
+     - whole sign-off with ``--record``: SIGNOFF PASS, 29 checks (gate simulation 24 of 24, goals 14.14 cycles per line, 24 cycles, two units, 30,351 um2); power 41.15 mW, IR 1.20% and 1.32%
+     - +10.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 0.69%
+     - 0.8766
+   * - d19, d20
+     - 236e1f7, layout of d14
+     - ``make handoff-two-units``: every view written and read back; ``make own-checks-two-units``: scan shift, four-state, floorplan, threshold and utilization, pin table, feed points and equivalence
+     - as d17
+     - as d17
+     - as d17
+     - 0
+     - as d17
+     - 0.69%
+     - as d17

@@ -34,7 +34,7 @@ The slice comes in two speed grades of the one-unit design and a two-unit deriva
 
 Both grades have release 1.3's function and VERSION (0x0001_0003), so software cannot tell them apart. Tell them apart by the views: the 1 GHz grade's func SDC creates ``clk`` with a period of 1000 and its Liberty views are timed at 1000 ps, and its GDS, netlist and SPEF differ from release 1.3's because it is laid out anew. Never mix the views of the two grades. The shift SDC is the same for both. Run the 1 GHz grade only with a clock of 1000 ps or longer, and the 900 MHz grade only with 1111 ps or longer.
 
-The two-unit derivative has the same ports in the same order on each edge, the same port budgets, the same AXI4-Lite register map and VERSION (0x0001_0003), and FEATURES reads 2 (round units per direction). It differs from release 1.3 in two ways. It is larger, 201.096 x 150.930 um (30,351.4 um2 against 27,429.8 um2), so its pins stand at a wider pitch: the 1,179 south pins are spread over its 196.776 um core, one every 0.1669 um, so byte lane 31 ends at x = 178.4 um instead of 169.7 um and the east pins lie further east, and the north pins spread over 130.3 um between its macro columns. The line switch therefore needs a slice of its own for it, built from ``pins/ruhr_ime_two_units_pin_table.csv``, and the chip floorplan needs a site of its size. Its AXI4-Lite readys also fall in two hold branches of the port where release 1.3's keep their value (design review row 69): after power-up, before ``cfg_rst_n`` has acted once, release 1.3's ``axil_arready``, ``axil_awready`` and ``axil_wready`` can be high at the edge at which that reset acts, and the derivative's cannot. Hold the AXI4-Lite valids low until the readys rise after the first reset, which is what an AXI4-Lite master in reset does anyway. In cycles the derivative reads 14.14 cycles per line in the 2:1 mix and 24 cycles of uncontended read latency, 15.7 ns and 26.7 ns at 900 MHz (run d17).
+The two-unit derivative has the same ports in the same order on each edge, the same port budgets, the same AXI4-Lite register map and VERSION (0x0001_0003), and FEATURES reads 2 (round units per direction). It differs from release 1.3 in two ways. It is larger, 201.096 x 150.930 um (30,351.4 um2 against 27,429.8 um2), so its pins stand at a wider pitch: the 1,179 south pins are spread over its 196.776 um core, one every 0.1669 um, so byte lane 31 ends at x = 178.4 um instead of 169.7 um and the east pins lie further east, and the north pins spread over 130.3 um between its macro columns. The line switch therefore needs a slice of its own for it, built from ``pins/ruhr_ime_two_units_pin_table.csv``, and the chip floorplan needs a site of its size. Its macro keeps the name ``ruhr_ime``, so a chip takes one variant, and its views must never be mixed with a one-unit release's. Its AXI4-Lite readys also fall in two hold branches of the port where release 1.3's keep their value (design review row 69): after power-up, before ``cfg_rst_n`` has acted once, release 1.3's ``axil_arready``, ``axil_awready`` and ``axil_wready`` can be high at the edge at which that reset acts, and the derivative's cannot. Hold the AXI4-Lite valids low until the readys rise after the first reset, which is what an AXI4-Lite master in reset does anyway. In cycles the derivative reads 14.14 cycles per line in the 2:1 mix and 24 cycles of uncontended read latency, 15.7 ns and 26.7 ns at 900 MHz (run d17).
 
 At 1 GHz the port budgets stay in nanoseconds as at 900 MHz (Clocks and port budgets). Your side keeps the same time at the pins: 500 ps after the edge on each host input and 500 ps before the next edge on each host output, and 420 ps on the media side, which is now half and 42% of the cycle. The 111 ps that the shorter cycle takes come out of the slice's own share, which the grade's layout meets. The AXI4-Lite port keeps its 1000 ps of a 2000 ps ``cfg_clk`` cycle. In cycles the grades are the same: 26.62 cycles per line in the 2:1 mix and 44 cycles of uncontended read latency, which at 1 GHz is 26.62 ns per line (2.40 GB/s of 64-byte lines per slice) and 44 ns.
 
@@ -122,7 +122,7 @@ Signals inside the macro use M1 to M7, and M8 and M9 carry only the supply.
 Supply and power
 ----------------
 
-The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures below come from sign-off runs r12 (release 1.0), l3 (release 1.2) and g2 (the 1 GHz grade), with the activity of the testbench's workload run at each grade's clock. Release 1.3 (run x3) reads the same power, leakage and drop as release 1.2 to the figures given. Power is taken at the slow corner, which the locked limits set for sign-off's power analysis (SS, 0.63 V, 100 °C for the standard cells, the SRAMs at their typical-only view), and the drop at that power. The sign-off report states the corner itself: ``35.51 mW on the run test=workload, mode func, corner SS``.
+The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures below come from sign-off runs r12 (release 1.0), l3 (release 1.2), g2 (the 1 GHz grade) and d17 (the two-unit derivative), with the activity of the testbench's workload run at each grade's clock. Release 1.3 (run x3) reads the same power, leakage and drop as release 1.2 to the figures given. Power is taken at the slow corner, which the locked limits set for sign-off's power analysis (SS, 0.63 V, 100 °C for the standard cells, the SRAMs at their typical-only view), and the drop at that power. The sign-off report states the corner itself: ``35.51 mW on the run test=workload, mode func, corner SS``.
 
 .. list-table::
    :header-rows: 1
@@ -132,30 +132,35 @@ The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures
      - Release 1.0 (r12)
      - Release 1.2 (l3)
      - 1 GHz grade (g2)
+     - Two units (d17)
    * - Static IR drop on VDD
      - 3% (18.9 mV)
      - 1.07% (6.8 mV)
      - 1.07% (6.8 mV)
      - 1.29% (8.1 mV)
+     - 1.20% (7.6 mV)
    * - Static IR drop on VSS
      - 3% (18.9 mV)
      - 1.47% (9.2 mV)
      - 1.47% (9.2 mV)
      - 1.63% (10.3 mV)
+     - 1.32% (8.3 mV)
    * - Power with the workload at SS (mW)
      -
      - 35.5
      - 35.3
      - 38.7
+     - 41.1
    * - Leakage with the workload at SS (mW)
      -
      - 0.979
      - 0.841
      - 0.847
+     - 0.877
 
 The drop is the slice's own, from the bump pads to the cells. Add it to the chip's drop at the bumps, because the two share the 3% budget. The drop analysis takes the SRAMs at fixed powers of 2.5 mW for each fakeram7_64x256, 3.0 mW for the fakeram_256x128 and 1.2 mW for the fakeram7_128x64 (11.7 mW together), and at 1 GHz of 2.78, 3.33 and 1.33 mW (13.0 mW). Their models are typical-only, so all these figures are estimates.
 
-Leakage at each corner comes from the flow's power report of the final layout, with the workload's activity at the ports (``make leakage-power``). These are flow figures, not sign-off's: the flow reads 0.015 mW more than sign-off at SS on release 1.1 (0.994 against 0.979 mW). The SRAMs have one typical view, so their 0.645 mW is the same at every corner and the TT and FF figures are estimates. Release 1.2's Liberty views carry its three figures, release 1.3's carry its own, which are the same (``make edge-power``), and the 1 GHz grade's carry its own (``make grade-power``, with the workload run at 1 GHz).
+Leakage at each corner comes from the flow's power report of the final layout, with the workload's activity at the ports (``make leakage-power``). These are flow figures, not sign-off's: the flow reads 0.015 mW more than sign-off at SS on release 1.1 (0.994 against 0.979 mW). The SRAMs have one typical view, so their 0.645 mW is the same at every corner and the TT and FF figures are estimates. Release 1.2's Liberty views carry its three figures, release 1.3's carry its own, which are the same (``make edge-power``), the 1 GHz grade's carry its own (``make grade-power``, with the workload run at 1 GHz), and the derivative's carry its own (``make tu-power``).
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +185,10 @@ Leakage at each corner comes from the flow's power report of the final layout, w
      - 0.858
      - 0.665
      - 0.657
+   * - Two units
+     - 0.893
+     - 0.670
+     - 0.661
 
 Clocks and port budgets
 -----------------------

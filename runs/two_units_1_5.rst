@@ -126,7 +126,7 @@ Worst setup path at SS in each class from sign-off's table (``scripts/path_class
      - +11.3
      - +10.1
 
-Each unit's own loop at SS in d17: decrypt_0 +10.4, decrypt_1 +10.9, encrypt_1 +11.1, encrypt_0 +14.5 ps. Before the swap, at placement, they read +60.5, +45.0, +79.7 and +72.4 ps (flow). The swap brought every class down to its 10 ps floor, as in releases 1.2 to 1.4. Hold is +9.4 ps at FF, +15.5 ps at TT and +27.2 ps at SS, the same in func and shift.
+Each unit's own loop at SS in d17: decrypt_0 +10.4, decrypt_1 +10.9, encrypt_1 +11.1, encrypt_0 +14.5 ps. Before the swap, at placement, they read +60.5, +45.0, +79.7 and +72.4 ps (flow). The swap brought every class down to its 10 ps floor, as in releases 1.2 to 1.4. Hold is +9.4 ps at FF, +15.5 ps at TT and +27.2 ps at SS, the same in func and shift. Worst hold at FF in func by class (``scripts/path_classes.py --check hold``): round loop +9.6, key expansion +9.6, clock-gate enables +101.0, key table SRAM inputs +33.5, other SRAM inputs +18.4, SRAM outputs +140.7, ``host_rdata_ready`` +35.7, other input ports +10.3, output ports +42.9, AXI4-Lite port registers +12.5, other ``clk`` registers +9.4 ps.
 
 The flow's worst setup path out of each SRAM on the final layout at SS (``make tu-sram-paths``, OpenROAD's parasitics): the key table +326.3 ps, the read tracker +227.1 ps, the even and odd write buffers +706.9 and +716.1 ps, the enable memory +739.0 ps. The key table's read data into each decrypt unit's first load, which the plan watched, reads +326.3 ps into decrypt_0 and +358.3 ps into decrypt_1.
 

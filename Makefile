@@ -140,8 +140,8 @@ flow: place image check-floorplan
 # they change, so a stage reruns on new content and not on new dates.
 define stamp
 	@mkdir -p $(@D) $(BUILD)/logs
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(@F)) changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(2)"; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "Inputs of $(basename $(@F)) changed"; fi
 endef
 
 # Run one layout stage with its log

@@ -49,8 +49,8 @@ endef
 
 define eco_stamp
 	@mkdir -p $(@D) $(ECO_BUILD)/logs
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of ECO $(basename $(@F)) changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(2)"; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "Inputs of ECO $(basename $(@F)) changed"; fi
 endef
 
 # Synthesis of the patched RTL

@@ -18,8 +18,8 @@ include tools/grade.mk
 
 define grade_stamp
 	@mkdir -p $(@D) $(GRADE_LAYOUT)/logs $(GRADE_BUILD)/logs
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of the 1 GHz grade's $(basename $(@F)) changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(2)"; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "Inputs of the 1 GHz grade's $(basename $(@F)) changed"; fi
 endef
 
 # Run one stage of the grade's layout with its log

@@ -15,8 +15,8 @@ extract_version := $(shell openroad -version 2>&1 | head -1)
 
 define leakage_stamp
 	@mkdir -p $(@D) $(LEAK_BUILD)/logs
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of swap stage $(basename $(@F)) changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(2)"; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "Inputs of swap stage $(basename $(@F)) changed"; fi
 endef
 
 # Extract a layout with OpenROAD

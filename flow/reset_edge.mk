@@ -45,8 +45,8 @@ endef
 
 define edge_stamp
 	@mkdir -p $(@D) $(EDGE_BUILD)/logs
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of release 1.3's $(basename $(@F)) changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(2)"; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "Inputs of release 1.3's $(basename $(@F)) changed"; fi
 endef
 
 # Synthesis of the patched RTL

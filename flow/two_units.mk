@@ -29,8 +29,8 @@ TU_RTL_SOURCES := $(patsubst rtl/%,$(TU_SRC)/rtl/%,$(RTL_SOURCES))
 
 define tu_stamp
 	@mkdir -p $(@D) $(TU_LAYOUT)/logs $(TU_BUILD)/logs
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of the two-unit derivative's $(basename $(@F)) changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(2)"; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "Inputs of the two-unit derivative's $(basename $(@F)) changed"; fi
 endef
 
 # Run one stage of the derivative's layout with its log

@@ -107,7 +107,7 @@ help:
 	@echo "  make signoff-grade    the grade's layout, its sign-off run and the own checks on it"
 	@echo "  make own-checks-grade the own checks on the grade's layout, equivalence included"
 	@echo "  make grade-function   sign-off's function checks through the grade's configuration"
-	@echo "  make grade-early      early sign-off of the grade's placed layout (as in CI)"
+	@echo "  make grade-early      early sign-off of the grade's placed layout"
 	@echo "  make handoff-grade    the grade's hand-off views, LEF and pin table checked against release 1.0's"
 	@echo "  make picture-grade    the grade's picture (doc/images/layout_1ghz.png)"
 	@echo ""

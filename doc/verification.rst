@@ -181,7 +181,7 @@ CI has 20 minutes, so it runs the function checks of the current release and the
      - no
      - yes (``make tu-reset-edge``, ``make tu-unit-tests``)
    * - The 1 GHz grade's flow through placement, early sign-off and pin table
-     - yes (``make grade-place``, ``make grade-early``)
+     - no, since release 1.5 (``make grade-early`` by hand)
      - the whole layout, in the grade's sign-off run and own checks
    * - Unit testbenches that release 1.1's or release 1.3's patches change
      - yes (``make eco-unit-tests``, ``make edge-unit-tests``)

@@ -10,10 +10,11 @@ mkdir -p "$ci_dir"
 : > "$results"
 
 # List the steps with the step each needs
-# CI keeps within its time by running the function checks of the current
-# release, the two-unit derivative, alone. Those of releases 1.0 to 1.4, the
-# reset-edge record and negative runs, and the derivative's reset-edge check
-# and unit testbenches are in make signoff.
+# CI keeps within its time by running the function checks and the early
+# sign-off of the current release, the two-unit derivative, alone. Those of
+# releases 1.0 to 1.4 (the 1 GHz grade's placement and early sign-off
+# included), the reset-edge record and negative runs, and the derivative's
+# reset-edge check and unit testbenches are in make signoff.
 steps=(
   "model-test||make model-test"
   "vector-check||make vector-check"
@@ -28,9 +29,6 @@ steps=(
   "edge-source||make edge-source"
   "edge-unit-tests|edge-source|make edge-unit-tests"
   "reset-edge|edge-source|make reset-edge"
-  "grade-flow|edge-source|make grade-place"
-  "grade-early|grade-flow|make grade-early"
-  "grade-pin-table|grade-flow|make pin-table-check PIN_TABLE_LAYOUT=build/grade_1ghz/layout/6_place.def"
   "two-units-source||make tu-source"
   "two-units-function|two-units-source|make tu-function"
   "two-units-flow|two-units-source|make tu-place"

@@ -187,8 +187,8 @@ CI has 20 minutes, so it runs the function checks of the current release and the
      - yes (``make eco-unit-tests``, ``make edge-unit-tests``)
      - no
    * - Release 1.0's unit testbenches
-     - yes
-     - no
+     - yes, the core at one unit since release 1.5
+     - the core at two units, in the derivative's copy (``make tu-unit-tests``)
    * - Reset-edge record of release 1.1
      - no, since release 1.4
      - yes (``make reset-edge-eco``)

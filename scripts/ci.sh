@@ -37,10 +37,14 @@ steps=(
   "two-units-check-floorplan|two-units-flow|make tu-check-floorplan"
   "two-units-pin-table|two-units-flow|make pin-table-check PIN_TABLE_LAYOUT=build/two_units/layout/6_place.def PIN_TABLE=pins/ruhr_ime_two_units_pin_table.csv PIN_TABLE_TARGET=tu-pin-table"
 )
+# Run the core at one unit here; make signoff runs it at two units in the
+# derivative's copy
 for script in tests/unit/run_*.sh; do
   [ -e "$script" ] || continue
   name=$(basename "$script" .sh)
-  steps+=("unit-${name#run_}||bash $script")
+  options=""
+  [ "$name" = run_core ] && options=" --units 1"
+  steps+=("unit-${name#run_}||bash $script$options")
 done
 
 declare -A outcome

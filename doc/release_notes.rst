@@ -4,7 +4,7 @@ Release notes
 Release 1.5
 -----------
 
-Release 1.5 of Ruhr-IME is the two-unit derivative, ``ruhr_ime_two_units``: release 1.3's function with two encrypt and two decrypt round units, laid out anew at 900 MHz in an outline of 201.096 x 150.930 um derived from its own synthesis at 53% starting utilization. It is commit 236e1f7. Sign-off run d17 gave SIGNOFF PASS with the figures recorded, and every own check passed on its layout. Releases 1.0 to 1.4 build as they were signed off, with their final DEFs byte for byte (runs b3 and b4).
+Release 1.5 of Ruhr-IME is the two-unit derivative, ``ruhr_ime_two_units``: release 1.3's function with two encrypt and two decrypt round units, laid out anew at 900 MHz in an outline of 201.096 x 150.930 um derived from its own synthesis at 53% starting utilization. It is commit 3fac54c. Sign-off run d17 gave SIGNOFF PASS with the figures recorded, and every own check passed on its layout. From a clean checkout, ``make signoff`` with the release bars (r33) gave SIGNOFF PASS on all six configurations with the same figures, and every own check passed. Releases 1.0 to 1.4 build as they were signed off, with their final DEFs byte for byte (runs b3 and b4).
 
 * The slice sustains one line every 14.14 cycles in the 2:1 mix (15.7 ns, 4.07 GB/s of 64-byte lines) and returns an uncontended read in 24 cycles (26.7 ns), against the specification's unscaled 16 and 25 cycles. FEATURES reads 2; VERSION stays 0x0001_0003.
 * Its RTL is release 1.3's with two patches in ``eco/``: the unit count, and the AXI4-Lite readys lowered in two hold branches of the port. After any reset the second changes nothing; from a power-up state it keeps the readys low at the edge at which ``cfg_rst_n`` first acts, which release 1.3 does not ensure (design review row 69).

@@ -682,3 +682,23 @@ Runs of the two-unit derivative (record Release 1.5 two-unit derivative). It is 
      - as d17
      - 0.69%
      - as d17
+   * - r33
+     - d3cdd2b (release 1.5; 3fac54c differs from it only in CI's step list, help texts and documents)
+     - ``make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=2 SIGNOFF_RUN_THREADS=7`` from a clean checkout with an empty build folder: the six layouts rebuilt, the five earlier final DEFs byte-identical to r27's and the derivative's to d14's; ``signoff run --release`` on each configuration, two at a time, SIGNOFF PASS on all six (29, 30, 30, 30, 30 and 30 checks, record included), every own check passed, exit 0 in 126 minutes
+     - +10.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 0.69%
+     - 0.8766
+   * - ci15, ci16, ci17
+     - 236e1f7, efbbdb0, 3fac54c
+     - CI in a fresh clone with an empty HOME: 26 passed in 1,281 s beside r33's layouts, over the 20 minutes, so the grade's placement and early sign-off moved to ``make signoff``; 23 passed in 1,217 s beside r33's last sign-off run, still over, so the core testbench runs at one unit in CI and at two in ``make signoff``; then 23 passed in 947 s alone on the machine
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -239,6 +239,11 @@ On the final layout (run d20, ``make own-checks-two-units``): scan shift through
 
 Checks that were seen to fail on a bad input: the clock measurement with a 40 ps sink limit (44.7 ps on d2's layout, "over the plan's 40.0 ps") and with a crossing limit of 20 ps (23.1 ps, on the final layout), the region script with 48 um regions ("leave less than 7.0 um of rows beside the halos"), and the feed-point check with release 1.0's file in place of the derivative's.
 
+Release run
+-----------
+
+From a clean checkout of d3cdd2b with an empty build folder, ``make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=2 SIGNOFF_RUN_THREADS=7`` (run r33) rebuilt the six layouts, with the five earlier final DEFs byte-identical to r27's and the derivative's to d14's, and ran ``signoff run --release`` on each configuration, two at a time: SIGNOFF PASS on releases 1.0 (29 checks), 1.1, 1.2, 1.3, 1.4 and 1.5 (30 checks each, the record included, so every recorded figure repeated). Every own check passed, with release 1.1's reset-edge record, the swap stop check, release 1.3's negative reset-edge run and the derivative's reset-edge check and unit testbenches. It ended with exit 0 in 126 minutes. Commit 3fac54c, the release, differs from d3cdd2b only in CI's step list, help texts and documents.
+
 What is open
 ------------
 

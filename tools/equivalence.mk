@@ -22,10 +22,12 @@ eq_libraries = $(shell echo 'source flow/settings.tcl; puts [concat $$slow_libs 
 # Write the placed netlist
 # laypnr writes it from the placed database after scan stitching, with a copy
 # that lacks the scan outputs for the proof.
-$(EQ_INPUTS)/ruhr_ime.v: $(EQ_LAYOUT) scripts/placed_netlist.tcl
+# EQ_NAME_MAP, an ECO's list of flops kept under their released name, gives
+# them their synthesized names in the proof's copy.
+$(EQ_INPUTS)/ruhr_ime.v: $(EQ_LAYOUT) scripts/placed_netlist.tcl $(EQ_NAME_MAP)
 	@echo "eqcheck: writing the placed netlist"
 	@mkdir -p $(EQ_INPUTS)
-	@NETLIST_DIR=$(EQ_INPUTS) NETLIST_LAYOUT=$(EQ_LAYOUT) BUILD_DIR=$(BUILD) laypnr -exit -no_splash --no-guess scripts/placed_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 \
+	@NETLIST_DIR=$(EQ_INPUTS) NETLIST_LAYOUT=$(EQ_LAYOUT) $(if $(EQ_NAME_MAP),NETLIST_NAMES=$(EQ_NAME_MAP)) BUILD_DIR=$(BUILD) laypnr -exit -no_splash --no-guess scripts/placed_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 \
 	  || { tail -n 20 $(EQ_DIR)/netlist.log; echo "eqcheck: writing the netlist failed"; exit 1; }
 
 # Write the reference

@@ -242,6 +242,9 @@ check-floorplan: $(BUILD)/6_place.odb
 -include flow/reset_edge.mk
 -include flow/grade.mk
 -include flow/two_units.mk
+-include flow/power_up.mk
+-include tests/power_up.mk
+-include tests/formal.mk
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.png $(BUILD)/power_sources.toml $(BUILD)/STATUS.txt

@@ -35,6 +35,44 @@ dict for {index names} $chains {
     dict set released_flops $name $index
   }
 }
+
+# Give a register whose flop type changed its released name
+# Synthesis names a flop after its register and its type (a register that
+# loses its enable goes from $_DFFE_PP_ to $_DFF_P_). Where a released flop
+# is missing and exactly one new flop has the same register name, that flop
+# takes the released name, and with it the released cell and chain place.
+set missing {}
+dict for {name index} $released_flops {
+  if {[$block findInst $name] eq "NULL"} {
+    dict lappend missing [regsub {\$_[A-Z0-9_]+_$} $name ""] $name
+  }
+}
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  if {[dict exists $released_flops $name]} continue
+  set register [regsub {\$_[A-Z0-9_]+_$} $name ""]
+  if {[dict exists $missing $register]} {
+    dict lappend candidates $register $inst
+  }
+}
+file mkdir $build_dir/reports
+set channel [open $build_dir/reports/kept_names.tsv w]
+puts $channel "# Flops that keep their released name, written by flow/eco_stitch.tcl: released name, synthesized name"
+dict for {register insts} $candidates {
+  set names [dict get $missing $register]
+  if {[llength $insts] != 1 || [llength $names] != 1} {
+    error "register $register: [llength $insts] new flops for [llength $names] released ones"
+  }
+  set inst [lindex $insts 0]
+  set name [lindex $names 0]
+  puts "Register $register keeps its released flop name $name (was [$inst getName])"
+  puts $channel "$name\t[$inst getName]"
+  $inst rename $name
+}
+close $channel
+
 set cfg_clock_net [[$block findBTerm cfg_clk] getNet]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue

@@ -33,5 +33,23 @@ foreach bterm [$block getBTerms] {
 if {$removed != $scan_chains} {
   error "expected $scan_chains scan outputs, found $removed"
 }
+
+# Give flops that an ECO kept under their released name the synthesized name
+# The proof pairs registers with the reference by name, and an ECO keeps a
+# flop's released name where synthesis named it after another flop type.
+if {[info exists ::env(NETLIST_NAMES)]} {
+  set channel [open $::env(NETLIST_NAMES) r]
+  while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || $line eq ""} continue
+    lassign [split $line \t] released synthesized
+    set inst [$block findInst $released]
+    if {$inst eq "NULL" || $synthesized eq ""} {
+      error "$::env(NETLIST_NAMES): cannot rename '$line'"
+    }
+    $inst rename $synthesized
+    puts "The proof's copy names $released $synthesized"
+  }
+  close $channel
+}
 write_verilog -remove_cells $physical_only $netlist_dir/$design.v
 puts "Wrote $netlist_dir/$design.v without its $removed scan outputs"

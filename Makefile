@@ -51,7 +51,7 @@ help:
 	@echo "Back end and hand-off:"
 	@echo "  make layout           the flow to GDS, views and clock measurements"
 	@echo "  make signoff          every release and grade: layouts, sign-off runs and own checks"
-	@echo "  make handoff          the current release's (1.3's) hand-off views, each read back"
+	@echo "  make handoff          the current releases' (1.6 at 900 MHz and 1 GHz) hand-off views, each read back"
 	@echo "  make handoff-base     release 1.0's hand-off views in $(BUILD)/handoff, each read back"
 	@echo "  make handoff-check    read-backs of the views in HANDOFF_DIR"
 	@echo "  make pin-table        regenerate pins/ruhr_ime_pin_table.csv"
@@ -132,6 +132,26 @@ help:
 	@echo "  make tu-pin-table-check  committed pin table of the derivative against its final layout"
 	@echo "  make handoff-two-units  the derivative's hand-off views, each read back"
 	@echo "  make picture-two-units  the derivative's picture (doc/images/layout_two_units.png)"
+	@echo ""
+	@echo "Release 1.6 (the power-up ready ECOs on releases 1.3 and 1.4, in build/power_up and build/power_up_1ghz):"
+	@echo "  make pu-source        copy of rtl/ and tests/ with release 1.1's and 1.3's patches and the ready patch"
+	@echo "  make pu-layout        synthesis and the ECO on release 1.3's layout, to GDS, parasitics, clock and timing reports"
+	@echo "  make pu1g-layout      the same on release 1.4's layout at 1 GHz"
+	@echo "  make pu-timing, pu1g-timing  flow timing of base and ECO with the new paths in full"
+	@echo "  make pu-census, pu-power, pu1g-census, pu1g-power  cells by flavour and flow power of base and ECO"
+	@echo "  make signoff-pu, signoff-pu1g  each ECO layout, its sign-off run and the own checks on it"
+	@echo "  make own-checks-pu, own-checks-pu1g  the own checks, equivalence and the power-up reset check on the netlist included"
+	@echo "  make pu-frozen, pu1g-frozen  regenerate the frozen tables from the change lists"
+	@echo "  make pu-function      sign-off's function checks on release 1.6's copy"
+	@echo "  make pu-reset-edge    release 1.3's reset-edge check on release 1.6's RTL (as in CI)"
+	@echo "  make pu-unit-tests    every unit testbench in release 1.6's copy"
+	@echo "  make power-up-reset   the reset check from random start states, all seeds (PU_RESET_RTL=, PU_RESET_UNITS=)"
+	@echo "  make power-up-reset-ci  the same on a few seeds (as in CI)"
+	@echo "  make power-up-reset-negative  the same on release 1.3's RTL, which must fail"
+	@echo "  make power-up-reset-netlist PU_RESET_LAYOUT=FILE.odb  the same on a final layout's netlist"
+	@echo "  make mutant-proofs, mutant-proofs-negative  the surviving mutants proved equivalent, and copies that must differ"
+	@echo "  make handoff-pu, handoff-pu1g  release 1.6's hand-off views, LEF and pin table checked against 1.0's"
+	@echo "  make picture-pu, picture-pu1g  each ECO layout's picture with the added cells ringed"
 
 flow: place image check-floorplan
 
@@ -323,7 +343,7 @@ own-checks: layout cells-report
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-signoff: layout eco-layout leakage-layout edge-layout grade-layout tu-layout
+signoff: layout eco-layout leakage-layout edge-layout grade-layout tu-layout pu-layout pu1g-layout
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=target $(SIGNOFF_RELEASES)
 
 # Sign-off of each release as a job of its own
@@ -335,7 +355,7 @@ signoff: layout eco-layout leakage-layout edge-layout grade-layout tu-layout
 SIGNOFF_JOBS ?= 2
 SIGNOFF_RUN_THREADS ?= 8
 SIGNOFF_RELEASE ?=
-SIGNOFF_RELEASES := signoff-release-1.5 signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4
+SIGNOFF_RELEASES := signoff-release-1.5 signoff-release-1.6 signoff-release-1.6-1ghz signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4
 .PHONY: $(SIGNOFF_RELEASES)
 
 signoff-release-1.0:
@@ -373,6 +393,23 @@ signoff-release-1.4:
 signoff-release-1.5:
 	@echo "Sign-off of release 1.5, the two-unit derivative"
 	@$(MAKE) --no-print-directory signoff-two-units DFT_BUILD=build/dft/two_units
+
+# Release 1.6 at 900 MHz, with the function checks of its RTL that CI leaves
+# out: the power-up reset check on every seed at one and two units, its
+# negative run on release 1.3's RTL, and the unit testbenches
+signoff-release-1.6:
+	@status=0; \
+	echo "Sign-off of release 1.6"; \
+	$(MAKE) --no-print-directory signoff-pu DFT_BUILD=build/dft/power_up || status=1; \
+	$(MAKE) --no-print-directory power-up-reset || status=1; \
+	$(MAKE) --no-print-directory power-up-reset PU_RESET_UNITS=2 || status=1; \
+	$(MAKE) --no-print-directory power-up-reset-negative || status=1; \
+	$(MAKE) --no-print-directory pu-unit-tests || status=1; \
+	exit $$status
+
+signoff-release-1.6-1ghz:
+	@echo "Sign-off of release 1.6 at 1 GHz"
+	@$(MAKE) --no-print-directory signoff-pu1g DFT_BUILD=build/dft/power_up_1ghz
 
 
 # Murphi models of the ordering rules, outside CI

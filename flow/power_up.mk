@@ -153,13 +153,13 @@ $(1)-clock-report: $$($(1)_BUILD)/extract/ruhr_ime.spef
 # Flow timing of the base and the ECO layout
 # One session for each layout, mode and corner, on OpenROAD's parasitics read
 # before the SDC, with the new paths in full and the worst path through each
-# cell that the ECO added. The ECO layout must meet setup and hold in each.
+# cell that the ECO added, other than tie cells, whose constants start no
+# path. The ECO layout must meet setup and hold in each.
 $(1)-timing: $$($(1)_BUILD)/extract/ruhr_ime.spef $$(PU_PATHS)
 	@mkdir -p $$($(1)_BUILD)/reports
 	@{ cat $$(PU_PATHS); echo "# Each cell that the ECO added, from $$($(1)_BUILD)/reports/eco_changes.tsv"; \
-	  awk -F '\t' '$$$$1 == "added" { print "max through " $$$$2; print "min through " $$$$2 }' $$($(1)_BUILD)/reports/eco_changes.tsv; } \
+	  awk -F '\t' '$$$$1 == "added" && $$$$3 !~ /^TIE/ { print "max through " $$$$2; print "min through " $$$$2 }' $$($(1)_BUILD)/reports/eco_changes.tsv; } \
 	  > $$($(1)_BUILD)/reports/timing_paths.txt
-	@grep -q "^max through" $$($(1)_BUILD)/reports/timing_paths.txt || { echo "$(1)-timing: no added cell in the change list"; exit 1; }
 	@failed=0; for layout in base final; do for mode in $$(CLOCK_MODES); do for corner in $$(VIEW_CORNERS); do \
 	  folder=$$($(1)_BASE_FINAL); paths=; \
 	  [ $$$$layout = final ] && { folder=$$($(1)_FINAL); paths=TIMING_PATHS=$$($(1)_BUILD)/reports/timing_paths.txt; }; \
@@ -308,3 +308,28 @@ endef
 klayout_version = $(shell python3 -c 'import klayout; print(klayout.__version__)')
 
 $(foreach grade,$(PU_GRADES),$(eval $(call pu_rules,$(grade))))
+
+# Function checks of release 1.6's RTL
+# The locked testbench with release 1.1's and 1.3's test patches, its
+# coverage and the mutants, through the 900 MHz configuration.
+.PHONY: pu-function pu-reset-edge pu-unit-tests
+pu-function: $(PU_SRC)/applied.txt
+	signoff run $(pu_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_pu_function -j $(SIGNOFF_THREADS)
+
+# Release 1.3's reset-edge check on release 1.6's RTL
+pu-reset-edge: $(PU_SRC)/applied.txt
+	@RESET_EDGE_WORK_DIR=$(CURDIR)/$(PU_SRC_BUILD)/reset_edge_check bash tests/directed/run_reset_edge.sh --rtl $(PU_SRC)/rtl \
+	  --rule check --reset all --version 0x0001_0003
+
+# Every unit testbench in release 1.6's copy, at one round unit
+pu-unit-tests: $(PU_SRC)/applied.txt
+	@status=0; \
+	for script in $(PU_SRC)/tests/unit/run_*.sh; do \
+	  echo "Running $$script"; \
+	  CORE_WORK_DIR=$(CURDIR)/$(PU_SRC_BUILD)/units/core ROUND_UNITS=1 bash $$script || status=1; \
+	done; \
+	exit $$status
+
+# Hand-off of release 1.6 at both grades, the current releases
+.PHONY: handoff
+handoff: handoff-pu handoff-pu1g

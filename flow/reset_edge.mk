@@ -192,10 +192,10 @@ $(EDGE_BUILD)/views/ruhr_ime.lef: $(EDGE_BUILD)/stamps/views.sha
 	  grep -h "^Leakage" $(EDGE_BUILD)/logs/views_$$corner.log; \
 	done
 
-# Hand-off of release 1.3, the current release
+# Hand-off of release 1.3
 # The ECO keeps the pins and the outline, so its LEF and pin table must
 # equal release 1.0's.
-.PHONY: handoff-edge handoff
+.PHONY: handoff-edge
 handoff-edge: HANDOFF_LOGS := $(EDGE_BUILD)/logs
 handoff-edge: $(EDGE_FINAL)/ruhr_ime.gds $(EDGE_BUILD)/views/ruhr_ime.lef $(VIEWS)/ruhr_ime.lef
 	@$(MAKE) --no-print-directory pin-table-check PIN_TABLE_LAYOUT=$(EDGE_FINAL)/ruhr_ime.def
@@ -204,7 +204,6 @@ handoff-edge: $(EDGE_FINAL)/ruhr_ime.gds $(EDGE_BUILD)/views/ruhr_ime.lef $(VIEW
 	  || { diff $(VIEWS)/ruhr_ime.lef $(EDGE_BUILD)/views/ruhr_ime.lef | head -n 20; echo "Release 1.3's LEF differs from release 1.0's"; exit 1; }
 	$(call assemble_handoff,$(EDGE_BUILD),$(EDGE_BUILD)/handoff)
 
-handoff: handoff-edge
 
 # Equivalence of release 1.3's layout netlist with its patched RTL
 .PHONY: equivalence-edge own-checks-edge signoff-edge

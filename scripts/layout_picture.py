@@ -76,6 +76,8 @@ def parse_arguments():
     parser.add_argument("--report", help="text file for the unit assignment table")
     parser.add_argument("--flavour-from", metavar="DEF",
                         help="colour the cells by threshold flavour against the released layout in DEF")
+    parser.add_argument("--mark", metavar="CHANGES",
+                        help="ring the cells that an ECO's change list (eco_changes.tsv) gives as added")
     return parser.parse_args()
 
 
@@ -385,7 +387,24 @@ def classify_flavours(layout, kinds, released):
     return groups
 
 
-def draw(layout, masters, kinds, units, output, width, groups=UNITS):
+def read_added(path, layout):
+    # Find each added cell of the change list among the components
+    index_of = {plain(component[0]): index for index, component in enumerate(layout["components"])}
+    added = []
+    with open(path) as channel:
+        if channel.readline().rstrip("\n").split("\t") != ["change", "name", "master"]:
+            sys.exit(f"{path} has no change list header")
+        for line in channel:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "added":
+                continue
+            if plain(fields[1]) not in index_of:
+                sys.exit(f"{path}: added cell {fields[1]} is not in the layout")
+            added.append(index_of[plain(fields[1])])
+    return added
+
+
+def draw(layout, masters, kinds, units, output, width, groups=UNITS, marks=()):
     units_per_micron = layout["units"]
     left, bottom, right, top = layout["die"]
 
@@ -396,6 +415,8 @@ def draw(layout, masters, kinds, units, output, width, groups=UNITS):
     entries = [(unit, label) for unit, (label, _, _) in enumerate(groups)]
     entries += [(kind, label) for kind, (label, _) in NEUTRALS.items() if kind in present]
     entries += [("macro", "SRAM macro"), ("pins", "Pins")]
+    if marks:
+        entries.append(("mark", "Added by the ECO"))
     legend_rows = -(-len(entries) // LEGEND_COLUMNS)
 
     # Size the picture around the die
@@ -440,6 +461,13 @@ def draw(layout, masters, kinds, units, output, width, groups=UNITS):
         else:
             shapes(kind).insert(box)
     shapes("fill").insert(fill.merged())
+
+    # Ring the added cells
+    # A cell is far smaller than a pixel, so each gets a ring of fixed size.
+    ring = round(10 * pixel)
+    for index in marks:
+        x, y = layout["components"][index][2], layout["components"][index][3]
+        shapes("mark").insert(db.Box(x - ring, y - ring, x + ring, y + ring))
     shapes("die").insert(db.Box(left, bottom, right, top))
 
     # Draw the pins as ticks outside the die
@@ -489,7 +517,7 @@ def draw(layout, masters, kinds, units, output, width, groups=UNITS):
     styles += [(unit, colour, colour, 0) for unit, (_, colour, _) in enumerate(groups)]
     styles += [("die", None, "#000000", 1), ("pins", "#202020", "#202020", 0),
                ("macro", "#ffffff", "#000000", 2), ("macro label", "#000000", "#000000", 0),
-               ("text", "#000000", "#000000", 0)]
+               ("mark", None, "#e7298a", 2), ("text", "#000000", "#000000", 0)]
     view = lay.LayoutView()
     view.set_config("drawing-workers", "1")
     view.set_config("background-color", "#ffffff")
@@ -552,9 +580,20 @@ def main():
         for index, (label, _, _) in enumerate(FLAVOURS):
             print(f"Flavour {label}: {units.count(index)} cells")
 
+    # Note the cells that an ECO added
+    marks = []
+    if arguments.mark:
+        marks = read_added(arguments.mark, layout)
+        units_per_micron = layout["units"]
+        for index in marks:
+            name, master, x, y, _ = layout["components"][index]
+            print(f"Marked {plain(name)} ({master}) at {x / units_per_micron:.2f}, {y / units_per_micron:.2f} um")
+        if not marks:
+            sys.exit(f"{arguments.mark} lists no added cell")
+
     # Draw the picture
     print(f"Drawing {arguments.output}")
-    width, height = draw(layout, masters, kinds, units, arguments.output, arguments.width, groups)
+    width, height = draw(layout, masters, kinds, units, arguments.output, arguments.width, groups, marks)
     print(f"Wrote {arguments.output}, {width} x {height} pixels, {os.path.getsize(arguments.output) // 1024} kB, "
           f"in {time.time() - started:.1f} s")
 

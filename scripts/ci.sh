@@ -11,10 +11,12 @@ mkdir -p "$ci_dir"
 
 # List the steps with the step each needs
 # CI keeps within its time by running the function checks and the early
-# sign-off of the current release, the two-unit derivative, alone. Those of
-# releases 1.0 to 1.4 (the 1 GHz grade's placement and early sign-off
-# included), the reset-edge record and negative runs, and the derivative's
-# reset-edge check and unit testbenches are in make signoff.
+# sign-off of the two-unit derivative, and of release 1.6 the power-up reset
+# check on a few seeds and the reset-edge check. Those of releases 1.0 to 1.4
+# (the 1 GHz grade's placement and early sign-off included), the reset-edge
+# record and negative runs, the derivative's reset-edge check and unit
+# testbenches, release 1.6's sign-off function checks, the power-up reset
+# check on every seed and the mutant proofs are in make signoff.
 steps=(
   "model-test||make model-test"
   "vector-check||make vector-check"
@@ -36,6 +38,9 @@ steps=(
   "two-units-power-sources|two-units-flow|make tu-power-sources-check"
   "two-units-check-floorplan|two-units-flow|make tu-check-floorplan"
   "two-units-pin-table|two-units-flow|make pin-table-check PIN_TABLE_LAYOUT=build/two_units/layout/6_place.def PIN_TABLE=pins/ruhr_ime_two_units_pin_table.csv PIN_TABLE_TARGET=tu-pin-table"
+  "power-up-source||make pu-source"
+  "power-up-reset|power-up-source|make power-up-reset-ci"
+  "power-up-reset-edge|power-up-source|make pu-reset-edge"
 )
 # Run the core at one unit here; make signoff runs it at two units in the
 # derivative's copy

@@ -35,6 +35,24 @@ ruhr_ime_1ghz,setup_slack_ns,0.010496
 ruhr_ime_1ghz,synth_cells,46456
 ruhr_ime_1ghz,timed_endpoints,51799
 ruhr_ime_1ghz,wire_length_um,543970
+ruhr_ime_1ghz_power_up,bench_cycles_per_line,26.62
+ruhr_ime_1ghz_power_up,bench_read_latency_cycles,44
+ruhr_ime_1ghz_power_up,bench_round_units,1
+ruhr_ime_1ghz_power_up,cell_area_um2,9205.52
+ruhr_ime_1ghz_power_up,core_area_um2,26002.6
+ruhr_ime_1ghz_power_up,cycles_per_line_at_two_units,13.31
+ruhr_ime_1ghz_power_up,die_area_um2,27429.8
+ruhr_ime_1ghz_power_up,excepted_endpoints,8
+ruhr_ime_1ghz_power_up,exceptions,6
+ruhr_ime_1ghz_power_up,hold_slack_ns,0.010096
+ruhr_ime_1ghz_power_up,max_delays_ns,11
+ruhr_ime_1ghz_power_up,period_ns,1
+ruhr_ime_1ghz_power_up,power_mw,38.7169
+ruhr_ime_1ghz_power_up,read_latency_less_single_unit_allowance,24
+ruhr_ime_1ghz_power_up,setup_slack_ns,0.010496
+ruhr_ime_1ghz_power_up,synth_cells,46354
+ruhr_ime_1ghz_power_up,timed_endpoints,51799
+ruhr_ime_1ghz_power_up,wire_length_um,543964
 ruhr_ime_eco,bench_cycles_per_line,26.62
 ruhr_ime_eco,bench_read_latency_cycles,44
 ruhr_ime_eco,bench_round_units,1
@@ -71,6 +89,24 @@ ruhr_ime_leakage,setup_slack_ns,0.01006
 ruhr_ime_leakage,synth_cells,46217
 ruhr_ime_leakage,timed_endpoints,51799
 ruhr_ime_leakage,wire_length_um,554339
+ruhr_ime_power_up,bench_cycles_per_line,26.62
+ruhr_ime_power_up,bench_read_latency_cycles,44
+ruhr_ime_power_up,bench_round_units,1
+ruhr_ime_power_up,cell_area_um2,9093.23
+ruhr_ime_power_up,core_area_um2,26002.6
+ruhr_ime_power_up,cycles_per_line_at_two_units,13.31
+ruhr_ime_power_up,die_area_um2,27429.8
+ruhr_ime_power_up,excepted_endpoints,8
+ruhr_ime_power_up,exceptions,6
+ruhr_ime_power_up,hold_slack_ns,0.008476
+ruhr_ime_power_up,max_delays_ns,11.111
+ruhr_ime_power_up,period_ns,1.111
+ruhr_ime_power_up,power_mw,35.2819
+ruhr_ime_power_up,read_latency_less_single_unit_allowance,24
+ruhr_ime_power_up,setup_slack_ns,0.009458
+ruhr_ime_power_up,synth_cells,46144
+ruhr_ime_power_up,timed_endpoints,51799
+ruhr_ime_power_up,wire_length_um,554617
 ruhr_ime_reset_edge,bench_cycles_per_line,26.62
 ruhr_ime_reset_edge,bench_read_latency_cycles,44
 ruhr_ime_reset_edge,bench_round_units,1

@@ -35,8 +35,8 @@ pu-source: $(PU_SRC)/applied.txt
 # Each ECO's folders, base layout and settings
 # pu is the 900 MHz grade on release 1.3's layout, pu1g the 1 GHz grade on
 # release 1.4's. The base folders hold each release's final layout with
-# OpenROAD's parasitics of it; the floorplan check compares with the
-# floorplan that each base was laid out in.
+# OpenROAD's parasitics of it, which BASE_EXTRACT makes; the floorplan check
+# compares with the floorplan that each base was laid out in.
 PU_GRADES := pu pu1g
 
 pu_BUILD := build/power_up
@@ -44,6 +44,7 @@ pu_NAME := ruhr_ime_power_up
 pu_LABEL := release 1.6 at 900 MHz
 pu_BASE_FINAL := $(EDGE_FINAL)
 pu_BASE_CHAINS := $(EDGE_BUILD)/scan_chains.txt
+pu_BASE_EXTRACT := $(EDGE_BUILD)/extract/ruhr_ime.spef
 pu_BASE_VCD := $(EDGE_BUILD)/power/workload_ports.vcd
 pu_ENV :=
 pu_PERIOD_NS := 1.111
@@ -54,6 +55,7 @@ pu1g_NAME := ruhr_ime_1ghz_power_up
 pu1g_LABEL := release 1.6 at 1 GHz
 pu1g_BASE_FINAL := $(GRADE_FINAL)
 pu1g_BASE_CHAINS := $(GRADE_LAYOUT)/scan_chains.txt
+pu1g_BASE_EXTRACT := $(GRADE_FINAL)/ruhr_ime.spef
 pu1g_BASE_VCD := $(GRADE_BUILD)/power/workload_ports.vcd
 pu1g_ENV = $(grade_env)
 pu1g_PERIOD_NS := $(GRADE_PERIOD_NS)
@@ -110,7 +112,7 @@ $(1)-target: $$($(1)_BUILD)/4_target.odb
 
 # ECO on the base's finished layout, timed on OpenROAD's parasitics of it,
 # with the new gates in RVT
-$$($(1)_BUILD)/stamps/eco_layout.sha: $$($(1)_BUILD)/4_target.odb $$($(1)_BASE_FINAL)/ruhr_ime.spef FORCE
+$$($(1)_BUILD)/stamps/eco_layout.sha: $$($(1)_BUILD)/4_target.odb $$($(1)_BASE_EXTRACT) FORCE
 	$$(call pu_stamp,$(1),$$($(1)_BUILD)/4_target.odb $$($(1)_BASE_FINAL)/ruhr_ime.def $$($(1)_BASE_FINAL)/ruhr_ime.spef flow/eco_layout.tcl tools/hooks/eco_layout.tcl $$(BACKEND_COMMON) tools/power_up.mk,$$($(1)_ENV) $$(tool_versions))
 
 $$($(1)_FINAL)/ruhr_ime.def: $$($(1)_BUILD)/stamps/eco_layout.sha

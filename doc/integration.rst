@@ -17,24 +17,26 @@ The slice comes in two speed grades of the one-unit design and a two-unit deriva
      - Views
      - Sign-off configuration
    * - 900 MHz
-     - 1.3 (``make handoff``, ``build/reset_edge/handoff``)
+     - 1.6 (``make handoff-pu``, ``build/power_up/handoff``)
      - 1111 ps, 2222 ps
      - func SDC at 1111 ps
-     - ``signoff/ruhr_ime_reset_edge.toml``
+     - ``signoff/ruhr_ime_power_up.toml``
    * - 1 GHz
-     - 1.4 (``make handoff-grade``, ``build/grade_1ghz/handoff``)
+     - 1.6 (``make handoff-pu1g``, ``build/power_up_1ghz/handoff``)
      - 1000 ps, 2000 ps
      - func SDC at 1000 ps
-     - ``signoff/ruhr_ime_1ghz.toml``
+     - ``signoff/ruhr_ime_1ghz_power_up.toml``
    * - Two units, 900 MHz
      - 1.5 (``make handoff-two-units``, ``build/two_units/handoff``)
      - 1111 ps, 2222 ps
      - func SDC at 1111 ps, its own LEF and pin table
      - ``signoff/ruhr_ime_two_units.toml``
 
+Release 1.6 replaces releases 1.3 (900 MHz) and 1.4 (1 GHz) for new integrations. Each of its two macros is an ECO on the routed layout of the release that it replaces, with the same outline, pins, pin order, LEF and pin table, and views of the same kinds, so a chip that holds release 1.3 or 1.4 takes the matching release 1.6 macro in the same site with the same wiring. The only change is that the AXI4-Lite ``axil_arready`` falls before ``cfg_rst_n`` acts from any power-up state (Resets). Releases 1.3 and 1.4 stay buildable as signed off (``make handoff-edge``, ``make handoff-grade``).
+
 Both grades have release 1.3's function and VERSION (0x0001_0003), so software cannot tell them apart. Tell them apart by the views: the 1 GHz grade's func SDC creates ``clk`` with a period of 1000 and its Liberty views are timed at 1000 ps, and its GDS, netlist and SPEF differ from release 1.3's because it is laid out anew. Never mix the views of the two grades. The shift SDC is the same for both. Run the 1 GHz grade only with a clock of 1000 ps or longer, and the 900 MHz grade only with 1111 ps or longer.
 
-The two-unit derivative has the same ports in the same order on each edge, the same port budgets, the same AXI4-Lite register map and VERSION (0x0001_0003), and FEATURES reads 2 (round units per direction). It differs from release 1.3 in two ways. It is larger, 201.096 x 150.930 um (30,351.4 um2 against 27,429.8 um2), so its pins stand at a wider pitch: the 1,179 south pins are spread over its 196.776 um core, one every 0.1669 um, so byte lane 31 ends at x = 178.4 um instead of 169.7 um and the east pins lie further east, and the north pins spread over 130.3 um between its macro columns. The line switch therefore needs a slice of its own for it, built from ``pins/ruhr_ime_two_units_pin_table.csv``, and the chip floorplan needs a site of its size. Its macro keeps the name ``ruhr_ime``, so a chip takes one variant, and its views must never be mixed with a one-unit release's. Its AXI4-Lite readys also fall in two hold branches of the port where release 1.3's keep their value (design review row 69): after power-up, before ``cfg_rst_n`` has acted once, release 1.3's ``axil_arready``, ``axil_awready`` and ``axil_wready`` can be high at the edge at which that reset acts, and the derivative's cannot. Hold the AXI4-Lite valids low until the readys rise after the first reset, which is what an AXI4-Lite master in reset does anyway. In cycles the derivative reads 14.14 cycles per line in the 2:1 mix and 24 cycles of uncontended read latency, 15.7 ns and 26.7 ns at 900 MHz (run d17).
+The two-unit derivative has the same ports in the same order on each edge, the same port budgets, the same AXI4-Lite register map and VERSION (0x0001_0003), and FEATURES reads 2 (round units per direction). It differs from release 1.3 in two ways. It is larger, 201.096 x 150.930 um (30,351.4 um2 against 27,429.8 um2), so its pins stand at a wider pitch: the 1,179 south pins are spread over its 196.776 um core, one every 0.1669 um, so byte lane 31 ends at x = 178.4 um instead of 169.7 um and the east pins lie further east, and the north pins spread over 130.3 um between its macro columns. The line switch therefore needs a slice of its own for it, built from ``pins/ruhr_ime_two_units_pin_table.csv``, and the chip floorplan needs a site of its size. Its macro keeps the name ``ruhr_ime``, so a chip takes one variant, and its views must never be mixed with a one-unit release's. Like release 1.6, it lowers the AXI4-Lite readys in two hold branches of the port where releases 1.3 and 1.4 keep their value (Resets). In cycles the derivative reads 14.14 cycles per line in the 2:1 mix and 24 cycles of uncontended read latency, 15.7 ns and 26.7 ns at 900 MHz (run d17).
 
 At 1 GHz the port budgets stay in nanoseconds as at 900 MHz (Clocks and port budgets). Your side keeps the same time at the pins: 500 ps after the edge on each host input and 500 ps before the next edge on each host output, and 420 ps on the media side, which is now half and 42% of the cycle. The 111 ps that the shorter cycle takes come out of the slice's own share, which the grade's layout meets. The AXI4-Lite port keeps its 1000 ps of a 2000 ps ``cfg_clk`` cycle. In cycles the grades are the same: 26.62 cycles per line in the 2:1 mix and 44 cycles of uncontended read latency, which at 1 GHz is 26.62 ns per line (2.40 GB/s of 64-byte lines per slice) and 44 ns.
 
@@ -262,6 +264,8 @@ Each reset acts at E, the third rising edge of its own clock after the first edg
      - A write response or read data can complete at E and is true. None completes after E until the port is out of reset.
 
 Releases 1.0 to 1.2 lower these readys one edge later. In those releases a request, write beat, media return, write address, write data or read address can be accepted at E itself and is then dropped, with no response on the AXI4-Lite port. Their outputs behave as in release 1.3.
+
+The table holds from any state at power-up in releases 1.5 and 1.6, which the reset check from random start states tests at the ports of the RTL and of each final netlist (Ruhr-IME verification, Release 1.6). In releases 1.3 and 1.4 one case differs, and only for the first ``cfg_rst_n`` after power-up: if the power-up state holds a read response waiting (``axil_rvalid`` high) while ``axil_arvalid`` and ``axil_rready`` are low, ``axil_arready`` can still be high at E, so a read address offered at E would be taken and then lost. With those two releases, hold ``axil_arvalid`` low from power-up until ``axil_arready`` rises after the first ``cfg_rst_n``, which an AXI4-Lite master in reset does anyway. ``axil_awready`` and ``axil_wready`` are low at E from any power-up state in every release from 1.3 on, since the write block clears its held words before it can hold a ready (design review row 71); in the reset check from random start states, releases 1.3 and 1.4 failed only on ``axil_arready``, on their RTL and on their final netlists. Release 1.6 has no such rule.
 
 Scan
 ----

@@ -263,7 +263,7 @@ The AXI4-Lite port runs on ``cfg_clk``, with 12-bit byte addresses and 32-bit da
    * - 0x000
      - VERSION
      - read
-     - Release number, major in bits 31:16 and minor in bits 15:0. Release 1.3 reads 0x0001_0003, releases 1.1 and 1.2 read 0x0001_0001 and release 1.0 reads 0x0001_0000.
+     - Release number of the register map and its behaviour after reset, major in bits 31:16 and minor in bits 15:0. Releases 1.3 to 1.6 read 0x0001_0003, releases 1.1 and 1.2 read 0x0001_0001 and release 1.0 reads 0x0001_0000.
    * - 0x004
      - STATUS
      - read
@@ -407,6 +407,8 @@ Outputs (``host_rdata``, ``media_req``, ``media_wdata``, write response, read da
 - A beat or response whose handshake completes at or before E carries what it would have carried without the reset: a ``host_rdata`` or ``media_wdata`` beat its line's data, a ``media_req`` its request, a write response the true outcome of its write, and read data the register's value. A line whose last beat has not completed by E is cut off. Its other beats never come, and the slice does not resume it after the reset.
 
 ``cfg_rst_n`` alone leaves the six buses untouched, and ``rst_n`` alone leaves the AXI4-Lite channels untouched. With both, each port follows its own reset, with S and E counted in its own clock. Since the rising edges of ``cfg_clk`` fall on every second edge of ``clk``, the two edges E are fixed by the two resets' fall times.
+
+The input rules above hold from any state at power-up in releases 1.5 and 1.6. In releases 1.3 and 1.4 the read block holds ``axil_arready`` while a read response waits, so if the slice powers up with ``axil_rvalid`` and ``axil_arready`` high and ``axil_arvalid`` and ``axil_rready`` low, ``axil_arready`` is still high at E of the first ``cfg_rst_n``. Release 1.6 lowers it there, which changes nothing once a reset has acted, because arready is then already low while a response waits. Software therefore cannot observe the difference, since it runs only after the resets, and VERSION and FEATURES stay as in release 1.3 (0x0001_0003 and 1). The integration tells releases 1.3, 1.4 and 1.6 apart by their hand-off views.
 
 Releases 1.0 to 1.2 register the readys from the reset itself, one edge later. There a ``host_req``, ``host_wdata``, ``media_rdata``, write address or write data handshake can complete at E and is then dropped (without a response on the AXI4-Lite port), and a read address handshake at E gets no data. Their outputs behave as above.
 

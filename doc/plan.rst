@@ -686,3 +686,12 @@ Attempts
 ~~~~~~~~
 
 As for the 1 GHz grade: an attempt is a run from the first stage that changed, each change tied to a cause in the paths, the congestion map or the picture, and detailed routing starts only with no global-route overflow and the flow's setup at SS at -10 ps or better. If a target is still missed after three different attempts, the miss stands in the pending list with its best figure and cause, and the hand-off goes on from the best routed layout, marked as not signed off.
+
+Power-up readys
+---------------
+
+Release 1.6 gives the one-unit grades the derivative's AXI4-Lite ready patch, so that no ready of the slice is high at the edge at which its reset acts, whatever state the slice powers up in. Release 1.3's read block holds ``axil_arready`` while a response waits, so a power-up state with a response waiting and ``axil_arvalid`` and ``axil_rready`` low keeps arready high into the edge at which the first ``cfg_rst_n`` acts. After any reset the patch changes nothing. VERSION stays 0x0001_0003.
+
+The change is an ECO on each grade's routed layout rather than a new layout: release 1.3's at 900 MHz and release 1.4's at 1 GHz, each with release 1.3's ECO stages, the base's OpenROAD parasitics read before the SDC, new cells in RVT and no repair in the stage. Both bases keep their outline, pins, placement and clock tree, so their views, LEF and pin table stay those of release 1.0, and each ECO has its own sign-off configuration with the base's locked limits, a frozen table against the base's final layout and targets from the patch's size (run record Release 1.6 power-up readys).
+
+Release 1.3's reset-edge check starts every case from a reset state, which is why it passed release 1.3. The reset check from random start states draws the whole slice at random before each reset and holds every ready of the six ports to the specification's window from E on, with the input valids held high and with idle, flowing and random traffic (verification page, Release 1.6). It runs on the RTL at one and two units, on release 1.3's RTL, where it must fail, and on each ECO's final netlist.

@@ -148,6 +148,60 @@ The reset-edge check passed 480 of 480 cases at two units (``make tu-reset-edge`
 
 On the derivative's final layout the scan shift check traced and shifted all 16 chains (42 passed), the four-state check passed on the RTL and both netlists (3 passed), the clock measurement held the register and SRAM clock pins to the plan's 48 ps at every corner and mode (39.3 ps at SS), and the equivalence check proved the final netlist equal to the derivative's RTL (``make equivalence-two-units``, exit 0). The floorplan check runs on both the placed and the final layout and compares each edge's pin order with release 1.0's files, and the pin-table and feed-point checks compare the committed files with the layout.
 
+Release 1.6
+-----------
+
+Release 1.6's RTL is release 1.3's with the derivative's AXI4-Lite ready patch, in ``build/power_up_src/src`` (``make pu-source``). Its tests are release 1.3's, unchanged: the locked testbench with release 1.1's and 1.3's test patches passes through both ECO configurations, the reset-edge check passes 480 of 480 (``make pu-reset-edge``), and the aes_unit, core, key_table and status unit testbenches pass in its copy (``make pu-unit-tests``).
+
+The requirements ask for each reset to be tested from a random start state, and the reset-edge check starts every case from a reset state. The reset check from random start states (``tests/power_up``) closes that gap. For each seed the simulator draws every register, SRAM array and output, latch and reset synchronizer of the slice at random in two states, and the testbench redraws the start for each of the seed's 24 cases: ``rst_n`` alone, ``cfg_rst_n`` alone and both falling at one instant, held for exactly 8 periods of their own clocks, from power-up (the reset low from the start) and after 4 to 63 cycles of free running, with four traffic patterns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - Input valids
+     - Output readys
+   * - hold
+     - high through the reset
+     - low
+   * - flow
+     - high
+     - high
+   * - idle
+     - low
+     - low
+   * - random
+     - random, within the handshake rules
+     - random each cycle
+
+S and E are found at the ports, so the same testbench runs on the RTL and on a netlist. The AXI4-Lite readys must be low at every ``cfg_clk`` edge from E to the third edge after the first that samples ``cfg_rst_n`` high, and all high at the fourth. The host and media readys must be low at every ``clk`` edge from E until 259 edges after the release, since the wipe takes 256 cycles, and ``host_req_ready`` and ``media_rdata_ready`` must be high by 267. Seeds 1 to 100 (``tests/power_up/seeds.txt``) give 2,400 cases, which run in about 8 s on four jobs on the RTL and about 3 minutes on a netlist. Each run also repeats one case from the simulator's own start and compares the output trace, so a redraw that does nothing fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Cases
+     - Failed
+   * - Release 1.6, one unit and two units (``make power-up-reset``)
+     - 2,400 each
+     - 0
+   * - Release 1.5's copy at two units
+     - 2,400
+     - 0
+   * - Release 1.3's RTL (``make power-up-reset-negative``)
+     - 2,400
+     - 4, seed 51, ``axil_arready`` high at E with idle traffic
+   * - Release 1.3's final netlist
+     - 2,400
+     - 32, seeds 17, 59, 62, 64, 65, 75, 80 and 88, ``axil_arready`` high at E with idle traffic
+   * - Release 1.6's final netlists (own checks)
+     - 2,400 each
+     - 0
+
+With the valids held high, the case that the release's work item named, release 1.3 cannot fail, because an AR handshake lowers arready (design review row 71). The failing state needs a read response waiting with ``axil_arvalid`` and ``axil_rready`` low, about one seed in 32. The check also failed, with exit 2, on a missing RTL folder, no layout named, the simulator off PATH, the redraw define removed and the redraw replaced by a task that does nothing. Its weaknesses: the redraw is a simulator feature that only the one repeated case guards; the negative result rests on the simulator's draws staying as they are; it runs at the minimum reset length only, with ``scan_en`` low, in two states, and netlists without cell delays on RVT models; and the end of the host and media window comes from the wipe's length, not from CORE_READY.
+
+``make mutant-proofs`` proves the three surviving mutants of sign-off's draws equivalent to the RTL at the level of their units (``tests/formal``, design review rows 74 and 75). Each mutation is written into a copy of its unit, the copy is synthesized, and the equivalence checker proves the netlist equal to the changed RTL and to the original RTL from the first reset, with both designs free at power-up. The encrypt unit with bit 2 of ``round_tag`` inverted (release 1.0's mutant 11, release 1.5's mutant 13) is compared at ``load_ready``, ``load_slot``, ``slot_busy`` and ``done_valid`` at every edge and at ``done_tag`` and ``done_block`` while ``done_valid`` is high, which is how ``ime_write_encrypt`` and ``ime_tweak_path`` read them; it is proved in about 25 s. The read return with bit 1 of ``loaded_next`` forced in its last-load compare (release 1.0's mutant 21) is compared at every output and proved in about 8 s, with no assumption on load order, since the unit offers block 3 only once ``loaded[1]`` is set. ``make mutant-proofs-negative`` passes only if four copies differ with a trace: the inversion on ``done_tag``, on the tag load, mutant 13 without the ``done_valid`` view, and bit 2 forced instead of bit 1. A budget of 2 s and the checker off PATH each made the proofs fail. The proofs cover the units from the first reset on, not before it.
+
 Where each check runs
 ---------------------
 
@@ -198,6 +252,18 @@ CI has 20 minutes, so it runs the function checks of the current release and the
    * - Swap stage's stop on a moved cell
      - no
      - yes (``make swap-stop-check``)
+   * - Release 1.6's testbench, coverage and mutants on its copy
+     - no (``make pu-function`` by hand)
+     - yes, in both release 1.6 sign-off runs
+   * - Reset check from random start states
+     - seeds 1, 2, 3 and 51 on release 1.6 at one unit (``make power-up-reset-ci``)
+     - seeds 1 to 100 on release 1.6 at one and two units, on release 1.3 where it must fail, and on each release 1.6 final netlist
+   * - Release 1.3's reset-edge check on release 1.6, and its unit testbenches
+     - the reset-edge check (``make pu-reset-edge``)
+     - yes, with the unit testbenches (``make pu-unit-tests``)
+   * - Proofs of the surviving mutants, and the copies that must differ
+     - no
+     - yes (``make mutant-proofs``, ``make mutant-proofs-negative``)
    * - Scan shift, four-state, clock, floorplan, threshold, pin-table and equivalence checks of each layout
      - the flow through placement only
      - yes, on each release's final layout
@@ -205,9 +271,8 @@ CI has 20 minutes, so it runs the function checks of the current release and the
 Known gaps
 ----------
 
-* At two round units one mutant of sign-off's draw survives, mutant 13: bit 2 of encrypt unit 0's round tag register inverted, which is release 1.0's mutant 11 in unit 0 and cancels the same way. A copy with that bit inverted passed the twelve tests in the simulator (seeds 1 to 3) and in Verilator, and a model check of the encrypt unit alone, run outside the repository, proved its tag equal whenever ``done_valid`` is high. Sign-off's prover stopped undecided.
-* Releases 1.3 and 1.4 keep the AXI4-Lite hold branches that design review row 69 mends in the derivative. Their gate simulations passed from the same seeds, but a power-up state like the one of run d5 would leave a ready high at the acting edge of the first ``cfg_rst_n``.
-* Two mutants of sign-off's draw survive, and no test can catch either at one round unit. Mutant 11 inverts bit 2 of the encrypt unit's round tag register; the tag passes that register ten times, once per round, so the inversion cancels. Mutant 21 forces bit 1 of the read return's load mask in its last-load compare; with one decrypt unit block 1 always loads before block 3, so the compare never sees the difference. Sign-off's prover decides neither in time.
+* At two round units one mutant of sign-off's draw survives, mutant 13: bit 2 of encrypt unit 0's round tag register inverted, which is release 1.0's mutant 11 in unit 0. At one unit two survive, mutant 11 and mutant 21 (bit 1 of the read return's load mask forced in its last-load compare). No test at the ports can catch them, and sign-off's prover decides none in time. ``make mutant-proofs`` proves each equivalent at its unit from the first reset (Release 1.6).
+* Releases 1.3 and 1.4 keep the AXI4-Lite hold branch that leaves ``axil_arready`` high at the acting edge of the first ``cfg_rst_n`` from some power-up states (release 1.3's RTL and netlist fail the reset check from random start states). The integration notes give the rule for them; release 1.6 replaces them.
 * At ROUND_UNITS = 3 the core testbench measures 11.84 cycles per line in steady state against the scaled bound of 10.67, because the front end and the write buffer then set the rate. ``ROUND_UNITS=3 bash tests/unit/run_core.sh`` fails on it and runs outside CI. The slice is built with one unit, and sizes 1 and 2 pass.
 * The top-level testbench does not reach a counter's saturation at 0xFFFF, because it needs 65,535 events. In release 1.1 the status unit's testbench counts into saturation and clears there.
 * At one unit the top-level traffic never makes the key loader wait for the port, so the bounded wait is shown by the key table unit test and by the core testbench, which forces the loader's claim. The read return's second tracker read, which guards against a write encryption reading the tracker in the cycle of a refusal, met that case 0 to 3 times a run and is not checked on its own.

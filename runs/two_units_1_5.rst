@@ -19,7 +19,7 @@ Function
 
 The locked testbench runs through the derivative's configuration (``design_two_units.json``, the patched copy in ``build/two_units/src`` at 1.111 and 2.222 ns). On the final RTL (run d10, ``make tu-function``) the twelve runs pass and print ``FIGURE round_units 2``, 14.14 cycles per line and 24 cycles of read latency, coverage is 99.47% of lines and 99.06% of branches, and the mutant check catches 29 of 30 (one more proved equivalent) and 20 of 20. d1, on the first RTL without the ready patch, read the same.
 
-Mutant 13 survives: bit 2 of encrypt unit 0's ``round_tag`` register inverted. It is release 1.0's mutant 11 in unit 0. The tag passes that register once a round, ten times a block, so the inversion cancels before ``done_tag`` is read, and every reader of an encrypt unit's tag looks at it only with ``done_valid``. A scratch investigation (outside the repository) ran the twelve tests on a copy with only that bit inverted, in the simulator with seeds 1 to 3 and in Verilator, and all passed; a monitor counted 1,000 results of unit 0 with the bit set and none with a wrong tag; a model check of the encrypt unit alone proved the tag equal whenever ``done_valid`` is high. Sign-off's own proof stopped undecided after 8 frames. No test is added, since none can catch it.
+Mutant 13 survives: bit 2 of encrypt unit 0's ``round_tag`` register inverted. It is release 1.0's mutant 11 in unit 0. The tag passes that register once a round, ten times a block, so the inversion cancels before ``done_tag`` is read, and every reader of an encrypt unit's tag looks at it only with ``done_valid``. A scratch investigation (outside the repository) ran the twelve tests on a copy with only that bit inverted, in the simulator with seeds 1 to 3 and in Verilator, and all passed, and a monitor counted 1,000 results of unit 0 with the bit set and none with a wrong tag. Sign-off's own proof stopped undecided after 8 frames. Release 1.6 committed the unit-level proof: ``make mutant-proofs``, which ``make signoff`` runs, proves the encrypt unit with the inversion equal to the original from the first reset, ``done_tag`` and ``done_block`` compared while ``done_valid`` is high, and ``make mutant-proofs-negative`` sees the same comparison fail on copies in which the inversion reaches ``done_tag`` (design review row 74). No test is added, since none can catch it.
 
 The reset-edge check at two units (``make tu-reset-edge``) passed 480 of 480 cases on both RTLs (d3, d10). The unit testbenches in the derivative's copy (``make tu-unit-tests``, d4 and d10) passed: the core at two units 34,895 checks in the simulator and 35,575 in Verilator at 13.91 cycles per line against 16, the round unit 679, the key table 151, the status unit 187.
 

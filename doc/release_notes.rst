@@ -1,6 +1,59 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 of Ruhr-IME brings the two-unit derivative's AXI4-Lite ready fix to the one-unit grades, as two functional ECOs: ``ruhr_ime_power_up`` on release 1.3's routed layout at 900 MHz and ``ruhr_ime_1ghz_power_up`` on release 1.4's at 1 GHz. It replaces releases 1.3 and 1.4 for new integrations. Sign-off runs u1 and v1 gave SIGNOFF PASS with their figures recorded, and every own check passed on both layouts. Releases 1.0 to 1.5 build as they were signed off.
+
+* No ready of the slice is high at the edge at which its reset acts, from any power-up state. In releases 1.3 and 1.4 ``axil_arready`` could still be high at that edge of the first ``cfg_rst_n`` when the slice powered up with a read response waiting and ``axil_arvalid`` and ``axil_rready`` low (design review rows 69 to 71). After any reset the release behaves as release 1.3, so VERSION stays 0x0001_0003 and FEATURES 1, and the integration notes' power-up rule for the AXI4-Lite master applies to releases 1.3 and 1.4 only.
+* Its RTL is release 1.3's with the derivative's ready patch (``eco/two_units_ready_rtl.patch``). Each ECO adds four tie cells and removes three gates (one at 1 GHz), moves and resizes nothing, keeps every clock sink, and reroutes 11 nets (10). Setup, hold, leakage, power and IR drop equal the base's.
+* The outline, pins, pin order, LEF and pin table are release 1.0's, and the views are of the same kinds as release 1.3's and 1.4's (``make handoff``, which now builds release 1.6's at both grades).
+* A reset check from random start states tests every ready of the six ports from 100 seeds of random power-up state (``make power-up-reset``). It fails on release 1.3's RTL and on the final netlists of releases 1.3 and 1.4, always on ``axil_arready``, and passes on release 1.6's RTL at one and two units and on both final netlists.
+* ``make mutant-proofs`` proves the surviving mutants of sign-off's draws equivalent at their units: release 1.0's mutants 11 and 21 and release 1.5's mutant 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 900 MHz (u1)
+     - 1 GHz (v1)
+   * - Setup at SS
+     - 0 ps
+     - +9.5 ps (release 1.3: +9.5 ps)
+     - +10.5 ps (release 1.4: +10.5 ps)
+   * - Hold at FF, both modes
+     - 0 ps
+     - +8.5 ps (release 1.3: +8.5 ps)
+     - +10.1 ps (release 1.4: +10.1 ps)
+   * - Cells added, removed, resized, moved; nets rerouted
+     - at most 8, 3 (1 at 1 GHz), 0, 0; 16 (18)
+     - 4, 3, 0, 0; 11
+     - 4, 1, 0, 0; 10
+   * - Leakage at the workload, SS
+     - at most 0.88 mW
+     - 0.8406 mW (release 1.3: 0.8406 mW)
+     - 0.8473 mW (release 1.4: 0.8473 mW)
+   * - Power at the workload, SS
+     - none
+     - 35.28 mW (release 1.3: 35.28 mW)
+     - 38.72 mW (release 1.4: 38.72 mW)
+   * - Static IR drop, VDD and VSS
+     - 3%
+     - 1.07%, 1.47%
+     - 1.29%, 1.63%
+   * - Clock-pin slew at TT (sign-off)
+     - 60 ps
+     - 29.3 ps
+     - 51.8 ps
+   * - Ready high at or after its reset's E, from 100 random starts
+     - none
+     - 0 of 2,400 cases on the RTL and the final netlist
+     - 0 of 2,400 cases on the final netlist
+
+Known gaps and open items of release 1.5 stand. That release 1.6 behaves as release 1.3 once a reset has acted rests on the RTL and the unchanged tests, not on a proof (run record Release 1.6 power-up readys, Not checked).
+
 Release 1.5
 -----------
 

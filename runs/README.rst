@@ -702,3 +702,43 @@ Runs of the two-unit derivative (record Release 1.5 two-unit derivative). It is 
      - not run
      - not run
      - not run
+   * - k1, k2
+     - 9c7b225
+     - release 1.6's ECO stages on release 1.3's layout (900 MHz) and release 1.4's (1 GHz): k1 stopped in the scan stitch on the ready flops that synthesis renamed; k2 kept their released names: 4 added, 3 removed, 4 nets rerouted (1 GHz: 4, 1, 5), none resized or moved
+     - +9.5, +10.0 (flow)
+     - 0
+     - +7.4, +10.1 (flow)
+     - 0
+     - 0 (router)
+     - 9,093.2, 9,205.5
+     - Release 1.6 power-up readys
+   * - q1, q2
+     - 6084bb0
+     - equivalence of the ECO netlists with release 1.6's RTL: no answer after 663 s with the released flop names; proved in 13 s on both once the proof's copy takes the synthesized names
+     - as k2
+     - as k2
+     - as k2
+     - 0
+     - as k2
+     - as k2
+     - Release 1.6 power-up readys
+   * - u1, v1
+     - 9c7b225, layouts of k2
+     - whole sign-off of both ECOs with ``--record``, side by side with ``-j 5``: SIGNOFF PASS, 29 checks each, goals 9 of 9 and frozen 7 of 7; cells added 4, removed 3 and 1, nets rerouted 11 and 10; leakage 0.8406 and 0.8473 mW, power 35.28 and 38.72 mW
+     - +9.5, +10.5
+     - 0
+     - +8.5, +10.1
+     - 0
+     - 0
+     - 9,093.2, 9,205.5
+     - Release 1.6 power-up readys
+   * - o1, o2, h1, h2
+     - c79ca71, layouts of k2
+     - ``make own-checks-pu`` and ``make own-checks-pu1g`` (scan shift, four-state, clock, floorplan, threshold, pin table, equivalence, the reset check from random start states on each netlist: 2,400 of 2,400), ``make handoff-pu`` and ``make handoff-pu1g`` (every view read back, LEF equal to release 1.0's)
+     - as u1, v1
+     - as u1, v1
+     - as u1, v1
+     - 0
+     - as u1, v1
+     - as u1, v1
+     - Release 1.6 power-up readys

@@ -16,8 +16,11 @@ pu_reset_work = $(PU_RESET_BUILD)/$(1)_$(subst /,_,$(patsubst build/%,%,$(2)))_u
 pu_reset_source = $(if $(filter $(TU_SRC)/%,$(1)),$(TU_SRC)/applied.txt,$(if $(filter $(EDGE_SRC)/%,$(1)),$(EDGE_SRC)/applied.txt,$(if $(filter $(PU_SRC)/%,$(1)),$(PU_SRC)/applied.txt)))
 
 # Write the corrected key memory model into this check's folder
-power-up-reset power-up-reset-ci power-up-reset-negative power-up-reset-netlist: DFT_BUILD := $(PU_RESET_BUILD)
-power-up-reset power-up-reset-ci power-up-reset-negative power-up-reset-netlist: dft_key_ram := $(PU_RESET_BUILD)/models/fakeram_256x128.v
+# Each layout's run gets a folder of its own, since make signoff checks two
+# layouts at once; the RTL runs follow one another in one job.
+pu_reset_keys := $(PU_RESET_BUILD)/keys_$(if $(PU_RESET_LAYOUT),$(subst /,_,$(basename $(PU_RESET_LAYOUT))),rtl)
+power-up-reset power-up-reset-ci power-up-reset-negative power-up-reset-netlist: DFT_BUILD := $(pu_reset_keys)
+power-up-reset power-up-reset-ci power-up-reset-negative power-up-reset-netlist: dft_key_ram := $(pu_reset_keys)/models/fakeram_256x128.v
 
 pu_reset_key_ram = $(dft_correct_key_ram) || { echo "power-up-reset: cannot correct the kit's key memory model"; echo "0 passed, 1 failed"; exit 1; }
 

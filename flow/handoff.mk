@@ -73,10 +73,13 @@ handoff-base: $(FINAL)/ruhr_ime.gds $(VIEWS)/ruhr_ime.lef pin-table-check
 pin-table: $(PIN_TABLE_LAYOUT)
 	python3 scripts/pin_table.py $(PIN_TABLE_LAYOUT) $(PIN_TABLE)
 
+# Each layout's table goes to a file of its own, since make signoff checks
+# several layouts at once.
+pin_table_written = $(BUILD)/pin_table/$(subst /,_,$(basename $(PIN_TABLE_LAYOUT))).csv
 pin-table-check: $(PIN_TABLE_LAYOUT)
 	@mkdir -p $(BUILD)/pin_table
-	@python3 scripts/pin_table.py $(PIN_TABLE_LAYOUT) $(BUILD)/pin_table/ruhr_ime_pin_table.csv --target $(PIN_TABLE_TARGET)
-	@cmp -s $(BUILD)/pin_table/ruhr_ime_pin_table.csv $(PIN_TABLE) \
-	  || { diff -u $(PIN_TABLE) $(BUILD)/pin_table/ruhr_ime_pin_table.csv | head -n 20 || true; \
+	@python3 scripts/pin_table.py $(PIN_TABLE_LAYOUT) $(pin_table_written) --target $(PIN_TABLE_TARGET)
+	@cmp -s $(pin_table_written) $(PIN_TABLE) \
+	  || { diff -u $(PIN_TABLE) $(pin_table_written) | head -n 20 || true; \
 	       echo "$(PIN_TABLE) differs from the pins of $(PIN_TABLE_LAYOUT): run make pin-table"; exit 1; }
 	@echo "$(PIN_TABLE) matches the pins of $(PIN_TABLE_LAYOUT)"

@@ -394,9 +394,9 @@ signoff-release-1.5:
 	@echo "Sign-off of release 1.5, the two-unit derivative"
 	@$(MAKE) --no-print-directory signoff-two-units DFT_BUILD=build/dft/two_units
 
-# Release 1.6 at 900 MHz, with the function checks of its RTL that CI leaves
-# out: the power-up reset check on every seed at one and two units, its
-# negative run on release 1.3's RTL, and the unit testbenches
+# Release 1.6 at 900 MHz, with the checks of its RTL: the power-up reset
+# check on every seed at one and two units, its negative run on release
+# 1.3's RTL, the reset-edge check and the unit testbenches
 signoff-release-1.6:
 	@status=0; \
 	echo "Sign-off of release 1.6"; \
@@ -404,6 +404,7 @@ signoff-release-1.6:
 	$(MAKE) --no-print-directory power-up-reset || status=1; \
 	$(MAKE) --no-print-directory power-up-reset PU_RESET_UNITS=2 || status=1; \
 	$(MAKE) --no-print-directory power-up-reset-negative || status=1; \
+	$(MAKE) --no-print-directory pu-reset-edge || status=1; \
 	$(MAKE) --no-print-directory pu-unit-tests || status=1; \
 	exit $$status
 

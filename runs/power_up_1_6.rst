@@ -51,7 +51,7 @@ The targets in ``signoff/ruhr_ime_power_up.toml`` and ``signoff/ruhr_ime_1ghz_po
      - at most 0.88
      - Release 1.2's target, which both bases meet (0.8406 and 0.8473 mW)
 
-Each frozen table (``make pu-frozen``, ``make pu1g-frozen``, written from the stage's change list) starts from its base's final DEF and keeps ports, pins, pin order, outline, placement and clock tree. Its only exceptions are the removed gates: ``eco10299``, ``eco10300`` and ``eco__081146_`` at 900 MHz (two inverters and an AO21 of release 1.3's own ECO), and ``_081305_`` at 1 GHz. The ready flops keep their released cells, so the clock trees keep every sink. ``make pu-frozen-check`` and ``make pu1g-frozen-check`` compare the committed tables with the change lists before each sign-off run.
+Each frozen table (``make pu-frozen``, ``make pu1g-frozen``, written from the stage's change list) starts from its base's final DEF and keeps ports, pins, pin order, outline, placement and clock tree. Its only exceptions are the removed gates: ``eco10299``, ``eco10300`` and ``eco__081146_`` at 900 MHz (two inverters and an AO21 of release 1.3's own ECO), and ``_081305_`` at 1 GHz. The ready flops keep their released cells, so the clock trees keep every sink. ``make pu-frozen-check`` and ``make pu1g-frozen-check`` compare the committed tables with the change lists before each sign-off run. With a copy of the 900 MHz table that lacks ``eco10300`` the check printed the missing line and failed.
 
 How the ECO is built
 --------------------
@@ -232,6 +232,8 @@ New paths
      - +35.6
      - +760.8
      - +19.6
+
+``make pu-timing`` fails when the ECO layout misses setup or hold in any session. With the layout's SPEF copied and every capacitance multiplied by four (``make pu-timing pu_FINAL=build/power_up/bad_timing -o build/power_up/extract/ruhr_ime.spef``) it read setup -1,307.7 ps and hold -76.6 ps at SS in func and stopped with "pu-timing: release 1.6 at 900 MHz misses setup or hold". Both grades run the same rule.
 
 The tie cells start no path. The new paths are AXI4-Lite paths in the 2,222 ps (2,000 ps) ``cfg_clk`` cycle and were never near a limit, so no cell needed a faster flavour than RVT.
 

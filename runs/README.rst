@@ -742,3 +742,13 @@ Runs of the two-unit derivative (record Release 1.5 two-unit derivative). It is 
      - as u1, v1
      - as u1, v1
      - Release 1.6 power-up readys
+   * - ci18
+     - 51aea40
+     - CI in a fresh clone with an empty HOME and the shell's PATH: 26 passed, 0 failed, 1,103 s of steps (18 min 27 s in all), with release 1.6's power-up reset check on four seeds (96 cases) and its reset-edge check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Release 1.6 power-up readys

@@ -62,6 +62,32 @@ The first stitch stopped: ``chain 15: u_axil_port.axil_wready$_DFFE_PP_ is not i
 
 The netlist step took its own way with the two write readys. Each was held by an AO32 gate (``(A1 & A2 & A3) | (B1 & B2)``) whose B branch fed the flop's output back in the old hold branch. The step left the gates in place and tied A1 high and B2 low with four new tie cells, so each gate now gives the patched branch's function, and removed the two inverters that had fed A1 and the old arready gate. For ``axil_arready`` it moved existing pins: the AND3 ``eco__081145_`` now takes ``axil_rready`` through the OR4 of the response branch. The tie cells start no timing path, so the flow's timing lists none of them (design review row 73), and the new paths are the three readys' inputs below.
 
+The change lists (``build/power_up*/reports/eco_changes.tsv``), from which the frozen tables and the picture are written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - 900 MHz, on release 1.3
+     - 1 GHz, on release 1.4
+   * - Added
+     - ``eco10304``, ``eco10305`` (TIELOx1_ASAP7_75t_R), ``eco10306``, ``eco10307`` (TIEHIx1_ASAP7_75t_R)
+     - ``eco13921``, ``eco13923`` (TIEHIx1_ASAP7_75t_R), ``eco13922``, ``eco13924`` (TIELOx1_ASAP7_75t_R)
+   * - Removed
+     - ``eco10299``, ``eco10300`` (INVx1_ASAP7_75t_R), ``eco__081146_`` (AO21x1_ASAP7_75t_R)
+     - ``_081305_`` (AO21x1_ASAP7_75t_R)
+   * - Resized, moved
+     - none
+     - none
+   * - Nets rerouted
+     - ``_018310_``, ``net669``, ``eco_net9860``, ``eco_net9862``
+     - ``_018627_``, ``_020915_``, ``_039437_``, ``_047099_``, ``net669``
+   * - New nets
+     - the four tie nets ``eco_net9866`` to ``eco_net9869``
+     - the four tie nets ``eco_net`` and ``eco_net13552`` to ``eco_net13554``
+
+Sign-off's own count of nets rerouted is 11 at 900 MHz and 10 at 1 GHz (u1, v1), against the stage's 4 and 5 rerouted and 4 new; the goals allow twice the 8 and 9 nets that the netlist step reported with other pins.
+
 The first timing run stopped on ``no max path through eco13921``, a tie cell, and the paths list now leaves tie cells out (t1, t2).
 
 Equivalence

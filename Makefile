@@ -148,6 +148,7 @@ help:
 	@echo "  make power-up-reset   the reset check from random start states, all seeds (PU_RESET_RTL=, PU_RESET_UNITS=)"
 	@echo "  make power-up-reset-ci  the same on a few seeds (as in CI)"
 	@echo "  make power-up-reset-negative  the same on release 1.3's RTL, which must fail"
+	@echo "  make power-up-reset-ports-negative  the same on release 1.1's RTL, which must fail on every ready"
 	@echo "  make power-up-reset-netlist PU_RESET_LAYOUT=FILE.odb  the same on a final layout's netlist"
 	@echo "  make mutant-proofs, mutant-proofs-negative  the surviving mutants proved equivalent, and copies that must differ"
 	@echo "  make handoff-pu, handoff-pu1g  release 1.6's hand-off views, LEF and pin table checked against 1.0's"
@@ -395,8 +396,9 @@ signoff-release-1.5:
 	@$(MAKE) --no-print-directory signoff-two-units DFT_BUILD=build/dft/two_units
 
 # Release 1.6 at 900 MHz, with the checks of its RTL: the power-up reset
-# check on every seed at one and two units, its negative run on release
-# 1.3's RTL, the reset-edge check and the unit testbenches
+# check on every seed at one and two units, its negative runs on release
+# 1.3's RTL and on release 1.1's, where every ready must fail, the reset-edge
+# check and the unit testbenches
 signoff-release-1.6:
 	@status=0; \
 	echo "Sign-off of release 1.6"; \
@@ -404,6 +406,7 @@ signoff-release-1.6:
 	$(MAKE) --no-print-directory power-up-reset || status=1; \
 	$(MAKE) --no-print-directory power-up-reset PU_RESET_UNITS=2 || status=1; \
 	$(MAKE) --no-print-directory power-up-reset-negative || status=1; \
+	$(MAKE) --no-print-directory power-up-reset-ports-negative || status=1; \
 	$(MAKE) --no-print-directory pu-reset-edge || status=1; \
 	$(MAKE) --no-print-directory pu-unit-tests || status=1; \
 	exit $$status

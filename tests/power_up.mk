@@ -19,8 +19,10 @@ pu_reset_source = $(if $(filter $(TU_SRC)/%,$(1)),$(TU_SRC)/applied.txt,$(if $(f
 # Each layout's run gets a folder of its own, since make signoff checks two
 # layouts at once; the RTL runs follow one another in one job.
 pu_reset_keys := $(PU_RESET_BUILD)/keys_$(if $(PU_RESET_LAYOUT),$(subst /,_,$(basename $(PU_RESET_LAYOUT))),rtl)
-power-up-reset power-up-reset-ci power-up-reset-negative power-up-reset-netlist: DFT_BUILD := $(pu_reset_keys)
-power-up-reset power-up-reset-ci power-up-reset-negative power-up-reset-netlist: dft_key_ram := $(pu_reset_keys)/models/fakeram_256x128.v
+# The release jobs of make signoff pass DFT_BUILD on the command line for
+# the scan checks, so these settings override it.
+power-up-reset power-up-reset-ci power-up-reset-negative power-up-reset-ports-negative power-up-reset-netlist: override DFT_BUILD := $(pu_reset_keys)
+power-up-reset power-up-reset-ci power-up-reset-negative power-up-reset-ports-negative power-up-reset-netlist: override dft_key_ram := $(pu_reset_keys)/models/fakeram_256x128.v
 
 pu_reset_key_ram = $(dft_correct_key_ram) || { echo "power-up-reset: cannot correct the kit's key memory model"; echo "0 passed, 1 failed"; exit 1; }
 
@@ -52,6 +54,28 @@ power-up-reset-negative: $(EDGE_SRC)/applied.txt
 	else \
 	  tail -n 5 $(PU_RESET_BUILD)/negative.log; \
 	  echo "power-up-reset-negative: FAIL, the check did not fail release 1.3 (exit $$status, '$${closing:-no closing line}')"; exit 1; \
+	fi
+
+# Release 1.1's RTL must fail on every ready
+# Its readys fall one edge after E, so each of the six must show up among
+# the failures; this shows that the check reaches every port.
+pu_reset_ports := host_req_ready host_wdata_ready media_rdata_ready axil_awready axil_wready axil_arready
+.PHONY: power-up-reset-ports-negative
+power-up-reset-ports-negative: $(ECO_SRC)/applied.txt
+	@$(pu_reset_key_ram)
+	@status=0; bash tests/power_up/run_power_up.sh --rtl $(ECO_SRC)/rtl --units 1 --key-ram $(dft_key_ram) \
+	  --seeds $(PU_RESET_SEEDS) --jobs $(PU_RESET_JOBS) --work $(PU_RESET_BUILD)/ports_negative > $(PU_RESET_BUILD)/ports_negative.log 2>&1 || status=$$?; \
+	closing=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(PU_RESET_BUILD)/ports_negative.log | tail -n 1); \
+	missing=; for port in $(pu_reset_ports); do \
+	  count=$$(grep -c -E "faults=([^ ]*,)?$$port:" $(PU_RESET_BUILD)/ports_negative/failures.txt 2>/dev/null); \
+	  echo "power-up-reset-ports-negative: $$port in $${count:-0} failing cases"; \
+	  [ "$${count:-0}" -gt 0 ] || missing="$$missing $$port"; \
+	done; \
+	if [ $$status -eq 1 ] && [[ "$$closing" =~ ^[0-9]+\ passed,\ [1-9][0-9]*\ failed$$ ]] && [ -z "$$missing" ]; then \
+	  echo "power-up-reset-ports-negative: the check fails release 1.1 on every ready as it must ($$closing)"; \
+	else \
+	  tail -n 5 $(PU_RESET_BUILD)/ports_negative.log; \
+	  echo "power-up-reset-ports-negative: FAIL (exit $$status, '$${closing:-no closing line}', not seen:$${missing:- none})"; exit 1; \
 	fi
 
 # The netlist of a final layout

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 12 to 15. Rows 27 to 35 come from release 1.3's change and from a fresh review of it, which was given the reset sections of both specifications, the reset-edge test and the patch, and tried each reset alone and both together, the reset falling at each phase and in each cycle of a transfer, the wipe, and scan entry and exit. Rows 36 to 53 come from a fresh review of the plan's section on the 1 GHz grade before its first flow run. Rows 54 to 68 come from a fresh review of the plan's section on the two-unit derivative before its first flow run. The reviewer was given that section, the requirements and the derivative's limits, read the derivative's synthesis reports, the RTL at two units and the earlier layouts' logs, and ran no flow. Row 69 comes from the derivative's first sign-off run, and rows 70 to 75 from release 1.6's work: the reset check from random start states, its two ECOs and the proofs of the surviving mutants. The reviewer was given that section, the requirements and the grade's limits, read the 900 MHz layouts' reports and sign-off tables, and tried each path class at SS and FF in both modes, the crossings between ``clk`` and ``cfg_clk``, the port budgets, IR and leakage. It ran no flow. Where a row's run is a sign-off run of the grade, its status comes from run g1 (``build/signoff/g1``) and the grade's flow reports. Each row gives the failing case, its severity, the fix now in the plan and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. The status column gives the latest result of that test on the current RTL, in Verilator unless it says otherwise.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 12 to 15. Rows 27 to 35 come from release 1.3's change and from a fresh review of it, which was given the reset sections of both specifications, the reset-edge test and the patch, and tried each reset alone and both together, the reset falling at each phase and in each cycle of a transfer, the wipe, and scan entry and exit. Rows 36 to 53 come from a fresh review of the plan's section on the 1 GHz grade before its first flow run. Rows 54 to 68 come from a fresh review of the plan's section on the two-unit derivative before its first flow run. The reviewer was given that section, the requirements and the derivative's limits, read the derivative's synthesis reports, the RTL at two units and the earlier layouts' logs, and ran no flow. Row 69 comes from the derivative's first sign-off run. The reviewer was given that section, the requirements and the grade's limits, read the 900 MHz layouts' reports and sign-off tables, and tried each path class at SS and FF in both modes, the crossings between ``clk`` and ``cfg_clk``, the port budgets, IR and leakage. It ran no flow. Where a row's run is a sign-off run of the grade, its status comes from run g1 (``build/signoff/g1``) and the grade's flow reports. Rows 70 to 75 come from release 1.6's own runs, not from a review: the reset check from random start states, its two ECOs and the proofs of the surviving mutants; their runs are named in the run record Release 1.6 power-up readys. Each row gives the failing case, its severity, the fix now in the plan and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. The status column gives the latest result of that test on the current RTL, in Verilator unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +460,7 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
    * - 69
      - Two-unit sign-off d5. In gate simulation of the final netlist from a random power-up state (seed 1), ``axil_arready`` was high at the edge at which ``cfg_rst_n``, low from time zero, acts, in 11 of 12 tests; the other seeds passed. The read block held arready while a response waited, and the write block held awready and wready while both words were held. After any reset those readys are already low in those states, but a power-up state can have them high with ``axil_rvalid`` high and ``axil_rready`` low, and nothing lowers them until the reset acts. The registers ahead of the synchronizer's last stage cannot know of the reset, so the hold branches must lower the readys themselves. Releases 1.3 and 1.4 have the same branches; their gate simulations passed with the same seeds, whose power-up states did not reach them.
      - high
-     - The derivative's second RTL patch lowers the readys in both hold branches (``eco/two_units_ready_rtl.patch``), which is the same in every state that a reset reaches; VERSION stays 0x0001_0003. Releases 1.3 and 1.4 stay as signed off, and the integration notes say that their AXI4-Lite readys may be high at the acting edge after power-up, before any reset has acted.
+     - The derivative's second RTL patch lowers the readys in both hold branches (``eco/two_units_ready_rtl.patch``), which is the same in every state that a reset reaches; VERSION stays 0x0001_0003. Releases 1.3 and 1.4 stay as signed off, and the integration notes say that their AXI4-Lite readys may be high at the acting edge after power-up, before any reset has acted. Row 71 corrects this row: only ``axil_arready`` can be high there.
      - sign-off ``gatesim`` on the derivative's final netlist (seeds 1 to 3 and all ones), the locked testbench, the reset-edge check and the unit testbenches on the patched RTL
      - passed in d17: gate simulation 24 of 24; the reset-edge check 480 of 480 and the unit testbenches on the patched RTL (d10)
    * - 70
@@ -468,37 +468,37 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - high
      - A reset check from random start states: seeds 1 to 100 each draw every register, SRAM and synchronizer of the slice, then each reset alone and both together at the minimum length, from power-up and after free running, with the input valids held high and with flowing, idle and random traffic. A ready of any of the six ports high at E or later, before the specification lets it rise, fails the case.
      - ``make power-up-reset`` (one and two units), ``make power-up-reset-negative``, ``make power-up-reset-netlist`` in each release 1.6 ECO's own checks
-     - passed: 2,400 of 2,400 on release 1.6 at one and two units and on release 1.5; release 1.3's RTL fails 4 (seed 51) and its layout's netlist 32 (seeds 17, 59, 62, 64, 65, 75, 80, 88), every one ``axil_arready`` high at E
+     - passed (n1 to n3, o1, o2): 2,400 of 2,400 on release 1.6 at one and two units, on release 1.5 and on both release 1.6 netlists; release 1.3's RTL fails 4 (n4, seed 51), its netlist 32 (n5) and release 1.4's netlist 24 (n6), every one ``axil_arready`` high at E; release 1.1's RTL fails on all six readys (n7)
    * - 71
      - Release 1.6. With every input valid held high through the reset, as the release's work item described the case, release 1.3 cannot fail: an AR handshake lowers arready. Only a power-up state with a read response waiting and ``axil_arvalid`` and ``axil_rready`` low leaves arready high at E. Row 69 also named ``axil_awready`` and ``axil_wready``, but the write block's hold branch clears both held bits, so at the next edge those readys take the synchronized reset's next value and are low at E from any state.
      - low
      - The check runs the idle pattern beside the held valids. The integration notes keep the power-up rule of releases 1.3 and 1.4 for ``axil_arready`` alone.
      - ``make power-up-reset-negative``; the netlist check on release 1.3's layout
-     - observed: every failing case on release 1.3 is ``axil_arready`` with idle traffic; none of 4,800 RTL and netlist cases found ``axil_awready`` or ``axil_wready`` high at E
+     - observed (n4 to n6): every failing case on releases 1.3 and 1.4 is ``axil_arready`` with idle traffic; none of their 7,200 RTL and netlist cases found ``axil_awready`` or ``axil_wready`` high at E
    * - 72
      - Release 1.6 ECO. The patch takes the enables off the three ready registers, so synthesis names their flops ``$_DFF_P_`` where the released layouts have ``$_DFFE_PP_``. The scan stitch stopped on the released flops that the patched netlist lacked, and with the flops renamed the layout's netlist no longer paired with the reference by name: the equivalence proof ran out of its budget after 663 s with no relation found.
      - medium
      - The scan stitch gives a new flop the released name, cell and chain place when exactly one new flop has a missing flop's register name, and lists the pair in ``reports/kept_names.tsv``. The proof's copy of the netlist takes the synthesized names back from that list.
      - ``make equivalence-pu``, ``make equivalence-pu1g``; releases 1.1 and 1.3 rebuilt
-     - passed: both ECO netlists proved equal to release 1.6's RTL in 13 s; releases 1.1 and 1.3 re-ran the stitch to identical databases
+     - passed (q2): both ECO netlists proved equal to release 1.6's RTL in 13 s; releases 1.1 and 1.3 re-ran the stitch to identical databases
    * - 73
      - Release 1.6 ECO. The stage's netlist step changed only one register input, ``axil_arready``'s. For ``axil_awready`` and ``axil_wready`` it kept the AO32 gate that held each ready in the old branch and tied two of its inputs to constants with four new tie cells (A1 high, B2 low), rather than remove the gates. The tied gates compute the patched function, but a constant input could hide a wrong connection from timing.
      - low
      - The ECO's netlists are proved equal to release 1.6's RTL, and the power-up reset check runs on each final netlist. The flow timing lists no path through a tie cell and reports the new paths into the three readys in full.
      - ``make own-checks-pu``, ``make own-checks-pu1g``, ``make pu-timing``, ``make pu1g-timing``
-     - passed: see the release 1.6 run record
+     - passed (o1, o2, t2): equivalence, the netlist check and every new path met
    * - 74
      - Release 1.5's run record and the verification page held mutant 13 (bit 2 of an encrypt unit's round tag inverted, release 1.0's mutant 11) equivalent on a model check run outside the repository.
      - medium
      - ``make mutant-proofs`` proves the mutated encrypt unit equal to the original from the first reset: ``load_ready``, ``load_slot``, ``slot_busy`` and ``done_valid`` at every edge, ``done_tag`` and ``done_block`` while ``done_valid`` is high, which is how ``ime_write_encrypt`` and ``ime_tweak_path`` read them. ``make mutant-proofs-negative`` needs a difference on copies in which the inversion reaches ``done_tag``.
      - ``make mutant-proofs``, ``make mutant-proofs-negative`` (in ``make signoff``)
-     - passed: proved in 25 s; the copies with the inversion on ``done_tag``, on the tag load, and without the ``done_valid`` view differ
+     - passed (m1): proved in 25 s; the copies with the inversion on ``done_tag``, on the tag load, and without the ``done_valid`` view differ. That the readers look at the tag only with ``done_valid`` is read from their RTL, not proved
    * - 75
      - Release 1.0's mutant 21 (bit 1 of the read return's load mask forced in its last-load compare) was held equivalent by reasoning alone.
      - low
      - ``make mutant-proofs`` proves the changed read return equal to the original at every output from the first reset, with no assumption on load order: the unit offers block 3 only once ``loaded[1]`` is set.
      - ``make mutant-proofs``, ``make mutant-proofs-negative``
-     - passed: proved in 8 s; the copy with bit 2 forced instead differs
+     - passed (m1): proved in 8 s; the copy with bit 2 forced instead differs
 
 The cases that held in release 1.1: with no event the clear landed at A+3 and ``axil_bvalid`` rose at A+4 with OKAY, in every directed run and in about 25,000 random clears. An event from three edges before to three after the clear, at both phases of ``clk`` against ``cfg_clk`` and from saturation, left the counter at 1 exactly when it came at or after the clear's edge. ``rst_n`` acting up to the clear's edge gave SLVERR and no clear, and acting after it gave OKAY; the counters were 0 afterwards in every case. ``cfg_rst_n`` left a clear either done at A+3 or undone, never late or twice. The request stays high for exactly two ``clk`` edges, so it cannot outlast a reset. A clear behind LOAD_KEYS waited for the command's response, and one after a LOAD_KEYS that ``cfg_rst_n`` abandoned worked. Clears of one counter land 10 ``clk`` cycles apart at the port's rate, and clears of two counters both apply. Every partial strobe was answered SLVERR and changed nothing.
 

@@ -32,7 +32,7 @@ The slice comes in two speed grades of the one-unit design and a two-unit deriva
      - func SDC at 1111 ps, its own LEF and pin table
      - ``signoff/ruhr_ime_two_units.toml``
 
-Release 1.6 replaces releases 1.3 (900 MHz) and 1.4 (1 GHz) for new integrations. Each of its two macros is an ECO on the routed layout of the release that it replaces, with the same outline, pins, pin order, LEF and pin table, and views of the same kinds, so a chip that holds release 1.3 or 1.4 takes the matching release 1.6 macro in the same site with the same wiring. The only change is that the AXI4-Lite ``axil_arready`` falls before ``cfg_rst_n`` acts from any power-up state (Resets). Releases 1.3 and 1.4 stay buildable as signed off (``make handoff-edge``, ``make handoff-grade``).
+Release 1.6 replaces releases 1.3 (900 MHz) and 1.4 (1 GHz) for new integrations. Each of its two macros is an ECO on the routed layout of the release that it replaces, with the same outline, pins, pin order, LEF and pin table, and views of the same kinds, so a chip that holds release 1.3 or 1.4 takes the matching release 1.6 macro in the same site with the same wiring. The only change is that the AXI4-Lite ``axil_arready`` falls before ``cfg_rst_n`` acts whatever the state after power-up (Resets). Releases 1.3 and 1.4 stay buildable as signed off (``make handoff-edge``, ``make handoff-grade``).
 
 Both grades have release 1.3's function and VERSION (0x0001_0003), so software cannot tell them apart. Tell them apart by the views: the 1 GHz grade's func SDC creates ``clk`` with a period of 1000 and its Liberty views are timed at 1000 ps, and its GDS, netlist and SPEF differ from release 1.3's because it is laid out anew. Never mix the views of the two grades. The shift SDC is the same for both. Run the 1 GHz grade only with a clock of 1000 ps or longer, and the 900 MHz grade only with 1111 ps or longer.
 
@@ -43,7 +43,7 @@ At 1 GHz the port budgets stay in nanoseconds as at 900 MHz (Clocks and port bud
 Views
 -----
 
-``make handoff`` builds the current release's views below, release 1.3's, into ``build/reset_edge/handoff``, from its ECO layout. ``make handoff-leakage`` builds release 1.2's into ``build/leakage/handoff``, ``make handoff-eco`` release 1.1's into ``build/eco/handoff`` and ``make handoff-base`` release 1.0's into ``build/flow/handoff``. Each reads every view back in a fresh session before it replaces the folder, and ``make handoff-check HANDOFF_DIR=FOLDER`` runs the same read-backs on a copy that you received. Releases 1.1 to 1.3 keep release 1.0's outline, pins and pin order: their LEF and pin table are equal to 1.0's, which each of their hand-off targets checks, so a chip floorplan built on 1.0's abstract takes any of them without change. Their GDS, netlist, SPEF and Liberty views are new. From release 1.2 on, each Liberty view carries the macro's leakage at its corner as ``cell_leakage_power`` (see Supply and power).
+``make handoff`` builds the current one-unit release's views below, release 1.6's at both grades, into ``build/power_up/handoff`` (900 MHz) and ``build/power_up_1ghz/handoff`` (1 GHz), from its ECO layouts. ``make handoff-edge`` builds release 1.3's into ``build/reset_edge/handoff``, ``make handoff-grade`` release 1.4's into ``build/grade_1ghz/handoff``, ``make handoff-leakage`` release 1.2's into ``build/leakage/handoff``, ``make handoff-eco`` release 1.1's into ``build/eco/handoff`` and ``make handoff-base`` release 1.0's into ``build/flow/handoff``. Each reads every view back in a fresh session before it replaces the folder, and ``make handoff-check HANDOFF_DIR=FOLDER`` runs the same read-backs on a copy that you received. Releases 1.1 to 1.4 and 1.6 keep release 1.0's outline, pins and pin order: their LEF and pin table are equal to 1.0's, which each of their hand-off targets checks, so a chip floorplan built on 1.0's abstract takes any of them without change. Their GDS, netlist, SPEF and Liberty views are new. From release 1.2 on, each Liberty view carries the macro's leakage at its corner as ``cell_leakage_power`` (see Supply and power).
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +265,7 @@ Each reset acts at E, the third rising edge of its own clock after the first edg
 
 Releases 1.0 to 1.2 lower these readys one edge later. In those releases a request, write beat, media return, write address, write data or read address can be accepted at E itself and is then dropped, with no response on the AXI4-Lite port. Their outputs behave as in release 1.3.
 
-The table holds from any state at power-up in releases 1.5 and 1.6, which the reset check from random start states tests at the ports of the RTL and of each final netlist (Ruhr-IME verification, Release 1.6). In releases 1.3 and 1.4 one case differs, and only for the first ``cfg_rst_n`` after power-up: if the power-up state holds a read response waiting (``axil_rvalid`` high) while ``axil_arvalid`` and ``axil_rready`` are low, ``axil_arready`` can still be high at E, so a read address offered at E would be taken and then lost. With those two releases, hold ``axil_arvalid`` low from power-up until ``axil_arready`` rises after the first ``cfg_rst_n``, which an AXI4-Lite master in reset does anyway. ``axil_awready`` and ``axil_wready`` are low at E from any power-up state in every release from 1.3 on, since the write block clears its held words before it can hold a ready (design review row 71); in the reset check from random start states, releases 1.3 and 1.4 failed only on ``axil_arready``, on their RTL and on their final netlists. Release 1.6 has no such rule.
+In releases 1.5 and 1.6 the table also holds before the first reset, whatever the state after power-up: the reset check from random start states passed every case of its 100 seeds on their RTL and on release 1.6's final netlists (Ruhr-IME verification, Release 1.6). In releases 1.3 and 1.4 one case differs, and only for the first ``cfg_rst_n`` after power-up: if the power-up state holds a read response waiting (``axil_rvalid`` high) while ``axil_arvalid`` and ``axil_rready`` are low, ``axil_arready`` can still be high at E, so a read address offered at E would be taken and then lost. With those two releases, hold ``axil_arvalid`` low from power-up until ``axil_arready`` rises after the first ``cfg_rst_n``, which an AXI4-Lite master in reset does anyway. ``axil_awready`` and ``axil_wready`` are low at E from any power-up state in every release from 1.3 on, since the write block clears its held words before it can hold a ready (design review row 71); in the reset check from random start states, releases 1.3 and 1.4 failed only on ``axil_arready``, on their RTL and on their final netlists. Release 1.6 has no such rule.
 
 Scan
 ----

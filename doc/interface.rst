@@ -408,7 +408,7 @@ Outputs (``host_rdata``, ``media_req``, ``media_wdata``, write response, read da
 
 ``cfg_rst_n`` alone leaves the six buses untouched, and ``rst_n`` alone leaves the AXI4-Lite channels untouched. With both, each port follows its own reset, with S and E counted in its own clock. Since the rising edges of ``cfg_clk`` fall on every second edge of ``clk``, the two edges E are fixed by the two resets' fall times.
 
-The input rules above hold from any state at power-up in releases 1.5 and 1.6. In releases 1.3 and 1.4 the read block holds ``axil_arready`` while a read response waits, so if the slice powers up with ``axil_rvalid`` and ``axil_arready`` high and ``axil_arvalid`` and ``axil_rready`` low, ``axil_arready`` is still high at E of the first ``cfg_rst_n``. Release 1.6 lowers it there, which changes nothing once a reset has acted, because arready is then already low while a response waits. Software therefore cannot observe the difference, since it runs only after the resets, and VERSION and FEATURES stay as in release 1.3 (0x0001_0003 and 1). The integration tells releases 1.3, 1.4 and 1.6 apart by their hand-off views.
+In releases 1.5 and 1.6 the input rules above also hold for the first reset after power-up, whatever state the slice powers up in; the verification page gives the check that tests it. In releases 1.3 and 1.4 the read block holds ``axil_arready`` while a read response waits, so if the slice powers up with ``axil_rvalid`` and ``axil_arready`` high and ``axil_arvalid`` and ``axil_rready`` low, ``axil_arready`` is still high at E of the first ``cfg_rst_n``. Release 1.6 lowers it there, which changes nothing once a reset has acted, because arready is then already low while a response waits. Software therefore cannot observe the difference, since it runs only after the resets, and VERSION and FEATURES stay as in release 1.3 (0x0001_0003 and 1). The integration tells releases 1.3, 1.4 and 1.6 apart by their hand-off views.
 
 Releases 1.0 to 1.2 register the readys from the reset itself, one edge later. There a ``host_req``, ``host_wdata``, ``media_rdata``, write address or write data handshake can complete at E and is then dropped (without a response on the AXI4-Lite port), and a read address handshake at E gets no data. Their outputs behave as above.
 

@@ -6,11 +6,11 @@ Release 1.6
 
 Release 1.6 of Ruhr-IME brings the two-unit derivative's AXI4-Lite ready fix to the one-unit grades, as two functional ECOs: ``ruhr_ime_power_up`` on release 1.3's routed layout at 900 MHz and ``ruhr_ime_1ghz_power_up`` on release 1.4's at 1 GHz. It replaces releases 1.3 and 1.4 for new integrations. Sign-off runs u1 and v1 gave SIGNOFF PASS with their figures recorded, and every own check passed on both layouts. Releases 1.0 to 1.5 build as they were signed off.
 
-* No ready of the slice is high at the edge at which its reset acts, from any power-up state. In releases 1.3 and 1.4 ``axil_arready`` could still be high at that edge of the first ``cfg_rst_n`` when the slice powered up with a read response waiting and ``axil_arvalid`` and ``axil_rready`` low (design review rows 69 to 71). After any reset the release behaves as release 1.3, so VERSION stays 0x0001_0003 and FEATURES 1, and the integration notes' power-up rule for the AXI4-Lite master applies to releases 1.3 and 1.4 only.
+* No ready of the slice is high at the edge at which its reset acts after power-up, in every case of the reset check from 100 random start states, on the RTL and both final netlists. In releases 1.3 and 1.4 ``axil_arready`` could still be high at that edge of the first ``cfg_rst_n`` when the slice powered up with a read response waiting and ``axil_arvalid`` and ``axil_rready`` low (design review rows 69 to 71). After any reset the release behaves as release 1.3, so VERSION stays 0x0001_0003 and FEATURES 1, and the integration notes' power-up rule for the AXI4-Lite master applies to releases 1.3 and 1.4 only.
 * Its RTL is release 1.3's with the derivative's ready patch (``eco/two_units_ready_rtl.patch``). Each ECO adds four tie cells and removes three gates (one at 1 GHz), moves and resizes nothing, keeps every clock sink, and reroutes 11 nets (10). Setup, hold, leakage, power and IR drop equal the base's.
 * The outline, pins, pin order, LEF and pin table are release 1.0's, and the views are of the same kinds as release 1.3's and 1.4's (``make handoff``, which now builds release 1.6's at both grades).
 * A reset check from random start states tests every ready of the six ports from 100 seeds of random power-up state (``make power-up-reset``). It fails on release 1.3's RTL and on the final netlists of releases 1.3 and 1.4, always on ``axil_arready``, and passes on release 1.6's RTL at one and two units and on both final netlists.
-* ``make mutant-proofs`` proves the surviving mutants of sign-off's draws equivalent at their units: release 1.0's mutants 11 and 21 and release 1.5's mutant 13.
+* ``make mutant-proofs`` proves the surviving mutants of sign-off's draws equivalent at their units from the first reset: release 1.0's mutant 21 at every output of the read return, and release 1.0's mutant 11 and release 1.5's mutant 13 at the encrypt unit's control outputs and at ``done_tag`` and ``done_block`` whenever ``done_valid`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ Release 1.6 of Ruhr-IME brings the two-unit derivative's AXI4-Lite ready fix to 
      - 0 of 2,400 cases on the RTL and the final netlist
      - 0 of 2,400 cases on the final netlist
 
-Known gaps and open items of release 1.5 stand. That release 1.6 behaves as release 1.3 once a reset has acted rests on the RTL and the unchanged tests, not on a proof (run record Release 1.6 power-up readys, Not checked).
+Known gaps and open items of release 1.5 stand, except that the surviving mutants are now proved equivalent at their units and the AXI4-Lite power-up rule applies to releases 1.3 and 1.4 only. That release 1.6 behaves as release 1.3 once a reset has acted rests on the RTL and the unchanged tests, not on a proof (run record Release 1.6 power-up readys, Not checked).
 
 Release 1.5
 -----------

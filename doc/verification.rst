@@ -194,13 +194,19 @@ S and E are found at the ports, so the same testbench runs on the RTL and on a n
    * - Release 1.3's final netlist
      - 2,400
      - 32, seeds 17, 59, 62, 64, 65, 75, 80 and 88, ``axil_arready`` high at E with idle traffic
+   * - Release 1.4's final netlist
+     - 2,400
+     - 24, seeds 38, 59, 62, 65, 88 and 93, ``axil_arready`` high at E with idle traffic
    * - Release 1.6's final netlists (own checks)
      - 2,400 each
      - 0
+   * - Release 1.1's RTL, whose readys fall one edge after E (``make power-up-reset-ports-negative``)
+     - 2,400
+     - 790, with each of the six readys among them
 
-With the valids held high, the case that the release's work item named, release 1.3 cannot fail, because an AR handshake lowers arready (design review row 71). The failing state needs a read response waiting with ``axil_arvalid`` and ``axil_rready`` low, about one seed in 32. The check also failed, with exit 2, on a missing RTL folder, no layout named, the simulator off PATH, the redraw define removed and the redraw replaced by a task that does nothing. Its weaknesses: the redraw is a simulator feature that only the one repeated case guards; the negative result rests on the simulator's draws staying as they are; it runs at the minimum reset length only, with ``scan_en`` low, in two states, and netlists without cell delays on RVT models; and the end of the host and media window comes from the wipe's length, not from CORE_READY.
+With the valids held high, the case that the release's work item named, release 1.3 cannot fail, because an AR handshake lowers arready (design review row 71). The failing state needs a read response waiting with ``axil_arvalid`` and ``axil_rready`` low, which 1, 8 and 6 of the 100 seeds reached on release 1.3's RTL, its final netlist and release 1.4's final netlist. The check also failed, with exit 2, on a missing RTL folder, no layout named, the simulator off PATH, the redraw define removed and the redraw replaced by a task that does nothing. Its weaknesses: the redraw is a simulator feature that only the one repeated case guards; the negative result rests on the simulator's draws staying as they are; it runs at the minimum reset length only, with ``scan_en`` low, in two states, and netlists without cell delays on RVT models; and the end of the host and media window comes from the wipe's length, not from CORE_READY.
 
-``make mutant-proofs`` proves the three surviving mutants of sign-off's draws equivalent to the RTL at the level of their units (``tests/formal``, design review rows 74 and 75). Each mutation is written into a copy of its unit, the copy is synthesized, and the equivalence checker proves the netlist equal to the changed RTL and to the original RTL from the first reset, with both designs free at power-up. The encrypt unit with bit 2 of ``round_tag`` inverted (release 1.0's mutant 11, release 1.5's mutant 13) is compared at ``load_ready``, ``load_slot``, ``slot_busy`` and ``done_valid`` at every edge and at ``done_tag`` and ``done_block`` while ``done_valid`` is high, which is how ``ime_write_encrypt`` and ``ime_tweak_path`` read them; it is proved in about 25 s. The read return with bit 1 of ``loaded_next`` forced in its last-load compare (release 1.0's mutant 21) is compared at every output and proved in about 8 s, with no assumption on load order, since the unit offers block 3 only once ``loaded[1]`` is set. ``make mutant-proofs-negative`` passes only if four copies differ with a trace: the inversion on ``done_tag``, on the tag load, mutant 13 without the ``done_valid`` view, and bit 2 forced instead of bit 1. A budget of 2 s and the checker off PATH each made the proofs fail. The proofs cover the units from the first reset on, not before it.
+``make mutant-proofs`` proves the three surviving mutants of sign-off's draws equivalent to the RTL at the level of their units (``tests/formal``, design review rows 74 and 75). Each mutation is written into a copy of its unit, the copy is synthesized, and the equivalence checker proves the netlist equal to the changed RTL and to the original RTL from the first reset, with both designs free at power-up. The encrypt unit with bit 2 of ``round_tag`` inverted (release 1.0's mutant 11, release 1.5's mutant 13) is compared at ``load_ready``, ``load_slot``, ``slot_busy`` and ``done_valid`` at every edge and at ``done_tag`` and ``done_block`` while ``done_valid`` is high; it is proved in about 25 s. The mutant's ``done_tag`` does differ while ``done_valid`` is low, so the proof counts as equivalence at the slice only because ``ime_write_encrypt`` and ``ime_tweak_path`` read the tag with ``done_valid`` alone, which was read from their RTL and is not itself proved. The read return with bit 1 of ``loaded_next`` forced in its last-load compare (release 1.0's mutant 21) is compared at every output and proved in about 8 s, with no assumption on load order, since the unit offers block 3 only once ``loaded[1]`` is set. ``make mutant-proofs-negative`` passes only if four copies differ with a trace: the inversion on ``done_tag``, on the tag load, mutant 13 without the ``done_valid`` view, and bit 2 forced instead of bit 1. A budget of 2 s and the checker off PATH each made the proofs fail. The proofs cover the units from the first reset on, not before it.
 
 Where each check runs
 ---------------------
@@ -271,7 +277,7 @@ CI has 20 minutes, so it runs the function checks of the current release and the
 Known gaps
 ----------
 
-* At two round units one mutant of sign-off's draw survives, mutant 13: bit 2 of encrypt unit 0's round tag register inverted, which is release 1.0's mutant 11 in unit 0. At one unit two survive, mutant 11 and mutant 21 (bit 1 of the read return's load mask forced in its last-load compare). No test at the ports can catch them, and sign-off's prover decides none in time. ``make mutant-proofs`` proves each equivalent at its unit from the first reset (Release 1.6).
+* At two round units one mutant of sign-off's draw survives, mutant 13: bit 2 of encrypt unit 0's round tag register inverted, which is release 1.0's mutant 11 in unit 0. At one unit two survive, mutant 11 and mutant 21 (bit 1 of the read return's load mask forced in its last-load compare). No test at the ports can catch them, and sign-off's prover decides none in time. ``make mutant-proofs`` proves each equivalent at its unit from the first reset (Release 1.6); for 11 and 13 the proof compares ``done_tag`` only while ``done_valid`` is high, and that its readers look at it only then rests on reading their RTL.
 * Releases 1.3 and 1.4 keep the AXI4-Lite hold branch that leaves ``axil_arready`` high at the acting edge of the first ``cfg_rst_n`` from some power-up states (release 1.3's RTL and netlist fail the reset check from random start states). The integration notes give the rule for them; release 1.6 replaces them.
 * At ROUND_UNITS = 3 the core testbench measures 11.84 cycles per line in steady state against the scaled bound of 10.67, because the front end and the write buffer then set the rate. ``ROUND_UNITS=3 bash tests/unit/run_core.sh`` fails on it and runs outside CI. The slice is built with one unit, and sizes 1 and 2 pass.
 * The top-level testbench does not reach a counter's saturation at 0xFFFF, because it needs 65,535 events. In release 1.1 the status unit's testbench counts into saturation and clears there.

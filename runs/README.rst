@@ -742,6 +742,26 @@ Runs of the two-unit derivative (record Release 1.5 two-unit derivative). It is 
      - as u1, v1
      - as u1, v1
      - Release 1.6 power-up readys
+   * - t1, t2, f1, m1
+     - 9c7b225 to c79ca71, 19c456a
+     - flow timing of both ECOs (t1 stopped on a path through a tie cell, t2 met every mode and corner and the new paths); release 1.3's reset-edge check (480 of 480) and the unit testbenches on release 1.6's RTL; the mutant proofs (both proved) and their four negative copies (all differ)
+     - as k2
+     - 0
+     - as k2
+     - 0
+     - as k2
+     - as k2
+     - Release 1.6 power-up readys
+   * - n1 to n7
+     - 017e61e to ab6f2b5
+     - reset check from random start states, 2,400 cases each: release 1.6's RTL at one and two units and release 1.5's pass; release 1.3's RTL fails 4, its final netlist 32, release 1.4's final netlist 24, all ``axil_arready`` at E; release 1.1's RTL fails 790, on all six readys
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Release 1.6 power-up readys
    * - ci18
      - 51aea40
      - CI in a fresh clone with an empty HOME and the shell's PATH: 26 passed, 0 failed, 1,103 s of steps (18 min 27 s in all), with release 1.6's power-up reset check on four seeds (96 cases) and its reset-edge check

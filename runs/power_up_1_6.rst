@@ -33,7 +33,7 @@ The targets in ``signoff/ruhr_ime_power_up.toml`` and ``signoff/ruhr_ime_1ghz_po
    * - ``cells_added``
      - at most 8
      - at most 8
-     - The step's 4 cells, plus one repair buffer for each
+     - Twice the step's 4 cells, as release 1.3's targets were set
    * - ``cells_removed``
      - at most 3
      - at most 1
@@ -86,7 +86,7 @@ The change lists (``build/power_up*/reports/eco_changes.tsv``), from which the f
      - the four tie nets ``eco_net9866`` to ``eco_net9869``
      - the four tie nets ``eco_net`` and ``eco_net13552`` to ``eco_net13554``
 
-Sign-off's own count of nets rerouted is 11 at 900 MHz and 10 at 1 GHz (u1, v1), against the stage's 4 and 5 rerouted and 4 new; the goals allow twice the 8 and 9 nets that the netlist step reported with other pins.
+Sign-off's own count of nets rerouted is 11 at 900 MHz and 10 at 1 GHz (u1, v1), against the stage's 4 and 5 rerouted and 4 new; the goals allow twice the 8 and 9 nets that the netlist step reported with other pins. Sign-off's report gives the count but not the nets, so the three nets at 900 MHz and the one at 1 GHz that it counts beyond the stage's list are not named here.
 
 The first timing run stopped on ``no max path through eco13921``, a tie cell, and the paths list now leaves tie cells out (t1, t2).
 
@@ -106,7 +106,7 @@ Runs
      - What it did
      - Outcome
    * - k1
-     - before 9c7b225
+     - 9c7b225 before the stitch's name step
      - ECO stages of both grades
      - stopped in the scan stitch on the renamed ready flops
    * - k2
@@ -129,6 +129,26 @@ Runs
      - 9c7b225
      - Whole sign-off of the 1 GHz ECO with ``--record``, beside u1
      - SIGNOFF PASS, 29 checks, goals 9 of 9, frozen 7 of 7, mutants 28 of 30 and 20 of 20; 18 figures recorded; 48 minutes with ``-j 5``
+   * - f1
+     - c79ca71
+     - ``make pu-reset-edge``, ``make pu-unit-tests`` on release 1.6's RTL
+     - reset-edge check 480 of 480; the aes_unit, core (one unit), key_table and status unit testbenches pass in the simulator and in Verilator
+   * - m1
+     - 19c456a
+     - ``make mutant-proofs``, ``make mutant-proofs-negative``
+     - both proofs pass (25 s and 8 s); the four negative copies differ with a trace
+   * - n1 to n3
+     - 017e61e
+     - reset check from random start states on release 1.6's RTL at one and two units, and on release 1.5's copy
+     - 2,400 of 2,400 each, 8 to 10 s
+   * - n4, n5, n6
+     - 017e61e, a706e62
+     - the same on release 1.3's RTL (``make power-up-reset-negative``), and on the final netlists of releases 1.3 and 1.4 (``make power-up-reset-netlist``)
+     - 4, 32 and 24 of 2,400 fail, all ``axil_arready`` at E (Power-up reset outcome); n4 repeated at ab6f2b5 with the same cases
+   * - n7
+     - ab6f2b5
+     - ``make power-up-reset-ports-negative``: the same on release 1.1's RTL, whose readys fall one edge after E
+     - 790 of 2,400 fail, every one of the six readys among them (``host_req_ready`` 39, ``host_wdata_ready`` 58, ``media_rdata_ready`` 38, ``axil_awready`` 546, ``axil_wready`` 554, ``axil_arready`` 686 cases); on release 1.6's RTL the target fails, as it must
    * - o1, o2
      - c79ca71
      - ``make own-checks-pu``, ``make own-checks-pu1g``
@@ -233,7 +253,7 @@ Release 1.3's figures are run x3's and release 1.4's run g2's, each from its rec
      - 543,970
      - 543,964
 
-Setup and hold at every corner equal their bases' to 0.001 ps, so no path lost slack. The clock trees are the bases', with every sink kept, and the own measurement reads the same slowest clock pin at each corner as on the base; at 1 GHz that pin stays at 59.7 ps at SS and 51.9 ps at TT, under sign-off's 60 ps at TT. The ECO removed three gates and added four tie cells at 900 MHz, so the placed cells rose by one and the wire shrank by 6 um; at 1 GHz one gate went and four ties came.
+In the func mode setup and hold at every corner equal their bases' to 0.001 ps; shift setup at SS fell by 0.1 ps at 900 MHz (+6,049.6 to +6,049.5 ps), far from any limit and under the 1 ps that the release allows. The clock trees are the bases', with every sink kept, and the own measurement reads the same slowest clock pin at each corner as on the base; at 1 GHz that pin stays at 59.7 ps at SS and 51.9 ps at TT, under sign-off's 60 ps at TT. The ECO removed three gates and added four tie cells at 900 MHz, so the placed cells rose by one and the wire shrank by 6 um; at 1 GHz one gate went and four ties came.
 
 New paths
 ---------
@@ -249,9 +269,9 @@ New paths
      - 1 GHz setup at SS (ps)
      - 1 GHz hold at FF (ps)
    * - ``u_cfg_reset_sync.sync_stage[1]`` to ``axil_awready``, ``axil_wready``, ``axil_arready``
-     - +1,895.7, +1,896.0, +1,933.8
+     - +1,896.0, +1,895.7, +1,933.8
      - +82.3, +82.6, +68.9
-     - +1,669.2, +1,675.8, +1,713.6
+     - +1,675.8, +1,669.2, +1,713.6
      - +83.8, +88.0, +79.9
    * - ``axil_rready`` to ``axil_arready``
      - +946.7
@@ -282,23 +302,26 @@ Power-up reset outcome
    * - Design
      - Failed of 2,400
      - Failing seeds, port
-   * - Release 1.3's RTL
+   * - Release 1.3's RTL (n4)
      - 4
      - 51, ``axil_arready`` at E
-   * - Release 1.3's final netlist
+   * - Release 1.3's final netlist (n5)
      - 32
      - 17, 59, 62, 64, 65, 75, 80, 88, ``axil_arready`` at E
-   * - Release 1.4's final netlist
+   * - Release 1.4's final netlist (n6)
      - 24
      - 38, 59, 62, 65, 88, 93, ``axil_arready`` at E
-   * - Release 1.6's RTL at one and at two units, release 1.5's RTL
+   * - Release 1.6's RTL at one and at two units, release 1.5's RTL (n1 to n3)
      - 0
      - none
-   * - Release 1.6's final netlists, 900 MHz and 1 GHz
+   * - Release 1.6's final netlists, 900 MHz and 1 GHz (o1, o2)
      - 0
      - none
+   * - Release 1.1's RTL (n7), readys one edge late by design
+     - 790
+     - every seed, all six readys
 
-Every failing case has the idle pattern, with the input valids low. With the valids held high, the case that the release's work item named, no seed fails on release 1.3, because an AR handshake lowers arready (design review row 71). The netlists fail from more seeds than the RTL, since synthesis maps the two-state draw onto other registers. No host or media ready and no write ready failed in any run, so no other port needed a change. A second testbench written independently from the specification for the same check, and not kept, found the same: release 1.3's RTL failed 15 of its 2,400 cases, all ``axil_arready`` at E with the valids low, and release 1.6 passed at one and two units.
+Every failing case has the idle pattern, with the input valids low. With the valids held high, the case that the release's work item named, no seed fails on release 1.3, because an AR handshake lowers arready (design review row 71). The failing seeds differ between the RTL and each netlist, which each have registers of their own to draw. No host or media ready and no write ready failed on releases 1.3 and 1.4, so no other port needed a change. That the check reaches those ports shows on release 1.1's RTL (n7), where each of the six readys fails.
 
 Own checks
 ----------

@@ -263,7 +263,7 @@ CI has 20 minutes, so it runs the function checks of the current release and the
      - yes, in both release 1.6 sign-off runs
    * - Reset check from random start states
      - seeds 1, 2, 3 and 51 on release 1.6 at one unit (``make power-up-reset-ci``)
-     - seeds 1 to 100 on release 1.6 at one and two units, on release 1.3 where it must fail, and on each release 1.6 final netlist
+     - seeds 1 to 100 on release 1.6 at one and two units, on release 1.3 where it must fail, on release 1.1 where every ready must fail, and on each release 1.6 final netlist
    * - Release 1.3's reset-edge check on release 1.6, and its unit testbenches
      - the reset-edge check (``make pu-reset-edge``)
      - yes, with the unit testbenches (``make pu-unit-tests``)

@@ -772,3 +772,33 @@ Runs of the two-unit derivative (record Release 1.5 two-unit derivative). It is 
      - not run
      - not run
      - Release 1.6 power-up readys
+   * - r34
+     - ab6f2b5 (release 1.6)
+     - ``make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=2 SIGNOFF_RUN_THREADS=7`` from a clean checkout with an empty build folder: the mutant proofs, the eight layouts rebuilt with every final DEF byte-identical to the working build's, ``signoff run --release`` on each configuration, two at a time, SIGNOFF PASS on all eight (29 checks for release 1.0, 30 for each of the others, record included), every own check passed, exit 0 in 207 minutes
+     - +9.5, +10.5
+     - 0
+     - +8.5, +10.1
+     - 0
+     - 0
+     - 9,093.2, 9,205.5
+     - Release 1.6 power-up readys
+   * - ci19
+     - ab6f2b5
+     - CI in a fresh clone with an empty HOME beside r34's sign-off runs: 26 passed, 0 failed, 1,292 s of steps (21 min 39 s), over the 20 minutes under that load
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Release 1.6 power-up readys
+   * - ci20
+     - ab6f2b5
+     - CI in a fresh clone with an empty HOME, its first 12 minutes beside r34's last sign-off run: 26 passed, 0 failed, 1,135 s of steps (18 min 59 s)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Release 1.6 power-up readys

@@ -345,3 +345,21 @@ Not checked
 * Sign-off's equivalence and the project's proof compare each ECO netlist with release 1.6's RTL. That release 1.6 behaves as release 1.3 once both resets have acted was not proved: a trial proof of release 1.6's 900 MHz netlist against release 1.3's RTL from both resets ended without an answer twice (803 s and 773 s, with two ways of counting the reset's cycles over both clocks) and is not part of the release. It rests on the RTL argument in the interface specification and on the locked testbench, the reset-edge check and the unit testbenches passing unchanged.
 * The reset check from random start states covers the minimum reset length with ``scan_en`` low, in two states; the netlists run without cell delays.
 * The tie cells hold two inputs of each write ready's AO32 gate; they are covered by the proofs and the netlist check, not by any timing path.
+
+Release run (r34)
+-----------------
+
+Release 1.6 is commit ab6f2b5. Run r34 was ``make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=2 SIGNOFF_RUN_THREADS=7`` in a fresh clone of it beside the locked limits, with ``build/`` a new empty folder. It ran the mutant proofs and their negative copies, rebuilt the eight layouts, whose final DEFs equal the working build's byte for byte (the five earlier ones also r27's, the derivative's d14's and the two ECOs' k2's), then ran ``signoff run --release`` and the own checks on each configuration, two at a time, with the release checks of each. It ended with exit 0 after 207 minutes.
+
+.. code-block:: text
+
+   r34  SIGNOFF PASS ruhr_ime_two_units: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   r34  SIGNOFF PASS ruhr_ime_power_up: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   r34  SIGNOFF PASS ruhr_ime_1ghz_power_up: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   r34  SIGNOFF PASS ruhr_ime: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   r34  SIGNOFF PASS ruhr_ime_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   r34  SIGNOFF PASS ruhr_ime_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   r34  SIGNOFF PASS ruhr_ime_reset_edge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   r34  SIGNOFF PASS ruhr_ime_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A first r34 at bb876f3 was stopped in its layouts, after the review found that the release jobs' ``DFT_BUILD`` would have overridden the power-up check's key-model folder (ab6f2b5 fixes it). CI (``bash .ci/run`` in a fresh clone with an empty HOME and the shell's PATH) passed 26 steps at ab6f2b5 in 1,135 s of steps, 18 min 59 s in all, with its first 12 minutes beside r34's last sign-off run (ci20). An earlier run at the same commit beside two of r34's sign-off runs passed in 1,292 s (ci19), over the 20 minutes under that load, and one at 51aea40 in 1,103 s (ci18).

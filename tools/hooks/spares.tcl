@@ -1,0 +1,2 @@
+# laypnr: end the spare stage on a connected grid
+check_run power_grid

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sequential equivalence of a mutant copy
+# Sequential equivalence of two versions of a unit
 
 set -uo pipefail
 
@@ -13,6 +13,8 @@ top=$2
 golden_list=$3
 candidate_list=$4
 budget=${FORMAL_BUDGET_S:-300}
+clock=${FORMAL_CLOCK:-clk}
+reset=${FORMAL_RESET:-rst}
 
 for tool in gatesyn eqcheck tclsh; do
   if ! command -v "$tool" > /dev/null; then
@@ -26,6 +28,19 @@ for list in "$golden_list" "$candidate_list"; do
     exit 2
   fi
 done
+
+# Bound the tools to a share of the cores
+# eqcheck's certificate checker runs beside the search threads, and a job
+# with threads: 4 took about 7 cores, so FORMAL_CORES pins every run to the
+# last cores that this shell may use.
+bound=()
+if [ -n "${FORMAL_CORES:-}" ]; then
+  cores=$(python3 -c 'import os, sys; print(",".join(map(str, sorted(os.sched_getaffinity(0))[-int(sys.argv[1]):])))' "$FORMAL_CORES") \
+    && command -v taskset > /dev/null \
+    || { echo "formal: cannot bound the tools to $FORMAL_CORES cores"; exit 2; }
+  bound=(taskset -c "$cores")
+  echo "formal: tools bound to cores $cores"
+fi
 
 # Resolve the work folder
 # eqcheck refuses paths through a symbolic link and inputs in its working
@@ -46,13 +61,13 @@ library_options=$(printf -- '--lib %s ' $libraries)
 for side in golden candidate; do
   list=$golden_list
   [ "$side" = candidate ] && list=$candidate_list
-  gatesyn --no-guess ref --top "$top" $library_options --findings "$work_dir/in/$side.findings" \
+  "${bound[@]}" gatesyn --no-guess ref --top "$top" $library_options --findings "$work_dir/in/$side.findings" \
     -o "$work_dir/in/$side.v" $(cat "$list") > "$work_dir/ref_$side.log" 2>&1 \
     || { tail -n 20 "$work_dir/ref_$side.log"; echo "formal: reference of the $side failed"; exit 2; }
 done
 
 # Synthesize the candidate
-gatesyn --top "$top" $library_options --threads 4 --same-polarity \
+"${bound[@]}" gatesyn --top "$top" $library_options --threads 4 --same-polarity \
   -o "$work_dir/in/netlist.v" $(cat "$candidate_list") > "$work_dir/synth.log" 2>&1 \
   || { tail -n 20 "$work_dir/synth.log"; echo "formal: synthesis of the candidate failed"; exit 2; }
 
@@ -68,11 +83,11 @@ write_job() {
     echo "verilog_design2_top: '$top'"
     echo "liberty_files: [$(printf "'%s', " $libraries | sed 's/, $//')]"
     echo "mode: reset"
-    echo "reset: {rst: 1}"
+    echo "reset: {$reset: 1}"
     echo "reset_cycles: 1"
     echo "golden_x: free"
     echo "coarse_cells: true"
-    echo "clock: ['clk']"
+    echo "clock: ['$clock']"
     echo "threads: 4"
     echo "budget_wall_s: $budget"
     echo "report_json: $name.json"
@@ -88,7 +103,7 @@ prove() {
   local name=$1
   local status=0
   local start=$SECONDS
-  (cd "$work_dir" && eqcheck --config "$name.yaml" > "$name.out" 2>&1) || status=$?
+  (cd "$work_dir" && "${bound[@]}" eqcheck --config "$name.yaml" > "$name.out" 2>&1) || status=$?
   local seconds=$((SECONDS - start))
   local verdict
   verdict=$(grep -h -o 'Verdict: [^(]*(exit [0-9])[^;]*' "$work_dir/$name.out" | tail -n 1)
@@ -113,6 +128,7 @@ case $? in
   *) echo "formal: the netlist does not match the candidate's RTL"; exit 2 ;;
 esac
 
-write_job golden mutant
-prove mutant
+# Compare the golden with the netlist
+write_job golden golden
+prove golden
 exit $?

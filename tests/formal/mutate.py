@@ -81,6 +81,18 @@ def change_operand(text, context, name, bit, kind, line):
     return text.replace(context, new_context)
 
 
+def replace_text(text, old, new, line):
+    # Replace one piece of source, picked by its line where it recurs
+    places = [match.start() for match in re.finditer(re.escape(old), text)]
+    if line:
+        places = [place for place in places if text.count("\n", 0, place) + 1 == line]
+    if len(places) != 1:
+        where = f" on line {line}" if line else ""
+        fail(f"expected '{old}' once{where}, found it {len(places)} times")
+    start = places[0]
+    return text[:start] + new + text[start + len(old):]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -90,6 +102,7 @@ def main():
     parser.add_argument("--invert-register", metavar="NAME:BIT")
     parser.add_argument("--operand", metavar="NAME:BIT:stuck0|stuck1|invert")
     parser.add_argument("--context", help="source text that holds the operand")
+    parser.add_argument("--replace", nargs=2, metavar=("OLD", "NEW"), help="source text and its replacement")
     args = parser.parse_args()
 
     with open(args.source) as handle:
@@ -113,6 +126,10 @@ def main():
             fail(f"unknown change {kind}")
         text = change_operand(text, args.context, name, int(bit), kind, args.line)
         summary = f"{name}[{bit}] {kind} in '{args.context}'"
+    elif args.replace:
+        old, new = args.replace
+        text = replace_text(text, old, new, args.line)
+        summary = f"'{old}' replaced by '{new}'"
     else:
         fail("no change given")
 

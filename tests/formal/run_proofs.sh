@@ -7,6 +7,7 @@ repo=$(cd "$(dirname "$0")/../.." && pwd)
 set_name=${1:-}
 work_root=$repo/build/formal
 cd "$repo"
+export FORMAL_CORES=4
 
 if [ "$set_name" != positive ] && [ "$set_name" != negative ]; then
   echo "usage: $0 positive|negative" >&2

@@ -153,6 +153,7 @@ help:
 	@echo "  make mutant-proofs, mutant-proofs-negative  the surviving mutants proved equivalent, and copies that must differ"
 	@echo "  make handoff-pu, handoff-pu1g  release 1.6's hand-off views, LEF and pin table checked against 1.0's"
 	@echo "  make picture-pu, picture-pu1g  each ECO layout's picture with the added cells ringed"
+	@echo "  make pu-rerouted      nets whose routing differs from the base, in each ECO's reports/rerouted_nets.txt"
 
 flow: place image check-floorplan
 
@@ -264,6 +265,8 @@ check-floorplan: $(BUILD)/6_place.odb
 -include flow/grade.mk
 -include flow/two_units.mk
 -include flow/power_up.mk
+-include flow/spares.mk
+-include flow/rerouted.mk
 -include tests/power_up.mk
 -include tests/formal.mk
 

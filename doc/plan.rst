@@ -695,3 +695,126 @@ Release 1.6 gives the one-unit grades the derivative's AXI4-Lite ready patch, so
 The change is an ECO on each grade's routed layout rather than a new layout: release 1.3's at 900 MHz and release 1.4's at 1 GHz, each with release 1.3's ECO stages, the base's OpenROAD parasitics read before the SDC, new cells in RVT and no repair in the stage. Both bases keep their outline, pins, placement and clock tree, so their views, LEF and pin table stay those of release 1.0, and each ECO has its own sign-off configuration with the base's locked limits, a frozen table against the base's final layout and targets from the patch's size (run record Release 1.6 power-up readys).
 
 Release 1.3's reset-edge check starts every case from a reset state, which is why it passed release 1.3. The reset check from random start states draws the whole slice at random before each reset and holds every ready of the six ports to the specification's window from E on, with the input valids held high and with idle, flowing and random traffic (verification page, Release 1.6). It runs on the RTL at one and two units, on release 1.3's RTL, where it must fail, and on each ECO's final netlist.
+
+Spare cells
+-----------
+
+Release 1.7 is the production base of the 900 MHz grade: release 1.6's function laid out anew in release 1.0's outline, pins, floorplan and power grid, with spare cells for later metal-only ECOs. The slice is placed sixteen times on the controller, so a late fix on a block without spares needs a full mask set, while one on this base needs only the metal masks that the fix touches. The spares are added by a layout stage of their own between the power grid and placement, and the RTL stays release 1.6's. A wrapper in the RTL was not chosen, because the groups' number and places follow from the floorplan, which the RTL does not know, and because synthesis removes cells whose outputs drive nothing.
+
+Group
+~~~~~
+
+Every group holds the same cells, which cover the changes that a late fix usually needs: a missing inversion, a gate added into an enable or a select, a parity or compare bit, a stronger driver for a net that has grown, and a register. All spares are RVT, which leaks least of the three flavours, and the flip-flop is the design's own register cell (11,378 of the 12,136 registers of release 1.6's final layout are ``SDFHx1_ASAP7_75t_R``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 8 10 44
+
+   * - Type
+     - Cell
+     - Count
+     - Inputs tied
+     - Serves
+   * - inv
+     - ``INVx1_ASAP7_75t_R``
+     - 3
+     - low
+     - an inversion, or a polarity fix on an enable
+   * - nand2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 3
+     - low
+     - gating a signal, and with an inverter any two-input function
+   * - nor2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 3
+     - high
+     - the dual of the NAND, for active-low terms
+   * - aoi21
+     - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - low
+     - an AND-OR term, such as a forced or bypassed value
+   * - oai21
+     - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - high
+     - an OR-AND term, such as a qualified enable
+   * - xor2
+     - ``XOR2x2_ASAP7_75t_R``
+     - 2
+     - low
+     - a parity, compare or key bit, the commonest gate of the AES datapath
+   * - buf
+     - ``BUFx8_ASAP7_75t_R``
+     - 1
+     - low
+     - driving a long or heavily loaded net after a fix
+   * - dff
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - low (D)
+     - a register, on the clock of its group and in a scan chain
+
+Each spare has a tie cell of its own next to it, ``TIELOx1_ASAP7_75t_R`` or ``TIEHIx1_ASAP7_75t_R`` by the level in the table, and every input of the spare (only D of a flip-flop) is tied by it, never straight to a rail. A change that takes a spare therefore cuts only that spare's tie net, and a change that uses only some inputs of a gate cuts their branches and leaves the others tied. The levels turn off the series stack of each gate (NAND-type inputs low, NOR-type inputs high), which leaks least and gives every output a steady level. Spare outputs are left open, apart from the flip-flops' QN, which feeds the next scan input of the chain.
+
+A group is 16 spares and 16 tie cells, 32 cells of 10.42 um of row width, dealt to three rows about 3.56 um wide and 0.81 um high (2.81 um2).
+
+Grid and count
+~~~~~~~~~~~~~~
+
+Every logic cell must lie within 25 um (Manhattan) of a group that holds every type, and a group reaches a point only as far as its farthest type, each type counted by its nearest cell. The groups stand on a diamond lattice from the core's lower-left corner, points (i, j) x 17 um with i + j even, which reaches every point of the plane within 17 um. That leaves 8 um for the group's own extent and for moving a group up to 12 um to a legal place. Where a lattice point has no legal place within 12 um it is dropped. The stage then samples the rows outside the macro halos every 1 um and adds a group at the worst point until every point is within 25 um, and stops if it cannot.
+
+On release 1.0's floorplan the lattice has 54 points in the core, 10 of them in or beside the macros with no legal place, so there are 44 groups and none is added. The farthest row point is 21.94 um from a full group. The total is 44 x 32 = 1,408 cells, 704 spares and 704 tie cells, 123.8 um2 or 0.48% of the core. The spare share counts every cell of the groups, tie cells included, against the placed standard cells without fill and taps, spares included. Release 1.6 placed 55,357 cells (sign-off u1), so the share is expected at about 2.5% with tie cells and 1.2% without them, inside the bounds of 1% and 3% by either count. The pitch was chosen by running the stage on the same floorplan at other pitches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 18 22 22
+
+   * - Pitch
+     - Groups (added)
+     - Cells
+     - Farthest point
+     - Share of synthesized cells
+   * - 15 um
+     - 51 (0)
+     - 1,632
+     - 24.43 um
+     - 3.42%
+   * - 17 um
+     - 44 (0)
+     - 1,408
+     - 21.94 um
+     - 2.96%
+   * - 19 um
+     - 39 (5)
+     - 1,248
+     - 24.75 um
+     - 2.63%
+   * - 21 um
+     - 34 (7)
+     - 1,088
+     - 24.91 um
+     - 2.30%
+
+The share there is against the synthesized cells, before the repair and clock buffers that placement and the tree add. At 17 um every point is reached with 3 um to spare and no group has to be added, while the wider pitches end within 0.3 um of the rule and the narrower one risks the 3% bound.
+
+Places
+~~~~~~
+
+A group stands in no macro halo (3 um), in no band 4 um deep behind the die-edge pins (the south edge and the north pins between the macro columns, where the port buffers, the port registers and the scan enable's input buffer go), and in no band 6 um wide beyond the halo in front of an SRAM's pin face, where its hold buffers and its clock buffer go. The faces are found from the SRAMs' pins: west for the key table, the odd write-buffer half and the enable memory, east for the tracker and the even half. A group's cells step over the tap cells in their rows. The stage places the groups as fixed cells before global placement, so the placer and the router treat them as obstacles from the start, and the round units' regions are laid over them. Groups inside a region take room from it (two or three groups a region, under 9 um2).
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+The spare flip-flops hang on the ungated clock net of their domain before the tree is built, so they are sinks of the ``clk`` tree, on no clock gate, and the tree builder balances them with the other sinks. The two groups nearest the AXI4-Lite pins carry ``cfg_clk`` flip-flops instead, since the AXI4-Lite port and the status registers are placed under those pins (g41 and g42 on release 1.0's floorplan). A metal-only change can therefore take a register in either domain without a new clock sink. The flip-flops take ``scan_en`` and stand in the 16 scan chains, which the stitch fills by location with every scan flip-flop, so the chains stay balanced (the clk chains hold 781 or 782 flip-flops after placement and the cfg_clk chain 495), and after the tree they are relinked leaf by leaf with the rest.
+
+Holding the spares
+~~~~~~~~~~~~~~~~~~
+
+No later stage may swap, resize, move or remove a spare. The groups are placed fixed. The gates, the tie cells and the tie nets are marked dont_touch by the spare stage, so repair, hold repair and the tie fan-out repair leave them. The flip-flops are marked once the clock tree is built, because the tree builder stops at a dont_touch sink. The threshold swap skips every spare, and fill only fills gaps. The spare check compares every spare of the final layout with the spare stage's record.
+
+Cost
+~~~~
+
+The spares add 1,408 cells and 123.8 um2, 88 clock sinks (about 0.7% more) and their leakage. The run record gives leakage, power, timing and wire length beside release 1.6's.

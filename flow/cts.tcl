@@ -286,6 +286,13 @@ foreach entry $sram_clocks {
 # Link the scan chains along the tree's leaves
 source flow/scan_reorder.tcl
 
+# Hold the spare flip-flops
+# The tree builder stops at a dont_touch sink, so the spare stage leaves its
+# flip-flops free and they are held here, once the tree is built.
+foreach inst [find_instances $spare_pattern] {
+  $inst setDoNotTouch 1
+}
+
 # Time the built tree
 set ::clock_tree_built 1
 source $func_sdc

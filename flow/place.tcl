@@ -4,7 +4,13 @@ source flow/stage.tcl
 set_thread_count $place_threads
 write_status "placement: start"
 run_hook place
-open_stage 5_pdn
+
+# A layout with spare cells places on the spare stage's database
+set place_input 5_pdn
+if {[info exists ::env(PLACE_INPUT)]} {
+  set place_input $::env(PLACE_INPUT)
+}
+open_stage $place_input
 read_libraries
 read_sdc $func_sdc
 set_wire_values

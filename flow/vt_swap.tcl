@@ -31,11 +31,11 @@ set hold_floor [expr {min($hold_margin, $released_hold)}]
 puts [format "Floors: setup %.1f ps at SS, hold %.1f ps at FF" $setup_floor $hold_floor]
 
 # Cells that may swap
-# The clock tree stays as released. Each other cell with a slower flavour may
+# The clock tree and the spare cells stay as released. Each other cell with a slower flavour may
 # step once in a batch and again in a later one.
 set candidates {}
 dict for {name class} $classes {
-  if {$class eq "clock_tree"} continue
+  if {$class eq "clock_tree" || [string match $spare_pattern $name]} continue
   dict set candidates $name $class
 }
 puts "Swap candidates: [dict size $candidates] cells outside the clock tree"

@@ -78,6 +78,8 @@ def parse_arguments():
                         help="colour the cells by threshold flavour against the released layout in DEF")
     parser.add_argument("--mark", metavar="CHANGES",
                         help="ring the cells that an ECO's change list (eco_changes.tsv) gives as added")
+    parser.add_argument("--spares", metavar="RECORD",
+                        help="ring the spare groups of the spare stage's record (spares.tsv)")
     return parser.parse_args()
 
 
@@ -404,7 +406,32 @@ def read_added(path, layout):
     return added
 
 
-def draw(layout, masters, kinds, units, output, width, groups=UNITS, marks=()):
+def read_spare_groups(path, layout):
+    # Centre of each group, from its cells' places in the record
+    places = {}
+    try:
+        with open(path) as record:
+            for line in record:
+                if line.startswith("#") or line.startswith("instance\t") or not line.strip():
+                    continue
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 8:
+                    sys.exit(f"{path}: cannot read '{line.strip()}'")
+                places.setdefault(fields[3], []).append((float(fields[4]), float(fields[5])))
+    except OSError as error:
+        sys.exit(f"{path}: {error}")
+    if not places:
+        sys.exit(f"{path} lists no spare group")
+    units_per_micron = layout["units"]
+    centres = []
+    for group in sorted(places):
+        xs = [x for x, _ in places[group]]
+        ys = [y for _, y in places[group]]
+        centres.append((round((min(xs) + max(xs)) / 2 * units_per_micron), round((min(ys) + max(ys)) / 2 * units_per_micron)))
+    return centres
+
+
+def draw(layout, masters, kinds, units, output, width, groups=UNITS, marks=(), mark_label="Added by the ECO"):
     units_per_micron = layout["units"]
     left, bottom, right, top = layout["die"]
 
@@ -416,7 +443,7 @@ def draw(layout, masters, kinds, units, output, width, groups=UNITS, marks=()):
     entries += [(kind, label) for kind, (label, _) in NEUTRALS.items() if kind in present]
     entries += [("macro", "SRAM macro"), ("pins", "Pins")]
     if marks:
-        entries.append(("mark", "Added by the ECO"))
+        entries.append(("mark", mark_label))
     legend_rows = -(-len(entries) // LEGEND_COLUMNS)
 
     # Size the picture around the die
@@ -465,8 +492,7 @@ def draw(layout, masters, kinds, units, output, width, groups=UNITS, marks=()):
     # Ring the added cells
     # A cell is far smaller than a pixel, so each gets a ring of fixed size.
     ring = round(10 * pixel)
-    for index in marks:
-        x, y = layout["components"][index][2], layout["components"][index][3]
+    for x, y in marks:
         shapes("mark").insert(db.Box(x - ring, y - ring, x + ring, y + ring))
     shapes("die").insert(db.Box(left, bottom, right, top))
 
@@ -590,10 +616,16 @@ def main():
             print(f"Marked {plain(name)} ({master}) at {x / units_per_micron:.2f}, {y / units_per_micron:.2f} um")
         if not marks:
             sys.exit(f"{arguments.mark} lists no added cell")
+        marks = [tuple(layout["components"][index][2:4]) for index in marks]
+    mark_label = "Added by the ECO"
+    if arguments.spares:
+        marks = read_spare_groups(arguments.spares, layout)
+        mark_label = "Spare group"
+        print(f"Marked {len(marks)} spare groups")
 
     # Draw the picture
     print(f"Drawing {arguments.output}")
-    width, height = draw(layout, masters, kinds, units, arguments.output, arguments.width, groups, marks)
+    width, height = draw(layout, masters, kinds, units, arguments.output, arguments.width, groups, marks, mark_label)
     print(f"Wrote {arguments.output}, {width} x {height} pixels, {os.path.getsize(arguments.output) // 1024} kB, "
           f"in {time.time() - started:.1f} s")
 

@@ -86,7 +86,64 @@ The change lists (``build/power_up*/reports/eco_changes.tsv``), from which the f
      - the four tie nets ``eco_net9866`` to ``eco_net9869``
      - the four tie nets ``eco_net`` and ``eco_net13552`` to ``eco_net13554``
 
-Sign-off's own count of nets rerouted is 11 at 900 MHz and 10 at 1 GHz (u1, v1), against the stage's 4 and 5 rerouted and 4 new; the goals allow twice the 8 and 9 nets that the netlist step reported with other pins. Sign-off's report gives the count but not the nets, so the three nets at 900 MHz and the one at 1 GHz that it counts beyond the stage's list are not named here.
+Sign-off counted 11 nets rerouted at 900 MHz and 10 at 1 GHz (u1, v1), while the stage's change list names 8 and 9. ``make pu-rerouted`` (run n1, after release 1.6) compares each ECO's DEF with its base's with ``scripts/rerouted_nets.py`` and writes ``build/power_up/reports/rerouted_nets.txt`` and ``build/power_up_1ghz/reports/rerouted_nets.txt``. The script reads the wiring of every net in the NETS section as a set of wires, vias and patches, so the order of the statements and the direction of a wire do not count. It fails when a DEF is missing, cannot be read, has no NETS section or holds a line that it cannot parse, and a copy of the ECO's DEF cut off inside its NETS section stopped it with ``NETS section has no END NETS``. The base DEF against sign-off's own rewrite of it gives no difference.
+
+.. code-block:: text
+
+   build/power_up/reports/rerouted_nets.txt
+   # rerouted 4, only in base 3, only in ECO 4, in all 11
+   build/power_up_1ghz/reports/rerouted_nets.txt
+   # rerouted 5, only in base 1, only in ECO 4, in all 10
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - 900 MHz
+     - 1 GHz
+   * - Nets with other pins, netlist step (ECO-0023)
+     - 8
+     - 9
+   * - Stage's change list, rerouted and new
+     - 4 and 4
+     - 5 and 4
+   * - Comparison, rerouted, only in the base, only in the ECO
+     - 4, 3, 4 (11)
+     - 5, 1, 4 (10)
+   * - Sign-off's ``nets_rerouted``
+     - 11
+     - 10
+   * - Target
+     - at most 16
+     - at most 18
+
+The rerouted and new nets are the stage's own, and the wiring of every other net is identical to the base's, so the router rewired no neighbour. The nets beyond the stage's list were deleted with their drivers. The stage writes its list from the nets of the ECO layout, so a net of the base that no longer exists gets no line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Grade
+     - Connections in the base
+     - Reason
+   * - ``_047011_``
+     - 900 MHz
+     - ``eco__081146_`` Y, ``hold9365`` A
+     - The AO21 that drove it was removed. Its load, the hold buffer in front of the arready flop, is now on ``eco_net9862`` behind the AND3 ``eco__081145_``.
+   * - ``eco_net9856``
+     - 900 MHz
+     - ``eco10299`` Y, ``_081050_`` A1, ``_080982_`` A1
+     - The inverter that drove it was removed. The two A1 inputs of the write readys' AO32 gates are now tied high through ``eco_net9868`` and ``eco_net9869``.
+   * - ``eco_net9861``
+     - 900 MHz
+     - ``eco10300`` Y, ``eco__081146_`` A2
+     - Its driver and its only load were both removed.
+   * - ``_047100_``
+     - 1 GHz
+     - ``_081305_`` Y, ``hold13375`` A
+     - The AO21 ``_081305_`` was removed. The hold buffer in front of the arready flop is now on ``_047099_`` behind the OA211 ``_081304_``.
+
+The stage log's ``[WARNING GRT-1347] This repair removed the detailed wires of 7 net(s)`` (6 at 1 GHz) equals the rerouted and deleted nets together. Both counts stay within the targets, which were set from the netlist step's 8 and 9 and so did not count deleted nets. Sign-off's report gives no net names, so that it counts these same nets rests on the equal counts.
 
 The first timing run stopped on ``no max path through eco13921``, a tie cell, and the paths list now leaves tie cells out (t1, t2).
 

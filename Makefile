@@ -51,7 +51,7 @@ help:
 	@echo "Back end and hand-off:"
 	@echo "  make layout           the flow to GDS, views and clock measurements"
 	@echo "  make signoff          every release and grade: layouts, sign-off runs and own checks"
-	@echo "  make handoff          the current releases' (1.6 at 900 MHz and 1 GHz) hand-off views, each read back"
+	@echo "  make handoff          the current releases' (1.7 at 900 MHz, 1.6 at 1 GHz) hand-off views, each read back"
 	@echo "  make handoff-base     release 1.0's hand-off views in $(BUILD)/handoff, each read back"
 	@echo "  make handoff-check    read-backs of the views in HANDOFF_DIR"
 	@echo "  make pin-table        regenerate pins/ruhr_ime_pin_table.csv"
@@ -154,6 +154,20 @@ help:
 	@echo "  make handoff-pu, handoff-pu1g  release 1.6's hand-off views, LEF and pin table checked against 1.0's"
 	@echo "  make picture-pu, picture-pu1g  each ECO layout's picture with the added cells ringed"
 	@echo "  make pu-rerouted      nets whose routing differs from the base, in each ECO's reports/rerouted_nets.txt"
+	@echo "  make axil-port-proof, axil-port-proof-negative  release 1.6's AXI4-Lite port proved equal to release 1.3's after reset, and copies that must differ"
+	@echo ""
+	@echo "Release 1.7 (the spare-cell base at 900 MHz, laid out anew in build/spares):"
+	@echo "  make sp-spares        synthesis of release 1.6's RTL and the layout through the spare stage"
+	@echo "  make sp-place         the layout through placement"
+	@echo "  make sp-layout        the layout to GDS, with the threshold swap, parasitics and clock measurements"
+	@echo "  make sp-timing, sp-census, sp-power  flow timing, cells by flavour and flow power before and after the swap"
+	@echo "  make signoff-spares   the layout, its sign-off run and the own checks, the spare check included"
+	@echo "  make own-checks-spares  the own checks on release 1.7's layout"
+	@echo "  make spare-check, spare-check-negative  the spare check on the final layout, and copies that must fail"
+	@echo "  make spare-table, spare-table-check  the spare table of the final layout, and its read-back"
+	@echo "  make sp-check-floorplan, sp-early  the floorplan check and early sign-off of the placed layout"
+	@echo "  make handoff-spares   release 1.7's hand-off views with the spare table, LEF and pin table checked against 1.0's"
+	@echo "  make picture-spares   the layout's picture with the spare groups ringed"
 
 flow: place image check-floorplan
 
@@ -266,6 +280,7 @@ check-floorplan: $(BUILD)/6_place.odb
 -include flow/two_units.mk
 -include flow/power_up.mk
 -include flow/spares.mk
+-include flow/spare_check.mk
 -include flow/rerouted.mk
 -include tests/power_up.mk
 -include tests/formal.mk
@@ -347,7 +362,7 @@ own-checks: layout cells-report
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-signoff: layout eco-layout leakage-layout edge-layout grade-layout tu-layout pu-layout pu1g-layout
+signoff: layout eco-layout leakage-layout edge-layout grade-layout tu-layout pu-layout pu1g-layout sp-layout
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=target $(SIGNOFF_RELEASES)
 
 # Sign-off of each release as a job of its own
@@ -359,7 +374,7 @@ signoff: layout eco-layout leakage-layout edge-layout grade-layout tu-layout pu-
 SIGNOFF_JOBS ?= 2
 SIGNOFF_RUN_THREADS ?= 8
 SIGNOFF_RELEASE ?=
-SIGNOFF_RELEASES := signoff-release-1.5 signoff-release-1.6 signoff-release-1.6-1ghz signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4
+SIGNOFF_RELEASES := signoff-release-1.5 signoff-release-1.7 signoff-release-1.6 signoff-release-1.6-1ghz signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4
 .PHONY: $(SIGNOFF_RELEASES)
 
 signoff-release-1.0:
@@ -417,6 +432,16 @@ signoff-release-1.6:
 signoff-release-1.6-1ghz:
 	@echo "Sign-off of release 1.6 at 1 GHz"
 	@$(MAKE) --no-print-directory signoff-pu1g DFT_BUILD=build/dft/power_up_1ghz
+
+# Release 1.7, the spare-cell base: its sign-off run and own checks, the spare
+# check and its negative copies, the spare table read back, and the early
+# sign-off of its placed layout, which CI leaves out to keep within its time
+signoff-release-1.7:
+	@status=0; \
+	echo "Sign-off of release 1.7"; \
+	$(MAKE) --no-print-directory signoff-spares DFT_BUILD=build/dft/spares || status=1; \
+	$(MAKE) --no-print-directory sp-early || status=1; \
+	exit $$status
 
 
 # Murphi models of the ordering rules, outside CI

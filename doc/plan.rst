@@ -723,12 +723,12 @@ Every group holds the same cells, which cover the changes that a late fix usuall
    * - nand2
      - ``NAND2x1_ASAP7_75t_R``
      - 3
-     - low
+     - high
      - gating a signal, and with an inverter any two-input function
    * - nor2
      - ``NOR2x1_ASAP7_75t_R``
      - 3
-     - high
+     - low
      - the dual of the NAND, for active-low terms
    * - aoi21
      - ``AOI21x1_ASAP7_75t_R``
@@ -756,16 +756,16 @@ Every group holds the same cells, which cover the changes that a late fix usuall
      - low (D)
      - a register, on the clock of its group and in a scan chain
 
-Each spare has a tie cell of its own next to it, ``TIELOx1_ASAP7_75t_R`` or ``TIEHIx1_ASAP7_75t_R`` by the level in the table, and every input of the spare (only D of a flip-flop) is tied by it, never straight to a rail. A change that takes a spare therefore cuts only that spare's tie net, and a change that uses only some inputs of a gate cuts their branches and leaves the others tied. The levels turn off the series stack of each gate (NAND-type inputs low, NOR-type inputs high), which leaks least and gives every output a steady level. Spare outputs are left open, apart from the flip-flops' QN, which feeds the next scan input of the chain.
+Each spare has a tie cell of its own next to it, ``TIELOx1_ASAP7_75t_R`` or ``TIEHIx1_ASAP7_75t_R`` by the level in the table, and every input of the spare (only D of a flip-flop) is tied by it, never straight to a rail. A change that takes a spare therefore touches only that spare's tie net. The router lays a tie net as one wire over the spare's pins with a via down to each, so a change that uses some inputs of a gate removes their vias, reroutes the tie net over the pins that stay tied and brings the new nets to the freed pins, all in metal. The levels are the ones that leave a useful gate when only some inputs are freed: a NAND2 with one input freed (the other high) is an inverter, as is a NOR2 (the other low), an AOI21 with A1 and A2 freed (B low) is a NAND2, an OAI21 (B high) a NOR2, and an XOR2 with one input freed is a buffer. Both tie levels are therefore in every group. The levels are not the ones of least leakage (an OAI21 with every input high leaks about five times as much as with every input low at SS), which costs a few nanowatts a group. Spare outputs are left open, apart from the flip-flops' QN, which feeds the next scan input of the chain.
 
-A group is 16 spares and 16 tie cells, 32 cells of 10.42 um of row width, dealt to three rows about 3.56 um wide and 0.81 um high (2.81 um2).
+A group is 16 spares and 16 tie cells, 32 cells of 10.42 um of row width (2.81 um2), dealt to three rows about 3.56 um wide, a box of 3.56 x 0.81 um (2.89 um2). A group whose row steps over a tap cell comes out wider, up to 4.5 um.
 
 Grid and count
 ~~~~~~~~~~~~~~
 
-Every logic cell must lie within 25 um (Manhattan) of a group that holds every type, and a group reaches a point only as far as its farthest type, each type counted by its nearest cell. The groups stand on a diamond lattice from the core's lower-left corner, points (i, j) x 17 um with i + j even, which reaches every point of the plane within 17 um. That leaves 8 um for the group's own extent and for moving a group up to 12 um to a legal place. Where a lattice point has no legal place within 12 um it is dropped. The stage then samples the rows outside the macro halos every 1 um and adds a group at the worst point until every point is within 25 um, and stops if it cannot.
+Every logic cell must lie within 25 um (Manhattan) of a group that holds every type, and a group reaches a point only as far as its farthest type, each type counted by its nearest cell. The groups stand on a diamond lattice from the core's lower-left corner, points (i, j) x 17 um with i + j even, which reaches every point of the plane within 17 um. A lattice point that falls where no group may stand moves to the nearest legal place within 12 um, or is dropped. The lattice alone therefore guarantees nothing near the macros, and the rule rests on the stage's own measurement: it samples the rows outside the macro halos every 1 um and adds a group at the worst point until every point is within 25 um, and stops if it cannot.
 
-On release 1.0's floorplan the lattice has 54 points in the core, 10 of them in or beside the macros with no legal place, so there are 44 groups and none is added. The farthest row point is 21.94 um from a full group. The total is 44 x 32 = 1,408 cells, 704 spares and 704 tie cells, 123.8 um2 or 0.48% of the core. The spare share counts every cell of the groups, tie cells included, against the placed standard cells without fill and taps, spares included. Release 1.6 placed 55,357 cells (sign-off u1), so the share is expected at about 2.5% with tie cells and 1.2% without them, inside the bounds of 1% and 3% by either count. The pitch was chosen by running the stage on the same floorplan at other pitches:
+On release 1.0's floorplan the lattice has 54 points in the core, 10 of them in or beside the macros with no legal place, so there are 44 groups and none is added. The farthest row point is 21.94 um from a full group. The total is 44 x 32 = 1,408 cells, 704 spares and 704 tie cells, 123.8 um2 or 0.48% of the core. The spare share counts every cell of the groups, tie cells included, against the placed standard cells without fill and taps, spares included. Release 1.6 placed 55,357 cells (sign-off u1), so the share is expected at about 2.5% with tie cells and 1.2% without them, inside the bounds of 1% and 3% by either count. The spare check measures it on the final layout. The pitch was chosen by running the stage on the same floorplan at other pitches:
 
 .. list-table::
    :header-rows: 1
@@ -802,19 +802,23 @@ The share there is against the synthesized cells, before the repair and clock bu
 Places
 ~~~~~~
 
-A group stands in no macro halo (3 um), in no band 4 um deep behind the die-edge pins (the south edge and the north pins between the macro columns, where the port buffers, the port registers and the scan enable's input buffer go), and in no band 6 um wide beyond the halo in front of an SRAM's pin face, where its hold buffers and its clock buffer go. The faces are found from the SRAMs' pins: west for the key table, the odd write-buffer half and the enable memory, east for the tracker and the even half. A group's cells step over the tap cells in their rows. The stage places the groups as fixed cells before global placement, so the placer and the router treat them as obstacles from the start, and the round units' regions are laid over them. Groups inside a region take room from it (two or three groups a region, under 9 um2).
+A group stands in no macro halo (3 um), in no band 4 um deep behind the die-edge pins (the south edge and the north pins between the macro columns, where the port buffers, the port registers and the scan enable's input buffer go), and in no band 6 um wide beyond the halo in front of an SRAM's pin face, where its hold buffers and its clock buffer go. The faces are found from the SRAMs' pins: west for the key table, the odd write-buffer half and the enable memory, east for the tracker and the even half. A group's cells step over the tap cells in their rows. The stage places the groups as fixed cells before global placement, so the placer and the router treat them as obstacles from the start, and the round units' regions are laid over them. Six groups fall inside the two regions and take about 17 um2 of their 1,700 um2, which the regions' 5% allowance absorbs.
 
 Clocks and scan
 ~~~~~~~~~~~~~~~
 
-The spare flip-flops hang on the ungated clock net of their domain before the tree is built, so they are sinks of the ``clk`` tree, on no clock gate, and the tree builder balances them with the other sinks. The two groups nearest the AXI4-Lite pins carry ``cfg_clk`` flip-flops instead, since the AXI4-Lite port and the status registers are placed under those pins (g41 and g42 on release 1.0's floorplan). A metal-only change can therefore take a register in either domain without a new clock sink. The flip-flops take ``scan_en`` and stand in the 16 scan chains, which the stitch fills by location with every scan flip-flop, so the chains stay balanced (the clk chains hold 781 or 782 flip-flops after placement and the cfg_clk chain 495), and after the tree they are relinked leaf by leaf with the rest.
+The spare flip-flops hang on the ungated ``clk`` net before the tree is built, so they are sinks of the ``clk`` tree, on no clock gate, and the tree builder balances them with the other sinks. Where the ``cfg_clk`` registers go is known only after global placement: the AXI4-Lite port, the status registers and the key loader's staging registers spread over about 70 x 50 um west of and beside the key table. Placement therefore takes, after global placement and before the chains are stitched, the fewest groups that bring a spare flip-flop within 25 um of every ``cfg_clk`` register, and at least two, and moves one flip-flop of each to ``cfg_clk``. Each such group keeps a ``clk`` flip-flop too, so the ``clk`` reach does not change. A metal-only change can therefore take a register in either domain without a new clock sink. The flip-flops take ``scan_en`` and stand in the 16 scan chains, which the stitch fills by location with every scan flip-flop, so the chains stay balanced (the clk chains hold 781 or 782 flip-flops after placement and the cfg_clk chain 495), and after the tree they are relinked leaf by leaf with the rest.
+
+The tree builder groups the spare flip-flops with the registers around them where there are any. Where a group stands in an empty corner its flip-flops get a leaf of their own. A later change times a spare flip-flop against its neighbours, so the clock measurement requires each spare flip-flop's latency to lie within the latencies of its clock's registers within 25 um (the 20 nearest where fewer stand that close), at every mode and corner. Its skew to any of them is then no wider than the tree gives between them.
 
 Holding the spares
 ~~~~~~~~~~~~~~~~~~
 
-No later stage may swap, resize, move or remove a spare. The groups are placed fixed. The gates, the tie cells and the tie nets are marked dont_touch by the spare stage, so repair, hold repair and the tie fan-out repair leave them. The flip-flops are marked once the clock tree is built, because the tree builder stops at a dont_touch sink. The threshold swap skips every spare, and fill only fills gaps. The spare check compares every spare of the final layout with the spare stage's record.
+No later stage may swap, resize, move or remove a spare. The groups are placed fixed. The gates, the tie cells and the tie nets are marked dont_touch by the spare stage, so repair, hold repair and the tie fan-out repair leave them (the repair's warning RSZ-9918 names the tie outputs that it would otherwise have split). The flip-flops are marked once the clock tree is built and the chains relinked: a trial with them marked from the spare stage on stopped the clock-tree stage with ODB-0370 when the relinking disconnected a spare's scan input (run record Release 1.7 spare-cell base). The threshold swap skips every spare, and fill only fills gaps. The spare check compares every spare of the final layout with the spare stage's record.
+
+The spares stay out of the function. The gates' outputs are open and the flip-flops' outputs reach only scan inputs, which ``scan_en`` low leaves unread, so the final netlist with its spares is proved equal to release 1.6's RTL as every other layout is.
 
 Cost
 ~~~~
 
-The spares add 1,408 cells and 123.8 um2, 88 clock sinks (about 0.7% more) and their leakage. The run record gives leakage, power, timing and wire length beside release 1.6's.
+The spares add 1,408 cells and 123.8 um2, 88 clock sinks (about 0.7% more) and their leakage, which the library puts at a few tens of nanowatts a group at SS in their tied states. The run record gives leakage, power, timing and wire length beside release 1.6's.

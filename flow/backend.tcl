@@ -5,11 +5,6 @@
 # stage_threads, so that a repeated run gives the same database.
 set route_threads 8
 
-# Spare cells
-# Release 1.7's spare stage names every cell of its groups so. They keep
-# their place, size and flavour through every later stage.
-set spare_pattern spare_*
-
 # Corners
 # Setup is repaired at the slow corner and hold at both. The SRAM macros have
 # a typical view only, which serves at every corner under the SDC's derate.

@@ -50,6 +50,12 @@ source flow/unit_regions.tcl
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 write_status "placement: global placement done"
 
+# Put spare flip-flops on cfg_clk where its registers landed
+if {[llength [find_instances $spare_pattern]]} {
+  source flow/spare_set.tcl
+  source flow/spare_clocks.tcl
+}
+
 # Stitch the scan chains
 source flow/scan_stitch.tcl
 global_connect

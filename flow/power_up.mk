@@ -331,7 +331,3 @@ pu-unit-tests: $(PU_SRC)/applied.txt
 	  CORE_WORK_DIR=$(CURDIR)/$(PU_SRC_BUILD)/units/core ROUND_UNITS=1 bash $$script || status=1; \
 	done; \
 	exit $$status
-
-# Hand-off of release 1.6 at both grades, the current releases
-.PHONY: handoff
-handoff: handoff-pu handoff-pu1g

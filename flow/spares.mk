@@ -73,7 +73,7 @@ $(SPARE_LAYOUT)/5_pdn.odb: $(SPARE_LAYOUT)/stamps/pdn.sha
 
 # Spare groups, fixed before placement
 $(SPARE_LAYOUT)/stamps/spares.sha: $(SPARE_LAYOUT)/5_pdn.odb FORCE
-	$(call spare_stamp,$(SPARE_LAYOUT)/5_pdn.odb flow/spares.tcl $(SPARE_SET) tools/hooks/spares.tcl flow/backend.tcl $(SPARE_COMMON),$(tool_versions))
+	$(call spare_stamp,$(SPARE_LAYOUT)/5_pdn.odb flow/spares.tcl flow/spare_set.tcl $(SPARE_SET) tools/hooks/spares.tcl $(SPARE_COMMON),$(tool_versions))
 
 $(SPARE_LAYOUT)/5_spares.odb: $(SPARE_LAYOUT)/stamps/spares.sha
 	$(call spare_stage,spares)
@@ -83,7 +83,7 @@ sp-spares: $(SPARE_LAYOUT)/5_spares.odb
 
 # Placement
 $(SPARE_LAYOUT)/stamps/place.sha: $(SPARE_LAYOUT)/5_spares.odb FORCE
-	$(call spare_stamp,$(SPARE_LAYOUT)/5_spares.odb flow/place.tcl flow/unit_regions.tcl flow/lane_paths.tcl flow/scan_stitch.tcl flow/report_cells.tcl tools/hooks/place.tcl constraints/func.sdc $(SPARE_COMMON),$(tool_versions))
+	$(call spare_stamp,$(SPARE_LAYOUT)/5_spares.odb flow/place.tcl flow/spare_clocks.tcl flow/spare_set.tcl $(SPARE_SET) flow/unit_regions.tcl flow/lane_paths.tcl flow/scan_stitch.tcl flow/report_cells.tcl tools/hooks/place.tcl constraints/func.sdc $(SPARE_COMMON),$(tool_versions))
 
 $(SPARE_LAYOUT)/6_place.odb: $(SPARE_LAYOUT)/stamps/place.sha
 	$(call spare_stage,place)
@@ -251,6 +251,7 @@ own-checks-spares: sp-layout
 	$(MAKE) --no-print-directory power-up-reset-netlist PU_RESET_LAYOUT=$(SPARE_FINAL)/ruhr_ime.odb || status=1; \
 	$(MAKE) --no-print-directory spare-check || status=1; \
 	$(MAKE) --no-print-directory spare-check-negative || status=1; \
+	$(MAKE) --no-print-directory spare-table-check || status=1; \
 	exit $$status
 
 # Sign-off of release 1.7: its layout, the sign-off command on its
@@ -271,6 +272,18 @@ sp-check-floorplan: $(SPARE_LAYOUT)/6_place.odb
 
 sp-early: $(SPARE_LAYOUT)/6_place.odb
 	signoff run $(SPARE_SIGNOFF_CONFIG) --early $(SPARE_LAYOUT)/6_place.def --out build/signoff/sp_early -j $(SIGNOFF_THREADS)
+
+# Metal-only rehearsal
+# Rewires a NAND2, an XOR2, the buffer and a flip-flop of every group to
+# nearby signals and reroutes only the touched nets on a copy of the final
+# layout, which must route clean with no cell changed.
+.PHONY: sp-eco-trial
+sp-eco-trial: $(SPARE_FINAL)/ruhr_ime.def
+	@echo "Rehearsing a metal-only change on every spare group, log in $(SPARE_BUILD)/logs/spare_eco_trial.log"
+	@$(TIME) -o $(SPARE_BUILD)/logs/spare_eco_trial.time $(run_spare_eco_trial) > $(SPARE_BUILD)/logs/spare_eco_trial.log 2>&1 \
+	  || { tail -n 20 $(SPARE_BUILD)/logs/spare_eco_trial.log; echo "the rehearsal failed"; exit 1; }
+	@cat $(SPARE_BUILD)/logs/spare_eco_trial.time
+	@grep -h "^Rehearsal:" $(SPARE_BUILD)/logs/spare_eco_trial.log
 
 # Picture with the spare groups marked
 picture-spares: $(SPARE_FINAL)/ruhr_ime.def scripts/layout_picture.py
@@ -294,3 +307,11 @@ handoff-spares: $(SPARE_FINAL)/ruhr_ime.gds $(SPARE_BUILD)/views/ruhr_ime.lef $(
 
 handoff-spares-views:
 	$(call assemble_handoff,$(SPARE_BUILD),$(SPARE_BUILD)/handoff)
+	@$(MAKE) --no-print-directory spare-table SPARE_TABLE=$(SPARE_BUILD)/handoff/ruhr_ime_spares.csv
+	@$(MAKE) --no-print-directory spare-table-check SPARE_TABLE=$(SPARE_BUILD)/handoff/ruhr_ime_spares.csv
+	@cd $(SPARE_BUILD)/handoff && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
+	@echo "Spare table in $(SPARE_BUILD)/handoff/ruhr_ime_spares.csv"
+
+# Hand-off of the current releases: release 1.7 at 900 MHz and release 1.6 at 1 GHz
+.PHONY: handoff
+handoff: handoff-spares handoff-pu1g

@@ -1,7 +1,6 @@
 # Spare cells
 
 source flow/stage.tcl
-source flow/backend.tcl
 set_thread_count $stage_threads
 write_status "spares: start"
 run_hook spares
@@ -12,57 +11,7 @@ set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
 
-# Read the spare set
-set spare_set_file flow/spare_set.txt
-if {[info exists ::env(SPARE_SET)]} {
-  set spare_set_file $::env(SPARE_SET)
-}
-set spare_cells {}
-set tie_masters [dict create]
-set spare_params [dict create]
-set channel [open $spare_set_file r]
-while {[gets $channel line] >= 0} {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} continue
-  set fields [regexp -all -inline {\S+} $line]
-  switch -- [lindex $fields 0] {
-    cell {
-      if {[llength $fields] != 5} { error "spare set: cannot read '$line'" }
-      lappend spare_cells [lrange $fields 1 end]
-    }
-    tie {
-      if {[llength $fields] != 3} { error "spare set: cannot read '$line'" }
-      dict set tie_masters [lindex $fields 1] [lindex $fields 2]
-    }
-    param {
-      if {[llength $fields] != 3} { error "spare set: cannot read '$line'" }
-      dict set spare_params [lindex $fields 1] [lindex $fields 2]
-    }
-    default { error "spare set: cannot read '$line'" }
-  }
-}
-close $channel
-foreach name {prefix group_rows row_pitch_um reach_um pin_band_um macro_face_um cfg_groups} {
-  if {![dict exists $spare_params $name]} {
-    error "spare set: no parameter $name"
-  }
-  set $name [dict get $spare_params $name]
-}
-if {![string match $spare_pattern ${prefix}g00]} {
-  error "spare prefix $prefix does not match $spare_pattern, which later stages hold"
-}
-
-# Check the masters
-# Every spare is RVT, and a tie cell of each level the set names must exist.
-foreach entry $spare_cells {
-  lassign $entry type master count level
-  if {[$db findMaster $master] eq "NULL"} { error "spare master $master is not in the library" }
-  if {![string match *_R $master]} { error "spare master $master is not RVT" }
-  if {![dict exists $tie_masters $level]} { error "spare type $type needs a tie-$level cell" }
-}
-dict for {level master} $tie_masters {
-  if {[$db findMaster $master] eq "NULL"} { error "tie master $master is not in the library" }
-}
+source flow/spare_set.tcl
 
 # Lay out one group
 # Each spare is followed by its own tie cell, and the pairs are dealt to the
@@ -378,47 +327,21 @@ set groups [lsort -command {apply {{a b} {
   expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : ($ax > $bx ? 1 : 0))}
 }}} $groups]
 
-# Pick the cfg_clk groups
-# The groups nearest the AXI4-Lite pins carry cfg_clk flip-flops, since the
-# port and status registers are placed under those pins.
-set axil_x 0.0
-set axil_y 0.0
-set axil_count 0
-foreach bterm [$block getBTerms] {
-  if {![string match axil_* [$bterm getName]]} continue
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set axil_x [expr {$axil_x + [$box xCenter]}]
-  set axil_y [expr {$axil_y + [$box yCenter]}]
-  incr axil_count
-}
-if {!$axil_count} { error "no AXI4-Lite pins found" }
-set axil_x [expr {$axil_x / $axil_count}]
-set axil_y [expr {$axil_y / $axil_count}]
-set by_distance {}
-set index 0
-foreach group $groups {
-  lassign [lindex $group 0] x0 y0 x1 y1
-  lappend by_distance [list $index [expr {abs(($x0 + $x1) / 2 - $axil_x) + abs(($y0 + $y1) / 2 - $axil_y)}]]
-  incr index
-}
-set cfg_group_indices [lmap entry [lrange [lsort -real -index 1 $by_distance] 0 [expr {$cfg_groups - 1}]] { lindex $entry 0 }]
-
 # Create and connect the cells
 # Each spare's inputs are tied by its own tie cell, so that a later change
 # frees a spare by cutting only that spare's tie net. Flip-flops keep SI on
 # their own QN until the chains are stitched, take the scan enable and hang
-# on the ungated clock of their domain.
+# on the ungated clk net. Placement moves some of them to cfg_clk once the
+# cfg_clk registers have their places.
 set scan_enable [[$block findBTerm scan_en] getNet]
-set clock_nets [dict create clk [[$block findBTerm clk] getNet] cfg_clk [[$block findBTerm cfg_clk] getNet]]
-dict for {clock net} $clock_nets {
-  if {$net eq "NULL"} { error "port $clock has no net" }
-}
+set clock_nets [dict create clk [[$block findBTerm clk] getNet]]
+if {[dict get $clock_nets clk] eq "NULL"} { error "port clk has no net" }
 if {$scan_enable eq "NULL"} { error "port scan_en has no net" }
 set records {}
 set index 0
 foreach group $groups {
   set label [format "g%02d" $index]
-  set clock [expr {$index in $cfg_group_indices ? "cfg_clk" : "clk"}]
+  set clock clk
   set places [lindex $group 1]
   foreach {spare_place tie_place} $places {
     lassign $spare_place master x y orient
@@ -469,7 +392,7 @@ global_connect
 
 # Record the spares
 set channel [open $build_dir/spares.tsv w]
-puts $channel "# Spare cells as placed by the spare stage, written by flow/spares.tcl"
+puts $channel "# Spare cells as placed by the spare stage, written by flow/spares.tcl, with the clocks that placement gives them (flow/spare_clocks.tcl)"
 puts $channel "instance\tcell\ttype\tgroup\tx_um\ty_um\torient\tclock"
 foreach record $records {
   lassign $record name master type label x y orient clock
@@ -487,7 +410,6 @@ foreach inst [$block getInsts] {
 set spares [llength $records]
 set channel [open $reports/spares.rpt w]
 puts $channel "groups [llength $groups]"
-puts $channel "cfg_clk_groups [join [lmap index $cfg_group_indices { format g%02d $index }] ,]"
 puts $channel "spare_cells $spares"
 puts $channel "tie_cells [expr {$spares / 2}]"
 foreach entry $spare_cells {

@@ -33,6 +33,11 @@ proc set_wire_values {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Spare cells
+# Release 1.7's spare stage names every cell of its groups so. They keep
+# their place, size and flavour through every later stage.
+set spare_pattern spare_*
+
 proc find_instances {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -237,6 +237,56 @@ if {[info exists ::env(CLOCK_SINK_SLEW_LIMIT_PS)]} {
   }
 }
 
+# Spare flip-flops against the tree
+# A spare flip-flop is balanced as the other sinks when its latency lies
+# within the latencies of its clock's other registers. Its skew to the
+# registers within 25 um (the 20 nearest where fewer stand that close) is
+# reported for the change that will use it.
+set spare_spread {}
+dict for {clock found} $latencies {
+  set places {}
+  set others {}
+  dict for {pin latency} $found {
+    set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+    set box [$inst getBBox]
+    lappend places [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $latency]
+    if {![string match $spare_pattern [$inst getName]]} {
+      lappend others $latency
+    }
+  }
+  if {[llength $others] == [llength $places]} continue
+  set tree_low [tcl::mathfunc::min {*}$others]
+  set tree_high [tcl::mathfunc::max {*}$others]
+  foreach spare $places {
+    lassign $spare name x y latency
+    if {![string match $spare_pattern $name]} continue
+    if {$latency < $tree_low || $latency > $tree_high} {
+      fail [format "spare flip-flop %s at %.1f ps lies outside the %s registers' %.1f to %.1f ps" $name $latency $clock $tree_low $tree_high]
+    }
+    set near {}
+    foreach other $places {
+      lassign $other other_name ox oy other_latency
+      if {[string match $spare_pattern $other_name]} continue
+      lappend near [list [expr {abs($ox - $x) + abs($oy - $y)}] $other_latency]
+    }
+    set near [lsort -integer -index 0 $near]
+    set count 0
+    foreach entry $near {
+      if {[lindex $entry 0] > [dbu 25.0]} break
+      incr count
+    }
+    set count [expr {max($count, min(20, [llength $near]))}]
+    set values [lmap entry [lrange $near 0 [expr {$count - 1}]] { lindex $entry 1 }]
+    set skew [expr {max($latency - [tcl::mathfunc::min {*}$values], [tcl::mathfunc::max {*}$values] - $latency)}]
+    lappend spare_spread [list $skew $name $clock $count $latency]
+  }
+}
+if {[llength $spare_spread]} {
+  lassign [lindex [lsort -real -decreasing -index 0 $spare_spread] 0] skew name clock count latency
+  figure spare_neighbour_skew_ps $skew [format "Spare flip-flops: %d, within their trees' register latencies; largest skew to a neighbour %.1f ps (%s on %s at %.1f ps, %d registers)" \
+    [llength $spare_spread] $skew $name $clock $latency $count]
+}
+
 # Write the figures
 file mkdir $build_dir/reports
 set channel [open $build_dir/reports/clock_[file tail $layout]_${mode}_$corner.rpt w]

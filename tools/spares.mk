@@ -35,3 +35,6 @@ run_spare_view = env $(spare_env) VIEW_LEAKAGE_VCD=$(SPARE_VCD) VIEW_LEAKAGE_SCO
 # Floorplan check and cell report
 run_spare_floorplan_check = env $(spare_env) BUILD_DIR=$(SPARE_LAYOUT) laypnr -exit -no_splash scripts/check_floorplan.tcl
 run_spare_cells_report = env $(spare_env) laypnr -exit -no_splash flow/report_cells.tcl
+
+# Metal-only rehearsal on the final layout's spares, written to a folder of its own
+run_spare_eco_trial = env $(spare_env) FLOW_HOOKS=tools/hooks BUILD_DIR=$(SPARE_BUILD) TRIAL_LAYOUT=$(SPARE_FINAL)/ruhr_ime.odb laypnr -exit -no_splash --no-guess --run-record $(SPARE_BUILD)/logs/spare_eco_trial.record.json flow/spare_eco_trial.tcl

@@ -168,6 +168,8 @@ help:
 	@echo "  make sp-check-floorplan, sp-early  the floorplan check and early sign-off of the placed layout"
 	@echo "  make handoff-spares   release 1.7's hand-off views with the spare table, LEF and pin table checked against 1.0's"
 	@echo "  make picture-spares   the layout's picture with the spare groups ringed"
+	@echo "  make sp-congestion    routing congestion around the spare groups (report and heat map)"
+	@echo "  make sp-eco-trial     a metal-only change rehearsed on every spare group of a copy of the final layout"
 
 flow: place image check-floorplan
 
@@ -281,6 +283,7 @@ check-floorplan: $(BUILD)/6_place.odb
 -include flow/power_up.mk
 -include flow/spares.mk
 -include flow/spare_check.mk
+-include flow/spare_congestion.mk
 -include flow/rerouted.mk
 -include tests/power_up.mk
 -include tests/formal.mk

@@ -15,8 +15,9 @@ run_spare_stage = env $(spare_env) FLOW_HOOKS=tools/hooks BUILD_DIR=$(SPARE_LAYO
 # parasitics of it
 run_spare_swap = env $(spare_env) FLOW_HOOKS=tools/hooks BUILD_DIR=$(SPARE_BUILD) BASE_LAYOUT=$(SPARE_LAYOUT)/final/ruhr_ime.odb BASE_SPEF=$(SPARE_BUILD)/base/ruhr_ime.spef laypnr -exit -no_splash --no-guess --run-record $(SPARE_BUILD)/logs/vt_swap.record.json flow/vt_swap.tcl
 
-# Clock tree measurement of layout folder $(3), one session for each mode and corner
-run_spare_clock_report = env $(spare_env) BUILD_DIR=$(SPARE_BUILD) CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_LAYOUT=$(3) laypnr -exit -no_splash scripts/clock_report.tcl
+# Clock tree measurement of layout folder $(3), one session for each mode and
+# corner, with the plan's bound on the register and SRAM clock pins
+run_spare_clock_report = env $(spare_env) BUILD_DIR=$(SPARE_BUILD) CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_LAYOUT=$(3) CLOCK_SINK_SLEW_LIMIT_PS=$(SPARE_CLOCK_SLEW_PS) laypnr -exit -no_splash scripts/clock_report.tcl
 
 # Flow timing of layout folder $(3) in mode $(1) at corner $(2), with parasitics $(4)
 run_spare_timing = env $(spare_env) BUILD_DIR=$(SPARE_BUILD) TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_LAYOUT=$(3) TIMING_SPEF=$(4) laypnr -exit -no_splash scripts/layout_timing.tcl

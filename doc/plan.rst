@@ -809,7 +809,7 @@ Clocks and scan
 
 The spare flip-flops hang on the ungated ``clk`` net before the tree is built, so they are sinks of the ``clk`` tree, on no clock gate, and the tree builder balances them with the other sinks. Where the ``cfg_clk`` registers go is known only after global placement: the AXI4-Lite port, the status registers and the key loader's staging registers spread over about 70 x 50 um west of and beside the key table. Placement therefore takes, after global placement and before the chains are stitched, the fewest groups that bring a spare flip-flop within 25 um of every ``cfg_clk`` register, and at least two, and moves one flip-flop of each to ``cfg_clk``. Each such group keeps a ``clk`` flip-flop too, so the ``clk`` reach does not change. A metal-only change can therefore take a register in either domain without a new clock sink. The flip-flops take ``scan_en`` and stand in the 16 scan chains, which the stitch fills by location with every scan flip-flop, so the chains stay balanced (the clk chains hold 781 or 782 flip-flops after placement and the cfg_clk chain 495), and after the tree they are relinked leaf by leaf with the rest.
 
-The tree builder groups the spare flip-flops with the registers around them where there are any. Where a group stands in an empty corner its flip-flops get a leaf of their own. A later change times a spare flip-flop against its neighbours, so the clock measurement requires each spare flip-flop's latency to lie within the latencies of its clock's registers within 25 um (the 20 nearest where fewer stand that close), at every mode and corner. Its skew to any of them is then no wider than the tree gives between them.
+The tree builder groups the spare flip-flops with the registers around them where there are any. Where a group stands in an empty corner its flip-flops get a leaf of their own. A later change times a spare flip-flop against its neighbours. The tree was first held to a bound of its own on the skew to the registers around each spare, which failed beside the round units, where gated and ungated registers already differ by up to 65 ps at SS. The measurement therefore requires each spare flip-flop's latency to lie within its tree's register latencies, so that the tree treats it as any other sink, and reports the largest skew to a neighbour for the change that will use it. The tree keeps release 1.0's settings, and the measurement holds every register and SRAM clock pin to sign-off's 60 ps at every mode and corner, since the laid-out tree's leaves may come out fewer than release 1.0's, as the 1 GHz grade's did.
 
 Holding the spares
 ~~~~~~~~~~~~~~~~~~

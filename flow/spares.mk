@@ -9,6 +9,10 @@ SPARE_LAYOUT := $(SPARE_BUILD)/layout
 SPARE_FINAL := $(SPARE_BUILD)/final
 SPARE_PERIOD_PS := 1111
 SPARE_SET := flow/spare_set.txt
+
+# Clock-pin slew bound of the clock measurement at every mode and corner:
+# sign-off's limit at TT, held at SS and FF too (plan, Spare cells)
+SPARE_CLOCK_SLEW_PS := 60
 SPARE_COMMON := $(STAGE_COMMON) tools/spares.mk
 
 # Port activity of release 1.6's workload at 900 MHz, which release 1.7

@@ -16,7 +16,9 @@ mkdir -p "$ci_dir"
 # (the 1 GHz grade's placement and early sign-off included), the reset-edge
 # record and negative runs, the derivative's reset-edge check and unit
 # testbenches, release 1.6's sign-off function checks, the power-up reset
-# check on every seed and the mutant proofs are in make signoff.
+# check on every seed, the mutant and port proofs, and all of release 1.7
+# (its placement and early sign-off, the spare check and table) are in make
+# signoff.
 steps=(
   "model-test||make model-test"
   "vector-check||make vector-check"

@@ -17,6 +17,11 @@ The slice comes in two speed grades of the one-unit design and a two-unit deriva
      - Views
      - Sign-off configuration
    * - 900 MHz
+     - 1.7 (``make handoff-spares``, ``build/spares/handoff``), spare-cell base
+     - 1111 ps, 2222 ps
+     - func SDC at 1111 ps, spare table
+     - ``signoff/ruhr_ime_spares.toml``
+   * - 900 MHz
      - 1.6 (``make handoff-pu``, ``build/power_up/handoff``)
      - 1111 ps, 2222 ps
      - func SDC at 1111 ps
@@ -32,7 +37,9 @@ The slice comes in two speed grades of the one-unit design and a two-unit deriva
      - func SDC at 1111 ps, its own LEF and pin table
      - ``signoff/ruhr_ime_two_units.toml``
 
-Release 1.6 replaces releases 1.3 (900 MHz) and 1.4 (1 GHz) for new integrations. Each of its two macros is an ECO on the routed layout of the release that it replaces, with the same outline, pins, pin order, LEF and pin table, and views of the same kinds, so a chip that holds release 1.3 or 1.4 takes the matching release 1.6 macro in the same site with the same wiring. The only change is that the AXI4-Lite ``axil_arready`` falls before ``cfg_rst_n`` acts whatever the state after power-up (Resets). Releases 1.3 and 1.4 stay buildable as signed off (``make handoff-edge``, ``make handoff-grade``).
+Release 1.7 is the 900 MHz release to take for new integrations, and a drop-in for release 1.6 at 900 MHz. It has release 1.6's function, VERSION and FEATURES, and the same outline, pins, pin order, LEF and pin table, so it takes release 1.6's site with the same wiring, and views of the same kinds. It was laid out anew with 44 groups of spare cells for later metal-only ECOs, so its GDS, netlist, SPEF and Liberty views are new and must not be mixed with release 1.6's. At the workload at SS it leaks 0.8228 mW against release 1.6's 0.8406 mW and uses 35.03 mW against 35.28 mW (sign-off runs z3 and u1), and its static drop is 1.07% on VDD and 1.46% on VSS (release 1.6: 1.07% and 1.47%). Its timing models meet the same port budgets. A metal-only fix on release 1.7 is a later release of the same macro with only the metal masks that it touches (Spare cells).
+
+Release 1.6 replaces releases 1.3 (900 MHz) and 1.4 (1 GHz) for new integrations at 1 GHz, and for chips that already hold release 1.3. Each of its two macros is an ECO on the routed layout of the release that it replaces, with the same outline, pins, pin order, LEF and pin table, and views of the same kinds, so a chip that holds release 1.3 or 1.4 takes the matching release 1.6 macro in the same site with the same wiring. The only change is that the AXI4-Lite ``axil_arready`` falls before ``cfg_rst_n`` acts whatever the state after power-up (Resets). Releases 1.3 and 1.4 stay buildable as signed off (``make handoff-edge``, ``make handoff-grade``).
 
 Both grades have release 1.3's function and VERSION (0x0001_0003), so software cannot tell them apart. Tell them apart by the views: the 1 GHz grade's func SDC creates ``clk`` with a period of 1000 and its Liberty views are timed at 1000 ps, and its GDS, netlist and SPEF differ from release 1.3's because it is laid out anew. Never mix the views of the two grades. The shift SDC is the same for both. Run the 1 GHz grade only with a clock of 1000 ps or longer, and the 900 MHz grade only with 1111 ps or longer.
 
@@ -43,7 +50,7 @@ At 1 GHz the port budgets stay in nanoseconds as at 900 MHz (Clocks and port bud
 Views
 -----
 
-``make handoff`` builds the current one-unit release's views below, release 1.6's at both grades, into ``build/power_up/handoff`` (900 MHz) and ``build/power_up_1ghz/handoff`` (1 GHz), from its ECO layouts. ``make handoff-edge`` builds release 1.3's into ``build/reset_edge/handoff``, ``make handoff-grade`` release 1.4's into ``build/grade_1ghz/handoff``, ``make handoff-leakage`` release 1.2's into ``build/leakage/handoff``, ``make handoff-eco`` release 1.1's into ``build/eco/handoff`` and ``make handoff-base`` release 1.0's into ``build/flow/handoff``. Each reads every view back in a fresh session before it replaces the folder, and ``make handoff-check HANDOFF_DIR=FOLDER`` runs the same read-backs on a copy that you received. Releases 1.1 to 1.4 and 1.6 keep release 1.0's outline, pins and pin order: their LEF and pin table are equal to 1.0's, which each of their hand-off targets checks, so a chip floorplan built on 1.0's abstract takes any of them without change. Their GDS, netlist, SPEF and Liberty views are new. From release 1.2 on, each Liberty view carries the macro's leakage at its corner as ``cell_leakage_power`` (see Supply and power).
+``make handoff`` builds the current one-unit releases' views below, release 1.7's at 900 MHz into ``build/spares/handoff`` and release 1.6's at 1 GHz into ``build/power_up_1ghz/handoff``. ``make handoff-pu`` builds release 1.6's at 900 MHz into ``build/power_up/handoff``. ``make handoff-edge`` builds release 1.3's into ``build/reset_edge/handoff``, ``make handoff-grade`` release 1.4's into ``build/grade_1ghz/handoff``, ``make handoff-leakage`` release 1.2's into ``build/leakage/handoff``, ``make handoff-eco`` release 1.1's into ``build/eco/handoff`` and ``make handoff-base`` release 1.0's into ``build/flow/handoff``. Each reads every view back in a fresh session before it replaces the folder, and ``make handoff-check HANDOFF_DIR=FOLDER`` runs the same read-backs on a copy that you received. Releases 1.1 to 1.4, 1.6 and 1.7 keep release 1.0's outline, pins and pin order: their LEF and pin table are equal to 1.0's, which each of their hand-off targets checks, so a chip floorplan built on 1.0's abstract takes any of them without change. Their GDS, netlist, SPEF and Liberty views are new. From release 1.2 on, each Liberty view carries the macro's leakage at its corner as ``cell_leakage_power`` (see Supply and power).
 
 .. list-table::
    :header-rows: 1
@@ -75,9 +82,17 @@ Views
    * - ``south_pin_order.txt``, ``north_pin_order.txt``
      - Pin order of each edge from west to east
      -
+   * - ``ruhr_ime_spares.csv`` (release 1.7)
+     - Every spare cell: instance, cell, type, group, place, orientation, clock, scan chain and position, and its tie cell and tie net
+     - derived again from the final layout and compared line by line
    * - ``SHA256SUMS``
      - Checksums of the files above
      -
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.7 holds 44 spare groups on a 17 um diamond lattice, each of three NAND2, three NOR2, three inverters, an AOI21, an OAI21, two XOR2, a BUFx8 and two ``SDFHx1`` scan flip-flops, all RVT, each spare with a tie cell of its own (plan, Spare cells). Every logic cell lies within 25 um of a group that holds every type. The spare table lists them, and ``doc/spare_table.csv`` is the committed copy. Each spare's inputs are tied by its own tie net (NAND2 and OAI21 high, the others low), so a change frees a spare's pins by removing their vias from that net and rerouting it over the pins that stay tied, and brings its new nets to the freed pins. Spare gate outputs are open. The spare flip-flops are sinks of the ungated ``clk`` tree, except one flip-flop each in g33, g37, g41 and g42, which is on ``cfg_clk`` beside the AXI4-Lite port and the key loader; every spare flip-flop takes ``scan_en`` and sits in a scan chain, so a fix that uses one keeps the chains' order and adds no clock sink. Time such a fix against its neighbours, since a spare beside the round units can be up to 51 ps from the gated registers there (run record Release 1.7 spare-cell base).
 
 The ASAP7 kit has no layout for the three SRAM masters, fakeram7_64x256 (three instances), fakeram_256x128 (one) and fakeram7_128x64 (one). ``ruhr_ime.gds`` references them but defines none of them, so you must supply their layouts before the chip's GDS is complete. The kit's Verilog for fakeram7_64x256 and fakeram7_128x64 is an empty stub, so you need behavioural models to simulate the netlist. The project's models of these two are in ``rtl/macros``. The kit's model of fakeram_256x128 ORs a write into the old word and must be corrected before use (Tools of the flow, Testbench runs by hand).
 
@@ -124,7 +139,7 @@ Signals inside the macro use M1 to M7, and M8 and M9 carry only the supply.
 Supply and power
 ----------------
 
-The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures below come from sign-off runs r12 (release 1.0), l3 (release 1.2), g2 (the 1 GHz grade) and d17 (the two-unit derivative), with the activity of the testbench's workload run at each grade's clock. Release 1.3 (run x3) reads the same power, leakage and drop as release 1.2 to the figures given. Power is taken at the slow corner, which the locked limits set for sign-off's power analysis (SS, 0.63 V, 100 °C for the standard cells, the SRAMs at their typical-only view), and the drop at that power. The sign-off report states the corner itself: ``35.51 mW on the run test=workload, mode func, corner SS``.
+The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures below come from sign-off runs r12 (release 1.0), l3 (release 1.2), g2 (the 1 GHz grade), d17 (the two-unit derivative) and z3 (release 1.7), with the activity of the testbench's workload run at each grade's clock. Release 1.3 (run x3) reads the same power, leakage and drop as release 1.2 to the figures given. Power is taken at the slow corner, which the locked limits set for sign-off's power analysis (SS, 0.63 V, 100 °C for the standard cells, the SRAMs at their typical-only view), and the drop at that power. The sign-off report states the corner itself: ``35.51 mW on the run test=workload, mode func, corner SS``.
 
 .. list-table::
    :header-rows: 1
@@ -135,34 +150,39 @@ The slice has one supply, VDD and VSS, at 0.63 V at the slow corner. The figures
      - Release 1.2 (l3)
      - 1 GHz grade (g2)
      - Two units (d17)
+     - Release 1.7 (z3)
    * - Static IR drop on VDD
      - 3% (18.9 mV)
      - 1.07% (6.8 mV)
      - 1.07% (6.8 mV)
      - 1.29% (8.1 mV)
      - 1.20% (7.6 mV)
+     - 1.07% (6.8 mV)
    * - Static IR drop on VSS
      - 3% (18.9 mV)
      - 1.47% (9.2 mV)
      - 1.47% (9.2 mV)
      - 1.63% (10.3 mV)
      - 1.32% (8.3 mV)
+     - 1.46% (9.2 mV)
    * - Power with the workload at SS (mW)
      -
      - 35.5
      - 35.3
      - 38.7
      - 41.1
+     - 35.0
    * - Leakage with the workload at SS (mW)
      -
      - 0.979
      - 0.841
      - 0.847
      - 0.877
+     - 0.823
 
 The drop is the slice's own, from the bump pads to the cells. Add it to the chip's drop at the bumps, because the two share the 3% budget. The drop analysis takes the SRAMs at fixed powers of 2.5 mW for each fakeram7_64x256, 3.0 mW for the fakeram_256x128 and 1.2 mW for the fakeram7_128x64 (11.7 mW together), and at 1 GHz of 2.78, 3.33 and 1.33 mW (13.0 mW). Their models are typical-only, so all these figures are estimates.
 
-Leakage at each corner comes from the flow's power report of the final layout, with the workload's activity at the ports (``make leakage-power``). These are flow figures, not sign-off's: the flow reads 0.015 mW more than sign-off at SS on release 1.1 (0.994 against 0.979 mW). The SRAMs have one typical view, so their 0.645 mW is the same at every corner and the TT and FF figures are estimates. Release 1.2's Liberty views carry its three figures, release 1.3's carry its own, which are the same (``make edge-power``), the 1 GHz grade's carry its own (``make grade-power``, with the workload run at 1 GHz), and the derivative's carry its own (``make tu-power``).
+Leakage at each corner comes from the flow's power report of the final layout, with the workload's activity at the ports (``make leakage-power``). These are flow figures, not sign-off's: the flow reads 0.015 mW more than sign-off at SS on release 1.1 (0.994 against 0.979 mW). The SRAMs have one typical view, so their 0.645 mW is the same at every corner and the TT and FF figures are estimates. Release 1.2's Liberty views carry its three figures, release 1.3's carry its own, which are the same (``make edge-power``), the 1 GHz grade's carry its own (``make grade-power``, with the workload run at 1 GHz), the derivative's carry its own (``make tu-power``), and release 1.7's carry its own (``make sp-power``, on release 1.6's workload at 900 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +211,10 @@ Leakage at each corner comes from the flow's power report of the final layout, w
      - 0.893
      - 0.670
      - 0.661
+   * - Release 1.7
+     - 0.835
+     - 0.662
+     - 0.655
 
 Clocks and port budgets
 -----------------------

@@ -1,6 +1,59 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 of Ruhr-IME, ``ruhr_ime_spares``, is the production base of the 900 MHz grade: release 1.6's function laid out anew in release 1.0's outline, pins, floorplan and power grid, with spare cells for later metal-only ECOs. It is the 900 MHz release to take for new integrations and a drop-in for release 1.6 at 900 MHz. Sign-off run z3 gave SIGNOFF PASS with its figures recorded, and every own check passed on its layout. Releases 1.0 to 1.6 build as they were signed off, with their final DEFs byte for byte (run b5).
+
+* 44 spare groups stand on a 17 um diamond lattice, placed as fixed cells before global placement, clear of the macro halos, the bands behind the pins and the SRAM pin faces. Each holds three NAND2, three NOR2, three inverters, an AOI21, an OAI21, two XOR2, a BUFx8 and two ``SDFHx1`` flip-flops, all RVT, and a tie cell for each spare. The 1,408 cells are 2.49% of the placed cells (1.26% without the tie cells), and every logic cell lies within 22.2 um of a group that holds every type.
+* The spare flip-flops are sinks of the ungated ``clk`` tree, four of them of ``cfg_clk`` in the groups that reach every ``cfg_clk`` register, and all of them are in the 16 scan chains, which stay balanced. No later stage moves, resizes, swaps or removes a spare, which the spare check confirms against the spare stage's record.
+* A metal-only change rehearsed on a copy of the final layout, with a NAND2, an XOR2, the buffer and a flip-flop of every group rewired, routed clean without changing a cell.
+* The hand-off adds the spare table (``ruhr_ime_spares.csv``), and the LEF and pin table equal release 1.0's.
+* Release 1.6's AXI4-Lite port is now proved equal to release 1.3's at unit level once ``cfg_rst_n`` has acted, and the nets that sign-off counted beyond release 1.6's ECO lists are named in its run record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.7 (z3)
+     - Release 1.6 (u1)
+   * - Setup at SS
+     - 0 ps
+     - +10.4 ps
+     - +9.5 ps
+   * - Hold at FF, both modes
+     - 0 ps
+     - +7.6 ps
+     - +8.5 ps
+   * - Leakage at the workload, SS
+     - at most 0.88 mW
+     - 0.8228 mW
+     - 0.8406 mW
+   * - Power at the workload, SS
+     - none
+     - 35.03 mW
+     - 35.28 mW
+   * - Static IR drop, VDD and VSS
+     - 3%
+     - 1.07%, 1.46%
+     - 1.07%, 1.47%
+   * - Clock-pin slew at TT (sign-off)
+     - 60 ps
+     - 47.4 ps
+     - 29.3 ps
+   * - Placed cells
+     - at most 100,000
+     - 56,453 (55,045 without spares)
+     - 55,357
+   * - Spare share, groups, farthest logic cell
+     - 1% to 3%; 25 um
+     - 2.49%; 44; 22.19 um
+     - none
+
+Known gaps and open items of release 1.6 stand, except that release 1.6's equivalence to release 1.3 after a reset is now proved at unit level. The rehearsal routes a change into every group but does not time it, and a spare flip-flop beside the round units can be up to 51 ps from the gated registers around it (run record Release 1.7 spare-cell base, Not checked).
+
 Release 1.6
 -----------
 

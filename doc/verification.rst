@@ -208,6 +208,35 @@ With the valids held high, the case that the release's work item named, release 
 
 ``make mutant-proofs`` proves the three surviving mutants of sign-off's draws equivalent to the RTL at the level of their units (``tests/formal``, design review rows 74 and 75). Each mutation is written into a copy of its unit, the copy is synthesized, and the equivalence checker proves the netlist equal to the changed RTL and to the original RTL from the first reset, with both designs free at power-up. The encrypt unit with bit 2 of ``round_tag`` inverted (release 1.0's mutant 11, release 1.5's mutant 13) is compared at ``load_ready``, ``load_slot``, ``slot_busy`` and ``done_valid`` at every edge and at ``done_tag`` and ``done_block`` while ``done_valid`` is high; it is proved in about 25 s. The mutant's ``done_tag`` does differ while ``done_valid`` is low, so the proof counts as equivalence at the slice only because ``ime_write_encrypt`` and ``ime_tweak_path`` read the tag with ``done_valid`` alone, which was read from their RTL and is not itself proved. The read return with bit 1 of ``loaded_next`` forced in its last-load compare (release 1.0's mutant 21) is compared at every output and proved in about 8 s, with no assumption on load order, since the unit offers block 3 only once ``loaded[1]`` is set. ``make mutant-proofs-negative`` passes only if four copies differ with a trace: the inversion on ``done_tag``, on the tag load, mutant 13 without the ``done_valid`` view, and bit 2 forced instead of bit 1. A budget of 2 s and the checker off PATH each made the proofs fail. The proofs cover the units from the first reset on, not before it.
 
+Release 1.7
+-----------
+
+Release 1.7's function is release 1.6's at 900 MHz, so its RTL checks are release 1.6's, and its own checks are those of a new layout. Its final netlist holds 704 spare cells and their 704 tie cells beside the function. The equivalence step proves it equal to release 1.6's RTL with ``scan_en`` low (``make equivalence-spares``), since the spares' outputs reach only scan inputs, the scan shift check shifts through all 16 chains with the 88 spare flip-flops in them, and the reset check from random start states passes 2,400 of 2,400 cases on the final netlist.
+
+The spare check (``make spare-check``, ``scripts/check_spares.py``) reads the final DEF beside the spare stage's record and the chain file, and fails if any of six items fails or cannot be evaluated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - Share
+     - every cell of the groups, tie cells included, is 1% to 3% of the placed standard cells without fill and taps
+   * - Type counts
+     - every group holds the spare set's count of each type, each spare with one tie cell of its level
+   * - Distance
+     - every logic cell lies within 25 um (Manhattan, cell centres) of a group, measured to the group's farthest type
+   * - Tied inputs
+     - every spare input is on a net that the spare's own tie cell alone drives and that reaches nothing else
+   * - Flip-flops
+     - each spare flip-flop's clock traces through buffers alone to its port, at least two groups have a ``cfg_clk`` flip-flop, each group keeps a ``clk`` one, each flip-flop is linked in one chain, and the chains of one clock differ by at most one flip-flop
+   * - Record
+     - every spare of the stage's record stands in the final layout with the same cell, place and orientation, fixed, and no other cell has a spare's name
+
+``make spare-check-negative`` runs the check on two copies of the final DEF and passes only when the copy without group g07 fails the type counts and the copy with ``spare_g07_nand2_1/B`` taken off its tie net fails the tied inputs. The check also failed on a missing DEF or chain file, a DEF cut off inside its nets, an unreadable record line and a record newer than the DEF. ``make spare-table-check`` derives the spare table from the final layout again and compares it with ``doc/spare_table.csv``, and failed on a copy with one orientation changed.
+
+``make axil-port-proof`` proves release 1.6's AXI4-Lite port equal to release 1.3's at unit level once a reset has acted. It synthesizes release 1.6's ``ime_axil_port`` and proves the netlist equal to the RTL of both releases, as sequential equivalence after one ``cfg_clk`` edge with ``cfg_rst`` high, which is the edge E of the first ``cfg_rst_n``. Both ports may power up in any state, and every input is free after that edge, ``cfg_rst``, ``cfg_rst_next`` and ``scan_en`` included. All 440 output bits agree at every later edge. The ready patch changes this file alone, so release 1.6's RTL behaves as release 1.3's from E on, and the two releases differ only up to and including E. The proof took 27 to 29 s. ``make axil-port-proof-negative`` runs it on two changed copies of release 1.6's port, one in which ``axil_arready`` rises while a read response waits and one in which ``axil_awready`` rises at the edge that takes a held write, and passes only when both differ (each within 4 s). A budget of 1 s, a missing source, the checker off PATH and the same copy given twice each made the proof fail. ``make signoff`` runs both after the mutant proofs.
+
 Where each check runs
 ---------------------
 
@@ -270,6 +299,15 @@ CI has 20 minutes, so it runs the function checks of the current release and the
    * - Proofs of the surviving mutants, and the copies that must differ
      - no
      - yes (``make mutant-proofs``, ``make mutant-proofs-negative``)
+   * - Release 1.7's flow through placement and its early sign-off
+     - no (``make sp-place``, ``make sp-early`` by hand)
+     - the whole layout, in release 1.7's sign-off run and own checks, and ``make sp-early``
+   * - Spare check and its faulty copies, spare table read-back
+     - no
+     - yes (``make spare-check``, ``make spare-check-negative``, ``make spare-table-check``)
+   * - Release 1.6's AXI4-Lite port proof against release 1.3's, and its changed copies
+     - no
+     - yes (``make axil-port-proof``, ``make axil-port-proof-negative``)
    * - Scan shift, four-state, clock, floorplan, threshold, pin-table and equivalence checks of each layout
      - the flow through placement only
      - yes, on each release's final layout

@@ -802,3 +802,122 @@ Runs of the two-unit derivative (record Release 1.5 two-unit derivative). It is 
      - not run
      - not run
      - Release 1.6 power-up readys
+
+Release 1.7 spare-cell base
+---------------------------
+
+Runs of release 1.7 (record Release 1.7 spare-cell base). It is laid out anew in release 1.0's outline and pins, so the frozen check holds ports, pins, pin order, outline and the M8 and M9 supply layers against release 1.0's layout. Flow timing after routing is on OpenROAD's parasitics. Leakage is sign-off's at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - SLVT share
+     - Leakage (mW)
+   * - j0
+     - before a0fda42
+     - the spare stage alone at pitches of 15, 17, 19 and 21 um: 51, 44, 39 and 34 groups, farthest row point 24.43, 21.94, 24.75 and 24.91 um
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - j1, z1
+     - a0fda42, tie nets named after their cells
+     - the layout to GDS; scan shift, four-state check and equivalence passed; sign-off stopped in crossings, since a tie cell and its net shared a name
+     - +36.2 (flow, routed)
+     - 0
+     - +6.1 (flow, routed)
+     - 0
+     - 0 (router)
+     - not run
+     - not run
+   * - j2
+     - a0fda42
+     - the layout with tie nets ``*_tied``, given to the plan's review
+     - as j1
+     - 0
+     - as j1
+     - 0
+     - 0 (router)
+     - not run
+     - not run
+   * - h1
+     - before ed36000
+     - the tree stage with the spare flip-flops dont_touch from the start: stopped with ODB-0370 at the chain relinking
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - j3, o3
+     - before ed36000, with its stage scripts
+     - the layout after the review, then every own check passed
+     - +10.0 (flow, after the swap)
+     - 0
+     - +9.0 (flow)
+     - 0
+     - 0 (router)
+     - 0.46%
+     - 0.835 (flow)
+   * - z2
+     - before ed36000
+     - whole sign-off of j3: 29 passed, record ERROR (no row yet)
+     - +10.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 0.46%
+     - 0.8228
+   * - z3
+     - ed36000
+     - whole sign-off of j3 with ``--record``
+     - +10.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 0.46%
+     - 0.8228
+   * - w1, c1
+     - df25ba4
+     - ``make sp-eco-trial``: 44 groups rewired, 396 nets rerouted, 0 violations, no cell changed; ``make sp-congestion``: 7 groups touch a tile above the 90th percentile of M2 to M4 track use
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (router)
+     - not run
+     - not run
+   * - b5, m2
+     - ed36000
+     - the eight earlier layouts rebuilt after the shared script edits, all final DEFs byte-identical; the mutant and port proofs and their changed copies passed
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+   * - rr1
+     - 40551c2
+     - ``make pu-rerouted``: the routing of each release 1.6 ECO against its base, 11 and 10 nets, the three and one beyond the stage's list deleted with their drivers
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -86,7 +86,7 @@ The change lists (``build/power_up*/reports/eco_changes.tsv``), from which the f
      - the four tie nets ``eco_net9866`` to ``eco_net9869``
      - the four tie nets ``eco_net`` and ``eco_net13552`` to ``eco_net13554``
 
-Sign-off counted 11 nets rerouted at 900 MHz and 10 at 1 GHz (u1, v1), while the stage's change list names 8 and 9. ``make pu-rerouted`` (run n1, after release 1.6) compares each ECO's DEF with its base's with ``scripts/rerouted_nets.py`` and writes ``build/power_up/reports/rerouted_nets.txt`` and ``build/power_up_1ghz/reports/rerouted_nets.txt``. The script reads the wiring of every net in the NETS section as a set of wires, vias and patches, so the order of the statements and the direction of a wire do not count. It fails when a DEF is missing, cannot be read, has no NETS section or holds a line that it cannot parse, and a copy of the ECO's DEF cut off inside its NETS section stopped it with ``NETS section has no END NETS``. The base DEF against sign-off's own rewrite of it gives no difference.
+Sign-off counted 11 nets rerouted at 900 MHz and 10 at 1 GHz (u1, v1), while the stage's change list names 8 and 9. ``make pu-rerouted`` (run rr1, after release 1.6) compares each ECO's DEF with its base's with ``scripts/rerouted_nets.py`` and writes ``build/power_up/reports/rerouted_nets.txt`` and ``build/power_up_1ghz/reports/rerouted_nets.txt``. The script reads the wiring of every net in the NETS section as a set of wires, vias and patches, so the order of the statements and the direction of a wire do not count. It fails when a DEF is missing, cannot be read, has no NETS section or holds a line that it cannot parse, and a copy of the ECO's DEF cut off inside its NETS section stopped it with ``NETS section has no END NETS``. The base DEF against sign-off's own rewrite of it gives no difference.
 
 .. code-block:: text
 
@@ -399,7 +399,7 @@ The picture (``make picture-pu``; ``make picture-pu1g`` gives ``doc/images/layou
 Not checked
 -----------
 
-* Sign-off's equivalence and the project's proof compare each ECO netlist with release 1.6's RTL. That release 1.6 behaves as release 1.3 once both resets have acted was not proved: a trial proof of release 1.6's 900 MHz netlist against release 1.3's RTL from both resets ended without an answer twice (803 s and 773 s, with two ways of counting the reset's cycles over both clocks) and is not part of the release. It rests on the RTL argument in the interface specification and on the locked testbench, the reset-edge check and the unit testbenches passing unchanged.
+* Sign-off's equivalence and the project's proof compare each ECO netlist with release 1.6's RTL. That release 1.6 behaves as release 1.3 once both resets have acted was not proved: a trial proof of release 1.6's 900 MHz netlist against release 1.3's RTL from both resets ended without an answer twice (803 s and 773 s, with two ways of counting the reset's cycles over both clocks) and is not part of the release. It rested on the RTL argument in the interface specification and on the locked testbench, the reset-edge check and the unit testbenches passing unchanged. After the release, ``make axil-port-proof`` proved it at unit level: release 1.6's ``ime_axil_port``, the only module that the patch changes, is equal to release 1.3's at all 440 output bits at every edge after the first ``cfg_clk`` edge with ``cfg_rst`` high, from any power-up state (27 s; verification page, Release 1.7).
 * The reset check from random start states covers the minimum reset length with ``scan_en`` low, in two states; the netlists run without cell delays.
 * The tie cells hold two inputs of each write ready's AO32 gate; they are covered by the proofs and the netlist check, not by any timing path.
 

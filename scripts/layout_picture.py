@@ -431,6 +431,31 @@ def read_spare_groups(path, layout):
     return centres
 
 
+def save_view(picture, layers, styles, output, width, height, frame):
+    # Draw each layer in its style and save one pass without oversampling
+    # Oversampling smooths the cells but more than doubles the file.
+    view = lay.LayoutView()
+    view.set_config("drawing-workers", "1")
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("grid-show-ruler", "false")
+    view.set_config("default-font-size", str(FONT_SIZE))
+    view.show_layout(picture, False)
+    view.max_hier()
+    view.clear_layers()
+    for key, fill_colour, frame_colour, line in styles:
+        if key not in layers:
+            continue
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{picture.get_info(layers[key]).layer}/0@1"
+        properties.fill_color = int((fill_colour or "#ffffff")[1:], 16)
+        properties.frame_color = int(frame_colour[1:], 16)
+        properties.dither_pattern = 1 if fill_colour is None else 0
+        properties.width = line
+        view.insert_layer(view.end_layers(), properties)
+    view.save_image_with_options(output, width, height, 0, 1, 0, frame.to_dtype(picture.dbu), False)
+
+
 def draw(layout, masters, kinds, units, output, width, groups=UNITS, marks=(), mark_label="Added by the ECO"):
     units_per_micron = layout["units"]
     left, bottom, right, top = layout["die"]
@@ -544,29 +569,7 @@ def draw(layout, masters, kinds, units, output, width, groups=UNITS, marks=(), m
     styles += [("die", None, "#000000", 1), ("pins", "#202020", "#202020", 0),
                ("macro", "#ffffff", "#000000", 2), ("macro label", "#000000", "#000000", 0),
                ("mark", None, "#e7298a", 2), ("text", "#000000", "#000000", 0)]
-    view = lay.LayoutView()
-    view.set_config("drawing-workers", "1")
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("grid-show-ruler", "false")
-    view.set_config("default-font-size", str(FONT_SIZE))
-    view.show_layout(picture, False)
-    view.max_hier()
-    view.clear_layers()
-    for key, fill_colour, frame_colour, line in styles:
-        if key not in layers:
-            continue
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{picture.get_info(layers[key]).layer}/0@1"
-        properties.fill_color = int((fill_colour or "#ffffff")[1:], 16)
-        properties.frame_color = int(frame_colour[1:], 16)
-        properties.dither_pattern = 1 if fill_colour is None else 0
-        properties.width = line
-        view.insert_layer(view.end_layers(), properties)
-
-    # Save one pass without oversampling
-    # Oversampling smooths the cells but more than doubles the file.
-    view.save_image_with_options(output, width, height, 0, 1, 0, frame.to_dtype(picture.dbu), False)
+    save_view(picture, layers, styles, output, width, height, frame)
     return width, height
 
 

@@ -29,7 +29,6 @@ PALETTE = ["#ffffcc", "#ffeda0", "#fed976", "#feb24c", "#fd8d3c", "#fc4e2a", "#e
 UNMEASURED_COLOUR = "#d0d0d0"
 GROUP_COLOUR = "#0044ff"
 MACRO_COLOUR = "#000000"
-FONT_SIZE = 3
 CHARACTER_WIDTH = 13
 LEGEND_ROW = 22
 
@@ -720,7 +719,7 @@ def write_report(arguments, layout, wiring, areas, local, per_layer, population,
 
 def draw_heat_map(path, layout, wiring, local, areas, results, values, step, width):
     import klayout.db as db
-    import klayout.lay as lay
+    from layout_picture import save_view
 
     units = layout["units"]
     left, bottom, right, top = layout["die"]
@@ -805,26 +804,7 @@ def draw_heat_map(path, layout, wiring, local, areas, results, values, step, wid
     styles += [("unmeasured", UNMEASURED_COLOUR, UNMEASURED_COLOUR, 0), ("die", None, "#000000", 1),
                ("macro", None, MACRO_COLOUR, 2), ("group", None, GROUP_COLOUR, 2),
                ("label", "#ffffff", GROUP_COLOUR, 1), ("text", "#000000", "#000000", 0)]
-    view = lay.LayoutView()
-    view.set_config("drawing-workers", "1")
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("grid-show-ruler", "false")
-    view.set_config("default-font-size", str(FONT_SIZE))
-    view.show_layout(picture, False)
-    view.max_hier()
-    view.clear_layers()
-    for key, fill, frame_colour, line in styles:
-        if key not in layers:
-            continue
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{picture.get_info(layers[key]).layer}/0@1"
-        properties.fill_color = int((fill or "#ffffff")[1:], 16)
-        properties.frame_color = int(frame_colour[1:], 16)
-        properties.dither_pattern = 1 if fill is None else 0
-        properties.width = line
-        view.insert_layer(view.end_layers(), properties)
-    view.save_image_with_options(path, width, height, 0, 1, 0, frame.to_dtype(picture.dbu), False)
+    save_view(picture, layers, styles, path, width, height, frame)
     return width, height
 
 

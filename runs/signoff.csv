@@ -125,6 +125,24 @@ ruhr_ime_reset_edge,setup_slack_ns,0.009458
 ruhr_ime_reset_edge,synth_cells,46319
 ruhr_ime_reset_edge,timed_endpoints,51799
 ruhr_ime_reset_edge,wire_length_um,554623
+ruhr_ime_spares,bench_cycles_per_line,26.62
+ruhr_ime_spares,bench_read_latency_cycles,44
+ruhr_ime_spares,bench_round_units,1
+ruhr_ime_spares,cell_area_um2,9196.33
+ruhr_ime_spares,core_area_um2,26002.6
+ruhr_ime_spares,cycles_per_line_at_two_units,13.31
+ruhr_ime_spares,die_area_um2,27429.8
+ruhr_ime_spares,excepted_endpoints,8
+ruhr_ime_spares,exceptions,6
+ruhr_ime_spares,hold_slack_ns,0.007647
+ruhr_ime_spares,max_delays_ns,11.111
+ruhr_ime_spares,period_ns,1.111
+ruhr_ime_spares,power_mw,35.0255
+ruhr_ime_spares,read_latency_less_single_unit_allowance,24
+ruhr_ime_spares,setup_slack_ns,0.010362
+ruhr_ime_spares,synth_cells,46144
+ruhr_ime_spares,timed_endpoints,51975
+ruhr_ime_spares,wire_length_um,554193
 ruhr_ime_two_units,bench_cycles_per_line,14.14
 ruhr_ime_two_units,bench_read_latency_cycles,24
 ruhr_ime_two_units,bench_round_units,2

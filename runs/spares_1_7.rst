@@ -50,7 +50,15 @@ Runs
    * - z3
      - ed36000
      - Whole sign-off of j3 with ``--record``
-     - see Sign-off
+     - SIGNOFF PASS, 29 checks (record not applicable while it writes), 18 figures written to ``runs/signoff.csv``; the same DEF and GDS as z2 (sha256 08092ad2... and 2f51c3b1...), the same figures; 40 minutes with ``-j 8``
+   * - hs1
+     - 1a4a573
+     - ``make handoff-spares``
+     - every view written and read back, the LEF equal to release 1.0's, the pin table matches, the spare table written into the hand-off and read back; leakage in the views 0.8345, 0.6616 and 0.6553 mW at SS, TT and FF (flow)
+   * - se1
+     - 1a4a573
+     - ``make sp-early``
+     - SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passed on the placed layout
    * - w1
      - df25ba4
      - ``make sp-eco-trial`` on j3
@@ -68,7 +76,7 @@ Runs
      - ``make mutant-proofs-signoff``
      - the mutant proofs and the AXI4-Lite port proof passed, and all their changed copies differed
 
-j3's layout was built twice more by stamps that changed with the tool command lines (09:11 to 09:13), and gave the same final DEF and GDS byte for byte (sha256 08092ad2... and 2f51c3b1..., the inputs that z2 records).
+j3's layout was built twice more, by stamps that changed with the tool command lines, and gave the same final DEF and GDS byte for byte (sha256 08092ad2... and 2f51c3b1..., the inputs that z2 and z3 record).
 
 Spares
 ------

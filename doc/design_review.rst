@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 12 to 15. Rows 27 to 35 come from release 1.3's change and from a fresh review of it, which was given the reset sections of both specifications, the reset-edge test and the patch, and tried each reset alone and both together, the reset falling at each phase and in each cycle of a transfer, the wipe, and scan entry and exit. Rows 36 to 53 come from a fresh review of the plan's section on the 1 GHz grade before its first flow run. Rows 54 to 68 come from a fresh review of the plan's section on the two-unit derivative before its first flow run. The reviewer was given that section, the requirements and the derivative's limits, read the derivative's synthesis reports, the RTL at two units and the earlier layouts' logs, and ran no flow. Row 69 comes from the derivative's first sign-off run. The reviewer was given that section, the requirements and the grade's limits, read the 900 MHz layouts' reports and sign-off tables, and tried each path class at SS and FF in both modes, the crossings between ``clk`` and ``cfg_clk``, the port budgets, IR and leakage. It ran no flow. Where a row's run is a sign-off run of the grade, its status comes from run g1 (``build/signoff/g1``) and the grade's flow reports. Rows 70 to 75 come from release 1.6's own runs, not from a review: the reset check from random start states, its two ECOs and the proofs of the surviving mutants; their runs are named in the run record Release 1.6 power-up readys. Rows 76 to 82 come from a fresh review of the plan's section on release 1.7's spare cells, after the first trial layout and before the spare check was written. The reviewer was given that section, the requirements and release 1.6's layout, read the flow scripts and the trial layout (j2), and ran small scripts on them but no flow; its findings are in the order of the commonest faults. Row 83 comes from release 1.7's first sign-off run. Their runs are named in the run record Release 1.7 spare-cell base. Each row gives the failing case, its severity, the fix now in the plan and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. The status column gives the latest result of that test on the current RTL, in Verilator unless it says otherwise.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 12 to 15. Rows 27 to 35 come from release 1.3's change and from a fresh review of it, which was given the reset sections of both specifications, the reset-edge test and the patch, and tried each reset alone and both together, the reset falling at each phase and in each cycle of a transfer, the wipe, and scan entry and exit. Rows 36 to 53 come from a fresh review of the plan's section on the 1 GHz grade before its first flow run. Rows 54 to 68 come from a fresh review of the plan's section on the two-unit derivative before its first flow run. The reviewer was given that section, the requirements and the derivative's limits, read the derivative's synthesis reports, the RTL at two units and the earlier layouts' logs, and ran no flow. Row 69 comes from the derivative's first sign-off run. The reviewer was given that section, the requirements and the grade's limits, read the 900 MHz layouts' reports and sign-off tables, and tried each path class at SS and FF in both modes, the crossings between ``clk`` and ``cfg_clk``, the port budgets, IR and leakage. It ran no flow. Where a row's run is a sign-off run of the grade, its status comes from run g1 (``build/signoff/g1``) and the grade's flow reports. Rows 70 to 75 come from release 1.6's own runs, not from a review: the reset check from random start states, its two ECOs and the proofs of the surviving mutants; their runs are named in the run record Release 1.6 power-up readys. Rows 76 to 82 come from a fresh review of the plan's section on release 1.7's spare cells, after the first trial layout and before the spare check was written. The review was given that section, the requirements and release 1.6's layout, with the flow scripts and the trial layout (j2) to read and small scripts but no flow to run; its findings are in the order of the commonest faults. Row 83 comes from release 1.7's first sign-off run. Their runs are named in the run record Release 1.7 spare-cell base. Each row gives the failing case, its severity, the fix now in the plan and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. The status column gives the latest result of that test on the current RTL, in Verilator unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +504,7 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - high
      - Placement picks, after global placement and before the stitch, the fewest groups that bring a spare flip-flop within 25 um of every cfg_clk register, at least two, and moves one flip-flop of each to cfg_clk, so every group keeps a clk flip-flop.
      - the spare stage and placement; ``make spare-check`` (item 5)
-     - passed (j3, o3): four groups (g33, g37, g41, g42) reach all 492 cfg_clk registers; every group keeps a clk flip-flop
+     - passed (j3, o3): four groups (g33, g37, g41, g42) reach all 491 cfg_clk flip-flops and the cfg_clk clock gate; every group keeps a clk flip-flop
    * - 77
      - Release 1.7 plan. The share bound, the type counts and the rule that no later stage changes a spare were planned but not checked: nothing read the spare stage's record, and a spare swallowed by a later stage would not have failed any build.
      - high
@@ -516,19 +516,19 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - medium
      - NAND2 inputs are tied high and NOR2 inputs low, so freeing one input leaves an inverter (AOI21 low and OAI21 high leave a NAND2 and a NOR2). The plan gives the metal-only procedure for freeing pins from a tie wire.
      - ``make sp-eco-trial``
-     - passed (w1): in every group a NAND2, an XOR2, the buffer and a flip-flop's D were freed and rewired, 396 nets rerouted, 0 violations, no cell changed
+     - levels changed (j3); the partial use is not exercised, since w1 frees whole NAND2 and XOR2 gates: in every group a NAND2, an XOR2, the buffer and a flip-flop's D were freed and rewired, 396 nets rerouted, 0 violations, no cell changed
    * - 79
      - Release 1.7 plan. Nothing showed that the spare flip-flops were balanced with the other sinks: one leaf net drove only the seven spare flip-flops of four groups in an empty corner, and the claim that the tree builder stops at a dont_touch sink rested on no run.
      - medium
      - The clock measurement requires each spare flip-flop's latency to lie within its tree's register latencies at every mode and corner, and reports its largest skew to the registers around it. A trial with the flip-flops held from the spare stage on (h1) stopped the tree stage with ODB-0370 when the chains were relinked, which is why they are held only after it.
      - ``make sp-clock-report`` (in ``make own-checks-spares``)
-     - passed (j3): every spare flip-flop within its tree's latencies in both modes at SS, TT and FF; largest skew to a neighbour 51.1 ps at SS, beside the round units' gated registers
+     - passed (o3): every spare flip-flop within its tree's latencies in both modes at SS, TT and FF; largest skew to a neighbour 51.1 ps at SS, beside the round units' gated registers. j3's first measurement, bounding that skew by the tree's 25 ps, failed where gated and ungated registers already differ more
    * - 80
      - Release 1.7 plan. Equivalence and sign-off of a netlist with 88 extra registers and 616 gates with open outputs were not planned.
      - medium
      - The spares' outputs reach only scan inputs, which ``scan_en`` low leaves unread, so the final netlist is proved equal to release 1.6's RTL as is. Sign-off runs on the layout with no entry for the spares.
      - ``make equivalence-spares``; sign-off of ``ruhr_ime_spares``
-     - passed (o3, z2): proved equal; sign-off's structure and equiv checks pass
+     - passed (o3, z3): proved equal; sign-off's structure and equiv checks pass
    * - 81
      - Release 1.7 plan. Smaller claims did not hold: the tie levels were said to leak least (an OAI21 with every input high leaks 2,643 pW at SS against 516 pW low), the lattice arithmetic left out that a moved group can lose reach, the footprint gave the cells' area for the box's, and the pitch table's shares were against synthesized cells.
      - low
@@ -542,11 +542,11 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - ``make sp-eco-trial``, ``make sp-congestion``
      - passed (w1, c1): every group routed clean, g19 at 0.53 of its M2 to M4 tracks (the design's 99.9th percentile) included
    * - 83
-     - Release 1.7's first layout (j1). The spare stage named each tie net after its tie cell, and sign-off's netlist reader stopped on a cell and a signal of one name (crossings ERROR in z1).
+     - Release 1.7's first layout (j1). The spare stage named each tie net after its tie cell, and sign-off's netlist reader stopped on a cell and a signal of one name (rtl, structure and crossings ERROR in z1).
      - low
      - Tie nets take the suffix ``_tied``.
      - sign-off of ``ruhr_ime_spares``
-     - passed (z2)
+     - passed (z2, z3)
 
 The cases that held in release 1.1: with no event the clear landed at A+3 and ``axil_bvalid`` rose at A+4 with OKAY, in every directed run and in about 25,000 random clears. An event from three edges before to three after the clear, at both phases of ``clk`` against ``cfg_clk`` and from saturation, left the counter at 1 exactly when it came at or after the clear's edge. ``rst_n`` acting up to the clear's edge gave SLVERR and no clear, and acting after it gave OKAY; the counters were 0 afterwards in every case. ``cfg_rst_n`` left a clear either done at A+3 or undone, never late or twice. The request stays high for exactly two ``clk`` edges, so it cannot outlast a reset. A clear behind LOAD_KEYS waited for the command's response, and one after a LOAD_KEYS that ``cfg_rst_n`` abandoned worked. Clears of one counter land 10 ``clk`` cycles apart at the port's rate, and clears of two counters both apply. Every partial strobe was answered SLVERR and changed nothing.
 

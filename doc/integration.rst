@@ -37,7 +37,7 @@ The slice comes in two speed grades of the one-unit design and a two-unit deriva
      - func SDC at 1111 ps, its own LEF and pin table
      - ``signoff/ruhr_ime_two_units.toml``
 
-Release 1.7 is the 900 MHz release to take for new integrations, and a drop-in for release 1.6 at 900 MHz. It has release 1.6's function, VERSION and FEATURES, and the same outline, pins, pin order, LEF and pin table, so it takes release 1.6's site with the same wiring, and views of the same kinds. It was laid out anew with 44 groups of spare cells for later metal-only ECOs, so its GDS, netlist, SPEF and Liberty views are new and must not be mixed with release 1.6's. At the workload at SS it leaks 0.8228 mW against release 1.6's 0.8406 mW and uses 35.03 mW against 35.28 mW (sign-off runs z3 and u1), and its static drop is 1.07% on VDD and 1.46% on VSS (release 1.6: 1.07% and 1.47%). Its timing models meet the same port budgets. A metal-only fix on release 1.7 is a later release of the same macro with only the metal masks that it touches (Spare cells).
+Release 1.7 is the 900 MHz release to take for new integrations, and a drop-in for release 1.6 at 900 MHz. It has release 1.6's function, VERSION and FEATURES, and the same outline, pins, pin order, LEF and pin table, so it takes release 1.6's site with the same wiring, and views of the same kinds. It was laid out anew with 44 groups of spare cells for later metal-only ECOs, so its GDS, netlist, SPEF and Liberty views are new and must not be mixed with release 1.6's. At the workload at SS it leaks 0.8228 mW against release 1.6's 0.8406 mW and uses 35.03 mW against 35.28 mW (sign-off runs z3 and u1), and its static drop is 1.07% on VDD and 1.46% on VSS (release 1.6: 1.07% and 1.47%). Its layout meets the same port budgets in sign-off (z3). A metal-only fix on release 1.7 is a later release of the same macro with only the metal masks that it touches (Spare cells).
 
 Release 1.6 replaces releases 1.3 (900 MHz) and 1.4 (1 GHz) for new integrations at 1 GHz, and for chips that already hold release 1.3. Each of its two macros is an ECO on the routed layout of the release that it replaces, with the same outline, pins, pin order, LEF and pin table, and views of the same kinds, so a chip that holds release 1.3 or 1.4 takes the matching release 1.6 macro in the same site with the same wiring. The only change is that the AXI4-Lite ``axil_arready`` falls before ``cfg_rst_n`` acts whatever the state after power-up (Resets). Releases 1.3 and 1.4 stay buildable as signed off (``make handoff-edge``, ``make handoff-grade``).
 

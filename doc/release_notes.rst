@@ -10,7 +10,7 @@ Release 1.7 of Ruhr-IME, ``ruhr_ime_spares``, is the production base of the 900 
 * The spare flip-flops are sinks of the ungated ``clk`` tree, four of them of ``cfg_clk`` in the groups that reach every ``cfg_clk`` register, and all of them are in the 16 scan chains, which stay balanced. No later stage moves, resizes, swaps or removes a spare, which the spare check confirms against the spare stage's record.
 * A metal-only change rehearsed on a copy of the final layout, with a NAND2, an XOR2, the buffer and a flip-flop of every group rewired, routed clean without changing a cell.
 * The hand-off adds the spare table (``ruhr_ime_spares.csv``), and the LEF and pin table equal release 1.0's.
-* Release 1.6's AXI4-Lite port is now proved equal to release 1.3's at unit level once ``cfg_rst_n`` has acted, and the nets that sign-off counted beyond release 1.6's ECO lists are named in its run record.
+* Release 1.6's AXI4-Lite port, the one module that differs from release 1.3, is now proved equal to release 1.3's once ``cfg_rst_n`` has acted, and the nets that sign-off counted beyond release 1.6's ECO lists are named in its run record.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ Release 1.7 of Ruhr-IME, ``ruhr_ime_spares``, is the production base of the 900 
      - 2.49%; 44; 22.19 um
      - none
 
-Known gaps and open items of release 1.6 stand, except that release 1.6's equivalence to release 1.3 after a reset is now proved at unit level. The rehearsal routes a change into every group but does not time it, and a spare flip-flop beside the round units can be up to 51 ps from the gated registers around it (run record Release 1.7 spare-cell base, Not checked).
+Known gaps and open items of release 1.6 stand, except that release 1.6's AXI4-Lite port, the one module that differs from release 1.3, is now proved equal to release 1.3's once ``cfg_rst_n`` has acted. The rehearsal routes a change into every group but does not time it, and a spare flip-flop beside the round units can be up to 51 ps from the gated registers around it (run record Release 1.7 spare-cell base, Not checked).
 
 Release 1.6
 -----------

@@ -229,13 +229,13 @@ The spare check (``make spare-check``, ``scripts/check_spares.py``) reads the fi
    * - Tied inputs
      - every spare input is on a net that the spare's own tie cell alone drives and that reaches nothing else
    * - Flip-flops
-     - each spare flip-flop's clock traces through buffers alone to its port, at least two groups have a ``cfg_clk`` flip-flop, each group keeps a ``clk`` one, each flip-flop is linked in one chain, and the chains of one clock differ by at most one flip-flop
+     - each spare flip-flop's clock traces through buffers and inverter pairs, through no clock gate, to its port, its scan enable reaches ``scan_en``, at least two groups have a ``cfg_clk`` flip-flop, each group keeps a ``clk`` one, each flip-flop is linked in one chain, and the chains of one clock differ by at most one flip-flop
    * - Record
      - every spare of the stage's record stands in the final layout with the same cell, place and orientation, fixed, and no other cell has a spare's name
 
-``make spare-check-negative`` runs the check on two copies of the final DEF and passes only when the copy without group g07 fails the type counts and the copy with ``spare_g07_nand2_1/B`` taken off its tie net fails the tied inputs. The check also failed on a missing DEF or chain file, a DEF cut off inside its nets, an unreadable record line and a record newer than the DEF. ``make spare-table-check`` derives the spare table from the final layout again and compares it with ``doc/spare_table.csv``, and failed on a copy with one orientation changed.
+``make spare-check-negative`` runs the check on two copies of the final DEF and passes only when the copy without group g07 fails the type counts and the copy with ``spare_g07_nand2_1/B`` taken off its tie net fails the tied inputs. While the check was written, it also failed on a missing DEF or chain file, a DEF cut off inside its nets, an unreadable record line and a record newer than the DEF (runs by hand, not kept). ``make spare-table-check`` derives the spare table from the final layout again and compares it with ``doc/spare_table.csv``, and failed on a copy with one orientation changed.
 
-``make axil-port-proof`` proves release 1.6's AXI4-Lite port equal to release 1.3's at unit level once a reset has acted. It synthesizes release 1.6's ``ime_axil_port`` and proves the netlist equal to the RTL of both releases, as sequential equivalence after one ``cfg_clk`` edge with ``cfg_rst`` high, which is the edge E of the first ``cfg_rst_n``. Both ports may power up in any state, and every input is free after that edge, ``cfg_rst``, ``cfg_rst_next`` and ``scan_en`` included. All 440 output bits agree at every later edge. The ready patch changes this file alone, so release 1.6's RTL behaves as release 1.3's from E on, and the two releases differ only up to and including E. The proof took 27 to 29 s. ``make axil-port-proof-negative`` runs it on two changed copies of release 1.6's port, one in which ``axil_arready`` rises while a read response waits and one in which ``axil_awready`` rises at the edge that takes a held write, and passes only when both differ (each within 4 s). A budget of 1 s, a missing source, the checker off PATH and the same copy given twice each made the proof fail. ``make signoff`` runs both after the mutant proofs.
+``make axil-port-proof`` proves release 1.6's AXI4-Lite port equal to release 1.3's at unit level once a reset has acted. It synthesizes release 1.6's ``ime_axil_port`` and proves the netlist equal to the RTL of both releases, as sequential equivalence after one ``cfg_clk`` edge with ``cfg_rst`` high, which is the edge E of the first ``cfg_rst_n``. Both ports may power up in any state, and every input is free after that edge, ``cfg_rst``, ``cfg_rst_next`` and ``scan_en`` included. All 440 output bits agree at every later edge. The ready patch changes this file alone, so release 1.6's RTL behaves as release 1.3's from E on, and the two releases differ only up to and including E. The proof took 25 to 29 s (25 s in run m2). ``make axil-port-proof-negative`` runs it on two changed copies of release 1.6's port, one in which ``axil_arready`` rises while a read response waits and one in which ``axil_awready`` rises at the edge that takes a held write, and passes only when both differ (each within 4 s). While it was written, a budget of 1 s, a missing source, the checker off PATH and the same copy given twice each made the proof fail (runs by hand, not kept). ``make signoff`` runs both after the mutant proofs.
 
 Where each check runs
 ---------------------
@@ -305,6 +305,9 @@ CI has 20 minutes, so it runs the function checks of the current release and the
    * - Spare check and its faulty copies, spare table read-back
      - no
      - yes (``make spare-check``, ``make spare-check-negative``, ``make spare-table-check``)
+   * - Release 1.7's metal-only rehearsal, congestion, census, power and hand-off
+     - no
+     - no (``make sp-eco-trial``, ``make sp-congestion``, ``make sp-census``, ``make sp-power``, ``make handoff-spares`` by hand; runs w1, c1, hs1)
    * - Release 1.6's AXI4-Lite port proof against release 1.3's, and its changed copies
      - no
      - yes (``make axil-port-proof``, ``make axil-port-proof-negative``)

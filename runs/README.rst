@@ -833,7 +833,7 @@ Runs of release 1.7 (record Release 1.7 spare-cell base). It is laid out anew in
      - not run
    * - j1, z1
      - a0fda42, tie nets named after their cells
-     - the layout to GDS; scan shift, four-state check and equivalence passed; sign-off stopped in crossings, since a tie cell and its net shared a name
+     - the layout to GDS; scan shift, four-state check and equivalence passed; sign-off gave rtl, structure and crossings ERROR, since a tie cell and its net shared a name, and was stopped
      - +36.2 (flow, routed)
      - 0
      - +6.1 (flow, routed)
@@ -863,7 +863,7 @@ Runs of release 1.7 (record Release 1.7 spare-cell base). It is laid out anew in
      - not run
    * - j3, o3
      - before ed36000, with its stage scripts
-     - the layout after the review, then every own check passed
+     - the layout after the review; its clock measurement failed under a bound on each spare flip-flop's skew to its neighbours, which became the tree's register latencies; then every own check passed
      - +10.0 (flow, after the swap)
      - 0
      - +9.0 (flow)
@@ -903,7 +903,7 @@ Runs of release 1.7 (record Release 1.7 spare-cell base). It is laid out anew in
      - not run
    * - b5, m2
      - ed36000
-     - the eight earlier layouts rebuilt after the shared script edits, all final DEFs byte-identical; the mutant and port proofs and their changed copies passed
+     - the eight earlier layouts rebuilt from the floorplan on after the shared script edits, all final DEFs byte-identical by sha256; the mutant and port proofs and their changed copies passed
      - as released
      - as released
      - as released
@@ -911,6 +911,26 @@ Runs of release 1.7 (record Release 1.7 spare-cell base). It is laid out anew in
      - as released
      - as released
      - as released
+   * - hs1, se1
+     - 1a4a573
+     - ``make handoff-spares``: every view written and read back, LEF and pin table equal release 1.0's, the spare table read back; ``make sp-early``: SIGNOFF PARTIAL, the five early checks passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0.835 (flow, in the views)
+   * - ci21
+     - e48fa08, then ffb0ea8
+     - CI in a fresh clone with an empty HOME and a bare PATH, alone on the machine: at e48fa08 it stopped in its install step, since the distribution's Python refuses pip; at ffb0ea8, which takes pytest from the distribution's package, 26 passed, 0 failed, 1,106 s of steps (18 min 32 s)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - rr1
      - 40551c2
      - ``make pu-rerouted``: the routing of each release 1.6 ECO against its base, 11 and 10 nets, the three and one beyond the stage's list deleted with their drivers

@@ -399,7 +399,7 @@ The picture (``make picture-pu``; ``make picture-pu1g`` gives ``doc/images/layou
 Not checked
 -----------
 
-* Sign-off's equivalence and the project's proof compare each ECO netlist with release 1.6's RTL. That release 1.6 behaves as release 1.3 once both resets have acted was not proved: a trial proof of release 1.6's 900 MHz netlist against release 1.3's RTL from both resets ended without an answer twice (803 s and 773 s, with two ways of counting the reset's cycles over both clocks) and is not part of the release. It rested on the RTL argument in the interface specification and on the locked testbench, the reset-edge check and the unit testbenches passing unchanged. After the release, ``make axil-port-proof`` proved it at unit level: release 1.6's ``ime_axil_port``, the only module that the patch changes, is equal to release 1.3's at all 440 output bits at every edge after the first ``cfg_clk`` edge with ``cfg_rst`` high, from any power-up state (27 s; verification page, Release 1.7).
+* Sign-off's equivalence and the project's proof compare each ECO netlist with release 1.6's RTL. That release 1.6 behaves as release 1.3 once both resets have acted was not proved: a trial proof of release 1.6's 900 MHz netlist against release 1.3's RTL from both resets ended without an answer twice (803 s and 773 s, with two ways of counting the reset's cycles over both clocks) and is not part of the release. It rested on the RTL argument in the interface specification and on the locked testbench, the reset-edge check and the unit testbenches passing unchanged. After the release, ``make axil-port-proof`` proved it at unit level: release 1.6's ``ime_axil_port``, the only module that the patch changes, is equal to release 1.3's at all 440 output bits at every edge after the first ``cfg_clk`` edge with ``cfg_rst`` high, from any power-up state (25 to 29 s; verification page, Release 1.7).
 * The reset check from random start states covers the minimum reset length with ``scan_en`` low, in two states; the netlists run without cell delays.
 * The tie cells hold two inputs of each write ready's AO32 gate; they are covered by the proofs and the netlist check, not by any timing path.
 

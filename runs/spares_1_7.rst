@@ -1,7 +1,7 @@
 Release 1.7 spare-cell base
 ===========================
 
-Release 1.7 is release 1.6's 900 MHz function laid out anew with spare cells for later metal-only ECOs (``ruhr_ime_spares``, ``build/spares``). The RTL is release 1.6's copy (``make pu-source``), synthesized for 1111 ps, and the layout runs release 1.4's stages at 1111 ps in release 1.0's outline, pins, pin order, floorplan and power grid, with a spare stage between the grid and placement and release 1.2's threshold swap last. The plan's section Spare cells derives the spare set, its grid and its count. Releases 1.0 to 1.6 build as they were signed off.
+Release 1.7 is release 1.6's 900 MHz function laid out anew with spare cells for later metal-only ECOs (``ruhr_ime_spares``, ``build/spares``). The RTL is release 1.6's copy (``make pu-source``), synthesized for 1111 ps, and the layout runs the stages that built release 1.4 (release 1.0's stage scripts) at 1111 ps in release 1.0's outline, pins, pin order, floorplan and power grid, with a spare stage between the grid and placement and release 1.2's threshold swap last. The plan's section Spare cells derives the spare set, its grid and its count. Releases 1.0 to 1.6 build as they were signed off.
 
 The spare stage reads ``flow/spare_set.txt``, places 44 groups of 16 spares and 16 tie cells as fixed cells, ties every spare input through the spare's own tie cell and hangs every spare flip-flop on ``clk`` and ``scan_en``. After global placement, placement moves one flip-flop of each of the fewest groups that reach every ``cfg_clk`` register to ``cfg_clk``, and stitches all scan flip-flops, the spares among them, into the 16 chains. The tree stage marks the spare flip-flops dont_touch once the chains are relinked, and the swap skips every spare.
 
@@ -26,11 +26,11 @@ Runs
    * - z1
      - as j1
      - Whole sign-off of j1
-     - stopped: crossings ERROR, the netlist reader refused a cell and a net of one name (design review row 83)
+     - rtl, structure and crossings ERROR, since the netlist reader refused a cell and a net of one name (design review row 83); the run was stopped there
    * - j2
      - a0fda42
      - The layout again, tie nets ``*_tied``
-     - given to the plan's fresh review (design review rows 76 to 82); its clock measurement flagged the lone leaf of the g00 corner
+     - given to the plan's fresh review (design review rows 76 to 82); a first bound of the clock measurement on the spare flip-flops failed on g12's, which have no ``clk`` register within 25 um, and on g19's, 25.5 ps from their neighbours' mean at TT
    * - h1
      - before ed36000, with its stage scripts
      - The tree stage on j3's placement with the spare flip-flops dont_touch from the start
@@ -38,7 +38,7 @@ Runs
    * - j3
      - before ed36000, with its stage scripts
      - The layout after the review: tie levels, ``cfg_clk`` spares chosen after global placement, spare flip-flops held after the relinking
-     - placement +21.7 ps (flow), tree +17.2 ps, global route +22.7 ps with no overflow, routed +20.3 ps setup at SS and +5.6 ps hold at FF, 0 violations; the swap changed 4,730 masters and left +10.0 ps setup at SS and +9.0 ps hold at FF on OpenROAD's parasitics
+     - placement +21.7 ps (flow), tree +17.2 ps, global route +22.7 ps with no overflow, routed +20.3 ps setup at SS and +5.6 ps hold at FF, 0 violations; the swap changed 4,730 masters and left +10.0 ps setup at SS and +9.0 ps hold at FF on OpenROAD's parasitics. Its clock measurement failed under a bound on each spare flip-flop's skew to its neighbours (g22 and g36 at SS, g00 at TT and FF, g24 at FF), which gated and ungated registers beside each other already exceed; the bound became the tree's register latencies (ed36000), under which o3 passed
    * - o3
      - before ed36000
      - ``make own-checks-spares`` on j3
@@ -53,8 +53,8 @@ Runs
      - SIGNOFF PASS, 29 checks (record not applicable while it writes), 18 figures written to ``runs/signoff.csv``; the same DEF and GDS as z2 (sha256 08092ad2... and 2f51c3b1...), the same figures; 40 minutes with ``-j 8``
    * - hs1
      - 1a4a573
-     - ``make handoff-spares``
-     - every view written and read back, the LEF equal to release 1.0's, the pin table matches, the spare table written into the hand-off and read back; leakage in the views 0.8345, 0.6616 and 0.6553 mW at SS, TT and FF (flow)
+     - ``make handoff-spares``, ``make spare-table-check``
+     - every view written and read back, the LEF equal to release 1.0's, the pin table matches, the spare table written into the hand-off and read back, and ``doc/spare_table.csv`` read back; leakage in the views 0.8345, 0.6616 and 0.6553 mW at SS, TT and FF (flow)
    * - se1
      - 1a4a573
      - ``make sp-early``
@@ -70,7 +70,7 @@ Runs
    * - b5
      - ed36000
      - ``make layout eco-layout leakage-layout edge-layout grade-layout tu-layout pu-layout pu1g-layout`` after the edits to the shared stage scripts
-     - every stage reran; all eight final DEFs byte-identical to those before
+     - every stage from the floorplan on reran (the ECO configurations' stages too); the sha256 of each of the eight final DEFs, taken before and after, are equal
    * - m2
      - ed36000
      - ``make mutant-proofs-signoff``
@@ -136,7 +136,7 @@ From the spare check on j3's final layout (o3) and the stage's report:
      - 16
      - 704
 
-Placement chose g33, g37, g41 and g42 for ``cfg_clk``: they bring a spare flip-flop within 25 um of all 492 ``cfg_clk`` registers, which spread from x = 40 to 107 um and y = 91 to 141 um around the AXI4-Lite port and the key loader. The tie cells hold 1,232 spare inputs. The design repair warned (RSZ-9918) that 176 of the tie outputs hold several pins and would have split them, and left them, since they are dont_touch.
+Placement chose g33, g37, g41 and g42 for ``cfg_clk``: they bring a spare flip-flop within 25 um of all 491 ``cfg_clk`` flip-flops and the ``cfg_clk`` clock gate, which spread from x = 40 to 107 um and y = 91 to 141 um around the AXI4-Lite port and the key loader. The tie cells hold 1,232 spare inputs. The design repair warned (RSZ-9918) that 440 of the tie outputs hold several pins and would have split them, and left them, since they are dont_touch.
 
 The layout picture rings each group (``make picture-spares``):
 
@@ -179,13 +179,13 @@ The rehearsal reached the inputs and outputs of four spare types in every group,
 Before and after
 ----------------
 
-Release 1.6's figures are u1's, on release 1.3's layout.
+Release 1.7's figures are z3's (z2's are the same), release 1.6's u1's, on release 1.3's layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.7 (z2)
+     - Release 1.7 (z3)
      - Release 1.6 (u1)
    * - Setup at SS
      - +10.4 ps
@@ -218,17 +218,17 @@ Release 1.6's figures are u1's, on release 1.3's layout.
      - 51,975
      - 51,799
 
-The spares cost 103 um2 of cell area, 1,408 cells and 88 clock sinks, and their own leakage: by the SS library's state tables for their tied inputs (the largest entry where a state leaves a pin free, such as a flip-flop's QN), a group's 16 spares leak about 37 nW, so the 44 groups about 1.6 uW, and the tie cells add little. The layout as a whole leaks 17.8 uW less than release 1.6, because it was laid out anew: its clock tree has 298 fewer cells, most of them LVT, and the swap left fewer SLVT cells. Hold at FF is 0.9 ps lower and setup at SS 0.9 ps higher, both set by the repair and the swap's floors as in releases 1.2 to 1.6.
+The spares take 123.8 um2 (93.0 um2 without their tie cells), 1,408 cells and 88 clock sinks, and the layout's cell area is 103 um2 above release 1.6's, since the tree has 298 fewer cells and hold repair added 184 fewer buffers. The spares' own leakage: by the SS library's state tables for their tied inputs (the largest entry where a state leaves a pin free, such as a flip-flop's QN), a group's 16 spares leak about 37 nW, so the 44 groups about 1.6 uW, and the tie cells add little. The layout as a whole leaks 17.8 uW less than release 1.6, because it was laid out anew: its clock tree has 298 fewer cells, all of them LVT, and the swap left fewer SLVT cells. Hold at FF is 0.9 ps lower and setup at SS 0.9 ps higher, both set by the repair and the swap's floors as in releases 1.2 to 1.6.
 
-Worst path of each class at SS (setup) and FF (hold, func), from sign-off's tables (``scripts/path_classes.py build/signoff/z2/timing/func/SS/sta.tsv``, and ``--check hold`` on the FF table), in ps:
+Worst path of each class at SS (setup) and FF (hold, func), from sign-off's tables (``scripts/path_classes.py build/signoff/z3/timing/func/SS/sta.tsv``, and ``--check hold`` on the FF table; z2's are the same), in ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Setup, 1.7 (z2)
+     - Setup, 1.7 (z3)
      - Setup, 1.6 (u1)
-     - Hold, 1.7 (z2)
+     - Hold, 1.7 (z3)
      - Hold, 1.6 (u1)
    * - Round loop
      - +10.4
@@ -291,7 +291,7 @@ The reset inputs meet setup by +171.7 ps (u1: +194.0). The table holds each endp
 Own checks
 ----------
 
-On j3's final layout (o3): scan shift through all 16 chains with the 88 spare flip-flops in them (16 chains traced, 12,224 scan flip-flops, simulation and traffic passed, no key word left in a flip-flop), the four-state check on the RTL, the synthesized netlist and the layout's netlist, the clock measurements at each mode and corner, the floorplan check on the placed and the final layout, SLVT share 0.46% and utilization 60.42%, the pin table equal to release 1.0's, equivalence of the final netlist with its spares against release 1.6's RTL (proved with ``scan_en`` low), the reset check from random start states on the final netlist (2,400 of 2,400 in 212 s), the spare check and its two faulty copies (each failed on its item), and the spare table read back.
+On j3's final layout (o3): scan shift through all 16 chains with the 88 spare flip-flops in them (16 chains traced, 12,224 scan flip-flops, simulation and traffic passed, no key word left in a flip-flop), the four-state check on the RTL, the synthesized netlist and the layout's netlist, the clock measurements at each mode and corner, the floorplan check on the placed and the final layout, SLVT share 0.46% and utilization 60.42%, the pin table equal to release 1.0's, equivalence of the final netlist with its spares against release 1.6's RTL (proved with ``scan_en`` low), the reset check from random start states on the final netlist (2,400 of 2,400 in 212 s), and the spare check with its two faulty copies (the copy without g07 failed items 2, 3, 5 and 6, the one with a floating input item 4). The spare table's read-back joined the own checks after o3 and ran in hs1.
 
 Not checked
 -----------

@@ -287,8 +287,8 @@ foreach entry $sram_clocks {
 source flow/scan_reorder.tcl
 
 # Hold the spare flip-flops
-# The tree builder stops at a dont_touch sink, so the spare stage leaves its
-# flip-flops free and they are held here, once the tree is built.
+# Relinking the chains above stops at a dont_touch flip-flop (ODB-0370), so
+# the spare stage leaves its flip-flops free and they are held here.
 foreach inst [find_instances $spare_pattern] {
   $inst setDoNotTouch 1
 }

@@ -941,3 +941,23 @@ Runs of release 1.7 (record Release 1.7 spare-cell base). It is laid out anew in
      - not run
      - not run
      - not run
+   * - r35
+     - ffb0ea8 (release 1.7)
+     - ``make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=3 SIGNOFF_RUN_THREADS=5`` from a clean checkout with an empty build folder: the proofs, the nine layouts rebuilt with every final DEF byte-identical to the working build's, ``signoff run --release`` three at a time: SIGNOFF PASS on eight (release 1.7 30 checks, record included), release 1.6's 900 MHz run killed by the out-of-memory killer; every own check passed on all nine; exit 2 after 204 minutes
+     - +10.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 0.46%
+     - 0.8228
+   * - r35b, r35c
+     - ffb0ea8, in r35's build
+     - ``make signoff-release-1.6 SIGNOFF_RELEASE=--release`` with a raised out-of-memory score: r35b beside r35's last jobs was killed as intended; r35c running when this table was written
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -4,7 +4,7 @@ Release notes
 Release 1.7
 -----------
 
-Release 1.7 of Ruhr-IME, ``ruhr_ime_spares``, is the production base of the 900 MHz grade: release 1.6's function laid out anew in release 1.0's outline, pins, floorplan and power grid, with spare cells for later metal-only ECOs. It is the 900 MHz release to take for new integrations and a drop-in for release 1.6 at 900 MHz. Sign-off run z3 gave SIGNOFF PASS with its figures recorded, and every own check passed on its layout. From a clean checkout of ffb0ea8, ``make signoff`` with the release bars (r35) gave SIGNOFF PASS on release 1.7 (30 checks, record included) and seven earlier configurations, with every own check passing on all nine; release 1.6's 900 MHz sign-off run was stopped there by the out-of-memory killer and was being run again (r35c) when these notes were written. Releases 1.0 to 1.6 build as they were signed off, with their final DEFs byte for byte (run b5).
+Release 1.7 of Ruhr-IME, ``ruhr_ime_spares``, is the production base of the 900 MHz grade: release 1.6's function laid out anew in release 1.0's outline, pins, floorplan and power grid, with spare cells for later metal-only ECOs. It is the 900 MHz release to take for new integrations and a drop-in for release 1.6 at 900 MHz. Sign-off run z3 gave SIGNOFF PASS with its figures recorded, and every own check passed on its layout. From a clean checkout of ffb0ea8, ``make signoff`` with the release bars (r35) gave SIGNOFF PASS on release 1.7 (30 checks, record included) and seven earlier configurations, with every own check passing on all nine; release 1.6's 900 MHz sign-off run was stopped there by the out-of-memory killer and passed with 30 checks when run again in the same build (r35c). Releases 1.0 to 1.6 build as they were signed off, with their final DEFs byte for byte (run b5).
 
 * 44 spare groups stand on a 17 um diamond lattice, placed as fixed cells before global placement, clear of the macro halos, the bands behind the pins and the SRAM pin faces. Each holds three NAND2, three NOR2, three inverters, an AOI21, an OAI21, two XOR2, a BUFx8 and two ``SDFHx1`` flip-flops, all RVT, and a tie cell for each spare. The 1,408 cells are 2.49% of the placed cells (1.26% without the tie cells), and every logic cell lies within 22.2 um of a group that holds every type.
 * The spare flip-flops are sinks of the ungated ``clk`` tree, four of them of ``cfg_clk`` in the groups that reach every ``cfg_clk`` register, and all of them are in the 16 scan chains, which stay balanced. No later stage moves, resizes, swaps or removes a spare, which the spare check confirms against the spare stage's record.

@@ -953,11 +953,11 @@ Runs of release 1.7 (record Release 1.7 spare-cell base). It is laid out anew in
      - 0.8228
    * - r35b, r35c
      - ffb0ea8, in r35's build
-     - ``make signoff-release-1.6 SIGNOFF_RELEASE=--release`` with a raised out-of-memory score: r35b beside r35's last jobs was killed as intended; r35c running when this table was written
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+     - ``make signoff-release-1.6 SIGNOFF_RELEASE=--release`` with a raised out-of-memory score: r35b beside r35's last jobs was killed as intended; r35c SIGNOFF PASS on ``ruhr_ime_power_up`` (30 checks, record included), its own and release checks passed, exit 0 in 128 minutes
+     - +9.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 0.57%
+     - 0.8406

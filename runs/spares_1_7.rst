@@ -304,7 +304,7 @@ Not checked
 Release run (r35)
 -----------------
 
-Release 1.7 is commit ffb0ea8. Run r35 was ``make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=3 SIGNOFF_RUN_THREADS=5`` in a fresh clone of it beside the locked limits, with ``build/`` a new empty folder. It ran the mutant and port proofs and their changed copies, rebuilt the nine layouts, whose final DEFs equal the working build's byte for byte (sha256 compared), then ran ``signoff run --release`` and the own checks on each configuration, three at a time, with the release checks of each, and ended with exit 2 after 204 minutes. Three sign-off runs side by side exceeded the machine's 47 GB: the kernel's out-of-memory killer stopped release 1.6's 900 MHz run (``ruhr_ime_power_up``) in its first minutes, so r35 ended with that configuration failed and the eight others passed. Release 1.6's job went on with its own checks and release checks, which passed (the reset check from random start states on every seed at one and two units and on its netlist, its negative runs, the reset-edge check and the unit testbenches), as did every other configuration's own checks, release 1.7's spare check with its two faulty copies and its spare table read-back among them. Release 1.6's 900 MHz part was then run again in the same build: a first rerun beside r35's last three jobs, with its out-of-memory score raised so that it and not r35's runs would be stopped, was stopped that way (r35b); the second (r35c), started once two of r35's jobs remained, was still running when this record was written, in its timing audit with every other check passed so far.
+Release 1.7 is commit ffb0ea8. Run r35 was ``make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=3 SIGNOFF_RUN_THREADS=5`` in a fresh clone of it beside the locked limits, with ``build/`` a new empty folder. It ran the mutant and port proofs and their changed copies, rebuilt the nine layouts, whose final DEFs equal the working build's byte for byte (sha256 compared), then ran ``signoff run --release`` and the own checks on each configuration, three at a time, with the release checks of each, and ended with exit 2 after 204 minutes. Three sign-off runs side by side exceeded the machine's 47 GB: the kernel's out-of-memory killer stopped release 1.6's 900 MHz run (``ruhr_ime_power_up``) in its first minutes, so r35 ended with that configuration failed and the eight others passed. Release 1.6's job went on with its own checks and release checks, which passed (the reset check from random start states on every seed at one and two units and on its netlist, its negative runs, the reset-edge check and the unit testbenches), as did every other configuration's own checks, release 1.7's spare check with its two faulty copies and its spare table read-back among them. Release 1.6's 900 MHz part was then run again in the same build: a first rerun beside r35's last three jobs, with its out-of-memory score raised so that it and not r35's runs would be stopped, was stopped that way (r35b); the second (r35c), started once two of r35's jobs remained and alone on the machine for its last hour, gave SIGNOFF PASS with 30 checks, record included, in 102 minutes with ``-j 2``, and ``make signoff-release-1.6`` ended with exit 0, its own checks and release checks passing again. So every one of the nine configurations passed ``signoff run --release`` in r35's clean build.
 
 .. code-block:: text
 
@@ -318,5 +318,6 @@ Release 1.7 is commit ffb0ea8. Run r35 was ``make signoff SIGNOFF_RELEASE=--rele
    r35  SIGNOFF PASS ruhr_ime_reset_edge: 30 passed; not applicable: antenna, rebuilt, levels, faults
    r35  SIGNOFF PASS ruhr_ime_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
    r35b ruhr_ime_power_up: Killed (out of memory, as its raised score chose)
+   r35c SIGNOFF PASS ruhr_ime_power_up: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 CI at the release commit passed 26 steps in 1,106 s of steps, 18 min 32 s in all, alone on the machine with an empty HOME and a bare PATH (ci21).

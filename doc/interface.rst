@@ -263,11 +263,11 @@ The AXI4-Lite port runs on ``cfg_clk``, with 12-bit byte addresses and 32-bit da
    * - 0x000
      - VERSION
      - read
-     - Release number of the register map and its behaviour after reset, major in bits 31:16 and minor in bits 15:0. Releases 1.3 to 1.6 read 0x0001_0003, releases 1.1 and 1.2 read 0x0001_0001 and release 1.0 reads 0x0001_0000.
+     - Release number of the register map and its behaviour after reset, major in bits 31:16 and minor in bits 15:0. Release 1.8 reads 0x0001_0004, releases 1.3 to 1.7 read 0x0001_0003, releases 1.1 and 1.2 read 0x0001_0001 and release 1.0 reads 0x0001_0000.
    * - 0x004
      - STATUS
      - read
-     - Bit 0 CORE_READY: the ``clk`` domain is out of reset and its key table wipe is done. Bit 1 CMD_BUSY: a command is in progress. Bit 2 HOST_FRAMING_ERROR: ``HOST_FRAMING_COUNT`` is not zero. Bit 3 MEDIA_FRAMING_ERROR: ``MEDIA_FRAMING_COUNT`` is not zero.
+     - Bit 0 CORE_READY: the ``clk`` domain is out of reset and its key table wipe is done. Bit 1 CMD_BUSY: a command is in progress. Bit 2 HOST_FRAMING_ERROR: ``HOST_FRAMING_COUNT`` is not zero. Bit 3 MEDIA_FRAMING_ERROR: ``MEDIA_FRAMING_COUNT`` is not zero. Bit 4 UNKNOWN_TAG_ERROR: ``UNKNOWN_TAG_COUNT`` is not zero (release 1.8 onwards; earlier releases read 0).
    * - 0x008
      - COMMAND
      - write
@@ -321,7 +321,7 @@ The AXI4-Lite port runs on ``cfg_clk``, with 12-bit byte addresses and 32-bit da
      - read, clear
      - Bits 15:0, misframed media read lines.
 
-Bits that the table does not name read 0. The counters saturate at 0xFFFF. A write to a counter clears it (see Clearing the counters), and ``rst_n`` clears them all. STATUS bits 2 and 3 follow their counters, so each stays set from the first misframed line until its counter is cleared. Registers hold their values through ``cfg_rst_n`` alone, except the staging registers, which it clears.
+Bits that the table does not name read 0. The counters saturate at 0xFFFF. A write to a counter clears it (see Clearing the counters), and ``rst_n`` clears them all. STATUS bits 2, 3 and 4 follow their counters, so each stays set from the first misframed line or unknown-tag return until its counter is cleared. Registers hold their values through ``cfg_rst_n`` alone, except the staging registers, which it clears.
 
 Address bits 1:0 are ignored. A write must enable all four bytes. A write with any other ``wstrb`` is ignored and answered SLVERR. A write to a read-only register is ignored and answered OKAY. An access to an address outside the table is answered SLVERR, and a read then returns 0. While the ``clk`` domain is in reset or wiping its key table (CORE_READY low), a COMMAND write, a counter write and a read of any register from 0x040 onwards are answered SLVERR at once and change nothing. VERSION, FEATURES, STATUS, the staging registers and their writes work throughout. OKAY is 2'b00 and SLVERR is 2'b10.
 
@@ -332,7 +332,7 @@ A write to UNKNOWN_TAG_COUNT, UNMAPPED_COUNT, INVALID_SLOT_COUNT, HOST_FRAMING_C
 
 The clear is carried into the ``clk`` domain as a command is. Let A be the ``cfg_clk`` edge at which the later of the write's address and data is accepted. The clear takes effect at the rising edge of ``clk`` three ``clk`` cycles after A, and ``axil_bvalid`` rises at the next ``cfg_clk`` edge, four ``clk`` cycles after A. A clear never waits for anything else. A read accepted at a ``cfg_clk`` edge returns the count as it stood just before that edge, so every read accepted before the edge that raises ``axil_bvalid`` returns the old count, and every read accepted at or after it returns the cleared count plus the events counted since.
 
-Each counter counts an event at one rising edge of ``clk``. An event counted at the same edge as the clear is counted after it, so the counter then reads 1, and for the framing counters the STATUS bit becomes or stays set. No event is counted twice, and none that is counted at or after the clear's edge is lost: after a clear, a counter holds exactly the events counted at or after that edge, up to 0xFFFF. With the slice otherwise idle, HOST_FRAMING_COUNT counts a misframed write at the first ``clk`` edge after the one that accepts its beat 1.
+Each counter counts an event at one rising edge of ``clk``. An event counted at the same edge as the clear is counted after it, so the counter then reads 1, and for the framing and unknown-tag counters the STATUS bit becomes or stays set. No event is counted twice, and none that is counted at or after the clear's edge is lost: after a clear, a counter holds exactly the events counted at or after that edge, up to 0xFFFF. With the slice otherwise idle, HOST_FRAMING_COUNT counts a misframed write at the first ``clk`` edge after the one that accepts its beat 1.
 
 A clear wipes every event counted before its edge, including those counted after you read the counter. If you read, log and then clear, the log misses the events counted from the edge at which the read was accepted up to the clear's edge, which is at least one ``clk`` edge and, in the usual sequence, the read's latency plus three ``clk`` cycles. Use the clear to acknowledge an error. For an exact count over a period, read without clearing and take the difference, which holds until the counter saturates.
 

@@ -170,6 +170,22 @@ help:
 	@echo "  make picture-spares   the layout's picture with the spare groups ringed"
 	@echo "  make sp-congestion    routing congestion around the spare groups (report and heat map)"
 	@echo "  make sp-eco-trial     a metal-only change rehearsed on every spare group of a copy of the final layout"
+	@echo ""
+	@echo "Release 1.8 (STATUS bit 4 as a metal-only ECO on release 1.7's spares, in build/tag_status):"
+	@echo "  make ts-source        release 1.8's RTL and tests, patched in build/tag_status_src"
+	@echo "  make ts-map, ts-map-check  the spare map of eco/tag_status_patch.tsv, written or compared with the committed one"
+	@echo "  make ts-eco           the ECO on release 1.7's final layout"
+	@echo "  make ts-layout        the ECO to GDS, with parasitics and clock measurements"
+	@echo "  make ts-timing, ts-census, ts-power  flow timing (the ECO's paths included), cells by flavour and flow power beside release 1.7's"
+	@echo "  make signoff-ts       the layout, its sign-off run, the own checks and the checks of its RTL"
+	@echo "  make own-checks-ts    the own checks on release 1.8's layout, spare check and changed-mask list included"
+	@echo "  make ts-function, ts-reset-edge, ts-unit-tests  the testbench, reset-edge check and unit testbenches on release 1.8's RTL"
+	@echo "  make ts-spare-check, ts-spare-check-negative  the spare check with the spare map, and copies that must fail"
+	@echo "  make ts-masks, ts-masks-negative  the masks that differ from release 1.7's GDS, and a copy with a moved cell that must fail"
+	@echo "  make ts-rerouted      nets whose routing differs from release 1.7's, in reports/rerouted_nets.txt"
+	@echo "  make tag-status-port-proof, tag-status-port-proof-negative  release 1.8's AXI4-Lite port against release 1.6's, and copies that must differ"
+	@echo "  make handoff-ts       release 1.8's hand-off views with the spare table and changed-mask list"
+	@echo "  make picture-ts       release 1.8's picture with the used spares and the ECO's routes"
 
 flow: place image check-floorplan
 
@@ -285,6 +301,9 @@ check-floorplan: $(BUILD)/6_place.odb
 -include flow/spare_check.mk
 -include flow/spare_congestion.mk
 -include flow/rerouted.mk
+-include flow/tag_status.mk
+-include flow/changed_masks.mk
+-include flow/tag_status_picture.mk
 -include tests/power_up.mk
 -include tests/formal.mk
 
@@ -365,7 +384,7 @@ own-checks: layout cells-report
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-signoff: layout eco-layout leakage-layout edge-layout grade-layout tu-layout pu-layout pu1g-layout sp-layout
+signoff: layout eco-layout leakage-layout edge-layout grade-layout tu-layout pu-layout pu1g-layout sp-layout ts-layout
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=target $(SIGNOFF_RELEASES)
 
 # Sign-off of each release as a job of its own
@@ -377,7 +396,7 @@ signoff: layout eco-layout leakage-layout edge-layout grade-layout tu-layout pu-
 SIGNOFF_JOBS ?= 2
 SIGNOFF_RUN_THREADS ?= 8
 SIGNOFF_RELEASE ?=
-SIGNOFF_RELEASES := signoff-release-1.5 signoff-release-1.7 signoff-release-1.6 signoff-release-1.6-1ghz signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4
+SIGNOFF_RELEASES := signoff-release-1.5 signoff-release-1.8 signoff-release-1.7 signoff-release-1.6 signoff-release-1.6-1ghz signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4
 .PHONY: $(SIGNOFF_RELEASES)
 
 signoff-release-1.0:
@@ -445,6 +464,13 @@ signoff-release-1.7:
 	$(MAKE) --no-print-directory signoff-spares DFT_BUILD=build/dft/spares || status=1; \
 	$(MAKE) --no-print-directory sp-early || status=1; \
 	exit $$status
+
+# Release 1.8, STATUS bit 4 on release 1.7's spares: its sign-off run, the
+# own checks with the spare check, spare map, changed-mask list and rerouted
+# nets, and the checks of its RTL
+signoff-release-1.8:
+	@echo "Sign-off of release 1.8"
+	@$(MAKE) --no-print-directory signoff-ts DFT_BUILD=build/dft/tag_status
 
 
 # Murphi models of the ordering rules, outside CI

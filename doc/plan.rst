@@ -822,3 +822,83 @@ Cost
 ~~~~
 
 The spares add 1,408 cells and 123.8 um2, 88 clock sinks (about 0.7% more) and their leakage, which the library puts at a few tens of nanowatts a group at SS in their tied states. The run record gives leakage, power, timing and wire length beside release 1.6's.
+
+Release 1.8: STATUS bit 4 as a metal-only ECO
+---------------------------------------------
+
+Release 1.8 adds STATUS bit 4, UNKNOWN_TAG_ERROR, which is set while ``UNKNOWN_TAG_COUNT`` is not zero, exactly as bits 2 and 3 follow the framing counters, and reads VERSION 0x0001_0004 (interface specification, Registers). It is the first use of release 1.7's spares: the change is made only by rewiring spare cells on release 1.7's routed layout, so every cell keeps its place and size, the fill and taps stay, and only wires and vias on the lowest layers change. The RTL change is a patch in ``eco/`` on release 1.6's sources, and the gates below are mapped from it by hand (``eco/tag_status_patch.tsv``).
+
+Logic
+~~~~~
+
+The AXI4-Lite port loads each bit of ``axil_rdata`` through an AO32 mux, ``D = load_enable & A & B | Q & ~load_enable``, where ``load_enable`` is high under ``cfg_rst`` or an AR handshake. In bits 0 to 3 the other two A inputs are the bit's read value and ``load_ok``, which is low under ``cfg_rst`` and for an unmapped word or a core-domain word while CORE_READY is low. Bit 4 takes its read value on A2 and A3, and that value is already zero under ``cfg_rst``. STATUS and VERSION are mapped and not in the core domain, so ``load_ok`` is simply ``~cfg_rst`` on those reads. The patch therefore changes four mux inputs and nothing in the clock or reset paths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Bit
+     - Release 1.8 (new mux input)
+     - Gates
+   * - 4
+     - ``value_4 | load_ok & (word == STATUS) & (UNKNOWN_TAG_COUNT != 0)`` on A2 and A3
+     - a 16-input zero detect (8 NAND2, 4 NOR2, 2 NAND2, 1 NOR2, and an inverter for bit 0), the STATUS decode (2 NOR2, 1 NAND2), 1 NOR2, 1 AOI21 and 1 INV
+   * - 0 and 1
+     - ``load_ok & (word != VERSION)`` in place of ``load_ok``, so both read 0 for VERSION
+     - 1 INV and 1 NOR2, shared
+   * - 2
+     - ``value_2 | (word == VERSION)``, so it reads 1 for VERSION
+     - 1 NOR2 and 1 INV
+
+That is 26 gates: 11 NAND2, 10 NOR2, 4 INV and 1 AOI21. No spare flip-flop is needed, because bit 4 is a combinational summary of the counter, as bits 2 and 3 are. Bit 3 of VERSION is 0 in both releases. The other words of each read-data bit are untouched: the new term of bit 4 is zero outside STATUS reads, and bits 0, 1 and 2 change only for VERSION reads.
+
+Taps
+~~~~
+
+Each tapped net is found on release 1.7's final layout by a query (a register's pin, the one inverter on such a pin's net, a pin of the mux that drives a register's D, or a net name with the master that must drive it), and the map step stops if a query finds nothing or something else. Equivalence of the final netlist with release 1.8's RTL proves that every tap is the signal that the RTL means.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Tap
+     - Net of release 1.7
+     - Why this net
+   * - Counter bits 1 to 15
+     - QN of ``u_status.unknown_tag_count[i]``
+     - the register itself, inverted
+   * - Counter bit 0
+     - the inverter on QN of bit 0
+     - bit 0's QN net climbs to M5, and the inverter's output stays on M1 to M3
+   * - ``load_ok``, ``value_4``, ``value_2``
+     - A1 of bit 0's mux, A2 of bit 4's, A1 of bit 2's
+     - the mux inputs that the patch extends
+   * - Read word is VERSION
+     - output of the inverter after the VERSION decode's OR4
+     - the decode itself (``_024651_``) climbs to M6
+   * - Read word is STATUS
+     - rebuilt from the STATUS decode's four inputs (``araddr[11:6]`` OR, ``araddr[3] | ~araddr[2]``, ``araddr[4]``, ``araddr[5]``)
+     - the decode's output (``_024641_``) runs on M7, and a branch from it took a via stack from M7 to M1 in a trial
+
+The three rewired mux inputs leave ``load_ok`` (A1 of bit 0 and A2 of bit 1), ``value_4`` (A2 and A3 of bit 4) and ``value_2`` (A1 of bit 2). Each keeps its driver and its other loads, and each still drives a spare of the patch, so no existing cell is left without a load.
+
+Spares
+~~~~~~
+
+``flow/tag_status_map.tcl`` assigns each gate, in the patch's order, to the nearest free spare of its type by the Manhattan distance to the pins that it connects, and then moves or swaps gates of a type while that shortens the total. The committed map (``eco/tag_status_spare_map.tsv``) takes six groups around the AXI4-Lite port and the status counters: g33 10 spares, g32 6, g28 4, g41 3, g37 2 and g36 1, none of them among g18 to g20, the groups under the densest wiring. The STATUS decode's gates sit in g41 beside the decode's inputs, about 33 um from g33.
+
+A used spare's inputs leave their tie net, which then has no load, so the net is removed and the tie cell stays in place with its output open. Every input of every used spare is freed (none of the 26 is used partially), so no tie stays on a used spare and no freed tie drives anything. The unused spares stay tied as before.
+
+Routing, layers and masks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO routes 29 nets anew: the 26 spare outputs and the three nets that the rewired pins leave. The 21 tapped nets keep their wires and gain a branch. The patch's wire is about 565 um in all (the map's pin distances), and the ECO's box, x 44 to 86 um and y 84 to 140 um, holds about 65 mm of M2 track and 65 mm of M3 track, of which release 1.7's wiring takes about 0.2 and 0.3 (spare congestion report), so M2 and M3 alone have over a hundred times the tracks that the ECO needs. M4 joins for another reason: the router holds a net to a layer range only by routing anew whatever of its wire lies outside the range, and ``load_ok`` (routed anew) and the QN nets of counter bits 3 to 15 (tapped) already have wire on M4. Holding them to M2 and M3 would reroute their M4 wire, which changes M4 as well. The ECO therefore routes on M2 to M4, reaches the cells' pins through M1 as every route does, and holds every layer from V4 up. Every tap lies on M1 to M4, which is why bit 0 and both decodes are taken where they are. The routed nets that have wire above M4 (8,756 of them) are routed first and give way last, so that the router moves none of their wire to make room, which it did in a trial without that (a neighbour's M5 segment was shortened).
+
+The masks that change are therefore M1, V1, M2, V2, M3, V3 and M4, and every layer below M1 and from V4 up stays. The changed-mask list compares both GDS files layer by layer.
+
+The sign-off counts the rerouted nets against a goal of 76: 26 new nets, 3 nets that the rewired pins leave, 21 tapped nets that gain a branch and 26 tie nets that are removed.
+
+Timing
+~~~~~~
+
+The counter is in the ``clk`` domain and ``axil_rdata`` in ``cfg_clk``. ``cfg_clk`` is ``clk`` divided by two with coinciding rising edges, and the SDC has no exception between them, so the path from a counter bit to bit 4 is timed as every other ``clk`` to ``cfg_clk`` path, one ``clk`` period for setup and the common edge for hold, as bits 2 and 3 already are. A read that samples the counter in the cycle in which it changes sees the old or the new value, which is the same behaviour as bits 2 and 3 and the counter reads. The address and ``load_ok`` paths are ``cfg_clk`` to ``cfg_clk`` (2222 ps) or the AXI4-Lite port budgets. No spare flip-flop is used, so the spare flip-flops' skew to the gated round units does not enter. The ECO's paths are reported as a class of their own (``flow/tag_status_paths.txt`` and the worst path through each used spare).

@@ -316,6 +316,6 @@ handoff-spares-views:
 	@cd $(SPARE_BUILD)/handoff && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
 	@echo "Spare table in $(SPARE_BUILD)/handoff/ruhr_ime_spares.csv"
 
-# Hand-off of the current releases: release 1.7 at 900 MHz and release 1.6 at 1 GHz
+# Hand-off of the current releases: release 1.8 at 900 MHz and release 1.6 at 1 GHz
 .PHONY: handoff
-handoff: handoff-spares handoff-pu1g
+handoff: handoff-ts handoff-pu1g

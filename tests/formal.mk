@@ -28,6 +28,22 @@ mutant-proofs-signoff: $(AXIL_PROOF_SOURCES)
 	bash tests/formal/run_proofs.sh negative || status=1; \
 	$(call axil_port_proof,positive) || status=1; \
 	$(call axil_port_proof,negative) || status=1; \
+	$(call tag_status_port_proof,positive) || status=1; \
+	$(call tag_status_port_proof,negative) || status=1; \
 	exit $$status
 
 signoff: mutant-proofs-signoff
+
+# Proof of the AXI4-Lite port, release 1.8 against release 1.6
+.PHONY: tag-status-port-proof tag-status-port-proof-negative
+
+TAG_STATUS_PROOF_SOURCES := $(PU_SRC)/applied.txt $(TS_SRC)/applied.txt
+tag_status_port_proof = bash tests/formal/run_tag_status_proof.sh $(1) $(PU_SRC)/rtl $(TS_SRC)/rtl
+
+tag-status-port-proof: $(TAG_STATUS_PROOF_SOURCES)
+	@$(call tag_status_port_proof,positive)
+
+tag-status-port-proof-negative: $(TAG_STATUS_PROOF_SOURCES)
+	@$(call tag_status_port_proof,negative)
+
+mutant-proofs-signoff: $(TAG_STATUS_PROOF_SOURCES)

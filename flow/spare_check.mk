@@ -1,4 +1,4 @@
-# Spare check and spare table of release 1.7
+# Spare check and spare table of releases 1.7 and 1.8
 # Included by the Makefile after flow/spares.mk, whose folders and spare set
 # it reads. The targets read the layout as it stands and never build it, so
 # run them once the threshold swap has written the final DEF.
@@ -62,3 +62,65 @@ spare-table:
 
 spare-table-check:
 	@python3 scripts/spare_table.py --def $(SPARE_CHECK_DEF) $(spare_layout_inputs) --check $(SPARE_TABLE)
+
+# Release 1.8: the spare check and the spare table of the ECO layout
+# The ECO rewires spares and moves no cell, so release 1.7's record and chain
+# file still describe the layout. These targets never build the ECO layout.
+TS_SPARE_DEF ?= build/tag_status/final/ruhr_ime.def
+TS_SPARE_MAP ?= eco/tag_status_spare_map.tsv
+TS_SPARE_CHECK_REPORT := build/tag_status/reports/spare_check.txt
+TS_SPARE_CHECK_WORK := build/tag_status/reports/spare_negative
+TS_SPARE_TABLE ?= doc/spare_table_1_8.csv
+
+ts_spare_check = $(call spare_check,$(1)) --used-map $(TS_SPARE_MAP)
+ts_spare_table = python3 scripts/spare_table.py --def $(TS_SPARE_DEF) $(spare_layout_inputs) --used-map $(TS_SPARE_MAP)
+
+.PHONY: ts-spare-check ts-spare-check-negative ts-spare-table ts-spare-table-check
+
+# Check the spares of the ECO layout against the map
+ts-spare-check:
+	@mkdir -p $(dir $(TS_SPARE_CHECK_REPORT))
+	@$(call ts_spare_check,$(TS_SPARE_DEF)) 2>&1 | tee $(TS_SPARE_CHECK_REPORT)
+
+# Check three faulty copies of the ECO layout
+# Each copy must fail its own item. The used spares (7) must catch an input of
+# a used spare put back on its tie net and a free spare wired to a net outside
+# the map, and the freed ties (8) a freed tie cell that drives a net of used
+# inputs. The copies are deleted afterwards, even when one cannot be written.
+TS_SPARE_NEGATIVE_RETIE ?= spare_g33_nand2_3/B
+TS_SPARE_NEGATIVE_TIE ?= spare_g41_nor2_1 _024632_
+TS_SPARE_NEGATIVE_MOVE ?= spare_g07_nand2_1/A net1251
+ts_spare_copies := retied_input:7 tie_driver:8 unmapped_spare:7
+
+ts-spare-check-negative:
+	@mkdir -p $(TS_SPARE_CHECK_WORK)
+	@work=$(TS_SPARE_CHECK_WORK); trap 'rm -f $$work/*.def' EXIT; \
+	write_copy() { python3 scripts/spare_def_copy.py $(TS_SPARE_DEF) "$$@" --set $(SPARE_SET) --lef $(SPARE_LEFS); }; \
+	write_copy $$work/retied_input.def --retie-pin $(TS_SPARE_NEGATIVE_RETIE); \
+	write_copy $$work/tie_driver.def --tie-onto $(TS_SPARE_NEGATIVE_TIE); \
+	write_copy $$work/unmapped_spare.def --move-pin $(TS_SPARE_NEGATIVE_MOVE); \
+	failed=""; \
+	for case in $(ts_spare_copies); do \
+	  copy=$${case%:*}; item=$${case#*:}; log=$$work/$$copy.txt; \
+	  echo "Checking the copy $$copy, log in $$log"; \
+	  if $(call ts_spare_check,$$work/$$copy.def) > $$log 2>&1; then \
+	    echo "FAIL: the check passes on $$copy"; failed="$$failed $$copy"; \
+	  elif grep -q "^FAIL $$item\. " $$log; then \
+	    awk -v item="$$item" '$$0 ~ "^FAIL " item "\\. " { shown = 1; print; next } shown && /^  / { print; next } { shown = 0 }' $$log; \
+	    grep -h "^Spare check FAILED" $$log; \
+	    echo "pass: $$copy fails item $$item as intended"; \
+	  else \
+	    tail -n 8 $$log; echo "FAIL: $$copy does not fail item $$item"; failed="$$failed $$copy"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ts-spare-check-negative failed on:$$failed"; exit 1; fi; \
+	echo "ts-spare-check-negative passed: the three copies fail as intended"
+
+# Write release 1.8's spare table and read it back
+ts-spare-table:
+	@mkdir -p $(dir $(TS_SPARE_TABLE))
+	@$(ts_spare_table) --write $(TS_SPARE_TABLE)
+	@$(ts_spare_table) --check $(TS_SPARE_TABLE)
+
+ts-spare-table-check:
+	@$(ts_spare_table) --check $(TS_SPARE_TABLE)

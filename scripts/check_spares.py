@@ -16,6 +16,8 @@ SCAN_BUFFER_PREFIXES = ("BUF", "HB")
 INVERTER_PREFIXES = ("INV", "CKINV")
 FLOP_TYPE = "dff"
 ITEMS = ["share", "type counts", "distance", "tied inputs", "flip-flops", "record"]
+ECO_ITEMS = ["used spares", "freed ties"]
+ECO_NET_PREFIX = "eco18_"
 SHOWN = 12
 
 
@@ -400,6 +402,59 @@ def read_chains(path):
     return chains
 
 
+# Spare map of an ECO
+
+def read_spare_map(path):
+    columns = ["kind", "name", "type", "instance", "pin", "net", "group", "x_um", "y_um", "pin_distance_um"]
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle]
+    body = [(number, line) for number, line in enumerate(lines, start=1) if line and not line.startswith("#")]
+    if not body or body[0][1].split("\t") != columns:
+        raise InputError(f"{path} has no header line {' '.join(columns)}")
+    taps = {}
+    gates = []
+    for number, line in body[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(columns):
+            raise InputError(f"{path} line {number} cannot be read: {line}")
+        row = dict(zip(columns, fields))
+        kind, name = row["kind"], row["name"]
+        if kind == "tap":
+            if name in taps or row["net"] == "-":
+                raise InputError(f"{path} line {number}: tap {name} is named twice or has no net")
+            taps[name] = row["net"]
+        elif kind == "gate":
+            pins = []
+            for word in row["pin"].split():
+                pin, _, source = word.partition("=")
+                if not pin or not source or pin in dict(pins):
+                    raise InputError(f"{path} line {number}: cannot read the pin '{word}' of {name}")
+                pins.append((pin, source))
+            if not pins or row["net"] != name:
+                raise InputError(f"{path} line {number}: gate {name} has no pins or drives net {row['net']}")
+            try:
+                place = (float(row["x_um"]), float(row["y_um"]))
+            except ValueError:
+                raise InputError(f"{path} line {number}: gate {name} has no place")
+            gates.append({"name": name, "type": row["type"], "instance": row["instance"], "pins": pins,
+                          "group": row["group"], "place": place})
+        elif kind != "rewire":
+            raise InputError(f"{path} line {number} has the unknown kind {kind}")
+    if not gates:
+        raise InputError(f"{path} uses no spare")
+
+    # Check names, instances and pin sources
+    names = list(taps) + [gate["name"] for gate in gates]
+    instances = [gate["instance"] for gate in gates]
+    if len(set(names)) != len(names) or len(set(instances)) != len(instances):
+        raise InputError(f"{path} names a tap, gate or instance twice")
+    for gate in gates:
+        unknown = [source for _, source in gate["pins"] if source not in names]
+        if unknown:
+            raise InputError(f"{path}: gate {gate['name']} reads {', '.join(unknown)}, which no tap or gate names")
+    return {"taps": taps, "gates": gates}
+
+
 def read_chain_count(path):
     with open(path) as handle:
         for line in handle:
@@ -447,7 +502,8 @@ def item_share(context):
     layout, macros, spare_set = context["layout"], context["macros"], context["set"]
     prefix = spare_set["prefix"]
     tie_masters = set(spare_set["ties"].values())
-    placed = spares = spare_ties = 0
+    used = context.get("used", {})
+    placed = spares = spare_ties = free = free_ties = 0
     for name, component in layout.components.items():
         if component.status not in ("PLACED", "FIXED"):
             continue
@@ -459,8 +515,12 @@ def item_share(context):
         placed += 1
         if name.startswith(prefix):
             spares += 1
-            if component.master in tie_masters:
+            tie = component.master in tie_masters
+            if tie:
                 spare_ties += 1
+            if name.removesuffix("_tie") not in used:
+                free += 1
+                free_ties += tie
     if not placed or not spares:
         return False, f"{spares} spare cells among {placed} placed cells", []
     share = 100.0 * spares / placed
@@ -470,7 +530,13 @@ def item_share(context):
     figure = (f"{share:.2f}% ({spares} spare cells of {placed} placed cells, bounds {low:g}% to {high:g}%); "
               f"without tie cells {bare:.2f}% ({spares - spare_ties} of {placed - spare_ties}); "
               f"placed cells {placed} with spares, {placed - spares} without")
-    return passed, figure, []
+    if "used" not in context:
+        return passed, figure, []
+    lines = [f"free spares: {100.0 * free / placed:.2f}% ({free} of {placed} placed cells, "
+             f"{free - free_ties} spares with their tie cells); "
+             f"without tie cells {100.0 * (free - free_ties) / (placed - spare_ties):.2f}% "
+             f"({free - free_ties} of {placed - spare_ties}); {len(used)} spares used"]
+    return passed, figure, [], lines
 
 
 def item_counts(context):
@@ -516,38 +582,14 @@ def item_counts(context):
 
 
 def item_distance(context):
-    layout, macros, spare_set, spares = context["layout"], context["macros"], context["set"], context["spares"]
-    units = layout.units
+    spare_set, spares = context["set"], context["spares"]
     types = [spare_type for spare_type, _, _, _ in spare_set["types"]]
-    groups = collections.defaultdict(lambda: collections.defaultdict(list))
-    for name, (group, spare_type) in spares.gates.items():
-        component = layout.components[name]
-        if component.status in ("PLACED", "FIXED") and spare_set["type_of"].get(component.master) == spare_type:
-            groups[group][spare_type].append(centre(component, macros[component.master], units))
+    names, points = logic_cells(context)
+    groups = spare_places(context, spares.gates)
     labels = sorted(groups)
-    prefix = spare_set["prefix"]
-    names = []
-    points = []
-    for name, component in layout.components.items():
-        if component.status not in ("PLACED", "FIXED") or name.startswith(prefix):
-            continue
-        macro = macros[component.master]
-        if macro["class"] == "BLOCK" or component.master.startswith(FILL_PREFIXES + TAP_PREFIXES):
-            continue
-        names.append(name)
-        points.append(centre(component, macro, units))
     if not names or not labels:
         return False, f"{len(names)} logic cells, {len(labels)} groups", []
-    try:
-        import numpy
-    except ImportError:
-        numpy = None
-    if numpy is not None:
-        reach, nearest = distances_numpy(numpy, points, labels, groups, types)
-        method = "numpy"
-    else:
-        reach, nearest = distances_grid(points, labels, groups, types)
-        method = "bounding-box search"
+    reach, nearest, method = reach_of(points, labels, groups, types)
     worst = max(range(len(names)), key=lambda index: reach[index])
     limit = spare_set["reach_um"]
     beyond = [index for index in range(len(names)) if reach[index] > limit]
@@ -558,7 +600,72 @@ def item_distance(context):
     figure = (f"farthest logic cell {names[worst]} {format_reach(reach[worst])} from {labels[nearest[worst]]}, "
               f"reach {limit:g} um, {len(beyond)} of {len(names)} logic cells beyond it "
               f"({len(labels)} groups, {method})")
-    return not problems, figure, problems
+    if "used" not in context:
+        return not problems, figure, problems
+    return not problems, figure, problems, free_reach(context, names, points, types)
+
+
+def free_reach(context, names, points, types):
+    # Report the reach of the free spares without judging it, since every
+    # ECO takes spares and leaves some groups without a type.
+    used, spares = context["used"], context["spares"]
+    groups = spare_places(context, [name for name in spares.gates if name not in used])
+    labels = sorted(groups)
+    complete = [label for label in labels if all(groups[label][t] for t in types)]
+    lacking = [f"{label} ({', '.join(t for t in types if not groups[label][t])})"
+               for label in spares.groups if label not in complete]
+    lines = [f"free spares: {len(complete)} of {len(spares.groups)} groups still hold every type"
+             + (f", not {', '.join(lacking)}" if lacking else "")]
+    if not complete:
+        return lines + ["free spares: no group holds every type, so no logic cell is reached"]
+    reach, nearest, _ = reach_of(points, labels, groups, types)
+    worst = max(range(len(names)), key=lambda index: reach[index])
+    limit = context["set"]["reach_um"]
+    beyond = sum(value > limit for value in reach)
+    lines.append(f"free spares: farthest logic cell {names[worst]} {format_reach(reach[worst])} "
+                 f"from {labels[nearest[worst]]}, {beyond} of {len(names)} logic cells beyond {limit:g} um")
+    return lines
+
+
+def spare_places(context, names):
+    layout, macros, spare_set, spares = context["layout"], context["macros"], context["set"], context["spares"]
+    groups = collections.defaultdict(lambda: collections.defaultdict(list))
+    for name in names:
+        group, spare_type = spares.gates[name]
+        component = layout.components[name]
+        if component.status in ("PLACED", "FIXED") and spare_set["type_of"].get(component.master) == spare_type:
+            groups[group][spare_type].append(centre(component, macros[component.master], layout.units))
+    return groups
+
+
+def logic_cells(context):
+    if "logic_cells" in context:
+        return context["logic_cells"]
+    layout, macros, prefix = context["layout"], context["macros"], context["set"]["prefix"]
+    names = []
+    points = []
+    for name, component in layout.components.items():
+        if component.status not in ("PLACED", "FIXED") or name.startswith(prefix):
+            continue
+        macro = macros[component.master]
+        if macro["class"] == "BLOCK" or component.master.startswith(FILL_PREFIXES + TAP_PREFIXES):
+            continue
+        names.append(name)
+        points.append(centre(component, macro, layout.units))
+    context["logic_cells"] = (names, points)
+    return names, points
+
+
+def reach_of(points, labels, groups, types):
+    try:
+        import numpy
+    except ImportError:
+        numpy = None
+    if numpy is not None:
+        reach, nearest = distances_numpy(numpy, points, labels, groups, types)
+        return reach, nearest, "numpy"
+    reach, nearest = distances_grid(points, labels, groups, types)
+    return reach, nearest, "bounding-box search"
 
 
 def format_reach(value):
@@ -623,9 +730,12 @@ def distances_grid(points, labels, groups, types):
 
 def item_ties(context):
     layout, netlist, spares = context["layout"], context["netlist"], context["spares"]
+    used = context.get("used", {})
     problems = []
     tied_pins = 0
     for name, (_, spare_type) in sorted(spares.gates.items()):
+        if name in used:
+            continue
         master = layout.components[name].master
         if master not in context["macros"]:
             problems.append(f"{name}: master {master} is in no LEF file")
@@ -663,6 +773,9 @@ def item_ties(context):
                 if (name, pin) in layout.pin_net:
                     problems.append(f"output {name}/{pin} is on net {layout.pin_net[(name, pin)]}")
     figure = f"{tied_pins} spare inputs on their own tie nets, {len(spares.gates)} spares"
+    if "used" in context:
+        figure = (f"{tied_pins} spare inputs on their own tie nets, {len(spares.gates) - len(used)} free spares "
+                  f"of {len(spares.gates)}")
     return not problems, figure, problems
 
 
@@ -811,15 +924,7 @@ def item_record(context):
         if component is None:
             problems.append(f"{name} is missing")
             continue
-        changes = []
-        if component.master != entry["cell"]:
-            changes.append(f"master {component.master}, recorded {entry['cell']}")
-        if component.x is None or (component.x, component.y) != (round(entry["x"] * units), round(entry["y"] * units)):
-            changes.append(f"at {place_text(component, units)}, recorded {entry['x_um']} {entry['y_um']}")
-        if component.orient != ORIENTS[entry["orient"]]:
-            changes.append(f"orientation {component.orient}, recorded {ORIENTS[entry['orient']]}")
-        if component.status != "FIXED":
-            changes.append(f"status {component.status}")
+        changes = recorded_changes(component, entry, units)
         if changes:
             problems.append(f"{name}: {'; '.join(changes)}")
         else:
@@ -830,10 +935,180 @@ def item_record(context):
     return not problems, figure, problems
 
 
+def recorded_changes(component, entry, units):
+    changes = []
+    if component.master != entry["cell"]:
+        changes.append(f"master {component.master}, recorded {entry['cell']}")
+    if component.x is None or (component.x, component.y) != (round(entry["x"] * units), round(entry["y"] * units)):
+        changes.append(f"at {place_text(component, units)}, recorded {entry['x_um']} {entry['y_um']}")
+    if component.orient != ORIENTS[entry["orient"]]:
+        changes.append(f"orientation {component.orient}, recorded {ORIENTS[entry['orient']]}")
+    if component.status != "FIXED":
+        changes.append(f"status {component.status}")
+    return changes
+
+
 def place_text(component, units):
     if component.x is None:
         return "no place"
     return f"{component.x / units:.3f} {component.y / units:.3f}"
+
+
+# Items of an ECO
+
+def item_used(context):
+    layout, macros, netlist = context["layout"], context["macros"], context["netlist"]
+    spare_set, spares, spare_map = context["set"], context["spares"], context["map"]
+    prefix = context["eco_prefix"]
+    source_net = dict(spare_map["taps"])
+    source_net.update({gate["name"]: prefix + gate["name"] for gate in spare_map["gates"]})
+    problems = []
+    counts = collections.defaultdict(collections.Counter)
+    inputs_on = outputs_on = 0
+    for gate in spare_map["gates"]:
+        name = gate["instance"]
+        if name not in spares.gates:
+            problems.append(f"the map's gate {gate['name']} takes {name}, which is no spare of the layout")
+            continue
+
+        # Compare the spare with the map's row
+        group, name_type = spares.gates[name]
+        component = layout.components[name]
+        master_type = spare_set["type_of"].get(component.master)
+        if gate["type"] != name_type or master_type != name_type:
+            problems.append(f"{name} ({component.master}) is no {gate['type']}, as the map's gate {gate['name']} needs")
+            continue
+        if gate["group"] != group:
+            problems.append(f"{name} is in {group}, the map gives {gate['group']}")
+        if component.x is None:
+            problems.append(f"{name} is not placed")
+            continue
+        x, y = centre(component, macros[component.master], layout.units)
+        if abs(x - gate["place"][0]) > 0.0005 or abs(y - gate["place"][1]) > 0.0005:
+            problems.append(f"{name} has its centre at {x:.3f} {y:.3f}, the map gives "
+                            f"{gate['place'][0]:.3f} {gate['place'][1]:.3f}")
+        counts[group][name_type] += 1
+        if name_type == FLOP_TYPE:
+            problems.append(f"{name} is a spare flip-flop, whose use this check does not cover")
+            continue
+
+        # Check the inputs against the map's nets
+        named = dict(gate["pins"])
+        inputs = netlist.inputs(name)
+        for pin in sorted(set(named) - set(inputs)):
+            problems.append(f"the map gives {name} an input {pin}, which {component.master} lacks")
+        for pin in inputs:
+            net = layout.pin_net.get((name, pin))
+            if pin not in named:
+                problems.append(f"{name}/{pin} is on net {net or 'none'} and the map names no source for it")
+            elif (name, pin) in layout.special_pins:
+                problems.append(f"{name}/{pin} is on supply net {layout.special_pins[(name, pin)]}")
+            elif net != source_net[named[pin]]:
+                problems.append(f"{name}/{pin} is on net {net or 'none'}, the map gives "
+                                f"{source_net[named[pin]]} ({named[pin]})")
+            else:
+                inputs_on += 1
+
+        # Check that the output alone drives its ECO net
+        wanted = prefix + gate["name"]
+        for pin in netlist.outputs(name):
+            net = layout.pin_net.get((name, pin))
+            if net != wanted:
+                problems.append(f"{name}/{pin} is on net {net or 'none'}, not on {wanted}")
+                continue
+            drivers = netlist.drivers(net)
+            loads = netlist.loads(net)
+            if drivers != [(name, pin)]:
+                problems.append(f"net {net} is driven by {', '.join('/'.join(driver) for driver in drivers)}")
+            elif not loads:
+                problems.append(f"net {net} of {name}/{pin} drives nothing")
+            else:
+                outputs_on += 1
+
+    # Find spares in use that the map does not name
+    unnamed = 0
+    for name in sorted(spares.gates):
+        if name in context["used"]:
+            continue
+        trouble = spare_in_use(layout, netlist, name, spares.gates[name][1])
+        if trouble:
+            unnamed += 1
+            problems.append(f"{name} is in use and the map does not name it: {trouble}")
+
+    others = "1 other spare" if unnamed == 1 else f"{unnamed} other spares"
+    figure = (f"{len(spare_map['gates'])} spares in the map, {inputs_on} inputs on the map's nets, "
+              f"{outputs_on} outputs alone on their {prefix}* nets; {others} in use")
+    types = [spare_type for spare_type, _, _, _ in spare_set["types"]]
+    total = collections.Counter()
+    for group_counts in counts.values():
+        total.update(group_counts)
+    lines = ["used by type: " + ", ".join(f"{t} {total[t]}" for t in types if total[t]),
+             "used by group: " + ", ".join(f"{group} {sum(counts[group].values())} ("
+                                           + " ".join(f"{t} {counts[group][t]}" for t in types if counts[group][t])
+                                           + ")" for group in sorted(counts))]
+    return not problems, figure, problems, lines
+
+
+def spare_in_use(layout, netlist, name, spare_type):
+    tie = name + "_tie"
+    tied = ["D"] if spare_type == FLOP_TYPE else netlist.inputs(name)
+    for pin in tied:
+        net = layout.pin_net.get((name, pin))
+        if net is None:
+            continue
+        drivers = [driver[0] for driver in netlist.drivers(net)]
+        if drivers != [tie]:
+            return f"{pin} on net {net}, driven by {', '.join(drivers) or 'nothing'}"
+    if spare_type != FLOP_TYPE:
+        for pin in netlist.outputs(name):
+            if (name, pin) in layout.pin_net:
+                return f"{pin} on net {layout.pin_net[(name, pin)]}"
+    return None
+
+
+def item_freed_ties(context):
+    layout, netlist, spare_set, record = context["layout"], context["netlist"], context["set"], context["record"]
+    spares, spare_map = context["spares"], context["map"]
+    recorded = {entry["instance"]: entry for entry in record}
+    problems = []
+    open_outputs = unloaded = 0
+    for gate in spare_map["gates"]:
+        spare = gate["instance"]
+        tie = spare + "_tie"
+        component = layout.components.get(tie)
+        if component is None:
+            problems.append(f"{tie} of the used spare {spare} is missing")
+            continue
+
+        # Compare the tie cell with the set and the record
+        level = spare_set["level_of"].get(spares.gates.get(spare, ("", ""))[1])
+        if component.master != spare_set["ties"].get(level):
+            problems.append(f"{tie} is a {component.master}, not the tie cell of {spare}")
+        if tie not in recorded:
+            problems.append(f"{tie} is not recorded")
+        else:
+            changes = recorded_changes(component, recorded[tie], layout.units)
+            if changes:
+                problems.append(f"{tie}: {'; '.join(changes)}")
+
+        # Check that the tie cell drives nothing
+        outputs = netlist.outputs(tie)
+        if not outputs:
+            problems.append(f"{tie} ({component.master}) has no output in the LEF files")
+        for pin in outputs:
+            net = layout.pin_net.get((tie, pin))
+            if net is None:
+                open_outputs += 1
+                continue
+            loads = netlist.loads(net)
+            if loads:
+                shown = ", ".join("/".join(load) for load in loads[:4])
+                problems.append(f"{tie}/{pin} drives {shown} on net {net}")
+            else:
+                unloaded += 1
+    figure = (f"{len(spare_map['gates'])} tie cells of used spares, {open_outputs} with the output open, "
+              f"{unloaded} on a net without load")
+    return not problems, figure, problems
 
 
 # Main
@@ -869,16 +1144,27 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain file of the layout")
     parser.add_argument("--settings", required=True, help="flow settings that set scan_chains")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells and macros")
+    parser.add_argument("--used-map", metavar="FILE", help="spare map of a metal-only ECO on the layout")
+    parser.add_argument("--eco-net-prefix", default=ECO_NET_PREFIX,
+                        help=f"prefix of the nets that the ECO's gates drive (default {ECO_NET_PREFIX})")
     args = parser.parse_args()
 
-    context = {"broken": []}
-    progress(f"Spare check of {args.def_file}")
+    context = {"broken": [], "eco_prefix": args.eco_net_prefix}
+    items = ITEMS + (ECO_ITEMS if args.used_map else [])
+    if args.used_map:
+        progress(f"Spare check of {args.def_file} with the spare map {args.used_map}")
+    else:
+        progress(f"Spare check of {args.def_file}")
     load(context, "set", read_spare_set, args.set_file)
     load(context, "macros", read_lefs, args.lef)
     load(context, "record", read_record, args.record)
     load(context, "chains", read_chains, args.chains)
     load(context, "chain_count", read_chain_count, args.settings)
     load(context, "layout", read_def, args.def_file)
+    if args.used_map:
+        load(context, "map", read_spare_map, args.used_map)
+    if "map" in context:
+        context["used"] = {gate["instance"]: gate for gate in context["map"]["gates"]}
     for problem in newer_inputs(args.def_file, [args.record, args.chains]):
         context["broken"].append(problem)
         progress(problem)
@@ -894,11 +1180,17 @@ def main():
         "tied inputs": ["layout", "macros", "set", "spares", "netlist"],
         "flip-flops": ["layout", "set", "spares", "netlist", "record", "chains", "chain_count"],
         "record": ["layout", "set", "record"],
+        "used spares": ["layout", "macros", "set", "spares", "netlist", "map"],
+        "freed ties": ["layout", "set", "spares", "netlist", "record", "map"],
     }
+    if args.used_map:
+        for item in ("share", "distance", "tied inputs"):
+            needs[item].append("map")
     checks = {"share": item_share, "type counts": item_counts, "distance": item_distance,
-              "tied inputs": item_ties, "flip-flops": item_flops, "record": item_record}
+              "tied inputs": item_ties, "flip-flops": item_flops, "record": item_record,
+              "used spares": item_used, "freed ties": item_freed_ties}
     failed = []
-    for number, item in enumerate(ITEMS, start=1):
+    for number, item in enumerate(items, start=1):
         missing = [key for key in needs[item] if key not in context]
         extra_lines = []
         if missing:
@@ -930,7 +1222,11 @@ def main():
             reasons.append(f"{count} input problem{'s' if count > 1 else ''}")
         print(f"Spare check FAILED: {', '.join(reasons)}")
         return 1
-    print(f"Spare check passed: {len(ITEMS)} items on {os.path.normpath(args.def_file)}")
+    if args.used_map:
+        print(f"Spare check passed: {len(items)} items on {os.path.normpath(args.def_file)} "
+              f"with the spare map {os.path.normpath(args.used_map)}")
+        return 0
+    print(f"Spare check passed: {len(items)} items on {os.path.normpath(args.def_file)}")
     return 0
 
 

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import math
 import os
 import re
 import subprocess
@@ -58,6 +59,15 @@ LABEL_HEIGHT = 16
 LEGEND_COLUMNS = 3
 ROW_PITCH = 22
 
+# Marked cells and drawn nets
+# PALE_DEPTH is the share of each unit colour kept under drawn nets, and
+# ROUTE_WIDTH the width of a drawn wire in pixels.
+CELL_MARK = "#00c000"
+PALE_DEPTH = 0.45
+ROUTE_COLOURS = {"M1": "#000000", "M2": "#e000e0", "M3": "#0040ff", "M4": "#e00000", "M5": "#8000ff",
+                 "M6": "#00a060", "M7": "#c08000", "M8": "#0000c0", "M9": "#c00060"}
+ROUTE_WIDTH = 3
+
 # Nets wider than this carry no votes
 FANOUT_LIMIT = 64
 
@@ -80,7 +90,29 @@ def parse_arguments():
                         help="ring the cells that an ECO's change list (eco_changes.tsv) gives as added")
     parser.add_argument("--spares", metavar="RECORD",
                         help="ring the spare groups of the spare stage's record (spares.tsv)")
+    parser.add_argument("--mark-cells", metavar="TABLE",
+                        help="fill and ring the cells named in a column of a TSV table")
+    parser.add_argument("--cell-column", default="instance", metavar="HEADING",
+                        help="column of --mark-cells that holds the instance names (default: instance)")
+    parser.add_argument("--cell-rows", metavar="FIRST",
+                        help="read only the rows of --mark-cells whose first field is FIRST")
+    parser.add_argument("--cells-label", default="Marked cell", help="legend text of --mark-cells")
+    parser.add_argument("--draw-nets", metavar="LIST",
+                        help="draw the routed wires of the nets in the first column of LIST, a colour for each layer, over paler cells")
+    parser.add_argument("--nets-label", default="Drawn net", help="legend text of --draw-nets, before the layer")
+    parser.add_argument("--window", metavar="X0,Y0,X1,Y1", type=window_argument,
+                        help="draw only this part of the die, in um")
     return parser.parse_args()
+
+
+def window_argument(text):
+    try:
+        x0, y0, x1, y1 = (float(value) for value in text.split(","))
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"'{text}' is not four numbers X0,Y0,X1,Y1")
+    if x1 <= x0 or y1 <= y0:
+        raise argparse.ArgumentTypeError(f"'{text}' has no area")
+    return x0, y0, x1, y1
 
 
 def lef_files():
@@ -431,6 +463,182 @@ def read_spare_groups(path, layout):
     return centres
 
 
+def read_marked_cells(path, heading, first, layout):
+    # Find the instances of one column among the components
+    # A "-" stands for a row without an instance, such as a tapped net.
+    index_of = {plain(component[0]): index for index, component in enumerate(layout["components"])}
+    marked = []
+    column = None
+    try:
+        with open(path) as table:
+            for line in table:
+                if line.startswith("#") or not line.strip():
+                    continue
+                fields = line.rstrip("\n").split("\t")
+                if column is None:
+                    if heading not in fields:
+                        sys.exit(f"{path} has no column '{heading}'")
+                    column = fields.index(heading)
+                    continue
+                if len(fields) <= column:
+                    sys.exit(f"{path}: cannot read '{line.strip()}'")
+                if first is not None and fields[0] != first:
+                    continue
+                name = plain(fields[column])
+                if name == "-":
+                    continue
+                if name not in index_of:
+                    sys.exit(f"{path}: cell {name} is not in the layout")
+                if index_of[name] not in marked:
+                    marked.append(index_of[name])
+    except OSError as error:
+        sys.exit(f"{path}: {error}")
+    if not marked:
+        sys.exit(f"{path} names no cell in column '{heading}'" + (f" of a '{first}' row" if first else ""))
+    return marked
+
+
+def read_net_list(path):
+    names = []
+    try:
+        with open(path) as listing:
+            lines = [line for line in listing if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        sys.exit(f"{path}: {error}")
+    if lines and lines[0].split("\t")[0].strip() == "net":
+        lines = lines[1:]
+    for line in lines:
+        name = plain(line.split("\t")[0].strip())
+        if name not in names:
+            names.append(name)
+    if not names:
+        sys.exit(f"{path} lists no net")
+    return names
+
+
+def read_routes(path, names):
+    # Collect the statements of the listed nets
+    wanted = set(names)
+    statements = {}
+    inside = False
+    current = None
+    with open(path) as channel:
+        for line in channel:
+            stripped = line.strip()
+            if not inside:
+                inside = stripped.startswith("NETS ")
+                continue
+            if stripped.startswith("END NETS"):
+                break
+            if stripped.startswith("- "):
+                current = plain(stripped.split()[1])
+                if current not in wanted:
+                    current = None
+                else:
+                    statements[current] = []
+            if current:
+                statements[current].append(stripped)
+            if stripped.endswith(";"):
+                current = None
+    missing = [name for name in names if name not in statements]
+    if missing:
+        sys.exit(f"{path} has no net {', '.join(missing[:5])}")
+    return {name: parse_wiring(name, " ".join(statements[name])) for name in names}
+
+
+def parse_wiring(name, text):
+    # Read the ROUTED and NEW segments as wires, patches and vias by layer
+    # A wire is kept as its centre line and given a width when it is drawn.
+    tokens = re.findall(r"[()]|[^\s()]+", text) + [";"]
+    pieces = []
+    position = 0
+
+    def fail(reason):
+        sys.exit(f"net {name}: {reason}, near '{' '.join(tokens[max(position - 6, 0):position + 6])}'")
+
+    def numbers(count, last=None):
+        nonlocal position
+        if tokens[position] != "(" or ")" not in tokens[position:]:
+            fail("a point is missing")
+        end = tokens.index(")", position)
+        values = tokens[position + 1:end]
+        if len(values) not in count:
+            fail(f"{len(values)} numbers in a point")
+        result = []
+        for place, value in enumerate(values[:count[0]]):
+            if value == "*" and last is not None and place < 2:
+                result.append(last[place])
+            elif re.fullmatch(r"-?\d+", value):
+                result.append(int(value))
+            else:
+                fail(f"'{value}' is not a coordinate")
+        position = end + 1
+        return tuple(result)
+
+    while position < len(tokens):
+        if tokens[position] != "+" or tokens[position + 1] not in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            position += 1
+            continue
+        position += 2
+
+        # Read one segment, then go on while NEW follows
+        while True:
+            layer = tokens[position]
+            if layer in ("(", ")", "+", ";", "NEW"):
+                fail("a segment has no layer")
+            position += 1
+            while tokens[position] in ("TAPER", "TAPERRULE", "STYLE"):
+                position += 1 if tokens[position] == "TAPER" else 2
+            last = None
+            while tokens[position] not in ("NEW", "+", ";"):
+                token = tokens[position]
+                if token == "(":
+                    point = numbers((2, 3), last)
+                    if last is not None and point != last:
+                        pieces.append(("wire", layer, last, point))
+                    last = point
+                elif token == "MASK":
+                    position += 2
+                elif token == "VIRTUAL":
+                    position += 1
+                    last = numbers((2,), last)
+                elif token == "RECT" and last is not None:
+                    position += 1
+                    x0, y0, x1, y1 = numbers((4,))
+                    pieces.append(("patch", layer, (last[0] + x0, last[1] + y0), (last[0] + x1, last[1] + y1)))
+                elif re.fullmatch(r"[A-Za-z_][\w\[\]./-]*", token) and last is not None:
+                    pieces.append(("via", layer, last, last))
+                    position += 1
+                    if tokens[position] in ORIENTATIONS:
+                        position += 1
+                else:
+                    fail(f"'{token}' is not part of a route")
+            if last is None:
+                fail(f"a segment on {layer} has no point")
+            if tokens[position] != "NEW":
+                break
+            position += 1
+    if not pieces:
+        sys.exit(f"net {name} has no routed wire")
+    return pieces
+
+
+def route_shapes(pieces, width):
+    # Give every wire and via the drawing width
+    # Patches keep their own size. The ends are extended by half a width, so
+    # that bends close.
+    half = width // 2
+    shapes = collections.defaultdict(list)
+    for kind, layer, (x0, y0), (x1, y1) in pieces:
+        if kind == "patch":
+            shapes[layer].append(db.Box(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+        elif x0 == x1 or y0 == y1:
+            shapes[layer].append(db.Box(min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
+        else:
+            shapes[layer].append(db.Path([db.Point(x0, y0), db.Point(x1, y1)], width, half, half).polygon())
+    return shapes
+
+
 def save_view(picture, layers, styles, output, width, height, frame):
     # Draw each layer in its style and save one pass without oversampling
     # Oversampling smooths the cells but more than doubles the file.
@@ -456,9 +664,20 @@ def save_view(picture, layers, styles, output, width, height, frame):
     view.save_image_with_options(output, width, height, 0, 1, 0, frame.to_dtype(picture.dbu), False)
 
 
-def draw(layout, masters, kinds, units, output, width, groups=UNITS, marks=(), mark_label="Added by the ECO"):
+def draw(layout, masters, kinds, units, output, width, groups=UNITS, marks=(), mark_label="Added by the ECO",
+         cells=(), cells_label="Marked cell", routes=None, nets_label="Drawn net", window=None):
     units_per_micron = layout["units"]
     left, bottom, right, top = layout["die"]
+    view = db.Box(left, bottom, right, top)
+    if window:
+        view = db.Box(*(round(value * units_per_micron) for value in window))
+        if not view.overlaps(db.Box(left, bottom, right, top)):
+            sys.exit(f"the window {window} lies outside the die")
+
+    # Keep to the window when there is one
+    # Shapes outside it would show through the bands of text around it.
+    def clipped(box):
+        return box & view if window else box
 
     # List the legend entries that the layout has
     present = set(kinds)
@@ -466,9 +685,15 @@ def draw(layout, masters, kinds, units, output, width, groups=UNITS, marks=(), m
         present.add("other")
     entries = [(unit, label) for unit, (label, _, _) in enumerate(groups)]
     entries += [(kind, label) for kind, (label, _) in NEUTRALS.items() if kind in present]
-    entries += [("macro", "SRAM macro"), ("pins", "Pins")]
+    entries += [("macro", "SRAM macro")] + ([] if window else [("pins", "Pins")])
     if marks:
         entries.append(("mark", mark_label))
+    if cells:
+        entries.append(("cells", cells_label))
+    route_layers = []
+    if routes:
+        route_layers = sorted({piece[1] for pieces in routes.values() for piece in pieces}, key=route_order)
+        entries += [(("route", layer), f"{nets_label}, {layer}") for layer in route_layers]
     legend_rows = -(-len(entries) // LEGEND_COLUMNS)
 
     # Size the picture around the die
@@ -477,9 +702,9 @@ def draw(layout, masters, kinds, units, output, width, groups=UNITS, marks=(), m
     margin = 14
     top_band = 44
     bottom_band = 40 + legend_rows * ROW_PITCH + 10
-    pixel = (right - left) / (width - 2 * margin)
-    frame = db.Box(round(left - margin * pixel), round(bottom - bottom_band * pixel),
-                   round(right + margin * pixel), round(top + top_band * pixel))
+    pixel = view.width() / (width - 2 * margin)
+    frame = db.Box(round(view.left - margin * pixel), round(view.bottom - bottom_band * pixel),
+                   round(view.right + margin * pixel), round(view.top + top_band * pixel))
     height = round(frame.height() / pixel)
 
     def point(x, y):
@@ -495,19 +720,26 @@ def draw(layout, masters, kinds, units, output, width, groups=UNITS, marks=(), m
             layers[key] = picture.layer(len(layers) + 1, 0)
         return cell.shapes(layers[key])
 
-    # Draw the cells by unit and kind
-    fill = db.Region()
-    for index, (name, master, x, y, orientation) in enumerate(layout["components"]):
+    def cell_box(index):
+        _, master, x, y, orientation = layout["components"][index]
         size_x, size_y = masters[master]["size"]
         if orientation in ("E", "W", "FE", "FW"):
             size_x, size_y = size_y, size_x
-        box = db.Box(x, y, x + round(size_x * units_per_micron), y + round(size_y * units_per_micron))
+        return db.Box(x, y, x + round(size_x * units_per_micron), y + round(size_y * units_per_micron))
+
+    # Draw the cells by unit and kind
+    fill = db.Region()
+    for index, (name, master, x, y, orientation) in enumerate(layout["components"]):
+        box = clipped(cell_box(index))
+        if box.empty():
+            continue
         kind = kinds[index]
         if kind == "fill":
             fill.insert(box)
         elif kind == "macro":
             shapes("macro").insert(box)
-            shapes("macro label").insert(macro_label(macro_role(plain(name)), box, picture.dbu, pixel))
+            label = macro_label(macro_role(plain(name)), cell_box(index), picture.dbu, pixel)
+            shapes("macro label").insert(label & db.Region(view) if window else label)
         elif kind == "cell":
             shapes(units[index] if units[index] >= 0 else "other").insert(box)
         else:
@@ -518,13 +750,39 @@ def draw(layout, masters, kinds, units, output, width, groups=UNITS, marks=(), m
     # A cell is far smaller than a pixel, so each gets a ring of fixed size.
     ring = round(10 * pixel)
     for x, y in marks:
-        shapes("mark").insert(db.Box(x - ring, y - ring, x + ring, y + ring))
-    shapes("die").insert(db.Box(left, bottom, right, top))
+        box = clipped(db.Box(x - ring, y - ring, x + ring, y + ring))
+        if not box.empty():
+            shapes("mark").insert(box)
+    shapes("die").insert(clipped(db.Box(left, bottom, right, top)))
+
+    # Draw the listed nets, lowest layer first
+    if routes:
+        line = round(ROUTE_WIDTH * pixel)
+        by_layer = collections.defaultdict(list)
+        for pieces in routes.values():
+            for layer, boxes in route_shapes(pieces, line).items():
+                by_layer[layer] += boxes
+        for layer in route_layers:
+            region = db.Region()
+            for shape in by_layer[layer]:
+                region.insert(shape)
+            shapes(("route", layer)).insert(region & db.Region(view) if window else region)
+
+    # Fill and ring the marked cells
+    # The fill shows the cell where it is several pixels large, the ring
+    # finds it where it is not.
+    rim = round(5 * pixel)
+    for index in cells:
+        box = cell_box(index)
+        for key, shape in (("cells", box), ("cell ring", box.enlarged(rim, rim))):
+            shape = clipped(shape)
+            if not shape.empty():
+                shapes(key).insert(shape)
 
     # Draw the pins as ticks outside the die
     tick = round(8 * pixel)
     edges = pin_edges(layout)
-    for edge, pins in edges.items():
+    for edge, pins in ({} if window else edges).items():
         for _, _, box in pins:
             half = max(box.width(), box.height(), round(pixel)) // 2
             x, y = box.center().x, box.center().y
@@ -542,11 +800,19 @@ def draw(layout, masters, kinds, units, output, width, groups=UNITS, marks=(), m
 
     # Write the edge captions and the outline
     north_row = 20
-    south_row = top_band + round((top - bottom) / pixel) + 24
-    for edge, row in (("north", north_row), ("south", south_row)):
-        if edge in edges:
-            write(edge_caption(edge, edges[edge]), margin, row)
+    south_row = top_band + round(view.height() / pixel) + 24
     outline = f"{(right - left) / units_per_micron:.2f} x {(top - bottom) / units_per_micron:.2f} um"
+    if window:
+        x0, y0, x1, y1 = window
+        write(f"Window x {x0:g} to {x1:g} um, y {y0:g} to {y1:g} um", margin, south_row)
+        length = scale_length(view.width() / units_per_micron)
+        bar = round(length * units_per_micron / pixel)
+        shapes("pins").insert(db.Box(point(margin, north_row + 3), point(margin + bar, north_row - 3)))
+        write(f"{length:g} um", margin + bar + 10, north_row)
+    else:
+        for edge, row in (("north", north_row), ("south", south_row)):
+            if edge in edges:
+                write(edge_caption(edge, edges[edge]), margin, row)
     write(f"{layout['design']}, {outline}", width - margin, south_row, db.Text.HAlignRight)
 
     # Draw the legend in columns
@@ -561,16 +827,39 @@ def draw(layout, masters, kinds, units, output, width, groups=UNITS, marks=(), m
         if members:
             x += 32 + CHARACTER_WIDTH * max(len(label) for _, label in members) + 24
 
+    # Draw the cells paler under the nets, which get lost among the unit
+    # colours otherwise
+    def tone(colour):
+        if not routes:
+            return colour
+        return "#" + "".join(f"{round(255 - PALE_DEPTH * (255 - int(colour[place:place + 2], 16))):02x}"
+                             for place in (1, 3, 5))
+
     # Set the colours and the drawing order
     # Layers listed later are drawn on top. A style is a fill colour, or None
     # for a hollow shape, a frame colour and a frame width in pixels.
-    styles = [(kind, colour, colour, 0) for kind, (_, colour) in reversed(NEUTRALS.items())]
-    styles += [(unit, colour, colour, 0) for unit, (_, colour, _) in enumerate(groups)]
+    styles = [(kind, tone(colour), tone(colour), 0) for kind, (_, colour) in reversed(NEUTRALS.items())]
+    styles += [(unit, tone(colour), tone(colour), 0) for unit, (_, colour, _) in enumerate(groups)]
     styles += [("die", None, "#000000", 1), ("pins", "#202020", "#202020", 0),
                ("macro", "#ffffff", "#000000", 2), ("macro label", "#000000", "#000000", 0),
-               ("mark", None, "#e7298a", 2), ("text", "#000000", "#000000", 0)]
+               ("mark", None, "#e7298a", 2)]
+    styles += [(("route", layer), ROUTE_COLOURS[layer], ROUTE_COLOURS[layer], 0) for layer in route_layers]
+    styles += [("cells", CELL_MARK, "#000000", 1), ("cell ring", None, CELL_MARK, 2)]
+    styles += [("text", "#000000", "#000000", 0)]
     save_view(picture, layers, styles, output, width, height, frame)
     return width, height
+
+
+def route_order(layer):
+    if layer not in ROUTE_COLOURS:
+        sys.exit(f"no colour for routing layer {layer}")
+    return list(ROUTE_COLOURS).index(layer)
+
+
+def scale_length(span):
+    # Pick the longest bar of 1, 2 or 5 times a power of ten within a fifth of the span
+    power = 10 ** math.floor(math.log10(span / 5))
+    return max(step * power for step in (1, 2, 5) if step * power <= span / 5)
 
 
 def main():
@@ -626,9 +915,45 @@ def main():
         mark_label = "Spare group"
         print(f"Marked {len(marks)} spare groups")
 
+    # Note the listed cells
+    cells = []
+    if arguments.mark_cells:
+        cells = read_marked_cells(arguments.mark_cells, arguments.cell_column, arguments.cell_rows, layout)
+        units_per_micron = layout["units"]
+        for index in cells:
+            name, master, x, y, _ = layout["components"][index]
+            print(f"Marked {plain(name)} ({master}) at {x / units_per_micron:.2f}, {y / units_per_micron:.2f} um")
+        print(f"Marked {len(cells)} cells of {arguments.mark_cells}")
+
+    # Read the wiring of the listed nets
+    routes = None
+    if arguments.draw_nets:
+        names = read_net_list(arguments.draw_nets)
+        print(f"Reading the wiring of {len(names)} nets")
+        routes = read_routes(arguments.def_file, names)
+        lengths = collections.Counter()
+        vias = 0
+        for pieces in routes.values():
+            for kind, layer, (x0, y0), (x1, y1) in pieces:
+                if kind == "wire":
+                    lengths[layer] += (abs(x1 - x0) + abs(y1 - y0)) / layout["units"]
+                vias += kind == "via"
+        print(f"Drawn nets: {len(routes)}, {vias} vias, wire "
+              + ", ".join(f"{layer} {lengths[layer]:.1f} um" for layer in sorted(lengths, key=route_order)))
+
+    # Count what the window leaves out
+    if arguments.window:
+        x0, y0, x1, y1 = (round(value * layout["units"]) for value in arguments.window)
+        inside = db.Box(x0, y0, x1, y1)
+        cells_out = [index for index in cells if not inside.contains(db.Point(*layout["components"][index][2:4]))]
+        nets_out = [name for name, pieces in (routes or {}).items()
+                    if any(not inside.contains(db.Point(*point)) for piece in pieces for point in piece[2:])]
+        print(f"Outside the window: {len(cells_out)} marked cells, {len(nets_out)} drawn nets")
+
     # Draw the picture
     print(f"Drawing {arguments.output}")
-    width, height = draw(layout, masters, kinds, units, arguments.output, arguments.width, groups, marks, mark_label)
+    width, height = draw(layout, masters, kinds, units, arguments.output, arguments.width, groups, marks, mark_label,
+                         cells, arguments.cells_label, routes, arguments.nets_label, arguments.window)
     print(f"Wrote {arguments.output}, {width} x {height} pixels, {os.path.getsize(arguments.output) // 1024} kB, "
           f"in {time.time() - started:.1f} s")
 

@@ -62,8 +62,8 @@ proc source_net {source} {
 }
 
 # Free each used spare's inputs from its tie and wire it
-# A used spare's tie net then has no load left, so the net goes and the tie
-# cell stays in place with its output open.
+# A used spare's tie net then has no load left. It stays on its tie cell,
+# which keeps the cell in the netlist, and loses its wire.
 set freed_ties {}
 foreach row $gate_rows {
   lassign $row name type instance pins
@@ -93,12 +93,9 @@ foreach tie $freed_ties {
     if {![$iterm isOutputSignal]} { incr loads }
   }
   if {$loads} { error "tie net [$tie getName] still has $loads loads" }
-  set tie_cells [lmap iterm [$tie getITerms] { $iterm getInst }]
-  foreach cell $tie_cells { $cell setDoNotTouch 0 }
-  odb::dbNet_destroy $tie
-  foreach cell $tie_cells { $cell setDoNotTouch 1 }
+  if {[$tie getWire] ne "NULL"} { odb::dbWire_destroy [$tie getWire] }
 }
-puts "Spares: [llength $gate_rows] wired, [llength $freed_ties] tie nets removed"
+puts "Spares: [llength $gate_rows] wired, [llength $freed_ties] tie nets left without load or wire"
 
 # Move the rewired pins of existing cells to the patch's nets
 set left_nets [dict create]
@@ -201,6 +198,7 @@ puts $channel "net\trole\tlayers"
 foreach net $rerouted { puts $channel "[$net getName]\trouted anew\t[join [net_layers $net] ,]" }
 foreach net $held_taps { puts $channel "[$net getName]\ttap held to $eco_layers\t[join [net_layers $net] ,]" }
 foreach net $free_taps { puts $channel "[$net getName]\ttap\t[join [net_layers $net] ,]" }
+foreach net $freed_ties { puts $channel "[$net getName]\ttie net without load\t-" }
 close $channel
 
 # Write the layout

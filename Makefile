@@ -186,6 +186,7 @@ help:
 	@echo "  make tag-status-port-proof, tag-status-port-proof-negative  release 1.8's AXI4-Lite port against release 1.6's, and copies that must differ"
 	@echo "  make handoff-ts       release 1.8's hand-off views with the spare table and changed-mask list"
 	@echo "  make picture-ts       release 1.8's picture with the used spares and the ECO's routes"
+	@echo "  make signoff-jobs     the job count that make signoff takes from the measured peak memory"
 
 flow: place image check-floorplan
 
@@ -390,14 +391,17 @@ signoff: layout eco-layout leakage-layout edge-layout grade-layout tu-layout pu-
 # Sign-off of each release as a job of its own
 # The releases' layouts are built first. Their sign-off runs and own checks
 # then go SIGNOFF_JOBS at a time, each with its own folders, the derivative's
-# first since it is the largest.
+# first since it is the largest. SIGNOFF_JOBS comes from one run's measured
+# peak memory at SIGNOFF_RUN_THREADS threads and the memory available when
+# the runs start (flow/signoff_jobs.mk), unless it is given.
 # SIGNOFF_RUN_THREADS is each run's thread count, and SIGNOFF_RELEASE=--release
 # holds every run to the release bars.
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= $(signoff_jobs_measured)
 SIGNOFF_RUN_THREADS ?= 8
 SIGNOFF_RELEASE ?=
 SIGNOFF_RELEASES := signoff-release-1.5 signoff-release-1.8 signoff-release-1.7 signoff-release-1.6 signoff-release-1.6-1ghz signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4
 .PHONY: $(SIGNOFF_RELEASES)
+include flow/signoff_jobs.mk
 
 signoff-release-1.0:
 	@status=0; \

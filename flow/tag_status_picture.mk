@@ -17,12 +17,12 @@ TS_PICTURE_MARKS = --mark-cells $(TS_MAP) --cell-rows gate --cells-label "Used s
 .PHONY: picture-ts
 
 # Whole macro and the window, with the used spares and the ECO's routes
-# The net list takes the ECO's own list and adds any eco18_* net of the layout
-# that the list leaves out.
+# The net list takes the ECO's own list without the freed tie nets, which
+# have no wire, and adds any eco18_* net of the layout that the list leaves out.
 picture-ts: $(TS_FINAL)/ruhr_ime.def $(TS_MAP) scripts/layout_picture.py
 	@mkdir -p doc/images $(TS_PICTURE_BUILD)
 	@test -s $(TS_BUILD)/reports/eco_nets.tsv || { echo "picture-ts: no $(TS_BUILD)/reports/eco_nets.tsv, run make ts-eco"; exit 1; }
-	@{ cut -f 1 $(TS_BUILD)/reports/eco_nets.tsv; \
+	@{ awk -F '\t' '$$2 != "tie net without load" { print $$1 }' $(TS_BUILD)/reports/eco_nets.tsv; \
 	  awk '$$1 == "NETS" { inside = 1 } $$1 == "END" && $$2 == "NETS" { exit } inside && $$1 == "-" && $$2 ~ /^eco18_/ { print $$2 }' \
 	    $(TS_FINAL)/ruhr_ime.def; } | awk '!seen[$$0]++' > $(TS_PICTURE_NETS)
 	@grep -q '^eco18_' $(TS_PICTURE_NETS) || { echo "picture-ts: no eco18_* net in $(TS_PICTURE_NETS)"; exit 1; }

@@ -155,7 +155,7 @@ def main():
     parser.add_argument("--retie-pin", metavar="INSTANCE/PIN", action="append", default=[],
                         help="input of a used spare to move back onto its own tie net")
     parser.add_argument("--tie-onto", nargs=2, metavar=("SPARE", "NET"), action="append", default=[],
-                        help="connect the output of the spare's tie cell to an existing net")
+                        help="move the output of the spare's tie cell onto an existing net")
     parser.add_argument("--move-pin", nargs=2, metavar=("INSTANCE/PIN", "NET"), action="append", default=[],
                         help="move a spare's pin onto an existing net")
     args = parser.parse_args()
@@ -184,7 +184,10 @@ def main():
         for spare, net in args.tie_onto:
             if not spare.startswith(prefix):
                 raise InputError(f"{spare} is no spare")
-            add_pins(lines, net, [tie_output(lines, macros, spare)])
+            instance, pin = tie_output(lines, macros, spare)
+            if pin_on_net(lines, instance, pin):
+                float_pin(lines, instance, pin)
+            add_pins(lines, net, [(instance, pin)])
         for text, net in args.move_pin:
             instance, pin = spare_pin(text, prefix)
             if pin_on_net(lines, instance, pin):

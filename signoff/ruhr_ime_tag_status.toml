@@ -97,5 +97,5 @@ max = 76
 [frozen]
 start = "build/spares/final/ruhr_ime.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "Release 1.8 rewires 26 of release 1.7's spare cells with wires and vias on M1 to M4 alone, so the base layers, ports, pins, pin order, outline and every layer from V4 up are held."

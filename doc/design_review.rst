@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 12 to 15. Rows 27 to 35 come from release 1.3's change and from a fresh review of it, which was given the reset sections of both specifications, the reset-edge test and the patch, and tried each reset alone and both together, the reset falling at each phase and in each cycle of a transfer, the wipe, and scan entry and exit. Rows 36 to 53 come from a fresh review of the plan's section on the 1 GHz grade before its first flow run. Rows 54 to 68 come from a fresh review of the plan's section on the two-unit derivative before its first flow run. The reviewer was given that section, the requirements and the derivative's limits, read the derivative's synthesis reports, the RTL at two units and the earlier layouts' logs, and ran no flow. Row 69 comes from the derivative's first sign-off run. The reviewer was given that section, the requirements and the grade's limits, read the 900 MHz layouts' reports and sign-off tables, and tried each path class at SS and FF in both modes, the crossings between ``clk`` and ``cfg_clk``, the port budgets, IR and leakage. It ran no flow. Where a row's run is a sign-off run of the grade, its status comes from run g1 (``build/signoff/g1``) and the grade's flow reports. Rows 70 to 75 come from release 1.6's own runs, not from a review: the reset check from random start states, its two ECOs and the proofs of the surviving mutants; their runs are named in the run record Release 1.6 power-up readys. Rows 76 to 82 come from a fresh review of the plan's section on release 1.7's spare cells, after the first trial layout and before the spare check was written. The review was given that section, the requirements and release 1.6's layout, with the flow scripts and the trial layout (j2) to read and small scripts but no flow to run; its findings are in the order of the commonest faults. Row 83 comes from release 1.7's first sign-off run. Their runs are named in the run record Release 1.7 spare-cell base. Each row gives the failing case, its severity, the fix now in the plan and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. The status column gives the latest result of that test on the current RTL, in Verilator unless it says otherwise.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 12 to 15. Rows 27 to 35 come from release 1.3's change and from a fresh review of it, which was given the reset sections of both specifications, the reset-edge test and the patch, and tried each reset alone and both together, the reset falling at each phase and in each cycle of a transfer, the wipe, and scan entry and exit. Rows 36 to 53 come from a fresh review of the plan's section on the 1 GHz grade before its first flow run. Rows 54 to 68 come from a fresh review of the plan's section on the two-unit derivative before its first flow run. The reviewer was given that section, the requirements and the derivative's limits, read the derivative's synthesis reports, the RTL at two units and the earlier layouts' logs, and ran no flow. Row 69 comes from the derivative's first sign-off run. The reviewer was given that section, the requirements and the grade's limits, read the 900 MHz layouts' reports and sign-off tables, and tried each path class at SS and FF in both modes, the crossings between ``clk`` and ``cfg_clk``, the port budgets, IR and leakage. It ran no flow. Where a row's run is a sign-off run of the grade, its status comes from run g1 (``build/signoff/g1``) and the grade's flow reports. Rows 70 to 75 come from release 1.6's own runs, not from a review: the reset check from random start states, its two ECOs and the proofs of the surviving mutants; their runs are named in the run record Release 1.6 power-up readys. Rows 76 to 82 come from a fresh review of the plan's section on release 1.7's spare cells, after the first trial layout and before the spare check was written. The review was given that section, the requirements and release 1.6's layout, with the flow scripts and the trial layout (j2) to read and small scripts but no flow to run; its findings are in the order of the commonest faults. Row 83 comes from release 1.7's first sign-off run. Their runs are named in the run record Release 1.7 spare-cell base. Row 84 comes from release 1.8's first sign-off run, and rows 85 to 90 from a fresh review of the plan's section on release 1.8, given that section, the requirements, the interface specification, release 1.7's and release 1.8's layouts, netlists and timing reports and the sign-off configuration, with small scripts of its own (it proved each tap's function and the read data of all 32 bits equal to release 1.7's outside VERSION and STATUS reads) and no flow to run; its findings came in the order of the commonest faults, and it found no fault in the taps, the other words of each read-data bit, the clock relation, the ties, the congestion or the held layers. Their runs are named in the run record Release 1.8 STATUS bit 4. Each row gives the failing case, its severity, the fix now in the plan and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. The status column gives the latest result of that test on the current RTL, in Verilator unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -547,6 +547,48 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - Tie nets take the suffix ``_tied``.
      - sign-off of ``ruhr_ime_spares``
      - passed (z2, z3)
+   * - 84
+     - Release 1.8's first sign-off run (t1). The ECO removed each freed tie net, so the 26 tie cells of the used spares were left with no connection, and sign-off counted them as removed: cells_removed 26 against a goal of 0.
+     - high
+     - Each freed tie net stays on its tie cell, without load or wire, so every cell of release 1.7 stays in the netlist. The spare check accepts a freed tie cell that drives no net or a net without load, and its faulty copy now moves the tie output onto a signal net.
+     - sign-off of ``ruhr_ime_tag_status``; ``make ts-spare-check-negative``
+     - passed (t2): cells added, removed, resized and moved 0, nets rerouted 76
+   * - 85
+     - Release 1.8 plan. The map weighs wire length alone and empties types of the groups nearest the AXI4-Lite port (g33, g32, g28). The free spares then reach every logic cell only within 37.48 um, 943 of 55,045 logic cells lying beyond release 1.7's 25 um, and the plan did not say so.
+     - medium
+     - Stated and accepted in the plan, the integration notes and the release notes: a later fix near the port takes spares from groups farther out. A map for a later release can bound the spares that it takes from one group.
+     - ``make ts-spare-check`` (reach of the free spares reported)
+     - accepted (o5)
+   * - 86
+     - Release 1.8 plan. Sign-off's DRC judges a sample of the die's windows (60 of 300), which held about 16% of the ECO's new wire, so most of the ECO's wiring rests on the router's own check alone.
+     - low
+     - No own deck stands in for sign-off's DRC. The ECO stage checks the whole routed layout with the router's rules after the ECO (``detailed_route -check_only``), and sign-off's DRC judges its own sample of windows. Runs of sign-off's DRC with other seeds to cover the ECO's box were not made.
+     - the ECO stage's route check; sign-off's drc check
+     - listed: 0 router violations on the whole layout (e2), sign-off's sampled DRC passed (t2)
+   * - 87
+     - Release 1.8 plan. The paragraph on layers gave the track shares as if they were lengths, left out the M2 power rails and the VERSION tap's M4 wire, and implied that only the nets with M4 wire use M4, while the router laid about 250 um of the ECO's new wire on M4.
+     - low
+     - The plan gives the shares as percentages of the tracks with the rail caveat, names every net that brings M4 in, and gives the new wire by layer (47 um on M2, 249 on M3, 250 on M4, run e2).
+     - the plan
+     - closed
+   * - 88
+     - Release 1.8 plan. The timing paragraph put ``load_ok``'s paths at the ``cfg_clk`` period, but ``load_ok`` includes the key loader's copy of CORE_READY, a ``clk`` register, and it said a read sees the counter's old or new value where the clocks are synchronous.
+     - low
+     - The paragraph says that paths from ``load_ok``'s ``clk`` register into bits 0 and 1 are timed at one ``clk`` period, and that bit 4 shows the counter as it stands before the accepting edge, as the specification defines.
+     - flow timing (``make ts-timing``), sign-off's slack check
+     - closed; the worst path through a used spare meets setup by +361.4 ps at SS and hold by +61.0 ps at FF (flow, e1)
+   * - 89
+     - Release 1.8 plan. The frozen table named the layers from V4 to M9 but not V9 and Pad, which the reason claims as held.
+     - low
+     - V9 and Pad added.
+     - sign-off of ``ruhr_ime_tag_status``
+     - closed; nothing is drawn on them
+   * - 90
+     - Release 1.8 plan. Smaller claims: the trials that the plan cites had no record, the patch moves five pins of four muxes rather than changing four inputs, and the densest groups are g19, g18, g02 and g20.
+     - low
+     - The run record lists the trials x0 to x4, and the plan's wording was corrected.
+     - the plan, run record Release 1.8 STATUS bit 4
+     - closed
 
 The cases that held in release 1.1: with no event the clear landed at A+3 and ``axil_bvalid`` rose at A+4 with OKAY, in every directed run and in about 25,000 random clears. An event from three edges before to three after the clear, at both phases of ``clk`` against ``cfg_clk`` and from saturation, left the counter at 1 exactly when it came at or after the clear's edge. ``rst_n`` acting up to the clear's edge gave SLVERR and no clear, and acting after it gave OKAY; the counters were 0 afterwards in every case. ``cfg_rst_n`` left a clear either done at A+3 or undone, never late or twice. The request stays high for exactly two ``clk`` edges, so it cannot outlast a reset. A clear behind LOAD_KEYS waited for the command's response, and one after a LOAD_KEYS that ``cfg_rst_n`` abandoned worked. Clears of one counter land 10 ``clk`` cycles apart at the port's rate, and clears of two counters both apply. Every partial strobe was answered SLVERR and changed nothing.
 

@@ -17,6 +17,11 @@ The slice comes in two speed grades of the one-unit design and a two-unit deriva
      - Views
      - Sign-off configuration
    * - 900 MHz
+     - 1.8 (``make handoff-ts``, ``build/tag_status/handoff``), STATUS bit 4
+     - 1111 ps, 2222 ps
+     - func SDC at 1111 ps, spare table, changed-mask list
+     - ``signoff/ruhr_ime_tag_status.toml``
+   * - 900 MHz
      - 1.7 (``make handoff-spares``, ``build/spares/handoff``), spare-cell base
      - 1111 ps, 2222 ps
      - func SDC at 1111 ps, spare table
@@ -37,7 +42,9 @@ The slice comes in two speed grades of the one-unit design and a two-unit deriva
      - func SDC at 1111 ps, its own LEF and pin table
      - ``signoff/ruhr_ime_two_units.toml``
 
-Release 1.7 is the 900 MHz release to take for new integrations, and a drop-in for release 1.6 at 900 MHz. It has release 1.6's function, VERSION and FEATURES, and the same outline, pins, pin order, LEF and pin table, so it takes release 1.6's site with the same wiring, and views of the same kinds. It was laid out anew with 44 groups of spare cells for later metal-only ECOs, so its GDS, netlist, SPEF and Liberty views are new and must not be mixed with release 1.6's. At the workload at SS it leaks 0.8228 mW against release 1.6's 0.8406 mW and uses 35.03 mW against 35.28 mW (sign-off runs z3 and u1), and its static drop is 1.07% on VDD and 1.46% on VSS (release 1.6: 1.07% and 1.47%). Its layout meets the same port budgets in sign-off (z3). A metal-only fix on release 1.7 is a later release of the same macro with only the metal masks that it touches (Spare cells).
+Release 1.8 is the 900 MHz release to take for new integrations, and a drop-in for release 1.7. It adds STATUS bit 4, UNKNOWN_TAG_ERROR, set while ``UNKNOWN_TAG_COUNT`` is not zero, and reads VERSION 0x0001_0004 (interface specification, Registers). It is a metal-only ECO on release 1.7's layout: every cell, the fill and the taps stand as in release 1.7, and only M1 to M4 and the vias V1 to V3 differ (the changed-mask list in its hand-off), so a chip that has taped out release 1.7 takes release 1.8 with new masks for those layers alone. Its outline, pins, pin order, LEF and pin table are release 1.0's, and its GDS, netlist, SPEF and Liberty views are its own. The 1 GHz grade stays at release 1.6, which reads VERSION 0x0001_0003 and STATUS bit 4 as 0, so software must read VERSION before it relies on bit 4. At the workload at SS it leaks 0.8228 mW and uses 35.03 mW as release 1.7 does, and its static drop is 1.07% on VDD and 1.46% on VSS (sign-off runs t2 and z3). It meets the same port budgets in sign-off (t2).
+
+Release 1.7 was the 900 MHz release to take for new integrations before release 1.8, and is a drop-in for release 1.6 at 900 MHz. It has release 1.6's function, VERSION and FEATURES, and the same outline, pins, pin order, LEF and pin table, so it takes release 1.6's site with the same wiring, and views of the same kinds. It was laid out anew with 44 groups of spare cells for later metal-only ECOs, so its GDS, netlist, SPEF and Liberty views are new and must not be mixed with release 1.6's. At the workload at SS it leaks 0.8228 mW against release 1.6's 0.8406 mW and uses 35.03 mW against 35.28 mW (sign-off runs z3 and u1), and its static drop is 1.07% on VDD and 1.46% on VSS (release 1.6: 1.07% and 1.47%). Its layout meets the same port budgets in sign-off (z3). A metal-only fix on release 1.7 is a later release of the same macro with only the metal masks that it touches (Spare cells).
 
 Release 1.6 replaces releases 1.3 (900 MHz) and 1.4 (1 GHz) for new integrations at 1 GHz, and for chips that already hold release 1.3. Each of its two macros is an ECO on the routed layout of the release that it replaces, with the same outline, pins, pin order, LEF and pin table, and views of the same kinds, so a chip that holds release 1.3 or 1.4 takes the matching release 1.6 macro in the same site with the same wiring. The only change is that the AXI4-Lite ``axil_arready`` falls before ``cfg_rst_n`` acts whatever the state after power-up (Resets). Releases 1.3 and 1.4 stay buildable as signed off (``make handoff-edge``, ``make handoff-grade``).
 
@@ -50,7 +57,7 @@ At 1 GHz the port budgets stay in nanoseconds as at 900 MHz (Clocks and port bud
 Views
 -----
 
-``make handoff`` builds the current one-unit releases' views below, release 1.7's at 900 MHz into ``build/spares/handoff`` and release 1.6's at 1 GHz into ``build/power_up_1ghz/handoff``. ``make handoff-pu`` builds release 1.6's at 900 MHz into ``build/power_up/handoff``. ``make handoff-edge`` builds release 1.3's into ``build/reset_edge/handoff``, ``make handoff-grade`` release 1.4's into ``build/grade_1ghz/handoff``, ``make handoff-leakage`` release 1.2's into ``build/leakage/handoff``, ``make handoff-eco`` release 1.1's into ``build/eco/handoff`` and ``make handoff-base`` release 1.0's into ``build/flow/handoff``. Each reads every view back in a fresh session before it replaces the folder, and ``make handoff-check HANDOFF_DIR=FOLDER`` runs the same read-backs on a copy that you received. Releases 1.1 to 1.4, 1.6 and 1.7 keep release 1.0's outline, pins and pin order: their LEF and pin table are equal to 1.0's, which each of their hand-off targets checks, so a chip floorplan built on 1.0's abstract takes any of them without change. Their GDS, netlist, SPEF and Liberty views are new. From release 1.2 on, each Liberty view carries the macro's leakage at its corner as ``cell_leakage_power`` (see Supply and power).
+``make handoff`` builds the current one-unit releases' views below, release 1.8's at 900 MHz into ``build/tag_status/handoff`` and release 1.6's at 1 GHz into ``build/power_up_1ghz/handoff``. ``make handoff-spares`` builds release 1.7's into ``build/spares/handoff``. ``make handoff-pu`` builds release 1.6's at 900 MHz into ``build/power_up/handoff``. ``make handoff-edge`` builds release 1.3's into ``build/reset_edge/handoff``, ``make handoff-grade`` release 1.4's into ``build/grade_1ghz/handoff``, ``make handoff-leakage`` release 1.2's into ``build/leakage/handoff``, ``make handoff-eco`` release 1.1's into ``build/eco/handoff`` and ``make handoff-base`` release 1.0's into ``build/flow/handoff``. Each reads every view back in a fresh session before it replaces the folder, and ``make handoff-check HANDOFF_DIR=FOLDER`` runs the same read-backs on a copy that you received. Releases 1.1 to 1.4 and 1.6 to 1.8 keep release 1.0's outline, pins and pin order: their LEF and pin table are equal to 1.0's, which each of their hand-off targets checks, so a chip floorplan built on 1.0's abstract takes any of them without change. Their GDS, netlist, SPEF and Liberty views are new. From release 1.2 on, each Liberty view carries the macro's leakage at its corner as ``cell_leakage_power`` (see Supply and power).
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +92,12 @@ Views
    * - ``ruhr_ime_spares.csv`` (release 1.7)
      - Every spare cell: instance, cell, type, group, place, orientation, clock, scan chain and position, and its tie cell and tie net
      - derived again from the final layout and compared line by line
+   * - ``ruhr_ime_spares.csv`` (release 1.8)
+     - As release 1.7's, with each spare free or used, and for a used spare its gate of the patch and the net on each pin
+     - derived again from the final layout and compared line by line
+   * - ``ruhr_ime_changed_masks.csv`` (release 1.8)
+     - Every GDS layer with its shape counts in releases 1.7 and 1.8 and whether it differs
+     - written by comparing the two GDS files, and fails if a layer below M1 differs
    * - ``SHA256SUMS``
      - Checksums of the files above
      -
@@ -93,6 +106,8 @@ Spare cells
 ~~~~~~~~~~~
 
 Release 1.7 holds 44 spare groups on a 17 um diamond lattice, each of three NAND2, three NOR2, three inverters, an AOI21, an OAI21, two XOR2, a BUFx8 and two ``SDFHx1`` scan flip-flops, all RVT, each spare with a tie cell of its own (plan, Spare cells). Every logic cell lies within 25 um of a group that holds every type. The spare table lists them, and ``doc/spare_table.csv`` is the committed copy. Each spare's inputs are tied by its own tie net (NAND2 and OAI21 high, the others low), so a change frees a spare's pins by removing their vias from that net and rerouting it over the pins that stay tied, and brings its new nets to the freed pins. Spare gate outputs are open. The spare flip-flops are sinks of the ungated ``clk`` tree, except one flip-flop each in g33, g37, g41 and g42, which is on ``cfg_clk`` beside the AXI4-Lite port and the key loader; every spare flip-flop takes ``scan_en`` and sits in a scan chain, so a fix that uses one keeps the chains' order and adds no clock sink. Time such a fix against its neighbours, since a spare beside the round units can be up to 51 ps from the gated registers there (run record Release 1.7 spare-cell base).
+
+Release 1.8 uses 26 of these spares: 10 in g33, 6 in g32, 4 in g28, 3 in g41, 2 in g37 and 1 in g36 (``doc/spare_table_1_8.csv``). After it, g33 has no inverter, NAND2, NOR2 or AOI21 left, g32 no NAND2 or NOR2 and g28 no NAND2, so a later fix around the AXI4-Lite port takes its spares from groups farther out: of the 678 free spares, every logic cell lies within 37.48 um of a group that still holds every type (plan, Release 1.8: STATUS bit 4 as a metal-only ECO).
 
 The ASAP7 kit has no layout for the three SRAM masters, fakeram7_64x256 (three instances), fakeram_256x128 (one) and fakeram7_128x64 (one). ``ruhr_ime.gds`` references them but defines none of them, so you must supply their layouts before the chip's GDS is complete. The kit's Verilog for fakeram7_64x256 and fakeram7_128x64 is an empty stub, so you need behavioural models to simulate the netlist. The project's models of these two are in ``rtl/macros``. The kit's model of fakeram_256x128 ORs a write into the old word and must be corrected before use (Tools of the flow, Testbench runs by hand).
 

@@ -237,6 +237,27 @@ The spare check (``make spare-check``, ``scripts/check_spares.py``) reads the fi
 
 ``make axil-port-proof`` proves release 1.6's AXI4-Lite port equal to release 1.3's at unit level once a reset has acted. It synthesizes release 1.6's ``ime_axil_port`` and proves the netlist equal to the RTL of both releases, as sequential equivalence after one ``cfg_clk`` edge with ``cfg_rst`` high, which is the edge E of the first ``cfg_rst_n``. Both ports may power up in any state, and every input is free after that edge, ``cfg_rst``, ``cfg_rst_next`` and ``scan_en`` included. All 440 output bits agree at every later edge. The ready patch changes this file alone, so release 1.6's RTL behaves as release 1.3's from E on, and the two releases differ only up to and including E. The proof took 25 to 29 s (25 s in run m2). ``make axil-port-proof-negative`` runs it on two changed copies of release 1.6's port, one in which ``axil_arready`` rises while a read response waits and one in which ``axil_awready`` rises at the edge that takes a held write, and passes only when both differ (each within 4 s). While it was written, a budget of 1 s, a missing source, the checker off PATH and the same copy given twice each made the proof fail (runs by hand, not kept). ``make signoff`` runs both after the mutant proofs.
 
+Release 1.8
+-----------
+
+Release 1.8's testbench is release 1.6's with the patch ``eco/tag_status_tests.patch``, which ``make ts-source`` applies in ``build/tag_status_src`` after the earlier patches. It was written from the interface specification (Registers, Clearing the counters) and keeps the twelve runs. VERSION is expected at 0x0001_0004 everywhere. Every STATUS read now checks bits 2, 3 and 4 against the expected counts of their counters, and bits 31:5 at 0. The errors run makes one unknown-tag return from a cleared counter and reads bit 4 set through traffic and 0 after a clear with no new return, and it measures the counting delay of an unknown-tag return (one cycle on release 1.8) and then sweeps the return from four cycles before the clear's edge to five after, expecting a count of 1 and bit 4 set from the clear's edge on. The reset runs make an unknown-tag return before ``rst_n`` and expect bits 2 to 4 clear in reset, during the wipe while CORE_READY is low, and in the first cycle after it. The key table's unit testbench expects the new VERSION and STATUS bit 4 after its unknown-tag pulses. On release 1.8's RTL all 36 runs of the twelve tests at three seeds pass; on release 1.7's RTL (release 1.6's) 33 of 36 fail, every failure on VERSION or STATUS bit 4, and the three that pass are the vectors runs, which read neither. Broken copies of release 1.8's RTL failed as well: a clear winning over a return at its edge, bit 4 forced high while CORE_READY is low, and a counter that adds 2. The bench takes the counting delay as measured and assumes it constant; a varying delay fails the measurement.
+
+``make tag-status-port-proof`` proves release 1.8's ``ime_axil_port`` equal to release 1.6's at all 440 output bits at every ``cfg_clk`` edge after the first edge with ``cfg_rst`` high, as the AXI4-Lite port proof does, with bits 0 to 2 of ``axil_rdata`` masked while they hold a VERSION read and bit 4 while it holds a STATUS read. A second proof fills the masked bits with the values that the register map gives (VERSION bits 2:0 at 100, STATUS bit 4 at ``unknown_tag_count != 0`` sampled at the handshake) and proves release 1.8's port equal to that. Each takes about 8 s. ``make tag-status-port-proof-negative`` passes only when eight changed copies differ, among them STATUS bit 5 set from the counter, VERSION bit 3 changed, SLVERR on a STATUS read, bit 4 of FEATURES and a wrong counter in bit 4. Both are in ``make signoff``.
+
+The ECO's netlist is proved equal to release 1.8's RTL by the equivalence step (``make equivalence-ts``) and by sign-off's equiv and rtl checks, which is what shows that every tap of the patch is the signal that the RTL means. Release 1.7's own checks run on the ECO layout (``make own-checks-ts``): scan shift through all 16 chains, the four-state check, the clock measurements, the floorplan check, the threshold share, the pin table, the reset check from random start states on the final netlist, and the spare check with the spare map. With ``--used-map`` the spare check adds two items to release 1.7's six and checks the tied inputs of the free spares only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - Used spares
+     - every spare of the map is used as the map says (instance, type, group, place), each input on the net that the map names and its output alone driving its ``eco18_`` net, and no other spare is used
+   * - Freed ties
+     - each used spare's tie cell stands unchanged and drives nothing
+
+The share and reach of the free spares are reported and not judged, since every ECO uses some. ``make ts-spare-check-negative`` passes only when three copies of the ECO layout fail their item: a used input put back on its tie net, a freed tie cell driving a net, and a free spare wired to a net of its own. ``make ts-map-check`` writes the spare map again from the patch and release 1.7's layout and compares it with the committed one. ``make ts-masks`` compares the two releases' GDS files layer by layer and fails if a layer below M1 differs; ``make ts-masks-negative`` passes only when a copy of release 1.7's GDS with one spare moved by a site fails on its base layers. ``make ts-rerouted`` lists the nets whose routing differs from release 1.7's.
+
 Where each check runs
 ---------------------
 
@@ -311,6 +332,15 @@ CI has 20 minutes, so it runs the function checks of the current release and the
    * - Release 1.6's AXI4-Lite port proof against release 1.3's, and its changed copies
      - no
      - yes (``make axil-port-proof``, ``make axil-port-proof-negative``)
+   * - Release 1.8's testbench, coverage and mutants on its copy, its reset-edge check and unit testbenches
+     - no (``make ts-function`` by hand)
+     - yes, in release 1.8's sign-off run, with ``make ts-reset-edge`` and ``make ts-unit-tests``
+   * - Release 1.8's port proof against release 1.6's, and its changed copies
+     - no
+     - yes (``make tag-status-port-proof``, ``make tag-status-port-proof-negative``)
+   * - Release 1.8's spare check and faulty copies, spare map, changed-mask list and its negative copy, rerouted nets
+     - no
+     - yes, in ``make own-checks-ts``
    * - Scan shift, four-state, clock, floorplan, threshold, pin-table and equivalence checks of each layout
      - the flow through placement only
      - yes, on each release's final layout

@@ -961,3 +961,52 @@ Runs of release 1.7 (record Release 1.7 spare-cell base). It is laid out anew in
      - 0
      - 0.57%
      - 0.8406
+
+Release 1.8 STATUS bit 4
+------------------------
+
+Runs of release 1.8 (record Release 1.8 STATUS bit 4), a metal-only ECO on release 1.7's final layout. Its frozen check holds the base layers, ports, pins, pin order, outline and every layer from V4 up against release 1.7's final DEF. Flow timing is on OpenROAD's parasitics. Leakage is sign-off's at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - SLVT share
+     - Leakage (mW)
+   * - x0 to x4
+     - before 8635a3d, scratch copies of the stage
+     - router trials on copies of release 1.7's final database: layer ranges per net, taps above M4 routed anew (x1) or joined from M7 (x2), a neighbour's M5 wire moved (x3), none moved with the nets above M4 routed first (x4, 76 nets changed)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (router)
+     - not run
+     - not run
+   * - e1, t1, o4
+     - 8635a3d
+     - the ECO to GDS in 7 s, 0 wiring faults; sign-off FAIL on cells_removed 26 (the freed tie cells had no net) and the record (no row yet), 28 passed; own checks passed but the spare check, which refused release 1.7's chain file as newer than the layout
+     - +9.9 (flow)
+     - 0
+     - +9.0 (flow)
+     - 0
+     - 0
+     - 0.46%
+     - 0.8228
+   * - e2, t2, o5, hs2
+     - 35ff63e (layout), 9454808 (runs)
+     - the ECO with the freed tie nets kept; SIGNOFF PASS, 29 checks, 18 figures recorded; cells added, removed, resized, moved 0, nets rerouted 76; every own check passed; hand-off written and read back
+     - +8.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 0.46%
+     - 0.8228

@@ -143,6 +143,24 @@ ruhr_ime_spares,setup_slack_ns,0.010362
 ruhr_ime_spares,synth_cells,46144
 ruhr_ime_spares,timed_endpoints,51975
 ruhr_ime_spares,wire_length_um,554193
+ruhr_ime_tag_status,bench_cycles_per_line,26.62
+ruhr_ime_tag_status,bench_read_latency_cycles,44
+ruhr_ime_tag_status,bench_round_units,1
+ruhr_ime_tag_status,cell_area_um2,9196.33
+ruhr_ime_tag_status,core_area_um2,26002.6
+ruhr_ime_tag_status,cycles_per_line_at_two_units,13.31
+ruhr_ime_tag_status,die_area_um2,27429.8
+ruhr_ime_tag_status,excepted_endpoints,8
+ruhr_ime_tag_status,exceptions,6
+ruhr_ime_tag_status,hold_slack_ns,0.008751
+ruhr_ime_tag_status,max_delays_ns,11.111
+ruhr_ime_tag_status,period_ns,1.111
+ruhr_ime_tag_status,power_mw,35.0259
+ruhr_ime_tag_status,read_latency_less_single_unit_allowance,24
+ruhr_ime_tag_status,setup_slack_ns,0.008033
+ruhr_ime_tag_status,synth_cells,46623
+ruhr_ime_tag_status,timed_endpoints,51975
+ruhr_ime_tag_status,wire_length_um,554739
 ruhr_ime_two_units,bench_cycles_per_line,14.14
 ruhr_ime_two_units,bench_read_latency_cycles,24
 ruhr_ime_two_units,bench_round_units,2

@@ -548,11 +548,11 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - sign-off of ``ruhr_ime_spares``
      - passed (z2, z3)
    * - 84
-     - Release 1.8's first sign-off run (t1). The ECO removed each freed tie net, so the 26 tie cells of the used spares were left with no connection, and sign-off counted them as removed: cells_removed 26 against a goal of 0.
+     - Release 1.8's first sign-off run (ts1). The ECO removed each freed tie net, so the 26 tie cells of the used spares were left with no connection, and sign-off counted them as removed: cells_removed 26 against a goal of 0.
      - high
      - Each freed tie net stays on its tie cell, without load or wire, so every cell of release 1.7 stays in the netlist. The spare check accepts a freed tie cell that drives no net or a net without load, and its faulty copy now moves the tie output onto a signal net.
      - sign-off of ``ruhr_ime_tag_status``; ``make ts-spare-check-negative``
-     - passed (t2): cells added, removed, resized and moved 0, nets rerouted 76
+     - passed (ts2): cells added, removed, resized and moved 0, nets rerouted 76
    * - 85
      - Release 1.8 plan. The map weighs wire length alone and empties types of the groups nearest the AXI4-Lite port (g33, g32, g28). The free spares then reach every logic cell only within 37.48 um, 943 of 55,045 logic cells lying beyond release 1.7's 25 um, and the plan did not say so.
      - medium
@@ -564,11 +564,11 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - low
      - No own deck stands in for sign-off's DRC. The ECO stage checks the whole routed layout with the router's rules after the ECO (``detailed_route -check_only``), and sign-off's DRC judges its own sample of windows. Runs of sign-off's DRC with other seeds to cover the ECO's box were not made.
      - the ECO stage's route check; sign-off's drc check
-     - listed: 0 router violations on the whole layout (e2), sign-off's sampled DRC passed (t2)
+     - listed: 0 router violations on the whole layout (y6), sign-off's sampled DRC passed (ts2)
    * - 87
      - Release 1.8 plan. The paragraph on layers gave the track shares as if they were lengths, left out the M2 power rails and the VERSION tap's M4 wire, and implied that only the nets with M4 wire use M4, while the router laid about 250 um of the ECO's new wire on M4.
      - low
-     - The plan gives the shares as percentages of the tracks with the rail caveat, names every net that brings M4 in, and gives the new wire by layer (47 um on M2, 249 on M3, 250 on M4, run e2).
+     - The plan gives the shares as percentages of the tracks with the rail caveat, names every net that brings M4 in, and gives the new wire by layer (47 um on M2, 249 on M3, 250 on M4, run y6).
      - the plan
      - closed
    * - 88
@@ -576,7 +576,7 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - low
      - The paragraph says that paths from ``load_ok``'s ``clk`` register into bits 0 and 1 are timed at one ``clk`` period, and that bit 4 shows the counter as it stands before the accepting edge, as the specification defines.
      - flow timing (``make ts-timing``), sign-off's slack check
-     - closed; the worst path through a used spare meets setup by +361.4 ps at SS and hold by +61.0 ps at FF (flow, e1)
+     - closed; the worst path through a used spare meets setup by +361.4 ps at SS and hold by +61.0 ps at FF (flow, y5)
    * - 89
      - Release 1.8 plan. The frozen table named the layers from V4 to M9 but not V9 and Pad, which the reason claims as held.
      - low
@@ -586,7 +586,7 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
    * - 90
      - Release 1.8 plan. Smaller claims: the trials that the plan cites had no record, the patch moves five pins of four muxes rather than changing four inputs, and the densest groups are g19, g18, g02 and g20.
      - low
-     - The run record lists the trials x0 to x4, and the plan's wording was corrected.
+     - The run record lists the trials y0 to y4, and the plan's wording was corrected.
      - the plan, run record Release 1.8 STATUS bit 4
      - closed
 

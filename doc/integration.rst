@@ -42,7 +42,7 @@ The slice comes in two speed grades of the one-unit design and a two-unit deriva
      - func SDC at 1111 ps, its own LEF and pin table
      - ``signoff/ruhr_ime_two_units.toml``
 
-Release 1.8 is the 900 MHz release to take for new integrations, and a drop-in for release 1.7. It adds STATUS bit 4, UNKNOWN_TAG_ERROR, set while ``UNKNOWN_TAG_COUNT`` is not zero, and reads VERSION 0x0001_0004 (interface specification, Registers). It is a metal-only ECO on release 1.7's layout: every cell, the fill and the taps stand as in release 1.7, and only M1 to M4 and the vias V1 to V3 differ (the changed-mask list in its hand-off), so a chip that has taped out release 1.7 takes release 1.8 with new masks for those layers alone. Its outline, pins, pin order, LEF and pin table are release 1.0's, and its GDS, netlist, SPEF and Liberty views are its own. The 1 GHz grade stays at release 1.6, which reads VERSION 0x0001_0003 and STATUS bit 4 as 0, so software must read VERSION before it relies on bit 4. At the workload at SS it leaks 0.8228 mW and uses 35.03 mW as release 1.7 does, and its static drop is 1.07% on VDD and 1.46% on VSS (sign-off runs t2 and z3). It meets the same port budgets in sign-off (t2).
+Release 1.8 is the 900 MHz release to take for new integrations, and a drop-in for release 1.7. It adds STATUS bit 4, UNKNOWN_TAG_ERROR, set while ``UNKNOWN_TAG_COUNT`` is not zero, and reads VERSION 0x0001_0004 (interface specification, Registers). It is a metal-only ECO on release 1.7's layout: every cell, the fill and the taps stand as in release 1.7, and only M1 to M4 and the vias V1 to V3 differ (the changed-mask list in its hand-off), so a chip that has taped out release 1.7 takes release 1.8 with new masks for those layers alone. Its outline, pins, pin order, LEF and pin table are release 1.0's, and its GDS, netlist, SPEF and Liberty views are its own. The 1 GHz grade stays at release 1.6, which reads VERSION 0x0001_0003 and STATUS bit 4 as 0, so software must read VERSION before it relies on bit 4. At the workload at SS it leaks 0.8228 mW and uses 35.03 mW as release 1.7 does, and its static drop is 1.07% on VDD and 1.46% on VSS (sign-off runs ts2 and z3). It meets the same port budgets in sign-off (ts2).
 
 Release 1.7 was the 900 MHz release to take for new integrations before release 1.8, and is a drop-in for release 1.6 at 900 MHz. It has release 1.6's function, VERSION and FEATURES, and the same outline, pins, pin order, LEF and pin table, so it takes release 1.6's site with the same wiring, and views of the same kinds. It was laid out anew with 44 groups of spare cells for later metal-only ECOs, so its GDS, netlist, SPEF and Liberty views are new and must not be mixed with release 1.6's. At the workload at SS it leaks 0.8228 mW against release 1.6's 0.8406 mW and uses 35.03 mW against 35.28 mW (sign-off runs z3 and u1), and its static drop is 1.07% on VDD and 1.46% on VSS (release 1.6: 1.07% and 1.47%). Its layout meets the same port budgets in sign-off (z3). A metal-only fix on release 1.7 is a later release of the same macro with only the metal masks that it touches (Spare cells).
 

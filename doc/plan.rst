@@ -878,7 +878,7 @@ Each tapped net is found on release 1.7's final layout by a query (a register's 
      - the decode itself (``_024651_``) climbs to M6
    * - Read word is STATUS
      - rebuilt from the STATUS decode's four inputs (``araddr[11:6]`` OR, ``araddr[3] | ~araddr[2]``, ``araddr[4]``, ``araddr[5]``)
-     - the decode's output (``_024641_``) runs on M7, and a branch from it took a via stack from M7 to M1 in a trial (run x2)
+     - the decode's output (``_024641_``) runs on M7, and a branch from it took a via stack from M7 to M1 in a trial (run y2)
 
 The three rewired mux inputs leave ``load_ok`` (A1 of bit 0 and A2 of bit 1), ``value_4`` (A2 and A3 of bit 4) and ``value_2`` (A1 of bit 2). Each keeps its driver and its other loads, and each still drives a spare of the patch, so no existing cell is left without a load.
 
@@ -889,12 +889,12 @@ Spares
 
 The map weighs wire length alone, so it empties types of the groups nearest the port: after release 1.8, g33 has no inverter, NAND2, NOR2 or AOI21 left, g32 no NAND2 or NOR2 and g28 no NAND2. Of the free spares, 41 of the 44 groups still hold every type, and the farthest logic cell lies 37.48 um from a group that does (943 of 55,045 logic cells lie beyond 25 um, most of them around the AXI4-Lite port), against 22.19 um before. A later fix near the port therefore takes its spares from groups farther out, g29, g37 and g41 among them, with longer wires. This is accepted for release 1.8, since it is one fix and its wires meet timing with hundreds of picoseconds to spare; a map for a later release can bound the spares that it takes from one group.
 
-A used spare's inputs leave their tie net, which then has no load. The net loses its wire and stays on its tie cell, which stays in place: a tie cell with no net at all is counted as removed by sign-off (run t1). Every input of every used spare is freed (none of the 26 is used partially), so no tie stays on a used spare and no freed tie drives anything. The unused spares stay tied as before.
+A used spare's inputs leave their tie net, which then has no load. The net loses its wire and stays on its tie cell, which stays in place: a tie cell with no net at all is counted as removed by sign-off (run ts1). Every input of every used spare is freed (none of the 26 is used partially), so no tie stays on a used spare and no freed tie drives anything. The unused spares stay tied as before.
 
 Routing, layers and masks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO routes 29 nets anew: the 26 spare outputs and the three nets that the rewired pins leave. The 21 tapped nets keep their wires and gain a branch. The patch's wire is about 565 um in all (the map's pin distances), and the ECO's box, x 44 to 86 um and y 84 to 140 um, holds about 65 mm of M2 track and 65 mm of M3 track. Release 1.7's signal wiring takes 1% to 18% of the M2 tracks and 1% to 33% of the M3 tracks in the tiles of the used groups (spare congestion report, which leaves out the M2 power rails), so M2 and M3 alone have many times the tracks that the ECO needs. M4 joins for another reason: the router holds a net to a layer range only by routing anew whatever of its wire lies outside the range, and ``load_ok`` (routed anew), the QN nets of counter bits 3 to 15 and the VERSION decode's inverter output (tapped) already have wire on M4. Holding them to M2 and M3 would reroute their M4 wire, which changes M4 as well. The ECO therefore routes on M2 to M4, reaches the cells' pins through M1 as every route does, and holds every layer from V4 up. Every tap lies on M1 to M4, which is why bit 0 and both decodes are taken where they are. The routed nets that have wire above M4 (8,756 of them) are routed first and give way last, so that the router moves none of their wire to make room, which it did in a trial without that (a neighbour's M5 segment was shortened, run record Release 1.8 STATUS bit 4, run x3).
+The ECO routes 29 nets anew: the 26 spare outputs and the three nets that the rewired pins leave. The 21 tapped nets keep their wires and gain a branch. The patch's wire is about 565 um in all (the map's pin distances), and the ECO's box, x 44 to 86 um and y 84 to 140 um, holds about 65 mm of M2 track and 65 mm of M3 track. Release 1.7's signal wiring takes 1% to 18% of the M2 tracks and 1% to 33% of the M3 tracks in the tiles of the used groups (spare congestion report, which leaves out the M2 power rails), so M2 and M3 alone have many times the tracks that the ECO needs. M4 joins for another reason: the router holds a net to a layer range only by routing anew whatever of its wire lies outside the range, and ``load_ok`` (routed anew), the QN nets of counter bits 3 to 15 and the VERSION decode's inverter output (tapped) already have wire on M4. Holding them to M2 and M3 would reroute their M4 wire, which changes M4 as well. The ECO therefore routes on M2 to M4, reaches the cells' pins through M1 as every route does, and holds every layer from V4 up. Every tap lies on M1 to M4, which is why bit 0 and both decodes are taken where they are. The routed nets that have wire above M4 (8,756 of them) are routed first and give way last, so that the router moves none of their wire to make room, which it did in a trial without that (a neighbour's M5 segment was shortened, run record Release 1.8 STATUS bit 4, run y3).
 
 The ECO's nets are held to M2 to M4, and the router used M4 for the long horizontal runs of new nets too: of the about 546 um of new wire, 47 um lie on M2, 249 um on M3 and 250 um on M4 (run record Release 1.8 STATUS bit 4). The masks that change are therefore M1, V1, M2, V2, M3, V3 and M4, and every layer below M1 and from V4 up stays. The changed-mask list compares both GDS files layer by layer.
 

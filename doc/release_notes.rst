@@ -4,7 +4,7 @@ Release notes
 Release 1.8
 -----------
 
-Release 1.8 of Ruhr-IME, ``ruhr_ime_tag_status``, adds STATUS bit 4, UNKNOWN_TAG_ERROR, which is set while ``UNKNOWN_TAG_COUNT`` is not zero, exactly as bits 2 and 3 follow the framing counters, and VERSION reads 0x0001_0004 (interface specification, Registers). It is the first metal-only ECO on release 1.7's spare cells: 26 spares are rewired on release 1.7's routed layout, no cell is added, removed, resized or moved, and only M1, V1, M2, V2, M3, V3 and M4 change. It is the 900 MHz release to take for new integrations and a drop-in for release 1.7, with the same outline, pins, pin order, LEF and pin table. The 1 GHz grade stays at release 1.6, without the bit. Sign-off run t2 gave SIGNOFF PASS with its figures recorded, and every own check passed on its layout (o5).
+Release 1.8 of Ruhr-IME, ``ruhr_ime_tag_status``, adds STATUS bit 4, UNKNOWN_TAG_ERROR, which is set while ``UNKNOWN_TAG_COUNT`` is not zero, exactly as bits 2 and 3 follow the framing counters, and VERSION reads 0x0001_0004 (interface specification, Registers). It is the first metal-only ECO on release 1.7's spare cells: 26 spares are rewired on release 1.7's routed layout, no cell is added, removed, resized or moved, and only M1, V1, M2, V2, M3, V3 and M4 change. It is the 900 MHz release to take for new integrations and a drop-in for release 1.7, with the same outline, pins, pin order, LEF and pin table. The 1 GHz grade stays at release 1.6, without the bit. Sign-off run ts2 gave SIGNOFF PASS with its figures recorded, and every own check passed on its layout (o5).
 
 * The patch is 26 gates of the spare types, mapped by hand from the RTL patch (``eco/tag_status_patch.tsv``): a 16-input zero detect of the counter, the STATUS decode rebuilt from its inputs, and the terms that set bit 4 on a STATUS read and give bits 0 to 2 the new VERSION. It extends four of ``axil_rdata``'s load muxes and taps 21 existing nets, found on release 1.7's layout by query.
 * ``make ts-map`` assigns the gates to the nearest free spares (``eco/tag_status_spare_map.tsv``): 10 in g33, 6 in g32, 4 in g28, 3 in g41, 2 in g37 and 1 in g36 (11 NAND2, 10 NOR2, 4 inverters, 1 AOI21), and no spare flip-flop. Each freed tie net stays on its tie cell without load or wire.
@@ -15,10 +15,10 @@ Release 1.8 of Ruhr-IME, ``ruhr_ime_tag_status``, adds STATUS bit 4, UNKNOWN_TAG
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.8's figures come from run t2 and release 1.7's from run z3, each the whole sign-off of its layout with ``--record``. Figures that touch the SRAMs rest on their typical-only models and are estimates.
+Release 1.8's figures come from run ts2 and release 1.7's from run z3, each the whole sign-off of its layout with ``--record``. Figures that touch the SRAMs rest on their typical-only models and are estimates.
 
 .. csv-table::
-   :header: "Target", "Limit", "Release 1.8 (t2)", "Release 1.7 (z3)"
+   :header: "Target", "Limit", "Release 1.8 (ts2)", "Release 1.7 (z3)"
    :widths: 30, 22, 24, 24
 
    "Core clock at SS, setup", "1111 ps, 35 ps uncertainty, 5% OCV", "+8.0 ps (``host_rdata_ready``; the ECO's own paths +366.3 ps)", "+10.4 ps"
@@ -31,12 +31,12 @@ Release 1.8's figures come from run t2 and release 1.7's from run z3, each the w
    Static IR drop at SS (estimate), at most 3% per rail, "1.07% VDD, 1.46% VSS", "1.07% VDD, 1.46% VSS"
    Wire length, none, "554,739 um", "554,193 um"
    "Spares", "within 25 um of every logic cell (release 1.7)", "678 free, farthest logic cell 37.48 um from a full group (o5)", "704, 22.19 um (o3)"
-   Sign-off, SIGNOFF PASS, "SIGNOFF PASS, 29 checks, figures recorded (t2)", "SIGNOFF PASS, 30 checks (z3)"
+   Sign-off, SIGNOFF PASS, "SIGNOFF PASS, 29 checks, figures recorded (ts2)", "SIGNOFF PASS, 30 checks (z3)"
 
 Sign-off record
 ~~~~~~~~~~~~~~~
 
-Release 1.8 gave SIGNOFF PASS in t2 with its figures written to ``runs/signoff.csv``, the frozen check of the base layers, ports, pins, pin order, outline and every layer from V4 to M9 against release 1.7's final layout and the goals (no cell added, removed, resized or moved, 76 nets rerouted, leakage 0.8228 mW) included. Its first run, t1, failed the cells_removed goal on the 26 freed tie cells, which the ECO had left without a net (design review row 84). The own checks passed on its layout (o5): the spare check with the spare map and its three faulty copies, the spare map written again and compared, the changed-mask list (M1, V1, M2, V2, M3, V3 and M4 differ, every layer below M1 and from V4 up is equal) and its moved-cell copy, scan shift through all 16 chains, the four-state check, the clock measurements, the floorplan check, the threshold share, the pin table equal to release 1.0's, equivalence of the final netlist with release 1.8's RTL, and the reset check from random start states on the final netlist (2,400 of 2,400). The hand-off views were written and read back with the LEF equal to release 1.0's (hs2). Rows 84 to 90 of the design review come from its first sign-off run and a fresh review of its plan. The setup figure is 2.4 ps below release 1.7's with the same data arrival on its worst path: sign-off takes another register as the reference of the ``clk`` port budgets once the mean ``clk`` arrival moved by about 1 fs, so the budget of ``host_rdata_ready`` moved, not its path (run record Release 1.8 STATUS bit 4).
+Release 1.8 gave SIGNOFF PASS in ts2 with its figures written to ``runs/signoff.csv``, the frozen check of the base layers, ports, pins, pin order, outline and every layer from V4 to M9 against release 1.7's final layout and the goals (no cell added, removed, resized or moved, 76 nets rerouted, leakage 0.8228 mW) included. Its first run, ts1, failed the cells_removed goal on the 26 freed tie cells, which the ECO had left without a net (design review row 84). The own checks passed on its layout (o5): the spare check with the spare map and its three faulty copies, the spare map written again and compared, the changed-mask list (M1, V1, M2, V2, M3, V3 and M4 differ, every layer below M1 and from V4 up is equal) and its moved-cell copy, scan shift through all 16 chains, the four-state check, the clock measurements, the floorplan check, the threshold share, the pin table equal to release 1.0's, equivalence of the final netlist with release 1.8's RTL, and the reset check from random start states on the final netlist (2,400 of 2,400). The hand-off views were written and read back with the LEF equal to release 1.0's (hs2). Rows 84 to 90 of the design review come from its first sign-off run and a fresh review of its plan. The setup figure is 2.4 ps below release 1.7's with the same data arrival on its worst path: sign-off takes another register as the reference of the ``clk`` port budgets once the mean ``clk`` arrival moved by about 1 fs, so the budget of ``host_rdata_ready`` moved, not its path (run record Release 1.8 STATUS bit 4).
 
 Release 1.7
 -----------

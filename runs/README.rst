@@ -980,9 +980,9 @@ Runs of release 1.8 (record Release 1.8 STATUS bit 4), a metal-only ECO on relea
      - DRC
      - SLVT share
      - Leakage (mW)
-   * - x0 to x4
+   * - y0 to y4
      - before 8635a3d, scratch copies of the stage
-     - router trials on copies of release 1.7's final database: layer ranges per net, taps above M4 routed anew (x1) or joined from M7 (x2), a neighbour's M5 wire moved (x3), none moved with the nets above M4 routed first (x4, 76 nets changed)
+     - router trials on copies of release 1.7's final database: layer ranges per net, taps above M4 routed anew (y1) or joined from M7 (y2), a neighbour's M5 wire moved (y3), none moved with the nets above M4 routed first (y4, 76 nets changed)
      - not run
      - not run
      - not run
@@ -990,7 +990,7 @@ Runs of release 1.8 (record Release 1.8 STATUS bit 4), a metal-only ECO on relea
      - 0 (router)
      - not run
      - not run
-   * - e1, t1, o4
+   * - y5, ts1, o4
      - 8635a3d
      - the ECO to GDS in 7 s, 0 wiring faults; sign-off FAIL on cells_removed 26 (the freed tie cells had no net) and the record (no row yet), 28 passed; own checks passed but the spare check, which refused release 1.7's chain file as newer than the layout
      - +9.9 (flow)
@@ -1000,7 +1000,7 @@ Runs of release 1.8 (record Release 1.8 STATUS bit 4), a metal-only ECO on relea
      - 0
      - 0.46%
      - 0.8228
-   * - e2, t2, o5, hs2
+   * - y6, ts2, o5, hs2
      - 35ff63e (layout), 9454808 (runs)
      - the ECO with the freed tie nets kept; SIGNOFF PASS, 29 checks, 18 figures recorded; cells added, removed, resized, moved 0, nets rerouted 76; every own check passed; hand-off written and read back
      - +8.0

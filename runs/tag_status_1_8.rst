@@ -13,53 +13,65 @@ Runs
      - Commit
      - What it did
      - Outcome
-   * - x0
+   * - tb1
+     - 7fcac0b
+     - The patched testbench, twelve tests at seeds 1 to 3, on release 1.8's RTL and on release 1.7's (release 1.6's); the bench built in Verilator; the unit testbenches; three broken copies of release 1.8's RTL
+     - 36 of 36 pass on release 1.8; 33 of 36 fail on release 1.7, every failure on VERSION or STATUS bit 4 (the three vectors runs read neither); the key table's unit bench passes 755 on release 1.8 and fails 30 on release 1.7; each broken copy fails
+   * - pf1
+     - be22e72
+     - ``make tag-status-port-proof`` and ``tag-status-port-proof-negative``
+     - both proofs hold at all 440 output bits, about 8 s each; the eight changed copies differ, each within 8 s
+   * - sm1, sm2
+     - e6eca92
+     - One sign-off run of the derivative's configuration at ``-j 4`` (sm1) and at ``-j 8`` held to four cores (sm2), with the summed memory of the run's process tree sampled every 2 s
+     - SIGNOFF PASS both; peak 17.2 GiB at 4 threads (a routing check and the run itself) and 23.1 GiB at 8 (six timing sessions side by side), against 9.0 GiB that the largest single process reached; 37 and 46 minutes
+   * - y0
      - before 8635a3d
      - Router trials on a copy of release 1.7's final layout: a NAND2 spare tapped onto two counter bits, the router's top layer set to M3, the global router's layers set to M2 and M3, layer ranges held per net, dont_touch on every other net
      - with the top layer at M3 the router stops (DRT-0073), since 116 ports on M5 and M7 have no access; the global router's layers alone do not hold the detailed routes (a new net took M4 to M6); a net held to a range is routed anew wherever its wire lies outside the range; dont_touch keeps no neighbour in place
-   * - x1
+   * - y1
      - before 8635a3d
      - The patch with the STATUS and VERSION decodes and counter bit 0 tapped where they are driven, taps unheld, the design's layers at M2 to M4
      - 0 violations; the decodes' and bit 0's wires above M4 were routed anew on M5 to M7, and two neighbours moved on M2 and M3
-   * - x2
+   * - y2
      - before 8635a3d
-     - As x1, with the three taps held to M2 to M7 and VERSION taken from its inverter, bit 0 from its inverter
+     - As y1, with the three taps held to M2 to M7 and VERSION taken from its inverter, bit 0 from its inverter
      - 0 violations; the STATUS decode's branch left its M7 trunk by a via stack from M7 to M1 beside g33, so M5 and M6 changed
-   * - x3
+   * - y3
      - before 8635a3d
      - The STATUS decode rebuilt by three spares from its four inputs, every tap on M1 to M4
      - 0 violations; a neighbour, ``_017918_``, had its M5 segment shortened and its V4 via moved to make way at g33
-   * - x4
+   * - y4
      - before 8635a3d
-     - As x3, with the 8,756 nets that have wire above M4 routed first so that they give way last
+     - As y3, with the 8,756 nets that have wire above M4 routed first so that they give way last
      - 0 violations, 0 wiring faults; 76 nets changed, exactly the ECO's own, none on V4 or above
-   * - e1
+   * - y5
      - 8635a3d
-     - ``make ts-eco`` (x4 as a stage), extraction, GDS, clock measurements and flow timing
+     - ``make ts-eco`` (y4 as a stage), extraction, GDS, clock measurements and flow timing
      - 7 s; 0 violations, 0 wiring faults; setup +9.9 ps at SS (release 1.7: +10.0), hold +9.0 ps at FF (+9.0) (flow); every clock measurement passed; 7 layers differ from release 1.7's GDS, M1 to M4
-   * - t1
+   * - ts1
      - 8635a3d
-     - Whole sign-off of e1
+     - Whole sign-off of y5
      - SIGNOFF FAIL: 28 passed; goals failed on cells_removed 26 (at most 0), since the 26 freed tie cells had no net left; record ERROR, no row yet
    * - o4
      - 8635a3d
-     - ``make own-checks-ts`` on e1
+     - ``make own-checks-ts`` on y5
      - every check passed but the spare check, which refused release 1.7's chain file as newer than the layout (its timestamp, not its content, had changed when release 1.7's tree stage was run again with the same result)
-   * - e2
+   * - y6
      - 35ff63e
      - The ECO with each freed tie net kept on its tie cell, without load or wire
      - 0 violations, 0 wiring faults; frozen, goals (cells_removed 0) and structure passed in a partial run
-   * - t2
+   * - ts2
      - 9454808
-     - Whole sign-off of e2 with ``--record`` (the sign-off command refuses ``--record`` with ``--release``)
+     - Whole sign-off of y6 with ``--record`` (the sign-off command refuses ``--record`` with ``--release``)
      - SIGNOFF PASS, 29 checks (record not applicable while it writes), 18 figures written to ``runs/signoff.csv``; 27 minutes with ``-j 8``
    * - o5
      - 9454808
-     - ``make own-checks-ts`` on e2
+     - ``make own-checks-ts`` on y6
      - every check passed (exit 0); see Own checks
    * - hs2
      - 9454808
-     - ``make handoff-ts`` on e2
+     - ``make handoff-ts`` on y6
      - every view written and read back; the LEF and pin table equal release 1.0's; spare table 704 spares; changed-mask list written
 
 The spare stage's record and the chain file come from release 1.7's build. Release 1.7's tree stage ran again once in this session, after its script's comment changed, and wrote the same database (the routing stage's input stamp did not change), so release 1.7's final DEF and GDS are those of r35.
@@ -67,20 +79,20 @@ The spare stage's record and the chain file come from release 1.7's build. Relea
 Taps, layers and trials
 -----------------------
 
-The taps were chosen from the final netlist of release 1.7. The first choice, the STATUS and VERSION decodes where they are driven and counter bit 0's QN, has wire on M5 to M7. The router keeps a net's wire only while every segment lies in the net's layer range, so such a tap either widens the ECO's layers or has its high wire routed anew (x1). Held to all signal layers, a tap keeps its wire but may be joined anywhere along it: the STATUS decode's branch dropped from the M7 trunk right above g33 (x2). The taps were therefore moved to nets that lie on M1 to M4: bit 0's inverter output, the VERSION decode's inverter output, and the STATUS decode's four inputs, from which three spares in g41 rebuild it. With every tap low, the router still moved a neighbour's M5 segment by 0.34 um to make way for a pin access at g33 (x3); routing the 8,756 nets that have wire above M4 first, so that they give way last, left every net but the ECO's own as it was (x4, e1, e2).
+The taps were chosen from the final netlist of release 1.7. The first choice, the STATUS and VERSION decodes where they are driven and counter bit 0's QN, has wire on M5 to M7. The router keeps a net's wire only while every segment lies in the net's layer range, so such a tap either widens the ECO's layers or has its high wire routed anew (y1). Held to all signal layers, a tap keeps its wire but may be joined anywhere along it: the STATUS decode's branch dropped from the M7 trunk right above g33 (y2). The taps were therefore moved to nets that lie on M1 to M4: bit 0's inverter output, the VERSION decode's inverter output, and the STATUS decode's four inputs, from which three spares in g41 rebuild it. With every tap low, the router still moved a neighbour's M5 segment by 0.34 um to make way for a pin access at g33 (y3); routing the 8,756 nets that have wire above M4 first, so that they give way last, left every net but the ECO's own as it was (y4, y5, y6).
 
-The trials x0 to x4 ran a copy of the stage script on copies of release 1.7's final database in a scratch folder, 7 to 10 s each; only e1 and e2 are stages of the flow.
+The trials y0 to y4 ran a copy of the stage script on copies of release 1.7's final database in a scratch folder, 7 to 10 s each; only y5 and y6 are stages of the flow.
 
 Sign-off
 --------
 
-t2 gave SIGNOFF PASS with 29 checks. Against release 1.7 (z3):
+ts2 gave SIGNOFF PASS with 29 checks. Against release 1.7 (z3):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.8 (t2)
+     - Release 1.8 (ts2)
      - Release 1.7 (z3)
    * - Setup at SS, func
      - +8.0 ps, ``host_rdata_ready`` to ``u_status.in_flight[5]``
@@ -124,9 +136,9 @@ Worst path of each class at SS (setup) and FF (hold, func), from sign-off's tabl
    :header-rows: 1
 
    * - Class
-     - Setup, 1.8 (t2)
+     - Setup, 1.8 (ts2)
      - Setup, 1.7 (z3)
-     - Hold, 1.8 (t2)
+     - Hold, 1.8 (ts2)
      - Hold, 1.7 (z3)
    * - Round loop
      - +10.4
@@ -189,12 +201,12 @@ Worst path of each class at SS (setup) and FF (hold, func), from sign-off's tabl
      - +63.8 (bit 2)
      - +64.2 (bit 2)
 
-The ECO's own paths, in the flow's timing on OpenROAD's parasitics (e1, ``make ts-timing``): the worst path through any used spare meets setup by +361.4 ps at SS and hold by +61.0 ps at FF, and the counter path from ``u_status.unknown_tag_count[0]`` into bit 4 is timed from the ``clk`` edge at 1111 ps to the ``cfg_clk`` edge at 2222 ps with +482.9 ps (bit 0's inverter, eight spares and the mux, 312 ps from the inverter's output to D), and at the common edge for hold. No spare flip-flop is used.
+The ECO's own paths, in the flow's timing on OpenROAD's parasitics (y5, ``make ts-timing``): the worst path through any used spare meets setup by +361.4 ps at SS and hold by +61.0 ps at FF, and the counter path from ``u_status.unknown_tag_count[0]`` into bit 4 is timed from the ``clk`` edge at 1111 ps to the ``cfg_clk`` edge at 2222 ps with +482.9 ps (bit 0's inverter, eight spares and the mux, 312 ps from the inverter's output to D), and at the common edge for hold. No spare flip-flop is used.
 
 Own checks
 ----------
 
-On e2 (o5): the clock measurements at each mode and corner (every register and SRAM clock pin under 60 ps, 56.9 ps at SS), scan shift through all 16 chains (42 passed), the four-state check (3 passed), the floorplan check, SLVT share 0.46% and utilization 60.42%, the pin table equal to release 1.0's, equivalence of the final netlist with release 1.8's RTL (proved in 12 s with ``scan_en`` low), the reset check from random start states on the final netlist (2,400 of 2,400 in 158 s), the spare check with the spare map (8 items: 26 used spares as the map says, 49 of their inputs on the map's nets, 26 freed tie cells driving no load, 678 free spares tied, free share 2.40%, free reach 37.48 um from g36 with 41 of 44 groups full), its three faulty copies, the spare map written again and equal to the committed one, the changed-mask list (M1, V1, M2, V2, M3, V3 and M4 differ, the 36 other layers are equal, 96 s) and its moved-cell copy, which fails on 14 base layers, and the rerouted-net list (50 rerouted, 26 new, 76 in all). o5's faulty tie-driver copy put the tie output on two nets and failed every item on an unreadable netlist; the copy was corrected to move the output, and ``make ts-spare-check-negative`` then failed it on the freed-ties item alone (by hand after o5). Release 1.8's RTL passed the reset-edge check (480 of 480, VERSION 0x0001_0004) and every unit testbench (the key table 755 checks, the status unit, the round units and the core at one unit).
+On y6 (o5): the clock measurements at each mode and corner (every register and SRAM clock pin under 60 ps, 56.9 ps at SS), scan shift through all 16 chains (42 passed), the four-state check (3 passed), the floorplan check, SLVT share 0.46% and utilization 60.42%, the pin table equal to release 1.0's, equivalence of the final netlist with release 1.8's RTL (proved in 12 s with ``scan_en`` low), the reset check from random start states on the final netlist (2,400 of 2,400 in 158 s), the spare check with the spare map (8 items: 26 used spares as the map says, 49 of their inputs on the map's nets, 26 freed tie cells driving no load, 678 free spares tied, free share 2.40%, free reach 37.48 um from g36 with 41 of 44 groups full), its three faulty copies, the spare map written again and equal to the committed one, the changed-mask list (M1, V1, M2, V2, M3, V3 and M4 differ, the 36 other layers are equal, 96 s) and its moved-cell copy, which fails on 14 base layers, and the rerouted-net list (50 rerouted, 26 new, 76 in all). o5's faulty tie-driver copy put the tie output on two nets and failed every item on an unreadable netlist; the copy was corrected to move the output, and ``make ts-spare-check-negative`` then failed it on the freed-ties item alone (by hand after o5). Release 1.8's RTL passed the reset-edge check (480 of 480, VERSION 0x0001_0004) and every unit testbench (the key table 755 checks, the status unit, the round units and the core at one unit).
 
 .. image:: ../doc/images/layout_ruhr_ime_tag_status_zoom.png
    :width: 480

@@ -263,9 +263,10 @@ own-checks-ts: ts-layout
 	$(MAKE) --no-print-directory ts-rerouted || status=1; \
 	exit $$status
 
-# Sign-off of release 1.8: its layout, the sign-off command on its
-# configuration, the own checks and the function checks of its RTL
-signoff-ts: ts-layout ts-timing
+# Sign-off of release 1.8: its layout and the synthesis of its RTL, which
+# sign-off's equivalence, size and gate simulation read, the sign-off command
+# on its configuration, the own checks and the function checks of its RTL
+signoff-ts: ts-layout ts-timing $(TS_BUILD)/synth/ruhr_ime.v
 	@status=0; \
 	signoff run $(TS_CONFIG) -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_RELEASE) --out $(TS_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks-ts || status=1; \

@@ -241,7 +241,7 @@ equivalence-ts: $(TS_FINAL)/ruhr_ime.def $(TS_BUILD)/synth/ruhr_ime.v
 # equivalence with release 1.8's RTL, the reset check from random start
 # states on the final netlist, the spare check with the spare map), the
 # spare map, the changed-mask list and the rerouted nets.
-own-checks-ts: ts-layout
+own-checks-ts: ts-layout $(TS_BUILD)/synth/ruhr_ime.v
 	@status=0; \
 	$(MAKE) --no-print-directory scan-sim DFT_LAYOUT=$(TS_FINAL)/ruhr_ime.odb SCAN_CHAINS=$(SPARE_LAYOUT)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory xprop DFT_LAYOUT=$(TS_FINAL)/ruhr_ime.odb XPROP_RTL=$(TS_SRC)/rtl \

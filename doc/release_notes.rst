@@ -36,7 +36,7 @@ Release 1.8's figures come from run ts2 and release 1.7's from run z3, each the 
 Sign-off record
 ~~~~~~~~~~~~~~~
 
-Release 1.8 gave SIGNOFF PASS in ts2 with its figures written to ``runs/signoff.csv``, the frozen check of the base layers, ports, pins, pin order, outline and every layer from V4 to M9 against release 1.7's final layout and the goals (no cell added, removed, resized or moved, 76 nets rerouted, leakage 0.8228 mW) included. Its first run, ts1, failed the cells_removed goal on the 26 freed tie cells, which the ECO had left without a net (design review row 84). The own checks passed on its layout (o5): the spare check with the spare map and its three faulty copies, the spare map written again and compared, the changed-mask list (M1, V1, M2, V2, M3, V3 and M4 differ, every layer below M1 and from V4 up is equal) and its moved-cell copy, scan shift through all 16 chains, the four-state check, the clock measurements, the floorplan check, the threshold share, the pin table equal to release 1.0's, equivalence of the final netlist with release 1.8's RTL, and the reset check from random start states on the final netlist (2,400 of 2,400). The hand-off views were written and read back with the LEF equal to release 1.0's (hs2). Rows 84 to 90 of the design review come from its first sign-off run and a fresh review of its plan. The setup figure is 2.4 ps below release 1.7's with the same data arrival on its worst path: sign-off takes another register as the reference of the ``clk`` port budgets once the mean ``clk`` arrival moved by about 1 fs, so the budget of ``host_rdata_ready`` moved, not its path (run record Release 1.8 STATUS bit 4).
+Release 1.8 gave SIGNOFF PASS in ts2 with its figures written to ``runs/signoff.csv``, the frozen check of the base layers, ports, pins, pin order, outline and every layer from V4 to M9 against release 1.7's final layout and the goals (no cell added, removed, resized or moved, 76 nets rerouted, leakage 0.8228 mW) included. Its first run, ts1, failed the cells_removed goal on the 26 freed tie cells, which the ECO had left without a net (design review row 84). The own checks passed on its layout (o5): the spare check with the spare map and its three faulty copies, the spare map written again and compared, the changed-mask list (M1, V1, M2, V2, M3, V3 and M4 differ, every layer below M1 and from V4 up is equal) and its moved-cell copy, scan shift through all 16 chains, the four-state check, the clock measurements, the floorplan check, the threshold share, the pin table equal to release 1.0's, equivalence of the final netlist with release 1.8's RTL, and the reset check from random start states on the final netlist (2,400 of 2,400). The hand-off views were written and read back with the LEF equal to release 1.0's (hs2). Rows 84 to 90 of the design review come from its first sign-off run and a fresh review of its plan. The setup figure is 2.4 ps below release 1.7's with the same data arrival on its worst path: sign-off takes another register as the reference of the ``clk`` port budgets once the mean ``clk`` arrival moved by about 1 fs, so the budget of ``host_rdata_ready`` moved, not its path (run record Release 1.8 STATUS bit 4). Release 1.8 is commit 0ae86d3. From a clean checkout of 02da9d9 beside the locked limits, ``make signoff SIGNOFF_RELEASE=--release SIGNOFF_RUN_THREADS=4`` (run r36) ran the proofs, rebuilt the ten configurations with every final DEF byte-identical to the working build's, and ran ``signoff run --release`` and the own checks on each, two at a time by the measured peak memory. It gave SIGNOFF PASS under the release bars on the nine earlier configurations (29 checks for release 1.0, 30 for each of the others, records included), with every own check and release check passing on them, and ended with exit 2 after 200 minutes. Release 1.8's sign-off failed there on size, equiv, gate simulation and the record, and its four-state check on a missing netlist, because its sign-off target did not build the synthesis of its RTL (design review row 91); every other own check of release 1.8 passed. With the target fixed (0ae86d3), ``make signoff-release-1.8 SIGNOFF_RELEASE=--release`` in r36's build (r36b) gave SIGNOFF PASS with 30 checks, record included, and exit 0 with its own checks, reset-edge check and unit testbenches passing (run record Release 1.8 STATUS bit 4, Release run). CI passed 26 steps at 02da9d9 in 11 min 37 s, beside r36's layout stages (ci22).
 
 Release 1.7
 -----------

@@ -1010,3 +1010,33 @@ Runs of release 1.8 (record Release 1.8 STATUS bit 4), a metal-only ECO on relea
      - 0
      - 0.46%
      - 0.8228
+   * - ci22
+     - 02da9d9
+     - CI in a fresh clone with an empty HOME and a bare PATH, beside r36's layout stages: 26 passed in 11 min 37 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r36
+     - 02da9d9 (release 1.8 before its fix)
+     - ``make signoff SIGNOFF_RELEASE=--release SIGNOFF_RUN_THREADS=4`` from a clean checkout with an empty build folder, two runs at a time by the measured peak memory: the proofs, the ten layouts rebuilt with every final DEF byte-identical to the working build's, SIGNOFF PASS on releases 1.0 to 1.7; release 1.8 FAIL on size, equiv, gate simulation and the record, since its sign-off target did not build its synthesized netlist; exit 2 after 200 minutes
+     - +8.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 0.46%
+     - 0.8228
+   * - r36b
+     - 0ae86d3, in r36's build
+     - ``make signoff-release-1.8 SIGNOFF_RELEASE=--release``: SIGNOFF PASS on ``ruhr_ime_tag_status`` with 30 checks, record included; own checks, reset-edge check and unit testbenches passed; exit 0 in 46 minutes
+     - +8.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 0.46%
+     - 0.8228

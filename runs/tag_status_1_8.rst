@@ -73,6 +73,18 @@ Runs
      - 9454808
      - ``make handoff-ts`` on y6
      - every view written and read back; the LEF and pin table equal release 1.0's; spare table 704 spares; changed-mask list written
+   * - ci22
+     - 02da9d9
+     - CI in a fresh clone with an empty HOME and a bare PATH, beside r36's layout stages
+     - 26 passed, 0 failed, 11 min 37 s in all
+   * - r36
+     - 02da9d9
+     - ``make signoff SIGNOFF_RELEASE=--release SIGNOFF_RUN_THREADS=4`` from a clean checkout beside the locked limits, with an empty build folder; the job count came from the measured peak (2 at a time)
+     - SIGNOFF PASS under the release bars on the nine earlier configurations; release 1.8 FAIL on size, equiv, gate simulation and the record for a missing synthesized netlist (design review row 91); all ten final DEFs byte-identical to the working build's; exit 2 after 200 minutes
+   * - r36b
+     - 0ae86d3, in r36's build
+     - ``make signoff-release-1.8 SIGNOFF_RELEASE=--release SIGNOFF_RUN_THREADS=4`` with the fixed sign-off target, beside r36's jobs with its out-of-memory score raised
+     - SIGNOFF PASS on ``ruhr_ime_tag_status`` with 30 checks, record included (20 of 20 figures equal to ts2's), frozen 17 of 17 with V9 and Pad; own checks and release checks passed; exit 0 in 46 minutes
 
 The spare stage's record and the chain file come from release 1.7's build. Release 1.7's tree stage ran again once in this session, after its script's comment changed, and wrote the same database (the routing stage's input stamp did not change), so release 1.7's final DEF and GDS are those of r35.
 
@@ -221,3 +233,10 @@ Not checked
 * The free spares reach every logic cell only within 37.48 um after the ECO (design review row 85).
 * The map was made by hand from the RTL patch, not by synthesis restricted to the spare types; the equivalence proofs show that it and its taps are what the RTL means.
 * The ECO's timing rests on sign-off's and the flow's parasitics of a layout whose other wires did not move; no extracted timing of release 1.7 with the ECO's nets alone was compared.
+
+Release run
+-----------
+
+Run r36 was ``make signoff SIGNOFF_RELEASE=--release SIGNOFF_RUN_THREADS=4`` in a fresh clone of 02da9d9 beside the locked limits, with ``build/`` a new empty folder. ``make signoff`` took its job count from the measured peak memory: 46.3 GiB available fitted two runs of 17.2 GiB with the 1.25 margin, and 15 cores three runs of 4 threads, so two at a time. It ran the mutant, AXI4-Lite port and release 1.8 port proofs and their changed copies (all passed), rebuilt the ten layouts in about 27 minutes, with every final DEF byte-identical to the working build's (sha256 compared, release 1.7's equal to z3's recorded 08092ad2...), and then ran ``signoff run --release`` and the own checks on each configuration. It gave SIGNOFF PASS under the release bars on the nine earlier configurations (29 checks for release 1.0, 30 for each of the others, records included), with every own check and release check passing on them, and ended with exit 2 after 200 minutes.
+
+Release 1.8 failed there: its sign-off target did not build the synthesis of release 1.8's RTL, which sign-off's size, equiv and gate simulation read and which only the equivalence step of the own checks, after sign-off, asked for, so sign-off gave ERROR on those three and FAIL on the record (synth_cells not measured), 26 passed, and the four-state check of the own checks found no synthesized netlist either. Every other own check of release 1.8 passed in r36, the spare check, its faulty copies, the spare map, the changed-mask list and its moved-cell copy, the rerouted-net list (76), equivalence and the reset check from random start states (2,400 of 2,400) among them. The working build had the netlist from an earlier ``make ts-synth``. Commits 77e8e45 and 0ae86d3 make release 1.8's sign-off and own-check targets build it first. Release 1.8's part then ran again in r36's build from a second checkout of 0ae86d3 (r36b), beside r36's jobs with its out-of-memory score raised, and gave SIGNOFF PASS with 30 checks, record included (20 of 20 figures as in ts2), the frozen check with V9 and Pad (17 items) and the goals (9 items), and exit 0 with its own checks, its reset-edge check and its unit testbenches passing. The synthesized netlist that it read was the one that r36's equivalence step had built in the same build. So release 1.8 passed under the release bars in r36's clean build, but not in r36 itself, and r36 does not meet the release's bar of all ten verdicts in one run.

@@ -1,25 +1,26 @@
-# Tool command lines of release 1.6
+# Tool command lines of release 1.6's functional ECOs, and of release 1.9's
 # Included by flow/power_up.mk, which holds the targets and their inputs. $(1)
-# is the grade (pu at 900 MHz, pu1g at 1 GHz); each session takes the grade's
-# settings from $($(1)_ENV).
+# is the grade (pu at 900 MHz and pu1g at 1 GHz for release 1.6); each session
+# takes the grade's settings from $($(1)_ENV).
 
-# Synthesis of release 1.6's RTL, with release 1.0's synthesis script
-run_pu_synth = env $($(1)_ENV) gatesyn --no-guess --allow OUT-012 --run-record $($(1)_BUILD)/logs/synth.record.json tools/synth.tcl $($(1)_BUILD)/synth $(ROUND_UNITS) $(PU_RTL_SOURCES)
+# Synthesis of the release's RTL, with release 1.0's synthesis script
+run_pu_synth = env $($(1)_ENV) gatesyn --no-guess --allow OUT-012 --run-record $($(1)_BUILD)/logs/synth.record.json tools/synth.tcl $($(1)_BUILD)/synth $($(1)_ROUND_UNITS) $($(1)_RTL_SOURCES)
 
 # ECO stage $(2) in laypnr, on the base's finished layout, OpenROAD's
 # parasitics of it and its scan chains, with new gates in RVT and no timing
-# repair in the stage
+# repair in the stage; a grade with a hand-mapped patch names it
 run_pu_stage = env $($(1)_ENV) FLOW_HOOKS=tools/hooks BUILD_DIR=$($(1)_BUILD) BASE_LAYOUT=$($(1)_BASE_FINAL)/ruhr_ime.odb BASE_SPEF=$($(1)_BASE_FINAL)/ruhr_ime.spef \
-  BASE_SCAN_CHAINS=$($(1)_BASE_CHAINS) ECO_CELL_FLAVOUR=R ECO_REPAIR=0 laypnr -exit -no_splash --no-guess --run-record $($(1)_BUILD)/logs/$(2).record.json flow/$(2).tcl
+  BASE_SCAN_CHAINS=$($(1)_BASE_CHAINS) BASE_KEPT_NAMES=$($(1)_BASE_KEPT_NAMES) HAND_PATCH=$($(1)_HAND_PATCH) HAND_NET_PREFIX=$($(1)_NET_PREFIX) \
+  ECO_CELL_FLAVOUR=R ECO_REPAIR=0 laypnr -exit -no_splash --no-guess --run-record $($(1)_BUILD)/logs/$(2).record.json flow/$(2).tcl
 
 # Clock tree measurement of the ECO layout in mode $(2) at corner $(3)
-run_pu_clock_report = env $($(1)_ENV) BUILD_DIR=$($(1)_BUILD) CLOCK_MODE=$(2) CLOCK_CORNER=$(3) CLOCK_LAYOUT=$($(1)_FINAL) laypnr -exit -no_splash scripts/clock_report.tcl
+run_pu_clock_report = env $($(1)_ENV) $($(1)_CLOCK_ENV) BUILD_DIR=$($(1)_BUILD) CLOCK_MODE=$(2) CLOCK_CORNER=$(3) CLOCK_LAYOUT=$($(1)_FINAL) laypnr -exit -no_splash scripts/clock_report.tcl
 
 # Flow timing of layout folder $(4) in mode $(2) at corner $(3), with
 # further settings $(5) (NAME=VALUE ...)
 run_pu_timing = env $($(1)_ENV) BUILD_DIR=$($(1)_BUILD) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_LAYOUT=$(4) $(5) laypnr -exit -no_splash scripts/layout_timing.tcl
 
-# Workload run of release 1.6's RTL at the grade's clock in poppy, with the
+# Workload run of the release's RTL at the grade's clock in poppy, with the
 # slice's ports dumped to $(3), from file list $(2)
 run_pu_workload_sim = poppy sim -f $(2) --top workload_ports --seed 1 --threads 4 +test=workload +seed=1 +period_ns=$($(1)_PERIOD_NS) +vcd=$(3)
 

@@ -1,18 +1,20 @@
-# Tool command lines of release 1.8
+# Tool command lines of release 1.8, and of release 1.9 at 900 MHz
 # Included by flow/tag_status.mk, which holds the targets and their inputs.
 # Every session reads the func SDC at 1111 ps.
 
 ts_env = CLK_PERIOD_PS=$(TS_PERIOD_PS)
 
-# Synthesis of release 1.8's RTL, with release 1.0's synthesis script
+# Synthesis of the release's RTL, with release 1.0's synthesis script
 run_ts_synth = env $(ts_env) gatesyn --no-guess --allow OUT-012 --run-record $(TS_BUILD)/logs/synth.record.json tools/synth.tcl $(TS_BUILD)/synth $(ROUND_UNITS) $(TS_RTL_SOURCES)
 
-# Spare map of the patch on release 1.7's final layout, written to $(1)
-run_ts_map = env $(ts_env) TS_BASE_LAYOUT=$(SPARE_FINAL)/ruhr_ime.odb TS_PATCH=$(TS_PATCH) TS_MAP=$(1) laypnr -exit -no_splash --no-guess flow/tag_status_map.tcl
+# Spare map of the patch on the base's final layout, written to $(1)
+run_ts_map = env $(ts_env) SPARE_ECO_BASE=$(TS_BASE_FINAL)/ruhr_ime.odb SPARE_ECO_BASE_LABEL="$(TS_BASE_LABEL)" SPARE_ECO_TARGET=$(TS_TARGET)-map \
+  SPARE_ECO_PATCH=$(TS_PATCH) SPARE_ECO_MAP=$(1) laypnr -exit -no_splash --no-guess flow/spare_eco_map.tcl
 
-# The ECO stage on release 1.7's final layout
-run_ts_eco = env $(ts_env) FLOW_HOOKS=tools/hooks BUILD_DIR=$(TS_BUILD) TS_BASE_LAYOUT=$(SPARE_FINAL)/ruhr_ime.odb TS_MAP=$(TS_MAP) TS_ECO_LAYERS=$(TS_ECO_LAYERS) \
-  laypnr -exit -no_splash --no-guess --run-record $(TS_BUILD)/logs/eco.record.json flow/tag_status_eco.tcl
+# The ECO stage on the base's final layout
+run_ts_eco = env $(ts_env) FLOW_HOOKS=tools/hooks BUILD_DIR=$(TS_BUILD) SPARE_ECO_BASE=$(TS_BASE_FINAL)/ruhr_ime.odb SPARE_ECO_MAP=$(TS_MAP) \
+  SPARE_ECO_LAYERS=$(TS_ECO_LAYERS) SPARE_ECO_NET_PREFIX=$(TS_NET_PREFIX) \
+  laypnr -exit -no_splash --no-guess --run-record $(TS_BUILD)/logs/eco.record.json flow/spare_eco.tcl
 
 # Clock tree measurement of layout folder $(3) in mode $(1) at corner $(2)
 run_ts_clock_report = env $(ts_env) BUILD_DIR=$(TS_BUILD) CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_LAYOUT=$(3) CLOCK_SINK_SLEW_LIMIT_PS=$(SPARE_CLOCK_SLEW_PS) laypnr -exit -no_splash scripts/clock_report.tcl
@@ -21,7 +23,7 @@ run_ts_clock_report = env $(ts_env) BUILD_DIR=$(TS_BUILD) CLOCK_MODE=$(1) CLOCK_
 # parasitics $(4) and further settings $(5)
 run_ts_timing = env $(ts_env) BUILD_DIR=$(TS_BUILD) TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_LAYOUT=$(3) TIMING_SPEF=$(4) $(5) laypnr -exit -no_splash scripts/layout_timing.tcl
 
-# Workload run of release 1.8's RTL at 900 MHz in poppy, with the slice's
+# Workload run of the release's RTL at 900 MHz in poppy, with the slice's
 # ports dumped to $(2), from file list $(1)
 run_ts_workload_sim = poppy sim -f $(1) --top workload_ports --seed 1 --threads 4 +test=workload +seed=1 +period_ns=1.111 +vcd=$(2)
 

@@ -1,4 +1,4 @@
-# laypnr: end release 1.8's metal-only ECO on legal placement, a connected
+# laypnr: end a metal-only ECO on legal placement, a connected
 # grid and clean routes, with the routing stage's messages let pass
 check_run -allow {STA-1122 STA-1556 STA-9764 DRT-9890 ANT-9700} {placement power_grid routed route_violations}
 

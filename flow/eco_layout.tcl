@@ -85,8 +85,15 @@ global_route -start_incremental
 # The target holds the patched netlist with release 1.0's scan flops and
 # chains, so only the changed registers' fan-in cones differ. Cells that
 # still serve stay, and the cones' new gates come in near their loads. The
-# hook of this stage gives the layout tool's command for it.
-set changed_nets [take_patched_netlist $target]
+# hook of this stage gives the layout tool's command for it. A hand-mapped
+# patch (HAND_PATCH) is applied as it stands instead, gate for gate and pin
+# for pin, since the netlist command would choose its own taps.
+if {[info exists ::env(HAND_PATCH)] && $::env(HAND_PATCH) ne ""} {
+  source flow/hand_patch.tcl
+  set changed_nets $hand_changed_nets
+} else {
+  set changed_nets [take_patched_netlist $target]
+}
 puts "ECO netlist: $changed_nets nets with other pins"
 
 # Give the new gates one threshold flavour

@@ -39,6 +39,9 @@ pu-source: $(PU_SRC)/applied.txt
 # compares with the floorplan that each base was laid out in.
 PU_GRADES := pu pu1g
 
+# Both grades take release 1.6's sources at one round unit and keep release
+# 1.0's LEF and pin table. Release 1.9's functional ECOs (flow/host_read.mk)
+# set these for their own sources and bases.
 pu_BUILD := build/power_up
 pu_NAME := ruhr_ime_power_up
 pu_LABEL := release 1.6 at 900 MHz
@@ -49,6 +52,12 @@ pu_BASE_VCD := $(EDGE_BUILD)/power/workload_ports.vcd
 pu_ENV :=
 pu_PERIOD_NS := 1.111
 pu_FLOORPLAN_BUILD := $(BUILD)
+pu_SRC := $(PU_SRC)
+pu_RTL_SOURCES = $(PU_RTL_SOURCES)
+pu_ROUND_UNITS := 1
+pu_REF_LEF = $(VIEWS)/ruhr_ime.lef
+pu_REF_LABEL := release 1.0
+pu_PATHS = $(PU_PATHS)
 
 pu1g_BUILD := build/power_up_1ghz
 pu1g_NAME := ruhr_ime_1ghz_power_up
@@ -60,6 +69,12 @@ pu1g_BASE_VCD := $(GRADE_BUILD)/power/workload_ports.vcd
 pu1g_ENV = $(grade_env)
 pu1g_PERIOD_NS := $(GRADE_PERIOD_NS)
 pu1g_FLOORPLAN_BUILD := $(GRADE_LAYOUT)
+pu1g_SRC := $(PU_SRC)
+pu1g_RTL_SOURCES = $(PU_RTL_SOURCES)
+pu1g_ROUND_UNITS := 1
+pu1g_REF_LEF = $(VIEWS)/ruhr_ime.lef
+pu1g_REF_LABEL := release 1.0
+pu1g_PATHS = $(PU_PATHS)
 
 PU_PATHS := flow/power_up_paths.txt
 
@@ -76,9 +91,9 @@ $(1)_SIGNOFF_OUT := build/signoff/$$($(1)_NAME)
 .PHONY: $(1)-synth $(1)-target $(1)-layout $(1)-clock-report $(1)-timing $(1)-power $(1)-census
 .PHONY: $(1)-frozen $(1)-frozen-check equivalence-$(1) own-checks-$(1) signoff-$(1) handoff-$(1) handoff-$(1)-views picture-$(1)
 
-# Synthesis of release 1.6's RTL at the grade's period
-$$($(1)_BUILD)/stamps/synth.sha: $$(PU_SRC)/applied.txt FORCE
-	$$(call pu_stamp,$(1),$$(PU_RTL_SOURCES) tools/synth.tcl tools/power_up.mk flow/settings.tcl constraints/func.sdc,ROUND_UNITS=$$(ROUND_UNITS) $$($(1)_ENV) $$(tool_versions))
+# Synthesis of the release's RTL at the grade's period
+$$($(1)_BUILD)/stamps/synth.sha: $$($(1)_SRC)/applied.txt FORCE
+	$$(call pu_stamp,$(1),$$($(1)_RTL_SOURCES) tools/synth.tcl tools/power_up.mk flow/settings.tcl constraints/func.sdc,ROUND_UNITS=$$($(1)_ROUND_UNITS) $$($(1)_ENV) $$(tool_versions))
 
 $$($(1)_BUILD)/synth/ruhr_ime.v: $$($(1)_BUILD)/stamps/synth.sha
 	@echo "Running synthesis of $$($(1)_LABEL), log in $$($(1)_BUILD)/logs/synth.log"
@@ -89,7 +104,12 @@ $$($(1)_BUILD)/synth/ruhr_ime.v: $$($(1)_BUILD)/stamps/synth.sha
 
 $(1)-synth: $$($(1)_BUILD)/synth/ruhr_ime.v
 
-# Patched netlist with the base's scan flops and chains
+# The ECO's target netlist
+# From the synthesis of the patched RTL, with the base's scan flops and
+# chains. A grade with a hand-mapped patch has none: the ECO stage applies
+# the patch to the base's layout as it stands.
+ifeq ($$($(1)_HAND_PATCH),)
+$(1)_ECO_INPUTS := $$($(1)_BUILD)/4_target.odb
 $$($(1)_BUILD)/stamps/eco_netlist.sha: $$($(1)_BUILD)/synth/ruhr_ime.v FORCE
 	$$(call pu_stamp,$(1),$$($(1)_BUILD)/synth/ruhr_ime.v flow/eco_netlist.tcl $$(STAGE_COMMON) tools/power_up.mk,$$($(1)_ENV) $$(tool_versions))
 
@@ -109,11 +129,14 @@ $$($(1)_BUILD)/4_target.odb: $$($(1)_BUILD)/stamps/eco_stitch.sha
 	$$(call pu_stage,$(1),eco_stitch)
 
 $(1)-target: $$($(1)_BUILD)/4_target.odb
+else
+$(1)_ECO_INPUTS := $$($(1)_HAND_PATCH) $$($(1)_BASE_CHAINS) $$($(1)_BASE_KEPT_NAMES) flow/hand_patch.tcl flow/eco_queries.tcl flow/spare_set.tcl flow/spare_set.txt
+endif
 
 # ECO on the base's finished layout, timed on OpenROAD's parasitics of it,
 # with the new gates in RVT
-$$($(1)_BUILD)/stamps/eco_layout.sha: $$($(1)_BUILD)/4_target.odb $$($(1)_BASE_EXTRACT) FORCE
-	$$(call pu_stamp,$(1),$$($(1)_BUILD)/4_target.odb $$($(1)_BASE_FINAL)/ruhr_ime.def $$($(1)_BASE_FINAL)/ruhr_ime.spef flow/eco_layout.tcl tools/hooks/eco_layout.tcl $$(BACKEND_COMMON) tools/power_up.mk,$$($(1)_ENV) $$(tool_versions))
+$$($(1)_BUILD)/stamps/eco_layout.sha: $$($(1)_ECO_INPUTS) $$($(1)_BASE_EXTRACT) FORCE
+	$$(call pu_stamp,$(1),$$($(1)_ECO_INPUTS) $$($(1)_BASE_FINAL)/ruhr_ime.def $$($(1)_BASE_FINAL)/ruhr_ime.spef flow/eco_layout.tcl tools/hooks/eco_layout.tcl $$(BACKEND_COMMON) tools/power_up.mk,$$($(1)_ENV) $$($(1)_NET_PREFIX) $$(tool_versions))
 
 $$($(1)_FINAL)/ruhr_ime.def: $$($(1)_BUILD)/stamps/eco_layout.sha
 	$$(call pu_stage,$(1),eco_layout)
@@ -157,9 +180,9 @@ $(1)-clock-report: $$($(1)_BUILD)/extract/ruhr_ime.spef
 # before the SDC, with the new paths in full and the worst path through each
 # cell that the ECO added, other than tie cells, whose constants start no
 # path. The ECO layout must meet setup and hold in each.
-$(1)-timing: $$($(1)_BUILD)/extract/ruhr_ime.spef $$(PU_PATHS)
+$(1)-timing: $$($(1)_BUILD)/extract/ruhr_ime.spef $$($(1)_PATHS)
 	@mkdir -p $$($(1)_BUILD)/reports
-	@{ cat $$(PU_PATHS); echo "# Each cell that the ECO added, from $$($(1)_BUILD)/reports/eco_changes.tsv"; \
+	@{ cat $$($(1)_PATHS); echo "# Each cell that the ECO added, from $$($(1)_BUILD)/reports/eco_changes.tsv"; \
 	  awk -F '\t' '$$$$1 == "added" && $$$$3 !~ /^TIE/ { print "max through " $$$$2; print "min through " $$$$2 }' $$($(1)_BUILD)/reports/eco_changes.tsv; } \
 	  > $$($(1)_BUILD)/reports/timing_paths.txt
 	@failed=0; for layout in base final; do for mode in $$(CLOCK_MODES); do for corner in $$(VIEW_CORNERS); do \
@@ -175,14 +198,14 @@ $(1)-timing: $$($(1)_BUILD)/extract/ruhr_ime.spef $$(PU_PATHS)
 
 $(1)-layout: $$($(1)_FINAL)/ruhr_ime.gds $$($(1)_BUILD)/extract/ruhr_ime.spef $(1)-clock-report $(1)-timing
 
-# Workload activity at the slice's ports, on release 1.6's RTL at the grade's clock
-$$($(1)_BUILD)/stamps/workload.sha: $$(PU_SRC)/applied.txt $$(SIM_DIR)/fakeram_256x128.v FORCE
-	$$(call pu_stamp,$(1),$$(PU_SRC)/tests/bench.f $$(WORKLOAD_WRAPPER) $$(SIM_DIR)/fakeram_256x128.v tools/power_up.mk $$(addprefix $$(PU_SRC)/,$$(shell cat $$(PU_SRC)/tests/bench.f 2>/dev/null)),$$($(1)_PERIOD_NS) $$(tool_versions))
+# Workload activity at the slice's ports, on the release's RTL at the grade's clock
+$$($(1)_BUILD)/stamps/workload.sha: $$($(1)_SRC)/applied.txt $$(SIM_DIR)/fakeram_256x128.v FORCE
+	$$(call pu_stamp,$(1),$$($(1)_SRC)/tests/bench.f $$(WORKLOAD_WRAPPER) $$(SIM_DIR)/fakeram_256x128.v tools/power_up.mk $$(addprefix $$($(1)_SRC)/,$$(shell cat $$($(1)_SRC)/tests/bench.f 2>/dev/null)),$$($(1)_PERIOD_NS) $$(tool_versions))
 
 $$($(1)_BUILD)/power/workload_ports.vcd: $$($(1)_BUILD)/stamps/workload.sha
 	@mkdir -p $$(@D)
 	@{ echo $$(SIM_DIR)/fakeram_256x128.v; echo $$(kit_cell_models); \
-	  sed 's|^|$$(PU_SRC)/|' $$(PU_SRC)/tests/bench.f; echo $$(WORKLOAD_WRAPPER); } > $$($(1)_BUILD)/power/workload.f
+	  sed 's|^|$$($(1)_SRC)/|' $$($(1)_SRC)/tests/bench.f; echo $$(WORKLOAD_WRAPPER); } > $$($(1)_BUILD)/power/workload.f
 	@echo "Running the workload on $$($(1)_LABEL) with the ports dumped, log in $$($(1)_BUILD)/power/workload.log"
 	@$$(call run_pu_workload_sim,$(1),$$($(1)_BUILD)/power/workload.f,$$@) > $$($(1)_BUILD)/power/workload.log 2>&1 \
 	  || { tail -n 20 $$($(1)_BUILD)/power/workload.log; echo "workload run failed"; exit 1; }
@@ -226,21 +249,21 @@ $$($(1)_BUILD)/views/ruhr_ime.lef: $$($(1)_BUILD)/stamps/views.sha
 
 # Hand-off
 # The ECO keeps the pins and the outline, so its LEF and pin table must equal
-# release 1.0's.
-handoff-$(1): $$($(1)_FINAL)/ruhr_ime.gds $$($(1)_BUILD)/views/ruhr_ime.lef $$(VIEWS)/ruhr_ime.lef
-	@$$(MAKE) --no-print-directory pin-table-check PIN_TABLE_LAYOUT=$$($(1)_FINAL)/ruhr_ime.def
-	@cmp $$($(1)_BUILD)/views/ruhr_ime.lef $$(VIEWS)/ruhr_ime.lef \
-	  && echo "The LEF of $$($(1)_LABEL) equals release 1.0's ($$(VIEWS)/ruhr_ime.lef)" \
-	  || { diff $$(VIEWS)/ruhr_ime.lef $$($(1)_BUILD)/views/ruhr_ime.lef | head -n 20; echo "The LEF of $$($(1)_LABEL) differs from release 1.0's"; exit 1; }
-	@$$(MAKE) --no-print-directory handoff-$(1)-views HANDOFF_ENV="$$($(1)_ENV)" HANDOFF_LOGS=$$($(1)_BUILD)/logs
+# those of the outline's first release.
+handoff-$(1): $$($(1)_FINAL)/ruhr_ime.gds $$($(1)_BUILD)/views/ruhr_ime.lef $$($(1)_REF_LEF)
+	@$$(MAKE) --no-print-directory pin-table-check PIN_TABLE_LAYOUT=$$($(1)_FINAL)/ruhr_ime.def $$($(1)_PIN_TABLE_ARGS)
+	@cmp $$($(1)_BUILD)/views/ruhr_ime.lef $$($(1)_REF_LEF) \
+	  && echo "The LEF of $$($(1)_LABEL) equals $$($(1)_REF_LABEL)'s ($$($(1)_REF_LEF))" \
+	  || { diff $$($(1)_REF_LEF) $$($(1)_BUILD)/views/ruhr_ime.lef | head -n 20; echo "The LEF of $$($(1)_LABEL) differs from $$($(1)_REF_LABEL)'s"; exit 1; }
+	@$$(MAKE) --no-print-directory handoff-$(1)-views HANDOFF_ENV="$$($(1)_ENV)" HANDOFF_LOGS=$$($(1)_BUILD)/logs $$($(1)_PIN_TABLE_ARGS)
 
 handoff-$(1)-views:
 	$$(call assemble_handoff,$$($(1)_BUILD),$$($(1)_BUILD)/handoff)
 
-# Equivalence of the ECO layout's netlist with release 1.6's RTL
-equivalence-$(1): $$($(1)_FINAL)/ruhr_ime.def
-	@$$(MAKE) --no-print-directory equivalence EQ_RELEASE=$$($(1)_NAME) EQ_LAYOUT=$$($(1)_FINAL)/ruhr_ime.odb \
-	  EQ_RTL="$$(PU_RTL_SOURCES)" EQ_STAGES=$$($(1)_BUILD)/synth/stages EQ_SYNTH_STAMP=$$($(1)_BUILD)/stamps/synth.sha \
+# Equivalence of the ECO layout's netlist with the release's RTL
+equivalence-$(1): $$($(1)_FINAL)/ruhr_ime.def $$($(1)_BUILD)/synth/ruhr_ime.v
+	@$$(MAKE) --no-print-directory equivalence ROUND_UNITS=$$($(1)_ROUND_UNITS) EQ_RELEASE=$$($(1)_NAME) EQ_LAYOUT=$$($(1)_FINAL)/ruhr_ime.odb \
+	  EQ_RTL="$$($(1)_RTL_SOURCES)" EQ_STAGES=$$($(1)_BUILD)/synth/stages EQ_SYNTH_STAMP=$$($(1)_BUILD)/stamps/synth.sha \
 	  EQ_NAME_MAP=$$($(1)_BUILD)/reports/kept_names.tsv
 
 # The project's own checks on the ECO layout
@@ -248,10 +271,10 @@ equivalence-$(1): $$($(1)_FINAL)/ruhr_ime.def
 # patched RTL and the ECO's netlists, the floorplan check, the threshold
 # share and utilization, the pin table and equivalence, and the reset check
 # from random start states on the final netlist.
-own-checks-$(1): $(1)-layout
+own-checks-$(1): $(1)-layout $$($(1)_BUILD)/synth/ruhr_ime.v
 	@status=0; \
 	$$(MAKE) --no-print-directory scan-sim DFT_LAYOUT=$$($(1)_FINAL)/ruhr_ime.odb SCAN_CHAINS=$$($(1)_BUILD)/scan_chains.txt || status=1; \
-	$$(MAKE) --no-print-directory xprop DFT_LAYOUT=$$($(1)_FINAL)/ruhr_ime.odb XPROP_RTL=$$(PU_SRC)/rtl \
+	$$(MAKE) --no-print-directory xprop DFT_LAYOUT=$$($(1)_FINAL)/ruhr_ime.odb XPROP_RTL=$$($(1)_SRC)/rtl \
 	  XPROP_SYNTH_NETLIST=$$($(1)_BUILD)/synth/ruhr_ime.v || status=1; \
 	echo "check-floorplan: $$($(1)_LABEL), final layout $$($(1)_FINAL)/ruhr_ime.def"; \
 	$$(call run_pu_floorplan_check,$(1)) > $$($(1)_BUILD)/logs/check_floorplan.log 2>&1 || status=1; \
@@ -259,14 +282,15 @@ own-checks-$(1): $(1)-layout
 	mkdir -p $$($(1)_BUILD)/reports; \
 	$$(call run_pu_cells_report,$(1)) > $$($(1)_BUILD)/logs/final_cells.log 2>&1 || status=1; \
 	cat $$($(1)_BUILD)/reports/final_cells.rpt || status=1; \
-	$$(MAKE) --no-print-directory pin-table-check PIN_TABLE_LAYOUT=$$($(1)_FINAL)/ruhr_ime.def || status=1; \
+	$$(MAKE) --no-print-directory pin-table-check PIN_TABLE_LAYOUT=$$($(1)_FINAL)/ruhr_ime.def $$($(1)_PIN_TABLE_ARGS) || status=1; \
 	$$(MAKE) --no-print-directory equivalence-$(1) || status=1; \
-	$$(MAKE) --no-print-directory power-up-reset-netlist PU_RESET_LAYOUT=$$($(1)_FINAL)/ruhr_ime.odb || status=1; \
+	$$(MAKE) --no-print-directory power-up-reset-netlist PU_RESET_LAYOUT=$$($(1)_FINAL)/ruhr_ime.odb PU_RESET_UNITS=$$($(1)_ROUND_UNITS) || status=1; \
 	exit $$$$status
 
-# Sign-off: the ECO layout, the sign-off command on its configuration, and
-# the own checks
-signoff-$(1): $(1)-layout $(1)-frozen-check
+# Sign-off: the ECO layout and the synthesis of its RTL, which sign-off's
+# equivalence, size and gate simulation read, the sign-off command on its
+# configuration, and the own checks
+signoff-$(1): $(1)-layout $(1)-frozen-check $$($(1)_BUILD)/synth/ruhr_ime.v
 	@status=0; \
 	signoff run $$($(1)_CONFIG) -j $$(SIGNOFF_RUN_THREADS) $$(SIGNOFF_RELEASE) --out $$($(1)_SIGNOFF_OUT) || status=1; \
 	$$(MAKE) --no-print-directory own-checks-$(1) || status=1; \

@@ -1,4 +1,4 @@
-# Spare check and spare table of releases 1.7 and 1.8
+# Spare check and spare table of releases 1.7 to 1.9
 # Included by the Makefile after flow/spares.mk, whose folders and spare set
 # it reads. The targets read the layout as it stands and never build it, so
 # run them once the threshold swap has written the final DEF.
@@ -63,17 +63,22 @@ spare-table:
 spare-table-check:
 	@python3 scripts/spare_table.py --def $(SPARE_CHECK_DEF) $(spare_layout_inputs) --check $(SPARE_TABLE)
 
-# Release 1.8: the spare check and the spare table of the ECO layout
-# The ECO rewires spares and moves no cell, so release 1.7's record and chain
-# file still describe the layout. These targets never build the ECO layout.
-TS_SPARE_DEF ?= build/tag_status/final/ruhr_ime.def
-TS_SPARE_MAP ?= eco/tag_status_spare_map.tsv
-TS_SPARE_CHECK_REPORT := build/tag_status/reports/spare_check.txt
-TS_SPARE_CHECK_WORK := build/tag_status/reports/spare_negative
+# Releases 1.8 and 1.9: the spare check and the spare table of an ECO layout
+# The ECOs rewire spares and move no cell, so release 1.7's record and chain
+# file still describe the layout. The check reads the spare map of every ECO
+# on the layout, each with the prefix of its nets. These targets never build
+# the ECO layout.
+TS_SPARE_DEF = $(TS_FINAL)/ruhr_ime.def
+TS_USED_MAPS ?= eco/tag_status_spare_map.tsv
+TS_NET_PREFIXES ?= eco18_
+TS_SPARE_CHECK_REPORT = $(TS_BUILD)/reports/spare_check.txt
+TS_SPARE_CHECK_WORK = $(TS_BUILD)/reports/spare_negative
 TS_SPARE_TABLE ?= doc/spare_table_1_8.csv
 
-ts_spare_check = $(call spare_check,$(1)) --used-map $(TS_SPARE_MAP)
-ts_spare_table = python3 scripts/spare_table.py --def $(TS_SPARE_DEF) $(spare_layout_inputs) --used-map $(TS_SPARE_MAP)
+ts_used_maps = $(foreach map,$(TS_USED_MAPS),--used-map $(map))
+ts_spare_check = $(call spare_check,$(1)) $(ts_used_maps) $(foreach prefix,$(TS_NET_PREFIXES),--eco-net-prefix $(prefix))
+ts_spare_table = python3 scripts/spare_table.py --def $(TS_SPARE_DEF) $(spare_layout_inputs) $(ts_used_maps) \
+  --eco-layout "$(TS_LABEL)'s ECO layout" --target $(TS_TARGET)-spare-table
 
 .PHONY: ts-spare-check ts-spare-check-negative ts-spare-table ts-spare-table-check
 
@@ -83,7 +88,8 @@ ts-spare-check:
 	@$(call ts_spare_check,$(TS_SPARE_DEF)) 2>&1 | tee $(TS_SPARE_CHECK_REPORT)
 
 # Check three faulty copies of the ECO layout
-# Each copy must fail its own item. The used spares (7) must catch an input of
+# Each copy must fail its own item. The pins and nets below are release 1.8's,
+# and release 1.9 gives its own. The used spares (7) must catch an input of
 # a used spare put back on its tie net and a free spare wired to a net outside
 # the map, and the freed ties (8) a freed tie cell that drives a net of used
 # inputs. The copies are deleted afterwards, even when one cannot be written.
@@ -113,10 +119,10 @@ ts-spare-check-negative:
 	    tail -n 8 $$log; echo "FAIL: $$copy does not fail item $$item"; failed="$$failed $$copy"; \
 	  fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "ts-spare-check-negative failed on:$$failed"; exit 1; fi; \
-	echo "ts-spare-check-negative passed: the three copies fail as intended"
+	if [ -n "$$failed" ]; then echo "$(TS_TARGET)-spare-check-negative failed on:$$failed"; exit 1; fi; \
+	echo "$(TS_TARGET)-spare-check-negative passed: the three copies fail as intended"
 
-# Write release 1.8's spare table and read it back
+# Write the ECO layout's spare table and read it back
 ts-spare-table:
 	@mkdir -p $(dir $(TS_SPARE_TABLE))
 	@$(ts_spare_table) --write $(TS_SPARE_TABLE)

@@ -1,7 +1,9 @@
 # Release 1.8: STATUS bit 4 (UNKNOWN_TAG_ERROR) and VERSION 0x0001_0004, as a
 # metal-only ECO on release 1.7's spare cells
 # Included by the Makefile after flow/spares.mk. Releases 1.0 to 1.7 read
-# none of it.
+# none of it. Release 1.9's metal-only ECO at 900 MHz runs these rules again
+# on release 1.8's layout, with the TS_ variables that flow/host_read.mk
+# gives on the command line of a make of its own.
 
 # Release 1.8's sources: release 1.6's patches, then the status patches
 TS_SRC_BUILD := build/tag_status_src
@@ -15,7 +17,7 @@ TS_RTL_SOURCES = $(patsubst rtl/%,$(TS_SRC)/rtl/%,$(RTL_SOURCES))
 $(TS_SRC_BUILD)/stamps/source.sha: FORCE
 	@mkdir -p $(@D)
 	@new=$@.new.$$$$; { sha256sum $(ECO_BASE_FILES) $(TS_ALL_PATCHES); } > $$new; \
-	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "Inputs of release 1.8's sources changed"; fi
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "Inputs of $(TS_LABEL)'s sources changed"; fi
 
 $(TS_SRC)/applied.txt: $(TS_SRC_BUILD)/stamps/source.sha
 	@rm -rf $(TS_SRC)
@@ -40,11 +42,19 @@ TS_NAME := ruhr_ime_tag_status
 TS_LABEL := release 1.8
 TS_PERIOD_PS := 1111
 TS_BASE_FINAL := $(SPARE_FINAL)
+TS_BASE_LABEL := release 1.7's final layout
+TS_BASE_VCD := $(SPARE_VCD)
 TS_PATCH := eco/tag_status_patch.tsv
 TS_MAP := eco/tag_status_spare_map.tsv
 TS_CONFIG := signoff/$(TS_NAME).toml
 TS_SIGNOFF_OUT := build/signoff/$(TS_NAME)
+TS_EQ_RELEASE := tag_status
 TS_VCD := $(TS_BUILD)/power/workload_ports.vcd
+TS_VERSION := 0x0001_0004
+TS_PATHS := flow/tag_status_paths.txt
+TS_NET_PREFIX := eco18_
+# Prefix of the targets that the messages name
+TS_TARGET := ts
 
 # The ECO routes on M2 to M4 and reaches the cells' pins through M1; every
 # layer above M4 is held (plan, Release 1.8)
@@ -56,7 +66,7 @@ include tools/tag_status.mk
 define ts_stamp
 	@mkdir -p $(@D) $(TS_BUILD)/logs
 	@new=$@.new.$$$$; { sha256sum $(1); echo "$(2)"; } > $$new; \
-	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "Inputs of release 1.8's $(basename $(@F)) changed"; fi
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "Inputs of $(TS_LABEL)'s $(basename $(@F)) changed"; fi
 endef
 
 .PHONY: ts-synth ts-map ts-map-check ts-eco ts-clock-report ts-timing ts-layout ts-power ts-census ts-rerouted
@@ -66,38 +76,38 @@ $(TS_BUILD)/stamps/synth.sha: $(TS_SRC)/applied.txt FORCE
 	$(call ts_stamp,$(TS_RTL_SOURCES) tools/synth.tcl tools/tag_status.mk flow/settings.tcl constraints/func.sdc,ROUND_UNITS=$(ROUND_UNITS) $(ts_env) $(tool_versions))
 
 $(TS_BUILD)/synth/ruhr_ime.v: $(TS_BUILD)/stamps/synth.sha
-	@echo "Running synthesis of release 1.8's RTL, log in $(TS_BUILD)/logs/synth.log"
+	@echo "Running synthesis of $(TS_LABEL)'s RTL, log in $(TS_BUILD)/logs/synth.log"
 	@rm -rf $(TS_BUILD)/synth/stages
 	@$(TIME) -o $(TS_BUILD)/logs/synth.time $(run_ts_synth) > $(TS_BUILD)/logs/synth.log 2>&1 \
-	  || { tail -n 30 $(TS_BUILD)/logs/synth.log; echo "synthesis of release 1.8 failed"; exit 1; }
+	  || { tail -n 30 $(TS_BUILD)/logs/synth.log; echo "synthesis of $(TS_LABEL) failed"; exit 1; }
 	@cat $(TS_BUILD)/logs/synth.time
 
 ts-synth: $(TS_BUILD)/synth/ruhr_ime.v
 
 # Spare map
-# ts-map writes the committed map from the patch and release 1.7's final
+# ts-map writes the committed map from the patch and the base's final
 # layout; ts-map-check writes it again and compares.
-ts-map: $(SPARE_FINAL)/ruhr_ime.def
+ts-map: $(TS_BASE_FINAL)/ruhr_ime.def
 	@mkdir -p $(TS_BUILD)/logs
 	@$(call run_ts_map,$(TS_MAP)) > $(TS_BUILD)/logs/map.log 2>&1 || { tail -n 20 $(TS_BUILD)/logs/map.log; echo "the spare map failed"; exit 1; }
 	@grep -h -E "^(Patch|Gate|First|Final|Wrote)" $(TS_BUILD)/logs/map.log
 
-ts-map-check: $(SPARE_FINAL)/ruhr_ime.def
+ts-map-check: $(TS_BASE_FINAL)/ruhr_ime.def
 	@mkdir -p $(TS_BUILD)/reports
 	@$(call run_ts_map,$(TS_BUILD)/reports/spare_map.tsv) > $(TS_BUILD)/logs/map_check.log 2>&1 \
 	  || { tail -n 20 $(TS_BUILD)/logs/map_check.log; echo "the spare map failed"; exit 1; }
 	@cmp -s $(TS_BUILD)/reports/spare_map.tsv $(TS_MAP) \
-	  || { diff $(TS_MAP) $(TS_BUILD)/reports/spare_map.tsv | head -n 20; echo "$(TS_MAP) differs from the map of the patch: run make ts-map"; exit 1; }
-	@echo "$(TS_MAP) is the map of $(TS_PATCH) on release 1.7's final layout"
+	  || { diff $(TS_MAP) $(TS_BUILD)/reports/spare_map.tsv | head -n 20; echo "$(TS_MAP) differs from the map of the patch: run make $(TS_TARGET)-map"; exit 1; }
+	@echo "$(TS_MAP) is the map of $(TS_PATCH) on $(TS_BASE_LABEL)"
 
-# The ECO on release 1.7's final layout
-$(TS_BUILD)/stamps/eco.sha: $(SPARE_FINAL)/ruhr_ime.def FORCE
-	$(call ts_stamp,$(SPARE_FINAL)/ruhr_ime.def $(TS_MAP) flow/tag_status_eco.tcl tools/hooks/tag_status_eco.tcl flow/spare_set.tcl flow/spare_set.txt $(BACKEND_COMMON) tools/tag_status.mk,$(TS_ECO_LAYERS) $(ts_env) $(tool_versions))
+# The ECO on the base's final layout
+$(TS_BUILD)/stamps/eco.sha: $(TS_BASE_FINAL)/ruhr_ime.def FORCE
+	$(call ts_stamp,$(TS_BASE_FINAL)/ruhr_ime.def $(TS_MAP) flow/spare_eco.tcl tools/hooks/spare_eco.tcl flow/spare_set.tcl flow/spare_set.txt $(BACKEND_COMMON) tools/tag_status.mk,$(TS_ECO_LAYERS) $(TS_NET_PREFIX) $(ts_env) $(tool_versions))
 
 $(TS_FINAL)/ruhr_ime.def: $(TS_BUILD)/stamps/eco.sha
-	@echo "Running the ECO of release 1.8, log in $(TS_BUILD)/logs/eco.log"
+	@echo "Running the ECO of $(TS_LABEL), log in $(TS_BUILD)/logs/eco.log"
 	@$(TIME) -o $(TS_BUILD)/logs/eco.time $(run_ts_eco) > $(TS_BUILD)/logs/eco.log 2>&1 \
-	  || { tail -n 30 $(TS_BUILD)/logs/eco.log; echo "the ECO of release 1.8 failed"; exit 1; }
+	  || { tail -n 30 $(TS_BUILD)/logs/eco.log; echo "the ECO of $(TS_LABEL) failed"; exit 1; }
 	@cat $(TS_BUILD)/logs/eco.time
 	@grep -h -E "^(Spares|ECO nets|ECO routes|Nets with wire)" $(TS_BUILD)/logs/eco.log
 
@@ -119,48 +129,48 @@ $(TS_BUILD)/stamps/gds.sha: $(TS_FINAL)/ruhr_ime.def FORCE
 	$(call ts_stamp,$(TS_FINAL)/ruhr_ime.def $(TS_FINAL)/layout_views.json scripts/merge_gds.py,$(shell python3 -c 'import klayout; print(klayout.__version__)'))
 
 $(TS_FINAL)/ruhr_ime.gds: $(TS_BUILD)/stamps/gds.sha
-	@echo "Streaming release 1.8's GDS, log in $(TS_BUILD)/logs/gds.log"
+	@echo "Streaming $(TS_LABEL)'s GDS, log in $(TS_BUILD)/logs/gds.log"
 	@$(TIME) -o $(TS_BUILD)/logs/gds.time python3 scripts/merge_gds.py $(TS_FINAL)/layout_views.json $@ > $(TS_BUILD)/logs/gds.log 2>&1 \
-	  || { tail -n 20 $(TS_BUILD)/logs/gds.log; echo "release 1.8 gds failed"; exit 1; }
+	  || { tail -n 20 $(TS_BUILD)/logs/gds.log; echo "$(TS_LABEL) gds failed"; exit 1; }
 	@cat $(TS_BUILD)/logs/gds.time
 
-# Clock trees at each mode and corner, release 1.7's with the ECO's loads
+# Clock trees at each mode and corner, the base's with the ECO's loads
 ts-clock-report: $(TS_FINAL)/ruhr_ime.spef
 	@failed=0; for mode in $(CLOCK_MODES); do for corner in $(VIEW_CORNERS); do \
-	  echo "Measuring release 1.8's clock trees in $$mode at $$corner, log in $(TS_BUILD)/logs/clock_$${mode}_$$corner.log"; \
+	  echo "Measuring $(TS_LABEL)'s clock trees in $$mode at $$corner, log in $(TS_BUILD)/logs/clock_$${mode}_$$corner.log"; \
 	  $(call run_ts_clock_report,$$mode,$$corner,$(TS_FINAL)) > $(TS_BUILD)/logs/clock_$${mode}_$$corner.log 2>&1 || failed=1; \
 	  grep -h -E "^(FAIL|clock_report)" $(TS_BUILD)/logs/clock_$${mode}_$$corner.log || failed=1; \
 	done; done; \
-	if [ $$failed -ne 0 ]; then echo "ts-clock-report failed"; exit 1; fi
+	if [ $$failed -ne 0 ]; then echo "$(TS_TARGET)-clock-report failed"; exit 1; fi
 
-# Flow timing of release 1.7 and release 1.8
+# Flow timing of the base and the ECO layout
 # One session for each layout, mode and corner, on OpenROAD's parasitics read
-# before the SDC. Release 1.8's adds the ECO's paths (flow/tag_status_paths.txt)
-# and the worst path through each spare that it uses.
-ts-timing: $(TS_FINAL)/ruhr_ime.spef flow/tag_status_paths.txt
+# before the SDC. The ECO layout's adds the ECO's paths ($(TS_PATHS)) and the
+# worst path through each spare that it uses.
+ts-timing: $(TS_FINAL)/ruhr_ime.spef $(TS_PATHS)
 	@mkdir -p $(TS_BUILD)/reports
-	@{ cat flow/tag_status_paths.txt; echo "# Each spare that the ECO uses, from $(TS_MAP)"; \
+	@{ cat $(TS_PATHS); echo "# Each spare that the ECO uses, from $(TS_MAP)"; \
 	  awk -F '\t' '$$1 == "gate" { print "max through " $$4; print "min through " $$4 }' $(TS_MAP); } > $(TS_BUILD)/reports/timing_paths.txt
 	@failed=0; for layout in base final; do for mode in $(CLOCK_MODES); do for corner in $(VIEW_CORNERS); do \
 	  folder=$(TS_BASE_FINAL); paths=; \
 	  [ $$layout = final ] && { folder=$(TS_FINAL); paths=TIMING_PATHS=$(TS_BUILD)/reports/timing_paths.txt; }; \
 	  report=$(TS_BUILD)/reports/timing_$${layout}_$${mode}_$$corner.rpt; \
 	  $(call run_ts_timing,$$mode,$$corner,$$folder,$$folder/ruhr_ime.spef,$$paths) > $$report 2>&1 || { tail -n 20 $$report; exit 1; }; \
-	  line=$$(grep -h "^layout_timing $$mode $$corner" $$report) || { echo "ts-timing: no figures in $$report"; exit 1; }; \
+	  line=$$(grep -h "^layout_timing $$mode $$corner" $$report) || { echo "$(TS_TARGET)-timing: no figures in $$report"; exit 1; }; \
 	  echo "$$layout $$line"; \
 	  if [ $$layout = final ] && echo "$$line" | grep -q -- "_ps -"; then failed=1; fi; \
 	done; done; done; \
-	if [ $$failed -ne 0 ]; then echo "ts-timing: release 1.8 misses setup or hold"; exit 1; fi
+	if [ $$failed -ne 0 ]; then echo "$(TS_TARGET)-timing: $(TS_LABEL) misses setup or hold"; exit 1; fi
 
 ts-layout: $(TS_FINAL)/ruhr_ime.gds $(TS_FINAL)/ruhr_ime.spef ts-clock-report
 
-# Nets that the ECO rerouted, against release 1.7
+# Nets that the ECO rerouted, against the base
 ts-rerouted:
 	@mkdir -p $(TS_BUILD)/reports
 	@rm -f $(TS_BUILD)/reports/rerouted_nets.txt
 	@python3 scripts/rerouted_nets.py $(TS_BASE_FINAL)/ruhr_ime.def $(TS_FINAL)/ruhr_ime.def -o $(TS_BUILD)/reports/rerouted_nets.txt
 
-# Workload activity at the slice's ports, on release 1.8's RTL at 900 MHz
+# Workload activity at the slice's ports, on the release's RTL at 900 MHz
 $(TS_BUILD)/stamps/workload.sha: $(TS_SRC)/applied.txt $(SIM_DIR)/fakeram_256x128.v FORCE
 	$(call ts_stamp,$(TS_SRC)/tests/bench.f $(WORKLOAD_WRAPPER) $(SIM_DIR)/fakeram_256x128.v tools/tag_status.mk $(addprefix $(TS_SRC)/,$(shell cat $(TS_SRC)/tests/bench.f 2>/dev/null)),$(tool_versions))
 
@@ -168,16 +178,16 @@ $(TS_VCD): $(TS_BUILD)/stamps/workload.sha
 	@mkdir -p $(@D)
 	@{ echo $(SIM_DIR)/fakeram_256x128.v; echo $(kit_cell_models); \
 	  sed 's|^|$(TS_SRC)/|' $(TS_SRC)/tests/bench.f; echo $(WORKLOAD_WRAPPER); } > $(TS_BUILD)/power/workload.f
-	@echo "Running the workload on release 1.8 with the ports dumped, log in $(TS_BUILD)/power/workload.log"
+	@echo "Running the workload on $(TS_LABEL) with the ports dumped, log in $(TS_BUILD)/power/workload.log"
 	@$(call run_ts_workload_sim,$(TS_BUILD)/power/workload.f,$@) > $(TS_BUILD)/power/workload.log 2>&1 \
 	  || { tail -n 20 $(TS_BUILD)/power/workload.log; echo "workload run failed"; exit 1; }
 	@grep -q '^BENCH PASS$$' $(TS_BUILD)/power/workload.log || { echo "the workload run did not pass"; exit 1; }
 
-# Flow power of release 1.7 and release 1.8 at each corner, each on its own
+# Flow power of the base and the ECO layout at each corner, each on its own
 # release's port activity
-ts-power: $(TS_VCD) $(SPARE_VCD) $(TS_FINAL)/ruhr_ime.spef
+ts-power: $(TS_VCD) $(TS_BASE_VCD) $(TS_FINAL)/ruhr_ime.spef
 	@for layout in base final; do for corner in $(VIEW_CORNERS); do \
-	  folder=$(TS_BASE_FINAL); vcd=$(SPARE_VCD); \
+	  folder=$(TS_BASE_FINAL); vcd=$(TS_BASE_VCD); \
 	  [ $$layout = final ] && { folder=$(TS_FINAL); vcd=$(TS_VCD); }; \
 	  report=$(TS_BUILD)/power/power_$${layout}_$$corner.rpt; \
 	  $(call run_ts_flow_power,$$folder,$$folder/ruhr_ime.spef,$$corner,$$vcd) > $$report 2>&1 \
@@ -185,7 +195,7 @@ ts-power: $(TS_VCD) $(SPARE_VCD) $(TS_FINAL)/ruhr_ime.spef
 	  grep -h "^flow_power $$corner total" $$report | sed "s/^/$$layout /" || { echo "no total in $$report"; exit 1; }; \
 	done; done
 
-# Cells by class and flavour of release 1.7 and release 1.8
+# Cells by class and flavour of the base and the ECO layout
 ts-census: $(TS_FINAL)/ruhr_ime.spef scripts/leakage_census.py
 	@mkdir -p $(TS_BUILD)/reports
 	@for layout in base final; do \
@@ -202,24 +212,24 @@ $(TS_BUILD)/stamps/views.sha: $(TS_FINAL)/ruhr_ime.spef $(TS_VCD) FORCE
 
 $(TS_BUILD)/views/ruhr_ime.lef: $(TS_BUILD)/stamps/views.sha
 	@for corner in $(VIEW_CORNERS); do \
-	  echo "Writing release 1.8's $$corner views, log in $(TS_BUILD)/logs/views_$$corner.log"; \
+	  echo "Writing $(TS_LABEL)'s $$corner views, log in $(TS_BUILD)/logs/views_$$corner.log"; \
 	  $(TIME) -o $(TS_BUILD)/logs/views_$$corner.time $(call run_ts_view,$$corner) > $(TS_BUILD)/logs/views_$$corner.log 2>&1 \
 	    || { tail -n 20 $(TS_BUILD)/logs/views_$$corner.log; echo "views $$corner failed"; exit 1; }; \
 	  cat $(TS_BUILD)/logs/views_$$corner.time; \
 	  grep -h "^Leakage" $(TS_BUILD)/logs/views_$$corner.log; \
 	done
 
-# Function checks of release 1.8's RTL
+# Function checks of the release's RTL
 # The locked testbench with the release's test patches, its coverage and the
-# mutants through release 1.8's configuration, release 1.3's reset-edge check
-# at VERSION 0x0001_0004, and every unit testbench of the patched copy.
+# mutants through the release's configuration, release 1.3's reset-edge check
+# at the release's VERSION, and every unit testbench of the patched copy.
 .PHONY: ts-function ts-reset-edge ts-unit-tests
 ts-function: $(TS_SRC)/applied.txt
-	signoff run $(TS_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_ts_function -j $(SIGNOFF_THREADS)
+	signoff run $(TS_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_$(TS_TARGET)_function -j $(SIGNOFF_THREADS)
 
 ts-reset-edge: $(TS_SRC)/applied.txt
 	@RESET_EDGE_WORK_DIR=$(CURDIR)/$(TS_SRC_BUILD)/reset_edge_check bash tests/directed/run_reset_edge.sh --rtl $(TS_SRC)/rtl \
-	  --rule check --reset all --version 0x0001_0004
+	  --rule check --reset all --version $(TS_VERSION)
 
 ts-unit-tests: $(TS_SRC)/applied.txt
 	@status=0; \
@@ -229,13 +239,13 @@ ts-unit-tests: $(TS_SRC)/applied.txt
 	done; \
 	exit $$status
 
-# Equivalence of release 1.8's final netlist with its RTL
+# Equivalence of the final netlist with the release's RTL
 .PHONY: equivalence-ts own-checks-ts signoff-ts handoff-ts handoff-ts-views
 equivalence-ts: $(TS_FINAL)/ruhr_ime.def $(TS_BUILD)/synth/ruhr_ime.v
-	@$(MAKE) --no-print-directory equivalence EQ_RELEASE=tag_status EQ_LAYOUT=$(TS_FINAL)/ruhr_ime.odb \
+	@$(MAKE) --no-print-directory equivalence EQ_RELEASE=$(TS_EQ_RELEASE) EQ_LAYOUT=$(TS_FINAL)/ruhr_ime.odb \
 	  EQ_RTL="$(TS_RTL_SOURCES)" EQ_STAGES=$(TS_BUILD)/synth/stages EQ_SYNTH_STAMP=$(TS_BUILD)/stamps/synth.sha
 
-# The project's own checks on release 1.8's layout
+# The project's own checks on the ECO layout
 # Release 1.7's checks on the ECO layout (scan shift through the chains, the
 # four-state check, the floorplan check, the threshold share, the pin table,
 # equivalence with release 1.8's RTL, the reset check from random start
@@ -246,7 +256,7 @@ own-checks-ts: ts-layout $(TS_BUILD)/synth/ruhr_ime.v
 	$(MAKE) --no-print-directory scan-sim DFT_LAYOUT=$(TS_FINAL)/ruhr_ime.odb SCAN_CHAINS=$(SPARE_LAYOUT)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory xprop DFT_LAYOUT=$(TS_FINAL)/ruhr_ime.odb XPROP_RTL=$(TS_SRC)/rtl \
 	  XPROP_SYNTH_NETLIST=$(TS_BUILD)/synth/ruhr_ime.v || status=1; \
-	echo "check-floorplan: release 1.8, final layout $(TS_FINAL)/ruhr_ime.def"; \
+	echo "check-floorplan: $(TS_LABEL), final layout $(TS_FINAL)/ruhr_ime.def"; \
 	$(call run_ts_floorplan_check) > $(TS_BUILD)/logs/check_floorplan.log 2>&1 || status=1; \
 	grep -h -E "^(pass|FAIL|check_floorplan)" $(TS_BUILD)/logs/check_floorplan.log || status=1; \
 	mkdir -p $(TS_BUILD)/reports; \
@@ -263,7 +273,7 @@ own-checks-ts: ts-layout $(TS_BUILD)/synth/ruhr_ime.v
 	$(MAKE) --no-print-directory ts-rerouted || status=1; \
 	exit $$status
 
-# Sign-off of release 1.8: its layout and the synthesis of its RTL, which
+# Sign-off of the release: its layout and the synthesis of its RTL, which
 # sign-off's equivalence, size and gate simulation read, the sign-off command
 # on its configuration, the own checks and the function checks of its RTL
 signoff-ts: ts-layout ts-timing $(TS_BUILD)/synth/ruhr_ime.v
@@ -274,15 +284,15 @@ signoff-ts: ts-layout ts-timing $(TS_BUILD)/synth/ruhr_ime.v
 	$(MAKE) --no-print-directory ts-unit-tests || status=1; \
 	exit $$status
 
-# Hand-off of release 1.8
-# Release 1.8 keeps release 1.0's pins and outline, so its LEF and pin table
-# must equal release 1.0's. The spare table, with each spare free or used,
+# Hand-off of the release
+# The ECO keeps release 1.0's pins and outline, so its LEF and pin table must
+# equal release 1.0's. The spare table, with each spare free or used,
 # and the changed-mask list go with the views.
 handoff-ts: $(TS_FINAL)/ruhr_ime.gds $(TS_BUILD)/views/ruhr_ime.lef $(VIEWS)/ruhr_ime.lef
 	@$(MAKE) --no-print-directory pin-table-check PIN_TABLE_LAYOUT=$(TS_FINAL)/ruhr_ime.def
 	@cmp $(TS_BUILD)/views/ruhr_ime.lef $(VIEWS)/ruhr_ime.lef \
-	  && echo "Release 1.8's LEF equals release 1.0's ($(VIEWS)/ruhr_ime.lef)" \
-	  || { diff $(VIEWS)/ruhr_ime.lef $(TS_BUILD)/views/ruhr_ime.lef | head -n 20; echo "Release 1.8's LEF differs from release 1.0's"; exit 1; }
+	  && echo "The LEF of $(TS_LABEL) equals release 1.0's ($(VIEWS)/ruhr_ime.lef)" \
+	  || { diff $(VIEWS)/ruhr_ime.lef $(TS_BUILD)/views/ruhr_ime.lef | head -n 20; echo "The LEF of $(TS_LABEL) differs from release 1.0's"; exit 1; }
 	@$(MAKE) --no-print-directory ts-masks
 	@$(MAKE) --no-print-directory handoff-ts-views HANDOFF_ENV="$(ts_env)" HANDOFF_LOGS=$(TS_BUILD)/logs
 

@@ -455,6 +455,24 @@ def read_spare_map(path):
     return {"taps": taps, "gates": gates}
 
 
+def read_spare_maps(paths, prefixes):
+    # Each ECO's map reads its own taps and names its gates' nets with its
+    # own prefix, so the gates keep their map's sources.
+    if len(paths) != len(prefixes):
+        raise InputError(f"{len(paths)} spare maps and {len(prefixes)} net prefixes")
+    gates = []
+    for path, prefix in zip(paths, prefixes):
+        spare_map = read_spare_map(path)
+        sources = dict(spare_map["taps"])
+        sources.update({gate["name"]: prefix + gate["name"] for gate in spare_map["gates"]})
+        for gate in spare_map["gates"]:
+            gates.append(dict(gate, net=prefix + gate["name"], sources=sources, map=path))
+    instances = [gate["instance"] for gate in gates]
+    if len(set(instances)) != len(instances):
+        raise InputError("two spare maps use one spare")
+    return {"gates": gates, "prefixes": list(prefixes)}
+
+
 def read_chain_count(path):
     with open(path) as handle:
         for line in handle:
@@ -959,9 +977,6 @@ def place_text(component, units):
 def item_used(context):
     layout, macros, netlist = context["layout"], context["macros"], context["netlist"]
     spare_set, spares, spare_map = context["set"], context["spares"], context["map"]
-    prefix = context["eco_prefix"]
-    source_net = dict(spare_map["taps"])
-    source_net.update({gate["name"]: prefix + gate["name"] for gate in spare_map["gates"]})
     problems = []
     counts = collections.defaultdict(collections.Counter)
     inputs_on = outputs_on = 0
@@ -993,6 +1008,7 @@ def item_used(context):
             continue
 
         # Check the inputs against the map's nets
+        source_net = gate["sources"]
         named = dict(gate["pins"])
         inputs = netlist.inputs(name)
         for pin in sorted(set(named) - set(inputs)):
@@ -1010,7 +1026,7 @@ def item_used(context):
                 inputs_on += 1
 
         # Check that the output alone drives its ECO net
-        wanted = prefix + gate["name"]
+        wanted = gate["net"]
         for pin in netlist.outputs(name):
             net = layout.pin_net.get((name, pin))
             if net != wanted:
@@ -1036,8 +1052,11 @@ def item_used(context):
             problems.append(f"{name} is in use and the map does not name it: {trouble}")
 
     others = "1 other spare" if unnamed == 1 else f"{unnamed} other spares"
-    figure = (f"{len(spare_map['gates'])} spares in the map, {inputs_on} inputs on the map's nets, "
-              f"{outputs_on} outputs alone on their {prefix}* nets; {others} in use")
+    prefixes = ", ".join(f"{prefix}*" for prefix in spare_map["prefixes"])
+    maps = "the map" if len(spare_map["prefixes"]) == 1 else "the maps"
+    owners = "the map's" if len(spare_map["prefixes"]) == 1 else "the maps'"
+    figure = (f"{len(spare_map['gates'])} spares in {maps}, {inputs_on} inputs on {owners} nets, "
+              f"{outputs_on} outputs alone on their {prefixes} nets; {others} in use")
     types = [spare_type for spare_type, _, _, _ in spare_set["types"]]
     total = collections.Counter()
     for group_counts in counts.values():
@@ -1114,7 +1133,10 @@ def item_freed_ties(context):
 # Main
 
 def load(context, key, reader, *arguments):
-    label = arguments[0] if isinstance(arguments[0], str) else "the LEF files"
+    if isinstance(arguments[0], str):
+        label = arguments[0]
+    else:
+        label = "the LEF files" if key == "macros" else " and ".join(arguments[0])
     started = time.time()
     try:
         context[key] = reader(*arguments)
@@ -1144,15 +1166,19 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain file of the layout")
     parser.add_argument("--settings", required=True, help="flow settings that set scan_chains")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells and macros")
-    parser.add_argument("--used-map", metavar="FILE", help="spare map of a metal-only ECO on the layout")
-    parser.add_argument("--eco-net-prefix", default=ECO_NET_PREFIX,
-                        help=f"prefix of the nets that the ECO's gates drive (default {ECO_NET_PREFIX})")
+    parser.add_argument("--used-map", metavar="FILE", action="append", default=[],
+                        help="spare map of a metal-only ECO on the layout, once for each ECO, oldest first")
+    parser.add_argument("--eco-net-prefix", action="append", default=[],
+                        help=f"prefix of the nets that each map's gates drive, in the maps' order "
+                             f"(default {ECO_NET_PREFIX} for a single map)")
     args = parser.parse_args()
+    prefixes = args.eco_net_prefix or ([ECO_NET_PREFIX] if len(args.used_map) == 1 else [])
 
-    context = {"broken": [], "eco_prefix": args.eco_net_prefix}
+    context = {"broken": []}
     items = ITEMS + (ECO_ITEMS if args.used_map else [])
+    map_names = " and ".join(args.used_map)
     if args.used_map:
-        progress(f"Spare check of {args.def_file} with the spare map {args.used_map}")
+        progress(f"Spare check of {args.def_file} with the spare map{'s' if len(args.used_map) > 1 else ''} {map_names}")
     else:
         progress(f"Spare check of {args.def_file}")
     load(context, "set", read_spare_set, args.set_file)
@@ -1162,7 +1188,7 @@ def main():
     load(context, "chain_count", read_chain_count, args.settings)
     load(context, "layout", read_def, args.def_file)
     if args.used_map:
-        load(context, "map", read_spare_map, args.used_map)
+        load(context, "map", read_spare_maps, args.used_map, prefixes)
     if "map" in context:
         context["used"] = {gate["instance"]: gate for gate in context["map"]["gates"]}
     for problem in newer_inputs(args.def_file, [args.record, args.chains]):
@@ -1223,8 +1249,9 @@ def main():
         print(f"Spare check FAILED: {', '.join(reasons)}")
         return 1
     if args.used_map:
+        maps = " and ".join(os.path.normpath(path) for path in args.used_map)
         print(f"Spare check passed: {len(items)} items on {os.path.normpath(args.def_file)} "
-              f"with the spare map {os.path.normpath(args.used_map)}")
+              f"with the spare map{'s' if len(args.used_map) > 1 else ''} {maps}")
         return 0
     print(f"Spare check passed: {len(items)} items on {os.path.normpath(args.def_file)}")
     return 0

@@ -42,8 +42,18 @@ def main():
         "[frozen]",
         f'start = "{args.start}"',
         'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
-        "except = [",
     ]
+
+    # An ECO that only adds gates holds every released cell
+    if not removed and not flops:
+        reason = ("The ECO adds gates and moves pins between nets, and removes, resizes or moves no released cell,"
+                  " so placement and clock trees are held in full.")
+        lines.append(f'reason = "{reason}"')
+        with open(args.output, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        return
+
+    lines.append("except = [")
     lines.append("  # gates of the changed registers' old fan-in cones")
     lines += [f"  {toml_name(name)}," for name in removed]
     reason = "The removed cells are the gates of the changed registers' old fan-in cones, which the patched cones replace."

@@ -1,18 +1,19 @@
-# Metal-only ECO of release 1.8 on release 1.7's spares
+# Metal-only ECO on the spares of a finished layout
 
 source flow/stage.tcl
 source flow/backend.tcl
 set_thread_count $stage_threads
-write_status "tag status eco: start"
-run_hook tag_status_eco
+write_status "spare eco: start"
+run_hook spare_eco
 
-set map_file $::env(TS_MAP)
-set eco_layers $::env(TS_ECO_LAYERS)
+set map_file $::env(SPARE_ECO_MAP)
+set eco_layers $::env(SPARE_ECO_LAYERS)
+set net_prefix $::env(SPARE_ECO_NET_PREFIX)
 set reports $build_dir/reports
 file mkdir $reports $final_dir
 
 read_corner_libraries $repair_corners
-read_db $::env(TS_BASE_LAYOUT)
+read_db $::env(SPARE_ECO_BASE)
 source flow/spare_set.tcl
 set_wire_values
 set_routing_layers -signal $eco_layers -clock [join $clock_layers -]
@@ -53,7 +54,7 @@ close $channel
 set new_nets [dict create]
 foreach row $gate_rows {
   set name [lindex $row 0]
-  dict set new_nets $name [odb::dbNet_create $block eco18_$name]
+  dict set new_nets $name [odb::dbNet_create $block $net_prefix$name]
 }
 proc source_net {source} {
   if {[dict exists $::new_nets $source]} { return [dict get $::new_nets $source] }
@@ -205,6 +206,6 @@ close $channel
 write_db $final_dir/$design.odb
 write_def $final_dir/$design.def
 write_verilog -remove_cells [concat $filler_cells $tap_cell] $final_dir/$design.v
-file copy -force [file dirname $::env(TS_BASE_LAYOUT)]/$design.sdc $final_dir/$design.sdc
+file copy -force [file dirname $::env(SPARE_ECO_BASE)]/$design.sdc $final_dir/$design.sdc
 write_layout_views $final_dir
-write_status "tag status eco: done"
+write_status "spare eco: done"

@@ -51,7 +51,8 @@ help:
 	@echo "Back end and hand-off:"
 	@echo "  make layout           the flow to GDS, views and clock measurements"
 	@echo "  make signoff          every release and grade: layouts, sign-off runs and own checks"
-	@echo "  make handoff          the current releases' (1.7 at 900 MHz, 1.6 at 1 GHz) hand-off views, each read back"
+	@echo "  make signoff-current  the same for release 1.9, the current release, at 900 MHz, 1 GHz and two units"
+	@echo "  make handoff          release 1.9's hand-off views at 900 MHz, 1 GHz and two units, each read back"
 	@echo "  make handoff-base     release 1.0's hand-off views in $(BUILD)/handoff, each read back"
 	@echo "  make handoff-check    read-backs of the views in HANDOFF_DIR"
 	@echo "  make pin-table        regenerate pins/ruhr_ime_pin_table.csv"
@@ -187,6 +188,20 @@ help:
 	@echo "  make handoff-ts       release 1.8's hand-off views with the spare table and changed-mask list"
 	@echo "  make picture-ts       release 1.8's picture with the used spares and the ECO's routes"
 	@echo "  make signoff-jobs     the job count that make signoff takes from the measured peak memory"
+	@echo ""
+	@echo "Release 1.9 (beat 0 after the line's last block: 900 MHz on release 1.8's spares, 1 GHz and two units as ECOs):"
+	@echo "  make hr-source, hr1g-source, hrtu-source  release 1.9's RTL and tests, patched for each base"
+	@echo "  make hr-map, hr-map-check  the spare map of eco/host_read_patch.tsv on release 1.8's final layout"
+	@echo "  make hr-layout        the metal-only ECO on release 1.8's layout, to GDS, parasitics and clock measurements"
+	@echo "  make hr1g-layout, hrtu-layout  the functional ECOs on release 1.6 at 1 GHz and on release 1.5"
+	@echo "  make hr-timing, hr1g-timing, hrtu-timing  flow timing of base and ECO, the ECO's paths included"
+	@echo "  make hr-function, hr1g-function, hrtu-function  the testbench, coverage and mutants on each copy (hr-function in CI)"
+	@echo "  make signoff-release-1.9, signoff-release-1.9-1ghz, signoff-release-1.9-two-units  each layout's sign-off with its checks"
+	@echo "  make own-checks-hr, own-checks-hr1g, own-checks-hrtu  the own checks on each ECO layout"
+	@echo "  make hr-spare-check, hr-masks, hr-rerouted  the spare check with both spare maps, the masks and nets changed against release 1.8"
+	@echo "  make hr1g-frozen, hrtu-frozen  regenerate the functional ECOs' frozen tables from their change lists"
+	@echo "  make handoff-hr, handoff-hr1g, handoff-hrtu  each hand-off, LEF and pin table checked against its base's"
+	@echo "  make picture-hr       release 1.9's picture at 900 MHz with the used spares and the ECO's routes"
 
 flow: place image check-floorplan
 
@@ -305,6 +320,7 @@ check-floorplan: $(BUILD)/6_place.odb
 -include flow/tag_status.mk
 -include flow/changed_masks.mk
 -include flow/tag_status_picture.mk
+-include flow/host_read.mk
 -include tests/power_up.mk
 -include tests/formal.mk
 
@@ -377,7 +393,7 @@ picture: $(FINAL)/ruhr_ime.def scripts/layout_picture.py
 # sign-off command on each configuration, and the project's own checks of
 # what it does not measure
 SIGNOFF_OUT := build/signoff/ruhr_ime
-.PHONY: signoff own-checks cells-report picture
+.PHONY: signoff signoff-current own-checks cells-report picture
 own-checks: layout cells-report
 	@status=0; \
 	$(MAKE) --no-print-directory scan-sim DFT_LAYOUT=$(FINAL)/ruhr_ime.odb || status=1; \
@@ -385,8 +401,12 @@ own-checks: layout cells-report
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-signoff: layout eco-layout leakage-layout edge-layout grade-layout tu-layout pu-layout pu1g-layout sp-layout ts-layout
+signoff: layout eco-layout leakage-layout edge-layout grade-layout tu-layout pu-layout pu1g-layout sp-layout ts-layout hr-layouts
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=target $(SIGNOFF_RELEASES)
+
+# Sign-off of the current release alone, as make signoff runs it
+signoff-current: hr-layouts
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=target $(SIGNOFF_CURRENT)
 
 # Sign-off of each release as a job of its own
 # The releases' layouts are built first. Their sign-off runs and own checks
@@ -399,7 +419,8 @@ signoff: layout eco-layout leakage-layout edge-layout grade-layout tu-layout pu-
 SIGNOFF_JOBS ?= $(signoff_jobs_measured)
 SIGNOFF_RUN_THREADS ?= 8
 SIGNOFF_RELEASE ?=
-SIGNOFF_RELEASES := signoff-release-1.5 signoff-release-1.8 signoff-release-1.7 signoff-release-1.6 signoff-release-1.6-1ghz signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4
+SIGNOFF_CURRENT := signoff-release-1.9-two-units signoff-release-1.9 signoff-release-1.9-1ghz
+SIGNOFF_RELEASES := signoff-release-1.5 $(SIGNOFF_CURRENT) signoff-release-1.8 signoff-release-1.7 signoff-release-1.6 signoff-release-1.6-1ghz signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4
 .PHONY: $(SIGNOFF_RELEASES)
 include flow/signoff_jobs.mk
 

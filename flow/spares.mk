@@ -315,7 +315,3 @@ handoff-spares-views:
 	@$(MAKE) --no-print-directory spare-table-check SPARE_TABLE=$(SPARE_BUILD)/handoff/ruhr_ime_spares.csv
 	@cd $(SPARE_BUILD)/handoff && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
 	@echo "Spare table in $(SPARE_BUILD)/handoff/ruhr_ime_spares.csv"
-
-# Hand-off of the current releases: release 1.8 at 900 MHz and release 1.6 at 1 GHz
-.PHONY: handoff
-handoff: handoff-ts handoff-pu1g

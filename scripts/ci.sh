@@ -10,14 +10,15 @@ mkdir -p "$ci_dir"
 : > "$results"
 
 # List the steps with the step each needs
-# CI keeps within its time by running the function checks and the early
-# sign-off of the two-unit derivative, and of release 1.6 the power-up reset
-# check on a few seeds and the reset-edge check. Those of releases 1.0 to 1.4
-# (the 1 GHz grade's placement and early sign-off included), the reset-edge
-# record and negative runs, the derivative's reset-edge check and unit
-# testbenches, release 1.6's sign-off function checks, the power-up reset
-# check on every seed, the mutant and port proofs, and all of release 1.7
-# (its placement and early sign-off, the spare check and table) are in make
+# CI keeps within its time by running the function checks of the current
+# release, release 1.9, at 900 MHz and at two units, the derivative's flow
+# through placement and early sign-off, and of release 1.6 the power-up reset
+# check on a few seeds and the reset-edge check. The function checks of
+# releases 1.0 to 1.8 and of release 1.9 at 1 GHz, the 1 GHz grade's placement
+# and early sign-off, the reset-edge record and negative runs, the reset-edge
+# checks and unit testbenches of the patched copies, the power-up reset check
+# on every seed, the mutant and port proofs, and all of release 1.7 (its
+# placement and early sign-off, the spare check and table) are in make
 # signoff.
 steps=(
   "model-test||make model-test"
@@ -33,8 +34,11 @@ steps=(
   "edge-source||make edge-source"
   "edge-unit-tests|edge-source|make edge-unit-tests"
   "reset-edge|edge-source|make reset-edge"
+  "host-read-source||make hr-source"
+  "host-read-function|host-read-source|make hr-function"
+  "host-read-two-units-source||make hrtu-source"
+  "host-read-two-units-function|host-read-two-units-source|make hrtu-function"
   "two-units-source||make tu-source"
-  "two-units-function|two-units-source|make tu-function"
   "two-units-flow|two-units-source|make tu-place"
   "two-units-early|two-units-flow|make tu-early"
   "two-units-power-sources|two-units-flow|make tu-power-sources-check"

@@ -360,7 +360,7 @@ The slice counts the beats on host write data and on media read data by position
 
 The counters are 16 bits wide, saturate at 0xFFFF and are cleared by ``rst_n``. From release 1.1 (VERSION 0x0001_0001), a write to a counter's address also clears that counter, while traffic runs, and is answered OKAY; release 1.0 ignores such a write. STATUS bits 2 and 3 are set while the host and media framing counts are not zero, so a clear also acknowledges the framing error. A clear wipes the events counted between your read and the clear, so use it to acknowledge an error, and read without clearing where you need an exact count (Ruhr-IME interface specification, Clearing the counters).
 
-LOAD_KEYS and LOAD_RANGES wait until every line accepted before the command has left the slice, and then write the key table while line traffic goes on. A word that is ready waits at most 4 ``clk`` cycles for the key table port, and the command then takes the port for one cycle, in which every line that asked for it waits. The write response therefore comes at most B = 13 ``cfg_clk`` cycles after the last line accepted before the command has left the slice, or after the command's first step if no such line exists, whatever other traffic does. The wait for old lines has no time-out, so a write whose data never arrives holds the command until the data comes. Software must not write COMMAND again before the response, and after LOAD_KEYS it sets the slot valid with SET_VALID (Ruhr-IME interface specification, Commands).
+LOAD_KEYS and LOAD_RANGES wait until every line accepted up to the command's first step has left the slice, and then write the key table while line traffic goes on. A word that is ready waits at most 4 ``clk`` cycles for the key table port, and the command then takes the port for one cycle, in which every line that asked for it waits. The write response therefore comes at most B = 13 ``cfg_clk`` cycles after the last of those lines has left the slice, or after the command's first step if no such line exists, whatever other traffic does. The wait for old lines has no time-out, so a write whose data never arrives holds the command until the data comes. Software must not write COMMAND again before the response, and after LOAD_KEYS it sets the slot valid with SET_VALID (Ruhr-IME interface specification, Commands).
 
 Pin order
 ---------

@@ -79,6 +79,8 @@ The slice accepts requests in order. A request is mapped to a key slot through i
 
 A request that matches no range is *unmapped*. A request whose range gives a slot that is not valid is an *invalid-slot* request. Both are rejected. A rejected read is answered with two beats of zero data with ``host_rdata_error`` set. A rejected write is dropped, and its two data beats are taken and discarded. Rejected requests never reach media, and each one adds one to ``UNMAPPED_COUNT`` or ``INVALID_SLOT_COUNT``.
 
+The slice takes writes ahead of their data and of media only as far as its queues reach. With mapped writes to different lines and every other ready high, it takes 31 to 36 writes while media write requests or media write data are held back, and 19 while host write data is held back (the 16-entry write data queue, the front end and the request buffer), before ``host_req_ready`` falls. Your line switch must hold any further writes.
+
 Host write data
 ---------------
 
@@ -121,7 +123,7 @@ Host read data
      - Handshake.
    * - ``host_rdata_data``
      - 256
-     - Plaintext beat, or zero on an error.
+     - Plaintext beat, or zero for a rejected read.
    * - ``host_rdata_host``, ``host_rdata_tag``
      - 4, 8
      - Host and tag of the read request.
@@ -210,7 +212,7 @@ Read latency
 
 The read-return latency of a line counts from the rising edge that accepts its last media read beat to the edge at which its last decrypted beat is first presented on host read data (``host_rdata_valid`` and ``host_rdata_last`` high). An uncontended read has a latency of at most 25 + 20 x max(0, 2 - ROUND_UNITS) cycles, where ROUND_UNITS is the number of round units per direction that ``FEATURES`` reports. The slice is built with one unit, which gives 45 cycles.
 
-A read is *uncontended* when no other media read data beat is accepted at any edge less than 24 + 20 x max(0, 2 - ROUND_UNITS) cycles (44 with one unit) before the edge that accepts its first media beat, and when, from that first beat until its last decrypted beat is presented, no other media read data beat is accepted, no other host read beat is presented, ``host_rdata_ready`` is high, and no AXI4-Lite command is in progress. The window grows with the bound, because with one unit an earlier line holds the decrypt unit for 20 cycles longer. The testbench reports the largest latency over the uncontended reads of a run as ``read_latency_cycles``.
+A read is *uncontended* when, for every n from 1 up, fewer than n other returns have their last media beat accepted less than n x (24 + 20 x max(0, 2 - ROUND_UNITS)) cycles (n x 44 with one unit) before the edge that accepts its first media beat, and when, from that first beat until its last decrypted beat is presented, no other media read data beat is accepted, no other host read beat is presented, ``host_rdata_ready`` is high, and no AXI4-Lite command is in progress. The window grows with the bound, because with one unit an earlier line holds the decrypt unit for 20 cycles longer, and with every earlier line, since each line holds the decrypt units for its own turns. The testbench reports the largest latency over the uncontended reads of a run as ``read_latency_cycles``.
 
 Throughput
 ----------
@@ -287,7 +289,7 @@ The AXI4-Lite port runs on ``cfg_clk``, with 12-bit byte addresses and 32-bit da
    * - 0x030 to 0x03C
      - RANGE_0 to RANGE_3
      - read, write
-     - Range staging. Bit 31 valid, bits 29:24 slot, bits 23:12 base, bits 11:0 limit. Bit 30 is zero.
+     - Range staging. Bit 31 valid, bits 29:24 slot, bits 23:12 base, bits 11:0 limit. Bit 30 reads 0 whatever is written.
    * - 0x040
      - SLOT_VALID_LO
      - read
@@ -323,14 +325,16 @@ The AXI4-Lite port runs on ``cfg_clk``, with 12-bit byte addresses and 32-bit da
 
 Bits that the table does not name read 0. The counters saturate at 0xFFFF. A write to a counter clears it (see Clearing the counters), and ``rst_n`` clears them all. STATUS bits 2, 3 and 4 follow their counters, so each stays set from the first misframed line or unknown-tag return until its counter is cleared. Registers hold their values through ``cfg_rst_n`` alone, except the staging registers, which it clears.
 
-Address bits 1:0 are ignored. A write must enable all four bytes. A write with any other ``wstrb`` is ignored and answered SLVERR. A write to a read-only register is ignored and answered OKAY. An access to an address outside the table is answered SLVERR, and a read then returns 0. While the ``clk`` domain is in reset or wiping its key table (CORE_READY low), a COMMAND write, a counter write and a read of any register from 0x040 onwards are answered SLVERR at once and change nothing. VERSION, FEATURES, STATUS, the staging registers and their writes work throughout. OKAY is 2'b00 and SLVERR is 2'b10.
+Address bits 1:0 are ignored. A write must enable all four bytes. A write with any other ``wstrb`` is ignored and answered SLVERR. A write to a read-only register is ignored and answered OKAY. An access to an address outside the table is answered SLVERR, and a read then returns 0. While the ``clk`` domain is in reset or wiping its key table (CORE_READY low), a COMMAND write, a counter write and a read of any register from 0x040 onwards are answered SLVERR and change nothing (a read then returns 0). VERSION, FEATURES, STATUS, the staging registers and their writes work throughout. OKAY is 2'b00 and SLVERR is 2'b10.
+
+A read returns each register as it stood just before the ``cfg_clk`` edge that accepts it, and CORE_READY at that point decides whether a read from 0x040 onwards is refused. A write is timed from A, the ``cfg_clk`` edge at which the later of its address and data is accepted. A COMMAND or counter write is refused when CORE_READY is low just before the first ``cfg_clk`` edge after A, so one accepted at the last edge at which STATUS still reads CORE_READY low is taken. ``axil_bvalid`` rises at the first ``cfg_clk`` edge after A for a write answered at once, and at the second for SET_VALID, CLEAR_VALID and a counter clear, unless a command is held while an abandoned one finishes (Reset behaviour). A write is answered at once when it goes to a staging register, a read-only register or an address outside the table, has a wrong ``wstrb``, is refused, or is a LOAD_RANGES with an index above 15. LOAD_KEYS and LOAD_RANGES are answered when they have finished (Commands).
 
 Clearing the counters
 ---------------------
 
 A write to UNKNOWN_TAG_COUNT, UNMAPPED_COUNT, INVALID_SLOT_COUNT, HOST_FRAMING_COUNT or MEDIA_FRAMING_COUNT clears that counter, whatever the data, and is answered OKAY. The other counters and line traffic are not affected, so you can acknowledge an error and clear its counter while traffic runs. Release 1.0 ignores such a write and answers it OKAY.
 
-The clear is carried into the ``clk`` domain as a command is. Let A be the ``cfg_clk`` edge at which the later of the write's address and data is accepted. The clear takes effect at the rising edge of ``clk`` three ``clk`` cycles after A, and ``axil_bvalid`` rises at the next ``cfg_clk`` edge, four ``clk`` cycles after A. A clear never waits for anything else. A read accepted at a ``cfg_clk`` edge returns the count as it stood just before that edge, so every read accepted before the edge that raises ``axil_bvalid`` returns the old count, and every read accepted at or after it returns the cleared count plus the events counted since.
+The clear is carried into the ``clk`` domain as a command is. It takes effect at the rising edge of ``clk`` three ``clk`` cycles after A (Registers), and ``axil_bvalid`` rises at the next ``cfg_clk`` edge. A clear never waits for anything else. Since a read returns the count as it stood just before the edge that accepts it, every read accepted before the edge that raises ``axil_bvalid`` returns the old count, and every read accepted at or after it returns the cleared count plus the events counted since.
 
 Each counter counts an event at one rising edge of ``clk``. An event counted at the same edge as the clear is counted after it, so the counter then reads 1, and for the framing and unknown-tag counters the STATUS bit becomes or stays set. No event is counted twice, and none that is counted at or after the clear's edge is lost: after a clear, a counter holds exactly the events counted at or after that edge, up to 0xFFFF. With the slice otherwise idle, HOST_FRAMING_COUNT counts a misframed write at the first ``clk`` edge after the one that accepts its beat 1.
 
@@ -338,7 +342,7 @@ A clear wipes every event counted before its edge, including those counted after
 
 A clear and resets:
 
-- While ``rst_n`` holds the ``clk`` domain in reset, and until CORE_READY rises after the key table wipe, a counter write is answered SLVERR at once and changes nothing. The counters read 0 from the reset on. This holds in the first cycle after ``rst_n`` rises too, since the wipe follows.
+- While ``rst_n`` holds the ``clk`` domain in reset, and until CORE_READY rises after the key table wipe, a counter write is refused as Registers states, with SLVERR and no change. The counters read 0 from the reset on. This holds in the first cycle after ``rst_n`` rises too, since the wipe follows.
 - If ``rst_n`` falls while a clear is in progress, the clear ends with OKAY if it had taken effect and with SLVERR otherwise. Either way the counters are 0 after the reset.
 - While ``cfg_rst_n`` holds the AXI4-Lite port in reset, the port accepts no write, so no clear starts, and the counters go on counting. From release 1.3 on, no address or data handshake completes at or after the edge at which the synchronized reset acts (Reset behaviour); in releases 1.0 to 1.2 one could, and was dropped without a response. The readys rise again at the third ``cfg_clk`` edge after the first that samples ``cfg_rst_n`` high, and a counter write accepted after that clears as usual.
 - If ``cfg_rst_n`` falls while a clear is in progress, the clear is abandoned as a command is, and its write response may be lost. The counter is then either cleared at the edge three ``clk`` cycles after A or untouched, never cleared later. A read cannot tell the two apart, so write the counter again once the port is back.
@@ -367,14 +371,16 @@ Commands
 
 A command's write response comes when the command has finished, so software must not write COMMAND again before then. LOAD_KEYS and LOAD_RANGES first wait until the lines of any earlier, abandoned command have left, and then run in four steps:
 
-1. The slot's valid bit (LOAD_KEYS) or the host's RANGE_LOADED bit (LOAD_RANGES) is cleared. Requests accepted on the host request port from that cycle on are rejected if they map to that slot or host. Requests accepted earlier are judged by the valid and RANGE_LOADED bits as they stood before this step, however long they wait inside the slice.
-2. The command waits until every line accepted before step 1 has left the slice. A write leaves when its last media write beat is accepted, or, if it was rejected, when its last data beat is taken. A read leaves when its last host read beat is accepted.
+1. The slot's valid bit (LOAD_KEYS) or the host's RANGE_LOADED bit (LOAD_RANGES) is cleared. Requests accepted on the host request port after the edge of this step are rejected if they map to that slot or host. Requests accepted at that edge or earlier are judged by the valid and RANGE_LOADED bits as they stood before this step, however long they wait inside the slice.
+2. The command waits until every line accepted at or before the edge of step 1 has left the slice. A write leaves when its last media write beat is accepted, or, if it was rejected, when its last data beat is taken. A read leaves when its last host read beat is accepted.
 3. The new words are written. LOAD_KEYS also derives K1's last round key. LOAD_RANGES then sets the host's RANGE_LOADED bit.
 4. All staging registers are cleared, and only then is the write response OKAY given.
 
-After LOAD_KEYS, software sets the slot valid with SET_VALID. The wait in step 2 has no time-out: a write whose data never arrives holds the command until it does. SET_VALID and CLEAR_VALID take effect at once and wait for nothing. A line therefore always runs under the keys that were in force when it was accepted.
+SET_VALID and CLEAR_VALID wait for nothing else. Unless the port holds the command while an abandoned one finishes (Reset behaviour), they change the valid bit at the ``clk`` edge three cycles after A (Registers), and step 1 of LOAD_KEYS and LOAD_RANGES comes at the edge four cycles after A, or later, once the lines of an earlier, abandoned command have left. A request accepted at the edge of either change is judged by the bits from before it.
 
-In step 3 the key table's single port is shared with line traffic. A word that is ready waits at most 4 ``clk`` cycles for the port. In the next cycle the command takes the port, and every line that asked for it waits. The write response of LOAD_KEYS or LOAD_RANGES is therefore given at most B = 13 ``cfg_clk`` cycles after the last line accepted before its step 1 has left the slice, or after step 1 if no such line exists, whatever other line traffic does. B is 25 ``clk`` cycles rounded up to whole ``cfg_clk`` cycles: 1 because a rejected write is counted out a cycle after its last data beat, 1 to end step 2, 11 to derive K1's last round key (which covers the wait for K1), 5 for each of the last round key and K2, and 2 to reach the ``cfg_clk`` edge that raises ``axil_bvalid``.
+After LOAD_KEYS, software sets the slot valid with SET_VALID. The wait in step 2 has no time-out: a write whose data never arrives holds the command until it does. A line therefore always runs under the keys that were in force when it was accepted.
+
+In step 3 the key table's single port is shared with line traffic. A word that is ready waits at most 4 ``clk`` cycles for the port. In the next cycle the command takes the port, and every line that asked for it waits. The write response of LOAD_KEYS or LOAD_RANGES is therefore given at most B = 13 ``cfg_clk`` cycles after the last line accepted at or before the edge of its step 1 has left the slice, or after step 1 if no such line exists, whatever other line traffic does. B is 25 ``clk`` cycles rounded up to whole ``cfg_clk`` cycles: 1 because a rejected write is counted out a cycle after its last data beat, 1 to end step 2, 11 to derive K1's last round key (which covers the wait for K1), 5 for each of the last round key and K2, and 2 to reach the ``cfg_clk`` edge that raises ``axil_bvalid``.
 
 Reset behaviour
 ---------------
@@ -387,7 +393,7 @@ Reset behaviour
    * - ``rst_n`` alone
      - Every line in flight is lost. All slot valid bits and RANGE_LOADED bits and the counters are cleared, and both beat counts start again at beat 0. After ``rst_n`` rises, the slice writes zero to every key table word, which takes 256 cycles, and only then raises any host or media ready. Keys must be loaded again. A command in progress ends with SLVERR. A counter clear in progress ends with SLVERR, or with OKAY if it had taken effect.
    * - ``cfg_rst_n`` alone
-     - The AXI4-Lite port and the staging registers are cleared. A command in progress is abandoned, and no write response is given for it. If it had already cleared its slot's valid bit or its host's RANGE_LOADED bit (step 1), that bit stays clear; if it was still waiting for an earlier command's lines to leave, nothing has changed. A counter clear in progress has either taken effect or not. Line traffic goes on, and the counters go on counting. After ``cfg_rst_n`` rises, the port takes no command until the abandoned one has stopped, and the first new command runs normally.
+     - The AXI4-Lite port and the staging registers are cleared. A command in progress is abandoned, and no write response is given for it. If it had already cleared its slot's valid bit or its host's RANGE_LOADED bit (step 1), that bit stays clear; if it was still waiting for an earlier command's lines to leave, nothing has changed. A counter clear in progress has either taken effect or not. Line traffic goes on, and the counters go on counting. After ``cfg_rst_n`` rises, the port holds a new command, and its write response, until the abandoned one has stopped, and then runs it normally.
    * - Both
      - As both rows above.
 

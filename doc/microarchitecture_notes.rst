@@ -96,7 +96,7 @@ Beat 0 of a write waits in the write data buffer while its byte enables are writ
 
 A full write's T0 goes into the tracker word of its tag, and the tag enters the encrypt-ready queue. The write encryption takes a free staging entry, reads the tracker word, then K1 at 3s on port 2 and both data halves, and loads the four blocks xored with their tweaks. The ciphertext is collected in the same registers that held the plaintext, the tag is freed, and the line is sent as one media write request and two beats. The next line is loaded into the other entry meanwhile, so a write's 20 cycles in the units do not hold up the next one. Entries are sent in the order in which they were loaded. The buffer line and its hash are freed when the media write request is accepted.
 
-A partial write's T0 also goes into the tracker, and its media read waits in the partial read queue. The arbiter issues it only when the merge buffer is free, and issuing it reserves the buffer until the merged line is written back, so one partial line at a time has its media read out. Its return therefore starts as soon as beat 0 is in, as a read's does. With two units a partial line never holds up the return of a later read. With one unit it holds the decrypt unit for 43 cycles after its last beat, so a read whose return comes within that time waits for it, which the interface specification counts as contention. The merge buffer reads both data halves and both enable words of the line while the old blocks are in the decrypt units, merges each old block as it arrives, and writes the merged line back. The tag then goes to write encryption, which runs as for a full write, so a partial line keeps its tag and T0 until it has been encrypted.
+A partial write's T0 also goes into the tracker, and its media read waits in the partial read queue. The arbiter issues it only when the merge buffer is free, and issuing it reserves the buffer until the merged line is written back, so one partial line at a time has its media read out. Its return therefore starts as soon as beat 0 is in, as a read's does. Its old blocks take their turns in the decrypt units as a read's blocks do, after those of any line ahead of them, so a read whose return comes while they are still in the units waits for them. The interface specification's rule for an uncontended read allows for this wait (Read latency). The merge buffer reads both data halves and both enable words of the line while the old blocks are in the decrypt units, merges each old block as it arrives, and writes the merged line back. The tag then goes to write encryption, which runs as for a full write, so a partial line keeps its tag and T0 until it has been encrypted.
 
 Round unit scheduling
 ---------------------

@@ -165,7 +165,7 @@ The budget below is for an uncontended read at ROUND_UNITS = 1 whose two media b
 
 That is 44 cycles against the bound of 45. With two units the odd blocks load into the second unit in the same cycles as the even ones, and a read takes 24 cycles against 25.
 
-An earlier line can still hold the decrypt unit when a read arrives. Its last two blocks load 20 cycles after its first two, and the unit stays busy for 43 cycles after that line's last beat. A partial write's old data takes the decrypt unit too, but presents no host read beat. The interface specification therefore calls a read uncontended only when no other media read data beat was accepted in the 44 cycles before its first beat (Read latency). The one-unit design review found that a read arriving 25 cycles after a partial write's last media beat took 58 cycles, and that from a gap of 38 cycles on every read met 45.
+An earlier line can still hold the decrypt unit when a read arrives. A line that finds the unit free loads its last two blocks 20 cycles after its first two and keeps the unit busy for 43 cycles after its last beat. A line that returns while the unit is busy takes its turns after those of the lines ahead of it, so every line returned shortly before a read can add to the read's wait. A partial write's old data takes the decrypt unit too, but presents no host read beat. The interface specification therefore calls a read uncontended only when, for every n from 1 up, fewer than n other returns ended less than n x 44 cycles before its first beat (Read latency). The one-unit design review found that a read arriving 25 cycles after a partial write's last media beat took 58 cycles, and that from a gap of 38 cycles on every read met 45.
 
 The return path has the first claim on the tracker and key table ports. Only the key loader can refuse it the key table, in the write cycles of a command (see Key and range loading), and it then reads the tracker word again and asks for the key in the next cycle.
 
@@ -201,7 +201,7 @@ Range valid bits live in SRAM, which powers up with arbitrary contents, so each 
 Ordering
 --------
 
-Requests are accepted in order. The front end looks up the range and slot, allocates a write-buffer line for every write at acceptance, and for a read requests its tweak and issues the media read once T0 is stored. A read or write whose line matches a line held in the write buffer, or a request already in the hazard queue, moves into the four-entry hazard queue and waits there until that line's media write request has been accepted. A write whose line matches an older read that has not yet been issued on media request waits in the same queue until that read has been accepted by the media scheduler, so a write can never overtake a read of its line. The front end goes on with other lines, so requests to one line keep their order and other lines pass them. It stops when a request must wait while the hazard queue is full, and when a write finds no free buffer line or its data queue full. The match uses a 12-bit hash of the line index, so a false match only delays a request.
+Requests are accepted in order. The front end looks up the range and slot, allocates a write-buffer line for every write at acceptance, and for a read requests its tweak and issues the media read once T0 is stored. A read or write whose line matches a line held in the write buffer, or a request already in the hazard queue, moves into the four-entry hazard queue and waits there until that line's media write request has been accepted. A write whose line matches an older read that has not yet been issued on media request waits in the same queue until that read has been accepted by the media scheduler, so a write can never overtake a read of its line. The front end goes on with other lines, so requests to one line keep their order and other lines pass them. It stops when a request must wait while the hazard queue is full, and when a write finds no free buffer line, its data queue full or the start queue full. While media or the host's write data is held back, one of these two queues fills before the 64 buffer lines run out, and it sets how many writes the slice takes (interface specification, Host request). The match uses a 12-bit hash of the line index, so a false match only delays a request.
 
 The media scheduler completes requests to one line in the order in which they appear on media request, so a read sees every earlier write. Media write data follows the order of media write requests.
 
@@ -903,4 +903,4 @@ The sign-off counts the rerouted nets against a goal of 76: 26 new nets, 3 nets 
 Timing
 ~~~~~~
 
-The counter is in the ``clk`` domain and ``axil_rdata`` in ``cfg_clk``. ``cfg_clk`` is ``clk`` divided by two with coinciding rising edges, and the SDC has no exception between them, so the path from a counter bit to bit 4 is timed as every other ``clk`` to ``cfg_clk`` path, one ``clk`` period for setup and the common edge for hold, as bits 2 and 3 already are. With the clocks synchronous and timing met, bit 4 shows the counter as it stands just before the ``cfg_clk`` edge that accepts the read, as bits 2 and 3 and the counter reads do (interface specification, Clearing the counters). The address paths run under the AXI4-Lite port budgets. ``load_ok`` mixes ``cfg_clk`` registers with the key loader's copy of CORE_READY, a ``clk`` register, so its paths into bits 0 and 1 through the new gates are timed at one ``clk`` period too, and the others at the ``cfg_clk`` period. No spare flip-flop is used, so the spare flip-flops' skew to the gated round units does not enter. The ECO's paths are reported as a class of their own (``flow/tag_status_paths.txt`` and the worst path through each used spare).
+The counter is in the ``clk`` domain and ``axil_rdata`` in ``cfg_clk``. ``cfg_clk`` is ``clk`` divided by two with coinciding rising edges, and the SDC has no exception between them, so the path from a counter bit to bit 4 is timed as every other ``clk`` to ``cfg_clk`` path, one ``clk`` period for setup and the common edge for hold, as bits 2 and 3 already are. With the clocks synchronous and timing met, bit 4 shows the counter as it stands just before the ``cfg_clk`` edge that accepts the read, as every register read does (interface specification, Registers). The address paths run under the AXI4-Lite port budgets. ``load_ok`` mixes ``cfg_clk`` registers with the key loader's copy of CORE_READY, a ``clk`` register, so its paths into bits 0 and 1 through the new gates are timed at one ``clk`` period too, and the others at the ``cfg_clk`` period. No spare flip-flop is used, so the spare flip-flops' skew to the gated round units does not enter. The ECO's paths are reported as a class of their own (``flow/tag_status_paths.txt`` and the worst path through each used spare).

@@ -13,9 +13,9 @@ Top-level testbench
 
 The testbench (``tests/ruhr_ime_tb.sv``) carries its own AES and XTS model, bus models for the six buses with random back-pressure and out-of-order media returns, and an AXI4-Lite master. It checks every host read beat and every media write beat bit for bit, the port rules, the ordering rules and the register map, and stops on a watchdog.
 
-Every run reads FEATURES after reset and takes the unit count N from it, never from a constant. The read-return bound of 25 + 20 x max(0, 2 - N) cycles, the quiet window of an uncontended read (24 + 20 x max(0, 2 - N) cycles) and the throughput bound of 16 x 2 / N cycles per line all follow that count, so the same runs judge a slice of any size. With the slice as built (N = 1) these are 45, 44 and 32 cycles.
+Every run reads FEATURES after reset and takes the unit count N from it, never from a constant. The read-return bound of 25 + 20 x max(0, 2 - N) cycles, the testbench's quiet window for an uncontended read (24 + 20 x max(0, 2 - N) cycles) and the throughput bound of 16 x 2 / N cycles per line all follow that count, so the same runs judge a slice of any size. With the slice as built (N = 1) these are 45, 44 and 32 cycles.
 
-A read is timed as uncontended when no other media read data beat was accepted in the 43 edges before its first beat (at N = 1). A beat exactly 44 cycles ahead lies outside the window, because the line it belongs to has left the decrypt unit by then.
+The testbench times a read as uncontended when no other media read data beat was accepted in the 43 edges before its first beat (at N = 1), so a beat exactly 44 cycles ahead lies outside its window. The interface specification's rule (Read latency) also counts the lines before that window. There a read is uncontended only when, for every n from 1 up, fewer than n other returns had their last media beat accepted less than n x (24 + 20 x max(0, 2 - N)) cycles before its first beat. The testbench's single window is in effect that rule at n = 1 alone. It calls more reads uncontended than the specification does and holds all of them to the bound, so it is the stricter check.
 
 The workload run counts ``cycles_per_line`` in steady state. The front end takes lines faster than the one decrypt unit can return them until the media tags are full, which takes about 900 lines. The count therefore starts once 60 of the 64 tags are in use on the media bus, or at line 1,500 if they never fill, and runs over the next 1,500 lines. Reads whose tweak is still being encrypted hold the other tags out of sight of the media bus. The run prints the line it started from and the number of lines measured.
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 12 to 15. Rows 27 to 35 come from release 1.3's change and from a fresh review of it, which was given the reset sections of both specifications, the reset-edge test and the patch, and tried each reset alone and both together, the reset falling at each phase and in each cycle of a transfer, the wipe, and scan entry and exit. Rows 36 to 53 come from a fresh review of the plan's section on the 1 GHz grade before its first flow run. Rows 54 to 68 come from a fresh review of the plan's section on the two-unit derivative before its first flow run. The reviewer was given that section, the requirements and the derivative's limits, read the derivative's synthesis reports, the RTL at two units and the earlier layouts' logs, and ran no flow. Row 69 comes from the derivative's first sign-off run. The reviewer was given that section, the requirements and the grade's limits, read the 900 MHz layouts' reports and sign-off tables, and tried each path class at SS and FF in both modes, the crossings between ``clk`` and ``cfg_clk``, the port budgets, IR and leakage. It ran no flow. Where a row's run is a sign-off run of the grade, its status comes from run g1 (``build/signoff/g1``) and the grade's flow reports. Rows 70 to 75 come from release 1.6's own runs, not from a review: the reset check from random start states, its two ECOs and the proofs of the surviving mutants; their runs are named in the run record Release 1.6 power-up readys. Rows 76 to 82 come from a fresh review of the plan's section on release 1.7's spare cells, after the first trial layout and before the spare check was written. The review was given that section, the requirements and release 1.6's layout, with the flow scripts and the trial layout (j2) to read and small scripts but no flow to run; its findings are in the order of the commonest faults. Row 83 comes from release 1.7's first sign-off run. Their runs are named in the run record Release 1.7 spare-cell base. Rows 84 and 91 come from release 1.8's first sign-off run and its clean release run, and rows 85 to 90 from a fresh review of the plan's section on release 1.8, given that section, the requirements, the interface specification, release 1.7's and release 1.8's layouts, netlists and timing reports and the sign-off configuration, with small scripts of its own (it proved each tap's function and the read data of all 32 bits equal to release 1.7's outside VERSION and STATUS reads) and no flow to run; its findings came in the order of the commonest faults, and it found no fault in the taps, the other words of each read-data bit, the clock relation, the ties, the congestion or the held layers. Their runs are named in the run record Release 1.8 STATUS bit 4. Each row gives the failing case, its severity, the fix now in the plan and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. The status column gives the latest result of that test on the current RTL, in Verilator unless it says otherwise.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 12 to 15. Rows 27 to 35 come from release 1.3's change and from a fresh review of it, which was given the reset sections of both specifications, the reset-edge test and the patch, and tried each reset alone and both together, the reset falling at each phase and in each cycle of a transfer, the wipe, and scan entry and exit. Rows 36 to 53 come from a fresh review of the plan's section on the 1 GHz grade before its first flow run. Rows 54 to 68 come from a fresh review of the plan's section on the two-unit derivative before its first flow run. The reviewer was given that section, the requirements and the derivative's limits, read the derivative's synthesis reports, the RTL at two units and the earlier layouts' logs, and ran no flow. Row 69 comes from the derivative's first sign-off run. The reviewer was given that section, the requirements and the grade's limits, read the 900 MHz layouts' reports and sign-off tables, and tried each path class at SS and FF in both modes, the crossings between ``clk`` and ``cfg_clk``, the port budgets, IR and leakage. It ran no flow. Where a row's run is a sign-off run of the grade, its status comes from run g1 (``build/signoff/g1``) and the grade's flow reports. Rows 70 to 75 come from release 1.6's own runs, not from a review: the reset check from random start states, its two ECOs and the proofs of the surviving mutants; their runs are named in the run record Release 1.6 power-up readys. Rows 76 to 82 come from a fresh review of the plan's section on release 1.7's spare cells, after the first trial layout and before the spare check was written. The review was given that section, the requirements and release 1.6's layout, with the flow scripts and the trial layout (j2) to read and small scripts but no flow to run; its findings are in the order of the commonest faults. Row 83 comes from release 1.7's first sign-off run. Their runs are named in the run record Release 1.7 spare-cell base. Rows 84 and 91 come from release 1.8's first sign-off run and its clean release run, and rows 85 to 90 from a fresh review of the plan's section on release 1.8, given that section, the requirements, the interface specification, release 1.7's and release 1.8's layouts, netlists and timing reports and the sign-off configuration, with small scripts of its own (it proved each tap's function and the read data of all 32 bits equal to release 1.7's outside VERSION and STATUS reads) and no flow to run; its findings came in the order of the commonest faults, and it found no fault in the taps, the other words of each read-data bit, the clock relation, the ties, the congestion or the held layers. Their runs are named in the run record Release 1.8 STATUS bit 4. Rows 92 to 97 come from a fresh review of the plan's section on release 1.9, given that section, the rest of the plan, the requirements and the interface specification and nothing else, which worked cases through by hand; it found no fault in the count of rerouted nets, the latency with back-to-back beats, the return order, the open mark against a flag per entry, partial writes, rejected reads while a line waits, resets or the spares taken. Rows 98 to 101 come from release 1.9's own runs, named in the run record Release 1.9 host read repair. Each row gives the failing case, its severity, the fix now in the plan and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. The status column gives the latest result of that test on the current RTL, in Verilator unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -595,6 +595,66 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - Release 1.8's sign-off and own-check targets build the synthesized netlist first (0ae86d3).
      - ``make signoff-release-1.8`` in r36's build
      - passed (r36b): SIGNOFF PASS under the release bars, 30 checks, own checks passed
+   * - 92
+     - Release 1.9 plan. After one extra media beat the last line that the count forms still waits for a media beat that the scheduler need never send, so the plan's hang test, as first described, could not pass on release 1.9 either, and that line also holds its tag, entry and epoch, so a LOAD_KEYS or LOAD_RANGES waits for it in step 2.
+     - medium
+     - The plan, the interface specification (Host read data) and the integration notes state that this line waits for the next media beat and what it holds. The test sends a second lone beat once the last read's return has gone, and checks that the line is answered with its error flags and that four framed reads then read back clean.
+     - errors
+     - passed on release 1.9 at every size (i12)
+   * - 93
+     - Release 1.9 plan. Release 1.9 at 1 GHz and at two units sits on bases without STATUS bit 4, which the Registers table promised from release 1.8 on, and VERSION does not tell release 1.9 from its base, nor name 1.9 at all.
+     - medium
+     - The Registers table names the releases and grades that have bit 4 and gives VERSION for each release and grade; release 1.9 changes no register, so the hand-off views tell it from its base. No register was added, since the release is a repair.
+     - the interface specification
+     - closed
+   * - 94
+     - Release 1.9 plan. No figure covered the existing paths through the tapped nets' other loads, though the patch adds a load to each and the 1 GHz grade runs close to its margin.
+     - medium
+     - The ECO path class of each layout adds the worst paths from the tapped registers into the output register, and the whole layout's worst setup and hold, which take in every path through the tapped nets, are compared with the base's at each corner and mode (``make hr-timing``, ``hr1g-timing``, ``hrtu-timing``).
+     - flow timing, sign-off's slack check
+     - closed; flow setup at SS within 0.1 ps of each base (i9, i6, i11)
+   * - 95
+     - Release 1.9 plan. "Its beat 0 is ready at the same cycle as before" holds only when a line's two media beats come back to back; with beat 1 30 cycles late, beat 0 comes about 11 cycles later than in release 1.8, while beat 1 and the latency stay.
+     - low
+     - The plan states both cases.
+     - latency, errors
+     - closed
+   * - 96
+     - Release 1.9 plan. The interface specification said that releases 1.0 to 1.8 present beat 0 once the line's "first two blocks" are decrypted; at one unit those are blocks 0 and 2.
+     - low
+     - It names blocks 0 and 1.
+     - the interface specification
+     - closed
+   * - 97
+     - Release 1.9 plan. The nets-rerouted goal and the spares' reach after release 1.9 were not stated.
+     - low
+     - Release 1.9 at 900 MHz has its own sign-off configuration, frozen against release 1.8's final layout, with a goal of 13 rerouted nets; the spare check reports the free spares' reach with both maps.
+     - sign-off of ``ruhr_ime_host_read``, ``make hr-spare-check``
+     - closed (i13)
+   * - 98
+     - Release 1.9's first ECO runs. The functional ECO from synthesis of the patched RTL put the new gate on the path from the decrypt units' results at two units (setup -21.2 ps at SS) and loaded the state register's inverter at 1 GHz (+2.5 ps), and timing repair in the stage added 690 cells and moved 625.
+     - high
+     - The patches are mapped by hand onto the registers' side of beat 0's readiness, with the state and head pointer taken where the critical paths leave them, and the ECO stage applies them as they stand.
+     - ``make hr1g-timing``, ``make hrtu-timing``
+     - passed: +10.0 ps at SS at both (i9, i6)
+   * - 99
+     - Release 1.9's ECO runs. Given a hand-made target netlist, the stage's netlist command picked its own taps by function and moved a load onto the state register's QN, which starts the derivative's critical path (-13.9 ps).
+     - medium
+     - The stage applies a hand-mapped patch gate for gate and pin for pin (``flow/hand_patch.tcl``) and uses the netlist command only for synthesized targets.
+     - ``make hrtu-timing``
+     - passed (i6)
+   * - 100
+     - Release 1.9's ECO runs. The first 900 MHz map tapped QN of ``to_merge``, whose wire climbs to M5, and the router gave the branch wire on M6 and M7, which a metal-only ECO held to M1 to M4 must not change.
+     - medium
+     - The state and line kind are taken from their registers' inverters, whose nets lie on M1 to M4, so every tap is held to M2 to M4.
+     - sign-off's frozen check of V4 to Pad
+     - passed (i13)
+   * - 101
+     - Release 1.8's committed spare table had been written from the layout of run ts1, whose freed tie cells had no net, and only the hand-off's copy was read back against the final layout.
+     - low
+     - The table was written again from the final layout and reads back.
+     - ``make ts-spare-table-check``
+     - passed
 
 The cases that held in release 1.1: with no event the clear landed at A+3 and ``axil_bvalid`` rose at A+4 with OKAY, in every directed run and in about 25,000 random clears. An event from three edges before to three after the clear, at both phases of ``clk`` against ``cfg_clk`` and from saturation, left the counter at 1 exactly when it came at or after the clear's edge. ``rst_n`` acting up to the clear's edge gave SLVERR and no clear, and acting after it gave OKAY; the counters were 0 afterwards in every case. ``cfg_rst_n`` left a clear either done at A+3 or undone, never late or twice. The request stays high for exactly two ``clk`` edges, so it cannot outlast a reset. A clear behind LOAD_KEYS waited for the command's response, and one after a LOAD_KEYS that ``cfg_rst_n`` abandoned worked. Clears of one counter land 10 ``clk`` cycles apart at the port's rate, and clears of two counters both apply. Every partial strobe was answered SLVERR and changed nothing.
 

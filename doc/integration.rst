@@ -334,7 +334,7 @@ The slice has 64 read tags. It reuses a tag only after both beats of its return 
 Framing, counters and key loads
 -------------------------------
 
-The slice counts the beats on host write data and on media read data by position from ``rst_n``, and checks ``last`` against that count. Beat 0 must have ``last`` clear and beat 1 must have it set. A misframed line is still taken as the two beats of the count. A misframed host write is written to media as received, or discarded if it was rejected, and a misframed media return is decrypted as received with ``host_rdata_error`` set on its beat 1, and on its beat 0 too when media beat 0 was the wrong one. Because the count runs on from ``rst_n``, one lost or extra beat misframes every later line until the next ``rst_n``.
+The slice counts the beats on host write data and on media read data by position from ``rst_n``, and checks ``last`` against that count. Beat 0 must have ``last`` clear and beat 1 must have it set. A misframed line is still taken as the two beats of the count. A misframed host write is written to media as received, or discarded if it was rejected, and a misframed media return is decrypted as received with ``host_rdata_error`` set on its beat 1, and on its beat 0 too when media beat 0 was the wrong one. Because the count runs on from ``rst_n``, one lost or extra beat misframes every later line until the next ``rst_n``. The last line that such a count forms waits for one more media beat, so its read is answered only when the next return's first beat completes it. From release 1.9 that waiting line holds back no other host read reply. In releases 1.0 to 1.8 it holds every later reply, rejected reads' included, and the front end stops once the error replies fill their queue, so apply ``rst_n`` when MEDIA_FRAMING_ERROR is set.
 
 .. list-table::
    :header-rows: 1

@@ -136,6 +136,8 @@ Host read data
 
 Every read request gets exactly two beats, beat 0 and then beat 1, with no other line's beat between them. Lines return in any order. Writes get no response.
 
+A line's beat 0 is presented no earlier than the cycle after its last two blocks enter a decrypt unit, which is after its last media read beat has been accepted (release 1.9 onwards). A line that still waits for a media beat therefore presents nothing and holds back no other reply, and the replies of rejected reads go out meanwhile. After a lost or extra media beat, the last line that the count forms waits so until the next media read beat is accepted, and a LOAD_KEYS or LOAD_RANGES accepted meanwhile waits for it in step 2 (Commands). Releases 1.0 to 1.8 present beat 0 as soon as the line's blocks 0 and 1 are decrypted, so there a line whose last media beat comes late holds every other host read beat, rejected reads' replies included, until that beat is accepted.
+
 Media request
 -------------
 
@@ -265,11 +267,11 @@ The AXI4-Lite port runs on ``cfg_clk``, with 12-bit byte addresses and 32-bit da
    * - 0x000
      - VERSION
      - read
-     - Release number of the register map and its behaviour after reset, major in bits 31:16 and minor in bits 15:0. Release 1.8 reads 0x0001_0004, releases 1.3 to 1.7 read 0x0001_0003, releases 1.1 and 1.2 read 0x0001_0001 and release 1.0 reads 0x0001_0000.
+     - Release number of the register map and its behaviour after reset, major in bits 31:16 and minor in bits 15:0. Release 1.8 and release 1.9 at 900 MHz read 0x0001_0004, releases 1.3 to 1.7 and release 1.9 at 1 GHz and at two units read 0x0001_0003, releases 1.1 and 1.2 read 0x0001_0001 and release 1.0 reads 0x0001_0000. Release 1.9 changes no register, so VERSION does not tell it from its base, and the hand-off views do.
    * - 0x004
      - STATUS
      - read
-     - Bit 0 CORE_READY: the ``clk`` domain is out of reset and its key table wipe is done. Bit 1 CMD_BUSY: a command is in progress. Bit 2 HOST_FRAMING_ERROR: ``HOST_FRAMING_COUNT`` is not zero. Bit 3 MEDIA_FRAMING_ERROR: ``MEDIA_FRAMING_COUNT`` is not zero. Bit 4 UNKNOWN_TAG_ERROR: ``UNKNOWN_TAG_COUNT`` is not zero (release 1.8 onwards; earlier releases read 0).
+     - Bit 0 CORE_READY: the ``clk`` domain is out of reset and its key table wipe is done. Bit 1 CMD_BUSY: a command is in progress. Bit 2 HOST_FRAMING_ERROR: ``HOST_FRAMING_COUNT`` is not zero. Bit 3 MEDIA_FRAMING_ERROR: ``MEDIA_FRAMING_COUNT`` is not zero. Bit 4 UNKNOWN_TAG_ERROR: ``UNKNOWN_TAG_COUNT`` is not zero (release 1.8 and release 1.9 at 900 MHz; the other releases, release 1.9 at 1 GHz and at two units among them, read 0).
    * - 0x008
      - COMMAND
      - write

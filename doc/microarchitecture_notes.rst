@@ -87,7 +87,7 @@ The read return path starts a line as soon as beat 0 is in and its tag is outsta
    * - L+24
      - Beat 1 in the host read data register.
 
-The tag is freed when the line's last block has loaded, which is after both beats were accepted. The line entry is freed when its beat 1 enters the host read data register. Blocks that arrive while the register is busy wait in the entry, so the units never wait for the host.
+The tag is freed when the line's last block has loaded, which is after both beats were accepted. The line entry is freed when its beat 1 enters the host read data register. Blocks that arrive while the register is busy wait in the entry, so the units never wait for the host. From release 1.9 the entry counts as open from its start until the edge after the line's last load, and beat 0 may enter the register only once it is closed. With the beats back to back that changes no edge of the timeline, since the last load comes at L+3 (L+23 with one unit). A line whose beat 1 is late waits in its entry, and the error replies pass it meanwhile.
 
 Writes
 ------

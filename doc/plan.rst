@@ -885,7 +885,7 @@ The three rewired mux inputs leave ``load_ok`` (A1 of bit 0 and A2 of bit 1), ``
 Spares
 ~~~~~~
 
-``flow/tag_status_map.tcl`` assigns each gate, in the patch's order, to the nearest free spare of its type by the Manhattan distance to the pins that it connects, and then moves or swaps gates of a type while that shortens the total. The committed map (``eco/tag_status_spare_map.tsv``) takes six groups around the AXI4-Lite port and the status counters: g33 10 spares, g32 6, g28 4, g41 3, g37 2 and g36 1, none of them among g19, g18, g02 and g20, the four groups under the densest wiring. The STATUS decode's gates sit in g41 beside the decode's inputs, about 33 um from g33.
+The spare map (``flow/spare_eco_map.tcl``) assigns each gate, in the patch's order, to the nearest free spare of its type by the Manhattan distance to the pins that it connects, and then moves or swaps gates of a type while that shortens the total. The committed map (``eco/tag_status_spare_map.tsv``) takes six groups around the AXI4-Lite port and the status counters: g33 10 spares, g32 6, g28 4, g41 3, g37 2 and g36 1, none of them among g19, g18, g02 and g20, the four groups under the densest wiring. The STATUS decode's gates sit in g41 beside the decode's inputs, about 33 um from g33.
 
 The map weighs wire length alone, so it empties types of the groups nearest the port: after release 1.8, g33 has no inverter, NAND2, NOR2 or AOI21 left, g32 no NAND2 or NOR2 and g28 no NAND2. Of the free spares, 41 of the 44 groups still hold every type, and the farthest logic cell lies 37.48 um from a group that does (943 of 55,045 logic cells lie beyond 25 um, most of them around the AXI4-Lite port), against 22.19 um before. A later fix near the port therefore takes its spares from groups farther out, g29, g37 and g41 among them, with longer wires. This is accepted for release 1.8, since it is one fix and its wires meet timing with hundreds of picoseconds to spare; a map for a later release can bound the spares that it takes from one group.
 
@@ -904,3 +904,46 @@ Timing
 ~~~~~~
 
 The counter is in the ``clk`` domain and ``axil_rdata`` in ``cfg_clk``. ``cfg_clk`` is ``clk`` divided by two with coinciding rising edges, and the SDC has no exception between them, so the path from a counter bit to bit 4 is timed as every other ``clk`` to ``cfg_clk`` path, one ``clk`` period for setup and the common edge for hold, as bits 2 and 3 already are. With the clocks synchronous and timing met, bit 4 shows the counter as it stands just before the ``cfg_clk`` edge that accepts the read, as every register read does (interface specification, Registers). The address paths run under the AXI4-Lite port budgets. ``load_ok`` mixes ``cfg_clk`` registers with the key loader's copy of CORE_READY, a ``clk`` register, so its paths into bits 0 and 1 through the new gates are timed at one ``clk`` period too, and the others at the ``cfg_clk`` period. No spare flip-flop is used, so the spare flip-flops' skew to the gated round units does not enter. The ECO's paths are reported as a class of their own (``flow/tag_status_paths.txt`` and the worst path through each used spare).
+
+Release 1.9: beat 0 after the line's last block
+-----------------------------------------------
+
+Release 1.9 changes when a read line's host beat 0 may leave the host read data register, at 900 MHz, at 1 GHz and at two units. Up to release 1.8 the output register presents the head entry's beat 0 as soon as its blocks 0 and 1 are decrypted, and from then on lets only that entry's beat 1 follow, so that no other line's beat comes between the two. If the line's last media beat has not been accepted, beat 1 cannot form, and every other reply waits behind it: the two-entry error reply queue fills, the next rejected read stops the front end, and after one lost or extra media beat (interface specification, Data format) the last line formed waits for a beat that the media scheduler need never send, so the slice hangs until ``rst_n``. Release 1.9 presents beat 0 only once the line's last two blocks have entered a decrypt unit, and the error replies may then go whenever the head entry's beat 0 may not (interface specification, Host read data). VERSION and FEATURES stay as in each base (0x0001_0004 at 900 MHz, 0x0001_0003 at 1 GHz and at two units), because the register map and its behaviour after reset do not change.
+
+Logic
+~~~~~
+
+The return path holds one line at a time, in its KEY and LOAD states, from the cycle after the line starts until its last load, and a read line fills the host read entry that it was given when it started. ``ime_read_return`` therefore marks the open entry (``read_entry_open``, state KEY or LOAD with a read line), and ``ime_host_port`` takes the head entry's beat 0 as ready only when the entry is allocated, not open, and its blocks 0 and 1 are in or arriving. The open mark falls at the edge after the last load, which is the edge at which a flag set by ``read_entry_close`` would rise, so the rule is the one that a flag per entry would give, with no new register. Beat 1's readiness and the register's pairing of the two beats are unchanged.
+
+When a line's two media beats come back to back, its last two blocks load before blocks 0 and 1 are decrypted, so its beat 0 is ready at the same cycle as before, and the latency bound of Read latency holds with the same 44 cycles at one unit and 24 at two. When beat 1 comes later, beat 0 now waits until just after the last load, and beat 1 and the latency, which counts from the last media beat, are as before. A framed line whose beat 1 comes late now waits in its entry with nothing on host read data, and rejected reads are answered meanwhile. Lines still leave in return order, since the next line cannot start in the return path before the open one has its last load. After a lost or extra media beat the last line that the count forms still waits for one more media beat, as it must, since the count decides its beats. It holds its tag, its host read entry and the in-flight count of its epoch until then, so a LOAD_KEYS or LOAD_RANGES waits for it in step 2, but it no longer holds the other replies or the front end.
+
+ECOs
+~~~~
+
+The function is the same everywhere, so one RTL patch (``eco/host_read_rtl.patch``) goes onto each base's sources. Its gates are mapped by hand onto each layout (``eco/host_read_patch.tsv``, ``eco/host_read_1ghz_patch.tsv``, ``eco/host_read_two_units_patch.tsv``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Release 1.9
+     - Base
+     - Patch
+   * - 900 MHz
+     - release 1.8's final layout
+     - metal-only, 4 spares (XOR2, NOR2, INV, AOI21) that gate the head entry's allocated term at the AND3 of beat 0's readiness
+   * - 1 GHz
+     - release 1.6's final layout at 1 GHz
+     - 6 new cells: the same 4 gates and two inverters beside the state and head pointer registers
+   * - two units
+     - release 1.5's final layout
+     - 4 new cells (XOR2, NOR2 and two AOI21) that gate both entries' allocated terms at the AO33 of beat 0's readiness
+
+The patch puts ``~head_open`` on the allocated term of beat 0's readiness, whose inputs come from registers, and not on the readiness itself, whose blocks 0 and 1 come from the decrypt units late in the cycle: through that AND3 release 1.8's layout has 32 ps of setup slack at SS in the flow, against more than 100 ps through the new gates (run record Release 1.9). A functional ECO from the synthesis of the patched RTL was tried first at 1 GHz and at two units. At two units synthesis replaced the AO33 of beat 0's readiness by an OA331 on the late path and missed setup by 21 ps at SS in the flow, and at 1 GHz it met with 2.5 ps (run record Release 1.9), since its gates loaded the inverter of the state register, which starts critical paths there. The hand-mapped patches keep every released cell and take the state and head pointer where the critical paths leave them: a buffer of the state register at two units, one inverter beside each register at 1 GHz, and the registers' inverters at 900 MHz, whose QN of ``to_merge`` also climbs to M5.
+
+At 900 MHz the ECO runs release 1.8's metal-only stage again on release 1.8's layout, with the spare map of ``flow/spare_eco_map.tcl``, which takes only spares that no earlier ECO wired: 4 spares of groups g09 and g04, which release 1.8 left free. The 4 new nets, the net that the rewired AND3 pin leaves and the 4 tapped nets are routed on M2 to M4, reaching the pins through M1, with every layer from V4 up held, and the 4 freed tie nets lose their wire as in release 1.8. Nets rerouted are therefore 13 (4 new, 1 left, which is also a tap, 4 other taps and 4 ties), which sign-off's goal holds. At 1 GHz and at two units the functional ECO stage of release 1.6 places the new cells beside their pins, locks every released cell and routes the changed nets, with no timing repair. The spare check of release 1.9 reads the spare maps of both releases 1.8 and 1.9.
+
+Verification
+~~~~~~~~~~~~
+
+The top-level testbench's misframing test adds the hang case: four reads whose returns are held, one extra media beat with ``last`` set, the four returns back to back, then eight reads of a host with no loaded ranges and one more read. Each rejected read must get its two zero beats within 200 cycles, the last read must be accepted, and no host read beat may fail to come for 3,000 cycles while a reply is owed. Once the last read's return has gone, the test sends one more lone beat, which completes the line that the count leaves waiting, and four framed reads must then read back clean. It fails on releases 1.5, 1.6 and 1.8 and passes on release 1.9 at every size (verification page, Release 1.9). Equivalence of each final netlist with release 1.9's RTL proves the hand-mapped taps.

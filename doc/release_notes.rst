@@ -1,6 +1,44 @@
 Release notes
 =============
 
+Release 1.9
+-----------
+
+Release 1.9 of Ruhr-IME repairs the host read port at every size. Up to release 1.8 a read line's beat 0 left the host read data register as soon as its blocks 0 and 1 were decrypted, and from then on only that line's beat 1 could follow. If the line's last media beat was late, every other reply waited behind it, and after one lost or extra media beat the line that the count left waiting held them until ``rst_n``: the error reply queue filled, the next rejected read stopped the front end, and the slice hung. Release 1.9 presents beat 0 only once the line's last block has been loaded, so the waiting line presents nothing and the replies of rejected reads go out (interface specification, Host read data). The latency of an uncontended read and the throughput stay as they were, and VERSION and FEATURES stay as in each base, because no register changes. It is the release to take for new integrations at every size, and a drop-in for its base with the same outline, pins, pin order, LEF and pin table.
+
+* At 900 MHz, ``ruhr_ime_host_read`` is a metal-only ECO on release 1.8's spares: 4 spares of g09 and g04 (XOR2, NOR2, INV, AOI21) gate the head entry's allocated term at the AND3 of beat 0's readiness (``eco/host_read_patch.tsv``, map ``eco/host_read_spare_map.tsv``). No cell is added, removed, resized or moved, 13 nets are rerouted, and only M1, V1, M2, V2, M3, V3 and M4 differ from release 1.8's GDS. It keeps STATUS bit 4 and VERSION 0x0001_0004.
+* At 1 GHz, ``ruhr_ime_1ghz_host_read`` is a functional ECO on release 1.6's layout at 1 GHz: 6 cells added (the same four gates and one inverter beside each of the state and head pointer registers), none removed, resized or moved, 11 nets rerouted. VERSION stays 0x0001_0003 and STATUS bit 4 reads 0, as in release 1.6.
+* At two units, ``ruhr_ime_two_units_host_read`` is a functional ECO on release 1.5's layout: 4 cells added (XOR2, NOR2 and two AOI21 on both entries' allocated terms), none removed, resized or moved, 20 nets rerouted, 8 of them neighbours that the router moved. VERSION stays 0x0001_0003.
+* Each patch is mapped by hand from one RTL patch (``eco/host_read_rtl.patch``) onto the registers' side of beat 0's readiness, away from the late input from the decrypt units, and each final netlist is proved equivalent to release 1.9's RTL of its base. A functional ECO from synthesis of the patched RTL missed setup at two units (plan, Release 1.9).
+* The testbench's errors run adds the hang case (``eco/host_read_tests.patch``). It fails on releases 1.8, 1.6 and 1.5 and passes on release 1.9 at each size.
+* After a lost or extra media beat the last line that the count forms still waits for the next media beat, and a LOAD_KEYS or LOAD_RANGES waits for that line in its step 2. Releases up to 1.8 hold every later reply behind such a line (integration notes, Framing, counters and key loads).
+* The hand-offs (``make handoff`` writes all three) carry release 1.9's views. At 900 MHz the spare table gives each spare free or used by releases 1.8 and 1.9, and the changed-mask list is against release 1.8.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.9's figures come from the release jobs i13 (900 MHz), i15 (1 GHz) and i14 (two units), each the whole sign-off of its layout with ``--record`` followed by its own checks, and the base's from runs ts2, v1 and d17. Figures that touch the SRAMs rest on their typical-only models and are estimates.
+
+.. csv-table::
+   :header: "Target", "Limit", "900 MHz (i13; release 1.8 ts2)", "1 GHz (i15; release 1.6 v1)", "Two units (i14; release 1.5 d17)"
+   :widths: 22, 18, 20, 20, 20
+
+   "Core clock at SS, setup", "1111 ps (1000 ps at 1 GHz)", "+8.0 ps (+8.0 ps)", "+10.7 ps (+10.5 ps)", "+10.4 ps (+10.4 ps)"
+   "Hold at FF", 8 ps uncertainty, "+7.3 ps (+8.8 ps)", "+10.1 ps (+10.1 ps)", "+9.4 ps (+9.4 ps)"
+   "Paths through the ECO's gates, setup at SS and hold at FF (flow)", met, "+133.7 ps and +114.1 ps", "+59.4 ps and +102.9 ps", "+114.1 ps and +155.3 ps"
+   "ECO: cells added, removed, resized, moved, nets rerouted", "the patch's size", "0, 0, 0, 0, 13", "6, 0, 0, 0, 11", "4, 0, 0, 0, 20"
+   "Leakage at the workload, SS", at most 0.88 mW at one unit, "0.8228 mW (0.8228 mW)", "0.8474 mW (0.8473 mW)", "0.8766 mW (0.8766 mW)"
+   "Power at the workload, SS (estimate)", none, "35.03 mW (35.03 mW)", "38.72 mW (38.72 mW)", "41.15 mW (41.15 mW)"
+   Static IR drop at SS (estimate), at most 3% per rail, "1.07% VDD, 1.46% VSS", "1.29% VDD, 1.63% VSS", "1.20% VDD, 1.32% VSS"
+   Wire length, none, "554,858 um (554,739 um)", "544,038 um (543,964 um)", "646,359 um (646,188 um)"
+   "Read-return latency, uncontended", "45 cycles with one unit, 25 with two", 44 cycles, 44 cycles, 24 cycles
+   Sign-off, SIGNOFF PASS, "SIGNOFF PASS, 29 checks", "SIGNOFF PASS, 29 checks", "SIGNOFF PASS, 29 checks"
+
+Sign-off record
+~~~~~~~~~~~~~~~
+
+Release 1.9 gave SIGNOFF PASS in each release job with its figures written to ``runs/signoff.csv``, the frozen check and the goals included: at 900 MHz the base layers, ports, pins, pin order, outline and every layer from V4 to Pad against release 1.8's final layout (17 of 17), and at 1 GHz and at two units the ports, pins, pin order, outline, placement and clock trees against each base's final layout, with no exception. Every own check passed on each layout: scan shift through all 16 chains, the four-state check, the clock measurements, the floorplan check, the threshold share, the pin table, equivalence of the final netlist with release 1.9's RTL, and the reset check from random start states on the final netlist (2,400 of 2,400) and on the RTL at one and two units. At 900 MHz the spare check with the maps of releases 1.8 and 1.9 and its three faulty copies, the map check, the changed-mask list against release 1.8 and its moved-cell copy, and the rerouted nets (13) passed as well. The reset-edge check passed 480 cases on each copy's RTL and the unit testbenches passed in each copy. The setup figure at 900 MHz equals release 1.8's, and hold at FF is 1.5 ps lower on paths from the ports, whose budgets take another reference register once the ECO's loads move the mean ``clk`` arrival. Rows 92 to 101 of the design review come from a fresh review of its plan and from its own runs (run record Release 1.9 host read repair).
+
 Release 1.8
 -----------
 

@@ -258,10 +258,19 @@ The ECO's netlist is proved equal to release 1.8's RTL by the equivalence step (
 
 The share and reach of the free spares are reported and not judged, since every ECO uses some. ``make ts-spare-check-negative`` passes only when three copies of the ECO layout fail their item: a used input put back on its tie net, a freed tie cell driving a net, and a free spare wired to a net of its own. ``make ts-map-check`` writes the spare map again from the patch and release 1.7's layout and compares it with the committed one. ``make ts-masks`` compares the two releases' GDS files layer by layer and fails if a layer below M1 differs; ``make ts-masks-negative`` passes only when a copy of release 1.7's GDS with one spare moved by a site fails on its base layers. ``make ts-rerouted`` lists the nets whose routing differs from release 1.7's.
 
+Release 1.9
+-----------
+
+Release 1.9's testbench is its base's with the patch ``eco/host_read_tests.patch``, which ``make hr-source``, ``make hr1g-source`` and ``make hrtu-source`` apply after the earlier patches of release 1.8, release 1.6 and release 1.5. It was written from the interface specification (Host request, Host read data, Media read data, Data format) by someone other than the RTL's author, and keeps the twelve runs. The errors run adds the hang case: after both resets it holds the returns of four reads of host 3, sends one lone media beat with ``last`` set and a free tag, then lets the four returns go back to back. A model of the slice's position count in the media monitor gives each read the frame and the spliced ciphertext that the count gives it, and the existing beat checks then judge data and error flags. 200 cycles later eight reads of host 12, whose ranges were never loaded, and one more read of host 3 are offered. Each rejected read must get its two zero beats within 200 cycles, the host 3 read must be accepted within the same time, and the run stops as hung if no host read beat comes for 3,000 cycles while a reply is owed. Once that read's return has gone, a second lone beat completes the line that the count leaves waiting, and four framed reads must read back clean. UNMAPPED_COUNT must read 8 and MEDIA_FRAMING_COUNT 6, and UNKNOWN_TAG_COUNT 1 or 2, since the specification does not say whose tag a line built from two returns carries.
+
+With seed 1 the errors run fails on releases 1.8, 1.6 and 1.5 (8 of 8 rejected reads unanswered after 200 cycles, the host 3 read not accepted, host read data hung) and passes on release 1.9 at 900 MHz, at 1 GHz and at two units, in Verilator and in the simulator, with seeds 2 to 4 giving the same split in the simulator at 900 MHz. Removing the spliced ciphertext from the model made all five affected reads fail on data. The case adds about 1,300 cycles to the errors run. Through release 1.9's three configurations the locked testbench with every patch passes 16 of 16 bench items, covers 99.47% of the lines and 99.06% of the branches, and the mutant check catches 29 of 30 mutants and 20 of 20 in control logic at each size (run i12). At one unit the draw left mutant 11 alive and set mutant 21 aside by its rule, and at two units mutant 13 survives, the same encrypt-unit tag bit as before (Known gaps).
+
+Each ECO's final netlist is proved equal to release 1.9's RTL of its base by the equivalence step (``make equivalence-hr``, ``make equivalence-hr1g``, ``make equivalence-hrtu``) and by sign-off's equiv and rtl checks, which shows that every hand-mapped tap is the signal that the RTL means. At 900 MHz the own checks of release 1.8 run on the ECO layout, the spare check with the maps of both releases 1.8 and 1.9 (``--used-map`` once for each, each with its net prefix), its three faulty copies, the map check, the changed-mask list against release 1.8's GDS and the rerouted nets. At 1 GHz and at two units the own checks of release 1.6's ECOs run on each layout, with the derivative's pin table at two units. The reset check from random start states runs on release 1.9's RTL at one and at two units and on each final netlist.
+
 Where each check runs
 ---------------------
 
-CI has 20 minutes, so it runs the function checks of the current release and the quick directed checks, and ``make signoff`` runs the rest.
+CI has 20 minutes, so it runs the function checks of the current release, release 1.9, at 900 MHz and at two units, and the quick directed checks, and ``make signoff`` runs the rest.
 
 .. list-table::
    :header-rows: 1
@@ -281,9 +290,9 @@ CI has 20 minutes, so it runs the function checks of the current release and the
    * - The 1 GHz grade's testbench, coverage and mutants (release 1.3's copy at 1.0 ns)
      - no, since release 1.5 (``make grade-function`` by hand)
      - yes, in the grade's sign-off run
-   * - The derivative's testbench, coverage and mutants (its copy at two units)
-     - yes (``make tu-function``)
-     - yes, in the derivative's sign-off run
+   * - Release 1.5's testbench, coverage and mutants (the derivative's copy at two units)
+     - no, since release 1.9 (``make tu-function`` by hand)
+     - yes, in release 1.5's sign-off run
    * - The derivative's flow through placement, early sign-off, floorplan check, feed points and pin table
      - yes (``make tu-place``, ``make tu-early``, ``make tu-check-floorplan``, ``make tu-power-sources-check``)
      - the whole layout, in the derivative's sign-off run and own checks
@@ -341,6 +350,15 @@ CI has 20 minutes, so it runs the function checks of the current release and the
    * - Release 1.8's spare check and faulty copies, spare map, changed-mask list and its negative copy, rerouted nets
      - no
      - yes, in ``make own-checks-ts``
+   * - Release 1.9's testbench, coverage and mutants at 900 MHz and at two units, on their copies
+     - yes (``make hr-function``, ``make hrtu-function``)
+     - yes, in release 1.9's sign-off runs at 900 MHz and at two units
+   * - Release 1.9's testbench, coverage and mutants at 1 GHz, its reset-edge checks and unit testbenches
+     - no (``make hr1g-function`` by hand)
+     - yes, in release 1.9's sign-off run at 1 GHz, with ``make hr-reset-edge``, ``make hr1g-reset-edge``, ``make hrtu-reset-edge`` and the unit testbenches of each copy
+   * - Release 1.9's spare check with both spare maps and its faulty copies, spare map, changed-mask list and rerouted nets
+     - no
+     - yes, in ``make own-checks-hr``
    * - Scan shift, four-state, clock, floorplan, threshold, pin-table and equivalence checks of each layout
      - the flow through placement only
      - yes, on each release's final layout
@@ -348,7 +366,7 @@ CI has 20 minutes, so it runs the function checks of the current release and the
 Known gaps
 ----------
 
-* At two round units one mutant of sign-off's draw survives, mutant 13: bit 2 of encrypt unit 0's round tag register inverted, which is release 1.0's mutant 11 in unit 0. At one unit two survive, mutant 11 and mutant 21 (bit 1 of the read return's load mask forced in its last-load compare). No test at the ports can catch them, and sign-off's prover decides none in time. ``make mutant-proofs`` proves each equivalent at its unit from the first reset (Release 1.6); for 11 and 13 the proof compares ``done_tag`` only while ``done_valid`` is high, and that its readers look at it only then rests on reading their RTL.
+* At two round units one mutant of sign-off's draw survives, mutant 13: bit 2 of encrypt unit 0's round tag register inverted, which is release 1.0's mutant 11 in unit 0. At one unit two survive up to release 1.8, mutant 11 and mutant 21 (bit 1 of the read return's load mask forced in its last-load compare). In release 1.9's draw at one unit mutant 11 survives and mutant 21 is set aside by sign-off's rule (run i12). No test at the ports can catch them, and sign-off's prover decides none in time. ``make mutant-proofs`` proves each equivalent at its unit from the first reset (Release 1.6); for 11 and 13 the proof compares ``done_tag`` only while ``done_valid`` is high, and that its readers look at it only then rests on reading their RTL.
 * Releases 1.3 and 1.4 keep the AXI4-Lite hold branch that leaves ``axil_arready`` high at the acting edge of the first ``cfg_rst_n`` from some power-up states (release 1.3's RTL and netlist fail the reset check from random start states). The integration notes give the rule for them; release 1.6 replaces them.
 * At ROUND_UNITS = 3 the core testbench measures 11.84 cycles per line in steady state against the scaled bound of 10.67, because the front end and the write buffer then set the rate. ``ROUND_UNITS=3 bash tests/unit/run_core.sh`` fails on it and runs outside CI. The slice is built with one unit, and sizes 1 and 2 pass.
 * The top-level testbench does not reach a counter's saturation at 0xFFFF, because it needs 65,535 events. In release 1.1 the status unit's testbench counts into saturation and clears there.

@@ -1040,3 +1040,122 @@ Runs of release 1.8 (record Release 1.8 STATUS bit 4), a metal-only ECO on relea
      - 0
      - 0.46%
      - 0.8228
+
+Release 1.9 host read repair
+----------------------------
+
+Runs of release 1.9 (record Release 1.9 host read repair): a metal-only ECO on release 1.8's final layout at 900 MHz and functional ECOs on release 1.6's at 1 GHz and release 1.5's at two units. Each frozen check holds the base's ports, pins, pin order and outline, and the base layers and every layer from V4 up at 900 MHz, or placement and clock trees at 1 GHz and two units. Flow timing is on OpenROAD's parasitics. Leakage is sign-off's at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Cells added; nets rerouted
+     - DRC
+     - SLVT share
+     - Leakage (mW)
+   * - i1
+     - 44544d5
+     - flow timing of release 1.8 through beat 0's readiness: 32.5 ps through its AND3
+     - +9.9 (flow)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 0.46%
+     - not run
+   * - i2, i3, i4
+     - before eae1411
+     - functional ECOs from synthesis of the patched RTL: with the first RTL patch -100.1 ps at 1 GHz and -30.0 ps at two units; with the committed one +2.5 ps at 1 GHz and -21.2 ps at two units; at two units with repair 690 cells added and 625 moved
+     - -100.1 to +2.5 (flow)
+     - not run
+     - +9.4 to +10.1 (flow)
+     - 4 to 690 (flow)
+     - 0 (router)
+     - not run
+     - not run
+   * - i5 to i9
+     - before eae1411, eae1411
+     - hand-mapped functional ECOs: two units -13.9 ps (taps re-chosen by the netlist command), then +10.0 ps (i6); 1 GHz -25.6 and -20.3 ps, then +10.0 ps with inverters beside the state and head pointer registers (i9)
+     - +10.0 (flow, i6 and i9)
+     - 0
+     - +9.4, +10.1 (flow)
+     - 4; 16 and 6; 4 (flow)
+     - 0 (router)
+     - 0.69%, 0.57%
+     - not run
+   * - i10, i11
+     - eae1411
+     - metal-only ECO at 900 MHz on release 1.8's spares: QN of ``to_merge`` tapped and its branch on M6 and M7 (i10), then every tap from M1 to M4 (i11); 0 router violations
+     - +9.8 (flow)
+     - 0
+     - +7.8 (flow)
+     - 0; 13
+     - 0 (router)
+     - 0.46%
+     - not run
+   * - tb, i12
+     - db2d5fc
+     - the new errors case fails on releases 1.8, 1.6 and 1.5 and passes on release 1.9; the function checks of release 1.9's three copies: 16 of 16 bench items, 29 of 30 and 20 of 20 mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - i13
+     - 7b05876
+     - 900 MHz: SIGNOFF PASS, 29 checks, 18 figures recorded, frozen 17 of 17, goals 9 of 9; every own check, the reset-edge check, unit testbenches and reset check passed
+     - +8.0
+     - 0
+     - +7.3
+     - 0; 13
+     - 0
+     - 0.46%
+     - 0.8228
+   * - i14
+     - 7b05876
+     - two units: SIGNOFF PASS, 29 checks, 19 figures recorded, frozen 6 of 6, goals 10 of 10; every own check and release check passed
+     - +10.4
+     - 0
+     - +9.4
+     - 4; 20
+     - 0
+     - 0.69%
+     - 0.8766
+   * - i15
+     - 7b05876
+     - 1 GHz: SIGNOFF PASS, 29 checks, 18 figures recorded, frozen 6 of 6, goals 9 of 9
+     - +10.7
+     - 0
+     - +10.1
+     - 6; 11
+     - 0
+     - 0.57%
+     - 0.8474
+   * - ci23
+     - 7b05876
+     - CI in a fresh clone with an empty HOME beside i13 and i14: 29 passed in 26 min 13 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ci24
+     - c343a00
+     - CI in a fresh clone with an empty HOME beside i15: 29 passed in 23 min 34 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -35,6 +35,24 @@ ruhr_ime_1ghz,setup_slack_ns,0.010496
 ruhr_ime_1ghz,synth_cells,46456
 ruhr_ime_1ghz,timed_endpoints,51799
 ruhr_ime_1ghz,wire_length_um,543970
+ruhr_ime_1ghz_host_read,bench_cycles_per_line,26.62
+ruhr_ime_1ghz_host_read,bench_read_latency_cycles,44
+ruhr_ime_1ghz_host_read,bench_round_units,1
+ruhr_ime_1ghz_host_read,cell_area_um2,9206.02
+ruhr_ime_1ghz_host_read,core_area_um2,26002.6
+ruhr_ime_1ghz_host_read,cycles_per_line_at_two_units,13.31
+ruhr_ime_1ghz_host_read,die_area_um2,27429.8
+ruhr_ime_1ghz_host_read,excepted_endpoints,8
+ruhr_ime_1ghz_host_read,exceptions,6
+ruhr_ime_1ghz_host_read,hold_slack_ns,0.010089
+ruhr_ime_1ghz_host_read,max_delays_ns,11
+ruhr_ime_1ghz_host_read,period_ns,1
+ruhr_ime_1ghz_host_read,power_mw,38.7171
+ruhr_ime_1ghz_host_read,read_latency_less_single_unit_allowance,24
+ruhr_ime_1ghz_host_read,setup_slack_ns,0.010701
+ruhr_ime_1ghz_host_read,synth_cells,46472
+ruhr_ime_1ghz_host_read,timed_endpoints,51799
+ruhr_ime_1ghz_host_read,wire_length_um,544038
 ruhr_ime_1ghz_power_up,bench_cycles_per_line,26.62
 ruhr_ime_1ghz_power_up,bench_read_latency_cycles,44
 ruhr_ime_1ghz_power_up,bench_round_units,1
@@ -71,6 +89,24 @@ ruhr_ime_eco,setup_slack_ns,0.039073
 ruhr_ime_eco,synth_cells,46217
 ruhr_ime_eco,timed_endpoints,51799
 ruhr_ime_eco,wire_length_um,554339
+ruhr_ime_host_read,bench_cycles_per_line,26.62
+ruhr_ime_host_read,bench_read_latency_cycles,44
+ruhr_ime_host_read,bench_round_units,1
+ruhr_ime_host_read,cell_area_um2,9196.33
+ruhr_ime_host_read,core_area_um2,26002.6
+ruhr_ime_host_read,cycles_per_line_at_two_units,13.31
+ruhr_ime_host_read,die_area_um2,27429.8
+ruhr_ime_host_read,excepted_endpoints,8
+ruhr_ime_host_read,exceptions,6
+ruhr_ime_host_read,hold_slack_ns,0.007297
+ruhr_ime_host_read,max_delays_ns,11.111
+ruhr_ime_host_read,period_ns,1.111
+ruhr_ime_host_read,power_mw,35.0262
+ruhr_ime_host_read,read_latency_less_single_unit_allowance,24
+ruhr_ime_host_read,setup_slack_ns,0.008029
+ruhr_ime_host_read,synth_cells,46381
+ruhr_ime_host_read,timed_endpoints,51975
+ruhr_ime_host_read,wire_length_um,554858
 ruhr_ime_leakage,bench_cycles_per_line,26.62
 ruhr_ime_leakage,bench_read_latency_cycles,44
 ruhr_ime_leakage,bench_round_units,1
@@ -180,3 +216,22 @@ ruhr_ime_two_units,setup_slack_ns,0.010443
 ruhr_ime_two_units,synth_cells,56269
 ruhr_ime_two_units,timed_endpoints,57379
 ruhr_ime_two_units,wire_length_um,646188
+ruhr_ime_two_units_host_read,bench_cycles_per_line,14.14
+ruhr_ime_two_units_host_read,bench_read_latency_cycles,24
+ruhr_ime_two_units_host_read,bench_round_units,2
+ruhr_ime_two_units_host_read,cell_area_um2,10750
+ruhr_ime_two_units_host_read,core_area_um2,28849.3
+ruhr_ime_two_units_host_read,cycles_per_line,14.14
+ruhr_ime_two_units_host_read,die_area_um2,30351.4
+ruhr_ime_two_units_host_read,excepted_endpoints,8
+ruhr_ime_two_units_host_read,exceptions,6
+ruhr_ime_two_units_host_read,hold_slack_ns,0.009401
+ruhr_ime_two_units_host_read,max_delays_ns,11.111
+ruhr_ime_two_units_host_read,period_ns,1.111
+ruhr_ime_two_units_host_read,power_mw,41.149
+ruhr_ime_two_units_host_read,read_latency_cycles,24
+ruhr_ime_two_units_host_read,round_units,2
+ruhr_ime_two_units_host_read,setup_slack_ns,0.010443
+ruhr_ime_two_units_host_read,synth_cells,56409
+ruhr_ime_two_units_host_read,timed_endpoints,57379
+ruhr_ime_two_units_host_read,wire_length_um,646359

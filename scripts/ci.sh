@@ -5,6 +5,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 ci_dir=build/ci
+
+# Give each sign-off step eight threads
+# CI runs its steps one at a time, so each may use eight of the cores.
+export SIGNOFF_THREADS=${SIGNOFF_THREADS:-8}
 results=$ci_dir/results.tsv
 mkdir -p "$ci_dir"
 : > "$results"

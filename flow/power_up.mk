@@ -110,6 +110,7 @@ $(1)-synth: $$($(1)_BUILD)/synth/ruhr_ime.v
 # the patch to the base's layout as it stands.
 ifeq ($$($(1)_HAND_PATCH),)
 $(1)_ECO_INPUTS := $$($(1)_BUILD)/4_target.odb
+$(1)_ECO_PREREQUISITES := $$($(1)_BUILD)/4_target.odb
 $$($(1)_BUILD)/stamps/eco_netlist.sha: $$($(1)_BUILD)/synth/ruhr_ime.v FORCE
 	$$(call pu_stamp,$(1),$$($(1)_BUILD)/synth/ruhr_ime.v flow/eco_netlist.tcl $$(STAGE_COMMON) tools/power_up.mk,$$($(1)_ENV) $$(tool_versions))
 
@@ -130,12 +131,15 @@ $$($(1)_BUILD)/4_target.odb: $$($(1)_BUILD)/stamps/eco_stitch.sha
 
 $(1)-target: $$($(1)_BUILD)/4_target.odb
 else
+# The base's chains and kept flop names are written by its own stages, so
+# its final layout stands for them as the prerequisite
 $(1)_ECO_INPUTS := $$($(1)_HAND_PATCH) $$($(1)_BASE_CHAINS) $$($(1)_BASE_KEPT_NAMES) flow/hand_patch.tcl flow/eco_queries.tcl flow/spare_set.tcl flow/spare_set.txt
+$(1)_ECO_PREREQUISITES := $$($(1)_HAND_PATCH) $$($(1)_BASE_FINAL)/ruhr_ime.def
 endif
 
 # ECO on the base's finished layout, timed on OpenROAD's parasitics of it,
 # with the new gates in RVT
-$$($(1)_BUILD)/stamps/eco_layout.sha: $$($(1)_ECO_INPUTS) $$($(1)_BASE_EXTRACT) FORCE
+$$($(1)_BUILD)/stamps/eco_layout.sha: $$($(1)_ECO_PREREQUISITES) $$($(1)_BASE_EXTRACT) FORCE
 	$$(call pu_stamp,$(1),$$($(1)_ECO_INPUTS) $$($(1)_BASE_FINAL)/ruhr_ime.def $$($(1)_BASE_FINAL)/ruhr_ime.spef flow/eco_layout.tcl tools/hooks/eco_layout.tcl $$(BACKEND_COMMON) tools/power_up.mk,$$($(1)_ENV) $$($(1)_NET_PREFIX) $$(tool_versions))
 
 $$($(1)_FINAL)/ruhr_ime.def: $$($(1)_BUILD)/stamps/eco_layout.sha

@@ -7,7 +7,8 @@ cd "$(dirname "$0")/.."
 ci_dir=build/ci
 
 # Give each sign-off step eight threads
-# CI runs its steps one at a time, so each may use eight of the cores.
+# CI runs its steps one at a time, and release 1.9's two function checks run
+# side by side in one step, so each may use eight of the cores.
 export SIGNOFF_THREADS=${SIGNOFF_THREADS:-8}
 results=$ci_dir/results.tsv
 mkdir -p "$ci_dir"
@@ -38,10 +39,7 @@ steps=(
   "edge-source||make edge-source"
   "edge-unit-tests|edge-source|make edge-unit-tests"
   "reset-edge|edge-source|make reset-edge"
-  "host-read-source||make hr-source"
-  "host-read-function|host-read-source|make hr-function"
-  "host-read-two-units-source||make hrtu-source"
-  "host-read-two-units-function|host-read-two-units-source|make hrtu-function"
+  "host-read-function||make -j 2 --output-sync=target hr-function hrtu-function"
   "two-units-source||make tu-source"
   "two-units-flow|two-units-source|make tu-place"
   "two-units-early|two-units-flow|make tu-early"

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 12 to 15. Rows 27 to 35 come from release 1.3's change and from a fresh review of it, which was given the reset sections of both specifications, the reset-edge test and the patch, and tried each reset alone and both together, the reset falling at each phase and in each cycle of a transfer, the wipe, and scan entry and exit. Rows 36 to 53 come from a fresh review of the plan's section on the 1 GHz grade before its first flow run. Rows 54 to 68 come from a fresh review of the plan's section on the two-unit derivative before its first flow run. The reviewer was given that section, the requirements and the derivative's limits, read the derivative's synthesis reports, the RTL at two units and the earlier layouts' logs, and ran no flow. Row 69 comes from the derivative's first sign-off run. The reviewer was given that section, the requirements and the grade's limits, read the 900 MHz layouts' reports and sign-off tables, and tried each path class at SS and FF in both modes, the crossings between ``clk`` and ``cfg_clk``, the port budgets, IR and leakage. It ran no flow. Where a row's run is a sign-off run of the grade, its status comes from run g1 (``build/signoff/g1``) and the grade's flow reports. Rows 70 to 75 come from release 1.6's own runs, not from a review: the reset check from random start states, its two ECOs and the proofs of the surviving mutants; their runs are named in the run record Release 1.6 power-up readys. Rows 76 to 82 come from a fresh review of the plan's section on release 1.7's spare cells, after the first trial layout and before the spare check was written. The review was given that section, the requirements and release 1.6's layout, with the flow scripts and the trial layout (j2) to read and small scripts but no flow to run; its findings are in the order of the commonest faults. Row 83 comes from release 1.7's first sign-off run. Their runs are named in the run record Release 1.7 spare-cell base. Rows 84 and 91 come from release 1.8's first sign-off run and its clean release run, and rows 85 to 90 from a fresh review of the plan's section on release 1.8, given that section, the requirements, the interface specification, release 1.7's and release 1.8's layouts, netlists and timing reports and the sign-off configuration, with small scripts of its own (it proved each tap's function and the read data of all 32 bits equal to release 1.7's outside VERSION and STATUS reads) and no flow to run; its findings came in the order of the commonest faults, and it found no fault in the taps, the other words of each read-data bit, the clock relation, the ties, the congestion or the held layers. Their runs are named in the run record Release 1.8 STATUS bit 4. Rows 92 to 97 come from a fresh review of the plan's section on release 1.9, given that section, the rest of the plan, the requirements and the interface specification and nothing else, which worked cases through by hand; it found no fault in the count of rerouted nets, the latency with back-to-back beats, the return order, the open mark against a flag per entry, partial writes, rejected reads while a line waits, resets or the spares taken. Rows 98 to 101 come from release 1.9's own runs, named in the run record Release 1.9 host read repair. Each row gives the failing case, its severity, the fix now in the plan and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. The status column gives the latest result of that test on the current RTL, in Verilator unless it says otherwise.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 12 to 15. Rows 27 to 35 come from release 1.3's change and from a fresh review of it, which was given the reset sections of both specifications, the reset-edge test and the patch, and tried each reset alone and both together, the reset falling at each phase and in each cycle of a transfer, the wipe, and scan entry and exit. Rows 36 to 53 come from a fresh review of the plan's section on the 1 GHz grade before its first flow run. Rows 54 to 68 come from a fresh review of the plan's section on the two-unit derivative before its first flow run. The reviewer was given that section, the requirements and the derivative's limits, read the derivative's synthesis reports, the RTL at two units and the earlier layouts' logs, and ran no flow. Row 69 comes from the derivative's first sign-off run. The reviewer was given that section, the requirements and the grade's limits, read the 900 MHz layouts' reports and sign-off tables, and tried each path class at SS and FF in both modes, the crossings between ``clk`` and ``cfg_clk``, the port budgets, IR and leakage. It ran no flow. Where a row's run is a sign-off run of the grade, its status comes from run g1 (``build/signoff/g1``) and the grade's flow reports. Rows 70 to 75 come from release 1.6's own runs, not from a review: the reset check from random start states, its two ECOs and the proofs of the surviving mutants; their runs are named in the run record Release 1.6 power-up readys. Rows 76 to 82 come from a fresh review of the plan's section on release 1.7's spare cells, after the first trial layout and before the spare check was written. The review was given that section, the requirements and release 1.6's layout, with the flow scripts and the trial layout (j2) to read and small scripts but no flow to run; its findings are in the order of the commonest faults. Row 83 comes from release 1.7's first sign-off run. Their runs are named in the run record Release 1.7 spare-cell base. Rows 84 and 91 come from release 1.8's first sign-off run and its clean release run, and rows 85 to 90 from a fresh review of the plan's section on release 1.8, given that section, the requirements, the interface specification, release 1.7's and release 1.8's layouts, netlists and timing reports and the sign-off configuration, with small scripts of its own (it proved each tap's function and the read data of all 32 bits equal to release 1.7's outside VERSION and STATUS reads) and no flow to run; its findings came in the order of the commonest faults, and it found no fault in the taps, the other words of each read-data bit, the clock relation, the ties, the congestion or the held layers. Their runs are named in the run record Release 1.8 STATUS bit 4. Rows 92 to 97 come from a fresh review of the plan's section on release 1.9, given that section, the rest of the plan, the requirements and the interface specification and nothing else, which worked cases through by hand; it found no fault in the count of rerouted nets, the latency with back-to-back beats, the return order, the open mark against a flag per entry, partial writes, rejected reads while a line waits, resets or the spares taken. Rows 98 to 101 come from release 1.9's own runs and row 102 from its clean release run, named in the run record Release 1.9 host read repair. Each row gives the failing case, its severity, the fix now in the plan and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise. The status column gives the latest result of that test on the current RTL, in Verilator unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -655,6 +655,12 @@ The change of release 1.1 was reviewed the same way, from the requirements, the 
      - The table was written again from the final layout and reads back.
      - ``make ts-spare-table-check``
      - passed
+   * - 102
+     - Release 1.9's clean release run (r37). The hand-mapped ECO at 1 GHz listed its base's chain file and kept-name list as prerequisites, which release 1.6's stitch stage writes beside its database and no rule names, so a clean build stopped while the working build had them.
+     - high
+     - The ECO waits for its base's final layout and keeps the two files in its input stamp (42b3013).
+     - ``make signoff-current`` from a clean checkout
+     - passed: layouts rebuilt with byte-identical final DEFs (r38)
 
 The cases that held in release 1.1: with no event the clear landed at A+3 and ``axil_bvalid`` rose at A+4 with OKAY, in every directed run and in about 25,000 random clears. An event from three edges before to three after the clear, at both phases of ``clk`` against ``cfg_clk`` and from saturation, left the counter at 1 exactly when it came at or after the clear's edge. ``rst_n`` acting up to the clear's edge gave SLVERR and no clear, and acting after it gave OKAY; the counters were 0 afterwards in every case. ``cfg_rst_n`` left a clear either done at A+3 or undone, never late or twice. The request stays high for exactly two ``clk`` edges, so it cannot outlast a reset. A clear behind LOAD_KEYS waited for the command's response, and one after a LOAD_KEYS that ``cfg_rst_n`` abandoned worked. Clears of one counter land 10 ``clk`` cycles apart at the port's rate, and clears of two counters both apply. Every partial strobe was answered SLVERR and changed nothing.
 

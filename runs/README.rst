@@ -1159,3 +1159,43 @@ Runs of release 1.9 (record Release 1.9 host read repair): a metal-only ECO on r
      - not run
      - not run
      - not run
+   * - r37
+     - f054ede
+     - ``make signoff-current`` from a clean checkout with an empty build folder: stopped after 6 minutes on ``build/power_up_1ghz/scan_chains.txt``, which no rule names
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ci25, f3
+     - f054ede
+     - CI in a fresh clone beside r37 and r38's layouts: 29 passed in 20 min 39 s; the two function checks side by side in 301 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r38, r39
+     - 42b3013
+     - ``make signoff-current SIGNOFF_RELEASE=--release`` from a clean checkout with an empty build folder: layouts rebuilt in 27 minutes, release 1.9's final DEFs byte-identical; started again in the same build with two runs at a time (r39): 900 MHz and two units SIGNOFF PASS with 30 checks each, records included, and every own check; 1 GHz was still running when this commit was made, and its result follows in the run record
+     - +8.0, +10.7, +10.4
+     - 0
+     - +7.3, +10.1, +9.4
+     - 0, 6, 4; 13, 11, 20
+     - 0
+     - 0.46%, 0.57%, 0.69%
+     - 0.8228, 0.8474, 0.8766
+   * - ci26
+     - 97a631c
+     - CI in a fresh clone with an empty HOME beside r38 and r39: 26 passed in 16 min 53 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -79,16 +79,40 @@ Runs
      - SIGNOFF PASS, 29 checks, 18 figures written; frozen 6 of 6, goals 9 of 9 (6 cells added, 11 nets rerouted); setup +10.7 ps at SS, hold +10.1 ps at FF; every own check passed, 480 of 480, 2,400 of 2,400 on the netlist, unit testbenches passed; the machine kept at least 13.8 GB free; 63 minutes, exit 0
    * - ci23
      - 7b05876
-     - ``bash .ci/run`` in a fresh clone with an empty HOME, beside i13 and i14
+     - ``bash.ci/run`` in a fresh clone with an empty HOME, beside i13 and i14
      - 29 passed, 0 failed, 26 min 13 s in all (1,564 s of steps, the two release 1.9 function checks 378 and 341 s)
    * - ci24
      - c343a00
-     - ``bash .ci/run`` in a fresh clone with an empty HOME, beside i15
+     - ``bash.ci/run`` in a fresh clone with an empty HOME, beside i15
      - 29 passed, 0 failed, 23 min 34 s in all (1,410 s of steps, the two function checks 330 and about 340 s)
    * - f2
      - c343a00
      - ``make hr-function SIGNOFF_THREADS=8``, beside the end of i15
      - the same verdicts as i12 in 255 s, against 330 to 378 s on four threads
+   * - r37
+     - f054ede
+     - ``make signoff-current SIGNOFF_RELEASE=--release SIGNOFF_RUN_THREADS=4`` in a fresh clone beside the locked limits, with an empty build folder
+     - stopped after 6 minutes, exit 2: no rule made ``build/power_up_1ghz/scan_chains.txt``, which release 1.6's stitch stage writes beside its database and which the hand-mapped ECO at 1 GHz listed as a prerequisite; fixed in 42b3013
+   * - ci25
+     - f054ede
+     - ``bash.ci/run`` in a fresh clone with an empty HOME, beside r37 and the layouts of r38
+     - 29 passed, 0 failed, 20 min 39 s in all (1,234 s of steps, the two function checks 228 and 241 s one after the other)
+   * - f3
+     - f054ede
+     - ``make -j 2 hr-function hrtu-function SIGNOFF_THREADS=8``, beside r38's layouts
+     - both pass, 301 s together
+   * - r38
+     - 42b3013
+     - As r37, in a new clone with an empty build folder
+     - the layouts of releases 1.7, 1.8, 1.4, 1.6 at 1 GHz, 1.5 and release 1.9's three ECOs rebuilt in 27 minutes, with release 1.9's final DEFs byte-identical to the working build's (sha256 d576cdf7..., 0ebdf9eb... and f7a6828c...); the job count came out at one run at a time, since CI's function checks held memory when it was taken (37.1 GiB available), and the run was stopped 4 minutes into its first sign-off run
+   * - ci26
+     - 97a631c
+     - ``bash.ci/run`` in a fresh clone with an empty HOME, beside the end of r38 and the start of r39
+     - 26 passed, 0 failed, 16 min 53 s in all (1,009 s of steps, the two function checks 293 s in one step)
+   * - r39
+     - 42b3013, in r38's build
+     - ``make signoff-current SIGNOFF_RELEASE=--release SIGNOFF_RUN_THREADS=4 SIGNOFF_JOBS=2``: ``signoff run --release``, the own checks and the release checks of release 1.9's three configurations, two at a time
+     - 900 MHz and two units SIGNOFF PASS, 30 checks each, record 20 of 20 and 21 of 21, the same figures as i13 and i14; every own check and release check passed; 1 GHz was still running when this commit was made, and its result follows in the run record
 
 Findings
 --------
@@ -98,3 +122,8 @@ The repair itself is small, and its cost was in the ECOs. The first RTL patch ga
 Sign-off's hold at FF at 900 MHz is 1.5 ps below release 1.8's on a path from ``host_wdata_data[102]``, whose cells and wires are unchanged. The clk port budgets take their reference register from the mean clock arrival, and the ECO's loads moved that choice, so the input's launch moved by 1.2 ps in the flow (i11), as it did for release 1.8's setup figure.
 
 CI now runs the function checks of release 1.9 at 900 MHz and at two units. Beside sign-off runs it took 26 and 23.5 minutes (ci23, ci24), over the 20 minutes. Its sign-off steps run on eight threads since, which took one function check from about 330 s to 255 s (f2).
+
+Release run
+-----------
+
+Release 1.9 is commit 42b3013. Run r38 was ``make signoff-current SIGNOFF_RELEASE=--release SIGNOFF_RUN_THREADS=4`` in a fresh clone of it beside the locked limits, with ``build/`` a new empty folder. It built release 1.7's layout from synthesis, release 1.8's ECO on it, release 1.4's and release 1.6's layouts at 1 GHz, release 1.5's, and release 1.9's three ECOs in 27 minutes, with release 1.9's final DEFs byte-identical to the working build's. The job count is taken from the memory available when the sign-off runs start, and CI's function checks, which ran beside it, left 37.1 GiB, so it came out at one run at a time; r38 was stopped 4 minutes into its first sign-off run. ``make signoff-current`` was started again in the same build with ``SIGNOFF_JOBS=2`` (r39), which rebuilt nothing, ran ``signoff run --release`` and the own checks on the three configurations, two at a time. It gave SIGNOFF PASS under the release bars at 900 MHz (30 checks, record 20 of 20) and at two units (30 checks, record 21 of 21), with every own check, the spare check with both maps, the changed-mask list, the reset-edge check, the unit testbenches and the reset check from random start states passing, and at 1 GHz was still running when this commit was made, and its result follows in the run record. The first start, r37 at f054ede, had stopped after 6 minutes on ``build/power_up_1ghz/scan_chains.txt``, which no rule names and which only the working build held (design review row 102). Releases 1.0 to 1.8 were not signed off again; their stage scripts changed for release 1.9, and release 1.8's and release 1.6's final DEFs at 1 GHz were rebuilt byte-identical in the working build.

@@ -37,7 +37,7 @@ Release 1.9's figures come from the release jobs i13 (900 MHz), i15 (1 GHz) and 
 Sign-off record
 ~~~~~~~~~~~~~~~
 
-Release 1.9 gave SIGNOFF PASS in each release job with its figures written to ``runs/signoff.csv``, the frozen check and the goals included: at 900 MHz the base layers, ports, pins, pin order, outline and every layer from V4 to Pad against release 1.8's final layout (17 of 17), and at 1 GHz and at two units the ports, pins, pin order, outline, placement and clock trees against each base's final layout, with no exception. Every own check passed on each layout: scan shift through all 16 chains, the four-state check, the clock measurements, the floorplan check, the threshold share, the pin table, equivalence of the final netlist with release 1.9's RTL, and the reset check from random start states on the final netlist (2,400 of 2,400) and on the RTL at one and two units. At 900 MHz the spare check with the maps of releases 1.8 and 1.9 and its three faulty copies, the map check, the changed-mask list against release 1.8 and its moved-cell copy, and the rerouted nets (13) passed as well. The reset-edge check passed 480 cases on each copy's RTL and the unit testbenches passed in each copy. The setup figure at 900 MHz equals release 1.8's, and hold at FF is 1.5 ps lower on paths from the ports, whose budgets take another reference register once the ECO's loads move the mean ``clk`` arrival. Rows 92 to 101 of the design review come from a fresh review of its plan and from its own runs (run record Release 1.9 host read repair). Release 1.9 is commit 42b3013. From a clean checkout of it beside the locked limits, with an empty build folder, the layouts of all three configurations and their bases were rebuilt with release 1.9's final DEFs byte-identical to the working build's (r38), and ``make signoff-current SIGNOFF_RELEASE=--release SIGNOFF_RUN_THREADS=4 SIGNOFF_JOBS=2`` in that build (r39) gave SIGNOFF PASS under the release bars at 900 MHz and at two units with 30 checks each, records included, and at 1 GHz was still running when this commit was made, and its result follows in the run record. The first start of the release run, r37 at f054ede, stopped on a prerequisite that only the working build had (design review row 102), and r38's own first start took one run at a time from the memory that CI held beside it, so its sign-off part was started again with two. CI passed 26 steps in 16 min 53 s (ci26).
+Release 1.9 gave SIGNOFF PASS in each release job with its figures written to ``runs/signoff.csv``, the frozen check and the goals included: at 900 MHz the base layers, ports, pins, pin order, outline and every layer from V4 to Pad against release 1.8's final layout (17 of 17), and at 1 GHz and at two units the ports, pins, pin order, outline, placement and clock trees against each base's final layout, with no exception. Every own check passed on each layout: scan shift through all 16 chains, the four-state check, the clock measurements, the floorplan check, the threshold share, the pin table, equivalence of the final netlist with release 1.9's RTL, and the reset check from random start states on the final netlist (2,400 of 2,400) and on the RTL at one and two units. At 900 MHz the spare check with the maps of releases 1.8 and 1.9 and its three faulty copies, the map check, the changed-mask list against release 1.8 and its moved-cell copy, and the rerouted nets (13) passed as well. The reset-edge check passed 480 cases on each copy's RTL and the unit testbenches passed in each copy. The setup figure at 900 MHz equals release 1.8's, and hold at FF is 1.5 ps lower on paths from the ports, whose budgets take another reference register once the ECO's loads move the mean ``clk`` arrival. Rows 92 to 101 of the design review come from a fresh review of its plan and from its own runs (run record Release 1.9 host read repair). Release 1.9 is commit 42b3013. From a clean checkout of it beside the locked limits, with an empty build folder, the layouts of all three configurations and their bases were rebuilt with release 1.9's final DEFs byte-identical to the working build's (r38), and ``make signoff-current SIGNOFF_RELEASE=--release SIGNOFF_RUN_THREADS=4 SIGNOFF_JOBS=2`` in that build (r39) gave SIGNOFF PASS under the release bars at 900 MHz and at two units with 30 checks each, records included, and at 1 GHz with 30 checks, record included, with every own check and release check passing, ending with exit 0 after 156 minutes. The first start of the release run, r37 at f054ede, stopped on a prerequisite that only the working build had (design review row 102), and r38's own first start took one run at a time from the memory that CI held beside it, so its sign-off part was started again with two. CI passed 26 steps in 16 min 53 s (ci26).
 
 Release 1.8
 -----------

@@ -1181,7 +1181,7 @@ Runs of release 1.9 (record Release 1.9 host read repair): a metal-only ECO on r
      - not run
    * - r38, r39
      - 42b3013
-     - ``make signoff-current SIGNOFF_RELEASE=--release`` from a clean checkout with an empty build folder: layouts rebuilt in 27 minutes, release 1.9's final DEFs byte-identical; started again in the same build with two runs at a time (r39): 900 MHz and two units SIGNOFF PASS with 30 checks each, records included, and every own check; 1 GHz was still running when this commit was made, and its result follows in the run record
+     - ``make signoff-current SIGNOFF_RELEASE=--release`` from a clean checkout with an empty build folder: layouts rebuilt in 27 minutes, release 1.9's final DEFs byte-identical; started again in the same build with two runs at a time (r39): 900 MHz and two units SIGNOFF PASS with 30 checks each, records included, and every own check; 1 GHz SIGNOFF PASS, 30 checks, record included; exit 0
      - +8.0, +10.7, +10.4
      - 0
      - +7.3, +10.1, +9.4

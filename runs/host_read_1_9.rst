@@ -112,7 +112,7 @@ Runs
    * - r39
      - 42b3013, in r38's build
      - ``make signoff-current SIGNOFF_RELEASE=--release SIGNOFF_RUN_THREADS=4 SIGNOFF_JOBS=2``: ``signoff run --release``, the own checks and the release checks of release 1.9's three configurations, two at a time
-     - 900 MHz and two units SIGNOFF PASS, 30 checks each, record 20 of 20 and 21 of 21, the same figures as i13 and i14; every own check and release check passed; 1 GHz was still running when this commit was made, and its result follows in the run record
+     - 900 MHz and two units SIGNOFF PASS, 30 checks each, record 20 of 20 and 21 of 21, the same figures as i13 and i14; every own check and release check passed; 1 GHz SIGNOFF PASS, 30 checks, record 20 of 20, every own check and release check passed; exit 0 after 156 minutes
 
 Findings
 --------
@@ -126,4 +126,4 @@ CI now runs the function checks of release 1.9 at 900 MHz and at two units. Besi
 Release run
 -----------
 
-Release 1.9 is commit 42b3013. Run r38 was ``make signoff-current SIGNOFF_RELEASE=--release SIGNOFF_RUN_THREADS=4`` in a fresh clone of it beside the locked limits, with ``build/`` a new empty folder. It built release 1.7's layout from synthesis, release 1.8's ECO on it, release 1.4's and release 1.6's layouts at 1 GHz, release 1.5's, and release 1.9's three ECOs in 27 minutes, with release 1.9's final DEFs byte-identical to the working build's. The job count is taken from the memory available when the sign-off runs start, and CI's function checks, which ran beside it, left 37.1 GiB, so it came out at one run at a time; r38 was stopped 4 minutes into its first sign-off run. ``make signoff-current`` was started again in the same build with ``SIGNOFF_JOBS=2`` (r39), which rebuilt nothing, ran ``signoff run --release`` and the own checks on the three configurations, two at a time. It gave SIGNOFF PASS under the release bars at 900 MHz (30 checks, record 20 of 20) and at two units (30 checks, record 21 of 21), with every own check, the spare check with both maps, the changed-mask list, the reset-edge check, the unit testbenches and the reset check from random start states passing, and at 1 GHz was still running when this commit was made, and its result follows in the run record. The first start, r37 at f054ede, had stopped after 6 minutes on ``build/power_up_1ghz/scan_chains.txt``, which no rule names and which only the working build held (design review row 102). Releases 1.0 to 1.8 were not signed off again; their stage scripts changed for release 1.9, and release 1.8's and release 1.6's final DEFs at 1 GHz were rebuilt byte-identical in the working build.
+Release 1.9 is commit 42b3013. Run r38 was ``make signoff-current SIGNOFF_RELEASE=--release SIGNOFF_RUN_THREADS=4`` in a fresh clone of it beside the locked limits, with ``build/`` a new empty folder. It built release 1.7's layout from synthesis, release 1.8's ECO on it, release 1.4's and release 1.6's layouts at 1 GHz, release 1.5's, and release 1.9's three ECOs in 27 minutes, with release 1.9's final DEFs byte-identical to the working build's. The job count is taken from the memory available when the sign-off runs start, and CI's function checks, which ran beside it, left 37.1 GiB, so it came out at one run at a time; r38 was stopped 4 minutes into its first sign-off run. ``make signoff-current`` was started again in the same build with ``SIGNOFF_JOBS=2`` (r39), which rebuilt nothing, ran ``signoff run --release`` and the own checks on the three configurations, two at a time. It gave SIGNOFF PASS under the release bars at 900 MHz (30 checks, record 20 of 20) and at two units (30 checks, record 21 of 21), with every own check, the spare check with both maps, the changed-mask list, the reset-edge check, the unit testbenches and the reset check from random start states passing, and at 1 GHz (30 checks, record 20 of 20), with every own check and release check passing there too. It ended with exit 0 after 156 minutes. The first start, r37 at f054ede, had stopped after 6 minutes on ``build/power_up_1ghz/scan_chains.txt``, which no rule names and which only the working build held (design review row 102). Releases 1.0 to 1.8 were not signed off again; their stage scripts changed for release 1.9, and release 1.8's and release 1.6's final DEFs at 1 GHz were rebuilt byte-identical in the working build.
